@@ -1,0 +1,200 @@
+# Clock insertion delay and skew of a layout
+
+set failures 0
+proc fail {text} {
+    incr ::failures
+    puts "report_clocks: FAIL $text"
+}
+proc finish {} {
+    if {$::failures} {
+        puts "report_clocks: FAIL ($::failures findings)"
+        exit 1
+    }
+    puts "report_clocks: PASS"
+    exit 0
+}
+
+# Limits of the specification, in ps
+set insertion_limit 350.0
+set skew_limit 80.0
+set port_spread_limit 30.0
+
+# Read the platform views of one corner and the layout
+set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
+set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
+set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/pimc_func.sdc"}]
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+if {![info exists ::env(CHECK_DEF)] || ![file isfile $::env(CHECK_DEF)]} {
+    fail "CHECK_DEF is not set to a file"
+    finish
+}
+if {$corner ni {slow fast}} {
+    fail "corner '$corner' is neither slow nor fast"
+    finish
+}
+set process [dict get {slow SS fast FF} $corner]
+suppress_message STA 1212
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
+foreach macro {fakeregfile_64x64 fakeram7_64x256 fakeram7_64x21} { read_lef $platform/lef/$macro.lef }
+foreach flavour {RVT LVT SLVT} {
+    foreach library [list AO_${flavour}_${process}_nldm_211120.lib.gz INVBUF_${flavour}_${process}_nldm_220122.lib.gz \
+        OA_${flavour}_${process}_nldm_211120.lib.gz SEQ_${flavour}_${process}_nldm_220123.lib \
+        SIMPLE_${flavour}_${process}_nldm_211120.lib.gz] {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_$library
+    }
+}
+foreach macro {fakeregfile_64x64 fakeram7_64x256 fakeram7_64x21} { read_liberty $platform/lib/NLDM/$macro.lib }
+read_def $::env(CHECK_DEF)
+puts "report_clocks: layout $::env(CHECK_DEF), corner $corner ($process)"
+
+# Walk each clock from its port through buffers, inverters and clock gates to the clock pins it reaches
+proc clock_network {port} {
+    set sinks {}
+    set buffers 0
+    set gates 0
+    set port_net [[[ord::get_db_block] findBTerm $port] getNet]
+    set queue [list [list [get_nets [$port_net getName]] 0]]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net depth
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+            set cell [get_cells -of_objects $pin]
+            set master [get_property $cell ref_name]
+            set name [get_full_name $cell]
+            if {[dict exists $seen $name]} continue
+            if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+                dict set seen $name 1
+                incr buffers
+                foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+                    lappend queue [list [get_nets -of_objects $output] [expr {$depth + 1}]]
+                }
+            } elseif {[string match ICG* $master] && [get_name $pin] eq "CLK"} {
+                dict set seen $name 1
+                incr gates
+                lappend queue [list [get_nets -of_objects [get_pins -of_objects $cell -filter "name==GCLK"]] $depth]
+            } else {
+                lappend sinks [list $pin $depth $master]
+            }
+        }
+    }
+    list $sinks $buffers $gates
+}
+
+set clocks {clk aclk}
+set tree 1
+set networks {}
+foreach clock $clocks {
+    if {[[ord::get_db_block] findBTerm $clock] eq "NULL"} {
+        fail "no port $clock"
+        finish
+    }
+    lassign [clock_network $clock] sinks buffers gates
+    set macro_pins 0
+    set untreed 0
+    foreach sink $sinks {
+        lassign $sink pin depth master
+        if {$depth == 0} { incr untreed }
+        if {[string match fake* $master]} { incr macro_pins }
+    }
+    puts [format "report_clocks: %s reaches %d clock pins (%d of macros) through %d buffers and %d clock gates" \
+        $clock [llength $sinks] $macro_pins $buffers $gates]
+    if {[llength $sinks] == 0} { fail "$clock reaches no clock pin" }
+    if {$untreed} {
+        set tree 0
+        fail "no clock tree: $untreed of the clock pins of $clock are reached without a buffer"
+    }
+    dict set networks $clock $sinks
+}
+
+# Time the clocks, propagated when a tree exists and ideal otherwise
+set ::clock_tree_built $tree
+if {$spef ne ""} {
+    if {![file isfile $spef]} {
+        fail "SPEF $spef not found"
+        finish
+    }
+    read_spef $spef
+    set wires "SPEF $spef"
+}
+read_sdc $sdc
+if {$spef eq ""} {
+    source $platform/setRC.tcl
+    if {$tree} { set_wire_rc -clock -layer M5 }
+    estimate_parasitics -placement
+    set wires "estimated from placement"
+}
+if {!$tree} {
+    puts "report_clocks: clocks ideal, so insertion delay and skew are not measured ($sdc, wires $wires)"
+    finish
+}
+set_propagated_clock [all_clocks]
+puts "report_clocks: clocks propagated ($sdc, wires $wires)"
+
+# Take the latency midway between the early and the late arrival, which leaves out the derates
+proc latency {pin} {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $early eq ""} { return "" }
+    expr {($late + $early) / 2.0}
+}
+
+# Insertion delay and skew over every clock pin, macros included
+foreach clock $clocks {
+    set latest ""
+    set earliest ""
+    set unclocked 0
+    foreach sink [dict get $networks $clock] {
+        lassign $sink pin
+        set time [latency $pin]
+        if {$time eq ""} {
+            incr unclocked
+            continue
+        }
+        if {$latest eq "" || $time > [lindex $latest 0]} { set latest [list $time [get_full_name $pin]] }
+        if {$earliest eq "" || $time < [lindex $earliest 0]} { set earliest [list $time [get_full_name $pin]] }
+    }
+    if {$unclocked} { fail "$unclocked clock pins of $clock have no arrival" }
+    if {$latest eq ""} continue
+    set insertion [lindex $latest 0]
+    set skew [expr {$insertion - [lindex $earliest 0]}]
+    puts [format "report_clocks: %s %s insertion delay %.1f ps at %s (limit %.0f)" $clock $corner \
+        $insertion [lindex $latest 1] $insertion_limit]
+    puts [format "report_clocks: %s %s skew %.1f ps, earliest %.1f ps at %s (limit %.0f)" $clock $corner \
+        $skew [lindex $earliest 0] [lindex $earliest 1] $skew_limit]
+    if {$insertion > $insertion_limit} { fail [format "%s insertion delay %.1f ps" $clock $insertion] }
+    if {$skew > $skew_limit} { fail [format "%s skew %.1f ps" $clock $skew] }
+}
+
+# Sample port registers: the capture of tx_ and rx_ inputs and the launch of co_ outputs
+set inputs [get_fanout -from [get_ports {tx_valid tx_sample[*] rx_valid rx_sample[*]}] -endpoints_only -only_cells]
+set outputs [get_fanin -to [get_ports {co_valid co_sample[*]}] -startpoints_only -only_cells]
+puts "report_clocks: [llength $inputs] input and [llength $outputs] output sample port registers"
+if {[llength $inputs] == 0 || [llength $outputs] == 0} { fail "sample port registers not found" }
+set times {}
+foreach cell [concat $inputs $outputs] {
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "name==CLK"]
+    set time [expr {[llength $clock_pin] == 1 ? [latency $clock_pin] : ""}]
+    if {$time eq ""} {
+        fail "port register [get_full_name $cell] has no clock arrival"
+        continue
+    }
+    lappend times [list $time [get_full_name $cell]]
+}
+if {[llength $times]} {
+    set sum 0.0
+    foreach entry $times { set sum [expr {$sum + [lindex $entry 0]}] }
+    set mean [expr {$sum / [llength $times]}]
+    set worst {0.0 ""}
+    foreach entry $times {
+        set offset [expr {abs([lindex $entry 0] - $mean)}]
+        if {$offset > [lindex $worst 0]} { set worst [list $offset [lindex $entry 1]] }
+    }
+    puts [format "report_clocks: sample port registers at %.1f ps mean, spread %.1f ps at %s (limit %.0f)" \
+        $mean {*}$worst $port_spread_limit]
+    if {[lindex $worst 0] > $port_spread_limit} {
+        fail [format "sample port register spread %.1f ps" [lindex $worst 0]]
+    }
+}
+finish
