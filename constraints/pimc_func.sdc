@@ -1,0 +1,25 @@
+# pimc functional mode
+
+set clk_period 888.889
+set aclk_period 1777.778
+source constraints/clocks.sdc
+
+# Hold scan off
+# Functional mode runs with scan_en and scan_mode low, which keeps the flops on their data inputs
+# and the reset synchronizers in the path.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+source constraints/boundary.sdc
+source constraints/derates.sdc
+source /opt/signoff/sdc.tcl
+
+set sample_input_delay 355
+set sample_output_delay 445
+set bus_input_delay 890
+set bus_output_delay 890
+set control_input_delay 445
+set control_output_delay 445
+source constraints/ports_samples.sdc
+source constraints/ports_axi.sdc
+source constraints/ports_test.sdc

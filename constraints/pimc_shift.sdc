@@ -1,0 +1,25 @@
+# pimc scan shift mode
+
+set clk_period 5000
+set aclk_period 5000
+source constraints/clocks.sdc
+
+# Hold scan on
+# Shift mode runs with scan_en and scan_mode high, which puts every flop on its scan input, opens
+# the clock gates and bypasses the reset synchronizers.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+source constraints/boundary.sdc
+source constraints/derates.sdc
+source /opt/signoff/sdc.tcl
+
+set sample_input_delay 2000
+set sample_output_delay 2000
+set bus_input_delay 2000
+set bus_output_delay 2000
+set control_input_delay 2000
+set control_output_delay 2000
+source constraints/ports_samples.sdc
+source constraints/ports_axi.sdc
+source constraints/ports_test.sdc

@@ -1,0 +1,73 @@
+# pimc layout settings
+
+export DESIGN_NAME = pimc
+export DESIGN_NICKNAME = pimc
+export PLATFORM = asap7
+
+export PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))..)
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow
+
+# Netlist and constraints
+# The synthesized netlist comes in as SYNTH_NETLIST_FILES. The layout is timed in functional mode,
+# where the scan inputs of the flops are timed as well, so their hold is repaired with the rest.
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/pimc_func.sdc
+
+# The flow clears SDC_FILE before the clock tree step, so the repair after the tree reads this one
+export LAYOUT_SDC = $(SDC_FILE)
+
+# Libraries
+# Tie, tap and filler cells take LVT, the first flavour named.
+export ASAP7_USE_VT = LVT RVT SLVT
+export MACRO_NAMES = fakeregfile_64x64 fakeram7_64x256 fakeram7_64x21
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Cells kept out of every step
+# DFFHQx4 has no scan twin. The platform sets this list itself, so it is overridden here.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQ*_ASAP7*
+
+# Floorplan
+# A 1.2:1 die at 46% of core area for cells and macros of the first synthesis (doc/integration.rst).
+export SYNTH_CELL_AREA ?= 11500.2
+export DIE_AREA ?= 0 0 200.232 166.860
+export CORE_AREA ?= 1.080 1.080 199.152 165.780
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Pins
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+
+# Scan
+export SCAN_CHAINS = 8
+
+# Clock tree
+# Each clock gets its own tree from the pins at the middle of the south edge, routed on M5 to M7.
+# Repair after the tree runs in POST_CTS_TCL, once the port delays follow the tree.
+export MIN_CLK_ROUTING_LAYER = M5
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 60 \
+    -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L"
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_setup.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0

@@ -1,0 +1,8 @@
+# Setup repair after placement
+
+# Repair setup under ideal clocks, then legalize again
+# Hold waits for the clock tree.
+estimate_parasitics -placement
+repair_timing_helper -setup
+detailed_placement
+estimate_parasitics -placement

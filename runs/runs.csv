@@ -1,0 +1,16 @@
+run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
+stub-grid,stub,floorplan (grid failed),,,,,,
+stub-place,stub,place,,,,,,
+first-place,live,place,-63.8,-11837.1,-5.3,,,13310
+place-medium,b224c0e7,place,-82.3,-13427.6,0.6,,,13603
+place-margin,b224c0e7,place,-96.7,-16452.6,-1.6,,,13506
+place-nofa,b224c0e7,place,-87.2,-15192.4,-0.1,,,14223
+place-effhigh,b224c0e7,place,-148.4,-36352.2,17.0,,,13245
+place-repair,b224c0e7,place,-12.3,-116.4,0.6,,,13342
+cts-scan-free,b224c0e7,cts,-51.2,-3207.3,5.0,,,
+route-329785b7,329785b7,place,18.5,0.0,2.5,,,12060
+route-329785b7,329785b7,cts,9.2,0.0,10.0,,,
+route-329785b7,329785b7,global route,10.4,0.0,10.0,48,,
+ci-368e3536,368e3536,place,24.9,0.0,-4.6,,,12594
+ci-368e3536,368e3536,cts,14.7,0.0,6.5,,,
+ci-368e3536,368e3536,global route,12.1,0.0,9.3,36,,
