@@ -1,0 +1,145 @@
+# Tools and flow targets
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+LANES ?= 2
+THREADS ?= 8
+FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+RTL_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+SYNTH_OPTIONS ?=
+
+# Tools
+SYNTHESIS := gatesyn
+LAYOUT := /usr/local/bin/laypnr
+LAYOUT_RUN := $(LAYOUT) -no_splash -exit
+EQUIVALENCE := eqcheck
+SIGNOFF := signoff
+
+# Folders of one run
+RUN ?= lanes$(LANES)
+SYNTH_DIR := $(FLOW_BUILD)/$(RUN)/synth
+LAYOUT_DIR := $(FLOW_BUILD)/$(RUN)/layout
+RESULTS := $(LAYOUT_DIR)/results/asap7/pimc/base
+REPORTS := $(LAYOUT_DIR)/reports/asap7/pimc/base
+LOGS := $(LAYOUT_DIR)/logs/asap7/pimc/base
+EQUIV_DIR := $(FLOW_BUILD)/$(RUN)/equivalence
+
+# The layout flow, handed the synthesized netlist
+# make -o keeps the flow from synthesizing again; a new netlist removes 1_synth.odb instead.
+LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(LAYOUT_DIR) \
+    OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(SYNTH_DIR)/pimc.v \
+    SKIP_REPORT_METRICS=1 \
+    -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth place floorplan cts route check-floorplan check-constraints equivalence early timing-report timing-cts timing-route clock-report layout-picture
+
+# Synthesis
+synth: $(SYNTH_DIR)/pimc.v
+
+$(SYNTH_DIR)/pimc.v: $(RTL_FILES) $(wildcard $(PROJECT_DIR)/constraints/*.sdc) $(PROJECT_DIR)/tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	cd $(PROJECT_DIR) && $(SYNTHESIS) tools/synth.tcl -lanes $(LANES) -out $(SYNTH_DIR) -threads $(THREADS) \
+	    $(SYNTH_OPTIONS) -rtl "$(RTL_FILES)" > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E "FLOW-040|FLOW-046|PROOF-001" $(SYNTH_DIR)/synth.log
+
+$(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/pimc.v
+	mkdir -p $(RESULTS)
+	cp $(SYNTH_DIR)/pimc.v $@
+	cp $(PROJECT_DIR)/constraints/pimc_func.sdc $(RESULTS)/1_2_yosys.sdc
+	rm -f $(RESULTS)/1_synth.odb
+
+# Floorplan, placement, clock tree and global route
+floorplan: $(RESULTS)/1_2_yosys.v
+	cd $(PROJECT_DIR) && $(LAYOUT_MAKE) floorplan
+
+$(RESULTS)/3_place.odb: $(RESULTS)/1_2_yosys.v $(wildcard $(PROJECT_DIR)/flow/*)
+	rm -f $(RESULTS)/1_synth.odb
+	cd $(PROJECT_DIR) && $(LAYOUT_MAKE) place
+
+$(RESULTS)/3_place.def $(RESULTS)/3_place.v: $(RESULTS)/3_place.odb $(PROJECT_DIR)/flow/export.tcl
+	cd $(PROJECT_DIR) && STAGE_DB=$< STAGE_OUT=$(RESULTS)/3_place $(LAYOUT_RUN) flow/export.tcl \
+	    > $(LOGS)/3_export.log 2>&1 || (tail -20 $(LOGS)/3_export.log; exit 1)
+
+place: $(RESULTS)/3_place.def check-floorplan check-constraints
+
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
+	cd $(PROJECT_DIR) && $(LAYOUT_MAKE) -o $(RESULTS)/3_place.odb cts
+
+route: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
+	cd $(PROJECT_DIR) && $(LAYOUT_MAKE) -o $(RESULTS)/3_place.odb -o $(RESULTS)/4_cts.odb $(RESULTS)/5_1_grt.odb
+
+# Own checks of the placed design
+CHECK_MODES := pimc_func pimc_shift
+
+check-floorplan: $(RESULTS)/3_place.odb
+	cd $(PROJECT_DIR) && $(LAYOUT_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	    | grep -E "^(check|FAIL)"
+	grep -q "^check_floorplan: PASS" $(LOGS)/check_floorplan.log
+
+check-constraints: $(RESULTS)/3_place.odb
+	for mode in $(CHECK_MODES); do \
+	    cd $(PROJECT_DIR) && CHECK_SDC=constraints/$$mode.sdc $(LAYOUT_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_constraints.tcl \
+	        RUN_LOG_NAME_STEM=check_constraints_$$mode | grep -E "^(check|FAIL)"; \
+	    grep -q "^check_constraints: PASS" $(LOGS)/check_constraints_$$mode.log || exit 1; \
+	done
+
+# Equivalence of the placed netlist and the RTL
+# Scan is held off, and the scan outputs, which the stitch rewired, are compared in neither design.
+# The checker refuses inputs in its own folder and paths through links, so it runs in the real
+# folder with its inputs one level down.
+EQUIV_LIBS := $(foreach flavour,L R SL,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(flavour)VT_SS_nldm_2*.lib*)) \
+    $(foreach macro,fakeregfile_64x64 fakeram7_64x256 fakeram7_64x21,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+equivalence: $(RESULTS)/3_place.v
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/ref $(EQUIV_DIR)/net $(EQUIV_DIR)/libs
+	for lib in $(EQUIV_LIBS); do \
+	    case $$lib in *.gz) gunzip -c $$lib > $(EQUIV_DIR)/libs/$$(basename $$lib .gz) ;; *) cp $$lib $(EQUIV_DIR)/libs/ ;; esac; \
+	done
+	cd $(PROJECT_DIR) && $(SYNTHESIS) ref --top pimc -G LANES=$(LANES) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	    --remove-port scan_out --findings $(EQUIV_DIR)/ref/findings.txt -o $(EQUIV_DIR)/ref/pimc.v $(RTL_FILES)
+	sed -e '/^    scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;$$/ wire [7:0] scan_out;/' \
+	    -e '/^ TAPCELL_ASAP7_75t_[A-Z]* [A-Za-z0-9_]* ();$$/d' $(RESULTS)/3_place.v > $(EQUIV_DIR)/net/pimc.v
+	grep -q "^ wire \[7:0\] scan_out;" $(EQUIV_DIR)/net/pimc.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/stages
+	sed -e "s|@LIBS@|$$(cd $(EQUIV_DIR) && ls libs/*.lib | sed "s/.*/'&'/" | paste -sd, -)|" -e "s|@THREADS@|$(THREADS)|" \
+	    $(PROJECT_DIR)/tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIVALENCE) --config job.yaml
+
+# Early sign-off on the placed layout
+early: $(RESULTS)/3_place.def
+	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/pimc.toml --early $(RESULTS)/3_place.def
+
+# Timing in functional mode after placement, clock tree and global route
+TIMING_RUN = $(LAYOUT_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/report_timing.tcl
+
+timing-report: $(RESULTS)/3_place.odb
+	cd $(PROJECT_DIR) && $(TIMING_RUN) RUN_LOG_NAME_STEM=timing_place | grep -E "^timing"
+
+timing-cts: $(RESULTS)/4_cts.odb
+	cd $(PROJECT_DIR) && CLOCK_TREE_BUILT=1 STAGE_DB=$< TIMING_REPORT=$(REPORTS)/timing_paths_cts.txt \
+	    $(TIMING_RUN) RUN_LOG_NAME_STEM=timing_cts | grep -E "^timing"
+
+timing-route: $(RESULTS)/5_1_grt.odb
+	cd $(PROJECT_DIR) && CLOCK_TREE_BUILT=1 STAGE_DB=$< TIMING_REPORT=$(REPORTS)/timing_paths_grt.txt \
+	    $(TIMING_RUN) RUN_LOG_NAME_STEM=timing_grt | grep -E "^timing"
+
+# Clock latency and skew at global route, at each corner
+$(RESULTS)/5_1_grt.def: $(RESULTS)/5_1_grt.odb $(PROJECT_DIR)/flow/export.tcl
+	cd $(PROJECT_DIR) && STAGE_DB=$< STAGE_OUT=$(RESULTS)/5_1_grt $(LAYOUT_RUN) flow/export.tcl \
+	    > $(LOGS)/5_export.log 2>&1 || (tail -20 $(LOGS)/5_export.log; exit 1)
+
+clock-report: $(RESULTS)/5_1_grt.def
+	$(MAKE) --no-print-directory report-clocks CHECK_STAGE=$(RESULTS)/5_1_grt
+
+# Picture of the placed design
+# The router draws no pictures, so OpenROAD draws it from the DEF.
+layout-picture: $(RESULTS)/3_place.def
+	cd $(PROJECT_DIR) && QT_QPA_PLATFORM=offscreen STAGE_DEF=$< PICTURE=$(REPORTS)/3_place.png \
+	    openroad -no_splash -exit scripts/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1
+	@echo "picture: $(REPORTS)/3_place.png"
