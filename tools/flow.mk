@@ -32,7 +32,14 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     SKIP_REPORT_METRICS=1 \
     -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth place floorplan cts route check-floorplan check-constraints equivalence early timing-report timing-cts timing-route clock-report layout-picture
+.PHONY: tools-check synth place floorplan cts route check-floorplan check-constraints equivalence early timing-report timing-cts timing-route clock-report layout-picture
+
+# The team's tools must be installed
+tools-check:
+	@for tool in $(SYNTHESIS) $(LAYOUT) $(EQUIVALENCE) poppy; do \
+	    command -v $$tool >/dev/null 2>&1 || { echo "tools: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "tools: all installed"
 
 # Synthesis
 synth: $(SYNTH_DIR)/pimc.v
