@@ -1,0 +1,61 @@
+# pimc build
+
+SHELL := /bin/bash
+LANES ?= 2
+THREADS ?= 8
+
+.PHONY: all test bench model-test cases signoff views clean
+
+all: place
+
+include tools/flow.mk
+include tools/sim.mk
+
+# Reference model tests
+model-test:
+	python3 -m unittest discover -s tests -p 'test_*.py' -v
+
+# Test vectors from the reference model
+cases:
+	python3 tests/cases/generate.py
+
+# Testbench runs on the RTL, as sign-off runs them
+bench:
+	signoff run signoff/pimc.toml --only lock,design,bench
+
+# Everything that CI runs
+test:
+	bash scripts/test.sh
+
+clean:
+	rm -rf build/*
+
+# Own checks of the layout
+# They read what the flow left and never rebuild it. The reports open one OpenROAD session per corner.
+CHECKS_BUILD ?= $(PROJECT_DIR)/build/checks
+CHECK_STAGE ?= $(RESULTS)/3_place
+CHECK_SPEF ?=
+LAYOUT_REPORT := openroad -no_init -no_splash -exit
+.PHONY: scan-sim report-cells report-clocks report-memory-paths
+
+scan-sim:
+	cd $(PROJECT_DIR) && THREADS=$(THREADS) bash scripts/scan_shift_sim.sh $(CHECK_STAGE).v $(CHECKS_BUILD)/scan
+
+report-cells:
+	mkdir -p $(CHECKS_BUILD)
+	cd $(PROJECT_DIR) && CHECK_DEF=$(CHECK_STAGE).def CHECK_SYNTH=$(SYNTH_DIR)/pimc.v \
+	    $(LAYOUT_REPORT) scripts/report_cells.tcl > $(CHECKS_BUILD)/report_cells.log 2>&1; \
+	status=$$?; grep "^report_cells:" $(CHECKS_BUILD)/report_cells.log; \
+	[ $$status -eq 0 ] || { echo "report_cells: FAIL exit $$status, see $(CHECKS_BUILD)/report_cells.log"; exit 1; }
+
+report-clocks report-memory-paths: report-%:
+	mkdir -p $(CHECKS_BUILD)
+	name=report_$(subst -,_,$*); failed=""; \
+	for corner in slow fast; do \
+	    log=$(CHECKS_BUILD)/$${name}_$$corner.log; \
+	    cd $(PROJECT_DIR) && CHECK_DEF=$(CHECK_STAGE).def CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$$corner \
+	        $(LAYOUT_REPORT) scripts/$$name.tcl > $$log 2>&1 || failed="$$failed $$corner"; \
+	    grep "^$$name:" $$log; \
+	done; \
+	[ -z "$$failed" ] || { echo "$$name: FAIL at the corners$$failed, see $(CHECKS_BUILD)/$${name}_*.log"; exit 1; }; \
+	echo "$$name: PASS at both corners"

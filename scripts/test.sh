@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Project test sequence
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+
+# Run one named step and count it
+step() {
+    local name=$1
+    shift
+    echo "test: $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "test: $name PASS ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "test: $name FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+# Reference model
+step model make --no-print-directory model-test
+
+# Testbench and mutants on the RTL
+step function signoff run signoff/pimc.toml --only lock,design,bench,mutants --out build/ci/function
+
+# Synthesis to global placement, with the floorplan and constraint checks
+step place make --no-print-directory place
+
+# Equivalence of the placed netlist with the RTL
+step equivalence make --no-print-directory equivalence
+
+# Early sign-off of the placed layout
+step early make --no-print-directory early
+
+if [ -n "$failures" ]; then
+    echo "test: failed:$failures"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

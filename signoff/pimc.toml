@@ -1,0 +1,62 @@
+# pimc sign-off configuration
+
+include = "signoff/pimc.limits.toml"
+design = "design.json"
+patience = 3
+
+# Clocks from one source
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/flow/lanes2/synth/pimc.v"
+def = "build/flow/lanes2/layout/results/asap7/pimc/base/6_final.def"
+gds = "build/flow/lanes2/layout/results/asap7/pimc/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/pimc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pimc_shift.sdc"]
+
+# Macros with the project's own models
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["models/fakeram7_64x21.v"]
+
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "scan mode bypasses the reset synchronizers so that the tester drives reset directly"
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from clk to aclk"
+
+# Scan inserted by the layout
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by placement"
