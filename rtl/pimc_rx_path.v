@@ -1,0 +1,312 @@
+// Receive path
+
+module pimc_rx_path #(
+    parameter LANES = 2
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+    input  wire         rx_valid,
+    input  wire [127:0] rx_sample,
+    output reg          co_valid,
+    output reg  [127:0] co_sample,
+    input  wire         cfg_cancel_en,
+    input  wire [7:0]   cfg_pair_offset,
+    output reg          snap_req,
+    output reg  [23:0]  snap_num,
+    input  wire         snap_hit,
+    input  wire [383:0] snap_terms,
+    input  wire [11:0]  snap_live,
+    input  wire [3:0]   snap_cand_slot,
+    input  wire         snap_cand_valid,
+    input  wire [7:0]   snap_cand_tag,
+    input  wire [11:0]  slot_used,
+    input  wire [23:0]  bank_exponents,
+    input  wire         sum_valid,
+    input  wire [351:0] sum,
+    output wire         accept_now,
+    output wire         boundary_now,
+    output reg          vector_ready,
+    output reg          paired,
+    output reg          boundary,
+    output reg  [11:0]  mask,
+    output reg          score_valid,
+    output reg  [31:0]  score_psi,
+    output reg  [7:0]   score_tag,
+    output reg  [127:0] score_err,
+    output reg          ev_rx_drop,
+    output reg          ev_pair_error,
+    output reg  [15:0]  rx_drop_count,
+    output reg  [15:0]  pair_error_count,
+    output reg  [4:0]   position,
+    output wire [15:0]  sample_low
+);
+
+    localparam [4:0] INTERVAL = LANES == 2 ? 5'd24 : 5'd16;
+
+    reg [23:0] sample_number;
+    reg        frame_go;
+
+    assign sample_low = sample_number[15:0];
+
+    // Port registers
+    reg         port_valid;
+    reg [127:0] port_sample;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            port_valid <= 1'b0;
+        end else begin
+            port_valid <= rx_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        port_sample <= rx_sample;
+    end
+
+    // Strobe spacing
+    reg [5:0] since;
+    reg       started;
+
+    assign accept_now = port_valid && (!started || since == 6'd35);
+    assign boundary_now = accept_now && position == 5'd0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            since <= 6'd0;
+            started <= 1'b0;
+        end else if (accept_now) begin
+            since <= 6'd0;
+            started <= 1'b1;
+        end else if (since != 6'd35) begin
+            since <= since + 6'd1;
+        end
+    end
+
+    // Sample numbering and the update grid
+    reg [8:0] early_count;
+    reg       cancel_taken;
+    reg       candidate;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            sample_number <= 24'd0;
+            early_count <= 9'd0;
+            position <= 5'd0;
+            frame_go <= 1'b0;
+            snap_req <= 1'b0;
+            ev_rx_drop <= 1'b0;
+            rx_drop_count <= 16'd0;
+        end else begin
+            frame_go <= accept_now;
+            snap_req <= accept_now;
+            ev_rx_drop <= port_valid && !accept_now;
+            if (port_valid && !accept_now) begin
+                rx_drop_count <= rx_drop_count + 16'd1;
+            end
+            if (accept_now) begin
+                sample_number <= sample_number + 24'd1;
+                if (!early_count[8]) begin
+                    early_count <= early_count + 9'd1;
+                end
+                if (position == INTERVAL - 5'd1) begin
+                    position <= 5'd0;
+                end else begin
+                    position <= position + 5'd1;
+                end
+            end
+        end
+    end
+
+    reg too_early;
+
+    always @(posedge clk) begin
+        if (accept_now) begin
+            snap_num <= sample_number - {16'd0, cfg_pair_offset};
+            too_early <= !early_count[8] && early_count[7:0] < cfg_pair_offset;
+            cancel_taken <= cfg_cancel_en;
+            boundary <= position == 5'd0;
+        end
+    end
+
+    // Held sample, loaded once a strobe
+    wire held_clk;
+    reg [127:0] held;
+
+    pimc_clock_gate u_held_gate (
+        .clk         (clk),
+        .enable      (accept_now),
+        .test_enable (scan_en),
+        .gated_clk   (held_clk)
+    );
+
+    always @(posedge held_clk) begin
+        held <= port_sample;
+    end
+
+    // Vector lookup answer and the masks
+    reg [11:0] mask_now;
+    integer    slot;
+
+    always @(*) begin
+        for (slot = 0; slot < 12; slot = slot + 1) begin
+            mask_now[slot] = slot_used[slot] && snap_live[slot] && !(snap_cand_valid && snap_cand_slot == slot[3:0]);
+        end
+    end
+
+    wire hit_now = snap_hit && !too_early;
+    reg  lookup_now;
+    reg [31:0]  candidate_term;
+    integer     term;
+
+    // Term of the candidate slot
+    always @(*) begin
+        candidate_term = 32'd0;
+        for (term = 0; term < 12; term = term + 1) begin
+            if (snap_cand_slot == term[3:0]) begin
+                candidate_term = snap_terms[32*term+:32];
+            end
+        end
+    end
+
+    reg [23:0]  amounts;
+    reg [23:0]  amounts_next;
+    reg [175:0] sticky_masks;
+    reg [175:0] sticky_masks_next;
+    reg [5:0]   chain_amount;
+    integer     chain;
+
+    // Output shift of each chain, 19 - E clamped at 45, and the mask of the
+    // bits below its rounding bit
+    always @(*) begin
+        for (chain = 0; chain < 4; chain = chain + 1) begin
+            chain_amount = 6'd19 - bank_exponents[6*chain+:6];
+            if (chain_amount > 6'd45) begin
+                chain_amount = 6'd45;
+            end
+            amounts_next[6*chain+:6] = chain_amount;
+            if (chain_amount == 6'd0) begin
+                sticky_masks_next[44*chain+:44] = 44'd0;
+            end else begin
+                sticky_masks_next[44*chain+:44] = (44'd1 << (chain_amount - 6'd1)) - 44'd1;
+            end
+        end
+    end
+
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            lookup_now <= 1'b0;
+            vector_ready <= 1'b0;
+            ev_pair_error <= 1'b0;
+            pair_error_count <= 16'd0;
+        end else begin
+            lookup_now <= snap_req;
+            vector_ready <= lookup_now;
+            ev_pair_error <= lookup_now && !hit_now;
+            if (lookup_now && !hit_now) begin
+                pair_error_count <= pair_error_count + 16'd1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (frame_go) begin
+            amounts <= amounts_next;
+            sticky_masks <= sticky_masks_next;
+        end
+        if (lookup_now) begin
+            paired <= hit_now;
+            mask <= hit_now ? mask_now : 12'd0;
+            candidate <= snap_cand_valid && snap_cand_slot < 4'd12;
+            score_tag <= snap_cand_tag;
+            score_psi <= candidate_term;
+        end
+    end
+
+    // Output shift with rounding bits. Shifts of 45 and more give the same
+    // result as 45, so the shift is clamped there, and one shifter of the sum
+    // with a bit appended gives both the shifted sum and its rounding bit.
+    reg [19:0] shifted [0:7];
+    reg [7:0]  increment;
+    reg        shift_valid;
+    reg [19:0] shifted_next [0:7];
+    reg [7:0]  increment_next;
+    reg [5:0]  amount;
+    reg [43:0] value;
+    reg [44:0] moved;
+    reg [43:0] result;
+    reg        round_bit;
+    reg        sticky;
+    integer    part;
+
+    always @(*) begin
+        for (part = 0; part < 8; part = part + 1) begin
+            amount = amounts[6*(part/2)+:6];
+            value = sum[44*part+:44];
+            moved = $signed({value, 1'b0}) >>> amount;
+            result = moved[44:1];
+            round_bit = moved[0];
+            sticky = |(value & sticky_masks[44*(part/2)+:44]);
+            increment_next[part] = round_bit && (sticky || result[0]);
+            if (!result[43] && |result[42:19]) begin
+                shifted_next[part] = 20'h7FFFF;
+            end else if (result[43] && !(&result[42:19])) begin
+                shifted_next[part] = 20'h80000;
+            end else begin
+                shifted_next[part] = result[19:0];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            shift_valid <= 1'b0;
+        end else begin
+            shift_valid <= sum_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        for (part = 0; part < 8; part = part + 1) begin
+            shifted[part] <= shifted_next[part];
+        end
+        increment <= increment_next;
+    end
+
+    // Subtraction, saturation and the output registers
+    reg [21:0]  difference;
+    reg [127:0] residual;
+
+    always @(*) begin
+        for (part = 0; part < 8; part = part + 1) begin
+            difference = {{6{held[16*part+15]}}, held[16*part+:16]} - {{2{shifted[part][19]}}, shifted[part]} - {21'd0, increment[part]};
+            if (!difference[21] && |difference[20:15]) begin
+                residual[16*part+:16] = 16'h7FFF;
+            end else if (difference[21] && !(&difference[20:15])) begin
+                residual[16*part+:16] = 16'h8000;
+            end else begin
+                residual[16*part+:16] = difference[15:0];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            co_valid <= 1'b0;
+            score_valid <= 1'b0;
+        end else begin
+            co_valid <= shift_valid;
+            score_valid <= shift_valid && paired && candidate;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (shift_valid) begin
+            co_sample <= cancel_taken && paired ? residual : held;
+            score_err <= residual;
+        end
+    end
+
+endmodule

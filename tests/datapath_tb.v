@@ -1,0 +1,752 @@
+// Datapath unit testbench
+
+`timescale 1ns/1ps
+
+module datapath_tb #(
+    parameter LANES = 2
+);
+
+    localparam integer LATENCY = LANES == 2 ? 34 : 27;
+    localparam integer INTERVAL = LANES == 2 ? 24 : 16;
+
+    reg          clk = 1'b0;
+    reg          rst_n = 1'b0;
+    reg          rx_valid = 1'b0;
+    reg  [127:0] rx_sample = 128'd0;
+    wire         co_valid;
+    wire [127:0] co_sample;
+    reg          cfg_cancel_en = 1'b1;
+    reg          cfg_update_en = 1'b0;
+    reg  [3:0]   cfg_lambda_m = 4'd6;
+    reg  [7:0]   cfg_pair_offset = 8'd0;
+    reg  [5:0]   cfg_delta_exp = 6'd10;
+    reg          cmd_valid = 1'b0;
+    reg  [1:0]   cmd_op = 2'd0;
+    reg  [3:0]   cmd_slot = 4'd0;
+    reg          best_valid = 1'b1;
+    reg  [20:0]  best_desc = 21'd1;
+    wire         sweep_restart;
+    wire [11:0]  slot_used;
+    wire [251:0] slot_desc;
+    wire         snap_req;
+    wire [23:0]  snap_num;
+    reg          snap_hit = 1'b0;
+    reg  [383:0] snap_terms = 384'd0;
+    reg  [11:0]  snap_live = 12'd0;
+    reg  [3:0]   snap_cand_slot = 4'd0;
+    reg          snap_cand_valid = 1'b0;
+    reg  [7:0]   snap_cand_tag = 8'd0;
+    wire         score_valid;
+    wire [31:0]  score_psi;
+    wire [7:0]   score_tag;
+    wire [127:0] score_err;
+    wire         ev_rx_drop;
+    wire         ev_pair_error;
+    wire         ev_update_done;
+    wire         ev_cmd_done;
+    wire         ev_cmd_refused;
+    wire         ev_saturated;
+    wire [15:0]  rx_drop_count;
+    wire [15:0]  pair_error_count;
+    wire [15:0]  update_count;
+    wire [31:0]  core_status;
+    reg          win_req = 1'b0;
+    reg          win_we = 1'b0;
+    reg          win_sel = 1'b0;
+    reg  [9:0]   win_addr = 10'd0;
+    reg  [31:0]  win_wdata = 32'd0;
+    wire         win_ack;
+    wire [31:0]  win_rdata;
+
+    pimc_datapath #(
+        .LANES (LANES)
+    ) dut (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .scan_en          (1'b0),
+        .rx_valid         (rx_valid),
+        .rx_sample        (rx_sample),
+        .co_valid         (co_valid),
+        .co_sample        (co_sample),
+        .cfg_cancel_en    (cfg_cancel_en),
+        .cfg_update_en    (cfg_update_en),
+        .cfg_lambda_m     (cfg_lambda_m),
+        .cfg_pair_offset  (cfg_pair_offset),
+        .cfg_delta_exp    (cfg_delta_exp),
+        .cmd_valid        (cmd_valid),
+        .cmd_op           (cmd_op),
+        .cmd_slot         (cmd_slot),
+        .best_valid       (best_valid),
+        .best_desc        (best_desc),
+        .sweep_restart    (sweep_restart),
+        .slot_used        (slot_used),
+        .slot_desc        (slot_desc),
+        .snap_req         (snap_req),
+        .snap_num         (snap_num),
+        .snap_hit         (snap_hit),
+        .snap_terms       (snap_terms),
+        .snap_live        (snap_live),
+        .snap_cand_slot   (snap_cand_slot),
+        .snap_cand_valid  (snap_cand_valid),
+        .snap_cand_tag    (snap_cand_tag),
+        .score_valid      (score_valid),
+        .score_psi        (score_psi),
+        .score_tag        (score_tag),
+        .score_err        (score_err),
+        .ev_rx_drop       (ev_rx_drop),
+        .ev_pair_error    (ev_pair_error),
+        .ev_update_done   (ev_update_done),
+        .ev_cmd_done      (ev_cmd_done),
+        .ev_cmd_refused   (ev_cmd_refused),
+        .ev_saturated     (ev_saturated),
+        .rx_drop_count    (rx_drop_count),
+        .pair_error_count (pair_error_count),
+        .update_count     (update_count),
+        .core_status      (core_status),
+        .win_req          (win_req),
+        .win_we           (win_we),
+        .win_sel          (win_sel),
+        .win_addr         (win_addr),
+        .win_wdata        (win_wdata),
+        .win_ack          (win_ack),
+        .win_rdata        (win_rdata)
+    );
+
+    always #0.5 clk = !clk;
+
+    integer errors = 0;
+    integer edge_count = 0;
+    integer log_file = 0;
+    reg     logging = 1'b0;
+    integer seed = 7;
+
+    always @(posedge clk) begin
+        edge_count <= edge_count + 1;
+    end
+
+    // Pseudo-random terms of a transmit number
+    function [15:0] term_part;
+        input integer number;
+        input integer slot;
+        input integer part;
+        integer       mix;
+        begin
+            mix = number * 7919 + slot * 104729 + part * 1299709;
+            mix = mix ^ (mix >>> 7);
+            mix = mix * 2654435 + 12345;
+            mix = mix ^ (mix >>> 11);
+            term_part = $signed(mix[15:0]) >>> 2;
+        end
+    endfunction
+
+    // Basis generator stand-in
+    integer live_mask = 0;
+    integer hit_enable = 1;
+    integer slot_index;
+
+    always @(posedge clk) begin
+        if (snap_req) begin
+            snap_hit <= hit_enable != 0;
+            snap_live <= live_mask[11:0];
+            for (slot_index = 0; slot_index < 12; slot_index = slot_index + 1) begin
+                snap_terms[32*slot_index+:16] <= term_part(snap_num, slot_index, 0);
+                snap_terms[32*slot_index+16+:16] <= term_part(snap_num, slot_index, 1);
+            end
+        end
+    end
+
+    // Channel: received = noise + sum of true weights times terms
+    reg signed [31:0] true_i [0:3][0:11];
+    reg signed [31:0] true_q [0:3][0:11];
+    integer rx_number = 0;
+
+    task automatic make_sample(input integer number, output reg [127:0] sample);
+        integer chain;
+        integer slot;
+        reg signed [63:0] acc_i;
+        reg signed [63:0] acc_q;
+        reg signed [15:0] t_i;
+        reg signed [15:0] t_q;
+        reg signed [63:0] value;
+        begin
+            for (chain = 0; chain < 4; chain = chain + 1) begin
+                acc_i = 0;
+                acc_q = 0;
+                for (slot = 0; slot < 12; slot = slot + 1) begin
+                    if (slot_used[slot] || (live_mask >> slot) & 1) begin
+                        t_i = term_part(number, slot, 0);
+                        t_q = term_part(number, slot, 1);
+                        acc_i = acc_i + true_i[chain][slot] * t_i - true_q[chain][slot] * t_q;
+                        acc_q = acc_q + true_i[chain][slot] * t_q + true_q[chain][slot] * t_i;
+                    end
+                end
+                value = (acc_i >>> 15) + ($random(seed) % 64);
+                if (value > 32767) value = 32767;
+                if (value < -32768) value = -32768;
+                sample[32*chain+:16] = value[15:0];
+                value = (acc_q >>> 15) + ($random(seed) % 64);
+                if (value > 32767) value = 32767;
+                if (value < -32768) value = -32768;
+                sample[32*chain+16+:16] = value[15:0];
+            end
+        end
+    endtask
+
+    // One receive strobe, then the rest of the frame
+    reg         use_given = 1'b0;
+    reg [127:0] given_sample;
+
+    task automatic strobe(input integer gap);
+        reg [127:0] sample;
+        begin
+            rx_number = dut.u_rx_path.sample_number;
+            if (use_given) begin
+                sample = given_sample;
+                use_given = 1'b0;
+            end else begin
+                make_sample(rx_number, sample);
+            end
+            @(negedge clk);
+            rx_valid = 1'b1;
+            rx_sample = sample;
+            @(negedge clk);
+            rx_valid = 1'b0;
+            repeat (gap - 1) @(negedge clk);
+        end
+    endtask
+
+    // Bus window access, one at a time
+    task automatic window(input reg select, input reg write, input integer address,
+                          input integer data, output integer value);
+        integer wait_cycles;
+        begin
+            @(negedge clk);
+            win_req = 1'b1;
+            win_sel = select;
+            win_we = write;
+            win_addr = address[9:0];
+            win_wdata = data;
+            wait_cycles = 0;
+            @(posedge clk);
+            while (!win_ack && wait_cycles <= 5000) begin
+                wait_cycles = wait_cycles + 1;
+                @(posedge clk);
+            end
+            if (!win_ack) begin
+                $display("FAIL window access %0d timed out", address);
+                errors = errors + 1;
+            end
+            value = win_rdata;
+            @(negedge clk);
+            win_req = 1'b0;
+        end
+    endtask
+
+    // Output latency and X checks
+    integer strobe_edges [0:65535];
+    integer strobes_seen = 0;
+    integer outputs_seen = 0;
+    integer hand_index = -1;
+
+    always @(posedge clk) begin
+        if (rst_n && dut.u_rx_path.accept_now) begin
+            strobe_edges[strobes_seen] = edge_count - 1;
+            strobes_seen = strobes_seen + 1;
+        end
+        if (rst_n && co_valid) begin
+            if (edge_count - strobe_edges[outputs_seen] != LATENCY) begin
+                $display("FAIL output %0d came %0d edges after its strobe", outputs_seen,
+                         edge_count - strobe_edges[outputs_seen]);
+                errors = errors + 1;
+            end
+            if (outputs_seen == hand_index) begin
+                if (co_sample !== hand_expected) begin
+                    $display("FAIL hand-computed output %h, expected %h", co_sample, hand_expected);
+                    errors = errors + 1;
+                end else begin
+                    $display("Hand-computed output matches: %h", co_sample);
+                end
+            end
+            if (^co_sample === 1'bx) begin
+                $display("FAIL output %0d has unknown bits", outputs_seen);
+                errors = errors + 1;
+            end
+            outputs_seen = outputs_seen + 1;
+        end
+    end
+
+    // Log of every output and every update for the offline check
+    integer chain_index;
+    integer word;
+    integer macro;
+
+    always @(posedge clk) begin
+        if (logging && rst_n && co_valid) begin
+            $fwrite(log_file, "out %0d %0d %0d %h %h %h %h %h %0d %h", outputs_seen, dut.u_rx_path.paired,
+                    dut.u_rx_path.cancel_taken, dut.u_rx_path.held, co_sample, score_err, dut.u_rx_path.mask,
+                    dut.u_rls.bank_exponents, dut.u_network.frame_bank, snap_terms);
+            for (word = 0; word < 12; word = word + 1) begin
+                $fwrite(log_file, " %h", dut.u_weights.u_macro.mem[12 * dut.u_network.frame_bank + word]);
+            end
+            $fwrite(log_file, "\n");
+        end
+        if (logging && rst_n && dut.u_rls.phase == dut.u_rls.PREPARE && dut.u_rls.step == 3'd0) begin
+            $fwrite(log_file, "snap %h %h %h %0d %0d\n", dut.u_rls.update_used, dut.u_rls.error,
+                    {dut.u_rls.phi[11], dut.u_rls.phi[10], dut.u_rls.phi[9], dut.u_rls.phi[8],
+                     dut.u_rls.phi[7], dut.u_rls.phi[6], dut.u_rls.phi[5], dut.u_rls.phi[4],
+                     dut.u_rls.phi[3], dut.u_rls.phi[2], dut.u_rls.phi[1], dut.u_rls.phi[0]},
+                    dut.u_rls.lambda_m, $signed(dut.u_rls.delta_exp));
+        end
+    end
+
+    // State dump: exponents and memories
+    task automatic dump_state(input integer tag);
+        begin
+            $fwrite(log_file, "state %0d bank %0d exp", tag, dut.u_rls.bank);
+            for (chain_index = 0; chain_index < 8; chain_index = chain_index + 1) begin
+                $fwrite(log_file, " %0d", $signed(dut.u_rls.exp_w[chain_index]));
+            end
+            $fwrite(log_file, " %0d %0d %0d len", $signed(dut.u_rls.exp_p), $signed(dut.u_rls.exp_k),
+                    $signed(dut.u_rls.exp_u));
+            for (chain_index = 0; chain_index < 8; chain_index = chain_index + 1) begin
+                $fwrite(log_file, " %0d", dut.u_rls.length_w[chain_index]);
+            end
+            $fwrite(log_file, " %0d used %h\n", dut.u_rls.length_p, slot_used);
+            for (word = 0; word < 24; word = word + 1) begin
+                $fwrite(log_file, "w %0d %h\n", word, dut.u_weights.u_macro.mem[word]);
+            end
+            for (macro = 0; macro < 4; macro = macro + 1) begin
+                for (word = 0; word < 36; word = word + 1) begin
+                    $fwrite(log_file, "p %0d %0d %h\n", macro, word, macro == 0 ? dut.g_cov[0].u_cov.u_macro.mem[word]
+                            : macro == 1 ? dut.g_cov[1].u_cov.u_macro.mem[word]
+                            : macro == 2 ? dut.g_cov[2].u_cov.u_macro.mem[word]
+                            : dut.g_cov[3].u_cov.u_macro.mem[word]);
+                end
+            end
+        end
+    endtask
+
+    // Dump at the start of each update and when it is done
+    reg [3:0] phase_before = 4'd0;
+    integer   phase_prints = 0;
+
+    always @(posedge clk) begin
+        if ($test$plusargs("phases") && dut.u_rls.phase != phase_before && phase_prints < 80) begin
+            $display("%0d phase %0d -> %0d", edge_count, phase_before, dut.u_rls.phase);
+            phase_prints = phase_prints + 1;
+        end
+    end
+
+    always @(posedge clk) begin
+        phase_before <= dut.u_rls.phase;
+        if (logging && rst_n && phase_before == dut.u_rls.SEED_WAIT && dut.u_rls.phase == dut.u_rls.U_PASS) begin
+            dump_state(0);
+        end
+        if (logging && rst_n && phase_before == dut.u_rls.PW_WAIT && dut.u_rls.phase == dut.u_rls.DONE) begin
+            dump_state(1);
+        end
+    end
+
+    // Commands
+    task automatic command(input integer op, input integer slot, input integer desc);
+        begin
+            @(negedge clk);
+            cmd_valid = 1'b1;
+            cmd_op = op[1:0];
+            cmd_slot = slot[3:0];
+            best_desc = desc[20:0];
+            @(negedge clk);
+            cmd_valid = 1'b0;
+        end
+    endtask
+
+    integer slot;
+    integer chain;
+    integer value;
+    integer count;
+    integer last_update_count;
+    reg [127:0] hand_rx;
+    reg [127:0] hand_expected;
+    reg signed [15:0] phi_i;
+    reg signed [15:0] phi_q;
+    reg signed [63:0] product;
+    reg signed [63:0] rounded;
+    reg signed [63:0] level;
+
+    // Round half to even of x / 2^shift
+    function signed [63:0] round_even;
+        input signed [63:0] x;
+        input integer       shift;
+        reg signed [63:0]   quotient;
+        reg signed [63:0]   rest;
+        begin
+            quotient = x >>> shift;
+            rest = x - (quotient <<< shift);
+            if (rest > (64'sd1 <<< (shift - 1)) || (rest == (64'sd1 <<< (shift - 1)) && quotient[0])) begin
+                quotient = quotient + 1;
+            end
+            round_even = quotient;
+        end
+    endfunction
+
+
+    // Longest update, from the boundary strobe to its last store
+    integer boundary_edge = 0;
+    integer longest_update = 0;
+
+    always @(posedge clk) begin
+        if (rst_n && dut.u_rx_path.boundary_now) begin
+            boundary_edge = edge_count - 1;
+        end
+        if (rst_n && phase_before == dut.u_rls.PW_WAIT && dut.u_rls.phase == dut.u_rls.DONE) begin
+            if (edge_count - boundary_edge > longest_update) begin
+                longest_update = edge_count - boundary_edge;
+            end
+        end
+    end
+
+    // Scoring outputs carry the candidate's term
+    integer scores = 0;
+
+    always @(posedge clk) begin
+        if (rst_n && score_valid) begin
+            scores = scores + 1;
+            if (score_psi !== snap_terms[32*11+:32] || score_tag !== 8'h5A || score_err !== dut.u_rx_path.score_err) begin
+                $display("FAIL score outputs %h %h", score_psi, score_tag);
+                errors = errors + 1;
+            end
+        end
+    end
+
+    integer expected;
+    integer window_checks;
+
+    function [63:0] cov_word;
+        input integer macro_number;
+        input integer word_number;
+        begin
+            case (macro_number)
+                0: cov_word = dut.g_cov[0].u_cov.u_macro.mem[word_number];
+                1: cov_word = dut.g_cov[1].u_cov.u_macro.mem[word_number];
+                2: cov_word = dut.g_cov[2].u_cov.u_macro.mem[word_number];
+                default: cov_word = dut.g_cov[3].u_cov.u_macro.mem[word_number];
+            endcase
+        end
+    endfunction
+
+    // Bus reads from a second process
+    reg     bus_go = 1'b0;
+    reg     bus_finished = 1'b0;
+    integer bus_value;
+
+    initial begin
+        wait (bus_go);
+        repeat (100) @(negedge clk);
+        window(1'b0, 1'b0, 8 * 1 + 2 * 2 + 0, 0, bus_value);
+        window(1'b1, 1'b0, 2 * (12 * 1 + 2), 0, bus_value);
+        window(1'b0, 1'b0, 10'h200 + 8, 0, bus_value);
+        window(1'b0, 1'b0, 10'h200 + 11, 0, bus_value);
+        bus_finished = 1'b1;
+        $display("Bus reads during the update finished at edge %0d", edge_count);
+    end
+
+    // Wait for the next boundary sample to be the one strobed next
+    task automatic run_to_boundary;
+        begin
+            while (core_status[8:4] != 5'd0) begin
+                strobe(36);
+            end
+        end
+    endtask
+
+    initial begin
+        if ($test$plusargs("log")) begin
+            logging = 1'b1;
+            log_file = $fopen("datapath_tb.log", "w");
+        end
+        for (chain = 0; chain < 4; chain = chain + 1) begin
+            for (slot = 0; slot < 12; slot = slot + 1) begin
+                true_i[chain][slot] = ((chain * 37 + slot * 11) % 23 - 11) * 1200;
+                true_q[chain][slot] = ((chain * 19 + slot * 29) % 17 - 8) * 1500;
+            end
+        end
+
+        $display("Reset with LANES = %0d, latency %0d, interval %0d", LANES, LATENCY, INTERVAL);
+        repeat (5) @(negedge clk);
+        rst_n = 1'b1;
+        repeat (5) @(negedge clk);
+
+        // Uncancelled samples while no slot is used, one strobe dropped
+        $display("Strobes with an empty slot table, one too early");
+        strobe(36);
+        strobe(20);
+        strobe(36);
+        strobe(37);
+        if (rx_drop_count != 16'd1) begin
+            $display("FAIL drop count %0d", rx_drop_count);
+            errors = errors + 1;
+        end
+
+        // Load slots 0 to 5, one command point each
+        $display("Loading six slots");
+        for (slot = 0; slot < 6; slot = slot + 1) begin
+            command(1, slot, 100 + slot);
+            while (slot_used[slot] !== 1'b1) begin
+                strobe(36);
+            end
+        end
+        live_mask = 12'h03F;
+
+        // Refused commands: a used slot, a duplicate descriptor, an old descriptor
+        $display("Refused commands");
+        command(1, 2, 500);
+        while (dut.u_slots.pending) strobe(36);
+        command(1, 8, 101);
+        while (dut.u_slots.pending) strobe(36);
+        command(1, 8, (15 << 17) | 113);
+        while (dut.u_slots.pending) strobe(36);
+        command(2, 9, 0);
+        while (dut.u_slots.pending) strobe(36);
+        if (slot_used !== 12'h03F) begin
+            $display("FAIL slot table %h after refused commands", slot_used);
+            errors = errors + 1;
+        end
+
+        // One weight written over the bus, then one output checked by hand
+        $display("Writing one weight and checking one output by hand");
+        window(1'b0, 1'b1, 10'h200 + 2, 0, value);
+        window(1'b0, 1'b1, 10'h200 + 6, 0, value);
+        window(1'b0, 1'b1, 8 * 1 + 2 * 2 + 0, 20'h20000, value);
+        window(1'b0, 1'b1, 8 * 1 + 2 * 2 + 1, 20'hF0000, value);
+        window(1'b0, 1'b1, 8 * 13 + 2 * 2 + 0, 20'h20000, value);
+        window(1'b0, 1'b1, 8 * 13 + 2 * 2 + 1, 20'hF0000, value);
+        window(1'b0, 1'b0, 8 * 1 + 2 * 2 + 1, 0, value);
+        if (value !== 32'hFFFF0000) begin
+            $display("FAIL weight read back %h", value);
+            errors = errors + 1;
+        end
+        window(1'b0, 1'b0, 10'h200 + 2, 0, value);
+        if (value !== 0) begin
+            $display("FAIL exponent read back %h", value);
+            errors = errors + 1;
+        end
+        window(1'b0, 1'b0, 10'h200 + 0, 0, value);
+        if (value !== 32'hFFFFFFE0) begin
+            $display("FAIL exponent after reset reads %h", value);
+            errors = errors + 1;
+        end
+
+        // Weight (0x20000, -0x10000) at exponent 0 on slot 1 chain 2, every other weight zero:
+        // co2 = r2 - rne(w * phi1, 19), the other chains pass unchanged
+        rx_number = dut.u_rx_path.sample_number;
+        make_sample(rx_number, hand_rx);
+        phi_i = term_part(rx_number, 1, 0);
+        phi_q = term_part(rx_number, 1, 1);
+        hand_expected = hand_rx;
+        product = 64'sd131072 * phi_i + 64'sd65536 * phi_q;
+        rounded = round_even(product, 19);
+        level = $signed(hand_rx[79:64]) - rounded;
+        hand_expected[79:64] = level > 32767 ? 16'h7FFF : level < -32768 ? 16'h8000 : level[15:0];
+        product = 64'sd131072 * phi_q - 64'sd65536 * phi_i;
+        rounded = round_even(product, 19);
+        level = $signed(hand_rx[95:80]) - rounded;
+        hand_expected[95:80] = level > 32767 ? 16'h7FFF : level < -32768 ? 16'h8000 : level[15:0];
+        hand_index = strobes_seen;
+        given_sample = hand_rx;
+        use_given = 1'b1;
+        strobe(36);
+        repeat (LATENCY + 2) @(negedge clk);
+
+        // Random weights and exponents of the current bank, one sample each
+        $display("Random weights and exponents");
+        for (count = 0; count < 40; count = count + 1) begin
+            for (chain = 0; chain < 4; chain = chain + 1) begin
+                value = $random(seed) % 52;
+                value = value < 0 ? -value : value;
+                window(1'b0, 1'b1, 10'h200 + 4 * core_status[0] + chain, 19 - value, value);
+            end
+            for (slot = 0; slot < 3; slot = slot + 1) begin
+                value = $random(seed);
+                window(1'b0, 1'b1, 8 * ((value >>> 4) % 6 + 12 * core_status[0]) + (value & 7), $random(seed), value);
+            end
+            strobe(36);
+        end
+
+        // Cancellation off, then on again
+        $display("Cancellation disabled for a few samples");
+        cfg_cancel_en = 1'b0;
+        for (count = 0; count < 5; count = count + 1) strobe(36);
+        cfg_cancel_en = 1'b1;
+
+        // Candidate in the free slot 11: masked, scored
+        snap_cand_valid = 1'b1;
+        snap_cand_slot = 4'd11;
+        snap_cand_tag = 8'h5A;
+        live_mask = 12'h83F;
+        for (count = 0; count < 10; count = count + 1) strobe(36);
+
+        // Updates on: weights change, an update every INTERVAL samples
+        $display("Updates on");
+        cfg_update_en = 1'b1;
+        for (count = 0; count < INTERVAL * 30; count = count + 1) begin
+            strobe(36 + (count % 5 == 3 ? 1 : 0));
+        end
+        $display("Updates completed: %0d", update_count);
+        if (update_count < 28) begin
+            $display("FAIL too few updates");
+            errors = errors + 1;
+        end
+
+        // Bus reads while an update runs
+        $display("Bus reads during an update");
+        run_to_boundary();
+        strobe(36);
+        bus_go = 1'b1;
+        for (count = 0; count < INTERVAL; count = count + 1) strobe(36);
+        if (!bus_finished) begin
+            $display("FAIL bus reads did not finish within an interval");
+            errors = errors + 1;
+        end
+
+        // A boundary sample without a vector starts no update
+        $display("Pairing error at a boundary");
+        run_to_boundary();
+        last_update_count = update_count;
+        hit_enable = 0;
+        strobe(36);
+        hit_enable = 1;
+        for (count = 1; count < INTERVAL; count = count + 1) strobe(36);
+        strobe(36);
+        if (update_count != last_update_count + 1) begin
+            $display("FAIL update count %0d after a skipped snapshot, expected %0d", update_count, last_update_count + 1);
+            errors = errors + 1;
+        end
+        for (count = 1; count < INTERVAL; count = count + 1) strobe(36);
+        strobe(36);
+        if (update_count != last_update_count + 2) begin
+            $display("FAIL no update after the skipped interval");
+            errors = errors + 1;
+        end
+
+        // Free one slot and load another while updates run, the load at a snapshot
+        $display("Free slot 3 and load slot 7 with updates running");
+        command(2, 3, 0);
+        while (dut.u_slots.pending) strobe(36);
+        command(1, 7, 207);
+        while (dut.u_slots.pending) strobe(36);
+        live_mask = 12'h8B7;
+        for (count = 0; count < INTERVAL * 6; count = count + 1) begin
+            strobe(36);
+        end
+        window(1'b1, 1'b0, 2 * (12 * 3 + 3), 0, value);
+        if (value !== 0) begin
+            $display("FAIL P(3,3) of a free slot reads %h", value);
+            errors = errors + 1;
+        end
+
+        // Every covariance and weight mantissa through the windows, against the memories
+        $display("Reading both windows whole");
+        repeat (INTERVAL * 40) @(negedge clk);
+        window_checks = 0;
+        for (word = 0; word < 144; word = word + 1) begin
+            for (chain = 0; chain < 2; chain = chain + 1) begin
+                window(1'b1, 1'b0, 2 * word + chain, 0, value);
+                expected = 0;
+                if (slot_used[word / 12] && slot_used[word % 12]) begin
+                    expected = cov_word((word / 12 + word % 12) % 4, 3 * (word / 12) + (word % 12) / 4) >> (20 * chain);
+                    expected = {{12{expected[19]}}, expected[19:0]};
+                end
+                if (value !== expected) begin
+                    $display("FAIL covariance window entry %0d part %0d reads %h, expected %h", word, chain, value, expected);
+                    errors = errors + 1;
+                end
+                window_checks = window_checks + 1;
+            end
+        end
+        for (word = 0; word < 26; word = word + 1) begin
+            for (chain = 0; chain < 8; chain = chain + 1) begin
+                window(1'b0, 1'b0, 8 * word + chain, 0, value);
+                expected = 0;
+                if (word < 24 && slot_used[word % 12]) begin
+                    expected = dut.u_weights.u_macro.mem[word] >> (64 * (chain / 2) + 20 * (chain % 2));
+                    expected = {{12{expected[19]}}, expected[19:0]};
+                end
+                if (value !== expected) begin
+                    $display("FAIL weight window word %0d field %0d reads %h, expected %h", word, chain, value, expected);
+                    errors = errors + 1;
+                end
+                window_checks = window_checks + 1;
+            end
+        end
+        $display("Window reads checked: %0d", window_checks);
+
+        // Updates off: the running update completes, no further one
+        $display("Updates off mid-stream");
+        cfg_update_en = 1'b0;
+        for (count = 0; count < INTERVAL * 2 + 1; count = count + 1) strobe(36);
+        last_update_count = update_count;
+        for (count = 0; count < INTERVAL * 2; count = count + 1) strobe(36);
+        if (update_count != last_update_count || core_status[1]) begin
+            $display("FAIL updates continue after update_en was cleared");
+            errors = errors + 1;
+        end
+
+        // Core reset in the middle of an update
+        $display("Core reset during an update");
+        cfg_update_en = 1'b1;
+        run_to_boundary();
+        for (count = 0; count < 6; count = count + 1) strobe(36);
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (3) @(negedge clk);
+        outputs_seen = strobes_seen;
+        rst_n = 1'b1;
+        repeat (3) @(negedge clk);
+        if (slot_used !== 12'd0 || update_count !== 16'd0 || core_status[3:0] !== 4'd0) begin
+            $display("FAIL state after the core reset: slots %h updates %0d status %h", slot_used, update_count, core_status);
+            errors = errors + 1;
+        end
+        rx_number = 0;
+        live_mask = 0;
+        for (slot = 0; slot < 3; slot = slot + 1) begin
+            command(1, slot, 300 + slot);
+            while (slot_used[slot] !== 1'b1) strobe(36);
+        end
+        live_mask = 12'h807;
+        for (count = 0; count < INTERVAL * 8; count = count + 1) strobe(36);
+
+        repeat (200) @(negedge clk);
+        $display("Outputs %0d of %0d strobes, drops %0d, pairing errors %0d, updates %0d, scores %0d",
+                 outputs_seen, strobes_seen, rx_drop_count, pair_error_count, update_count, scores);
+        $display("Longest update: %0d cycles from the boundary strobe, against %0d", longest_update, INTERVAL * 36);
+        if (outputs_seen != strobes_seen) begin
+            $display("FAIL outputs missing");
+            errors = errors + 1;
+        end
+        if (longest_update == 0 || longest_update > INTERVAL * 36 - 36) begin
+            $display("FAIL update time %0d cycles", longest_update);
+            errors = errors + 1;
+        end
+        if (scores == 0) begin
+            $display("FAIL no scoring outputs");
+            errors = errors + 1;
+        end
+        if (logging) begin
+            $fclose(log_file);
+        end
+        if (errors == 0) begin
+            $display("PASS datapath unit test");
+        end else begin
+            $display("FAIL datapath unit test, %0d errors", errors);
+        end
+        $finish;
+    end
+
+    // Watchdog
+    initial begin
+        #20000000;
+        $display("FAIL watchdog");
+        $finish;
+    end
+
+endmodule
