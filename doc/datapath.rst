@@ -320,13 +320,29 @@ reseed since), with one guard bit::
 
     E_P' = clamp(E_P + bitlen(MP) - 18, -32, 31)
 
+A row t with U_t is held when its diagonal entry, as stored before the pass
+at exponent E_P, has reached delta::
+
+    p_tt.I >= 2^g,  g = clamp(D - E_P + 19, 0, 19)
+
+This is the comparison of the diagonal test below, made on the stored value.
+The clamp changes no outcome, because p_tt.I is an integer of at most
+2^19 - 1, so g = 19 never holds. The held rows are fixed for the whole pass,
+so a diagonal that the pass stores does not change them. The updater takes
+them from the diagonal entries that the u pass reads.
+
 For every i <= j with U_i and U_j::
 
     X = align(p_ij, E_P - E_P' + 20) - align(k_i * conj(u_j), E_k + E_u - E_P' + 1)
 
-If i = j and X.I >= 2^h with h = clamp(D - E_P' + 39, 0, 46), the diagonal
-has reached delta and Y = X (X.I is always below 2^45, so h = 46 never
-holds). Otherwise::
+The entry is not divided by lambda, and Y = X, in two cases:
+
+* i = j and X.I >= 2^h with h = clamp(D - E_P' + 39, 0, 46), so the
+  diagonal has reached delta (X.I is always below 2^45, so h = 46 never
+  holds)
+* i != j and row i or row j is held
+
+Otherwise::
 
     Y1 = X + asr(X, m)
     Y  = Y1 + asr(Y1, 2m)
@@ -335,6 +351,11 @@ which is X / lambda to within 2^-4m. Then p'_ij = store(Y), with
 p'_ii.Q = 0 on the diagonal, and the mirror p'_ji = (p'_ij.I,
 sat20(-p'_ij.Q)) is written too. MP becomes the maximum of mag(p'_ij) over the
 pass and E_P becomes E_P' at the end of the pass.
+
+The held rows matter when several terms lose their excitation together, as
+every term that uses a muted chain does. Without them the entry between two
+such slots grows by 1/lambda every update until P is no longer positive
+definite.
 
 Weight pass
 ~~~~~~~~~~~

@@ -234,8 +234,11 @@ Each test was seen to fail on a modified copy of the model, run with ``PIMC_MODE
    * - covariance pass over all 144 entries, each rounded on its own, no mirror and no real diagonal
      - ``test_r8_symmetry`` fails after the third update, entry (0, 4) against (4, 0), and both R9 tests
        fail with the residual 32.5 dB above the received power
+   * - no held rows, so every off-diagonal entry is divided by lambda
+     - ``test_r9_muted_chain`` fails: E_P reaches 31 and the residual is 32.5 dB above the received power
+       after the restore
 
-``test_r9_muted_chain`` fails on the model as specified (see Findings). The current results are:
+The current results are:
 
 .. list-table::
    :header-rows: 1
@@ -246,16 +249,16 @@ Each test was seen to fail on a modified copy of the model, run with ``PIMC_MODE
      - figures
    * - ``test_r5_convergence``
      - pass
-     - -27.8 dB after 30 updates, -44.6 dB after 110
+     - -27.9 dB after 30 updates, -44.7 dB after 110
    * - ``test_r8_symmetry``
      - pass
      - 5,000 updates checked, residual -57.7 dB at the end, E_P = 7
    * - ``test_r9_muted_chain``
-     - fail
-     - -41.4 dB before the silence, -56.8 dB during it, +32.5 dB after the restore, E_P reaches 31
+     - pass
+     - -41.4 dB before the silence, -57.0 dB during it, -56.9 dB after the restore, E_P at most 12
    * - ``test_r9_muted_chain_one_term``
      - pass
-     - -41.6 dB before, -57.0 dB during, -56.9 dB after the restore, E_P at most 12
+     - -41.6 dB before, -57.0 dB during, -57.0 dB after the restore, E_P at most 12
    * - all others
      - pass
      -
@@ -285,10 +288,10 @@ received power over the same samples, is:
      - 15
      - 17
    * - last 240 samples
-     - -53.8 dB
+     - -54.0 dB
      - -56.4 dB
 
-From the reset value delta = 2^10, ``test_r5_convergence`` reaches -27.8 dB after 30 updates and -44.6 dB after
+From the reset value delta = 2^10, ``test_r5_convergence`` reaches -27.9 dB after 30 updates and -44.7 dB after
 110. The floor of about -58 dB is set by the noise.
 
 Open points
@@ -318,17 +321,20 @@ point that the RTL and the documents should confirm.
 Findings
 --------
 
-The R9 rule of the specification does not hold when a muted chain leaves two or more terms unexcited,
-which is the usual case (every term that uses the chain loses its excitation). The covariance pass keeps a
-diagonal entry at delta from growing, but still divides every other entry by lambda. The entry between two
-unexcited slots, (2, 4) in ``test_r9_muted_chain``, is then multiplied by 1/lambda on every update. Once it
-exceeds delta, P is no longer positive definite: after about 500 updates of silence at m = 6, E_P climbs
-from 12 to 31 and saturates, and the weights do not recover when the chain comes back. With one unexcited
-term the rule works (``test_r9_muted_chain_one_term``). In a copy of the model, the rule below makes
-``test_r9_muted_chain`` pass (E_P at most 12, -56.9 dB after the restore) and leaves R5 and R8 passing:
+A muted chain usually leaves two or more terms unexcited, because every term that uses the chain loses
+its excitation. A rule that only keeps a diagonal entry at delta from growing does not hold then. The entry
+between two unexcited slots, (2, 4) in ``test_r9_muted_chain``, is still multiplied by 1/lambda on every
+update, and once it exceeds delta P is no longer positive definite. After about 500 updates of silence at
+m = 6, E_P climbs from 12 to 31 and saturates, and the weights do not recover when the chain comes back
+(the residual ends 32.5 dB above the received power). The specification now holds the rows whose stored
+diagonal has reached delta, and leaves every off-diagonal entry of a held row undivided (``datapath.rst``,
+Covariance pass). With that rule ``test_r9_muted_chain`` passes: E_P stays at or below 12 and the
+residual is 56.9 dB down at the end of the 400 updates after the restore. With one unexcited term the diagonal rule alone
+was enough (``test_r9_muted_chain_one_term``).
 
-    An entry (i, j) with i != j is not divided by lambda when the diagonal entry of row i or of row j,
-    as stored before the pass, is at or above delta (p_ii.I >= 2^(D - E_P + 19)).
+A reseeded row is normally held in the first update after its load, because its diagonal is then delta,
+so its off-diagonal entries are stored without the division in that update. The rule changed the
+expected data of 10 of the 15 cases, which were generated again.
 
 The ``muted`` case silences chain 3 for only about 60 updates, which is too short to show the growth, so it
 checks the bit-exact behaviour and not this fault.

@@ -116,6 +116,12 @@ def delta_threshold_bits(delta_exp, exponent_new):
     return clamp(delta_exp - exponent_new + 39, 0, 46)
 
 
+def held_rows(p, exponent_p, used, delta_exp):
+    """Return the rows whose stored diagonal has reached delta: p_tt.I >= 2^clamp(D - E_P + 19, 0, 19)."""
+    threshold = 1 << clamp(delta_exp - exponent_p + 19, 0, 19)
+    return [bool(used[t]) and p[t][t][0] >= threshold for t in range(SLOTS)]
+
+
 def pass_p(p, exponent_p, mp, k, exponent_k, u, exponent_u, used, m, delta_exp, flags):
     """Return (new P, E_P', MP') for P' = (P - k u^H) / lambda on the used upper triangle, mirrored.
 
@@ -125,6 +131,7 @@ def pass_p(p, exponent_p, mp, k, exponent_k, u, exponent_u, used, m, delta_exp, 
     shift_p = exponent_p - exponent_new + 20
     shift_ku = exponent_k + exponent_u - exponent_new + 1
     threshold = 1 << delta_threshold_bits(delta_exp, exponent_new)
+    held = held_rows(p, exponent_p, used, delta_exp)
     new = [row[:] for row in p]
     largest = 0
     for j in range(SLOTS):
@@ -136,6 +143,8 @@ def pass_p(p, exponent_p, mp, k, exponent_k, u, exponent_u, used, m, delta_exp, 
             product = align(ku, shift_ku, flags)
             x = (old[0] - product[0], old[1] - product[1])
             if i == j and x[0] >= threshold:
+                y = x
+            elif i != j and (held[i] or held[j]):
                 y = x
             else:
                 y1 = (x[0] + (x[0] >> m), x[1] + (x[1] >> m))

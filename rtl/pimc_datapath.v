@@ -250,6 +250,7 @@ module pimc_datapath #(
     wire [LANES*4-1:0]  store_in_index_b;
     wire [LANES*88-1:0] store_in_prod;
     wire [LANES*40-1:0] store_in_old;
+    wire [LANES-1:0]    store_in_held;
     wire [7:0]          shift_k;
     wire [7:0]          shift_u;
     wire [7:0]          shift_old_p;
@@ -302,6 +303,7 @@ module pimc_datapath #(
                 .in_prod_q     (store_in_prod[88*lane+44+:44]),
                 .in_old_i      (store_in_old[40*lane+:20]),
                 .in_old_q      (store_in_old[40*lane+20+:20]),
+                .in_held       (store_in_held[lane]),
                 .shift_k       (shift_k),
                 .shift_u       (shift_u),
                 .shift_old_p   (shift_old_p),
@@ -483,6 +485,7 @@ module pimc_datapath #(
         .store_in_index_b (store_in_index_b),
         .store_in_prod    (store_in_prod),
         .store_in_old     (store_in_old),
+        .store_in_held    (store_in_held),
         .shift_k          (shift_k),
         .shift_u          (shift_u),
         .shift_old_p      (shift_old_p),

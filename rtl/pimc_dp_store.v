@@ -11,6 +11,7 @@ module pimc_dp_store (
     input  wire [43:0] in_prod_q,
     input  wire [19:0] in_old_i,
     input  wire [19:0] in_old_q,
+    input  wire        in_held,
     input  wire [7:0]  shift_k,
     input  wire [7:0]  shift_u,
     input  wire [7:0]  shift_old_p,
@@ -125,7 +126,7 @@ module pimc_dp_store (
         s0_prod_i <= in_prod_i;
         s0_prod_q <= in_prod_q;
         s0_subtract <= in_kind == KIND_P;
-        s0_divide <= in_kind == KIND_P;
+        s0_divide <= in_kind == KIND_P && !in_held;
         s0_diagonal <= in_kind == KIND_P && in_index_a == in_index_b;
         s0_delta_bit <= delta_bit;
         s0_extra <= lambda_extra;

@@ -49,6 +49,7 @@ module pimc_rls #(
     output reg  [LANES*4-1:0]         store_in_index_b,
     output reg  [LANES*88-1:0]        store_in_prod,
     output reg  [LANES*40-1:0]        store_in_old,
+    output reg  [LANES-1:0]           store_in_held,
     output reg  [7:0]                 shift_k,
     output reg  [7:0]                 shift_u,
     output reg  [7:0]                 shift_old_p,
@@ -811,6 +812,50 @@ module pimc_rls #(
         end
     end
 
+    // Held rows of the P pass. Each flag is taken as the u pass reads the
+    // stored diagonal, so a diagonal that the P pass writes cannot change it.
+    reg [8:0]  held_shift;
+    reg [18:0] held_mask;
+    reg [11:0] held_rows;
+    reg [11:0] diagonal_seen;
+    integer    held_lane;
+    integer    held_row;
+    integer    held_index;
+    integer    held_position;
+
+    wire [15:0] held_wide = {4'd0, held_rows};
+
+    // Mark the mantissa bits at or above bit D - E_P + 19
+    always @(posedge clk) begin
+        held_shift <= wide(delta_exp) - wide(exp_p) + 9'd19;
+        for (held_position = 0; held_position < 19; held_position = held_position + 1) begin
+            held_mask[held_position] <= $signed(held_shift) <= $signed(held_position[8:0]);
+        end
+    end
+
+    // Find the diagonal entries among the lane operands
+    always @(*) begin
+        diagonal_seen = 12'd0;
+        for (held_lane = 0; held_lane < LANES; held_lane = held_lane + 1) begin
+            for (held_row = 0; held_row < 12; held_row = held_row + 1) begin
+                if (stage_valid[1][held_lane] && stage_kind[1] == KIND_U
+                    && stage_a[1][4*held_lane+:4] == held_row[3:0] && stage_b[1][4*held_lane+:4] == held_row[3:0]) begin
+                    diagonal_seen[held_row] = 1'b1;
+                end
+            end
+        end
+    end
+
+    // Compare each diagonal as it arrives, (t, t) from macro 2t mod 4
+    always @(posedge clk) begin
+        for (held_index = 0; held_index < 12; held_index = held_index + 1) begin
+            if (diagonal_seen[held_index]) begin
+                held_rows[held_index] <= update_used[held_index] && !cov_data[40*((2*held_index)%4)+19]
+                                         && |(cov_data[40*((2*held_index)%4)+:19] & held_mask);
+            end
+        end
+    end
+
     // Store unit inputs: lane results, or u sums to be rounded
     reg [3:0]  inject_group;
     reg [3:0]  inject_row;
@@ -830,6 +875,7 @@ module pimc_rls #(
                     end
                 end
                 store_in_old[40*lane+:40] = 40'd0;
+                store_in_held[lane] = 1'b0;
             end else begin
                 store_in_valid[lane] = res_valid[lane] && (result_kind[lane] == KIND_K || result_kind[lane] == KIND_P || result_kind[lane] == KIND_W);
                 store_in_kind[3*lane+:3] = result_kind[lane];
@@ -837,6 +883,8 @@ module pimc_rls #(
                 store_in_index_b[4*lane+:4] = result_b[lane];
                 store_in_prod[88*lane+:88] = {result_q[lane], result_i[lane]};
                 store_in_old[40*lane+:40] = result_old[lane];
+                store_in_held[lane] = result_kind[lane] == KIND_P && result_a[lane] != result_b[lane]
+                                      && (held_wide[result_a[lane]] || held_wide[result_b[lane]]);
             end
         end
     end

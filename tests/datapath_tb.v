@@ -8,6 +8,7 @@ module datapath_tb #(
 
     localparam integer LATENCY = LANES == 2 ? 34 : 27;
     localparam integer INTERVAL = LANES == 2 ? 24 : 16;
+    localparam integer SILENT_UPDATES = 400;
 
     reg          clk = 1'b0;
     reg          rst_n = 1'b0;
@@ -139,8 +140,10 @@ module datapath_tb #(
         end
     endfunction
 
-    // Basis generator stand-in
+    // Basis generator stand-in. A slot in silent_mask gets a zero term, as
+    // every term of a muted transmit chain does.
     integer live_mask = 0;
+    integer silent_mask = 0;
     integer hit_enable = 1;
     integer slot_index;
 
@@ -149,8 +152,12 @@ module datapath_tb #(
             snap_hit <= hit_enable != 0;
             snap_live <= live_mask[11:0];
             for (slot_index = 0; slot_index < 12; slot_index = slot_index + 1) begin
-                snap_terms[32*slot_index+:16] <= term_part(snap_num, slot_index, 0);
-                snap_terms[32*slot_index+16+:16] <= term_part(snap_num, slot_index, 1);
+                if ((silent_mask >> slot_index) & 1) begin
+                    snap_terms[32*slot_index+:32] <= 32'd0;
+                end else begin
+                    snap_terms[32*slot_index+:16] <= term_part(snap_num, slot_index, 0);
+                    snap_terms[32*slot_index+16+:16] <= term_part(snap_num, slot_index, 1);
+                end
             end
         end
     end
@@ -173,7 +180,7 @@ module datapath_tb #(
                 acc_i = 0;
                 acc_q = 0;
                 for (slot = 0; slot < 12; slot = slot + 1) begin
-                    if (slot_used[slot] || (live_mask >> slot) & 1) begin
+                    if ((slot_used[slot] || (live_mask >> slot) & 1) && !((silent_mask >> slot) & 1)) begin
                         t_i = term_part(number, slot, 0);
                         t_q = term_part(number, slot, 1);
                         acc_i = acc_i + true_i[chain][slot] * t_i - true_q[chain][slot] * t_q;
@@ -365,6 +372,13 @@ module datapath_tb #(
     integer value;
     integer count;
     integer last_update_count;
+    integer update_index;
+    integer sample_index;
+    integer highest_exp_p;
+    integer held_before;
+    real    level_before;
+    real    level_after;
+    real    level_cross;
     reg [127:0] hand_rx;
     reg [127:0] hand_expected;
     reg signed [15:0] phi_i;
@@ -431,6 +445,105 @@ module datapath_tb #(
                 2: cov_word = dut.g_cov[2].u_cov.u_macro.mem[word_number];
                 default: cov_word = dut.g_cov[3].u_cov.u_macro.mem[word_number];
             endcase
+        end
+    endfunction
+
+    // Recompute the held rows from the stored diagonals as each u pass starts
+    reg [15:0] held_expected = 16'd0;
+    reg [63:0] diagonal_word;
+    integer    held_checks = 0;
+    integer    held_entries = 0;
+    integer    held_failures = 0;
+    integer    held_bit;
+    integer    diagonal_row;
+
+    always @(posedge clk) begin
+        if (rst_n && phase_before == dut.u_rls.SEED_WAIT && dut.u_rls.phase == dut.u_rls.U_PASS) begin
+            held_bit = $signed(dut.u_rls.delta_exp) - $signed(dut.u_rls.exp_p) + 19;
+            held_bit = held_bit < 0 ? 0 : held_bit > 19 ? 19 : held_bit;
+            for (diagonal_row = 0; diagonal_row < 12; diagonal_row = diagonal_row + 1) begin
+                diagonal_word = cov_word((2 * diagonal_row) % 4, 3 * diagonal_row + diagonal_row / 4);
+                held_expected[diagonal_row] = dut.u_rls.update_used[diagonal_row] && !diagonal_word[19]
+                                              && {45'd0, diagonal_word[18:0]} >= (64'd1 << held_bit);
+            end
+        end
+    end
+
+    // Check the division of every off-diagonal P store against the held rows
+    genvar check_lane;
+    generate
+        for (check_lane = 0; check_lane < LANES; check_lane = check_lane + 1) begin : g_held_check
+            reg [3:0] row_a;
+            reg [3:0] row_b;
+            reg       divide_expected;
+
+            always @(posedge clk) begin
+                row_a = dut.g_lane[check_lane].u_store.s0_index_a;
+                row_b = dut.g_lane[check_lane].u_store.s0_index_b;
+                if (rst_n && dut.g_lane[check_lane].u_store.s0_valid
+                    && dut.g_lane[check_lane].u_store.s0_kind == 3'd4 && row_a != row_b) begin
+                    divide_expected = !(held_expected[row_a] || held_expected[row_b]);
+                    held_checks = held_checks + 1;
+                    if (!divide_expected) begin
+                        held_entries = held_entries + 1;
+                    end
+                    if (dut.g_lane[check_lane].u_store.s0_divide !== divide_expected) begin
+                        if (held_failures < 10) begin
+                            $display("FAIL P(%0d,%0d) divided %b, expected %b (held rows %h)", row_a, row_b,
+                                     dut.g_lane[check_lane].u_store.s0_divide, divide_expected, held_expected[11:0]);
+                        end
+                        held_failures = held_failures + 1;
+                        errors = errors + 1;
+                    end
+                end
+            end
+        end
+    endgenerate
+
+    // Sum the power of the received samples and of the outputs while measuring
+    reg  measuring = 1'b0;
+    real received_power = 0.0;
+    real residual_power = 0.0;
+    integer part_index;
+
+    always @(posedge clk) begin
+        if (rst_n && co_valid && measuring) begin
+            for (part_index = 0; part_index < 8; part_index = part_index + 1) begin
+                received_power = received_power + $itor($signed(dut.u_rx_path.held[16*part_index+:16])) ** 2;
+                residual_power = residual_power + $itor($signed(co_sample[16*part_index+:16])) ** 2;
+            end
+        end
+    end
+
+    // Measure the residual over the next samples, in dB relative to the received power
+    task automatic measure(input integer samples, output real level);
+        begin
+            received_power = 0.0;
+            residual_power = 0.0;
+            measuring = 1'b1;
+            for (count = 0; count < samples; count = count + 1) strobe(36);
+            repeat (LATENCY + 2) @(negedge clk);
+            measuring = 1'b0;
+            level = 10.0 * $log10(residual_power / received_power);
+        end
+    endtask
+
+    // Give the larger part of P(i, j) as a fraction of delta
+    function real covariance_level;
+        input integer row;
+        input integer column;
+        reg   [63:0]  entry_word;
+        integer       part_i;
+        integer       part_q;
+        integer       largest;
+        begin
+            entry_word = cov_word((row + column) % 4, 3 * row + column / 4);
+            part_i = $signed(entry_word[19:0]);
+            part_q = $signed(entry_word[39:20]);
+            part_i = part_i < 0 ? -part_i : part_i;
+            part_q = part_q < 0 ? -part_q : part_q;
+            largest = part_i > part_q ? part_i : part_q;
+            covariance_level = $itor(largest) * 2.0 ** ($signed(dut.u_rls.exp_p) - 19 - $signed(cfg_delta_exp));
         end
     endfunction
 
@@ -715,10 +828,69 @@ module datapath_tb #(
         live_mask = 12'h807;
         for (count = 0; count < INTERVAL * 8; count = count + 1) strobe(36);
 
+        // Silence two slots for many updates, after a core reset and with a small delta so
+        // that their diagonals reach it. Their rows are held, the entry between them stops
+        // growing and P stays positive definite, so cancellation recovers when they return.
+        $display("Slots 4 and 5 silent for %0d updates", SILENT_UPDATES);
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (3) @(negedge clk);
+        outputs_seen = strobes_seen;
+        rst_n = 1'b1;
+        repeat (3) @(negedge clk);
+        cfg_delta_exp = 6'd1;
+        snap_cand_valid = 1'b0;
+        live_mask = 0;
+        for (slot = 0; slot < 6; slot = slot + 1) begin
+            command(1, slot, 400 + slot);
+            while (slot_used[slot] !== 1'b1) strobe(36);
+        end
+        live_mask = 12'h03F;
+        for (count = 0; count < INTERVAL * 72; count = count + 1) strobe(36);
+        measure(INTERVAL * 4, level_before);
+        $display("Residual %.1f dB before the silence, E_P %0d", level_before, $signed(dut.u_rls.exp_p));
+        silent_mask = 12'h030;
+        highest_exp_p = -32;
+        held_before = held_entries;
+        for (update_index = 0; update_index < SILENT_UPDATES; update_index = update_index + 1) begin
+            for (sample_index = 0; sample_index < INTERVAL; sample_index = sample_index + 1) strobe(36);
+            if ($signed(dut.u_rls.exp_p) > highest_exp_p) highest_exp_p = $signed(dut.u_rls.exp_p);
+            if (update_index % 50 == 49) begin
+                $display("  %0d silent updates: E_P %0d, P(4,4) %.3f, P(5,5) %.3f, P(4,5) %.3f of delta",
+                         update_index + 1, $signed(dut.u_rls.exp_p), covariance_level(4, 4),
+                         covariance_level(5, 5), covariance_level(4, 5));
+            end
+        end
+        level_cross = covariance_level(4, 5);
+        $display("Highest E_P %0d (reseed exponent %0d), P(4,5) %.3f of delta, %0d held entries stored",
+                 highest_exp_p, $signed(cfg_delta_exp) + 2, level_cross, held_entries - held_before);
+        if (highest_exp_p > $signed(cfg_delta_exp) + 2) begin
+            $display("FAIL E_P rose to %0d during the silence", highest_exp_p);
+            errors = errors + 1;
+        end
+        if (level_cross > 1.0) begin
+            $display("FAIL entry (4, 5) grew past delta");
+            errors = errors + 1;
+        end
+        if (held_entries == held_before) begin
+            $display("FAIL no held entry was stored during the silence");
+            errors = errors + 1;
+        end
+        silent_mask = 0;
+        for (count = 0; count < INTERVAL * 72; count = count + 1) strobe(36);
+        measure(INTERVAL * 4, level_after);
+        $display("Residual %.1f dB after the restore", level_after);
+        if (level_after > -30.0) begin
+            $display("FAIL residual after the restore");
+            errors = errors + 1;
+        end
+
         repeat (200) @(negedge clk);
         $display("Outputs %0d of %0d strobes, drops %0d, pairing errors %0d, updates %0d, scores %0d",
                  outputs_seen, strobes_seen, rx_drop_count, pair_error_count, update_count, scores);
         $display("Longest update: %0d cycles from the boundary strobe, against %0d", longest_update, INTERVAL * 36);
+        $display("Off-diagonal P stores checked against the held rows: %0d, %0d of them held, %0d wrong",
+                 held_checks, held_entries, held_failures);
         if (outputs_seen != strobes_seen) begin
             $display("FAIL outputs missing");
             errors = errors + 1;
