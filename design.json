@@ -60,7 +60,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=registers",
+      "+test=interrupts",
+      "+test=core_reset",
+      "+test=bus_reset",
+      "+test=workload",
+      "+test=pairing",
+      "+test=terms",
+      "+test=commands",
+      "+test=converge",
+      "+test=long_run",
+      "+test=muted"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,0 +1,323 @@
+Verification
+============
+
+The top-level testbench ``tb/pimc_tb.sv`` (module ``pimc_tb``) holds one
+instance of ``pimc``, named ``dut``, with its default parameters. It reaches
+the design only through its ports. It plays the test cases that the reference
+model generates (``doc/model.rst``, ``tests/cases``) and stimulus of its own,
+and it checks every cancelled output, every bus read and the protocol at the
+ports against the specification. Every run prints a line for each phase and
+ends with ``BENCH PASS`` when no check has failed.
+
+Clocks and resets
+-----------------
+
+``clk`` has the period given by ``+period_ns`` (888.889 ps when it is not
+given). ``aclk`` has twice that period, and its rising edges fall on every
+second ``clk`` rising edge. The bench sets both clocks in one step, so no
+flop of one domain sees a new value of the other domain in the same edge.
+``scan_en``, ``scan_mode`` and ``scan_in`` stay at 0.
+
+A run starts with ``rst_n`` and ``aresetn`` asserted for 20 ``clk`` cycles.
+Both are released together at a ``clk`` falling edge, so that cycle 0 of a
+test case is the next ``clk`` rising edge, which is also an ``aclk`` rising
+edge. A run that plays several cases releases both resets again for each one.
+The reset runs below also assert one reset alone in the middle of traffic.
+
+Stimulus
+--------
+
+A test case is five files, of which the bench reads the four ``.hex`` files
+with ``$readmemh`` and counts the records up to each end mark. The transmit
+and receive records are played at their cycles, with the sample on the bus
+in that cycle only. Between strobes the sample buses carry changing data,
+which the design must ignore. Bus records are played one at a time on
+``aclk``, from the first ``aclk`` edge at or after their cycle, and a read
+record is compared with its expected data under its mask. The ``workload``
+run holds the sample buses at their last sample between strobes instead, so
+that its activity, which sign-off uses for power, is that of a real front
+end.
+
+The bench also makes streams of its own with random samples. In most of them
+each receive strobe comes 60 or 61 cycles after the transmit strobe of the
+same number, and the gaps are 36 or 37 cycles, so every received sample finds
+its term vector and the strobes fall on both phases of ``aclk``. The random
+generator is the bench's own, so every simulator plays the same stimulus.
+
+The AXI4-Lite master presents a write's address and data together, the
+address first or the data first, in turn, and can hold back ``s_axi_bready``
+or ``s_axi_rready``. It drives the bus at ``clk`` falling edges and judges
+each handshake from the levels that the design saw at the last ``aclk``
+rising edge, so it never races the design's own updates.
+
+Checks in every run
+-------------------
+
+The bench keeps its own account of the sample interfaces from the strobes that
+it sees at the pins and the configuration that it has written. It applies the
+acceptance rule (36 cycles from the previous accepted strobe, the first one
+after a core reset always accepted, nothing accepted before ``clk`` edge
+E + 2) and numbers the accepted strobes. Received sample q finds the vector
+of transmit sample n = q - ``PAIRING.offset`` when n is not negative, the
+strobe of n came at least 50 cycles before the receive strobe, and the strobe
+of n + 3 did not come before it. The bench also follows the update
+boundaries, so it knows the counts of drops, pairing errors and updates that
+the counters must show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Rule
+   * - outputs
+     - Every accepted receive strobe gives exactly one ``co_valid``, in order,
+       34 cycles after the strobe. A dropped strobe gives none, and no
+       ``co_valid`` comes while the core is in reset.
+   * - output data
+     - With a case, ``co_sample`` equals the case's record bit for bit. With
+       the bench's own stimulus, no slot contributes to the output (no slot
+       is loaded, cancellation is off, or the loaded slot's weights are zero),
+       so ``co_sample`` equals the received sample bit for bit.
+   * - read data
+     - A case read is compared under its mask. The bench's own reads are
+       compared with the values that the specification gives.
+   * - counters
+     - After each case, and after each part of the bench's own stimulus,
+       ``TX_DROPS``, ``RX_DROPS``, ``PAIR_ERRORS`` and ``UPDATES`` equal the
+       bench's account.
+   * - responses
+     - ``s_axi_bvalid`` and ``s_axi_rvalid`` stay high, with the same response
+       and data, until they are taken. No write response comes before both its
+       address and data were taken, and no read data before its address.
+   * - one transfer at a time
+     - ``s_axi_awready`` and ``s_axi_wready`` are low from the handshake of
+       their channel until the write response is taken, and
+       ``s_axi_arready`` from the read address handshake until the read data
+       are taken.
+   * - bus reset
+     - From the second ``aclk`` edge of a bus reset, every ready, both
+       response valids and ``irq`` are low, and the readies stay low up to
+       ``aclk`` edge F + 2.
+   * - core reset
+     - From the fourth ``clk`` edge of a core reset up to the first ``aclk``
+       edge at or after ``clk`` edge E + 3, every ready is low.
+   * - interrupt
+     - ``irq`` is low while the bench has every enable cleared.
+   * - unknown levels
+     - No bus control output, ``irq`` or ``co_valid`` is unknown once the
+       resets have acted (this matters in the four-state simulator).
+   * - watchdog
+     - A run ends as failed after 400,000 ``clk`` cycles, and a handshake or
+       response that takes more than 4,096 ``aclk`` cycles fails the run.
+
+Runs
+----
+
+Each run is chosen with ``+test=NAME``. The last column names the findings of
+``design_review.rst`` that the run covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 62 25
+
+   * - Run
+     - What it plays and checks
+     - Findings
+   * - ``workload``
+     - Case ``workload``: both directions strobe every 36 cycles, with updates,
+       selection and three loads. The bench reads ``UPDATES`` between case
+       operations and prints the figures below.
+     - throughput, latency and update interval
+   * - ``registers``
+     - Reset value of every register and of sample words of every window.
+       Field clamps, byte strobes, read-only and write-only registers, the
+       SLVERR decode of unmapped addresses, partial window writes and command
+       writes, response latencies (1 or 3 ``aclk`` edges), every write order
+       with response delays of 0 to 3, a write and a read presented together,
+       and a load written before any sweep and refused at received sample 0.
+       Streams with dropped strobes (a strobe 36 cycles after an accepted one,
+       which is accepted, and valids held high for four cycles, which make
+       three drops) and pairing errors, with the counters, ``CORE_STATUS`` and
+       ``IRQ_STATUS`` compared with the bench's account.
+     - R14
+   * - ``interrupts``
+     - Each event (transmit and receive drop, pairing error, update done,
+       command done and refused) is made to fall on both ``aclk`` phases with
+       only its own enable set. Its status bit and ``irq`` must rise at the
+       edge that ``interface.rst`` gives (the first ``aclk`` edge at or after
+       two ``clk`` edges past the event cycle), and fall when the bit is
+       cleared. A load must give one ``cmd_done`` and no ``cmd_refused``.
+       Two slots then hold the same term (operands a and b swapped), with
+       weights at the two ends of the range and every weight exponent at 19,
+       so the next update must clip a store and raise ``saturated``. A
+       completed sweep must raise ``sweep_done``. Then case ``one_command``.
+     - R6
+   * - ``core_reset``
+     - Twice, at both ``aclk`` alignments: a slot is loaded and weight words
+       of a free slot are written, then ``rst_n`` alone is asserted just after
+       a read of ``UPDATES`` (the first time) or a write of ``PAIRING`` (the
+       second time) was accepted. The request must be answered SLVERR, a read
+       with data 0, strobes offered during the reset must not count, and a
+       read presented in the first cycle after the release must be accepted at
+       the first ``aclk`` edge after the one at or after ``clk`` edge E + 3 and
+       return the reset value of ``CONTROL``. Strobes at edges E and E + 1
+       are ignored and the one at E + 2 is accepted. The configuration, the
+       slot table and the exponents are back at their reset values, while
+       ``IRQ_ENABLE``, ``IRQ_STATUS`` and ``irq`` are kept. A load before any
+       sweep is refused. After a sweep, a load of the slot with the stale
+       words, with every weight exponent at 19, must read back zero weights in
+       both banks while the slot's term is not zero, and the outputs must
+       still equal the received samples. Then case ``load_after_reset``.
+     - R3, R14
+   * - ``bus_reset``
+     - Twice: ``aresetn`` alone is asserted just after a covariance read or a
+       ``PAIRING`` write was accepted, while samples flow and an enabled
+       status bit holds ``irq`` high. The outputs keep their data and latency,
+       a strobe dropped during the reset counts in ``TX_DROPS`` but is not
+       recorded in ``IRQ_STATUS``, and a read presented in the first cycle
+       after the release is accepted at ``aclk`` edge F + 3. ``IRQ_STATUS``,
+       ``IRQ_ENABLE`` and ``irq`` are cleared, the configuration is kept, and
+       a load straight after the reset zeroes the stale weights.
+     - R3
+   * - ``pairing``
+     - Case ``pairing``: 36/37-cycle strobes with independent phases, pairing
+       offset 2, dropped strobes in both directions, and the transmit strobes
+       stopped before the receive strobes.
+     - R2
+   * - ``terms``
+     - Cases ``one_chain`` (strobes 36 apart, twelve terms that read all three
+       operands from one chain) and ``ages`` (ages 126 and 127 in use, 128
+       never scored or loaded).
+     - R1, R10
+   * - ``commands``
+     - Cases ``commands`` (load and free written at phases 1 to 23 of the
+       update interval) and ``restarts`` (window and dictionary writes during
+       a sweep, a load straight after reset).
+     - R4, R14
+   * - ``converge``
+     - Cases ``converge`` and ``exponent_step``. Over outputs 1,360 to 1,599
+       of ``converge``, the power of the outputs must be at least 40 dB below
+       that of the received samples.
+     - R5, R7, R13
+   * - ``long_run``
+     - Case ``long_run``, twelve slots for 113 updates at m = 6. The bench
+       also checks the covariance read at the end: entry (j, i) is the
+       conjugate of (i, j) and every diagonal entry has a zero imaginary part.
+     - R8
+   * - ``muted``
+     - Case ``muted``, transmit chain 3 silent for about 60 updates, and a
+       duplicate load refused. Over outputs 2,180 to 2,299, after the chain
+       is restored, the output power must be at least 20 dB below the input.
+     - R9
+
+Figures
+-------
+
+The ``workload`` run prints three figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Figure
+     - Measured as
+   * - ``sample_interval_cycles``
+     - the smallest interval between accepted strobes of either direction,
+       printed only when every output of the case came and matched
+   * - ``latency_cycles``
+     - the largest distance from a receive strobe to its ``co_valid``
+   * - ``update_interval_samples``
+     - the largest number of accepted received samples between two changes
+       of ``UPDATES``, which the bench reads between the case's operations
+
+Building and running
+--------------------
+
+Build from the top of the repository with the RTL, the macro and clock gate
+models and the bench::
+
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 8 \
+        --top-module pimc_tb rtl/*.v models/*.v tb/pimc_tb.sv \
+        --Mdir build/bench/rtl -o sim
+
+Run it from the top of the repository, because the case files are found by
+their paths from there::
+
+    build/bench/rtl/sim +test=workload +period_ns=0.888889
+
+The four-state simulator runs the same file list and plusargs. Its command
+is given with the other tool commands in ``tools/``.
+
+Results
+-------
+
+On the RTL of this repository, with two lanes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Run
+     - Result
+     - Note
+   * - ``workload``
+     - pass
+     - interval 36 cycles, latency 34 cycles, update interval 24 samples
+   * - ``registers``
+     - pass
+     -
+   * - ``interrupts``
+     - fail
+     - the status bits of ``cmd_done`` and ``cmd_refused`` are set as if
+       the event came in cycle P + 2 of the command point, not P + 1, and that
+       of a pairing error as if it came in cycle P + 3, not P + 2
+   * - ``core_reset``
+     - pass
+     -
+   * - ``bus_reset``
+     - pass
+     -
+   * - ``pairing``
+     - pass
+     -
+   * - ``terms``
+     - pass
+     -
+   * - ``commands``
+     - pass
+     -
+   * - ``converge``
+     - pass
+     - residual -54.0 dB
+   * - ``long_run``
+     - pass
+     -
+   * - ``muted``
+     - pass
+     - residual -30.2 dB after the chain is restored
+
+The eleven runs take about 7 s together in Verilator, and about 15 s in the
+four-state simulator, which compiles the design for each run.
+
+What is not covered
+-------------------
+
+* ``LANES`` = 3. The bench cannot override the parameter, and its latency
+  and update interval are those of two lanes. The cases ``converge_lanes3``
+  and ``long_run_lanes3`` are not played.
+* The phase of ``sweep_done`` and ``saturated``. The run checks that each
+  raises ``irq``, but cannot place the event on a chosen ``aclk`` phase. No
+  case makes an update store saturate, so the outputs after a saturated
+  store are not compared with the model.
+* Long runs at the RTL level. ``long_run`` covers 113 updates and ``muted``
+  about 60 silent updates. The runs of 5,000 and 2,000 updates of findings
+  R8 and R9 are model tests only.
+* Outcomes that the specification leaves free: a bus write to a weight or
+  exponent word during an update, and whether a write cut by a reset changed
+  a memory word. The bench only checks that the design goes on correctly.
+* ``co_sample`` between ``co_valid`` pulses and ``s_axi_rdata`` while
+  ``s_axi_rvalid`` is low, whose values the specification does not give.
+* The wait of a window access for a free memory cycle is checked only for
+  completion within the watchdog, not for its length.
+* Scan mode and the scan chains, which have their own simulation.
