@@ -930,6 +930,19 @@ module pimc_rls #(
         end
     endfunction
 
+    function [4:0] length16;
+        input [15:0] value;
+        integer      bit_index;
+        begin
+            length16 = 5'd0;
+            for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1) begin
+                if (value[bit_index]) begin
+                    length16 = bit_index[4:0] + 5'd1;
+                end
+            end
+        end
+    endfunction
+
     // Reseed delta mantissa
     reg        seed_waiting;
     reg [8:0]  seed_shift;
@@ -1234,12 +1247,12 @@ module pimc_rls #(
     reg [5:0]  exp_w_choice [0:3];
     reg [8:0]  candidate_old [0:3];
     reg [8:0]  candidate_new [0:3];
-    reg [15:0] error_max;
+    reg [15:0] error_max [0:3];
 
     always @(*) begin
         for (chain = 0; chain < 4; chain = chain + 1) begin
-            error_max = magnitude16(error[32*chain+:16]) | magnitude16(error[32*chain+16+:16]);
-            length_e_next[chain] = length44({28'd0, error_max});
+            error_max[chain] = magnitude16(error[32*chain+:16]) | magnitude16(error[32*chain+16+:16]);
+            length_e_next[chain] = {1'b0, length16(error_max[chain])};
             if ($signed(candidate_old[chain]) > $signed(candidate_new[chain])) begin
                 exp_w_choice[chain] = clamp_exp(candidate_old[chain], 9'h1E0, 9'd19);
             end else begin
