@@ -149,8 +149,13 @@ def is_latch(master):
     return master.startswith(("DLL", "DHL"))
 
 
+# Timing repair can also put clock buffers and inverters on a shift path
 def is_buffer(master):
-    return master.startswith(("BUF", "HB", "INV"))
+    return master.startswith(("BUF", "HB", "INV", "CKINV", "CKBUF"))
+
+
+def is_inverter(master):
+    return master.startswith(("INV", "CKINV"))
 
 
 # Follow one chain from its scan input to the scan output it reaches
@@ -173,7 +178,7 @@ def trace(chain, ports_out, loads, outputs, nets):
                 elif is_latch(master) and pin == "D":
                     found.append(("latch", name, parity))
                 elif is_buffer(master) and pin == "A":
-                    queue.append((outputs[name], parity ^ master.startswith("INV")))
+                    queue.append((outputs[name], parity ^ is_inverter(master)))
         if len(found) != 1:
             where = ", ".join(f"{kind} {name}" for kind, name, _ in found) or "nothing"
             raise TraceError(f"chain {chain} reaches {where} from net {net}")
