@@ -163,19 +163,26 @@ gaps of 36 or 37 cycles). The basis generator runs once per transmit strobe
 on a fixed schedule (one history read a cycle, three cycles a term), so every
 term is written at the same offset whatever its descriptor.
 
-===========================================================  ======
-Received-sample step, two lanes                              Cycles
-===========================================================  ======
-strobe at the port register                                  0
-term snapshot, weight read, network register                 3
-12 terms x 4 chains over two lanes                           24
-multiplier (two stages) and accumulate                       3
-lane sum, exponent shift, subtraction, rounding              3
-output register                                              1
-total, against the bound of 44                               34
-===========================================================  ======
+===========================================================  =========
+Received-sample step, two lanes                              Edge
+===========================================================  =========
+strobe sampled at the port register                          P
+accept, number, term vector lookup                           P + 1
+vector and masks ready, weight reads start                   P + 2
+first lane operands registered                               P + 4
+24 lane cycles, three multiplier stages and the accumulate   P + 30
+lane sum                                                     P + 31
+exponent shift and rounding                                  P + 32
+subtraction, saturation, output registers loaded             P + 33
+``co_valid`` sampled high                                    P + 34
+===========================================================  =========
 
-With three lanes the multiply-accumulate takes 16 cycles. Cancellation has
+The latency is 34 cycles against the bound of 44. The plan's budget had two
+multiplier stages, but a 20 x 20 complex multiply needs three at the slow
+corner, and the spare bound absorbs the extra cycle.
+With three lanes the multiply-accumulate takes 16 cycles and the latency is 27
+cycles, one more than the lane count alone gives, because the three-way lane sum
+needs its own register stage. Cancellation has
 priority over every other user of the lanes and memories, so the bound holds
 under bus traffic, updates and selection. The exact latency of the build is
 given in ``datapath.rst``.
@@ -186,6 +193,24 @@ two lanes, each lane has 36 - 24 = 12 spare cycles a frame, so the
 multiply-accumulates alone take 294 / 24 = 12.3 frames. The reciprocal and
 the waits between dependent steps come on top, against the requirement of an
 update every 24 samples or sooner. Three lanes have 20 spare cycles each.
+
+Updates therefore run on a fixed grid of received samples: every 24 samples
+with two lanes and every 16 with three. The boundary sample is the snapshot
+of the next update, and the bank that an update writes becomes current at the
+following boundary. Slot commands act at a boundary too, between the weight
+and P passes of one update and the snapshot of the next. ``datapath.rst``
+gives the cycle budget, in which the last store of an update comes at most
+575 cycles after its boundary strobe with two lanes, against 864.
+
+Size
+----
+
+The first synthesis counts cells and fixes the lane count and the die.
+``runs/first-synthesis.rst`` records it. Two lanes give about 74,000 cells
+and three about 93,000, so ``LANES`` is 2, the count nearer the plan's
+estimate of 50,000. The estimate was low because synthesis keeps every
+register of the RTL under its own name and counts buffers and inverters as
+cells. The RLS updater and its two store units take a third of the cells.
 
 Clocks, resets and test
 -----------------------

@@ -54,6 +54,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from clk to aclk"
 
+# Bus inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "every access is a whole 32-bit word, so the two low address bits are not decoded, and no writable register or window field is wider than 21 bits"
+
 # Scan inserted by the layout
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
