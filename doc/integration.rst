@@ -99,16 +99,20 @@ Layer        Use
 ============ ========================================================================================
 M1, M2       Rails along the rows, 0.018 um wide
 M9           Straps 0.64 um wide, one of each net every 10.8 um (5.4 um apart); the block's supply pins
-M2 to M9     Stacked vias at each crossing of a rail and a strap of its net, two cuts wide
-M8           Straps 0.36 um wide and 0.81 um apart, alternating between the nets, joined to M9 at
-             every crossing
+M2 to M9     Stacked vias at each crossing of a rail and a strap of its net, two cuts wide with the
+             cuts 0.1 um apart
+M8           Straps 0.36 um wide and 0.81 um apart, alternating between the nets, joined to M9 by
+             the rail stacks that pass through them
 M5           Straps on each macro, 0.12 um wide every 2.16 um within its outline, joined to the
-             macro's M4 stripes below and to M8 above
+             macro's M4 stripes below and to M8 above by stacks with cuts 0.1 um apart
 ============ ========================================================================================
 
 The M8 straps run parallel to the rails, and each is centred on a rail of its own net and stays
 clear of the rails of the other net. A via stack from a rail to M9 therefore passes only through
-M8 of its own net, and the M8 straps spread current between the M9 straps. The macros' own M4
+M8 of its own net, and the M8 straps spread current between the M9 straps. The straps need no
+via arrays of their own to M9, since the rail stacks already join them at every crossing, and
+arrays laid over those stacks leave overlapping V8 cuts. The cut pitch of 0.1 um keeps the V6
+cuts of every stack 68 nm apart, where the kit's deck asks for 45 nm. The macros' own M4
 supply stripes also run parallel to M8, which is why each macro needs the M5 straps within its
 outline to reach the grid.
 
@@ -119,24 +123,75 @@ Clocks
 covariance banks, and each clock has its own tree from there. The trees use LVT buffers
 (BUFx4, BUFx8, BUFx12), route on M5 to M7, and the tree builder holds skew to 60 ps. Timing repair
 after the tree reads the constraints again, so that port delays count from the mean clock arrival
-of each clock's registers. ``scripts/report_clocks.tcl`` measured the trees of the latest run at
-global route, each clock pin midway between its early and late arrival, macro clock pins
-included:
+of each clock's registers. ``scripts/report_clocks.tcl`` measured the trees of the latest run on
+the final layout with its extracted SPEF, each clock pin midway between its early and late
+arrival, macro clock pins included:
 
 =============================== ============= ============= ============= =============
 Figure                          Slow corner   Fast corner   Limit         Met
 =============================== ============= ============= ============= =============
-``clk`` insertion delay         294.7 ps      182.3 ps      350 ps        yes
-``clk`` skew                    22.1 ps       22.7 ps       80 ps         yes
-``aclk`` insertion delay        165.2 ps      102.3 ps      350 ps        yes
-``aclk`` skew                   2.4 ps        3.4 ps        80 ps         yes
-Sample port registers, spread   6.5 ps        6.8 ps        30 ps         yes
+``clk`` insertion delay         263.3 ps      151.0 ps      350 ps        yes
+``clk`` skew                    24.2 ps       11.8 ps       80 ps         yes
+``aclk`` insertion delay        108.8 ps      58.4 ps       350 ps        yes
+``aclk`` skew                   1.5 ps        1.5 ps        80 ps         yes
+Sample port registers, spread   5.7 ps        4.7 ps        30 ps         yes
 =============================== ============= ============= ============= =============
 
-The ``clk`` tree reaches 16,702 clock pins, 18 of them on macros, through 737 buffers and 79 clock
-gates. These figures rest on wires estimated before detailed routing and on typical-only macro
-views, so they are estimates. The ``aclk`` tree is about 130 ps shorter than the ``clk`` tree at
-the slow corner, and the crossings in the bus interface are timed with that difference.
+The ``clk`` tree reaches 17,213 clock pins, 18 of them on macros, through 768 buffers and 79 clock
+gates. The macro views are typical only, so the figures that pass through a macro are estimates.
+The ``aclk`` tree is about 155 ps shorter than the ``clk`` tree at the slow corner, and the
+crossings in the bus interface are timed with that difference.
+
+Routing
+-------
+
+Signals route on M2 to M7, and the clock trees on M5 to M7. Global route keeps a reserve of 20% of
+the tracks on M2 and M4, 10% on M6 and 25% on the vertical layers, because the rail via stacks
+under each M9 strap already take part of the horizontal tracks along it. Placement runs at a
+density of 0.50, which spreads the lanes enough for that. Detailed route then fills every row with
+filler cells, and an ECO stage (``flow/eco.tcl``) extracts the routed wires, times both corners
+from the SPEF, and repairs only where a corner fails or a port has lost its buffer to timing
+repair. The final report writes the DEF before extraction, reads the SPEF once for each corner,
+and gives M8 and M9 the extraction rules' resistance (8.4 and 8.9 mohm a square), which the
+platform leaves at zero.
+
+The latest runs (``make gds``, RTL states e0adc234 and f2e0bcc3, which synthesize alike) gave:
+
+=============================== ============= ============= =============
+Figure                          Slow corner   Fast corner   Limit
+=============================== ============= ============= =============
+Setup WNS                       +23.5 ps      +272.5 ps     0
+Setup TNS                       0             0             0
+Hold WNS                        +14.6 ps      +8.7 ps       0
+=============================== ============= ============= =============
+
+Global route had one gcell edge one track over its reserve in its first pass, over covariance bank
+2 at (91.2, 12.0) um, and none after the repair passes that follow it. Detailed route reached no
+violation in its sixth pass. The wire length is 0.69 m with 0.93 million vias.
+
+Hand-off views
+--------------
+
+``make views`` writes the views that you integrate into ``build/views/``:
+
+======================================== ==========================================================
+File                                     Content
+======================================== ==========================================================
+``pimc.gds``                             The merged GDS of the final layout
+``pimc.lef``                             The abstract, with the M9 supply pins and blockages on
+                                         the occupied layers
+``pimc_slow.lib``, ``pimc_fast.lib``     Timing views of SS at 0.63 V and 100 C and of FF at
+                                         0.77 V and 0 C, each written in a session with that
+                                         corner alone
+``pimc.v``                               The final netlist, without filler and tap cells
+``pimc_slow.spef``, ``pimc_fast.spef``   The extracted parasitics (the kit has one set of rules,
+                                         so both files are equal)
+``pimc.sdc``                             The final constraints as the flow wrote them
+======================================== ==========================================================
+
+The timing views are written from ``pimc.sdc`` without its ``set_driving_cell`` lines, so that the
+port driver of the block's own constraints does not add to every arc. Drive the ports from your own
+cells when you time the chip.
 
 Scan
 ----

@@ -53,7 +53,8 @@ export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 
 # Placement
-export PLACE_DENSITY = 0.55
+# A density of 0.55 left the lanes packed so tight that global route overflowed (runs/detailed-route.rst).
+export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
@@ -71,3 +72,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_setup.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_setup.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_timing.tcl

@@ -14,3 +14,12 @@ route-329785b7,329785b7,global route,10.4,0.0,10.0,48,,
 ci-368e3536,368e3536,place,24.9,0.0,-4.6,,,12594
 ci-368e3536,368e3536,cts,14.7,0.0,6.5,,,
 ci-368e3536,368e3536,global route,12.1,0.0,9.3,36,,
+grt-density55,pre-e0adc234,global route,13.8,0.0,10.1,58,,
+grt-density50-reserve,pre-e0adc234,global route,10.9,0.0,10.0,0,,
+route-v8-cuts,pre-e0adc234,detailed route,,,,0,6566,
+route-e0adc234,e0adc234,detailed route,13.5,0.0,10.0,0,0,
+signoff1-e0adc234,e0adc234,final,13.5,0.0,10.0,0,783,13222
+grt-e0adc234,e0adc234,global route,15.3,0.0,10.2,1,,
+final-e0adc234,e0adc234,final,23.5,0.0,8.7,0,0,13282
+signoff2-e0adc234,e0adc234,sign-off,35.1,,8.7,,0,13282
+final-f2e0bcc3,f2e0bcc3,final,23.5,0.0,8.7,0,0,13282
