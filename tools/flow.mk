@@ -32,7 +32,9 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     SKIP_REPORT_METRICS=1 \
     -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: tools-check synth place floorplan cts route check-floorplan check-constraints equivalence early timing-report timing-cts timing-route clock-report layout-picture
+.PHONY: tools-check synth place floorplan cts route route-detail eco final gds views signoff-run signoff own-checks \
+    check-floorplan check-constraints equivalence early timing-report timing-cts timing-route timing-final clock-report \
+    layout-picture final-picture
 
 # The team's tools must be installed
 tools-check:
@@ -60,7 +62,10 @@ $(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/pimc.v
 floorplan: $(RESULTS)/1_2_yosys.v
 	cd $(PROJECT_DIR) && $(LAYOUT_MAKE) floorplan
 
-$(RESULTS)/3_place.odb: $(RESULTS)/1_2_yosys.v $(wildcard $(PROJECT_DIR)/flow/*)
+# The stages after global route have their own rules, so their scripts do not start the layout again.
+LATE_STAGE_FILES := $(addprefix $(PROJECT_DIR)/flow/,eco.tcl final_setup.tcl final_timing.tcl views.tcl)
+
+$(RESULTS)/3_place.odb: $(RESULTS)/1_2_yosys.v $(filter-out $(LATE_STAGE_FILES),$(wildcard $(PROJECT_DIR)/flow/*))
 	rm -f $(RESULTS)/1_synth.odb
 	cd $(PROJECT_DIR) && $(LAYOUT_MAKE) place
 
@@ -72,12 +77,16 @@ place: $(RESULTS)/3_place.def check-floorplan check-constraints
 
 cts: $(RESULTS)/4_cts.odb
 
+# Each stage removes its own results first, because the flow treats what make -o names as old and
+# would otherwise keep them after an earlier stage changed.
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
+	rm -f $(RESULTS)/4_1_cts.odb $(RESULTS)/4_cts.odb
 	cd $(PROJECT_DIR) && $(LAYOUT_MAKE) -o $(RESULTS)/3_place.odb cts
 
 route: $(RESULTS)/5_1_grt.odb
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
+	rm -f $(RESULTS)/5_1_grt.odb
 	cd $(PROJECT_DIR) && $(LAYOUT_MAKE) -o $(RESULTS)/3_place.odb -o $(RESULTS)/4_cts.odb $(RESULTS)/5_1_grt.odb
 
 # Own checks of the placed design
@@ -150,3 +159,84 @@ layout-picture: $(RESULTS)/3_place.def
 	cd $(PROJECT_DIR) && QT_QPA_PLATFORM=offscreen STAGE_DEF=$< PICTURE=$(REPORTS)/3_place.png \
 	    openroad -no_splash -exit scripts/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1
 	@echo "picture: $(REPORTS)/3_place.png"
+
+# Detailed route and filler cells
+route-detail: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb
+	cd $(PROJECT_DIR) && $(LAYOUT_MAKE) -o $(RESULTS)/3_place.odb -o $(RESULTS)/4_cts.odb -o $(RESULTS)/5_1_grt.odb \
+	    $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
+	grep -E "Number of violations|antenna" $(LOGS)/5_2_route.log | tail -4
+
+# Timing ECO on the routed layout
+# The stage always writes 5_4_eco.odb, repaired or not, and reports the slack that it read.
+eco: $(RESULTS)/5_4_eco.odb
+
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(PROJECT_DIR)/flow/eco.tcl
+	cd $(PROJECT_DIR) && $(LAYOUT_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	grep "^eco:" $(LOGS)/5_4_eco.log
+	grep -q "^eco: done" $(LOGS)/5_4_eco.log
+
+# Final report, DEF, netlist and SPEF of the ECO result
+# The ECO result stands in for the metal fill stage, which the platform leaves empty.
+final: $(RESULTS)/6_final.odb
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_4_eco.odb $(PROJECT_DIR)/flow/final_setup.tcl $(PROJECT_DIR)/flow/final_timing.tcl
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_final.sdc
+	cd $(PROJECT_DIR) && $(LAYOUT_MAKE) do-6_report > /dev/null
+	grep "^final:" $(LOGS)/6_report.log
+	test -s $(RESULTS)/6_final.def -a -s $(RESULTS)/6_final.spef
+
+# GDS, merged by KLayout
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	cd $(PROJECT_DIR) && $(LAYOUT_MAKE) do-gds > $(LOGS)/6_gds_make.log 2>&1 || (tail -20 $(LOGS)/6_gds_make.log; exit 1)
+	ls -l $@
+
+timing-final: $(RESULTS)/6_final.odb
+	grep "^final:" $(LOGS)/6_report.log
+
+# Hand-off views
+# Each corner's timing view is written in a session of its own, from the final constraints without
+# the driving cells, which name the slow library and would add the port driver to every arc.
+VIEWS_DIR ?= $(PROJECT_DIR)/build/views
+
+views: $(RESULTS)/6_final.gds
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/pimc.gds
+	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/pimc.v
+	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/pimc.spef
+	cp $(RESULTS)/6_final.sdc $(VIEWS_DIR)/pimc.sdc
+	grep -v "^set_driving_cell" $(RESULTS)/6_final.sdc > $(VIEWS_DIR)/pimc_views.sdc
+	for corner in slow fast; do \
+	    cd $(PROJECT_DIR) && VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT_MAKE) run \
+	        RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner | grep "^views:"; \
+	    test -s $(VIEWS_DIR)/pimc_$$corner.lib || exit 1; \
+	done
+	cp $(VIEWS_DIR)/pimc.spef $(VIEWS_DIR)/pimc_slow.spef && mv $(VIEWS_DIR)/pimc.spef $(VIEWS_DIR)/pimc_fast.spef
+	test -s $(VIEWS_DIR)/pimc.lef
+	ls -l $(VIEWS_DIR)
+
+# Sign-off of the final layout, then the own checks
+SIGNOFF_OUT ?= build/signoff/full
+
+signoff-run: $(RESULTS)/6_final.gds
+	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/pimc.toml --out $(SIGNOFF_OUT)
+
+own-checks: $(RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory report-clocks report-memory-paths report-cells scan-sim \
+	    CHECK_STAGE=$(RESULTS)/6_final CHECK_SPEF=$(RESULTS)/6_final.spef
+
+signoff: signoff-run own-checks
+
+# Picture of the final layout, and the small copy for the documents
+final-picture: $(RESULTS)/6_final.odb
+	cd $(PROJECT_DIR) && QT_QPA_PLATFORM=offscreen STAGE_DEF=$(RESULTS)/6_final.def PICTURE=$(REPORTS)/6_final.png \
+	    openroad -no_splash -exit scripts/layout_picture.tcl > $(LOGS)/final_picture.log 2>&1
+	convert $(REPORTS)/6_final.png -resize 800x $(PROJECT_DIR)/doc/layout.png
+	@echo "picture: $(REPORTS)/6_final.png, and doc/layout.png at 800 pixels wide"
