@@ -30,7 +30,11 @@ Stimulus
 A test case is five files, of which the bench reads the four ``.hex`` files
 with ``$readmemh`` and counts the records up to each end mark. The transmit
 and receive records are played at their cycles, with the sample on the bus
-in that cycle only. Between strobes the sample buses carry changing data,
+in that cycle only. The bench changes the sample inputs at the ``clk``
+falling edge before the rising edge that samples them. Inputs changed at the
+rising edge itself race the design's flops, and were seen to move the
+interrupt of a slot command by one cycle in some simulator builds and not in
+others. Between strobes the sample buses carry changing data,
 which the design must ignore. Bus records are played one at a time on
 ``aclk``, from the first ``aclk`` edge at or after their cycle, and a read
 record is compared with its expected data under its mask. The ``workload``
@@ -268,10 +272,8 @@ On the RTL of this repository, with two lanes:
      - pass
      -
    * - ``interrupts``
-     - fail
-     - the status bits of ``cmd_done`` and ``cmd_refused`` are set as if
-       the event came in cycle P + 2 of the command point, not P + 1, and that
-       of a pairing error as if it came in cycle P + 3, not P + 2
+     - pass
+     -
    * - ``core_reset``
      - pass
      -
@@ -297,8 +299,10 @@ On the RTL of this repository, with two lanes:
      - pass
      - residual -30.2 dB after the chain is restored
 
-The eleven runs take about 7 s together in Verilator, and about 15 s in the
-four-state simulator, which compiles the design for each run.
+The eleven runs take about 7 s together in Verilator, and about 18 s in the
+four-state simulator, which compiles the design for each run. They also pass
+in a Verilator build that starts every register and memory at random values
+(three seeds) or at all ones, as the gate-level runs of sign-off do.
 
 What is not covered
 -------------------
