@@ -51,17 +51,70 @@ Acceptance and pairing
 The port registers sample ``rx_valid`` and ``rx_sample`` at every edge. A
 strobe sampled at edge P is accepted when no strobe was accepted since the
 core reset or the previous accepted strobe was sampled at edge P - 36 or
-earlier. An accepted strobe gets the next received sample number q (24 bits,
-0 for the first after the core reset, wrapping). A dropped strobe raises
-``ev_rx_drop`` in cycle P + 1 and counts in ``rx_drop_count``.
+earlier. An accepted strobe is late when the previous accepted strobe was
+sampled at edge P - 38 or earlier, which the first after the core reset
+never is. A dropped strobe raises ``ev_rx_drop`` in cycle P + 1 and counts
+in ``rx_drop_count``.
 
-For an accepted strobe, ``snap_req`` is high in cycle P + 1 with
-``snap_num`` = (q - ``cfg_pair_offset``) mod 2^24, so the basis generator
-looks the vector up at edge P + 2 and answers in cycle P + 2. The sample has
-a vector when ``snap_hit`` is 1 and q is not below the offset (counting
-samples since the core reset, so the test is not fooled by the wrap of q).
-Otherwise the sample has a pairing error: ``ev_pair_error`` is high in cycle
-P + 3 and ``pair_error_count`` counts it.
+The receive path numbers the accepted strobes (24 bits, wrapping) and keeps
+a flag ``armed``, which the core reset sets. In cycle X, in which it judges
+the strobe sampled at edge X, it sees the registers of the transmit capture
+(``frontend.rst``) for the edge before: ``tx_strobe`` and ``tx_late`` for an
+accepted and a late transmit strobe sampled at edge X - 1, ``tx_num`` for
+its number, which is the latest transmit number before edge X, and
+``ev_tx_drop`` for a transmit strobe dropped at edge X - 1. It forms::
+
+    pending = armed | ev_tx_drop
+    realign = tx_strobe & (pending | tx_late)
+
+and at edge X + 1::
+
+    armed = (pending & ~realign) | rx_drop | rx_late
+
+with ``rx_drop`` and ``rx_late`` for a receive strobe sampled at edge X. A
+receive strobe at edge X - 1 has therefore armed the path before the
+transmit strobe of the same edge is seen, so at a shared edge the receive
+strobe counts first. An accepted strobe is unaligned when it is late or when
+``pending & ~realign`` holds in its cycle.
+
+The first accepted strobe in the cycle of ``realign`` or after it opens the
+new numbering. The first opening after the core reset takes number 0, which
+sets the lag L to ``tx_num`` in its cycle. Every later opening takes
+``tx_num`` - L. Each other accepted strobe takes the number after that of
+the previous one. Strobes accepted after the core reset and before the
+first opening, which are all unaligned, are numbered from 0 on. The path
+keeps ``tx_num`` - L of the previous cycle in a counter of the transmit
+strobes, so that the number of an opening is that count or one more,
+depending on ``tx_strobe``, and no subtraction from ``tx_num`` lies in the
+cycle.
+
+For an accepted strobe with number q, ``snap_req`` is high in cycle P + 1
+with ``snap_num`` = (q - ``cfg_pair_offset``) mod 2^24, so the basis
+generator looks the vector up at edge P + 2 and answers in cycle P + 2. In
+cycle P + 1 the path checks that this vector was built at or after the
+realigning strobe. A count c of the transmit strobes from the realigning one
+up to the latest one before edge P saturates at 3. That latest one is
+``tx_num`` of cycle P, which the path holds for a cycle, since a transmit
+strobe seen in cycle P + 1 was sampled at edge P and comes after the receive
+strobe. Its distance from ``snap_num`` in cycle P + 1 tells how many
+transmit strobes the vector lies behind it. The vector is recent when c is 3
+or the distance is below c. With three strobes since the realignment, the
+vector that a lookup could find three strobes back is replaced in the cycle
+after the latest of them, before the lookup, so no older vector can be
+found. Because the check compares a distance of a few strobes, the wrap of
+the numbers cannot defeat it, and it also withholds the negative numbers
+after the core reset.
+
+The sample has a vector when ``snap_hit`` is 1, the sample is aligned and its
+vector is recent. Otherwise it has a pairing error: ``ev_pair_error`` is high
+in cycle P + 3 and ``pair_error_count`` counts it.
+
+A realignment does not touch the term buffers or a build in progress. The
+update grid (see Update cadence) counts accepted strobes since the core
+reset and is not realigned, so an update in progress completes at its
+boundary sample as always, and a boundary sample without a vector starts no
+update. ``core_status[31:16]`` shows the number after that of the last
+accepted strobe.
 
 The sample uses the values of ``cfg_cancel_en`` and ``cfg_pair_offset`` in
 cycle P, the weight bank that is current after edge P + 1, and that bank's
@@ -207,12 +260,16 @@ in cycle P, not when the command arrives.
 
 A load writes zero to words t and 12 + t of the weight SRAM and reseeds row
 and column t of P (see Initial values and reseed). These writes finish by
-edge P + 12, before the update of the same boundary sample reads P. A loaded
-slot stays masked until a sample is paired with a vector whose ``snap_live``
-has the slot set, which is the first vector whose build started after the
-load, provided that the transmit stream delivers at least two samples in the
-N received samples between two command points. A freed slot is masked from
-the command point on.
+edge P + 12, or by edge P + 73 with two lanes and P + 87 with three when the
+reseed needs a rescale, before the update of the same boundary sample reads
+P. A loaded slot stays masked until a sample is paired with a vector whose
+``snap_live`` has the slot set, which is the first vector whose build
+started after the load, provided that the transmit stream delivers at least
+two samples in the N received samples between two command points. When that
+vector was built before a realignment and not paired by then, it is never
+paired, and the slot is unmasked by the first vector paired after the
+realignment, which was also built after the load. A freed slot is masked
+from the command point on.
 
 Update cadence
 --------------
@@ -285,10 +342,12 @@ Gain vector
 1. u. For every i with U_i: A_i = sum over j of p_ij * phi_j, exact (at most
    40 bits). With bU = bitlen(max over i of mag(A_i))::
 
-       E_u = clamp(E_P + bU - 34, -32, 31)
+       E_u = clamp(E_P + bU - 33, -32, 31)
        u_i = store(align(A_i, E_P - E_u + 5))
 
-   and Mu = max over i of mag(u_i).
+   and Mu = max over i of mag(u_i). The largest u_i lies in 2^17 to 2^18.
+   The exponent keeps one guard bit because a sum just below a power of two
+   (2^33 - 8, for example) would otherwise round up to 2^19 and saturate.
 
 2. alpha. B = sum over t of (phi_t.I * u_t.I + phi_t.Q * u_t.Q), exact. With
    B+ = max(B, 0)::
@@ -357,6 +416,16 @@ every term that uses a muted chain does. Without them the entry between two
 such slots grows by 1/lambda every update until P is no longer positive
 definite.
 
+A diagonal entry that is not divided always belongs to a held row. Its
+product k_t * conj(u_t) is never negative, so X.I >= 2^h means that the stored
+p_tt.I had already reached delta. The reverse does not hold. A held row
+whose term is excited again drops below delta and has its diagonal divided
+while its off-diagonal entries are not. That keeps P positive semidefinite.
+The divided entries form the block of P - k u^H on the rows that are not
+held, plus single diagonal entries, which is itself positive semidefinite,
+and adding a positive multiple of it to P - k u^H adds no negative
+eigenvalue.
+
 Weight pass
 ~~~~~~~~~~~
 
@@ -388,14 +457,42 @@ MP = 0, E_u = E_k = 0, current bank 0. ``cfg_delta_exp`` resets to 10
 terms of power sigma^2 down to 2^-16 at m = 6.
 
 A load of slot t, with D the value of ``cfg_delta_exp`` in cycle P + 2 of
-its command point:
+its command point, U the slots in use before the load and
+E_s = clamp(D + 2, -32, 31):
 
-1. If no slot was in use, E_P = clamp(D + 2, -32, 31) and MP = 0.
-2. With s = 19 + D - E_P, the delta mantissa is dm = 2^19 - 1 for s >= 19,
+1. If no slot was in use, E_P = E_s and MP = 0.
+2. Otherwise, if E_P <= D and E_P < E_s, delta would not fit at E_P, and P is
+   first rescaled to E_s. For every i <= j with U_i and U_j::
+
+       p_ij = store(align(p_ij, E_P - E_s + 20))
+
+   with p_ii.Q = 0 and the mirror p_ji = (p_ij.I, sat20(-p_ij.Q)). MP becomes
+   the maximum of mag(p_ij) over the rescale and E_P becomes E_s. This is the
+   covariance pass with a zero product, no division by lambda and a forced
+   exponent.
+3. With s = 19 + D - E_P, the delta mantissa is dm = 2^19 - 1 for s >= 19,
    2^s for 0 <= s <= 18, and 1 for s < 0.
-3. p_ti = p_it = 0 for every i != t and p_tt = (dm, 0), written in both
+4. p_ti = p_it = 0 for every i != t and p_tt = (dm, 0), written in both
    halves of the layout. MP = max(MP, dm).
-4. Words t and 12 + t of the weight SRAM are written with zero.
+5. Words t and 12 + t of the weight SRAM are written with zero.
+
+After step 2, dm is delta exactly whenever s >= 0, which holds unless
+D = 31 or E_P > D + 19. A rescale to D + 2 gives s = 17, the guard bit that
+the covariance pass keeps. The rescale only shifts right, so it never
+saturates, and it leaves every used entry within half an LSB of its value.
+
+The rescale starts at edge P + 4 of the command point. It reads the upper
+triangle in the groups of the P pass, one group a cycle with two lanes and
+every other cycle with three, and takes each entry from the read straight to
+the store units, without the lanes, so cancellation never delays it. At that
+rate no write queue holds more than two entries, and the rescale does not
+wait for room. It ends when the queues are empty, 59 or 60 cycles after it
+starts with two lanes and 72 to 74 with three, depending on the slots in
+use. E_P and MP change at its end, and the reseed of step 4 follows. Like
+the rest of the load it acts between updates: the update of the same
+boundary sample waits for the reseed before its u pass. A covariance read of
+the bus window during the rescale can return an entry before or after its
+rescale, and the E_P register reads the old exponent until the rescale ends.
 
 The exponents of the weights are not changed by a load, because zero is
 exact at any exponent.
@@ -446,10 +543,24 @@ The waits between dependent steps (the maximum of u, its rounding, alpha,
 up to 87 cycles of reciprocal, the maximum of k) come to about 150 cycles,
 which cost their share of free lane cycles. The P and weight passes share the
 lanes, and the weight pass holds two SRAM words at a time, reading one while
-the products of the other are stored. With 36-cycle strobes the last store
-of an update comes at most about 575 cycles (16 frames) after its boundary
-strobe with two lanes, against N = 24 frames, and about 460 cycles (13
-frames) with three, against N = 16.
+the products of the other are stored. A load that needs a rescale at the
+snapshot delays the u pass by at most 61 cycles with two lanes and 75 with
+three. The datapath unit testbench (``tests/datapath_tb.v``, run in Verilator
+with 36-cycle strobes) measures these points of an update, counted from the
+edge P of its boundary strobe:
+
+========================================  ===========  ===========
+Point                                     two lanes    three lanes
+========================================  ===========  ===========
+u pass starts without a load, at most     P + 12       P + 14
+last reseed write of a load with rescale  P + 72       P + 85
+u pass starts after that load             P + 72       P + 85
+last store of the update, at most         P + 631      P + 515
+next boundary strobe                      P + 864      P + 576
+========================================  ===========  ===========
+
+The longest update therefore ends 6.5 frames before its boundary with two
+lanes and 1.7 frames before it with three.
 
 Two P entries of one lane cycle must come from different covariance macros.
 The P pass takes the upper triangle column by column in fixed groups of up
@@ -576,5 +687,6 @@ Bits       ``core_status``
 [8:4]      accepted received samples since the last boundary sample (0 to
            N - 1)
 [15:9]     0
-[31:16]    bits [15:0] of the next received sample number
+[31:16]    bits [15:0] of the number after that of the last accepted received
+           sample (0 after the core reset)
 =========  ==================================================================

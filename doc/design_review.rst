@@ -35,8 +35,10 @@ the finding.
      - Received samples are paired with transmit samples by number, with a
        programmable offset. A missing vector leaves the sample uncancelled and
        flags a pairing error.
-     - ``pairing``: 36/37 patterns with independent phases, dropped strobes,
-       transmit stopped before the receive side.
+     - ``pairing``: 36/37 patterns with independent phases, dropped strobes
+       that realign the numbering (S3), transmit stopped before the receive
+       side. ``test_s3_regular_streams`` in ``tests/test_model.py`` checks
+       that 36/37 gaps never realign.
    * - R3
      - serious
      - After a reset the weight SRAM holds stale or unknown words. A loaded
@@ -140,3 +142,102 @@ the finding.
        and a load with no completed sweep is refused.
      - ``restarts``: W and dictionary writes mid-sweep, and a load straight
        after reset.
+
+Second review
+-------------
+
+A second review of the plan and the requirements, made by reading only,
+reported six more cases. Each was checked on the design as it stood with the
+test named in the last column, and fixed at its cause where the test failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 14 47
+
+   * - Id
+     - Failing case
+     - Outcome
+     - Fix and covering test
+   * - S1
+     - Two slots of a muted chain sit at delta with P(i, j) = -delta / 2. If
+       the entry between them were still divided by lambda, it would pass
+       -delta after 45 updates at m = 6, and when both come back with one
+       term phi^H P phi would be negative and the weights would diverge.
+     - already handled
+     - The held rows of finding R9 leave every off-diagonal entry of a row
+       whose diagonal has reached delta undivided, so P(i, j) stays at
+       -delta / 2. A diagonal left undivided always lies in a held row.
+       ``test_s1_muted_pair_held`` and ``test_s1_diagonal_test_implies_held``
+       in ``tests/test_model.py``, and the datapath unit testbench, which
+       holds two slots silent for 400 updates.
+   * - S2
+     - Exponents taken from the previous pass clip the gain when the terms
+       grow 8 times from one snapshot to the next, the first weight pass
+       after a reset, and the reseed of a load after P has converged far
+       below delta, whose mantissa does not fit at E_P.
+     - fixed
+     - u, k and the weights already take their exponents from their own
+       pass (``test_s2_amplitude_steps``). The reseed clipped delta to
+       2^19 - 1, delta / 128 in ``test_s2_reseed_after_convergence``: a load
+       now first rescales every used entry to E_P = D + 2 through the store
+       path of the covariance pass. The u exponent also lacked a guard bit,
+       so a sum just below a power of two saturated (``test_s2_u_guard_bit``),
+       and now keeps one. The datapath unit testbench checks every stored
+       entry after three rescales, and the ``reseed`` case of the
+       ``converge`` run reads P back after one.
+   * - S3
+     - Transmit pauses for 1,000 sample periods while receive runs on. The
+       receive numbers then run about 1,000 ahead, every later sample names a
+       vector that never comes, and cancellation stays off until a core
+       reset, which frees every slot. A receive pause does the same the other
+       way, and one early transmit strobe that is dropped with its sample
+       shifts the pairing by one sample for good.
+     - fixed
+     - A dropped strobe of either direction, or an accepted strobe 38 or
+       more cycles after the previous one of its direction, arms a
+       realignment. At the next transmit strobe the receive numbering starts
+       again at the lag that the core reset set, vectors from before it are
+       withheld, and slots, weights and P are kept. Pairing resumes within
+       D + 2 samples (D = lag + offset). ``PairingTests`` in
+       ``tests/test_model.py`` (pairing never resumed on the old design) and
+       ``tests/front_pairing_tb.v`` (301 of 301 samples unpaired after each
+       break on the old RTL, at most 4 now). The ``pairing`` case has two
+       more pairing errors at each of its six dropped strobes, and the
+       ``realign`` case of the same run pauses and drops each stream.
+   * - S4
+     - Each reset was asserted asynchronously into flops with synchronous
+       reset. Around an ``aclk`` edge, the bus data flops can take the reset
+       while the request flop misses it, and the core then carries out a
+       request with cleared data, for example a zero pairing offset, although
+       a bus reset alone must leave cancellation alone. RTL simulation and
+       static timing both miss it.
+     - fixed
+     - Both synchronizers now pass assertion as well as release through two
+       flops without an asynchronous clear, so every flop of a domain takes
+       the reset at one timed edge. In functional mode static timing now
+       checks the reset from the synchronizer to every flop as a data path.
+       ``core_reset`` and ``bus_reset`` check the new assertion edges.
+   * - S5
+     - The score |sum conj(psi) e|^2 grows with the power of psi. With chain
+       1 transmitting 6 dB below chain 0, a chain 1 term that removes 50% of
+       the residual energy scores below an uncorrelated chain 0 term that
+       removes 2%, so a load takes the chain 0 term.
+     - fixed
+     - The unit also sums |psi|^2 over the window and ranks V / E, compared
+       exactly by cross-multiplication on its multiplier. A window whose psi
+       were all zero ranks lowest. ``BEST_ENERGY`` (0x040) reads the best
+       window's energy. ``test_s5_power_normalized`` in
+       ``tests/test_model.py`` (failed on the old rule, the chain 0 term won)
+       the unequal-power sweep of ``tests/front_select_tb.v``, and the
+       ``ranking`` and ``score_range`` cases of the ``terms`` run.
+   * - S6
+     - Thirty-six history reads a sample leave no free cycle between the
+       writes of consecutive samples, so a read can meet the write of the
+       same word, which a behavioral memory hides.
+     - already handled
+     - The write of sample n - 1 shares only the first read cycle of the build
+       of sample n, and a read of the word being written is served from the
+       capture registers (finding R10). The register-file model now reports an
+       error and returns unknown data when one word is read and written in
+       one cycle. Every run passes with it; with the bypass
+       removed from the RTL, four runs stop on it.

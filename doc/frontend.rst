@@ -20,15 +20,22 @@ Transmit capture
 ``tx_valid`` and ``tx_sample`` are registered at the pins on every edge. The
 strobe registered at edge P is judged in cycle P. It is accepted when it is
 the first since the core reset or when at least 36 edges separate it from
-the previous accepted strobe. A spacing counter, saturating at 36 and reset
-to 36, measures that distance. A dropped strobe pulses ``ev_tx_drop`` in
-cycle P + 1 and increments the 16-bit ``tx_drop_count``, which wraps.
+the previous accepted strobe. A spacing counter, saturating at 38 and reset
+to 38, measures that distance. An accepted strobe with the counter at 38 is
+late, except the first after the core reset. A dropped strobe pulses
+``ev_tx_drop`` in cycle P + 1 and increments the 16-bit ``tx_drop_count``,
+which wraps.
 
 At edge P + 1 an accepted sample n moves into ``tx_current`` and ``tx_num``
 becomes n. ``tx_strobe`` is high in cycle P + 1, which is called S(n) below,
 and ``tx_filled`` counts the samples taken since the core reset, saturating
 at 128. Two further registers keep samples n - 1 and n - 2. The three sample
 registers load only on an accepted strobe and share one clock gate.
+``tx_late`` is high in cycle S(n) when strobe n was late. The receive path
+realigns its numbering from ``tx_strobe``, ``tx_late``, ``tx_num`` and
+``ev_tx_drop`` (``datapath.rst``), which are all registers. A realignment
+changes nothing in the transmit capture, and the transmit numbering and the
+history run on.
 
 History memory
 ~~~~~~~~~~~~~~
@@ -138,7 +145,9 @@ complete with tag n in cycle X, that is from S(n) + 51 up to and including
 S(n + 3). The result (``snap_hit``, terms, ``live`` and candidate fields) is
 registered at the end of cycle X, so it appears in cycle X + 1 and is held
 until the cycle after the next ``snap_req``. On a miss, ``snap_hit`` and the
-other outputs are zero.
+other outputs are zero. A realignment of the receive numbering does not
+touch the buffers or a build in progress, because the receive path never
+takes a vector numbered below the realigning strobe (``datapath.rst``).
 
 The term table window reads the newest complete vector. A window request is
 answered one cycle after it is seen, with the word sign-extended from 16
@@ -207,13 +216,19 @@ For each counted sample the unit adds, for each chain c::
     accI_c += psiI * eI_c + psiQ * eQ_c
     accQ_c += psiI * eQ_c - psiQ * eI_c
 
-that is conj(psi) e_c, with exact 48-bit accumulators. The 16 real products
-of one sample are formed one a cycle on the unit's 16 x 16 multiplier, which
-has two pipeline stages, so a sample takes 19 cycles. The window ends with
-the W-th counted sample, W being ``cfg_window`` (1 to 65535).
+and, once for the sample::
 
-The score of the window is formed from the eight accumulator values x, all
-by exact integer steps:
+    E += psiI * psiI + psiQ * psiQ
+
+that is conj(psi) e_c in exact 48-bit accumulators and the energy of psi in
+an exact 47-bit unsigned accumulator. E stays below 2^47 because each sample
+adds at most 2^31 and W is below 2^16. The 18 real products of one sample are
+formed one a cycle on the unit's 16 x 16 multiplier, which has two pipeline
+stages, so a sample takes 21 cycles. The window ends with the W-th counted
+sample, W being ``cfg_window`` (1 to 65535).
+
+At the end of the window the eight accumulator values x and E are brought to
+exponent and mantissa form, by exact integer steps:
 
 1. e is the smallest shift from 0 up for which every ``x >>> e`` lies in
    -2^15 to 2^15 - 1, where ``>>>`` is the arithmetic shift (rounding
@@ -222,30 +237,60 @@ by exact integer steps:
 3. S = sum of the eight m^2, at most 2^33, held in 34 bits.
 4. The score is V = S * 4^e. It is held as the pair (e, S) and read as
    ``BEST_SCORE`` = ``{e[5:0], S[33:8]}``.
+5. g is the smallest shift from 0 up for which ``E >> g`` is below 2^15.
+   g is at most 32.
+6. F = ``E >> g``, in 15 bits. The energy is held as the pair (g, F) and read
+   as ``BEST_ENERGY`` = ``{g[5:0], 11'b0, F[14:0]}``.
 
-The first window of a sweep sets the running best. A later window replaces
-it only when its V is strictly greater, so among equal scores the lower
-index wins. V is compared exactly. With d = e_new - e_best, the new score is
-greater when d >= 3 (then S_new >= 2^28), never greater when d <= -3, and
-otherwise the unit compares S_new * 4^max(d, 0) with S_best * 4^max(-d, 0).
+Windows are ranked by V / (F' * 2^g), where F' is F, or 1 when F is 0. Up
+to the roundings of steps 2 and 6, the ratio is the residual energy that the
+candidate removes, summed over the four chains, when each chain subtracts its
+own least-squares multiple of psi. V alone grows with the power of psi, so it would rank a strong term
+that removes little above a weak one that removes much, for example a term
+of a chain that transmits 6 dB lower. A window whose psi were all zero has
+E = 0 and V = 0, so its ratio is 0, the lowest there is.
+
+The first window of a sweep sets the running best. A later window n replaces
+the best b only when::
+
+    S_n * F'_b * 2^(2 e_n + g_b)  >  S_b * F'_n * 2^(2 e_b + g_n)
+
+so among equal ratios the lower index wins. Both sides are compared exactly,
+and the only roundings of the ranking are those of steps 2 and 6. The unit
+forms A = S_n * F'_b and B = S_b * F'_n on its multiplier, three products
+each, from the pieces S[33:30], S[29:15] and S[14:0] of S. Both are
+exact and below 2^48. With D = (2 e_n + g_b) - (2 e_b + g_n), it then compares
+A * 2^max(D, 0) with B * 2^max(-D, 0). The side with the larger power of two
+is shifted left by the larger of D and -D in two cycles, by whole bytes and
+then by single bits, and the comparison takes a third. A bit that the shift
+would move past bit 47 decides the comparison, because the other side is
+below 2^48. The unit finds such a bit with a mask that it forms from D while
+the squares run, so no shifter lies ahead of that test.
+
+Let A0 be the cycle of the ``score_valid`` of the last counted sample of a
+window. The sample's products run to cycle A0 + 21. The score, the energy
+pair and the two cross products follow, and the running best is replaced at
+the end of cycle A0 + 42. The first counted sample of the next window comes
+at least L + 50 cycles after A0 (see the candidate timing rule below), more
+than 70 cycles, so it never meets this work.
 
 The best is kept by value. The unit stores the descriptor itself, not its
 index, so a later write to the dictionary cannot change it. When the scanner
 has gone back to index 0 and the last window of the sweep has been scored,
-the running best becomes ``best_desc`` and ``best_score``, ``best_valid`` is
-set and ``ev_sweep_done`` pulses. With the next candidate already found,
-``ev_sweep_done`` is high 36 cycles after the ``score_valid`` of the last
-counted sample of the sweep. A sweep that scored no window reports nothing.
-``best_valid`` is cleared only by the core reset, and each completed sweep
-replaces the best.
+the running best becomes ``best_desc``, ``best_score`` and ``best_energy``,
+``best_valid`` is set and ``ev_sweep_done`` pulses. With the next candidate
+already found, the four change at the end of cycle A0 + 43 for the last
+window of the sweep, and ``ev_sweep_done`` is high in cycle A0 + 44. A sweep
+that scored no window reports nothing. ``best_valid`` is cleared only by the
+core reset, and each completed sweep replaces the best.
 
 Restarts
 ~~~~~~~~
 
 A restart abandons the current window and sweep, drops the current and the
 found candidate, clears the accumulators and the running best, and starts
-the scanner at index 0. It keeps ``best_desc``, ``best_score`` and
-``best_valid``. The cycle R of a restart is:
+the scanner at index 0. It keeps ``best_desc``, ``best_score``,
+``best_energy`` and ``best_valid``. The cycle R of a restart is:
 
 * the cycle in which a dictionary write is made to the memory,
 * the cycle in which ``sweep_restart`` is high,

@@ -188,19 +188,30 @@ Numbering and pairing
 ~~~~~~~~~~~~~~~~~~~~~
 
 Accepted transmit strobes are numbered 0, 1, 2 and so on from the core
-reset, and so are accepted receive strobes. Numbers are 24 bits wide and wrap.
-Received sample q is cancelled with the term vector of transmit sample
-q - ``PAIRING.offset``. It has no vector when that number is negative, when
-that transmit sample has not yet arrived or its vector is not yet complete,
-or when its vector has already been replaced. Such a sample leaves
-uncancelled (``co`` equals ``rx`` for every chain), is not used by the update
-or the selection unit, counts in ``PAIR_ERRORS`` and raises the pairing
-event.
+reset. Accepted receive strobes are numbered in the same way, from the first
+one that comes after transmit strobe 0. Where strobes of both directions are
+sampled at the same edge, the receive strobe counts as the earlier one.
+Numbers are 24 bits wide and wrap. A realignment (below) numbers the receive
+strobes anew after a break in either stream. Received sample q is cancelled
+with the term vector of transmit sample q - ``PAIRING.offset``. It has no
+vector in these cases:
+
+* the sample comes before transmit strobe 0, or while a realignment is
+  armed,
+* transmit sample q - ``PAIRING.offset`` came before the latest realigning
+  transmit strobe, or its number is negative,
+* that transmit sample has not yet arrived or its vector is not yet
+  complete,
+* its vector has already been replaced.
+
+Such a sample leaves uncancelled (``co`` equals ``rx`` for every chain), is
+not used by the update or the selection unit, counts in ``PAIR_ERRORS`` and
+raises the pairing event.
 
 Let P(n) be the edge at which accepted transmit strobe n was sampled, and R
-the edge of an accepted receive strobe with number q. The receive sample
-finds the vector of transmit sample n = q - ``PAIRING.offset`` when q is not
-below the offset and::
+the edge of an accepted receive strobe with number q. When the first two
+cases above do not apply, the receive sample finds the vector of transmit
+sample n = q - ``PAIRING.offset`` when::
 
     P(n) + 51 <= R <= P(n + 3)
 
@@ -209,6 +220,58 @@ vector is built in the 51 cycles after the transmit strobe, and three
 vectors are kept, so the third accepted transmit strobe after n replaces it.
 ``datapath.rst`` gives the lookup cycle and the other figures of the
 receive path.
+
+Realignment
+~~~~~~~~~~~
+
+A pause or a lost strobe in either stream would move the pairing for good if
+both streams were simply counted on. The block therefore numbers the receive
+strobes anew after each break, at the same distance from the transmit
+numbering as after the core reset. A realignment is armed by:
+
+* the core reset,
+* a dropped strobe of either direction,
+* a late strobe of either direction, which is an accepted strobe sampled 38
+  or more cycles after the previous accepted strobe of its direction. The
+  first receive strobe after the core reset is not late.
+
+Gaps of 36 and 37 cycles, which 30.72 MSPS streams give on the 1.125 GHz
+clock, never arm a realignment. A late transmit strobe is itself the
+realigning strobe. Otherwise the realigning strobe is the first accepted
+transmit strobe that comes after the arming strobe, and after a core reset
+it is transmit strobe 0. Received samples that come after the arming strobe,
+up to the realigning strobe, have no vector, and neither has a late receive
+strobe.
+
+Let F(R) be the number of the latest accepted transmit strobe sampled before
+edge R. The receive strobe that takes number 0 after the core reset, at edge
+R0, sets the lag L = F(R0), which holds until the next core reset. After any
+later realignment, the first accepted receive strobe that comes after the
+realigning strobe, at edge R, takes number F(R) - L, and the following ones
+count on from it.
+
+In steady operation a received sample at edge R is paired with the vector of
+transmit strobe F(R) - D, where D = L + ``PAIRING.offset`` is 1 or 2
+whenever the offset pairs every sample. Let A be the edge of the arming
+strobe. When both streams are regular from edge A on, with gaps of 36 or 37
+cycles and no drops, at most D + 2 accepted received samples sampled at or
+after edge A have no vector, and every later one is paired. Each of them
+counts in ``PAIR_ERRORS`` and raises the pairing event like any other sample
+without a vector. A realignment is not counted. ``CORE_STATUS[31:16]`` shows
+one more than the number of the last accepted received sample, so the new
+numbering can be read there.
+
+A realignment keeps the slot table, the weights, P, the update in progress,
+the update grid of ``datapath.rst``, the transmit numbering and history, the
+term vectors and the selection unit. Vectors built before the realigning
+strobe are never used after it. The new numbering is the one the samples
+would have had without the break, and so keeps the pairing that the weights
+were trained with, as long as every receive strobe keeps its place among the
+transmit strobes. Between two 30.72 MSPS streams the distance from a
+transmit strobe to the next receive strobe changes by one cycle at most, so
+this holds unless the receive strobes come at the edge of a transmit strobe
+at some times and one cycle after it at others. In that case a realignment
+can move the pairing by one sample.
 
 Cancelled outputs
 ~~~~~~~~~~~~~~~~~
@@ -418,6 +481,12 @@ take theirs from the core reset.
      - RO
      - 
      - fields in ``datapath.rst``
+   * - 0x040
+     - ``BEST_ENERGY``
+     - RO
+     - 0
+     - [31:26] energy exponent, [14:0] energy mantissa of the best
+       window of the last completed sweep (``frontend.rst``)
 
 A write to ``WINDOW`` that changes W restarts the selection sweep. Writing
 the value it already holds has no effect. The new values of ``CONTROL``,
@@ -562,12 +631,17 @@ sample. The exact sample is given in ``datapath.rst``.
 Resets
 ------
 
-Both resets are asserted asynchronously at their pins and released through a
-two-flop synchronizer on their own clock. The core reset synchronizer
-releases the core at ``clk`` edge E + 1, where E is the first ``clk`` edge at
-which ``rst_n`` is sampled high, and the bus reset synchronizer releases the
-bus interface at ``aclk`` edge F + 1 in the same way. In scan mode the
-synchronizers are bypassed.
+Both resets pass a two-flop synchronizer on their own clock, when they are
+asserted as well as when they are released, so that every flop of a domain
+takes the reset at the same edge. Let C be the first ``clk`` edge at which
+``rst_n`` is sampled low and E the first at which it is sampled high again.
+The core takes its reset values at edge C + 2 and is held in reset up to and
+including edge E + 1. In the same way, with G and F the first ``aclk`` edges
+at which ``aresetn`` is sampled low and high, the bus interface takes its
+reset values at ``aclk`` edge G + 2 and is held in reset up to and including
+edge F + 1. A reset therefore needs its clock running, and a pulse must be
+sampled low at one edge at least. In scan mode the synchronizers are
+bypassed.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -576,13 +650,17 @@ A core reset clears the whole core: sample numbering, drop counters, term
 vectors, slot table (every slot free), the update in progress, the selection
 unit (``best_valid`` = 0) and the configuration registers, which return to
 their reset values. Memory contents are kept but are treated as unwritten.
-While the core is in reset, no strobe at ``tx_valid`` or ``rx_valid`` is
-accepted or counted, and no ``co_valid`` is given. A receive sample in the
-datapath when the reset comes gives no output.
+A strobe sampled at ``clk`` edge C + 1 or later, up to edge E + 1, is
+neither accepted nor counted. A strobe sampled at edge C is taken, but the
+reset at edge C + 2 clears it again, so it gives no output. ``co_valid``
+takes its reset value at edge C + 2 like every other output, so it is
+sampled low from edge C + 3 until the reset ends. A receive sample in the
+datapath when the reset comes gives its output only when its ``co_valid``
+is sampled high at edge C + 2 or earlier.
 
-The bus side samples the state of the core at every ``aclk`` edge. Let C be
-the first ``clk`` edge at which ``rst_n`` is sampled low. The core counts as
-in reset for the bus side at every ``aclk`` edge A with C < A <= E + 2.
+The bus side samples the state of the core at every ``aclk`` edge. The core
+counts as in reset for the bus side at every ``aclk`` edge A with
+C + 2 < A <= E + 2.
 
 * ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall just after
   the first such edge and rise just after the first ``aclk`` edge at or
@@ -604,12 +682,13 @@ Bus reset alone
 ~~~~~~~~~~~~~~~
 
 A bus reset clears the AXI slave, ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq``.
-Readies and response valids are low from the first ``aclk`` edge at which
-``aresetn`` is sampled low until the bus interface runs again. The core runs
-on: cancellation, the update and the selection unit are not disturbed, and
-the configuration registers keep their values. A core access that was under
-way when the bus reset came completes in the core, and its response is
-discarded. The counters count the events of the bus reset, but
+Readies and response valids take their reset values at ``aclk`` edge G + 2,
+so they are sampled low from edge G + 3 until the bus interface runs again.
+A handshake can therefore still complete at edges G, G + 1 and G + 2. The
+core runs on: cancellation, the update and the selection unit are not
+disturbed, and the configuration registers keep their values. A core access
+that was under way when the bus reset came completes in the core, and its
+response is discarded. The counters count the events of the bus reset, but
 ``IRQ_STATUS`` records only events whose cycle ends at or after ``aclk`` edge
 F + 2.
 
@@ -669,6 +748,9 @@ cancelled output.
      - ignored, not counted
    * - strobe in the cycle the core reset ends
      - see Resets, the first acceptable strobe is at ``clk`` edge E + 2
+   * - transmit and receive strobes at the same edge
+     - the receive strobe counts as the earlier one for numbering and
+       realignment (see Realignment)
    * - bus request during a reset or in the first cycle after it
      - see Resets
    * - W1C write and a new event on the same bit at the same edge

@@ -23,7 +23,7 @@ Organization
      - one pure function for each update step (u, alpha, reciprocal, k, covariance pass, weight pass) and
        ``UpdateEngine``, which holds P, the exponents and both weight banks
    * - ``model/scoring.py``
-     - the selection unit's accumulation and its score (e, S)
+     - the selection unit's accumulation, its score (e, S), the energy pair (g, F) and the ranking
    * - ``model/descriptor.py``
      - descriptor packing and operand ages
    * - ``model/pimc_model.py``
@@ -46,12 +46,14 @@ per update (exponents, alpha, gain and the new weights).
 
 The model processes its events in cycle order. A transmit strobe at edge P builds its term vector in cycle
 S = P + 1 with the slot table and the candidate of that cycle, and the vector is complete from cycle S + 51.
-A received strobe is handled in cycle P + 1: the bank swap and the command of a boundary sample, the vector
-lookup, the masks, the cancellation of all four chains and, at a boundary, the whole update. A command
+Before the events run, ``number_receive`` numbers every accepted received strobe from the strobe edges
+alone, with the realignments of ``interface.rst``, and gives it the number of the latest realigning strobe,
+below which no vector is used. A received strobe is handled in cycle P + 1: the bank swap and the command of
+a boundary sample, the vector lookup, the masks, the cancellation of all four chains and, at a boundary, the whole update. A command
 changes the slot table that the basis generator sees from cycle P + 2. The update
 passes are applied at once, since their results are first used at the next boundary. Scores reach the
 selection unit in cycle P + L - 1 (L is the latency, 34 cycles with two lanes and 27 with three), a new candidate takes effect from the next cycle, and the result of a
-sweep 36 cycles after its last score. Within one cycle, bus effects come first, then received samples,
+sweep 44 cycles after its last score. Within one cycle, bus effects come first, then received samples,
 candidate changes and sweep results, builds and scores.
 
 Running it
@@ -68,12 +70,12 @@ copy of ``model/``. The cases are written by::
 
     python3 tests/cases/generate.py
 
-which takes about 70 seconds and prints the counts and figures of each case.
+which takes about 75 seconds and prints the counts and figures of each case.
 
 Coverage
 --------
 
-The model covers the sample interfaces, strobe drops, numbering and pairing by number, the term buffers and
+The model covers the sample interfaces, strobe drops, numbering, realignment and pairing by number, the term buffers and
 their replacement, cancellation with both weight banks and their exponents, the update cadence and every
 rounding point of the update, slot commands and the reseed, the selection unit with its scanner, windows,
 sweeps, restarts and candidate tags, the register map, the memory windows and ``IRQ_STATUS``. It has no
@@ -90,7 +92,7 @@ span meets a decision it can change: a received sample for ``cancel_en`` and ``o
 ``update_en``, ``lambda_m`` and ``DELTA``, a vector build or a score for a restart of the selection unit, a
 received sample or an update for a weight or exponent write, and any event for a clear of ``IRQ_STATUS``.
 A read is a hazard when the value it returns can change within its span. The update passes are taken to be
-running for 1,000 cycles after their snapshot. A command point within 4 cycles of the end of a sweep (36
+running for 1,000 cycles after their snapshot. A command point within 4 cycles of the end of a sweep (44
 cycles after its last score) is a hazard too, because it could take either best descriptor. The generator
 writes no case with such a hazard.
 
@@ -215,6 +217,24 @@ Model tests
        and 400 updates after the restore
    * - ``test_r9_muted_chain_one_term``
      - the same with the slot of x3 x3 conj(x3) free, so that the silence takes the excitation from one term
+   * - ``test_s1_muted_pair_held``
+     - six slots at m = 6, slots 4 and 5 at delta with P(4, 5) = -delta / 2, silent for 100 updates while
+       slots 0 to 3 are excited, then 400 updates with one term in both: P(4, 5) never grows while they are
+       silent, the smallest eigenvalue of P (dequantized, Hermitian) stays above -6 LSB, phi^H u is never
+       negative, alpha stays at or above 1 after the restore and no store saturates
+   * - ``test_s1_diagonal_test_implies_held``
+     - for every D and E_P from -32 to 31, every bit length of MP and diagonal values around the held
+       threshold: a diagonal that the covariance pass leaves undivided lies in a held row
+   * - ``test_s2_amplitude_steps``
+     - transmit amplitude halved or doubled at every snapshot (terms 8 times smaller or larger) for 300
+       updates at N = 4, in three step patterns, with a load at update 100 and a core reset at update 150:
+       no store saturates, the first updates after the reset and after the load included
+   * - ``test_s2_u_guard_bit``
+     - a u sum of 2^33 - 8 (P(0, 0) = 262152 at E_P = 12 times 32767) is stored without saturation
+   * - ``test_s2_reseed_after_convergence``
+     - P converged far below delta at D = 14, then slot 5 loaded: the reseeded diagonal is delta exactly,
+       every other entry keeps its value to within half an LSB and stays below full scale, and the next 40
+       updates saturate nothing
 
 Each test was seen to fail on a modified copy of the model, run with ``PIMC_MODEL_DIR``:
 
@@ -236,7 +256,18 @@ Each test was seen to fail on a modified copy of the model, run with ``PIMC_MODE
        fail with the residual 32.5 dB above the received power
    * - no held rows, so every off-diagonal entry is divided by lambda
      - ``test_r9_muted_chain`` fails: E_P reaches 31 and the residual is 32.5 dB above the received power
-       after the restore
+       after the restore. ``test_s1_muted_pair_held`` fails in the first silent update, where P(4, 5) grows
+       from -512 to -520.1
+   * - held threshold one bit above delta (D - E_P + 20)
+     - ``test_s1_diagonal_test_implies_held`` fails at D = -32, E_P = -31, p_tt = 2^18, and
+       ``test_s1_muted_pair_held`` fails in the first silent update
+   * - weight exponent from the old weights alone, without the room for the increment
+     - ``test_s2_amplitude_steps`` fails: 33 of the first 300 updates saturate, from the first after the
+       reset and the first after the core reset on
+   * - u exponent without the guard bit (E_P + bU - 34)
+     - ``test_s2_u_guard_bit`` fails: u_0 saturates at 2^19 - 1
+   * - reseed without the rescale
+     - ``test_s2_reseed_after_convergence`` fails: P(5, 5) is 2^19 - 1 at E_P = 7, delta / 128
 
 The current results are:
 
@@ -255,10 +286,27 @@ The current results are:
      - 5,000 updates checked, residual -57.7 dB at the end, E_P = 7
    * - ``test_r9_muted_chain``
      - pass
-     - -41.4 dB before the silence, -57.0 dB during it, -56.9 dB after the restore, E_P at most 12
+     - -41.4 dB before the silence, -57.0 dB during it, -57.0 dB after the restore, E_P at most 12
    * - ``test_r9_muted_chain_one_term``
      - pass
-     - -41.6 dB before, -57.0 dB during, -57.0 dB after the restore, E_P at most 12
+     - -41.6 dB before, -57.0 dB during, -56.9 dB after the restore, E_P at most 12
+   * - ``test_s1_muted_pair_held``
+     - pass
+     - P(4, 5) at -0.500 delta after 100 silent updates. After the restore alpha is 18.5 at the first
+       update and at least 1.003 in 400, and P(4, 5) reaches -1.004 delta with the diagonals. Smallest
+       eigenvalue 22.6 LSB
+   * - ``test_s1_diagonal_test_implies_held``
+     - pass
+     - 242,480 diagonal values checked
+   * - ``test_s2_amplitude_steps``
+     - pass
+     - 3 x 300 updates, none saturated
+   * - ``test_s2_u_guard_bit``
+     - pass
+     - u_0 = 2^18 at E_u = 12
+   * - ``test_s2_reseed_after_convergence``
+     - pass
+     - E_P raised from 7 (largest entry 0.003 delta) to 16, P(5, 5) = 2^17, delta exactly
    * - all others
      - pass
      -
@@ -300,9 +348,9 @@ Open points
 Where the specification is silent or can be read two ways, the model takes the reading below. Each is a
 point that the RTL and the documents should confirm.
 
-1. ``frontend.rst`` gives the cycle of ``ev_sweep_done`` (36 cycles after the last score of the sweep) but
-   not the one at which ``best_desc``, ``best_score`` and ``best_valid`` change. The model changes them in
-   the same cycle and keeps every command point 4 cycles clear of it.
+1. ``frontend.rst`` gives the cycle of ``ev_sweep_done`` (44 cycles after the last score of the sweep) and
+   has ``best_desc``, ``best_score``, ``best_energy`` and ``best_valid`` change at the edge that starts it.
+   The model changes them in that cycle and keeps every command point 4 cycles clear of it.
 2. A restart between the last score of a sweep and its result is taken not to cancel the result. The
    model reports such a case as a hazard, and the generator writes none.
 3. ``CORE_STATUS[8:4]`` ("accepted received samples since the last boundary sample") can mean the count
@@ -329,7 +377,7 @@ m = 6, E_P climbs from 12 to 31 and saturates, and the weights do not recover wh
 (the residual ends 32.5 dB above the received power). The specification now holds the rows whose stored
 diagonal has reached delta, and leaves every off-diagonal entry of a held row undivided (``datapath.rst``,
 Covariance pass). With that rule ``test_r9_muted_chain`` passes: E_P stays at or below 12 and the
-residual is 56.9 dB down at the end of the 400 updates after the restore. With one unexcited term the diagonal rule alone
+residual is 57.0 dB down at the end of the 400 updates after the restore. With one unexcited term the diagonal rule alone
 was enough (``test_r9_muted_chain_one_term``).
 
 A reseeded row is normally held in the first update after its load, because its diagonal is then delta,
@@ -345,4 +393,28 @@ alpha is held at lambda by the clamp of B at zero, and the exponents and the res
 residual ends 13.9 dB above the received power). ``DELTA`` = 29 does the same with samples at -12 dBFS, while
 ``DELTA`` = 20 converges in both cases. The specification gives the range of ``DELTA`` but no limit for its
 use, and the reset value of 10 is far from this region. The ``saturation`` case uses ``DELTA`` = 31 with
-samples at -12 dBFS, which saturates one store in the first update and still converges.
+samples at -12 dBFS, which saturates the covariance pass of the first update. Whether the update then
+converges is a matter of rounding: over 12 seeds of the three-term channel at -12 dBFS, 6 runs diverge
+with the u exponent of the first design and 8 with the guard bit that u now keeps. The case converged
+with the first and diverges with the second (17 saturated updates, residual 31.5 dB above the received
+power over its last 120 samples), so it checks the saturated stores bit for bit but not convergence.
+
+A second review of the plan questioned the diagonal rule and the exponents. The held rows already cover
+two silent slots with a negative entry between them. In ``test_s1_muted_pair_held`` P(4, 5) stays at
+-delta / 2 through 100 silent updates, and when both slots come back with one term P stays positive
+semidefinite and alpha at or above 1. P(4, 5) then approaches -delta, because the difference of the two
+slots is never excited, but only as far as the held diagonals allow. The diagonal test on the new value
+agrees with the held rows (``test_s1_diagonal_test_implies_held``), and a held row whose term comes back
+has its diagonal divided while its other entries are not, which keeps P positive semidefinite
+(``datapath.rst``, Covariance pass).
+
+The exponents of u, k and the weights come from the values of their own pass, so terms that step by 8
+times at every snapshot saturate nothing (``test_s2_amplitude_steps``). Two faults were found. The u
+exponent left no guard bit, so a largest sum just below a power of two rounded up to 2^19 and saturated
+(``test_s2_u_guard_bit``). That needs a sum within one part in 2^20 of a power of two, so 20,000 updates
+on the channel of ``test_r8_symmetry`` show none, but it raises ``ev_saturated`` in normal traffic. u now
+keeps one guard bit. A load after P had converged far below delta clipped the delta mantissa to 2^19 - 1,
+so the new diagonal was delta / 128 at D = 14 and E_P = 7 (``test_s2_reseed_after_convergence``) and the
+new slot adapted slowly. A load now first rescales P to E_P = D + 2 (``datapath.rst``, Initial values and
+reseed). The guard bit changes the expected data of every case with updates, and the rescale that of
+``muted`` and ``workload``, where 8 loads over all cases need it.

@@ -224,9 +224,13 @@ coinciding with an ``aclk`` edge, acts on a bus-side strobe only under that
 enable, and passes every core event to the bus side as a sticky level that
 the bus side clears.
 
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer, which scan mode bypasses. All other flops use synchronous reset,
-because no ASAP7 scan flop has an asynchronous reset. A core reset alone frees
+Each reset passes a two-flop synchronizer on assertion and on release, and
+scan mode bypasses it. All flops use synchronous reset, because no ASAP7 scan
+flop has an asynchronous one. A reset asserted asynchronously would reach those
+synchronous resets at an untimed moment, so that a bus strobe flop could miss a
+reset that its data flops took, and the core would then act on a strobe with
+cleared data. Synchronized, the reset is an ordinary timed signal in its
+domain. A core reset alone frees
 every slot, abandons an update and restarts selection, while the bus interface
 holds its ready signals low. A bus reset alone clears only the bus interface
 and the interrupt output, and cancellation runs on.

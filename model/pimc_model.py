@@ -11,6 +11,7 @@ from descriptor import in_range, operand_ages
 SLOTS = 12
 CHAINS = 4
 MIN_GAP = 36
+LATE_GAP = 38
 DICTIONARY_SIZE = 64
 
 # Event order within one cycle
@@ -30,7 +31,7 @@ UPDATE_SPAN = 1000
 
 # A sweep's result and ev_sweep_done come this many cycles after its last score_valid. A command point
 # this close to that cycle could take either best.
-SWEEP_DELAY = 36
+SWEEP_DELAY = 44
 SWEEP_MARGIN = 4
 
 ID_VALUE = 0x50494D43
@@ -57,6 +58,7 @@ UPDATES = 0x030
 BEST_DESC = 0x034
 BEST_SCORE = 0x038
 CORE_STATUS = 0x03C
+BEST_ENERGY = 0x040
 DICTIONARY_BASE = 0x1000
 WEIGHTS_BASE = 0x2000
 EXPONENTS_BASE = 0x2800
@@ -123,6 +125,61 @@ def accept_strobes(strobes):
     return accepted, dropped
 
 
+def late_edges(accepted):
+    """Return the edges of accepted strobes that come LATE_GAP or more cycles after the previous one."""
+    edges = [cycle for cycle, _ in accepted]
+    return {edge for previous, edge in zip(edges, edges[1:]) if edge - previous >= LATE_GAP}
+
+
+def number_receive(tx, rx):
+    """Number the accepted receive strobes by the realignment rule.
+
+    At an edge that both directions use, the receive strobe counts as the earlier one. Return
+    (labels, realigns). labels[i] is (number, floor, aligned) for accepted receive strobe i, where
+    floor is the number of the latest realigning transmit strobe, below which no vector is used.
+    realigns lists the edges of the realigning transmit strobes.
+    """
+    tx_accepted, tx_dropped = accept_strobes(tx)
+    rx_accepted, rx_dropped = accept_strobes(rx)
+    tx_edges = {cycle for cycle, _ in tx_accepted}
+    rx_edges = {cycle for cycle, _ in rx_accepted}
+    tx_late = late_edges(tx_accepted)
+    rx_late = late_edges(rx_accepted)
+    tx_dropped = set(tx_dropped)
+    rx_dropped = set(rx_dropped)
+    labels = []
+    realigns = []
+    armed = True
+    fresh = False
+    lag = None
+    floor = 0
+    tx_number = 0
+    rx_number = 0
+    for edge in sorted(tx_edges | rx_edges | tx_dropped | rx_dropped):
+
+        # The first receive strobe after a realignment takes the latest transmit number less the lag
+        if edge in rx_edges:
+            if fresh:
+                if lag is None:
+                    lag = tx_number - 1
+                rx_number = tx_number - 1 - lag
+                fresh = False
+            labels.append((rx_number, floor, not armed and edge not in rx_late))
+            rx_number += 1
+        if edge in rx_dropped or edge in rx_late or edge in tx_dropped:
+            armed = True
+
+        # Realign at an armed or late transmit strobe
+        if edge in tx_edges:
+            if armed or edge in tx_late:
+                armed = False
+                fresh = True
+                floor = tx_number
+                realigns.append(edge)
+            tx_number += 1
+    return labels, realigns
+
+
 def signed_field(value, bits):
     return arith.signed(value, bits) & 0xFFFFFFFF
 
@@ -152,6 +209,7 @@ class Model:
         self.update_running = False
         self.tx_count = 0
         self.rx_count = 0
+        self.rx_number = 0
         self.tx_drops = 0
         self.rx_drops = 0
         self.pair_errors = 0
@@ -165,12 +223,14 @@ class Model:
         self.best_valid = False
         self.best_desc = 0
         self.best_score = (0, 0)
+        self.best_energy = (0, 0)
         self.tag_counter = 0
 
     def reset_selection(self):
         self.current = None
         self.held = None
         self.accumulators = [0] * 8
+        self.energy = 0
         self.counted = 0
         self.running_best = None
         self.generation = 0
@@ -217,8 +277,9 @@ class Model:
         self.tx_edges = [cycle for cycle, _ in tx_accepted]
         for cycle, sample in tx_accepted:
             self.schedule(cycle + 1, BUILD, "build", (cycle, sample))
-        for cycle, sample in rx_accepted:
-            self.schedule(cycle + 1, RECEIVE, "receive", (cycle, sample))
+        labels, _ = number_receive(tx, rx)
+        for (cycle, sample), label in zip(rx_accepted, labels):
+            self.schedule(cycle + 1, RECEIVE, "receive", (cycle, sample, label))
         for index, operation in enumerate(bus):
             self.schedule(operation[0] + BUS_POINT, BUS, "bus", (index, operation))
 
@@ -317,10 +378,11 @@ class Model:
     # Receive side
 
     def on_receive(self, cycle, payload):
-        edge, sample = payload
+        edge, sample, (number, floor, aligned) = payload
         timing = self.timing
         position = self.rx_count
         self.rx_count += 1
+        self.rx_number = number + 1
         received = arith.unpack_bus(sample)
         boundary = position % timing.interval == 0
         self.receive_cycles.append(cycle)
@@ -341,8 +403,8 @@ class Model:
 
         # Pair with a term vector
         vector = None
-        if position >= self.pair_offset:
-            vector = self.lookup(position - self.pair_offset, cycle)
+        if aligned and number - self.pair_offset >= floor:
+            vector = self.lookup(number - self.pair_offset, cycle)
         if vector is None:
             self.pair_errors += 1
             self.event(cycle + 2, "pair_error")
@@ -368,8 +430,9 @@ class Model:
         output = errors if cancelled else received
         self.result.outputs.append((edge + timing.latency, arith.pack_bus(output)))
         self.result.samples.append({
-            "number": position, "edge": edge, "vector": vector.number if vector is not None else None,
-            "received": received, "errors": errors, "output": output, "bank": bank, "mask": mask,
+            "number": number, "position": position, "edge": edge,
+            "vector": vector.number if vector is not None else None, "received": received, "errors": errors,
+            "output": output, "bank": bank, "mask": mask,
         })
 
         # Start an update at a boundary
@@ -410,11 +473,11 @@ class Model:
             if refused or not self.best_valid:
                 self.event(cycle + 1, "cmd_refused")
                 return
-            any_used = any(self.slot_used)
+            used_before = list(self.slot_used)
             self.slot_desc[slot] = descriptor
             self.slot_used[slot] = 1
             self.table_changed(cycle + 1)
-            self.engine.reseed(slot, self.delta_exp, any_used)
+            self.engine.reseed(slot, self.delta_exp, used_before)
             self.event(cycle + 1, "cmd_done")
             self.restart(cycle + 1)
         else:
@@ -478,6 +541,7 @@ class Model:
         candidate.tag = self.tag_counter
         self.current = candidate
         self.accumulators = [0] * 8
+        self.energy = 0
         self.counted = 0
         following, _, _ = self.scan(candidate.index + 1)
         self.held = following
@@ -495,14 +559,16 @@ class Model:
         if not self.select_en or current is None or tag != current.tag:
             return
         self.accumulators = scoring.accumulate(self.accumulators, psi, errors)
+        self.energy += scoring.energy(psi)
         self.counted += 1
         if self.counted < self.window:
             return
 
         # Close the window
         value = scoring.score(self.accumulators)
-        if self.running_best is None or scoring.score_value(value) > scoring.score_value(self.running_best[0]):
-            self.running_best = (value, current.descriptor)
+        energy = scoring.energy_pair(self.energy)
+        if self.running_best is None or scoring.ranks_above(value, energy, *self.running_best[:2]):
+            self.running_best = (value, energy, current.descriptor)
         following = self.held
         if following is None or following.first_of_sweep:
             publish = cycle + SWEEP_DELAY
@@ -519,7 +585,7 @@ class Model:
         if generation != self.generation:
             self.hazard(f"restart between the end of a sweep and its result at cycle {cycle}")
         self.best_valid = True
-        self.best_score, self.best_desc = best
+        self.best_score, self.best_energy, self.best_desc = best
         self.event(cycle, "sweep_done")
 
     # Bus side
@@ -594,7 +660,7 @@ class Model:
             effects.add("weights")
             self.write_exponent((address - EXPONENTS_BASE) >> 2, data)
         elif address in (ID, STATUS, TX_DROPS, RX_DROPS, PAIR_ERRORS, UPDATES, BEST_DESC, BEST_SCORE,
-                         CORE_STATUS) or COVARIANCE_BASE <= address < COVARIANCE_BASE + 0x480 \
+                         CORE_STATUS, BEST_ENERGY) or COVARIANCE_BASE <= address < COVARIANCE_BASE + 0x480 \
                 or TERMS_BASE <= address < TERMS_BASE + 0x60:
             pass
         else:
@@ -670,9 +736,11 @@ class Model:
             return self.best_desc, full
         if address == BEST_SCORE:
             return scoring.best_score_word(self.best_score), full
+        if address == BEST_ENERGY:
+            return scoring.best_energy_word(self.best_energy), full
         if address == CORE_STATUS:
             value = engine.bank | int(self.update_running) << 1 | int(self.pending is not None) << 2
-            value |= (self.rx_count & 0xFFFF) << 16
+            value |= (self.rx_number & 0xFFFF) << 16
 
             # Leave out the passes-running bit and the sample count within the interval
             return value, full & ~0x1F8
@@ -769,6 +837,7 @@ class Model:
                 UPDATES: ("boundaries",),
                 BEST_DESC: ("sweep_done",),
                 BEST_SCORE: ("sweep_done",),
+                BEST_ENERGY: ("sweep_done",),
                 CORE_STATUS: ("receives",),
             }
             if address in follows:

@@ -73,7 +73,7 @@ def pass_u(p, exponent_p, phi, used, flags):
             acc_q += entry[0] * phi[j][1] + entry[1] * phi[j][0]
         sums.append((acc_i, acc_q))
     width = bitlen(max(cabs(value) for value in sums))
-    exponent_u = clamp_exponent(exponent_p + width - 34)
+    exponent_u = clamp_exponent(exponent_p + width - 33)
     u = []
     for i in range(SLOTS):
         if used[i]:
@@ -158,6 +158,27 @@ def pass_p(p, exponent_p, mp, k, exponent_k, u, exponent_u, used, m, delta_exp, 
     return new, exponent_new, largest
 
 
+def pass_rescale(p, exponent_p, exponent_new, used, flags):
+    """Return (P, MP) with every used entry moved to exponent_new.
+
+    This is the covariance pass with a zero product and no division by lambda.
+    """
+    shift = exponent_p - exponent_new + 20
+    new = [row[:] for row in p]
+    largest = 0
+    for j in range(SLOTS):
+        for i in range(j + 1):
+            if not (used[i] and used[j]):
+                continue
+            entry = store(align(p[i][j], shift, flags), flags)
+            if i == j:
+                entry = (entry[0], 0)
+            new[i][j] = entry
+            new[j][i] = (entry[0], flags.clip(-entry[1], 20))
+            largest = max(largest, cabs(entry))
+    return new, largest
+
+
 # Weight pass
 
 def weight_exponent(exponent_w, width_w, exponent_k, mk, error):
@@ -213,11 +234,19 @@ class UpdateEngine:
         self.width_w = [[0] * CHAINS for _ in range(2)]
         self.bank = 0
 
-    def reseed(self, slot, delta_exp, any_used):
-        """Reseed row and column slot of P with delta and zero the slot's weights in both banks."""
-        if not any_used:
-            self.exponent_p = clamp_exponent(delta_exp + 2)
+    def reseed(self, slot, delta_exp, used):
+        """Reseed row and column slot of P with delta and zero the slot's weights in both banks.
+
+        used holds the slots in use before the load. A delta that does not fit at E_P raises E_P
+        first, which moves every used entry to the new exponent.
+        """
+        exponent_seed = clamp_exponent(delta_exp + 2)
+        if not any(used):
+            self.exponent_p = exponent_seed
             self.mp = 0
+        elif self.exponent_p <= delta_exp and self.exponent_p < exponent_seed:
+            self.p, self.mp = pass_rescale(self.p, self.exponent_p, exponent_seed, used, Flags())
+            self.exponent_p = exponent_seed
         s = 19 + delta_exp - self.exponent_p
         if s >= 19:
             dm = (1 << 19) - 1

@@ -3,8 +3,11 @@
 import math
 import os
 import random
+from fractions import Fraction
 import sys
 import unittest
+
+import numpy
 
 MODEL = os.environ.get("PIMC_MODEL_DIR",
                        os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
@@ -12,7 +15,10 @@ sys.path.insert(0, MODEL)
 
 import arith
 import channel
+import pimc_model
 import rls
+import scoring
+import stimulus
 from descriptor import pack_descriptor
 
 
@@ -127,8 +133,10 @@ def run_updates(count, seed, interval, m, delta_exp, muted=None, check=None, slo
     slots = range(len(TERMS)) if slots is None else slots
     used = [int(t in slots) for t in range(12)]
     engine = rls.UpdateEngine()
-    for count_loaded, slot in enumerate(slots):
-        engine.reseed(slot, delta_exp, count_loaded > 0)
+    loaded = [0] * 12
+    for slot in slots:
+        engine.reseed(slot, delta_exp, list(loaded))
+        loaded[slot] = 1
     input_power = channel.power(received)
     residuals = []
     running = False
@@ -226,6 +234,475 @@ class UpdateTests(unittest.TestCase):
     def test_r9_muted_chain_one_term(self):
         # Repeat with slot 4 (x3 x3 conj(x3)) free, so that only one term loses its excitation
         muted_chain(slots=(0, 1, 2, 3, 5))
+
+
+# Selection between terms of different power
+
+STRONG_TERM = pack_descriptor(delay=0, chain_a=0, chain_b=0, chain_c=0, offset_b=0, offset_c=0)
+WEAK_TERM = pack_descriptor(delay=0, chain_a=1, chain_b=1, chain_c=1, offset_b=0, offset_c=0)
+
+
+def term_power(series):
+    return sum(p[0] * p[0] + p[1] * p[1] for p in series) / len(series)
+
+
+def explained_fraction(series, received):
+    """Return the share of the residual energy that a least-squares fit of one term removes."""
+    energy = sum(p[0] * p[0] + p[1] * p[1] for p in series)
+    removed = 0.0
+    total = 0.0
+    for c in range(4):
+        dot = sum(complex(p[0], -p[1]) * complex(*bus[c]) for p, bus in zip(series, received))
+        removed += abs(dot) ** 2 / energy
+        total += sum(bus[c][0] ** 2 + bus[c][1] ** 2 for bus in received)
+    return removed / total
+
+
+def two_power_run(window, seed):
+    """Score a chain 0 term against a chain 1 term 6 dB down and return the model and the two shares.
+
+    The chain 1 term holds half of the residual energy on every receive chain and the chain 0 term
+    2 %, with uncorrelated noise for the rest.
+    """
+    count = 2 * window + 80
+    transmit = channel.transmit_samples(count, seed, rms=0.25)
+    quiet = channel.transmit_samples(count, seed + 1, rms=0.125)
+    for n in range(count):
+        transmit[n][1] = quiet[n][1]
+    strong = channel.term_series(transmit, STRONG_TERM)
+    weak = channel.term_series(transmit, WEAK_TERM)
+    residual = 2000.0 ** 2
+    weak_gain = math.sqrt(0.5 * residual / term_power(weak))
+    strong_gain = math.sqrt(0.02 * residual / term_power(strong))
+    sigma = math.sqrt(0.48 * residual / 2)
+    rng = random.Random(seed + 2)
+    phases = [(rng.uniform(0, 2 * math.pi), rng.uniform(0, 2 * math.pi)) for _ in range(4)]
+    received = []
+    for n in range(count):
+        bus = []
+        for c in range(4):
+            value = weak_gain * complex(*weak[n]) * complex(math.cos(phases[c][0]), math.sin(phases[c][0])) \
+                + strong_gain * complex(*strong[n]) * complex(math.cos(phases[c][1]), math.sin(phases[c][1])) \
+                + complex(rng.gauss(0, sigma), rng.gauss(0, sigma))
+            bus.append((arith.sat16(round(value.real)), arith.sat16(round(value.imag))))
+        received.append(bus)
+
+    # Write the two candidates and W, then start the unit
+    tx_cycles = stimulus.regular_cycles(40, count)
+    tx = [(cycle, arith.pack_bus(bus)) for cycle, bus in zip(tx_cycles, transmit)]
+    rx = [(cycle + 72, arith.pack_bus(bus)) for cycle, bus in zip(tx_cycles, received)]
+    bus_ops = [
+        (0, stimulus.WRITE, pimc_model.DICTIONARY_BASE, STRONG_TERM, 0),
+        (40, stimulus.WRITE, pimc_model.DICTIONARY_BASE + 4, WEAK_TERM, 0),
+        (80, stimulus.WRITE, pimc_model.WINDOW, window, 0),
+        (120, stimulus.WRITE, pimc_model.CONTROL, 1 | 1 << 2 | 8 << 8, 0),
+    ]
+    model = pimc_model.Model()
+    result = model.run(tx, rx, bus_ops)
+    sweeps = [cycle for cycle, name in result.events if name == "sweep_done"]
+    return model, sweeps, explained_fraction(strong, received), explained_fraction(weak, received)
+
+
+class SelectionTests(unittest.TestCase):
+
+    def test_s5_power_normalized(self):
+        # The chain 1 term removes far more residual energy, so it must be the best of the sweep
+        model, sweeps, strong_share, weak_share = two_power_run(window=2048, seed=21)
+        names = {STRONG_TERM: "chain 0 term", WEAK_TERM: "chain 1 term"}
+        print(f"  explained energy: chain 0 term {100 * strong_share:.1f} %, chain 1 term "
+              f"{100 * weak_share:.1f} %; {len(sweeps)} sweep, best {names.get(model.best_desc, hex(model.best_desc))}",
+              flush=True)
+        assert len(sweeps) == 1, sweeps
+        assert weak_share > 10 * strong_share, (weak_share, strong_share)
+        assert model.best_desc == WEAK_TERM, hex(model.best_desc)
+
+    def test_s5_ranking_rule(self):
+        # Check the cross-multiplied ranking against exact ratios, zero energy and ties included
+        rng = random.Random(55)
+
+        def window():
+            kind = rng.randrange(4)
+            if kind == 0:
+                return (0, 0), (0, 0)
+            if kind == 1:
+                return (0, rng.randrange(1 << 10)), scoring.energy_pair(rng.randrange(1, 1 << 12))
+            total = rng.randrange(1 << rng.randrange(1, 48))
+            return (rng.randrange(33), rng.randrange(1 << 28, (1 << 33) + 1)), scoring.energy_pair(total)
+
+        def ratio(score, energy):
+            return Fraction(score[1] << (2 * score[0]), max(energy[1], 1) << energy[0])
+
+        checked = 0
+        for _ in range(20000):
+            new = window()
+            best = window() if rng.randrange(4) else new
+            assert scoring.ranks_above(*new, *best) == (ratio(*new) > ratio(*best)), (new, best)
+            checked += 1
+        zero = ((0, 0), (0, 0))
+        assert scoring.ranks_above((0, 1), (0, 1), *zero)
+        assert not scoring.ranks_above(*zero, (0, 1), (0, 1))
+        assert not scoring.ranks_above((0, 0), (3, 20000), *zero)
+        assert not scoring.ranks_above((1, 1 << 28), (2, 1 << 14), (0, 1 << 30), (0, 1 << 14))
+        assert scoring.energy_pair((1 << 47) - 1) == (32, (1 << 15) - 1)
+        assert scoring.energy_pair(1 << 15) == (1, 1 << 14)
+        assert scoring.best_energy_word((32, 0x7FFF)) == 0x80007FFF
+        print(f"  {checked} random pairs ranked as their exact ratios", flush=True)
+
+
+# Pairing across a break in one stream
+
+BREAK_OFFSET = 2
+BREAK_FRAME = 2000
+BREAK_LENGTH = 1000
+
+
+def break_run(kind, frames=3400, rx_start=47, offset=BREAK_OFFSET, seed=31):
+    """Train two slots, break one stream at frame BREAK_FRAME and return what the model paired.
+
+    A frame is one sample period of both streams, which run at 30.72 MSPS with their own phases.
+    Received frame f holds the terms of transmit frame f - offset plus noise, and a transmit frame
+    without a strobe sends zero. Return (case, expected, paired, first): expected[i] is the transmit
+    frame that received sample i must be paired with, paired[i] the one it was paired with, and
+    first is the index of the first received sample sampled at or after the end of the break.
+    """
+    sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases"))
+    import generate
+    tx_cycles = stimulus.fractional_cycles(40, frames, phase=0.37)
+    rx_cycles = stimulus.fractional_cycles(rx_start, frames, phase=0.81)
+    tx_frames = list(range(frames))
+    rx_frames = list(range(frames))
+    gap = range(BREAK_FRAME, BREAK_FRAME + BREAK_LENGTH)
+    transmit = channel.transmit_samples(frames, seed, rms=0.25)
+    end = tx_cycles[BREAK_FRAME]
+    if kind == "transmit pause":
+        tx_frames = [f for f in tx_frames if f not in gap]
+        for f in gap:
+            transmit[f] = [(0, 0)] * 4
+        end = tx_cycles[gap.stop]
+    elif kind == "receive pause":
+        rx_frames = [f for f in rx_frames if f not in gap]
+        end = rx_cycles[gap.stop]
+    elif kind == "early strobe":
+        # The strobe comes 2 cycles early, so it is dropped and its sample is lost
+        tx_cycles[BREAK_FRAME] -= 2
+        end = tx_cycles[BREAK_FRAME]
+    received = channel.PimChannel(generate.DESCRIPTORS[:2], generate.random_coefficients(21, 2), noise_rms=1.0,
+                                  seed=seed + 1).received(transmit, offset)
+    case = generate.Case("break", kind)
+    case.add_tx([tx_cycles[f] for f in tx_frames], [transmit[f] for f in tx_frames])
+    case.add_rx([rx_cycles[f] for f in rx_frames], [received[f] for f in rx_frames])
+
+    # Load and train two slots as the pairing case does
+    cycle = case.write(10, pimc_model.PAIRING, offset, "sample")
+    cycle = case.write(cycle, pimc_model.WINDOW, 2)
+    cycle = case.write(cycle, pimc_model.DELTA, 13, "boundary")
+    cycle = generate.set_control(case, cycle, update=1, lambda_m=6)
+    for slot, descriptor in enumerate(generate.DESCRIPTORS[:2]):
+        cycle = generate.load_through_sweep(case, slot, descriptor, cycle + generate.BUS_SPACING)
+        cycle += generate.BUS_SPACING
+    result = case.run()
+    assert not result.hazards, result.hazards[:3]
+
+    # Name the transmit frame of every vector number
+    frame_of_edge = {tx_cycles[f]: f for f in tx_frames}
+    vector_frames = [frame_of_edge[edge] for edge, _ in pimc_model.accept_strobes(case.tx)[0]]
+    expected = [f - offset if f - offset in frame_of_edge.values() else None for f in rx_frames]
+    paired = [None if sample["vector"] is None else vector_frames[sample["vector"]] for sample in result.samples]
+    first = next(i for i, sample in enumerate(result.samples) if sample["edge"] >= end)
+    return case, expected, paired, first
+
+
+def check_break(testcase, kind, offset=BREAK_OFFSET, **options):
+    sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases"))
+    import generate
+    case, expected, paired, first = break_run(kind, offset=offset, **options)
+    result = case.result
+    model = case.model
+    realigns = pimc_model.number_receive(case.tx, case.rx)[1]
+
+    # Allow D + 2 samples without a vector, D being the lag of the core reset plus the offset
+    tx_edges = [edge for edge, _ in pimc_model.accept_strobes(case.tx)[0]]
+    first_numbered = next(sample["edge"] for sample in result.samples if sample["edge"] > tx_edges[0])
+    lag = sum(1 for edge in tx_edges if edge < first_numbered) - 1
+    bound = first + lag + offset + 2
+    settle = bound + 8
+    wrong_before = sum(1 for i in range(200, first) if paired[i] != expected[i] and paired[i] is not None)
+    unpaired_after = sum(1 for i in range(first, len(paired)) if paired[i] is None)
+    wrong_after = [i for i in range(first, len(paired))
+                   if paired[i] != expected[i] and (i >= bound or paired[i] is not None)]
+    before = generate.residual_db(result, BREAK_FRAME - 240, BREAK_FRAME)
+    after = generate.residual_db(result, settle, settle + 240)
+    updates_after = sum(1 for update in result.updates if update["sample"] >= bound)
+    print(f"  {kind}: {unpaired_after} unpaired and {len(wrong_after)} misplaced of the "
+          f"{len(paired) - first} samples from the end of the break, residual {before} dB before and "
+          f"{after} dB after, {updates_after} updates after, lag {lag}, {len(realigns)} realignments", flush=True)
+    testcase.assertEqual(len(realigns), 1 if kind == "none" else 2)
+    testcase.assertEqual(wrong_before, 0)
+    testcase.assertEqual(wrong_after, [], f"samples paired wrongly, or unpaired from {bound} on")
+    testcase.assertEqual(model.slot_used[:3], [1, 1, 0])
+    testcase.assertLess(after, -30.0)
+    testcase.assertGreater(updates_after, 0)
+
+
+class PairingTests(unittest.TestCase):
+
+    def test_s3_transmit_pause(self):
+        # Transmit stops for 1,000 sample periods while receive runs on
+        check_break(self, "transmit pause")
+
+    def test_s3_receive_pause(self):
+        # Receive stops for 1,000 sample periods while transmit runs on
+        check_break(self, "receive pause")
+
+    def test_s3_early_transmit_strobe(self):
+        # One transmit strobe comes 2 cycles early, is dropped and its sample is lost
+        check_break(self, "early strobe")
+
+    def test_s3_late_receive_stream(self):
+        # Receive 60 cycles after transmit with offset 0, so that the core reset numbers each
+        # received sample one below the transmit strobe before it, and the realignment keeps that
+        for kind in ("receive pause", "transmit pause"):
+            check_break(self, kind, offset=0, rx_start=100)
+
+    def test_s3_regular_streams(self):
+        # Gaps of 36 and 37 cycles never move the pairing, with receive strobes 7 to 8 or 35 to 36
+        # cycles after the transmit strobes, the latter at times at the edge of the next one
+        for rx_start in (47, 75):
+            check_break(self, "none", frames=2600, rx_start=rx_start)
+
+
+# Second review cases
+
+def dequantized(engine, used):
+    """Return P over the used slots as a complex matrix in real units."""
+    slots = [t for t in range(12) if used[t]]
+    scale = 2.0 ** (engine.exponent_p - 19)
+    return numpy.array([[complex(*engine.p[i][j]) * scale for j in slots] for i in slots])
+
+
+def smallest_eigenvalue(engine, used):
+    """Return the smallest eigenvalue of P in LSBs of E_P."""
+    matrix = dequantized(engine, used)
+    return numpy.linalg.eigvalsh(matrix)[0] / 2.0 ** (engine.exponent_p - 19)
+
+
+def gain_product(phi, u):
+    return sum(phi[t][0] * u[t][0] + phi[t][1] * u[t][1] for t in range(12))
+
+
+def stepped_channel(count, seed, interval, levels):
+    """Return (received, term series) with the transmit amplitude halved levels[k] times in interval k."""
+    transmit = channel.transmit_samples(count, seed, rms=0.5)
+    for n in range(count):
+        shift = levels[(n // interval) % len(levels)]
+        transmit[n] = [(value[0] >> shift, value[1] >> shift) for value in transmit[n]]
+    rng = random.Random(seed + 1)
+    coefficients = [[complex(rng.uniform(-1, 1), rng.uniform(-1, 1)) for _ in range(3)] for _ in range(4)]
+    received = channel.PimChannel(TERMS[:3], coefficients, noise_rms=1.0, seed=seed + 2).received(transmit)
+    series = [channel.term_series(transmit, descriptor) for descriptor in TERMS]
+    return received, series
+
+
+class SecondReviewTests(unittest.TestCase):
+
+    def test_s1_muted_pair_held(self):
+        # Slots 4 and 5 at delta with P(4, 5) = -delta / 2, silent for 100 updates at m = 6, then
+        # brought back with equal terms. The held rows keep P(4, 5) where it is, so P stays
+        # positive semidefinite and alpha stays at or above 1.
+        m = 6
+        delta_exp = 10
+        used = [1] * 6 + [0] * 6
+        engine = rls.UpdateEngine()
+        for slot in range(6):
+            engine.reseed(slot, delta_exp, [int(t < slot) for t in range(12)])
+        seed_value = engine.p[4][4][0]
+        assert seed_value * 2 ** (engine.exponent_p - 19) == 2 ** delta_exp
+        engine.p[4][5] = (-seed_value // 2, 0)
+        engine.p[5][4] = (-seed_value // 2, 0)
+        cross = engine.p[4][5][0] * 2.0 ** (engine.exponent_p - 19)
+        rng = random.Random(11)
+
+        # Allow one LSB of rounding in each of the six entries of a row
+        bound = -6.0
+
+        def term():
+            return (rng.randint(-8000, 8000), rng.randint(-8000, 8000))
+
+        # Excite slots 0 to 3 only
+        lowest = None
+        for update in range(100):
+            phi = [term() for _ in range(4)] + [(0, 0)] * 8
+            saturated, _ = engine.update(phi, [term() for _ in range(4)], used, m, delta_exp)
+            engine.swap()
+            assert not saturated, update
+            now = engine.p[4][5][0] * 2.0 ** (engine.exponent_p - 19)
+            assert abs(now) <= abs(cross), (update, now, cross)
+            eigenvalue = smallest_eigenvalue(engine, used)
+            lowest = eigenvalue if lowest is None else min(lowest, eigenvalue)
+            assert eigenvalue >= bound, (update, eigenvalue)
+        print(f"  muted: P(4, 5) {now / 2 ** delta_exp:.3f} delta after 100 updates, "
+              f"smallest eigenvalue {lowest:.1f} LSB", flush=True)
+
+        # Bring both back with the same term
+        alphas = []
+        for update in range(400):
+            x = term()
+            phi = [term() for _ in range(4)] + [x, x] + [(0, 0)] * 6
+            saturated, detail = engine.update(phi, [term() for _ in range(4)], used, m, delta_exp)
+            engine.swap()
+            assert not saturated, update
+            assert gain_product(phi, detail["u"]) >= 0, update
+            alphas.append(detail["a"] / 2.0 ** 24)
+            eigenvalue = smallest_eigenvalue(engine, used)
+            lowest = min(lowest, eigenvalue)
+            assert eigenvalue >= bound, (update, eigenvalue)
+        print(f"  restored: alpha {alphas[0]:.2f} at the first update, at least {min(alphas):.4f} in 400, "
+              f"smallest eigenvalue {lowest:.1f} LSB, P(4, 5) {engine.p[4][5][0] * 2.0 ** (engine.exponent_p - 19 - delta_exp):.3f} delta",
+              flush=True)
+        assert min(alphas) >= 1.0, min(alphas)
+
+    def test_s1_diagonal_test_implies_held(self):
+        # A diagonal that the pass leaves undivided must belong to a held row, for every D, E_P and
+        # E_P'. The product k_t conj(u_t) only lowers X.I, so it is left at zero here.
+        used = [1] + [0] * 11
+        cases = 0
+        for delta_exp in range(-32, 32):
+            for exponent_p in range(-32, 32):
+                bit = rls.clamp(delta_exp - exponent_p + 19, 0, 19)
+                values = {1, (1 << 19) - 1, 1 << bit, (1 << bit) - 1, (1 << bit) + 1}
+                for width in range(20):
+                    exponent_new = rls.clamp_exponent(exponent_p + width - 18)
+                    threshold = 1 << rls.delta_threshold_bits(delta_exp, exponent_new)
+                    flags = rls.Flags()
+                    for value in values:
+                        if not 0 < value < 1 << 19:
+                            continue
+                        x = rls.align((value, 0), exponent_p - exponent_new + 20, flags)
+                        held = rls.held_rows([[(value, 0)]], exponent_p, used, delta_exp)[0]
+                        cases += 1
+                        if x[0] >= threshold:
+                            assert held, (delta_exp, exponent_p, exponent_new, value)
+        print(f"  {cases} diagonal values checked", flush=True)
+
+    def test_s2_amplitude_steps(self):
+        # Transmit amplitude halved or doubled at every snapshot (terms 8 times smaller or larger),
+        # through the first update after a reset and the first after a load: no store saturates.
+        interval = 4
+        for name, levels in (("stairs", [0, 1, 2, 3, 2, 1]), ("alternate", [0, 1]), ("large first", [0, 3, 0, 2])):
+            count = interval * 300
+            received, series = stepped_channel(count, seed=21, interval=interval, levels=levels)
+            engine = rls.UpdateEngine()
+            used = [0] * 12
+            updates = 0
+            running = False
+            saturations = []
+            for q in range(count):
+                number = q // interval
+                boundary = q % interval == 0
+                if boundary and running:
+                    engine.swap()
+                    running = False
+
+                # Core reset at update 150, loads at 0, 150 and 100 (slot 5)
+                if boundary and number == 150:
+                    engine.core_reset()
+                    used = [0] * 12
+                if boundary and number in (0, 150):
+                    for slot in range(5):
+                        engine.reseed(slot, 10, used)
+                        used[slot] = 1
+                if boundary and number == 100:
+                    engine.reseed(5, 10, used)
+                    used[5] = 1
+                phi = [series[t][q] if used[t] else (0, 0) for t in range(len(TERMS))] + [(0, 0)] * 6
+                bank = engine.bank
+                errors = []
+                for c in range(4):
+                    weights = [engine.weights[bank][t][c] if used[t] else (0, 0) for t in range(12)]
+                    errors.append(arith.cancel_chain(received[q][c], weights, phi, used, engine.exponent_w[bank][c]))
+                if boundary:
+                    saturated, _ = engine.update(phi, errors, used, 6, 10)
+                    running = True
+                    updates += 1
+                    if saturated:
+                        saturations.append(number)
+            print(f"  {name}: {updates} updates, saturated at {saturations[:8]}", flush=True)
+            assert not saturations, (name, saturations)
+
+    def test_s2_u_guard_bit(self):
+        # A sum A_0 just below a power of two rounds up to 2^19 at the u store unless the exponent
+        # of u leaves a guard bit: (2^33 - 8) at E_P = 12 is P(0, 0) = 262152 times 32767.
+        engine = rls.UpdateEngine()
+        engine.reseed(0, 10, [0] * 12)
+        engine.p[0][0] = (262152, 0)
+        engine.mp = 262152
+        used = [1] + [0] * 11
+        phi = [(32767, 0)] + [(0, 0)] * 11
+        saturated, detail = engine.update(phi, [(100, 0)] * 4, used, 6, 10)
+        print(f"  u_0 = {detail['u'][0]}, E_u = {engine.exponent_u}", flush=True)
+        assert not saturated
+
+    def test_s2_reseed_after_convergence(self):
+        # Converge P far below delta, then load slot 5: its diagonal must be delta exactly and
+        # every other entry keep its value to within half an LSB of the new exponent.
+        interval = 4
+        delta_exp = 14
+        count = interval * 200
+        _, received, series = pim_channel(count + interval * 40, seed=31)
+        slots = range(5)
+        used = [int(t in slots) for t in range(12)]
+        engine = rls.UpdateEngine()
+        for slot in slots:
+            engine.reseed(slot, delta_exp, [int(t < slot) for t in range(12)])
+
+        def run(first, last, used):
+            running = False
+            saturations = []
+            for q in range(first, last):
+                if q % interval == 0 and running:
+                    engine.swap()
+                    running = False
+                phi = [series[t][q] if used[t] else (0, 0) for t in range(len(TERMS))] + [(0, 0)] * 6
+                bank = engine.bank
+                errors = []
+                for c in range(4):
+                    weights = [engine.weights[bank][t][c] if used[t] else (0, 0) for t in range(12)]
+                    errors.append(arith.cancel_chain(received[q][c], weights, phi, used, engine.exponent_w[bank][c]))
+                if q % interval == 0:
+                    saturated, _ = engine.update(phi, errors, used, 6, delta_exp)
+                    running = True
+                    if saturated:
+                        saturations.append(q // interval)
+            if running:
+                engine.swap()
+            return saturations
+
+        assert not run(0, count, used)
+        before = [row[:] for row in engine.p]
+        exponent_before = engine.exponent_p
+        largest = max(rls.cabs(engine.p[i][j]) for i in slots for j in slots)
+        print(f"  converged: E_P {exponent_before}, largest entry {largest * 2.0 ** (exponent_before - 19 - delta_exp):.5f} delta",
+              flush=True)
+        assert exponent_before <= delta_exp - 6, exponent_before
+
+        engine.reseed(5, delta_exp, used)
+        exponent_after = engine.exponent_p
+        diagonal = engine.p[5][5]
+        print(f"  reseed: E_P {exponent_before} -> {exponent_after}, P(5, 5) = {diagonal} "
+              f"({diagonal[0] * 2.0 ** (exponent_after - 19 - delta_exp):.5f} delta)", flush=True)
+        assert diagonal[1] == 0 and diagonal[0] * 2 ** (exponent_after - 19) == 2 ** delta_exp, diagonal
+        lsb = 2.0 ** (exponent_after - 19)
+        for i in slots:
+            for j in slots:
+                entry = engine.p[i][j]
+                assert max(abs(entry[0]), abs(entry[1])) < (1 << 19) - 1, (i, j, entry)
+                for part in range(2):
+                    old = before[i][j][part] * 2.0 ** (exponent_before - 19)
+                    assert abs(entry[part] * lsb - old) <= lsb / 2, (i, j, entry, before[i][j])
+        used[5] = 1
+        saturations = run(count, count + interval * 40, used)
+        print(f"  40 updates after the load, saturated at {saturations}", flush=True)
+        assert not saturations, saturations
 
 
 if __name__ == "__main__":
