@@ -196,9 +196,10 @@ cells when you time the chip.
 Scan
 ----
 
-The RTL has the scan ports and ties ``scan_out`` low. After the floorplan, every flop without an
-asynchronous reset is replaced by its scan twin under the same name (DFFHQN to SDFH). The four
-flops of the two reset synchronizers keep their asynchronous reset and stay off the chains. After
+The RTL has the scan ports and ties ``scan_out`` low. After the floorplan, every flop except the four
+of the two reset synchronizers is replaced by its scan twin under the same name (DFFHQN to SDFH).
+The synchronizer flops stay plain flops off the chains, so that no chain ends on a synchronizer's
+first stage. After
 the first global placement the flops are stitched by place into eight chains: the die is cut into
 eight upright strips of equal flop count, and each chain runs north through the west half of its
 strip and back south through the east half. Within a chain the ``clk`` flops come first; where it
@@ -262,4 +263,8 @@ You need these facts when you place the block:
 - ``clk`` and ``aclk`` must come from one source, with ``aclk`` rising on every second rising
   edge of ``clk``.
 - Hold ``scan_en`` and ``scan_mode`` low in functional operation.
+- Keep ``clk`` and ``aclk`` running while ``rst_n`` or ``aresetn`` is low. Both resets are
+  synchronized when they are asserted too, so a domain takes its reset at the second edge of its
+  clock after the pin is sampled low, and a clock that is stopped during reset leaves the domain
+  running on its old state.
 - Timing figures rest on typical-only macro views with a 10% derate, and are estimates.

@@ -10,6 +10,12 @@ set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+
+    # Keep the reset synchronizers off the chains, so that no chain ends on a first stage
+    if {[regexp {\.(first|second)_stage} [$inst getName]]} {
+        lappend kept "[$inst getName] ($master)"
+        continue
+    }
     if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$} $master -> drive flavour]} {
         if {[regexp {^(DFF|DHL|DLL)} $master]} { lappend kept "[$inst getName] ($master)" }
         continue

@@ -22,9 +22,18 @@ module fakeregfile_64x64 (
     end
 
     // Read one cycle later
+    // A read of the word being written in the same cycle has no defined result in the macro, so
+    // the model returns unknown data and reports an error. Synthesis readers, which reject the task, skip it.
     always @(posedge rclk) begin
         if (ren_in) begin
-            rdata_out <= mem[raddr_in];
+            if (wen_in && waddr_in == raddr_in) begin
+`ifndef SYNTHESIS
+                $error("fakeregfile_64x64: word %0d read and written in one cycle", raddr_in);
+`endif
+                rdata_out <= {64{1'bx}};
+            end else begin
+                rdata_out <= mem[raddr_in];
+            end
         end
     end
 

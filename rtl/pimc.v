@@ -116,6 +116,7 @@ module pimc #(
     wire        best_valid;
     wire [20:0] best_desc;
     wire [31:0] best_score;
+    wire [31:0] best_energy;
     wire        sweep_restart;
 
     // Transmit history
@@ -123,6 +124,7 @@ module pimc #(
     wire [23:0] tx_num;
     wire [127:0] tx_current;
     wire [7:0]  tx_filled;
+    wire        tx_late;
     wire [3:0]  hist_re;
     wire [5:0]  hist_raddr;
     wire [255:0] hist_rdata;
@@ -200,7 +202,8 @@ module pimc #(
         .slot_used       (slot_used),
         .best_valid      (best_valid),
         .best_desc       (best_desc),
-        .best_score      (best_score)
+        .best_score      (best_score),
+        .best_energy     (best_energy)
     );
 
     pimc_tx_capture u_tx_capture (
@@ -213,6 +216,7 @@ module pimc #(
         .tx_num        (tx_num),
         .tx_current    (tx_current),
         .tx_filled     (tx_filled),
+        .tx_late       (tx_late),
         .ev_tx_drop    (ev_tx_drop),
         .tx_drop_count (tx_drop_count),
         .hist_re       (hist_re),
@@ -269,6 +273,7 @@ module pimc #(
         .best_valid     (best_valid),
         .best_desc      (best_desc),
         .best_score     (best_score),
+        .best_energy    (best_energy),
         .ev_sweep_done  (ev_sweep_done),
         .win_req        (win_req & (win_sel == 2'd0)),
         .win_we         (win_we),
@@ -293,6 +298,10 @@ module pimc #(
         .cfg_lambda_m     (cfg_lambda_m),
         .cfg_pair_offset  (cfg_pair_offset),
         .cfg_delta_exp    (cfg_delta_exp),
+        .tx_strobe        (tx_strobe),
+        .tx_num           (tx_num),
+        .tx_late          (tx_late),
+        .ev_tx_drop       (ev_tx_drop),
         .cmd_valid        (cmd_valid),
         .cmd_op           (cmd_op),
         .cmd_slot         (cmd_slot),

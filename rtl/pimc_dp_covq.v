@@ -260,13 +260,16 @@ module pimc_dp_covq #(
     wire       bus_go = win_req && !bus_served && bus_state == BUS_IDLE;
     wire       bus_mapped = !win_we && !win_addr[9] && entry_number < 8'd144;
     wire       bus_slot = !rls_read[bus_macro] && !mem_we[bus_macro];
+    integer    read_macro;
 
     always @(*) begin
         mem_re = rls_read;
         mem_raddr = rls_raddr;
-        if (bus_state == BUS_READ && bus_slot) begin
-            mem_re[bus_macro] = 1'b1;
-            mem_raddr[6*bus_macro+:6] = bus_word;
+        for (read_macro = 0; read_macro < 4; read_macro = read_macro + 1) begin
+            if (bus_state == BUS_READ && bus_slot && bus_macro == read_macro[1:0]) begin
+                mem_re[read_macro] = 1'b1;
+                mem_raddr[6*read_macro+:6] = bus_word;
+            end
         end
     end
 

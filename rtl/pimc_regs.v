@@ -57,7 +57,8 @@ module pimc_regs (
     input  wire [11:0]  slot_used,
     input  wire         best_valid,
     input  wire [20:0]  best_desc,
-    input  wire [31:0]  best_score
+    input  wire [31:0]  best_score,
+    input  wire [31:0]  best_energy
 );
 
     // Connect the two clock domains
@@ -161,7 +162,8 @@ module pimc_regs (
         .slot_used        (slot_used),
         .best_valid       (best_valid),
         .best_desc        (best_desc),
-        .best_score       (best_score)
+        .best_score       (best_score),
+        .best_energy      (best_energy)
     );
 
 endmodule

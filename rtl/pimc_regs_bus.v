@@ -81,11 +81,11 @@ module pimc_regs_bus (
     // Decode the chosen address
     wire [3:0] region = pick_addr[15:12];
     wire [9:0] word = pick_addr[11:2];
-    wire [3:0] reg_index = pick_addr[5:2];
-    wire in_reg_page = (region == 4'd0) & (pick_addr[11:6] == 6'd0);
-    wire is_id = in_reg_page & (reg_index == 4'd0);
-    wire is_irq_status = in_reg_page & (reg_index == 4'd7);
-    wire is_irq_enable = in_reg_page & (reg_index == 4'd8);
+    wire [4:0] reg_index = pick_addr[6:2];
+    wire in_reg_page = (region == 4'd0) & (pick_addr[11:7] == 5'd0) & (reg_index <= 5'd16);
+    wire is_id = in_reg_page & (reg_index == 5'd0);
+    wire is_irq_status = in_reg_page & (reg_index == 5'd7);
+    wire is_irq_enable = in_reg_page & (reg_index == 5'd8);
     wire is_core_reg = in_reg_page & ~is_id & ~is_irq_status & ~is_irq_enable;
     wire in_dictionary = (region == 4'd1) & (word < 10'd64);
     wire in_mantissas = (region == 4'd2) & (word < 10'd192);

@@ -54,7 +54,8 @@ module pimc_regs_core (
     input  wire [11:0]  slot_used,
     input  wire         best_valid,
     input  wire [20:0]  best_desc,
-    input  wire [31:0]  best_score
+    input  wire [31:0]  best_score,
+    input  wire [31:0]  best_energy
 );
 
     localparam [5:0] DELTA_RESET = 6'd10;
@@ -76,7 +77,7 @@ module pimc_regs_core (
 
     wire start = phase & bus_req & core_up & core_idle;
     wire is_register = (bus_req_addr[15:12] == 4'd0);
-    wire [3:0] reg_index = bus_req_addr[5:2];
+    wire [4:0] reg_index = bus_req_addr[6:2];
     wire reg_write = start & is_register & bus_req_we;
     wire reg_read = start & is_register & ~bus_req_we;
     wire window_start = start & ~is_register;
@@ -100,14 +101,14 @@ module pimc_regs_core (
     // Decode commands
     wire [1:0] command_op = bus_req_wdata[1:0];
     wire [3:0] command_slot = bus_req_wdata[7:4];
-    wire command_write = reg_write & (reg_index == 4'd5) & bus_req_strb[0] & ((command_op == 2'd1) | (command_op == 2'd2));
+    wire command_write = reg_write & (reg_index == 5'd5) & bus_req_strb[0] & ((command_op == 2'd1) | (command_op == 2'd2));
     wire command_bad = (command_slot > 4'd11) | cmd_pending;
     wire command_issue = command_write & ~command_bad;
 
-    wire write_control = reg_write & (reg_index == 4'd1);
-    wire write_pairing = reg_write & (reg_index == 4'd2);
-    wire write_window = reg_write & (reg_index == 4'd3);
-    wire write_delta = reg_write & (reg_index == 4'd4);
+    wire write_control = reg_write & (reg_index == 5'd1);
+    wire write_pairing = reg_write & (reg_index == 5'd2);
+    wire write_window = reg_write & (reg_index == 5'd3);
+    wire write_delta = reg_write & (reg_index == 5'd4);
     wire write_config = write_control | write_pairing | write_window | write_delta;
 
     // Select register read data
@@ -115,18 +116,19 @@ module pimc_regs_core (
 
     always @(*) begin
         case (reg_index)
-            4'd1: read_value = control_word;
-            4'd2: read_value = pairing_word;
-            4'd3: read_value = window_word;
-            4'd4: read_value = delta_word;
-            4'd6: read_value = {18'd0, cmd_pending, best_valid, slot_used};
-            4'd9: read_value = {16'd0, tx_drop_count};
-            4'd10: read_value = {16'd0, rx_drop_count};
-            4'd11: read_value = {16'd0, pair_error_count};
-            4'd12: read_value = {16'd0, update_count};
-            4'd13: read_value = {11'd0, best_desc};
-            4'd14: read_value = best_score;
-            4'd15: read_value = core_status;
+            5'd1: read_value = control_word;
+            5'd2: read_value = pairing_word;
+            5'd3: read_value = window_word;
+            5'd4: read_value = delta_word;
+            5'd6: read_value = {18'd0, cmd_pending, best_valid, slot_used};
+            5'd9: read_value = {16'd0, tx_drop_count};
+            5'd10: read_value = {16'd0, rx_drop_count};
+            5'd11: read_value = {16'd0, pair_error_count};
+            5'd12: read_value = {16'd0, update_count};
+            5'd13: read_value = {11'd0, best_desc};
+            5'd14: read_value = best_score;
+            5'd15: read_value = core_status;
+            5'd16: read_value = best_energy;
             default: read_value = 32'd0;
         endcase
     end

@@ -10,15 +10,12 @@ module pimc_reset_sync (
     reg first_stage;
     reg second_stage;
 
-    // Assert at once, release after two edges
-    always @(posedge clk or negedge rst_in_n) begin
-        if (!rst_in_n) begin
-            first_stage <= 1'b0;
-            second_stage <= 1'b0;
-        end else begin
-            first_stage <= 1'b1;
-            second_stage <= first_stage;
-        end
+    // Assertion and release both pass two edges, so that every flop of the domain sees the reset
+    // change at the same edge. An asynchronous clear here would reach the synchronous resets of the
+    // domain at an untimed moment, and a bus strobe flop could miss a reset that its data flops took.
+    always @(posedge clk) begin
+        first_stage <= rst_in_n;
+        second_stage <= first_stage;
     end
 
     // Bypass in scan mode so that the test controls reset

@@ -184,6 +184,11 @@ module pimc_rls #(
     reg [3:0] phase;
     reg [3:0] lambda_m;
 
+    // Slots at the snapshot, and the rescale state
+    reg  [11:0] snap_used;
+    reg         rescale_run;
+    reg         rescale_beat;
+
     wire [15:0] used_wide = {4'd0, update_used};
 
     assign lambda_extra = lambda_m[2:0] - 3'd6;
@@ -235,7 +240,7 @@ module pimc_rls #(
         for (term = 0; term < 12; term = term + 1) begin
             phi[term] <= mask[term] ? snap_terms[32*term+:32] : 32'd0;
         end
-        update_used <= slot_used;
+        snap_used <= slot_used;
         lambda_m <= cfg_lambda_m < 4'd6 ? 4'd6 : cfg_lambda_m > 4'd12 ? 4'd12 : cfg_lambda_m;
         delta_exp <= cfg_delta_exp;
     end
@@ -538,26 +543,7 @@ module pimc_rls #(
         end
     endgenerate
 
-    // The group of the P pass in turn, and whether every macro it writes
-    // has room
-    always @(*) begin
-        weight_go = phase == PW_PASS && launch_ok && word_ready && weight_launched != 3'd4;
-        group_fits = 1'b1;
-        for (lane = 0; lane < LANES; lane = lane + 1) begin
-            member[lane] = 9'd0;
-            for (group_number = 0; group_number < 78; group_number = group_number + 1) begin
-                if (pair_index == group_number[6:0]) begin
-                    member[lane] = group_table[group_number*LANES+lane];
-                end
-            end
-            if (member[lane][8] && !room[member[lane][1:0] + member[lane][5:4]]) begin
-                group_fits = 1'b0;
-            end
-        end
-        pair_go = phase == PW_PASS && launch_ok && !weight_go && pair_index != P_GROUPS && group_fits;
-    end
-
-    // Launch of lane operations
+    // Launch state
     reg [3:0]         launch_group;
     reg [3:0]         launch_column;
     reg [3:0]         done_count;
@@ -584,7 +570,28 @@ module pimc_rls #(
     reg [1:0]         entry_macro;
     reg [5:0]         entry_word;
     reg [2:0]         chain_number;
+    integer           macro_number;
 
+    // The group of the P pass in turn, and whether every macro it writes
+    // has room
+    always @(*) begin
+        weight_go = phase == PW_PASS && launch_ok && word_ready && weight_launched != 3'd4;
+        group_fits = 1'b1;
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            member[lane] = 9'd0;
+            for (group_number = 0; group_number < 78; group_number = group_number + 1) begin
+                if (pair_index == group_number[6:0]) begin
+                    member[lane] = group_table[group_number*LANES+lane];
+                end
+            end
+            if (member[lane][8] && !room[member[lane][1:0] + member[lane][5:4]]) begin
+                group_fits = 1'b0;
+            end
+        end
+        pair_go = (phase == PW_PASS && launch_ok && !weight_go && group_fits || rescale_run && rescale_beat) && pair_index != P_GROUPS;
+    end
+
+    // Launch of lane operations
     always @(*) begin
         go_valid = {LANES{1'b0}};
         go_kind = 3'd0;
@@ -615,8 +622,12 @@ module pimc_rls #(
                         go_last[lane] = launch_column == 4'd11;
                         go_macro[2*lane+:2] = entry_macro;
                         go_keep[lane] = used_wide[entry_row] && used_wide[entry_column];
-                        launch_read[entry_macro] = 1'b1;
-                        launch_raddr[6*entry_macro+:6] = entry_word;
+                        for (macro_number = 0; macro_number < 4; macro_number = macro_number + 1) begin
+                            if (entry_macro == macro_number[1:0]) begin
+                                launch_read[macro_number] = 1'b1;
+                                launch_raddr[6*macro_number+:6] = entry_word;
+                            end
+                        end
                     end
                 end
                 ALPHA: begin
@@ -649,33 +660,42 @@ module pimc_rls #(
                             go_last[lane] = 1'b1;
                             taken = taken + 4'd1;
                         end
-                    end else if (pair_go) begin
-                        go_kind = KIND_P;
-                        entry_macro = member[lane][1:0] + member[lane][5:4];
-                        if (member[lane][8]) begin
-                            go_valid[lane] = 1'b1;
-                            go_a[4*lane+:4] = member[lane][3:0];
-                            go_b[4*lane+:4] = member[lane][7:4];
-                            go_first[lane] = 1'b1;
-                            go_last[lane] = 1'b1;
-                            launch_macros[entry_macro] = 1'b1;
-                        end
                     end
                 end
                 default: begin
                     go_kind = 3'd0;
                 end
             endcase
+
+            // Launch a group of the P pass or of a rescale. Only the valid
+            // bits and the queue places wait for pair_go, which keeps the
+            // room check off the path of the entry numbers.
+            if (phase == PW_PASS && !weight_go || rescale_run) begin
+                go_kind = KIND_P;
+                go_a[4*lane+:4] = member[lane][3:0];
+                go_b[4*lane+:4] = member[lane][7:4];
+                go_first[lane] = 1'b1;
+                go_last[lane] = 1'b1;
+                entry_macro = member[lane][1:0] + member[lane][5:4];
+                if (pair_go && member[lane][8]) begin
+                    go_valid[lane] = 1'b1;
+                    for (macro_number = 0; macro_number < 4; macro_number = macro_number + 1) begin
+                        if (entry_macro == macro_number[1:0]) begin
+                            launch_macros[macro_number] = 1'b1;
+                        end
+                    end
+                end
+            end
         end
     end
 
     assign word_launched = phase == PW_PASS && go_kind == KIND_W && {1'b0, weight_launched} + taken == 4'd4;
 
     // Operand pipeline, two cycles to meet the covariance read data
-    reg [LANES-1:0]   stage_valid [0:4];
+    reg [LANES-1:0]   stage_valid [0:6];
     reg [2:0]         stage_kind [0:4];
-    reg [LANES*4-1:0] stage_a [0:4];
-    reg [LANES*4-1:0] stage_b [0:4];
+    reg [LANES*4-1:0] stage_a [0:6];
+    reg [LANES*4-1:0] stage_b [0:6];
     reg [LANES-1:0]   stage_first [0:1];
     reg [LANES-1:0]   stage_last [0:1];
     reg [LANES*2-1:0] stage_macro [0:1];
@@ -688,12 +708,16 @@ module pimc_rls #(
             stage_valid[2] <= {LANES{1'b0}};
             stage_valid[3] <= {LANES{1'b0}};
             stage_valid[4] <= {LANES{1'b0}};
+            stage_valid[5] <= {LANES{1'b0}};
+            stage_valid[6] <= {LANES{1'b0}};
         end else begin
             stage_valid[0] <= go_valid;
             stage_valid[1] <= stage_valid[0];
             stage_valid[2] <= stage_valid[1];
             stage_valid[3] <= stage_valid[2];
             stage_valid[4] <= stage_valid[3];
+            stage_valid[5] <= stage_valid[4];
+            stage_valid[6] <= stage_valid[5];
         end
     end
 
@@ -710,9 +734,20 @@ module pimc_rls #(
         stage_b[4] <= stage_b[3];
     end
 
+    // A rescale takes the old entries straight to the store units, two
+    // cycles after their read
+    always @(posedge clk) begin
+        stage_a[5] <= stage_a[4];
+        stage_b[5] <= stage_b[4];
+        stage_a[6] <= stage_a[5];
+        stage_b[6] <= stage_b[5];
+    end
+
     reg [3:0] old_row;
     reg [3:0] old_column;
     reg [1:0] old_macro;
+    reg [5:0] old_word;
+    integer   read_macro;
 
     always @(*) begin
         cov_read = launch_read;
@@ -721,9 +756,12 @@ module pimc_rls #(
             old_row = stage_a[4][4*lane+:4];
             old_column = stage_b[4][4*lane+:4];
             old_macro = old_row[1:0] + old_column[1:0];
-            if (stage_valid[4][lane] && stage_kind[4] == KIND_P) begin
-                cov_read[old_macro] = 1'b1;
-                cov_raddr[6*old_macro+:6] = {old_row, 1'b0} + {1'b0, old_row} + {4'd0, old_column[3:2]};
+            old_word = {old_row, 1'b0} + {1'b0, old_row} + {4'd0, old_column[3:2]};
+            for (read_macro = 0; read_macro < 4; read_macro = read_macro + 1) begin
+                if (stage_valid[4][lane] && stage_kind[4] == KIND_P && old_macro == read_macro[1:0]) begin
+                    cov_read[read_macro] = 1'b1;
+                    cov_raddr[6*read_macro+:6] = old_word;
+                end
             end
         end
     end
@@ -757,7 +795,7 @@ module pimc_rls #(
 
     // Operands: a from the covariance, u, k or e; b from phi, r, u or k
     always @(*) begin
-        rls_valid = stage_valid[1];
+        rls_valid = rescale_run ? {LANES{1'b0}} : stage_valid[1];
         rls_first = stage_first[1];
         rls_last = stage_last[1];
         rls_macro = stage_macro[1];
@@ -856,13 +894,20 @@ module pimc_rls #(
         end
     end
 
-    // Store unit inputs: lane results, or u sums to be rounded
+    // Store unit inputs: lane results, u sums to be rounded, or entries of a
+    // rescale with no product and no division
     reg [3:0]  inject_group;
     reg [3:0]  inject_row;
+    reg [3:0]  rescale_row;
+    reg [3:0]  rescale_column;
+    reg [1:0]  rescale_macro;
 
     always @(*) begin
         for (lane = 0; lane < LANES; lane = lane + 1) begin
             inject_row = inject_group * LANES[3:0] + lane[3:0];
+            rescale_row = stage_a[6][4*lane+:4];
+            rescale_column = stage_b[6][4*lane+:4];
+            rescale_macro = rescale_row[1:0] + rescale_column[1:0];
             if (phase == U_NORM) begin
                 store_in_valid[lane] = 1'b1;
                 store_in_kind[3*lane+:3] = KIND_NORM;
@@ -876,6 +921,18 @@ module pimc_rls #(
                 end
                 store_in_old[40*lane+:40] = 40'd0;
                 store_in_held[lane] = 1'b0;
+            end else if (rescale_run) begin
+                store_in_valid[lane] = stage_valid[6][lane];
+                store_in_kind[3*lane+:3] = KIND_P;
+                store_in_index_a[4*lane+:4] = rescale_row;
+                store_in_index_b[4*lane+:4] = rescale_column;
+                store_in_prod[88*lane+:88] = 88'd0;
+                if (used_wide[rescale_row] && used_wide[rescale_column]) begin
+                    store_in_old[40*lane+:40] = cov_data[40*rescale_macro+:40];
+                end else begin
+                    store_in_old[40*lane+:40] = 40'd0;
+                end
+                store_in_held[lane] = 1'b1;
             end else begin
                 store_in_valid[lane] = res_valid[lane] && (result_kind[lane] == KIND_K || result_kind[lane] == KIND_P || result_kind[lane] == KIND_W);
                 store_in_kind[3*lane+:3] = result_kind[lane];
@@ -945,8 +1002,42 @@ module pimc_rls #(
 
     // Reseed delta mantissa
     reg        seed_waiting;
+    reg        seed_late;
     reg [8:0]  seed_shift;
     reg [19:0] seed_mant;
+    reg [5:0]  rescale_exp;
+
+    // A delta that does not fit at E_P raises E_P to D + 2 first, through a
+    // rescale of every used entry. The test E_P <= D is that of a delta
+    // mantissa of 2^19 or more.
+    wire       rescale_begin = seed_waiting && $signed(exp_p) <= $signed(command_delta) && $signed(exp_p) < $signed(rescale_exp);
+    wire       rescale_done = rescale_run && pair_index == P_GROUPS && drained;
+
+    // Hold the slots of a rescale while it runs, else those of the update.
+    // A register rather than a select keeps the many readers of the slots
+    // off the rescale controls.
+    always @(posedge clk) begin
+        if (rescale_begin) begin
+            update_used <= slot_used & ~(12'd1 << load_slot);
+        end else if (rescale_run && !rescale_done) begin
+            update_used <= update_used;
+        end else if (snapshot) begin
+            update_used <= slot_used;
+        end else if (rescale_done) begin
+            update_used <= snap_used;
+        end
+    end
+
+    // A rescale launches a group every cycle with two lanes and every other
+    // cycle with three. Its stores then keep every write queue at two entries
+    // or fewer, so it does not wait for room.
+    always @(posedge clk) begin
+        if (rescale_begin) begin
+            rescale_beat <= 1'b1;
+        end else begin
+            rescale_beat <= LANES == 2 || !rescale_beat;
+        end
+    end
 
     always @(*) begin
         seed_shift = 9'd19 + wide(command_delta) - wide(exp_p);
@@ -1006,6 +1097,8 @@ module pimc_rls #(
             seed_start <= 1'b0;
             zero_start <= 1'b0;
             seed_waiting <= 1'b0;
+            seed_late <= 1'b0;
+            rescale_run <= 1'b0;
             pass_start <= 1'b0;
             win_ack <= 1'b0;
             win_rdata <= 32'd0;
@@ -1047,8 +1140,20 @@ module pimc_rls #(
             end
             if (seed_waiting) begin
                 seed_waiting <= 1'b0;
-                seed_start <= 1'b1;
                 zero_start <= 1'b1;
+            end
+            if (rescale_begin) begin
+                rescale_run <= 1'b1;
+            end
+            if (rescale_done) begin
+                rescale_run <= 1'b0;
+                seed_late <= 1'b1;
+                exp_p <= rescale_exp;
+                length_p <= length20(or_p);
+            end
+            if (seed_waiting && !rescale_begin || seed_late) begin
+                seed_late <= 1'b0;
+                seed_start <= 1'b1;
                 if (length20(seed_mant) > length_p) begin
                     length_p <= length20(seed_mant);
                 end
@@ -1066,7 +1171,7 @@ module pimc_rls #(
                     end
                 end
                 SEED_WAIT: begin
-                    if (!load_go && !seed_waiting && !seed_start && !seed_busy && !zero_busy) begin
+                    if (!load_go && !seed_waiting && !rescale_run && !seed_late && !seed_start && !seed_busy && !zero_busy) begin
                         phase <= U_PASS;
                     end
                 end
@@ -1148,7 +1253,7 @@ module pimc_rls #(
 
             // Exponents set by the sequence
             if (phase == U_SCALE && step == 3'd1) begin
-                exp_u <= clamp_exp(wide(exp_p) + {3'd0, length44(or_sum)} - 9'd34, 9'h1E0, 9'd31);
+                exp_u <= clamp_exp(wide(exp_p) + {3'd0, length44(or_sum)} - 9'd33, 9'h1E0, 9'd31);
             end
             if (phase == PREPARE && step == 3'd4) begin
                 for (chain = 0; chain < 4; chain = chain + 1) begin
@@ -1190,10 +1295,13 @@ module pimc_rls #(
     always @(posedge clk) begin
         if (load_go) begin
             command_delta <= cfg_delta_exp;
+            rescale_exp <= clamp_exp(wide(cfg_delta_exp) + 9'd2, 9'h1E0, 9'd31);
         end
         if (seed_waiting) begin
             seed_slot <= load_slot;
             zero_slot <= load_slot;
+        end
+        if (seed_waiting || seed_late) begin
             seed_delta <= seed_mant;
         end
         if (alpha_seen) begin
@@ -1303,6 +1411,11 @@ module pimc_rls #(
             end
         end
 
+        // Shift of a rescale to D + 2
+        if (rescale_begin) begin
+            shift_old_p <= {{2{exp_p[5]}}, exp_p} - {{2{rescale_exp[5]}}, rescale_exp} + 8'd20;
+        end
+
         // Shift of the u rounding, after its exponent
         if (phase == U_SCALE && step == 3'd2) begin
             shift_u <= {{2{exp_p[5]}}, exp_p} - {{2{exp_u[5]}}, exp_u} + 8'd5;
@@ -1316,7 +1429,10 @@ module pimc_rls #(
 
     // Covariance and weight pass bookkeeping
     always @(posedge clk) begin
-        if (phase == PREPARE) begin
+        if (rescale_begin) begin
+            pair_index <= 7'd0;
+            or_p <= 20'd0;
+        end else if (phase == PREPARE) begin
             pair_index <= 7'd0;
             or_p <= 20'd0;
             for (chain = 0; chain < 4; chain = chain + 1) begin

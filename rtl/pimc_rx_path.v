@@ -12,6 +12,10 @@ module pimc_rx_path #(
     output reg  [127:0] co_sample,
     input  wire         cfg_cancel_en,
     input  wire [7:0]   cfg_pair_offset,
+    input  wire         tx_strobe,
+    input  wire [23:0]  tx_num,
+    input  wire         tx_late,
+    input  wire         ev_tx_drop,
     output reg          snap_req,
     output reg  [23:0]  snap_num,
     input  wire         snap_hit,
@@ -65,12 +69,15 @@ module pimc_rx_path #(
         port_sample <= rx_sample;
     end
 
-    // Strobe spacing
+    // Strobe spacing, counted up to a late strobe
     reg [5:0] since;
     reg       started;
 
-    assign accept_now = port_valid && (!started || since == 6'd35);
+    assign accept_now = port_valid && (!started || since >= 6'd35);
     assign boundary_now = accept_now && position == 5'd0;
+
+    wire drop_now = port_valid && !accept_now;
+    wire late_now = accept_now && started && since == 6'd37;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -79,20 +86,77 @@ module pimc_rx_path #(
         end else if (accept_now) begin
             since <= 6'd0;
             started <= 1'b1;
-        end else if (since != 6'd35) begin
+        end else if (since != 6'd37) begin
             since <= since + 6'd1;
         end
     end
 
-    // Sample numbering and the update grid
-    reg [8:0] early_count;
-    reg       cancel_taken;
-    reg       candidate;
+    // Realign the numbering with the transmit side.
+    // The transmit strobe seen in this cycle was sampled an edge before the receive strobe judged
+    // in it, so a receive strobe counts as the earlier one at an edge that both use.
+    reg       armed;
+    reg       fresh;
+    reg       learned;
+    reg [1:0] strobes_since;
+
+    wire pending = armed || ev_tx_drop;
+    wire realign = tx_strobe && (pending || tx_late);
+    wire unaligned = (pending && !realign) || late_now;
+    wire opening = accept_now && (fresh || realign);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            armed <= 1'b1;
+            fresh <= 1'b0;
+            learned <= 1'b0;
+            strobes_since <= 2'd0;
+        end else begin
+            armed <= (pending && !realign) || drop_now || late_now;
+            fresh <= (fresh || realign) && !accept_now;
+            if (opening) begin
+                learned <= 1'b1;
+            end
+            if (realign) begin
+                strobes_since <= 2'd1;
+            end else if (tx_strobe && strobes_since != 2'd3) begin
+                strobes_since <= strobes_since + 2'd1;
+            end
+        end
+    end
+
+    // Count the transmit strobes from the first opening after the core reset.
+    // rebased is tx_num less the lag as of the cycle before, and rebased_next one more, so the sums
+    // below take only local registers and a transmit strobe seen in this cycle just picks the result.
+    reg [23:0] rebased;
+    reg [23:0] rebased_next;
+
+    always @(posedge clk) begin
+        if (opening && !learned) begin
+            rebased <= 24'd0;
+            rebased_next <= 24'd1;
+        end else if (tx_strobe) begin
+            rebased <= rebased_next;
+            rebased_next <= rebased_next + 24'd1;
+        end
+    end
+
+    // Sample numbering and the update grid.
+    // Every choice of each number is formed before the selects, and the opening select comes last.
+    reg cancel_taken;
+    reg candidate;
+
+    wire [23:0] offset_wide = {16'd0, cfg_pair_offset};
+    wire [23:0] rebased_vector = rebased - offset_wide;
+    wire [23:0] rebased_next_vector = rebased_next - offset_wide;
+    wire [23:0] rebased_after = rebased_next + 24'd1;
+    wire [23:0] opened_next = !learned ? 24'd1 : (tx_strobe ? rebased_after : rebased_next);
+    wire [23:0] opened_vector = !learned ? 24'd0 - offset_wide : (tx_strobe ? rebased_next_vector : rebased_vector);
+    wire [23:0] counted_next = sample_number + 24'd1;
+    wire [23:0] counted_vector = sample_number - offset_wide;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             sample_number <= 24'd0;
-            early_count <= 9'd0;
             position <= 5'd0;
             frame_go <= 1'b0;
             snap_req <= 1'b0;
@@ -101,15 +165,12 @@ module pimc_rx_path #(
         end else begin
             frame_go <= accept_now;
             snap_req <= accept_now;
-            ev_rx_drop <= port_valid && !accept_now;
-            if (port_valid && !accept_now) begin
+            ev_rx_drop <= drop_now;
+            if (drop_now) begin
                 rx_drop_count <= rx_drop_count + 16'd1;
             end
             if (accept_now) begin
-                sample_number <= sample_number + 24'd1;
-                if (!early_count[8]) begin
-                    early_count <= early_count + 9'd1;
-                end
+                sample_number <= opening ? opened_next : counted_next;
                 if (position == INTERVAL - 5'd1) begin
                     position <= 5'd0;
                 end else begin
@@ -119,14 +180,34 @@ module pimc_rx_path #(
         end
     end
 
-    reg too_early;
+    reg withheld;
 
     always @(posedge clk) begin
         if (accept_now) begin
-            snap_num <= sample_number - {16'd0, cfg_pair_offset};
-            too_early <= !early_count[8] && early_count[7:0] < cfg_pair_offset;
+            snap_num <= opening ? opened_vector : counted_vector;
+            withheld <= unaligned;
             cancel_taken <= cfg_cancel_en;
             boundary <= position == 5'd0;
+        end
+    end
+
+    // Withhold a vector built before the realigning strobe.
+    // In the cycle after the strobe, tx_num of the cycle before is the latest transmit number before
+    // the strobe, and strobes_since counts the transmit strobes from the realigning one up to it. A
+    // vector less than that count behind the latest one was built from the realigning strobe on. With
+    // three strobes since then no older vector can be found.
+    reg [23:0] tx_num_before;
+    reg        stale;
+
+    wire [23:0] behind = tx_num_before - snap_num;
+
+    always @(posedge clk) begin
+        tx_num_before <= tx_num;
+    end
+
+    always @(posedge clk) begin
+        if (snap_req) begin
+            stale <= strobes_since != 2'd3 && (behind[23:2] != 22'd0 || behind[1:0] >= strobes_since);
         end
     end
 
@@ -155,7 +236,7 @@ module pimc_rx_path #(
         end
     end
 
-    wire hit_now = snap_hit && !too_early;
+    wire hit_now = snap_hit && !withheld && !stale;
     reg  lookup_now;
     reg [31:0]  candidate_term;
     integer     term;

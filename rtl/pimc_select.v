@@ -19,6 +19,7 @@ module pimc_select (
     output reg          best_valid,
     output reg  [20:0]  best_desc,
     output wire [31:0]  best_score,
+    output wire [31:0]  best_energy,
     output reg          ev_sweep_done,
     input  wire         win_req,
     input  wire         win_we,
@@ -284,13 +285,21 @@ module pimc_select (
         end
     end
 
-    localparam [5:0] LAST_PRODUCT_STEP = 6'd18;
+    localparam [5:0] ENERGY_STEP = 6'd16;
     localparam [5:0] EDGE_STEP = 6'd19;
     localparam [5:0] SHIFT_STEP = 6'd20;
+    localparam [5:0] LAST_SAMPLE_STEP = 6'd20;
     localparam [5:0] FIRST_SQUARE_STEP = 6'd21;
-    localparam [5:0] COMPARE_STEP = 6'd33;
+    localparam [5:0] ENERGY_EDGE_STEP = 6'd21;
+    localparam [5:0] ENERGY_SHIFT_STEP = 6'd22;
+    localparam [5:0] ORDER_STEP = 6'd23;
+    localparam [5:0] MASK_STEP = 6'd24;
+    localparam [5:0] FIRST_CROSS_STEP = 6'd30;
+    localparam [5:0] ALIGN_STEP = 6'd39;
+    localparam [5:0] FINE_ALIGN_STEP = 6'd40;
+    localparam [5:0] COMPARE_STEP = 6'd41;
 
-    wire engine_done = (step == LAST_PRODUCT_STEP && !engine_last) || (step == COMPARE_STEP);
+    wire engine_done = (step == LAST_SAMPLE_STEP && !engine_last) || (step == COMPARE_STEP);
 
     always @(posedge clk) begin
         if (!rst_n || clear) begin
@@ -316,12 +325,19 @@ module pimc_select (
     wire        issue_product = engine_busy & (step < 6'd16);
     wire [2:0]  product_target = {product_chain, product_kind[1]};
     wire        product_negate = (product_kind == 2'd3);
+    wire        issue_energy = engine_busy & ((step == ENERGY_STEP) | (step == ENERGY_STEP + 6'd1));
+    wire [15:0] energy_part = step[0] ? sample_psi[31:16] : sample_psi[15:0];
 
     reg [15:0] multiply_x;
     reg [15:0] multiply_y;
 
     reg [15:0] square_value;
     reg        issue_square;
+    reg        issue_cross;
+    reg        cross_for_best;
+    reg [1:0]  cross_piece_index;
+    reg [14:0] cross_piece;
+    wire [14:0] cross_factor;
 
     always @(*) begin
         case (product_kind)
@@ -342,9 +358,17 @@ module pimc_select (
                 multiply_y = error_chain[15:0];
             end
         endcase
+        if (issue_energy) begin
+            multiply_x = energy_part;
+            multiply_y = energy_part;
+        end
         if (issue_square) begin
             multiply_x = square_value;
             multiply_y = square_value;
+        end
+        if (issue_cross) begin
+            multiply_x = {1'b0, cross_piece};
+            multiply_y = {1'b0, cross_factor};
         end
     end
 
@@ -368,26 +392,37 @@ module pimc_select (
 
     reg [2:0] product_valid_pipe;
     reg [2:0] square_valid_pipe;
+    reg [2:0] energy_valid_pipe;
+    reg [2:0] cross_valid_pipe;
     reg [8:0] target_pipe;
     reg [2:0] negate_pipe;
+    reg [2:0] cross_new_pipe;
+    reg [2:0] cross_first_pipe;
 
     always @(posedge clk) begin
         if (!rst_n || clear) begin
             product_valid_pipe <= 3'd0;
             square_valid_pipe <= 3'd0;
+            energy_valid_pipe <= 3'd0;
+            cross_valid_pipe <= 3'd0;
         end else begin
             product_valid_pipe <= {product_valid_pipe[1:0], issue_product};
             square_valid_pipe <= {square_valid_pipe[1:0], issue_square};
+            energy_valid_pipe <= {energy_valid_pipe[1:0], issue_energy};
+            cross_valid_pipe <= {cross_valid_pipe[1:0], issue_cross};
         end
     end
 
     always @(posedge clk) begin
         target_pipe <= {target_pipe[5:0], product_target};
         negate_pipe <= {negate_pipe[1:0], product_negate};
+        cross_new_pipe <= {cross_new_pipe[1:0], ~cross_for_best};
+        cross_first_pipe <= {cross_first_pipe[1:0], cross_piece_index == 2'd0};
     end
 
     // Accumulate by chain and part
     reg [383:0] accumulator;
+    integer     part;
 
     wire [2:0]  accumulate_index = target_pipe[8:6];
     wire [47:0] accumulate_old = accumulator[48*accumulate_index +: 48];
@@ -399,7 +434,22 @@ module pimc_select (
         if (!rst_n || clear || engine_clear) begin
             accumulator <= 384'd0;
         end else if (product_valid_pipe[2]) begin
-            accumulator[48*accumulate_index +: 48] <= accumulate_new;
+            for (part = 0; part < 8; part = part + 1) begin
+                if (accumulate_index == part[2:0]) begin
+                    accumulator[48*part +: 48] <= accumulate_new;
+                end
+            end
+        end
+    end
+
+    // Accumulate the energy of psi
+    reg [46:0] energy;
+
+    always @(posedge clk) begin
+        if (!rst_n || clear || engine_clear) begin
+            energy <= 47'd0;
+        end else if (energy_valid_pipe[2]) begin
+            energy <= energy + {15'd0, product};
         end
     end
 
@@ -466,26 +516,141 @@ module pimc_select (
         end
     end
 
-    // Compare with the running best
+    // Normalize the energy
+    reg [5:0]  energy_shift;
+    reg [14:0] energy_mantissa;
+    reg [5:0]  energy_shift_next;
+
+    always @(*) begin
+        energy_shift_next = 6'd0;
+        for (i = 0; i < 32; i = i + 1) begin
+            if (energy[15+i]) begin
+                energy_shift_next = i[5:0] + 6'd1;
+            end
+        end
+    end
+
+    wire [78:0] energy_extended = {32'd0, energy};
+
+    always @(posedge clk) begin
+        if (engine_busy && step == ENERGY_EDGE_STEP) begin
+            energy_shift <= energy_shift_next;
+        end
+        if (engine_busy && step == ENERGY_SHIFT_STEP) begin
+            energy_mantissa <= energy_extended[{1'b0, energy_shift} +: 15];
+        end
+    end
+
+    // Keep the running best
     reg        running_valid;
     reg [20:0] running_desc;
     reg [5:0]  running_shift;
     reg [33:0] running_sum;
+    reg [5:0]  running_energy_shift;
+    reg [14:0] running_energy_mantissa;
 
-    wire signed [6:0] shift_difference = {1'b0, score_shift} - {1'b0, running_shift};
-    wire [1:0] shift_negated = 2'd0 - shift_difference[1:0];
-    wire [2:0] new_left = (shift_difference > 0) ? {shift_difference[1:0], 1'b0} : 3'd0;
-    wire [2:0] best_left = (shift_difference < 0) ? {shift_negated[1:0], 1'b0} : 3'd0;
-    wire [37:0] new_scaled = {4'd0, score_sum} << new_left;
-    wire [37:0] best_scaled = {4'd0, running_sum} << best_left;
-    wire new_greater = (shift_difference >= 3) ? 1'b1 : ((shift_difference <= -3) ? 1'b0 : (new_scaled > best_scaled));
+    // Order the two sides by their powers of two.
+    // The new side carries 2^(2 e_new + g_best), the best side 2^(2 e_best + g_new).
+    wire [6:0] new_weight = {score_shift, 1'b0} + {1'b0, running_energy_shift};
+    wire [6:0] best_weight = {running_shift, 1'b0} + {1'b0, energy_shift};
+    wire       new_heavier = (new_weight >= best_weight);
+    wire [6:0] weight_distance = new_heavier ? new_weight - best_weight : best_weight - new_weight;
+
+    reg        order_new_heavier;
+    reg [6:0]  order_distance;
+    reg [47:0] overflow_mask;
+
+    always @(posedge clk) begin
+        if (engine_busy && step == ORDER_STEP) begin
+            order_new_heavier <= new_heavier;
+            order_distance <= weight_distance;
+        end
+        if (engine_busy && step == MASK_STEP) begin
+            overflow_mask <= ~({48{1'b1}} >> order_distance);
+        end
+    end
+
+    // Issue the cross products, best side first, high piece first.
+    // A zero energy mantissa enters as 1, so that a window whose psi were all zero ranks lowest.
+    wire [14:0] new_factor = energy_mantissa | {14'd0, energy_mantissa == 15'd0};
+    wire [14:0] best_factor = running_energy_mantissa | {14'd0, running_energy_mantissa == 15'd0};
+    wire [5:0]  cross_offset = step - (FIRST_CROSS_STEP - 6'd1);
+    wire        cross_ahead = engine_busy & (step >= FIRST_CROSS_STEP - 6'd1) & (cross_offset < 6'd6);
+
+    always @(posedge clk) begin
+        if (!rst_n || clear) begin
+            issue_cross <= 1'b0;
+        end else begin
+            issue_cross <= cross_ahead;
+        end
+    end
+
+    always @(posedge clk) begin
+        cross_for_best <= (cross_offset < 6'd3);
+        cross_piece_index <= (cross_offset < 6'd3) ? cross_offset[1:0] : cross_offset[1:0] - 2'd3;
+    end
+
+    wire [33:0] cross_source = cross_for_best ? running_sum : score_sum;
+
+    assign cross_factor = cross_for_best ? new_factor : best_factor;
+
+    always @(*) begin
+        case (cross_piece_index)
+            2'd0: cross_piece = {11'd0, cross_source[33:30]};
+            2'd1: cross_piece = cross_source[29:15];
+            default: cross_piece = cross_source[14:0];
+        endcase
+    end
+
+    // Gather each cross product from its pieces, straight into the heavy or the light side
+    reg [47:0] heavy;
+    reg [47:0] light;
+
+    wire        gather_heavy = (cross_new_pipe[2] == order_new_heavier);
+    wire [32:0] gather_old = gather_heavy ? heavy[32:0] : light[32:0];
+    wire [47:0] gather_base = cross_first_pipe[2] ? 48'd0 : {gather_old, 15'd0};
+    wire [47:0] gather_sum = gather_base + {16'd0, product};
+
+    always @(posedge clk) begin
+        if (cross_valid_pipe[2] && gather_heavy) begin
+            heavy <= gather_sum;
+        end
+        if (cross_valid_pipe[2] && !gather_heavy) begin
+            light <= gather_sum;
+        end
+    end
+
+    // Align the heavy side, by whole bytes and then by the remaining bits.
+    // The overflow bit flags a heavy bit that the shift would move past bit 47, since the light side
+    // is below 2^48. It is taken from a mask made early, so that no shifter lies ahead of it.
+    reg        align_overflow;
+    reg [47:0] align_low;
+
+    wire [47:0] coarse_shifted = heavy << {order_distance[5:3], 3'd0};
+    wire [47:0] fine_shifted = align_low << order_distance[2:0];
+
+    always @(posedge clk) begin
+        if (engine_busy && step == ALIGN_STEP) begin
+            align_overflow <= |(heavy & overflow_mask);
+            align_low <= coarse_shifted;
+        end
+        if (engine_busy && step == FINE_ALIGN_STEP) begin
+            align_low <= fine_shifted;
+        end
+    end
+
+    // Compare with the running best
+    wire heavy_above = align_overflow | (align_low > light);
+    wire heavy_same = ~align_overflow & (align_low == light);
+    wire new_greater = order_new_heavier ? heavy_above : ~(heavy_above | heavy_same);
     wire compare = engine_busy & (step == COMPARE_STEP);
+    wire take_new = compare & (~running_valid | new_greater);
 
     always @(posedge clk) begin
         if (!rst_n || clear) begin
             running_valid <= 1'b0;
         end else begin
-            if (compare && (!running_valid || new_greater)) begin
+            if (take_new) begin
                 running_valid <= 1'b1;
             end
             if (publish) begin
@@ -495,10 +660,12 @@ module pimc_select (
     end
 
     always @(posedge clk) begin
-        if (compare && (!running_valid || new_greater)) begin
+        if (take_new) begin
             running_desc <= engine_desc;
             running_shift <= score_shift;
             running_sum <= score_sum;
+            running_energy_shift <= energy_shift;
+            running_energy_mantissa <= energy_mantissa;
         end
     end
 
@@ -520,6 +687,8 @@ module pimc_select (
 
     reg [5:0]  best_shift;
     reg [25:0] best_sum;
+    reg [5:0]  best_energy_shift;
+    reg [14:0] best_energy_mantissa;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -527,6 +696,8 @@ module pimc_select (
             best_desc <= 21'd0;
             best_shift <= 6'd0;
             best_sum <= 26'd0;
+            best_energy_shift <= 6'd0;
+            best_energy_mantissa <= 15'd0;
             ev_sweep_done <= 1'b0;
         end else begin
             ev_sweep_done <= publish & running_valid;
@@ -535,10 +706,13 @@ module pimc_select (
                 best_desc <= running_desc;
                 best_shift <= running_shift;
                 best_sum <= running_sum[33:8];
+                best_energy_shift <= running_energy_shift;
+                best_energy_mantissa <= running_energy_mantissa;
             end
         end
     end
 
     assign best_score = {best_shift, best_sum};
+    assign best_energy = {best_energy_shift, 11'd0, best_energy_mantissa};
 
 endmodule

@@ -10,6 +10,7 @@ module pimc_tx_capture (
     output reg  [23:0]  tx_num,
     output reg  [127:0] tx_current,
     output reg  [7:0]   tx_filled,
+    output reg          tx_late,
     output reg          ev_tx_drop,
     output reg  [15:0]  tx_drop_count,
     input  wire [3:0]   hist_re,
@@ -18,6 +19,7 @@ module pimc_tx_capture (
 );
 
     localparam [5:0] SPACING = 6'd36;
+    localparam [5:0] LATE = 6'd38;
 
     // Register the pins
     reg         valid_pin;
@@ -39,24 +41,26 @@ module pimc_tx_capture (
     reg [5:0] spacing;
     reg       started;
 
-    wire accept = valid_pin & (spacing == SPACING);
-    wire drop = valid_pin & (spacing != SPACING);
+    wire accept = valid_pin & (spacing >= SPACING);
+    wire drop = valid_pin & (spacing < SPACING);
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            spacing <= SPACING;
+            spacing <= LATE;
             started <= 1'b0;
             tx_strobe <= 1'b0;
+            tx_late <= 1'b0;
             tx_num <= 24'd0;
             tx_filled <= 8'd0;
             ev_tx_drop <= 1'b0;
             tx_drop_count <= 16'd0;
         end else begin
             tx_strobe <= accept;
+            tx_late <= accept & started & (spacing == LATE);
             ev_tx_drop <= drop;
             if (accept) begin
                 spacing <= 6'd1;
-            end else if (spacing != SPACING) begin
+            end else if (spacing != LATE) begin
                 spacing <= spacing + 6'd1;
             end
             if (accept) begin

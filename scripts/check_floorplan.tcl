@@ -234,7 +234,7 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
         incr scan_flops
-    } elseif {[regexp {^(DFF|DHL)} $master] && ![string match DFFASRHQN* $master]} {
+    } elseif {[regexp {^(DFF|DHL)} $master] && ![regexp {\.(first|second)_stage} [$inst getName]]} {
         lappend other_flops [$inst getName]
     }
 }

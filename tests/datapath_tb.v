@@ -21,6 +21,11 @@ module datapath_tb #(
     reg  [3:0]   cfg_lambda_m = 4'd6;
     reg  [7:0]   cfg_pair_offset = 8'd0;
     reg  [5:0]   cfg_delta_exp = 6'd10;
+    reg          tx_valid = 1'b0;
+    reg          tx_strobe = 1'b0;
+    reg  [23:0]  tx_num = 24'd0;
+    reg          tx_late = 1'b0;
+    reg          ev_tx_drop = 1'b0;
     reg          cmd_valid = 1'b0;
     reg  [1:0]   cmd_op = 2'd0;
     reg  [3:0]   cmd_slot = 4'd0;
@@ -74,6 +79,10 @@ module datapath_tb #(
         .cfg_lambda_m     (cfg_lambda_m),
         .cfg_pair_offset  (cfg_pair_offset),
         .cfg_delta_exp    (cfg_delta_exp),
+        .tx_strobe        (tx_strobe),
+        .tx_num           (tx_num),
+        .tx_late          (tx_late),
+        .ev_tx_drop       (ev_tx_drop),
         .cmd_valid        (cmd_valid),
         .cmd_op           (cmd_op),
         .cmd_slot         (cmd_slot),
@@ -125,6 +134,38 @@ module datapath_tb #(
         edge_count <= edge_count + 1;
     end
 
+    // Transmit capture stand-in. A strobe registered at the pin is accepted
+    // when it is the first after the core reset or comes 36 or more edges
+    // after the previous accepted one, and is late at 38 or more.
+    reg     tx_pin = 1'b0;
+    reg     tx_started = 1'b0;
+    integer tx_accepted_edge = 0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            tx_pin <= 1'b0;
+            tx_started <= 1'b0;
+            tx_strobe <= 1'b0;
+            tx_late <= 1'b0;
+            ev_tx_drop <= 1'b0;
+            tx_num <= 24'd0;
+        end else begin
+            tx_pin <= tx_valid;
+            tx_strobe <= 1'b0;
+            tx_late <= 1'b0;
+            ev_tx_drop <= 1'b0;
+            if (tx_pin && (!tx_started || edge_count - tx_accepted_edge >= 36)) begin
+                tx_strobe <= 1'b1;
+                tx_late <= tx_started && edge_count - tx_accepted_edge >= 38;
+                tx_num <= tx_started ? tx_num + 24'd1 : 24'd0;
+                tx_started <= 1'b1;
+                tx_accepted_edge <= edge_count;
+            end else if (tx_pin) begin
+                ev_tx_drop <= 1'b1;
+            end
+        end
+    end
+
     // Pseudo-random terms of a transmit number
     function [15:0] term_part;
         input integer number;
@@ -159,6 +200,26 @@ module datapath_tb #(
                     snap_terms[32*slot_index+16+:16] <= term_part(snap_num, slot_index, 1);
                 end
             end
+        end
+    end
+
+    // Expected pairing errors since the core reset: every late receive
+    // strobe, and every strobe that the basis stand-in answers without a
+    // vector
+    reg     rx_started = 1'b0;
+    integer rx_accepted_edge = 0;
+    integer expected_pair_errors = 0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            rx_started <= 1'b0;
+            expected_pair_errors <= 0;
+        end else if (rx_valid && (!rx_started || edge_count - rx_accepted_edge >= 36)) begin
+            if ((rx_started && edge_count - rx_accepted_edge >= 38) || hit_enable == 0) begin
+                expected_pair_errors <= expected_pair_errors + 1;
+            end
+            rx_started <= 1'b1;
+            rx_accepted_edge <= edge_count;
         end
     end
 
@@ -199,7 +260,12 @@ module datapath_tb #(
         end
     endtask
 
-    // One receive strobe, then the rest of the frame
+    // One transmit strobe and the receive strobe an edge later, then the
+    // rest of the frame, so that the next call strobes gap edges after this
+    // one. Call at a falling edge. Every receive strobe pairs with the
+    // transmit strobe of its own frame, so the two numberings stay equal,
+    // but a strobe 38 or more edges after the previous one is late and has
+    // no vector.
     reg         use_given = 1'b0;
     reg [127:0] given_sample;
 
@@ -213,12 +279,14 @@ module datapath_tb #(
             end else begin
                 make_sample(rx_number, sample);
             end
+            tx_valid = 1'b1;
             @(negedge clk);
+            tx_valid = 1'b0;
             rx_valid = 1'b1;
             rx_sample = sample;
             @(negedge clk);
             rx_valid = 1'b0;
-            repeat (gap - 1) @(negedge clk);
+            repeat (gap - 2) @(negedge clk);
         end
     endtask
 
@@ -254,6 +322,15 @@ module datapath_tb #(
     integer strobes_seen = 0;
     integer outputs_seen = 0;
     integer hand_index = -1;
+    reg [127:0] hand_rx;
+    reg [127:0] hand_expected;
+
+    // Power of the received samples and of the outputs of the measured strobes
+    integer measure_first = 0;
+    integer measure_last = 0;
+    integer part_index;
+    real    received_power = 0.0;
+    real    residual_power = 0.0;
 
     always @(posedge clk) begin
         if (rst_n && dut.u_rx_path.accept_now) begin
@@ -277,6 +354,12 @@ module datapath_tb #(
             if (^co_sample === 1'bx) begin
                 $display("FAIL output %0d has unknown bits", outputs_seen);
                 errors = errors + 1;
+            end
+            if (outputs_seen >= measure_first && outputs_seen < measure_last) begin
+                for (part_index = 0; part_index < 8; part_index = part_index + 1) begin
+                    received_power = received_power + $itor($signed(dut.u_rx_path.held[16*part_index+:16])) ** 2;
+                    residual_power = residual_power + $itor($signed(co_sample[16*part_index+:16])) ** 2;
+                end
             end
             outputs_seen = outputs_seen + 1;
         end
@@ -354,10 +437,9 @@ module datapath_tb #(
         end
     end
 
-    // Commands
+    // Commands, one edge long so that the next strobe is not late
     task automatic command(input integer op, input integer slot, input integer desc);
         begin
-            @(negedge clk);
             cmd_valid = 1'b1;
             cmd_op = op[1:0];
             cmd_slot = slot[3:0];
@@ -376,11 +458,12 @@ module datapath_tb #(
     integer sample_index;
     integer highest_exp_p;
     integer held_before;
+    integer saturations_before;
+    integer rescales_before;
+    real    level_load;
     real    level_before;
     real    level_after;
     real    level_cross;
-    reg [127:0] hand_rx;
-    reg [127:0] hand_expected;
     reg signed [15:0] phi_i;
     reg signed [15:0] phi_q;
     reg signed [63:0] product;
@@ -404,17 +487,34 @@ module datapath_tb #(
     endfunction
 
 
-    // Longest update, from the boundary strobe to its last store
+    // Longest update, from the boundary strobe to its last store, and the
+    // start of the u pass with and without a rescale at the snapshot
     integer boundary_edge = 0;
+    integer rescale_edge = 0;
     integer longest_update = 0;
+    integer u_start_plain = 0;
+    integer u_start_rescaled = 0;
+    integer update_rescaled = 0;
+    reg     rescale_at_snapshot = 1'b0;
 
     always @(posedge clk) begin
         if (rst_n && dut.u_rx_path.boundary_now) begin
             boundary_edge = edge_count - 1;
         end
+        if (rst_n && phase_before == dut.u_rls.SEED_WAIT && dut.u_rls.phase == dut.u_rls.U_PASS) begin
+            rescale_at_snapshot = rescale_edge > boundary_edge;
+            if (rescale_at_snapshot) begin
+                u_start_rescaled = edge_count - boundary_edge - 1;
+            end else if (edge_count - boundary_edge - 1 > u_start_plain) begin
+                u_start_plain = edge_count - boundary_edge - 1;
+            end
+        end
         if (rst_n && phase_before == dut.u_rls.PW_WAIT && dut.u_rls.phase == dut.u_rls.DONE) begin
             if (edge_count - boundary_edge > longest_update) begin
                 longest_update = edge_count - boundary_edge;
+            end
+            if (rescale_at_snapshot) begin
+                update_rescaled = edge_count - boundary_edge;
             end
         end
     end
@@ -448,82 +548,329 @@ module datapath_tb #(
         end
     endfunction
 
-    // Recompute the held rows from the stored diagonals as each u pass starts
-    reg [15:0] held_expected = 16'd0;
-    reg [63:0] diagonal_word;
+    // Arithmetic of the covariance pass: align(v, s) saturates to 44 bits
+    // or rounds half to even, store(y) rounds by 20 bits and saturates to 20
+    function signed [63:0] align_value;
+        input signed [63:0] value;
+        input integer       shift;
+        reg signed [127:0]  moved;
+        begin
+            if (shift < 0) begin
+                align_value = round_even(value, -shift > 62 ? 62 : -shift);
+            end else begin
+                moved = value;
+                moved = moved <<< (shift > 80 ? 80 : shift);
+                align_value = moved > 128'sh7FF_FFFF_FFFF ? 64'sh7FF_FFFF_FFFF
+                              : moved < -128'sh800_0000_0000 ? -64'sh800_0000_0000 : moved[63:0];
+            end
+        end
+    endfunction
+
+    function signed [63:0] saturate20;
+        input signed [63:0] value;
+        begin
+            saturate20 = value > 64'sd524287 ? 64'sd524287 : value < -64'sd524288 ? -64'sd524288 : value;
+        end
+    endfunction
+
+    // Check every P pass against the held-row rule. P, E_P, MP, D and m are
+    // saved as the u pass starts, and at the end of the update every entry
+    // is compared with X or X / lambda from the saved P and the k and u of
+    // the update, entries of free slots with their old value.
+    reg [63:0] pass_saved [0:3][0:35];
+    reg [11:0] pass_used;
+    reg [11:0] pass_held;
+    reg        pass_armed = 1'b0;
+    reg [63:0] pass_word;
+    reg [63:0] pass_wanted;
+    reg [63:0] pass_stored;
+    reg [39:0] gain_word;
+    reg [39:0] u_word;
+    reg signed [63:0] x_i;
+    reg signed [63:0] x_q;
+    reg signed [63:0] y_i;
+    reg signed [63:0] y_q;
+    reg signed [63:0] new_i;
+    reg signed [63:0] new_q;
+    reg signed [63:0] mirror_q;
+    reg signed [63:0] product_i;
+    reg signed [63:0] product_q;
+    integer    pass_exp;
+    integer    pass_length;
+    integer    pass_delta;
+    integer    pass_m;
+    integer    pass_new_exp;
+    integer    pass_largest;
+    integer    pass_new_length;
+    integer    held_bit;
+    integer    delta_bit_new;
+    integer    pass_row;
+    integer    upper_row;
+    integer    upper_column;
+    integer    pass_column;
+    integer    pass_failures = 0;
+    integer    passes_checked = 0;
     integer    held_checks = 0;
     integer    held_entries = 0;
     integer    held_failures = 0;
-    integer    held_bit;
-    integer    diagonal_row;
 
     always @(posedge clk) begin
-        if (rst_n && phase_before == dut.u_rls.SEED_WAIT && dut.u_rls.phase == dut.u_rls.U_PASS) begin
-            held_bit = $signed(dut.u_rls.delta_exp) - $signed(dut.u_rls.exp_p) + 19;
-            held_bit = held_bit < 0 ? 0 : held_bit > 19 ? 19 : held_bit;
-            for (diagonal_row = 0; diagonal_row < 12; diagonal_row = diagonal_row + 1) begin
-                diagonal_word = cov_word((2 * diagonal_row) % 4, 3 * diagonal_row + diagonal_row / 4);
-                held_expected[diagonal_row] = dut.u_rls.update_used[diagonal_row] && !diagonal_word[19]
-                                              && {45'd0, diagonal_word[18:0]} >= (64'd1 << held_bit);
-            end
+        if (!rst_n) begin
+            pass_armed = 1'b0;
         end
-    end
-
-    // Check the division of every off-diagonal P store against the held rows
-    genvar check_lane;
-    generate
-        for (check_lane = 0; check_lane < LANES; check_lane = check_lane + 1) begin : g_held_check
-            reg [3:0] row_a;
-            reg [3:0] row_b;
-            reg       divide_expected;
-
-            always @(posedge clk) begin
-                row_a = dut.g_lane[check_lane].u_store.s0_index_a;
-                row_b = dut.g_lane[check_lane].u_store.s0_index_b;
-                if (rst_n && dut.g_lane[check_lane].u_store.s0_valid
-                    && dut.g_lane[check_lane].u_store.s0_kind == 3'd4 && row_a != row_b) begin
-                    divide_expected = !(held_expected[row_a] || held_expected[row_b]);
-                    held_checks = held_checks + 1;
-                    if (!divide_expected) begin
-                        held_entries = held_entries + 1;
-                    end
-                    if (dut.g_lane[check_lane].u_store.s0_divide !== divide_expected) begin
-                        if (held_failures < 10) begin
-                            $display("FAIL P(%0d,%0d) divided %b, expected %b (held rows %h)", row_a, row_b,
-                                     dut.g_lane[check_lane].u_store.s0_divide, divide_expected, held_expected[11:0]);
+        if (rst_n && phase_before == dut.u_rls.SEED_WAIT && dut.u_rls.phase == dut.u_rls.U_PASS) begin
+            for (macro = 0; macro < 4; macro = macro + 1) begin
+                for (word = 0; word < 36; word = word + 1) begin
+                    pass_saved[macro][word] = cov_word(macro, word);
+                end
+            end
+            pass_exp = $signed(dut.u_rls.exp_p);
+            pass_length = dut.u_rls.length_p;
+            pass_delta = $signed(dut.u_rls.delta_exp);
+            pass_m = dut.u_rls.lambda_m;
+            pass_used = dut.u_rls.update_used;
+            held_bit = pass_delta - pass_exp + 19;
+            held_bit = held_bit < 0 ? 0 : held_bit > 19 ? 19 : held_bit;
+            for (pass_row = 0; pass_row < 12; pass_row = pass_row + 1) begin
+                pass_word = pass_saved[(2 * pass_row) % 4][3 * pass_row + pass_row / 4];
+                pass_held[pass_row] = pass_used[pass_row] && $signed(pass_word[19:0]) >= (64'sd1 <<< held_bit);
+            end
+            pass_armed = 1'b1;
+        end
+        if (rst_n && pass_armed && phase_before == dut.u_rls.PW_WAIT && dut.u_rls.phase == dut.u_rls.DONE) begin
+            pass_armed = 1'b0;
+            passes_checked = passes_checked + 1;
+            pass_new_exp = pass_exp + pass_length - 18;
+            pass_new_exp = pass_new_exp < -32 ? -32 : pass_new_exp > 31 ? 31 : pass_new_exp;
+            delta_bit_new = pass_delta - pass_new_exp + 39;
+            delta_bit_new = delta_bit_new < 0 ? 0 : delta_bit_new > 46 ? 46 : delta_bit_new;
+            pass_largest = 0;
+            for (pass_row = 0; pass_row < 12; pass_row = pass_row + 1) begin
+                for (pass_column = 0; pass_column < 12; pass_column = pass_column + 1) begin
+                    pass_wanted = pass_saved[(pass_row + pass_column) % 4][3 * pass_row + pass_column / 4];
+                    if (pass_used[pass_row] && pass_used[pass_column]) begin
+                        // Entry (i, j) of the upper triangle, mirrored below it
+                        upper_row = pass_row < pass_column ? pass_row : pass_column;
+                        upper_column = pass_row < pass_column ? pass_column : pass_row;
+                        pass_word = pass_saved[(upper_row + upper_column) % 4][3 * upper_row + upper_column / 4];
+                        gain_word = dut.u_rls.k[upper_row];
+                        u_word = {dut.u_rls.u_q[upper_column][19:0], dut.u_rls.u_i[upper_column][19:0]};
+                        product_i = $signed(gain_word[19:0]) * $signed(u_word[19:0])
+                                    + $signed(gain_word[39:20]) * $signed(u_word[39:20]);
+                        product_q = $signed(gain_word[39:20]) * $signed(u_word[19:0])
+                                    - $signed(gain_word[19:0]) * $signed(u_word[39:20]);
+                        x_i = align_value($signed(pass_word[19:0]), pass_exp - pass_new_exp + 20)
+                              - align_value(product_i, $signed(dut.u_rls.exp_k) + $signed(dut.u_rls.exp_u) - pass_new_exp + 1);
+                        x_q = align_value($signed(pass_word[39:20]), pass_exp - pass_new_exp + 20)
+                              - align_value(product_q, $signed(dut.u_rls.exp_k) + $signed(dut.u_rls.exp_u) - pass_new_exp + 1);
+                        if (upper_row == upper_column && x_i >= (64'sd1 <<< delta_bit_new)) begin
+                            y_i = x_i;
+                            y_q = x_q;
+                        end else if (upper_row != upper_column && (pass_held[upper_row] || pass_held[upper_column])) begin
+                            y_i = x_i;
+                            y_q = x_q;
+                        end else begin
+                            y_i = x_i + (x_i >>> pass_m);
+                            y_q = x_q + (x_q >>> pass_m);
+                            y_i = y_i + (y_i >>> (2 * pass_m));
+                            y_q = y_q + (y_q >>> (2 * pass_m));
                         end
-                        held_failures = held_failures + 1;
+                        new_i = saturate20(round_even(y_i, 20));
+                        new_q = upper_row == upper_column ? 64'sd0 : saturate20(round_even(y_q, 20));
+                        mirror_q = saturate20(-new_q);
+                        if (pass_row <= pass_column) begin
+                            pass_wanted = {24'd0, new_q[19:0], new_i[19:0]};
+                            pass_largest = new_i < 0 && -new_i > pass_largest ? -new_i
+                                           : new_i > pass_largest ? new_i : pass_largest;
+                            pass_largest = new_q < 0 && -new_q > pass_largest ? -new_q
+                                           : new_q > pass_largest ? new_q : pass_largest;
+                        end else begin
+                            pass_wanted = {24'd0, mirror_q[19:0], new_i[19:0]};
+                        end
+                        if (pass_row < pass_column) begin
+                            held_checks = held_checks + 1;
+                            if (pass_held[upper_row] || pass_held[upper_column]) begin
+                                held_entries = held_entries + 1;
+                            end
+                        end
+                    end
+                    pass_stored = cov_word((pass_row + pass_column) % 4, 3 * pass_row + pass_column / 4);
+                    if (pass_stored !== pass_wanted) begin
+                        if (pass_failures < 10) begin
+                            $display("FAIL P(%0d,%0d) after update %0d is %h, expected %h (held rows %h)", pass_row,
+                                     pass_column, update_count + 1, pass_stored, pass_wanted, pass_held);
+                        end
+                        pass_failures = pass_failures + 1;
+                        if (pass_row != pass_column && (pass_held[pass_row] || pass_held[pass_column])) begin
+                            held_failures = held_failures + 1;
+                        end
                         errors = errors + 1;
                     end
                 end
             end
-        end
-    endgenerate
-
-    // Sum the power of the received samples and of the outputs while measuring
-    reg  measuring = 1'b0;
-    real received_power = 0.0;
-    real residual_power = 0.0;
-    integer part_index;
-
-    always @(posedge clk) begin
-        if (rst_n && co_valid && measuring) begin
-            for (part_index = 0; part_index < 8; part_index = part_index + 1) begin
-                received_power = received_power + $itor($signed(dut.u_rx_path.held[16*part_index+:16])) ** 2;
-                residual_power = residual_power + $itor($signed(co_sample[16*part_index+:16])) ** 2;
+            pass_new_length = 0;
+            while (pass_new_length < 20 && (pass_largest >> pass_new_length) != 0) begin
+                pass_new_length = pass_new_length + 1;
+            end
+            if ($signed(dut.u_rls.exp_p) != pass_new_exp || dut.u_rls.length_p != pass_new_length) begin
+                if (pass_failures < 10) begin
+                    $display("FAIL E_P %0d and MP length %0d after update %0d, expected %0d and %0d",
+                             $signed(dut.u_rls.exp_p), dut.u_rls.length_p, update_count + 1, pass_new_exp, pass_new_length);
+                end
+                pass_failures = pass_failures + 1;
+                errors = errors + 1;
             end
         end
     end
 
-    // Measure the residual over the next samples, in dB relative to the received power
+    // Save P as a rescale starts, and check every stored entry once the
+    // reseed after it is written: used entries rounded to E_P = D + 2,
+    // the loaded row and column reseeded, all others unchanged
+    reg [63:0] saved [0:3][0:35];
+    reg [11:0] saved_used;
+    reg [63:0] stored;
+    reg [63:0] source;
+    reg [63:0] wanted;
+    reg signed [63:0] part_i;
+    reg signed [63:0] part_q;
+    integer    saved_exp;
+    integer    saved_delta;
+    integer    saved_slot;
+    integer    rescale_exp;
+    integer    rescale_largest;
+    integer    rescale_length;
+    integer    seed_mantissa;
+    integer    rescales = 0;
+    integer    rescale_cycles = 0;
+    integer    seed_written = 0;
+    integer    rescale_checks = 0;
+    integer    rescale_failures = 0;
+    integer    check_countdown = 0;
+    integer    row;
+    integer    column;
+    reg        seed_busy_before = 1'b0;
+
+    always @(posedge clk) begin
+        seed_busy_before <= dut.u_rls.seed_busy;
+        if (rst_n && dut.u_rls.rescale_begin) begin
+            for (macro = 0; macro < 4; macro = macro + 1) begin
+                for (word = 0; word < 36; word = word + 1) begin
+                    saved[macro][word] = cov_word(macro, word);
+                end
+            end
+            saved_exp = $signed(dut.u_rls.exp_p);
+            saved_delta = $signed(dut.u_rls.command_delta);
+            saved_slot = dut.u_rls.load_slot;
+            saved_used = slot_used & ~(12'd1 << saved_slot);
+            rescales = rescales + 1;
+            rescale_edge = edge_count;
+            check_countdown = -1;
+        end
+        if (rst_n && dut.u_rls.rescale_done) begin
+            rescale_cycles = edge_count - rescale_edge;
+        end
+        if (rst_n && check_countdown == -1 && dut.u_covq.mem_we != 4'd0) begin
+            seed_written = edge_count - boundary_edge;
+        end
+        if (rst_n && check_countdown == -1 && seed_busy_before && !dut.u_rls.seed_busy) begin
+            check_countdown = 3;
+        end
+        if (check_countdown > 0) begin
+            check_countdown = check_countdown - 1;
+        end
+        if (rst_n && check_countdown == 0 && rescales > 0 && rescale_checks < rescales) begin
+            rescale_checks = rescale_checks + 1;
+            rescale_exp = saved_delta + 2 > 31 ? 31 : saved_delta + 2;
+            seed_mantissa = 19 + saved_delta - rescale_exp >= 19 ? 20'h7FFFF : 1 << (19 + saved_delta - rescale_exp);
+            rescale_largest = 0;
+            for (row = 0; row < 12; row = row + 1) begin
+                for (column = 0; column < 12; column = column + 1) begin
+                    stored = cov_word((row + column) % 4, 3 * row + column / 4);
+                    if (row == saved_slot || column == saved_slot) begin
+                        wanted = row == column ? seed_mantissa : 64'd0;
+                    end else if (saved_used[row] && saved_used[column]) begin
+                        source = row <= column ? saved[(row + column) % 4][3 * row + column / 4]
+                                               : saved[(row + column) % 4][3 * column + row / 4];
+                        part_i = round_even($signed(source[19:0]), rescale_exp - saved_exp);
+                        part_q = round_even($signed(source[39:20]), rescale_exp - saved_exp);
+                        if (row == column) begin
+                            part_q = 0;
+                        end else if (row > column) begin
+                            part_q = part_q == -64'sd524288 ? 64'sd524287 : -part_q;
+                        end
+                        if (row <= column) begin
+                            rescale_largest = part_i < 0 && -part_i > rescale_largest ? -part_i
+                                              : part_i > rescale_largest ? part_i : rescale_largest;
+                            rescale_largest = part_q < 0 && -part_q > rescale_largest ? -part_q
+                                              : part_q > rescale_largest ? part_q : rescale_largest;
+                        end
+                        wanted = {24'd0, part_q[19:0], part_i[19:0]};
+                    end else begin
+                        wanted = saved[(row + column) % 4][3 * row + column / 4];
+                    end
+                    if (stored !== wanted) begin
+                        if (rescale_failures < 10) begin
+                            $display("FAIL P(%0d,%0d) after the rescale is %h, expected %h (from %h)", row, column,
+                                     stored, wanted, saved[(row + column) % 4][3 * row + column / 4]);
+                        end
+                        rescale_failures = rescale_failures + 1;
+                        errors = errors + 1;
+                    end
+                end
+            end
+            rescale_largest = rescale_largest > seed_mantissa ? rescale_largest : seed_mantissa;
+            rescale_length = 0;
+            while (rescale_length < 20 && (rescale_largest >> rescale_length) != 0) begin
+                rescale_length = rescale_length + 1;
+            end
+            $display("Rescale %0d: E_P %0d -> %0d for delta 2^%0d, cycles P + %0d to P + %0d, reseed written by edge P + %0d, largest mantissa %0d, %0d entries checked",
+                     rescales, saved_exp, $signed(dut.u_rls.exp_p), saved_delta, rescale_edge - boundary_edge,
+                     rescale_edge - boundary_edge + rescale_cycles, seed_written, rescale_largest, 144);
+            if ($signed(dut.u_rls.exp_p) != rescale_exp || dut.u_rls.length_p != rescale_length) begin
+                $display("FAIL E_P %0d and MP length %0d after the rescale, expected %0d and %0d",
+                         $signed(dut.u_rls.exp_p), dut.u_rls.length_p, rescale_exp, rescale_length);
+                errors = errors + 1;
+            end
+        end
+    end
+
+    // Watch the covariance write queues for overflow, and keep their largest
+    // fill during a rescale
+    integer queue_macro;
+    integer rescale_fill = 0;
+
+    always @(posedge clk) begin
+        for (queue_macro = 0; queue_macro < 4; queue_macro = queue_macro + 1) begin
+            if (rst_n && dut.u_covq.fill[queue_macro] > 3'd4) begin
+                $display("FAIL covariance write queue %0d overflows", queue_macro);
+                errors = errors + 1;
+            end
+            if (rst_n && dut.u_rls.rescale_run && dut.u_covq.fill[queue_macro] > rescale_fill) begin
+                rescale_fill = dut.u_covq.fill[queue_macro];
+            end
+        end
+    end
+
+    // Count saturated stores
+    integer saturations = 0;
+
+    always @(posedge clk) begin
+        if (rst_n && ev_saturated) begin
+            saturations = saturations + 1;
+        end
+    end
+
+    // Measure the residual over the next samples, in dB relative to the
+    // received power. One more strobe lets the last output arrive without a
+    // pause that would make the following strobe late.
     task automatic measure(input integer samples, output real level);
         begin
             received_power = 0.0;
             residual_power = 0.0;
-            measuring = 1'b1;
+            measure_first = strobes_seen;
+            measure_last = strobes_seen + samples;
             for (count = 0; count < samples; count = count + 1) strobe(36);
-            repeat (LATENCY + 2) @(negedge clk);
-            measuring = 1'b0;
+            strobe(36);
             level = 10.0 * $log10(residual_power / received_power);
         end
     endtask
@@ -547,6 +894,33 @@ module datapath_tb #(
         end
     endfunction
 
+    // Covariance read from a second process while a rescale runs: either
+    // the entry before its rescale or after it
+    reg     probe_go = 1'b0;
+    reg     probe_finished = 1'b0;
+    integer probe_value;
+    integer probe_old;
+    integer probe_new;
+
+    initial begin
+        wait (probe_go);
+        wait (dut.u_rls.rescale_run);
+        probe_old = $signed(saved[1][0][19:0]);
+        window(1'b1, 1'b0, 2 * 1, 0, probe_value);
+        if (dut.u_rls.rescale_run !== 1'b1) begin
+            $display("FAIL covariance read came after the rescale");
+            errors = errors + 1;
+        end
+        probe_new = round_even(probe_old, (saved_delta + 2 > 31 ? 31 : saved_delta + 2) - saved_exp);
+        if (probe_value != probe_old && probe_value != probe_new) begin
+            $display("FAIL covariance read during the rescale returned %0d, from %0d", probe_value, probe_old);
+            errors = errors + 1;
+        end
+        $display("Covariance read during the rescale: %0d, %0s", probe_value,
+                 probe_value == probe_old ? "before its rescale" : "after its rescale");
+        probe_finished = 1'b1;
+    end
+
     // Bus reads from a second process
     reg     bus_go = 1'b0;
     reg     bus_finished = 1'b0;
@@ -564,6 +938,18 @@ module datapath_tb #(
     end
 
     // Wait for the next boundary sample to be the one strobed next
+    // Compare the pairing errors since the core reset with the late strobes
+    // and the strobes without a vector
+    task automatic check_pairing;
+        begin
+            $display("Pairing errors since the core reset: %0d, expected %0d", pair_error_count, expected_pair_errors);
+            if (pair_error_count != expected_pair_errors) begin
+                $display("FAIL pairing error count");
+                errors = errors + 1;
+            end
+        end
+    endtask
+
     task automatic run_to_boundary;
         begin
             while (core_status[8:4] != 5'd0) begin
@@ -650,7 +1036,9 @@ module datapath_tb #(
         end
 
         // Weight (0x20000, -0x10000) at exponent 0 on slot 1 chain 2, every other weight zero:
-        // co2 = r2 - rne(w * phi1, 19), the other chains pass unchanged
+        // co2 = r2 - rne(w * phi1, 19), the other chains pass unchanged.
+        // Strobe once first, because a strobe after the bus accesses is late and has no vector.
+        strobe(36);
         rx_number = dut.u_rx_path.sample_number;
         make_sample(rx_number, hand_rx);
         phi_i = term_part(rx_number, 1, 0);
@@ -670,7 +1058,8 @@ module datapath_tb #(
         strobe(36);
         repeat (LATENCY + 2) @(negedge clk);
 
-        // Random weights and exponents of the current bank, one sample each
+        // Random weights and exponents of the current bank. The first strobe
+        // after the writes is late, so the second is the one cancelled.
         $display("Random weights and exponents");
         for (count = 0; count < 40; count = count + 1) begin
             for (chain = 0; chain < 4; chain = chain + 1) begin
@@ -682,6 +1071,7 @@ module datapath_tb #(
                 value = $random(seed);
                 window(1'b0, 1'b1, 8 * ((value >>> 4) % 6 + 12 * core_status[0]) + (value & 7), $random(seed), value);
             end
+            strobe(36);
             strobe(36);
         end
 
@@ -809,6 +1199,7 @@ module datapath_tb #(
         cfg_update_en = 1'b1;
         run_to_boundary();
         for (count = 0; count < 6; count = count + 1) strobe(36);
+        check_pairing();
         @(negedge clk);
         rst_n = 1'b0;
         repeat (3) @(negedge clk);
@@ -831,7 +1222,8 @@ module datapath_tb #(
         // Silence two slots for many updates, after a core reset and with a small delta so
         // that their diagonals reach it. Their rows are held, the entry between them stops
         // growing and P stays positive definite, so cancellation recovers when they return.
-        $display("Slots 4 and 5 silent for %0d updates", SILENT_UPDATES);
+        $display("Transmit chain muted: slots 4 and 5 silent for %0d updates", SILENT_UPDATES);
+        check_pairing();
         @(negedge clk);
         rst_n = 1'b0;
         repeat (3) @(negedge clk);
@@ -885,10 +1277,55 @@ module datapath_tb #(
             errors = errors + 1;
         end
 
+        // Fill the table up to slot 10, then raise delta far above the converged P and
+        // load slot 11 at a snapshot. The reseed must first move every used entry to
+        // E_P = D + 2 so that delta fits.
+        $display("Loading slots 6 to 10");
+        for (slot = 6; slot < 11; slot = slot + 1) begin
+            command(1, slot, 400 + slot);
+            while (slot_used[slot] !== 1'b1) strobe(36);
+        end
+        live_mask = 12'h7FF;
+        for (count = 0; count < INTERVAL * 72; count = count + 1) strobe(36);
+        $display("Load of slot 11 with delta far above P, E_P %0d", $signed(dut.u_rls.exp_p));
+        cfg_delta_exp = 6'd12;
+        saturations_before = saturations;
+        rescales_before = rescales;
+        update_rescaled = 0;
+        run_to_boundary();
+        command(1, 11, 411);
+        probe_go = 1'b1;
+        while (dut.u_slots.pending) strobe(36);
+        live_mask = 12'hFFF;
+        for (count = 0; count < INTERVAL * 72; count = count + 1) strobe(36);
+        $display("Update with the rescale at its snapshot: u pass from edge P + %0d (P + %0d at most without a load), last store by edge P + %0d",
+                 u_start_rescaled, u_start_plain, update_rescaled);
+        if (update_rescaled == 0) begin
+            $display("FAIL the load did not meet a snapshot");
+            errors = errors + 1;
+        end
+        measure(INTERVAL * 4, level_load);
+        $display("Residual %.1f dB after the load, %0d saturated stores", level_load, saturations - saturations_before);
+        if (rescales != rescales_before + 1 || rescale_checks != rescales) begin
+            $display("FAIL %0d rescales seen and %0d checked, expected %0d", rescales, rescale_checks, rescales_before + 1);
+            errors = errors + 1;
+        end
+        if (level_load > -30.0 || saturations != saturations_before) begin
+            $display("FAIL residual or saturation after the load");
+            errors = errors + 1;
+        end
+        if (!probe_finished) begin
+            $display("FAIL covariance read during the rescale did not finish");
+            errors = errors + 1;
+        end
+
         repeat (200) @(negedge clk);
+        check_pairing();
         $display("Outputs %0d of %0d strobes, drops %0d, pairing errors %0d, updates %0d, scores %0d",
                  outputs_seen, strobes_seen, rx_drop_count, pair_error_count, update_count, scores);
         $display("Longest update: %0d cycles from the boundary strobe, against %0d", longest_update, INTERVAL * 36);
+        $display("Rescales checked: %0d, largest write queue fill during them %0d", rescale_checks, rescale_fill);
+        $display("P passes checked: %0d, %0d entries wrong", passes_checked, pass_failures);
         $display("Off-diagonal P stores checked against the held rows: %0d, %0d of them held, %0d wrong",
                  held_checks, held_entries, held_failures);
         if (outputs_seen != strobes_seen) begin

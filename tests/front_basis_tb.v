@@ -15,6 +15,7 @@ module front_basis_tb;
     wire [23:0]  tx_num;
     wire [127:0] tx_current;
     wire [7:0]   tx_filled;
+    wire         tx_late;
     wire         ev_tx_drop;
     wire [15:0]  tx_drop_count;
     wire [3:0]   hist_re;
@@ -53,6 +54,7 @@ module front_basis_tb;
         .tx_num        (tx_num),
         .tx_current    (tx_current),
         .tx_filled     (tx_filled),
+        .tx_late       (tx_late),
         .ev_tx_drop    (ev_tx_drop),
         .tx_drop_count (tx_drop_count),
         .hist_re       (hist_re),
@@ -92,6 +94,7 @@ module front_basis_tb;
 
     integer passed = 0;
     integer failed = 0;
+    integer cycle = 0;
 
     task check;
         input condition;
@@ -170,7 +173,6 @@ module front_basis_tb;
     // Keep the samples sent
     reg [127:0] sent [0:4095];
     integer     accepted = 0;
-    integer     cycle = 0;
     integer     strobe_cycle [0:4095];
 
     always @(posedge clk) begin
@@ -320,6 +322,13 @@ module front_basis_tb;
             if (latest >= 3 && cycle == strobe_cycle[latest] + 1) begin
                 snap_req = 1'b1;
                 snap_num = latest - 3;
+                snap_expect_hit = 1'b0;
+            end
+
+            // A number that differs from that of a complete vector in bit 23 alone misses
+            if (!snap_req && cycle == strobe_cycle[latest] + 52) begin
+                snap_req = 1'b1;
+                snap_num = latest ^ 24'h800000;
                 snap_expect_hit = 1'b0;
             end
         end

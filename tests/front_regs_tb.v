@@ -131,7 +131,8 @@ module front_regs_tb;
         .slot_used        (12'hA5A),
         .best_valid       (1'b1),
         .best_desc        (21'h1ABCDE),
-        .best_score       (32'h89ABCDEF)
+        .best_score       (32'h89ABCDEF),
+        .best_energy      (32'h7C004321)
     );
 
     integer passed = 0;
@@ -313,6 +314,8 @@ module front_regs_tb;
     integer ready_edges;
     integer pulses_before;
     integer low_readies;
+    reg [7:0] offset_at_c1;
+    reg [7:0] offset_at_c2;
 
     initial begin
         $display("front_regs_tb: reset");
@@ -335,7 +338,10 @@ module front_regs_tb;
         expect_read(16'h0038, 32'h89ABCDEF, 2'd0, "BEST_SCORE");
         expect_read(16'h003C, 32'hC0DE0001, 2'd0, "CORE_STATUS");
         expect_read(16'h0014, 32'd0, 2'd0, "COMMAND reads 0");
-        expect_read(16'h0040, 32'd0, 2'd2, "unmapped register SLVERR");
+        expect_read(16'h0040, 32'h7C004321, 2'd0, "BEST_ENERGY");
+        check(response_edges == 3, "BEST_ENERGY read latency 3");
+        expect_read(16'h0044, 32'd0, 2'd2, "unmapped register SLVERR");
+        expect_read(16'h007C, 32'd0, 2'd2, "last word of the register page SLVERR");
         expect_read(16'h5000, 32'd0, 2'd2, "unmapped region SLVERR");
 
         $display("front_regs_tb: writes in three orders");
@@ -365,6 +371,11 @@ module front_regs_tb;
         check(last_resp == 2'd0 && response_edges == 1, "ID write ignored OKAY");
         axi_write(16'h0FF0, 32'h0, 4'hF, 2);
         check(last_resp == 2'd2, "unmapped write SLVERR");
+        axi_write(16'h0040, 32'h0, 4'hF, 2);
+        check(last_resp == 2'd0 && response_edges == 3, "BEST_ENERGY write ignored OKAY");
+        expect_read(16'h0040, 32'h7C004321, 2'd0, "BEST_ENERGY after a write");
+        axi_write(16'h0044, 32'h0, 4'hF, 2);
+        check(last_resp == 2'd2, "write after BEST_ENERGY SLVERR");
 
         $display("front_regs_tb: windows");
         axi_write(16'h1008, 32'h001FFFFF, 4'hF, 2);
@@ -460,11 +471,16 @@ module front_regs_tb;
             begin
                 repeat (20) @(posedge clk);
                 #0.3 rst_n = 1'b0;
-                repeat (10) @(posedge clk);
+                repeat (2) @(posedge clk);
+                #0.1 offset_at_c1 = cfg_pair_offset;
+                @(posedge clk);
+                #0.1 offset_at_c2 = cfg_pair_offset;
+                repeat (7) @(posedge clk);
                 low_readies = (!awready && !wready && !arready);
                 #0.3 rst_n = 1'b1;
             end
         join
+        check(offset_at_c1 == 8'h77 && offset_at_c2 == 8'h00, "core takes its reset values at clk edge C + 2");
         check(last_resp == 2'd2 && last_rdata == 32'd0, "window read cut by core reset gives SLVERR");
         check(low_readies, "readies low in core reset");
         responder_delay = 2;
@@ -498,7 +514,9 @@ module front_regs_tb;
         @(negedge aclk);
         aresetn = 1'b0;
         repeat (2) @(posedge aclk);
-        check(!irq && !awready && !arready, "bus reset clears irq and readies");
+        #0.1 check(irq && awready && wready && arready, "bus interface runs up to aclk edge G + 1");
+        @(posedge aclk);
+        #0.1 check(!irq && !awready && !wready && !arready, "bus reset clears irq and readies at aclk edge G + 2");
         pulse_event(8'h04, 1);
         @(posedge aclk);
         #0.3 aresetn = 1'b1;

@@ -24,6 +24,7 @@ module front_select_tb;
     wire         best_valid;
     wire [20:0]  best_desc;
     wire [31:0]  best_score;
+    wire [31:0]  best_energy;
     wire         ev_sweep_done;
     reg          win_req = 1'b0;
     reg          win_we = 1'b0;
@@ -51,6 +52,7 @@ module front_select_tb;
         .best_valid    (best_valid),
         .best_desc     (best_desc),
         .best_score    (best_score),
+        .best_energy   (best_energy),
         .ev_sweep_done (ev_sweep_done),
         .win_req       (win_req),
         .win_we        (win_we),
@@ -140,28 +142,85 @@ module front_select_tb;
 
     // Score windows by reference
     reg signed [63:0] acc [0:7];
+    reg [63:0]        energy = 64'd0;
     integer           counted = 0;
     integer           windows = 0;
     integer           sweeps = 0;
     reg               running_valid = 1'b0;
-    reg [127:0]       running_value;
+    reg [33:0]        running_sum;
+    reg [5:0]         running_shift;
+    reg [20:0]        running_energy;
     reg [20:0]        running_desc;
     reg [31:0]        running_score;
     reg [20:0]        published_desc;
     reg [31:0]        published_score;
+    reg [31:0]        published_energy;
+    reg               published_valid = 1'b0;
     integer           sweep_windows = 0;
     reg [20:0]        window_desc [0:255];
     integer           window_switch_cycle [0:255];
     integer           window_end_cycle [0:255];
     reg [31:0]        window_score [0:255];
     reg [33:0]        window_sum [0:255];
+    reg [20:0]        window_energy [0:255];
+    reg [127:0]       window_value [0:255];
+    reg               window_ranked [0:255];
+    reg               window_above [0:255];
+    reg [5:0]         window_best_shift [0:255];
+    reg [33:0]        window_best_sum [0:255];
+    reg [20:0]        window_best_energy [0:255];
+    reg [14:0]        new_factor;
+    reg [14:0]        best_factor;
+    reg [191:0]       cross_a;
+    reg [191:0]       cross_b;
+    reg [191:0]       aligned;
+    integer           weight_new;
+    integer           weight_best;
     integer           compared = 0;
+    integer           ties = 0;
+    integer           ties_best_heavier = 0;
+    integer           empty_best_beaten = 0;
+    integer           expected_order [0:255];
+    integer           expected_count = 0;
 
     // Compare every window score
     always @(posedge clk) begin
         if (u_select.compare) begin
             check(u_select.engine_desc == window_desc[compared] && u_select.score_shift == window_score[compared][31:26]
                   && u_select.score_sum == window_sum[compared], "window score");
+            check({u_select.energy_shift, u_select.energy_mantissa} == window_energy[compared], "window energy");
+            check(u_select.running_valid == window_ranked[compared], "running best present");
+            if (window_ranked[compared]) begin
+                check(u_select.new_greater == window_above[compared], "window ranked against the best");
+
+                // Check the cross products and the aligned side
+                new_factor = (window_energy[compared][14:0] == 15'd0) ? 15'd1 : window_energy[compared][14:0];
+                best_factor = (window_best_energy[compared][14:0] == 15'd0) ? 15'd1 : window_best_energy[compared][14:0];
+                cross_a = {158'd0, window_sum[compared]} * {177'd0, best_factor};
+                cross_b = {158'd0, window_best_sum[compared]} * {177'd0, new_factor};
+                weight_new = 2 * window_score[compared][31:26] + window_best_energy[compared][20:15];
+                weight_best = 2 * window_best_shift[compared] + window_energy[compared][20:15];
+                if (weight_new >= weight_best) begin
+                    aligned = cross_a << (weight_new - weight_best);
+                    check(u_select.heavy == cross_a[47:0] && u_select.light == cross_b[47:0], "cross products");
+                end else begin
+                    aligned = cross_b << (weight_best - weight_new);
+                    check(u_select.heavy == cross_b[47:0] && u_select.light == cross_a[47:0], "cross products");
+                end
+                check(u_select.align_overflow == (aligned[191:48] != 144'd0), "aligned side overflow");
+                check(u_select.align_overflow || u_select.align_low == aligned[47:0], "aligned side");
+
+                // Count equal ratios, which keep the best, and wins over a best whose psi were all zero
+                if (aligned == ((weight_new >= weight_best) ? cross_b : cross_a)) begin
+                    ties = ties + 1;
+                    if (weight_new < weight_best) begin
+                        ties_best_heavier = ties_best_heavier + 1;
+                    end
+                end
+                if (window_best_energy[compared] == 21'd0 && window_above[compared]) begin
+                    empty_best_beaten = empty_best_beaten + 1;
+                end
+            end
             compared = compared + 1;
         end
     end
@@ -172,6 +231,7 @@ module front_select_tb;
             for (k = 0; k < 8; k = k + 1) begin
                 acc[k] = 64'sd0;
             end
+            energy = 64'd0;
             counted = 0;
         end
     endtask
@@ -193,6 +253,7 @@ module front_select_tb;
                 acc[2*c] = acc[2*c] + pi * ei + pq * eq;
                 acc[2*c+1] = acc[2*c+1] + pi * eq - pq * ei;
             end
+            energy = energy + pi * pi + pq * pq;
             counted = counted + 1;
         end
     endtask
@@ -230,10 +291,65 @@ module front_select_tb;
         end
     endtask
 
-    // Drive scored samples
+    // Form the energy pair {g, F}
+    function [20:0] energy_pair;
+        input [63:0] total;
+        integer g;
+        reg [63:0] mantissa;
+        begin
+            g = 0;
+            while ((total >> g) >= 64'd32768) begin
+                g = g + 1;
+            end
+            mantissa = total >> g;
+            energy_pair = {g[5:0], mantissa[14:0]};
+        end
+    endfunction
+
+    // Rank V / E' by exact wide products
+    function ranks_above;
+        input [5:0] new_shift;
+        input [33:0] new_sum;
+        input [20:0] new_energy;
+        input [5:0] best_shift;
+        input [33:0] best_sum;
+        input [20:0] best_energy_pair;
+        reg [191:0] left;
+        reg [191:0] right;
+        reg [14:0] new_factor;
+        reg [14:0] best_factor;
+        begin
+            new_factor = (new_energy[14:0] == 15'd0) ? 15'd1 : new_energy[14:0];
+            best_factor = (best_energy_pair[14:0] == 15'd0) ? 15'd1 : best_energy_pair[14:0];
+            left = {158'd0, new_sum} * {177'd0, best_factor};
+            right = {158'd0, best_sum} * {177'd0, new_factor};
+            left = left << (2 * new_shift + best_energy_pair[20:15]);
+            right = right << (2 * best_shift + new_energy[20:15]);
+            ranks_above = (left > right);
+        end
+    endfunction
+
+    // Drive scored samples.
+    // The first counted sample of a window comes no sooner than L + 50 cycles after the last one of the
+    // previous window in the block, so the driver keeps that gap.
     integer    period = 40;
+    integer    gap = 80;
     reg        driving = 1'b0;
+    reg        directed = 1'b0;
+    reg        spread = 1'b0;
+    reg        boundary = 1'b0;
+    integer    spread_psi_shift;
+    integer    spread_error_shift;
+    integer    spread_mode;
     reg        stale = 1'b0;
+    reg [20:0] strong_desc;
+    reg [20:0] weak_desc;
+    reg [20:0] twin_desc;
+    reg [127:0] strong_value;
+    reg [127:0] weak_value;
+    reg [20:0]  weak_energy;
+    reg [31:0]  replay_psi [0:255];
+    reg [127:0] replay_err [0:255];
     reg [31:0] psi;
     reg [127:0] err;
     reg [127:0] value;
@@ -245,19 +361,192 @@ module front_select_tb;
     always @(posedge clk) begin
         if (ev_sweep_done) begin
             sweep_done_count = sweep_done_count + 1;
-            check(cycle == last_window_end + 36, "sweep done 36 cycles after the last counted sample");
+            check(cycle == last_window_end + 44, "sweep done 44 cycles after the last counted sample");
+        end
+    end
+
+    // Make a sample by the candidate's role.
+    // The strong term has 24 dB more power and explains about 6% of the error, the weak one about 80%.
+    // The twin replays the weak window sample for sample, and every other entry gives psi = 0.
+    task directed_sample;
+        output [31:0] psi_out;
+        output [127:0] err_out;
+        integer c;
+        integer psi_range;
+        integer noise_range;
+        integer part_i;
+        integer part_q;
+        integer error_i;
+        integer error_q;
+        begin
+            err_out = {$random, $random, $random, $random};
+            psi_out = 32'd0;
+            if (cand_desc == strong_desc || cand_desc == weak_desc) begin
+                psi_range = (cand_desc == strong_desc) ? 16384 : 1024;
+                noise_range = (cand_desc == strong_desc) ? 4096 : 2048;
+                part_i = $random % psi_range;
+                part_q = $random % psi_range;
+                psi_out = {part_q[15:0], part_i[15:0]};
+                for (c = 0; c < 4; c = c + 1) begin
+                    error_i = ((cand_desc == strong_desc) ? part_i / 16 : 4 * part_i) + $random % noise_range;
+                    error_q = ((cand_desc == strong_desc) ? part_q / 16 : 4 * part_q) + $random % noise_range;
+                    err_out[32*c +: 32] = {error_q[15:0], error_i[15:0]};
+                end
+                if (cand_desc == weak_desc) begin
+                    replay_psi[counted] = psi_out;
+                    replay_err[counted] = err_out;
+                end
+            end
+            if (cand_desc == twin_desc) begin
+                psi_out = replay_psi[counted];
+                err_out = replay_err[counted];
+            end
+        end
+    endtask
+
+    // Make a sample whose window has its own power of psi and its own error, so that the two sides of the
+    // ranking differ by up to some 50 powers of two. The error is an independent word, a copy of psi or zero.
+    // The first windows of a sweep are fixed: a zero error with full psi, a full copy (aligned by about 50
+    // bits to the new side), tiny psi, the zero error again (about 50 bits to the best side), a mid copy.
+    task spread_sample;
+        output [31:0] psi_out;
+        output [127:0] err_out;
+        integer c;
+        reg [31:0] word;
+        reg signed [15:0] part_i;
+        reg signed [15:0] part_q;
+        begin
+            if (counted == 0) begin
+                spread_psi_shift = {$random} % 15;
+                spread_error_shift = {$random} % 15;
+                spread_mode = {$random} % 3;
+                if (sweep_windows == 0 || sweep_windows == 3) begin
+                    spread_psi_shift = 0;
+                    spread_mode = 2;
+                end
+                if (sweep_windows == 1) begin
+                    spread_psi_shift = 0;
+                    spread_error_shift = 0;
+                    spread_mode = 1;
+                end
+                if (sweep_windows == 2) begin
+                    spread_psi_shift = 14;
+                    spread_error_shift = 0;
+                    spread_mode = 0;
+                end
+                if (sweep_windows == 4) begin
+                    spread_psi_shift = 7;
+                    spread_error_shift = 7;
+                    spread_mode = 1;
+                end
+            end
+            word = $random;
+            part_i = $signed(word[15:0]) >>> spread_psi_shift;
+            part_q = $signed(word[31:16]) >>> spread_psi_shift;
+            psi_out = {part_q, part_i};
+            for (c = 0; c < 4; c = c + 1) begin
+                word = $random;
+                if (spread_mode == 1) begin
+                    word = psi_out;
+                end
+                if (spread_mode == 2) begin
+                    word = 32'd0;
+                end
+                part_i = $signed(word[15:0]) >>> spread_error_shift;
+                part_q = $signed(word[31:16]) >>> spread_error_shift;
+                err_out[32*c +: 32] = {part_q, part_i};
+            end
+        end
+    endtask
+
+    // Make a sample of a window with exactly known score and energy, W = 1024.
+    // Window 0 is faint: psi of full power and one error of 1, so e = 0, S = 2^30, g = 26, F = 2^14.
+    // Window 1 is dense: psi = -4 and every error (2^14, 2^14), so e = 11, S = 2^33, g = 0, F = 2^14.
+    // It beats window 0 with D = 48, and window 2, faint again, loses to it with D = -48. Each time the
+    // heavy side is 2^47, whose low 40 bits are zero. Windows 3 (two chains of error -2^15) and 4 (psi
+    // of (-1, -1)) have the ratio of window 1 with D = 4 and D = -2, and psi is zero from window 5 on.
+    task boundary_sample;
+        output [31:0] psi_out;
+        output [127:0] err_out;
+        begin
+            psi_out = 32'd0;
+            err_out = 128'd0;
+            case (sweep_windows)
+                0, 2: begin
+                    psi_out = {16'h0000, 16'h8000};
+                    if (counted == 0) begin
+                        err_out[31:0] = {16'h0000, 16'h0001};
+                    end
+                end
+                1: begin
+                    psi_out = {16'h0000, 16'hFFFC};
+                    err_out = {4{16'h4000, 16'h4000}};
+                end
+                3: begin
+                    psi_out = {16'h0000, 16'hFFFC};
+                    err_out = {64'd0, {2{16'h0000, 16'h8000}}};
+                end
+                4: begin
+                    psi_out = {16'hFFFF, 16'hFFFF};
+                    err_out = {4{16'h4000, 16'h4000}};
+                end
+                default: begin
+                    err_out = {$random, $random, $random, $random};
+                end
+            endcase
+        end
+    endtask
+
+    // Count the alignments of the ranking
+    integer far_heavier_new = 0;
+    integer far_heavier_best = 0;
+    integer beyond_width = 0;
+    integer full_width_new = 0;
+    integer full_width_best = 0;
+
+    always @(posedge clk) begin
+        if (u_select.compare && u_select.running_valid) begin
+            if (u_select.order_distance >= 7'd16 && u_select.order_new_heavier) begin
+                far_heavier_new = far_heavier_new + 1;
+            end
+            if (u_select.order_distance >= 7'd16 && !u_select.order_new_heavier) begin
+                far_heavier_best = far_heavier_best + 1;
+            end
+            if (u_select.order_distance >= 7'd48) begin
+                beyond_width = beyond_width + 1;
+            end
+            if (u_select.order_distance == 7'd48 && u_select.heavy[39:0] == 40'd0 && u_select.order_new_heavier) begin
+                full_width_new = full_width_new + 1;
+            end
+            if (u_select.order_distance == 7'd48 && u_select.heavy[39:0] == 40'd0 && !u_select.order_new_heavier) begin
+                full_width_best = full_width_best + 1;
+            end
         end
     end
 
     always @(negedge clk) begin
         score_valid = 1'b0;
         if (driving && (cycle % period == 0)) begin
-            stale = (($random & 7) == 0);
-            psi = $random;
-            err = {$random, $random, $random, $random};
-            if (($random & 3) == 0) begin
-                psi = {16'h8000, 16'h8000};
-                err = {8{16'h8000}};
+            if (directed) begin
+                stale = 1'b0;
+                directed_sample(psi, err);
+            end else if (spread) begin
+                stale = 1'b0;
+                spread_sample(psi, err);
+            end else if (boundary) begin
+                stale = 1'b0;
+                boundary_sample(psi, err);
+            end else begin
+                stale = (($random & 7) == 0);
+                psi = $random;
+                err = {$random, $random, $random, $random};
+                if (($random & 3) == 0) begin
+                    psi = {16'h8000, 16'h8000};
+                    err = {8{16'h8000}};
+                end
+            end
+            if (last_window_end >= 0 && cycle < last_window_end + gap) begin
+                stale = 1'b1;
             end
             score_valid = 1'b1;
             score_psi = psi;
@@ -266,14 +555,37 @@ module front_select_tb;
             if (cand_valid && !stale) begin
                 add_sample(psi, err);
                 if (counted == cfg_window) begin
+
+                    // The result of the previous sweep stays out until this sweep ends
+                    if (published_valid) begin
+                        check(best_valid && best_desc == published_desc && best_score == published_score
+                              && best_energy == published_energy, "best of the previous sweep held");
+                    end
                     score_window(value, encoded);
                     window_end_cycle[windows] = cycle;
                     window_desc[windows] = cand_desc;
                     window_score[windows] = encoded;
                     window_sum[windows] = value >> (2 * encoded[31:26]);
-                    if (!running_valid || value > running_value) begin
+                    window_energy[windows] = energy_pair(energy);
+                    window_value[windows] = value;
+                    if (directed && cand_desc == strong_desc) begin
+                        strong_value = value;
+                    end
+                    if (directed && cand_desc == weak_desc) begin
+                        weak_value = value;
+                        weak_energy = window_energy[windows];
+                    end
+                    window_ranked[windows] = running_valid;
+                    window_best_shift[windows] = running_shift;
+                    window_best_sum[windows] = running_sum;
+                    window_best_energy[windows] = running_energy;
+                    window_above[windows] = ranks_above(encoded[31:26], window_sum[windows], window_energy[windows],
+                                                        running_shift, running_sum, running_energy);
+                    if (!running_valid || window_above[windows]) begin
                         running_valid = 1'b1;
-                        running_value = value;
+                        running_shift = encoded[31:26];
+                        running_sum = window_sum[windows];
+                        running_energy = window_energy[windows];
                         running_desc = cand_desc;
                         running_score = encoded;
                     end
@@ -282,6 +594,8 @@ module front_select_tb;
                     if (sweep_windows == expected_count) begin
                         published_desc = running_desc;
                         published_score = running_score;
+                        published_energy = {running_energy[20:15], 11'd0, running_energy[14:0]};
+                        published_valid = 1'b1;
                         running_valid = 1'b0;
                         sweep_windows = 0;
                     end
@@ -310,9 +624,6 @@ module front_select_tb;
     end
 
     // List the expected sweep order
-    integer expected_order [0:255];
-    integer expected_count;
-
     task list_sweep;
         integer k;
         begin
@@ -394,7 +705,9 @@ module front_select_tb;
         check(best_valid, "best_valid after a sweep");
         check(best_desc == published_desc, "best descriptor");
         check(best_score == published_score, "best score");
-        $display("     best %h score %h, reference %h %h", best_desc, best_score, published_desc, published_score);
+        check(best_energy == published_energy, "best energy");
+        $display("     best %h score %h energy %h, reference %h %h %h", best_desc, best_score, best_energy,
+                 published_desc, published_score, published_energy);
 
         $display("front_select_tb: dictionary write restarts the sweep");
         running_valid = 1'b0;
@@ -435,8 +748,89 @@ module front_select_tb;
         driving = 1'b1;
         while (sweep_done_count < sweeps_before + 1) @(negedge clk);
         repeat (2) @(negedge clk);
-        check(best_desc == published_desc && best_score == published_score, "best after window change");
-        $display("     best %h score %h, reference %h %h", best_desc, best_score, published_desc, published_score);
+        check(best_desc == published_desc && best_score == published_score && best_energy == published_energy,
+              "best after window change");
+        $display("     best %h score %h energy %h, reference %h %h %h", best_desc, best_score, best_energy,
+                 published_desc, published_score, published_energy);
+
+        $display("front_select_tb: candidates of very different power");
+        driving = 1'b0;
+        repeat (100) @(negedge clk);
+        slot_used = 12'd0;
+        strong_desc = dictionary[3];
+        weak_desc = dictionary[20];
+        twin_desc = dictionary[33];
+        list_sweep;
+        check(expected_count == 9, "nine eligible entries");
+        directed = 1'b1;
+        cfg_window = 16'd16;
+        @(negedge clk);
+        @(negedge clk);
+        clear_acc;
+        sweeps_before = sweep_done_count;
+        running_valid = 1'b0;
+        sweep_windows = 0;
+        driving = 1'b1;
+        while (sweep_done_count < sweeps_before + 1) @(negedge clk);
+        repeat (2) @(negedge clk);
+        check(best_desc == published_desc && best_score == published_score && best_energy == published_energy,
+              "best of the directed sweep");
+        check(strong_value > weak_value, "strong term has the larger unnormalized score");
+        check(best_desc == weak_desc, "weak term that removes more energy is the best");
+        check(best_energy == {weak_energy[20:15], 11'd0, weak_energy[14:0]}, "energy of the weak window read");
+        check(ties > 0, "equal ratios met, the twin of the weak term ranks level with it");
+        check(empty_best_beaten > 0, "a window beats a best whose energy is zero, which enters as 1");
+        $display("     strong V %0d, weak V %0d, best %h energy %h, %0d equal ratios, %0d wins over a zero energy",
+                 strong_value, weak_value, best_desc, best_energy, ties, empty_best_beaten);
+        directed = 1'b0;
+
+        $display("front_select_tb: windows of widely spread power, W = 1024");
+        driving = 1'b0;
+        repeat (100) @(negedge clk);
+        spread = 1'b1;
+        cfg_window = 16'd1024;
+        @(negedge clk);
+        @(negedge clk);
+        clear_acc;
+        sweeps_before = sweep_done_count;
+        running_valid = 1'b0;
+        sweep_windows = 0;
+        driving = 1'b1;
+        while (sweep_done_count < sweeps_before + 3) @(negedge clk);
+        repeat (2) @(negedge clk);
+        check(best_desc == published_desc && best_score == published_score && best_energy == published_energy,
+              "best of the spread sweeps");
+        check(far_heavier_new > 0 && far_heavier_best > 0 && beyond_width > 0, "alignments of 16 bits and more");
+        $display("     %0d and %0d rankings aligned by 16 bits or more to the new and the best side, %0d by 48 or more",
+                 far_heavier_new, far_heavier_best, beyond_width);
+        spread = 1'b0;
+
+        $display("front_select_tb: windows of exactly known ratio, W = 1024");
+        driving = 1'b0;
+        repeat (100) @(negedge clk);
+        boundary = 1'b1;
+        ties_best_heavier = 0;
+        cfg_window = 16'd1023;
+        @(negedge clk);
+        cfg_window = 16'd1024;
+        @(negedge clk);
+        @(negedge clk);
+        clear_acc;
+        sweeps_before = sweep_done_count;
+        running_valid = 1'b0;
+        sweep_windows = 0;
+        driving = 1'b1;
+        while (sweep_done_count < sweeps_before + 1) @(negedge clk);
+        repeat (2) @(negedge clk);
+        check(best_desc == published_desc && best_score == published_score && best_energy == published_energy,
+              "best of the sweep of known ratios");
+        check(best_desc == dictionary[expected_order[1]], "dense window kept through two equal ratios");
+        check(best_score == {6'd11, 26'h2000000} && best_energy == {6'd0, 11'd0, 15'h4000}, "score and energy of the dense window");
+        check(full_width_new > 0 && full_width_best > 0, "heavy side of 2^47 aligned by exactly 48 bits, both ways");
+        check(ties_best_heavier > 0, "equal ratio with the best side heavier keeps the best");
+        $display("     best %h score %h energy %h, %0d and %0d alignments by 48 bits, %0d equal ratios with the best heavier",
+                 best_desc, best_score, best_energy, full_width_new, full_width_best, ties_best_heavier);
+        boundary = 1'b0;
 
         $display("front_select_tb: bus access while the scanner reads");
         driving = 1'b0;
@@ -471,7 +865,7 @@ module front_select_tb;
     end
 
     initial begin
-        #400000;
+        #6000000;
         $display("FAIL timeout");
         $display("%0d passed, %0d failed", passed, failed + 1);
         $finish;
