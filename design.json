@@ -55,6 +55,7 @@
       "tb/pimc_tb.sv"
     ],
     "inc": [],
+    "timescale": "1ns/1ps",
     "data": [
       "tests/cases"
     ],

@@ -190,8 +190,8 @@ def final_reads(case, cycle, slots=(), covariance=False, terms=False, registers=
     """Read counters, status and state after the strobes have stopped."""
     if registers:
         for address in (pm.ID, pm.CONTROL, pm.PAIRING, pm.WINDOW, pm.DELTA, pm.STATUS, pm.TX_DROPS,
-                        pm.RX_DROPS, pm.PAIR_ERRORS, pm.UPDATES, pm.BEST_DESC, pm.BEST_SCORE, pm.CORE_STATUS,
-                        pm.IRQ_STATUS):
+                        pm.RX_DROPS, pm.PAIR_ERRORS, pm.UPDATES, pm.BEST_DESC, pm.BEST_SCORE, pm.BEST_ENERGY,
+                        pm.CORE_STATUS, pm.IRQ_STATUS):
             cycle = case.read(cycle, address) + BUS_SPACING
         for register in range(12):
             cycle = case.read(cycle, pm.EXPONENTS_BASE + 4 * register) + BUS_SPACING
@@ -322,7 +322,8 @@ def case_pairing():
                 "Pairing by number with 36/37-cycle strobes. Both directions run at 30.72 MSPS on the "
                 "1.125 GHz clock, so their gaps are 36 or 37 cycles, with independent phases. Received "
                 "sample q is paired with transmit sample q - 2. A few strobes in each direction come 12 to "
-                "35 cycles after an accepted one and are dropped. Two terms are loaded and the update "
+                "35 cycles after an accepted one and are dropped. Each drop realigns the numbering, so two "
+                "received samples after it have no vector. Two terms are loaded and the update "
                 "runs. The transmit strobes stop after 1,000 samples while 30 more are received, so the "
                 "last ones have no term vector and leave uncancelled.")
     count = 1000
@@ -354,6 +355,306 @@ def case_pairing():
     return case
 
 
+def shift_from(cycles, index, gap):
+    """Move strobe index and all later ones so that index comes gap cycles after the one before it."""
+    step = cycles[index - 1] + gap - cycles[index]
+    return cycles[:index] + [cycle + step for cycle in cycles[index:]]
+
+
+def case_realign():
+    case = Case("realign",
+                "Realignment of the receive numbering after breaks in either stream. Both directions run "
+                "at 30.72 MSPS with independent phases, received sample q carries the terms of transmit "
+                "sample q - 2, and PAIRING.offset is 2. Two terms are loaded and the update runs. The "
+                "streams then break in turn: a transmit drop, a transmit drop at the edge of a receive "
+                "strobe, a receive drop at the edge of a transmit strobe, a receive drop, a late transmit "
+                "strobe and a late receive strobe 38 cycles after their previous ones, a transmit pause "
+                "and a receive pause of 40 samples each. In the last part every receive strobe shares its "
+                "edge with a transmit strobe, entered by a late receive strobe, with a transmit drop and "
+                "a receive drop inside it. CORE_STATUS and PAIR_ERRORS are read after each break.")
+    count = 1100
+    offset = 2
+    transmit = channel.transmit_samples(count, 71, rms=0.25)
+    tx_cycles = stimulus.fractional_cycles(TX_START, count, phase=0.37)
+    rx_cycles = stimulus.fractional_cycles(TX_START + 7, count, phase=0.81)
+    tx_cycles = shift_from(tx_cycles, 560, 38)
+    rx_cycles = shift_from(rx_cycles, 620, 38)
+    shared = 900
+    rx_cycles = rx_cycles[:shared] + [tx_cycles[frame + 1] for frame in range(shared, count - 1)]
+    tx_pause = range(680, 720)
+    rx_pause = range(780, 820)
+    for frame in tx_pause:
+        transmit[frame] = [(0, 0)] * 4
+    received = channel.PimChannel(DESCRIPTORS[:2], random_coefficients(72, 2), noise_rms=1.0,
+                                  seed=73).received(transmit, offset)
+    tx_frames = [frame for frame in range(count) if frame not in tx_pause]
+    rx_frames = [frame for frame in range(len(rx_cycles)) if frame not in rx_pause]
+    case.add_tx([tx_cycles[frame] for frame in tx_frames], [transmit[frame] for frame in tx_frames])
+    case.add_rx([rx_cycles[frame] for frame in rx_frames], [received[frame] for frame in rx_frames])
+    rng = random.Random(74)
+
+    def junk():
+        return [(rng.randrange(-32768, 32768), rng.randrange(-32768, 32768)) for _ in range(4)]
+
+    # Add the dropped strobes
+    drops = [
+        ("transmit drop", tx_cycles[420] + 15, "tx"),
+        ("transmit drop at a receive edge", rx_cycles[450], "tx"),
+        ("receive drop at a transmit edge", tx_cycles[481], "rx"),
+        ("receive drop", rx_cycles[510] + 20, "rx"),
+        ("shared edges, transmit drop", tx_cycles[1000] + 12, "tx"),
+        ("shared edges, receive drop", rx_cycles[1040] + 20, "rx"),
+    ]
+    for name, cycle, direction in drops:
+        if direction == "tx":
+            case.add_tx([cycle], [junk()])
+        else:
+            case.add_rx([cycle], [junk()])
+    # List each break as (name, first cycle it affects, edge of the arming strobe)
+    breaks = [(name, cycle, cycle) for name, cycle, _ in drops] + [
+        ("late transmit strobe", tx_cycles[560], tx_cycles[560]),
+        ("late receive strobe", rx_cycles[620], rx_cycles[620]),
+        ("transmit pause", tx_cycles[tx_pause.start], tx_cycles[tx_pause.stop]),
+        ("receive pause", rx_cycles[rx_pause.start], rx_cycles[rx_pause.stop]),
+        ("shared edges entered late", rx_cycles[shared], rx_cycles[shared]),
+    ]
+    breaks.sort(key=lambda item: item[1])
+
+    cycle = case.write(10, pm.PAIRING, offset)
+    cycle = case.write(cycle, pm.WINDOW, 2)
+    cycle = case.write(cycle, pm.DELTA, 13)
+    cycle = set_control(case, cycle, update=1, lambda_m=6)
+    for slot, descriptor in enumerate(DESCRIPTORS[:2]):
+        cycle = load_through_sweep(case, slot, descriptor, cycle + BUS_SPACING) + BUS_SPACING
+    for name, _, edge in breaks:
+        cycle = case.read(edge + 400, pm.CORE_STATUS)
+        case.read(cycle + BUS_SPACING, pm.PAIR_ERRORS)
+    final_reads(case, quiet_after(case), slots=range(2))
+    result = case.run()
+
+    # Count the samples without a vector and the misplaced pairings after each break
+    frame_of_edge = {tx_cycles[frame]: frame for frame in tx_frames}
+    vector_frames = [frame_of_edge[edge] for edge in case.tx_edges()]
+    frame_of_rx = {rx_cycles[frame]: frame for frame in rx_frames}
+    samples = result.samples
+    misplaced = 0
+    for sample in samples:
+        if sample["vector"] is not None and vector_frames[sample["vector"]] != frame_of_rx[sample["edge"]] - offset:
+            misplaced += 1
+    starts = [start for _, start, _ in breaks[1:]] + [math.inf]
+    unpaired = []
+    for (name, _, arming), following in zip(breaks, starts):
+        unpaired.append(sum(1 for sample in samples if arming <= sample["edge"] < following
+                            and sample["vector"] is None))
+    case.notes.append("Samples without a vector from the arming strobe of each break to the next break: "
+                      + ", ".join(f"{name} {count}" for (name, _, _), count in zip(breaks, unpaired)) + ".")
+    case.figures["realignments"] = len(pm.number_receive(case.tx, case.rx)[1])
+    case.figures["most_unpaired_after_a_break"] = max(unpaired)
+    case.figures["misplaced_pairings"] = misplaced
+    case.figures["residual_last_120_db"] = residual_db(result, len(samples) - 120, len(samples))
+    return case
+
+
+def case_reseed():
+    case = Case("reseed",
+                "The reseed of a load after P has converged. Two terms are loaded at DELTA = 14 and the "
+                "update runs at m = 6 until E_P is at or below the reseed exponent. The update is then "
+                "stopped, a third term is loaded, so that P is first rescaled to E_P = DELTA + 2 and then "
+                "reseeded, and the covariance entries of the three slots and the P exponent are read. "
+                "The update then runs again with all three.")
+    count = 1000
+    transmit, received = pim_streams(count, DESCRIPTORS, random_coefficients(61, 3), seed=62)
+    tx_cycles, rx_cycles = regular_streams(count)
+    case.add_tx(tx_cycles, transmit)
+    case.add_rx(rx_cycles, received)
+    edges = case.rx_edges()
+
+    cycle = case.write(10, pm.DELTA, 14)
+    cycle = case.write(cycle, pm.WINDOW, 2)
+    case.control["lambda_m"] = 6
+    for slot, descriptor in enumerate(DESCRIPTORS[:2]):
+        cycle = load_through_sweep(case, slot, descriptor, cycle + BUS_SPACING) + BUS_SPACING
+    set_control(case, cycle, update=1)
+    stop = set_control(case, edges[480], update=0)
+    before = [record["exponent_p"] for record in case.run().updates]
+    boundary = load_through_sweep(case, 2, DESCRIPTORS[2], stop + BUS_SPACING)
+    cycle = case.read(boundary + 200, pm.EXPONENTS_BASE + 4 * 8)
+    for i in range(3):
+        for j in range(4):
+            for part in range(2):
+                address = pm.COVARIANCE_BASE + 4 * (2 * (12 * i + j) + part)
+                cycle = case.read(cycle + BUS_SPACING, address)
+    set_control(case, cycle + BUS_SPACING, update=1)
+    final_reads(case, quiet_after(case), slots=range(3), covariance=True)
+    result = case.run()
+    case.figures["exponent_p_before_load"] = before[-1]
+    case.figures["delta_exponent"] = 14
+    case.figures["residual_last_120_db"] = residual_db(result, count - 120, count)
+    return case
+
+
+RANK_STRONG = pack_descriptor(delay=0, chain_a=0, chain_b=0, chain_c=0, offset_b=0, offset_c=0)
+RANK_WEAK = pack_descriptor(delay=0, chain_a=1, chain_b=1, chain_c=1, offset_b=0, offset_c=0)
+RANK_OTHER = pack_descriptor(delay=3, chain_a=2, chain_b=0, chain_c=2, offset_b=1, offset_c=0)
+RANK_SILENT = [pack_descriptor(delay=0, chain_a=3, chain_b=3, chain_c=3, offset_b=0, offset_c=0),
+               pack_descriptor(delay=4, chain_a=3, chain_b=0, chain_c=3, offset_b=0, offset_c=2)]
+
+
+def case_ranking():
+    case = Case("ranking",
+                "Selection ranked by score over energy. Transmit chain 1 runs 6 dB below chains 0 and 2, "
+                "and chain 3 is silent. A chain 1 term holds half of the received energy on every chain "
+                "and a chain 0 term 2 %, with noise for the rest. The dictionary holds a silent term "
+                "first, whose window has zero energy, then the chain 0 term, the chain 1 term, an "
+                "uncorrelated term and a second silent one. The chain 0 term has the higher score, but "
+                "the chain 1 term removes more energy and must be the best. BEST_DESC, BEST_SCORE and "
+                "BEST_ENERGY are read, the best is loaded and the update runs.")
+    count = 700
+    transmit = channel.transmit_samples(count, 81, rms=0.25)
+    quiet = channel.transmit_samples(count, 82, rms=0.125)
+    for n in range(count):
+        transmit[n][1] = quiet[n][1]
+        transmit[n][3] = (0, 0)
+    strong = channel.term_series(transmit, RANK_STRONG)
+    weak = channel.term_series(transmit, RANK_WEAK)
+    residual = 2000.0 ** 2
+
+    def mean_power(series):
+        return sum(value[0] ** 2 + value[1] ** 2 for value in series) / len(series)
+
+    weak_gain = math.sqrt(0.5 * residual / mean_power(weak))
+    strong_gain = math.sqrt(0.02 * residual / mean_power(strong))
+    sigma = math.sqrt(0.48 * residual / 2)
+    rng = random.Random(83)
+    phases = [(rng.uniform(0, 2 * math.pi), rng.uniform(0, 2 * math.pi)) for _ in range(4)]
+    received = []
+    for n in range(count):
+        bus = []
+        for chain in range(4):
+            value = weak_gain * complex(*weak[n]) * complex(math.cos(phases[chain][0]), math.sin(phases[chain][0])) \
+                + strong_gain * complex(*strong[n]) * complex(math.cos(phases[chain][1]), math.sin(phases[chain][1])) \
+                + complex(rng.gauss(0, sigma), rng.gauss(0, sigma))
+            bus.append((arith.sat16(round(value.real)), arith.sat16(round(value.imag))))
+        received.append(bus)
+    tx_cycles, rx_cycles = regular_streams(count)
+    case.add_tx(tx_cycles, transmit)
+    case.add_rx(rx_cycles, received)
+
+    dictionary = [RANK_SILENT[0], RANK_STRONG, RANK_WEAK, RANK_OTHER, RANK_SILENT[1]]
+    cycle = case.write(10, pm.WINDOW, 40)
+    for entry, descriptor in enumerate(dictionary):
+        cycle = case.write(cycle, pm.DICTIONARY_BASE + 4 * entry, descriptor)
+    cycle = set_control(case, cycle, select=1, lambda_m=6)
+    done = case.next_sweep(cycle)
+    cycle = case.read(done + 60, pm.BEST_DESC)
+    cycle = case.read(cycle + BUS_SPACING, pm.BEST_SCORE)
+    cycle = case.read(cycle + BUS_SPACING, pm.BEST_ENERGY)
+    boundary = load_after_sweep(case, 0, cycle)
+    set_control(case, boundary + BUS_SPACING, update=1)
+    final_reads(case, quiet_after(case), slots=(0,))
+    result = case.run()
+
+    # Rank by score alone for comparison, with the reads of the first sweep
+    ranks_above = pm.scoring.ranks_above
+    try:
+        pm.scoring.ranks_above = lambda new, energy_new, best, energy_best: \
+            new[1] << (2 * new[0]) > best[1] << (2 * best[0])
+        alone = Case("ranking", "")
+        alone.tx, alone.rx = case.tx, case.rx
+        alone.operations = [operation for operation in case.operations if operation[0] <= done + 60]
+        alone.run()
+        by_score = alone.model.best_desc
+    finally:
+        pm.scoring.ranks_above = ranks_above
+    case.figures["best_desc"] = f"{case.model.slot_desc[0]:#07x}"
+    case.figures["best_desc_by_score_alone"] = f"{by_score:#07x}"
+    case.figures["residual_last_120_db"] = residual_db(result, count - 120, count)
+    return case
+
+
+def case_score_range():
+    case = Case("score_range",
+                "Windows at the ends of the score and energy ranges. Transmit chain 0 holds a constant "
+                "sample near full scale, chain 1 alternates its sign from sample to sample, and every "
+                "received chain alternates with it. The first dictionary entry, a chain 0 term, has a "
+                "large energy and a correlation of exactly zero over each window of 512 samples. The "
+                "second, a chain 1 term, matches the received samples, so the two sides of the ranking "
+                "compare differ by 48 or more binary places.")
+    count = 1300
+    transmit = []
+    received = []
+    for n in range(count):
+        sign = 1 if n % 2 == 0 else -1
+        transmit.append([(30000, 30000), (30000 * sign, 30000 * sign), (0, 0), (0, 0)])
+        received.append([(30000 * sign, -20000 * sign), (-25000 * sign, 30000 * sign), (20000 * sign, 0),
+                         (0, -30000 * sign)])
+    tx_cycles, rx_cycles = regular_streams(count)
+    case.add_tx(tx_cycles, transmit)
+    case.add_rx(rx_cycles, received)
+
+    cycle = case.write(10, pm.WINDOW, 512)
+    cycle = case.write(cycle, pm.DICTIONARY_BASE, RANK_STRONG)
+    cycle = case.write(cycle, pm.DICTIONARY_BASE + 4, RANK_WEAK)
+    set_control(case, cycle, select=1)
+    final_reads(case, quiet_after(case))
+
+    # Record the exponent distance of every ranking compare
+    distances = []
+    ranks_above = pm.scoring.ranks_above
+
+    def recording(new, energy_new, best, energy_best):
+        distances.append((2 * new[0] + energy_best[0]) - (2 * best[0] + energy_new[0]))
+        return ranks_above(new, energy_new, best, energy_best)
+
+    try:
+        pm.scoring.ranks_above = recording
+        case.result = None
+        case.run()
+    finally:
+        pm.scoring.ranks_above = ranks_above
+    if not distances or max(abs(distance) for distance in distances) < 48:
+        raise SystemExit(f"score_range: compare distances {distances} stay below 48")
+    case.figures["compare_distances"] = " ".join(str(distance) for distance in distances)
+    case.figures["best_desc"] = f"{case.model.best_desc:#07x}"
+    return case
+
+
+def case_reciprocal():
+    case = Case("reciprocal",
+                "Reciprocals at the top of their range. Transmit chain 0 alternates between -1 and "
+                "1 - 2^-15, so the term x0[n] x0[n] conj(x0[n - 1]) is +-32766 at every sample, and it is "
+                "loaded alone at DELTA = 13 and m = 12. The first update then forms an alpha that rounds "
+                "up to the next power of two, so its reciprocal clips at 2^19 - 1.")
+    count = 320
+    transmit = channel.transmit_samples(count, 91, rms=0.1)
+    for n in range(count):
+        transmit[n][0] = (-32768, 0) if n % 2 == 0 else (32767, 0)
+    received = channel.transmit_samples(count, 92, rms=0.1)
+    tx_cycles, rx_cycles = regular_streams(count)
+    case.add_tx(tx_cycles, transmit)
+    case.add_rx(rx_cycles, received)
+
+    descriptor = pack_descriptor(delay=0, chain_a=0, chain_b=0, chain_c=0, offset_b=0, offset_c=1)
+    cycle = case.write(10, pm.DELTA, 13)
+    cycle = case.write(cycle, pm.WINDOW, 1)
+    case.control["lambda_m"] = 12
+    boundary = load_through_sweep(case, 0, descriptor, cycle + BUS_SPACING)
+    set_control(case, boundary + BUS_SPACING, update=1)
+    final_reads(case, quiet_after(case), slots=(0,))
+    result = case.run()
+
+    def rounds_up(alpha):
+        width = alpha.bit_length()
+        return width > 24 and arith.rne(alpha, width - 24) == 1 << 24
+
+    case.figures["updates_rounding_alpha_up"] = sum(1 for record in result.updates if rounds_up(record["alpha"]))
+    case.figures["updates_with_clipped_reciprocal"] = sum(1 for record in result.updates
+                                                          if record["r"] == (1 << 19) - 1)
+    if not case.figures["updates_rounding_alpha_up"]:
+        raise SystemExit("reciprocal: no alpha rounds up to a power of two")
+    return case
+
+
 ONE_CHAIN = [
     pack_descriptor(delay=0, chain_a=0, chain_b=0, chain_c=0, offset_b=0, offset_c=0),
     pack_descriptor(delay=1, chain_a=0, chain_b=0, chain_c=0, offset_b=0, offset_c=1),
@@ -374,12 +675,17 @@ def case_one_chain():
     case = Case("one_chain",
                 "Terms that read all three operands from one chain, with strobes exactly 36 cycles apart. "
                 "Twelve descriptors on chain 0, with ages from 0 to 127 and offsets from 0 to 15, are "
-                "loaded into all twelve slots through the selection unit, while the update runs. The term "
-                "table is read at the end.")
+                "loaded into all twelve slots through the selection unit, while the update runs. Near the "
+                "end, 16 transmit samples of chain 0 are at full scale, so that both products of the basis "
+                "terms saturate at both ends. The term table is read at the end.")
     count = 760
     coefficients = random_coefficients(31, 4, scale=0.8)
-    transmit, received = pim_streams(count, [ONE_CHAIN[0], ONE_CHAIN[3], ONE_CHAIN[8], ONE_CHAIN[10]],
-                                     coefficients, seed=32)
+    transmit = channel.transmit_samples(count, 32, rms=0.25)
+    rng = random.Random(33)
+    for n in range(700, 748, 3):
+        transmit[n][0] = (rng.choice((32767, -32768, 30000, -30000)), rng.choice((32767, -32768, 30000, -30000)))
+    received = channel.PimChannel([ONE_CHAIN[0], ONE_CHAIN[3], ONE_CHAIN[8], ONE_CHAIN[10]], coefficients,
+                                  noise_rms=1.0, seed=1032).received(transmit)
     tx_cycles, rx_cycles = regular_streams(count)
     case.add_tx(tx_cycles, transmit)
     case.add_rx(rx_cycles, received)
@@ -705,6 +1011,7 @@ def case_restarts():
     done = case.next_sweep(restart_window + 1000)
     cycle = case.read(done + 60, pm.BEST_DESC)
     cycle = case.read(cycle + BUS_SPACING, pm.BEST_SCORE)
+    cycle = case.read(cycle + BUS_SPACING, pm.BEST_ENERGY)
     cycle = case.read(cycle + BUS_SPACING, pm.STATUS)
     boundary = load_after_sweep(case, 0, cycle, stop=False)
     cycle = case.read(boundary + 100, pm.STATUS)
@@ -722,8 +1029,8 @@ def case_saturation():
                 "A saturated store. DELTA is 31, the largest reseed value, so the reseed exponent of P "
                 "clamps at 31 with the delta mantissa at full scale. The covariance pass of the first "
                 "update then has no guard bit, and a diagonal entry divided by lambda saturates. The "
-                "saturated event sets IRQ_STATUS bit 7, and the outputs follow the saturated store bit for "
-                "bit while the update converges.")
+                "saturated event sets IRQ_STATUS bit 7, and the outputs follow the saturated stores bit for "
+                "bit. At this DELTA P does not stay positive definite, and the update does not converge.")
     count = 600
     transmit, received = pim_streams(count, DESCRIPTORS, random_coefficients(5, 3), seed=7)
     tx_cycles, rx_cycles = regular_streams(count)
@@ -758,6 +1065,11 @@ CASES = {
     "ages": case_ages,
     "restarts": case_restarts,
     "saturation": case_saturation,
+    "realign": case_realign,
+    "reseed": case_reseed,
+    "ranking": case_ranking,
+    "score_range": case_score_range,
+    "reciprocal": case_reciprocal,
     "converge_lanes3": lambda: case_converge(3),
     "long_run_lanes3": lambda: case_long_run(3),
 }
