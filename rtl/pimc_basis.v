@@ -399,7 +399,7 @@ module pimc_basis (
     wire [31:0] term_value = {round_biased(t_q_sum), round_biased(t_i_sum)};
 
     // Round half to even and saturate
-    function [15:0] round_sat;
+    function automatic [15:0] round_sat;
         input [34:0] value;
         reg [19:0] quotient;
         reg        round_up;
@@ -419,7 +419,7 @@ module pimc_basis (
     endfunction
 
     // Round y - 2^14 half to even and saturate, given y
-    function [15:0] round_biased;
+    function automatic [15:0] round_biased;
         input [34:0] value;
         reg [19:0] quotient;
         begin

@@ -39,7 +39,7 @@ module pimc_dp_store (
     // field, and the bit below the result is the rounding bit. This stage
     // gives the shifted value with its rounding bit, the sticky bit and the
     // overflow; the next stage rounds and saturates.
-    function [47:0] align;
+    function automatic [47:0] align;
         input [43:0] value;
         input [7:0]  shift;
         reg   [299:0] field;
@@ -77,7 +77,7 @@ module pimc_dp_store (
     endfunction
 
     // Round the shifted value, or saturate it
-    function [44:0] settle;
+    function automatic [44:0] settle;
         input [47:0] aligned;
         reg          overflow;
         reg          sticky;

@@ -124,7 +124,7 @@ module pimc_lane #(
     end
 
     // Second stage: the four real products
-    function [40:0] whole;
+    function automatic [40:0] whole;
         input [24:0] part3;
         input [25:0] part2;
         input [25:0] part1;

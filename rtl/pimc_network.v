@@ -176,7 +176,7 @@ module pimc_network #(
     end
 
     // Lane sum of the chains each lane works on
-    function used;
+    function automatic used;
         input integer lane_index;
         input integer chain_index;
         integer       number;

@@ -124,7 +124,7 @@ module pimc_rls #(
     localparam [3:0]   GROUPS = GROUP_COUNT[3:0];
 
     // Helpers
-    function [5:0] length44;
+    function automatic [5:0] length44;
         input [43:0] value;
         integer      bit_index;
         begin
@@ -137,21 +137,21 @@ module pimc_rls #(
         end
     endfunction
 
-    function [43:0] magnitude44;
+    function automatic [43:0] magnitude44;
         input [43:0] value;
         begin
             magnitude44 = value[43] ? 44'd0 - value : value;
         end
     endfunction
 
-    function [19:0] magnitude20;
+    function automatic [19:0] magnitude20;
         input [19:0] value;
         begin
             magnitude20 = value[19] ? 20'd0 - value : value;
         end
     endfunction
 
-    function [15:0] magnitude16;
+    function automatic [15:0] magnitude16;
         input [15:0] value;
         begin
             magnitude16 = value[15] ? 16'd0 - value : value;
@@ -159,7 +159,7 @@ module pimc_rls #(
     endfunction
 
     // Clamp a signed 9-bit exponent to low..high
-    function [5:0] clamp_exp;
+    function automatic [5:0] clamp_exp;
         input [8:0] value;
         input [8:0] low;
         input [8:0] high;
@@ -174,7 +174,7 @@ module pimc_rls #(
         end
     endfunction
 
-    function [8:0] wide;
+    function automatic [8:0] wide;
         input [5:0] value;
         begin
             wide = {{3{value[5]}}, value};
@@ -481,7 +481,7 @@ module pimc_rls #(
     // and a group takes up to LANES consecutive entries from different
     // covariance macros. The groups are fixed, so they form a table. An
     // entry is {j, i}, or -1 where a group has fewer members.
-    function integer group_field;
+    function automatic integer group_field;
         input integer group_number;
         input integer lane_number;
         input integer lane_count;
@@ -514,7 +514,7 @@ module pimc_rls #(
         end
     endfunction
 
-    function integer group_total;
+    function automatic integer group_total;
         input integer lane_count;
         integer       group_number;
         begin
@@ -974,7 +974,7 @@ module pimc_rls #(
     reg [2:0]  step;
     reg        pass_seen;
 
-    function [4:0] length20;
+    function automatic [4:0] length20;
         input [19:0] value;
         integer      bit_index;
         begin
@@ -987,7 +987,7 @@ module pimc_rls #(
         end
     endfunction
 
-    function [4:0] length16;
+    function automatic [4:0] length16;
         input [15:0] value;
         integer      bit_index;
         begin
