@@ -155,14 +155,20 @@ Each run is chosen with ``+test=NAME``. The last column names the findings of
        Two slots then hold the same term (operands a and b swapped), with
        weights at the two ends of the range and every weight exponent at 19,
        so the next update must clip a store and raise ``saturated``. A
-       completed sweep must raise ``sweep_done``. Then case ``one_command``.
+       completed sweep must raise ``sweep_done``. Then cases ``one_command``
+       and ``saturation``.
      - R6
    * - ``core_reset``
      - Twice, at both ``aclk`` alignments: a slot is loaded and weight words
        of a free slot are written, then ``rst_n`` alone is asserted just after
        a read of ``UPDATES`` (the first time) or a write of ``PAIRING`` (the
-       second time) was accepted. The request must be answered SLVERR, a read
-       with data 0, strobes offered during the reset must not count, and a
+       second time) was accepted, and a second request is accepted at the
+       first ``aclk`` edge after ``clk`` edge C + 2. Both must be answered
+       SLVERR, a read with data 0. A receive strobe is placed so that its
+       output falls due at edge C + 1, which must still come, or at C + 2,
+       which must not. Transmit strobes at C and C + 1 and every strobe up
+       to E + 1 must leave no count, and ``co_valid`` must be low from edge
+       C + 3. A short reset in scan mode checks the synchronizer bypass. A
        read presented in the first cycle after the release must be accepted at
        the first ``aclk`` edge after the one at or after ``clk`` edge E + 3 and
        return the reset value of ``CONTROL``. Strobes at edges E and E + 1
@@ -177,7 +183,9 @@ Each run is chosen with ``+test=NAME``. The last column names the findings of
    * - ``bus_reset``
      - Twice: ``aresetn`` alone is asserted just after a covariance read or a
        ``PAIRING`` write was accepted, while samples flow and an enabled
-       status bit holds ``irq`` high. The outputs keep their data and latency,
+       status bit holds ``irq`` high. Handshakes at ``aclk`` edges G and
+       G + 1 complete, no request is answered, and from G + 3 the readies
+       and response valids are low. The outputs keep their data and latency,
        a strobe dropped during the reset counts in ``TX_DROPS`` but is not
        recorded in ``IRQ_STATUS``, and a read presented in the first cycle
        after the release is accepted at ``aclk`` edge F + 3. ``IRQ_STATUS``,
@@ -187,23 +195,33 @@ Each run is chosen with ``+test=NAME``. The last column names the findings of
    * - ``pairing``
      - Case ``pairing``: 36/37-cycle strobes with independent phases, pairing
        offset 2, dropped strobes in both directions, and the transmit strobes
-       stopped before the receive strobes.
-     - R2
+       stopped before the receive strobes. Case ``realign``: drops of each
+       stream, drops at the edge of a strobe of the other stream, late
+       strobes 38 cycles after the previous one, pauses of 40 sample periods
+       in each stream and shared edges. The bench keeps its own account of
+       every realignment and reads ``CORE_STATUS[31:16]``.
+     - R2, S3
    * - ``terms``
      - Cases ``one_chain`` (strobes 36 apart, twelve terms that read all three
        operands from one chain) and ``ages`` (ages 126 and 127 in use, 128
-       never scored or loaded).
-     - R1, R10
+       never scored or loaded), ``ranking`` (a term of a chain 6 dB below
+       the other wins on score over energy, where the score alone would pick
+       the other chain's term) and ``score_range`` (ratios compared across
+       50 binary places), with ``BEST_SCORE`` and ``BEST_ENERGY`` read.
+     - R1, R10, S5
    * - ``commands``
      - Cases ``commands`` (load and free written at phases 1 to 23 of the
        update interval) and ``restarts`` (window and dictionary writes during
        a sweep, a load straight after reset).
      - R4, R14
    * - ``converge``
-     - Cases ``converge`` and ``exponent_step``. Over outputs 1,360 to 1,599
-       of ``converge``, the power of the outputs must be at least 40 dB below
-       that of the received samples.
-     - R5, R7, R13
+     - Cases ``converge``, ``exponent_step``, ``reseed`` (a load after P
+       has converged to E_P = 10 with a delta exponent of 14, so P is
+       rescaled to E_P = 16 before the reseed, then read back) and
+       ``reciprocal`` (alpha rounds up to a power of two and the reciprocal
+       clips). Over outputs 1,360 to 1,599 of ``converge``, the power of the
+       outputs must be at least 40 dB below that of the received samples.
+     - R5, R7, R13, S2
    * - ``long_run``
      - Case ``long_run``, twelve slots for 113 updates at m = 6. The bench
        also checks the covariance read at the end: entry (j, i) is the
@@ -256,53 +274,56 @@ is given with the other tool commands in ``tools/``.
 Results
 -------
 
-On the RTL of this repository, with two lanes:
+On the RTL of this repository, with two lanes, every run ends in ``BENCH
+PASS`` under the sign-off command (``signoff run signoff/pimc.toml --only
+lock,design,bench,coverage``). The ``workload`` run prints an interval of
+36 cycles, a latency of 34 cycles and an update interval of 24 samples. The
+``converge`` run reaches the 40 dB bar and the ``muted`` run the 20 dB bar.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 60
+The eleven runs take 15 s of simulation together in Verilator. They also
+pass in the four-state simulator (seed 1), and in a Verilator build that
+starts every register and memory at random values (``--x-initial unique``,
+``+verilator+rand+reset+2``, seeds 1, 2 and 3).
 
-   * - Run
-     - Result
-     - Note
-   * - ``workload``
-     - pass
-     - interval 36 cycles, latency 34 cycles, update interval 24 samples
-   * - ``registers``
-     - pass
-     -
-   * - ``interrupts``
-     - pass
-     -
-   * - ``core_reset``
-     - pass
-     -
-   * - ``bus_reset``
-     - pass
-     -
-   * - ``pairing``
-     - pass
-     -
-   * - ``terms``
-     - pass
-     -
-   * - ``commands``
-     - pass
-     -
-   * - ``converge``
-     - pass
-     - residual -54.0 dB
-   * - ``long_run``
-     - pass
-     -
-   * - ``muted``
-     - pass
-     - residual -30.2 dB after the chain is restored
+Coverage over all runs, as the sign-off command measures it, is 99.7% of
+lines (2,526 of 2,533) and 99.1% of branches (1,087 of 1,097). These points
+are not reached:
 
-The eleven runs take about 7 s together in Verilator, and about 18 s in the
-four-state simulator, which compiles the design for each run. They also pass
-in a Verilator build that starts every register and memory at random values
-(three seeds) or at all ones, as the gate-level runs of sign-off do.
+* the ``else`` arms of ``bus_mapped`` in ``pimc_dp_covq.v`` and
+  ``pimc_dp_wmem.v``, because the bus side answers an unmapped window word
+  with SLVERR and never passes it to the core,
+* the read answer with ``core_err`` in ``pimc_regs_bus.v``, which only a
+  command write sets,
+* both clamps of ``lambda_m`` in ``pimc_rls.v``, because the ``CONTROL``
+  field is clamped to 6 to 12 when it is written,
+* the ``else`` of the exponent write index in ``pimc_rls.v``, because the bus
+  side drops writes to index 11 and leaves 12 to 15 unmapped,
+* the chain number test in the launch of ``pimc_rls.v``, a shift above 44 in
+  ``pimc_dp_store.v``, and both weight buffers writing at once in
+  ``pimc_dp_wmem.v``. No run reaches these, and no argument is given here
+  that no input can.
+
+Coding for the mutant check
+---------------------------
+
+The sign-off command draws its mutants from the RTL as Yosys reads it
+(``read_slang``, then ``proc``, ``opt``, ``pmuxtree`` and ``bwmuxmap``),
+writes that design back as Verilog and runs the testbench on it in
+Verilator. A part-select write at a variable offset, such as
+``field[6*index +: 6] = value``, comes out of that path as a read of a
+shifted vector at a negative variable offset (``x[$signed(-offset) +: N]``),
+which lies partly outside the vector. Verilator 5.046 evaluates such a
+select wrongly. With ``value`` = ``48'h0123456789ab`` it gives
+``96'h000000000000000001234567`` for ``value[-48 +: 96]``, where the
+language gives the value in the upper half and unknown bits below it. The
+unmutated design then failed the testbench on the mutant build, while the
+RTL and both netlists passed.
+
+The RTL therefore writes a field at a variable index as a loop over the
+constant field positions, each guarded by a comparison of the index with
+the position. The function is the same, and synthesis builds the same
+decoder. Reads at a variable offset come out in range and need no such
+form.
 
 What is not covered
 -------------------
