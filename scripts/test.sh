@@ -26,8 +26,8 @@ step() {
 # Reference model
 step model make --no-print-directory model-test
 
-# Testbench and mutants on the RTL
-step function signoff run signoff/pimc.toml --only lock,design,bench,mutants --out build/ci/function
+# Testbench, coverage and mutants on the RTL
+step function signoff run signoff/pimc.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
 # Synthesis to global placement, with the floorplan and constraint checks
 step place make --no-print-directory place
