@@ -24,11 +24,14 @@ module fakeregfile_64x64 (
     // Read one cycle later
     // A read of the word being written in the same cycle has no defined result in the macro, so
     // the model returns unknown data and reports an error. Synthesis readers, which reject the task, skip it.
+    // The scan shift simulation turns the error off, because the macro inputs then carry chain data.
     always @(posedge rclk) begin
         if (ren_in) begin
             if (wen_in && waddr_in == raddr_in) begin
 `ifndef SYNTHESIS
-                $error("fakeregfile_64x64: word %0d read and written in one cycle", raddr_in);
+                if (!$test$plusargs("no_macro_collision_check")) begin
+                    $error("fakeregfile_64x64: word %0d read and written in one cycle", raddr_in);
+                end
 `endif
                 rdata_out <= {64{1'bx}};
             end else begin

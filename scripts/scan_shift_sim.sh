@@ -57,7 +57,7 @@ if [ "$stale" -eq 1 ]; then
 fi
 
 # Shift from a random start state
-"$binary" +verilator+rand+reset+2 +verilator+seed+"$seed" > "$work/run.log" 2>&1
+"$binary" +verilator+rand+reset+2 +verilator+seed+"$seed" +no_macro_collision_check > "$work/run.log" 2>&1
 status=$?
 grep "^scan_sim:" "$work/run.log"
 if [ "$status" -ne 0 ] || [ "$(grep '^scan_sim:' "$work/run.log" | tail -1)" != "scan_sim: PASS" ]; then
