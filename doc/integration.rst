@@ -10,24 +10,29 @@ make targets that run each step are listed in ``tools/README.rst``.
 Outline
 -------
 
-The die is 200.232 um wide and 166.860 um tall, a 1.2:1 rectangle. The core is inset by 1.080 um
-(four rows) on every side. The size was fixed once, from the first synthesis of the RTL at
-``LANES = 2``, so that standard cells and macros fill 46% of the core. Later changes of the RTL
-do not move the outline.
+The die is 201.204 um wide and 167.670 um tall, a 1.2:1 rectangle. The core is inset by 1.080 um
+(four rows) on every side. The outline was derived at RTL freeze from the synthesis of the frozen
+RTL at ``LANES = 2``, so that standard cells and macros fill 46% of the core.
+``scripts/derive_die.py`` takes the netlist, sums the LEF areas of the cells and macros it
+instantiates, and steps the rows until the core is large enough::
+
+    python3 scripts/derive_die.py build/flow/lanes2/synth/pimc.v
 
 =============================================== ===============
 Quantity                                        Value
 =============================================== ===============
-Standard cells of the first synthesis           11,500.2 um2
+Standard cells of the frozen RTL's synthesis    78,345 cells, 11,634.5 um2
 Macro outlines (8 x 8.36 x 28.0, 33.25 x 46.8,  3,490.5 um2
 5.51 x 11.2)
-Core area for 46%                               32,588 um2
-Core, rounded to 3,668 sites by 610 rows        198.072 x 164.700 um = 32,622.5 um2
-Starting utilization                            45.95%
+Core area for 46%                               32,880 um2
+Core, rounded to 3,686 sites by 613 rows        199.044 x 165.510 um = 32,944 um2
+Starting utilization                            45.91%
 =============================================== ===============
 
 The core width is a whole number of 0.054 um sites and its height a whole number of 0.270 um
-rows, and the die adds the inset on each side (200.232 / 166.860 = 1.2000).
+rows, and the die adds the inset on each side (201.204 / 167.670 = 1.2000). Before the freeze
+the die was 200.232 x 166.860 um, sized from the first synthesis
+(``runs/first-synthesis.rst``).
 
 Pins
 ----
@@ -40,12 +45,12 @@ left corner.
 =============================== ================================================== ======= ==================
 Interface                       Ports                                              Edge    Stretch (um)
 =============================== ================================================== ======= ==================
-Transmit and receive samples    ``tx_valid``, ``tx_sample``, ``rx_valid``,         west    31.104 to 135.760
+Transmit and receive samples    ``tx_valid``, ``tx_sample``, ``rx_valid``,         west    31.104 to 136.576
                                 ``rx_sample``
-Cancelled samples               ``co_valid``, ``co_sample``                        east    14.304 to 116.944
-AXI4-Lite and interrupt         ``s_axi_*``, ``irq``                               north   31.800 to 81.756
-Clocks                          ``clk``, ``aclk``                                  south   97.116 to 103.116
-Resets and test                 ``rst_n``, ``aresetn``, ``scan_en``,               south   118.476 to 191.642
+Cancelled samples               ``co_valid``, ``co_sample``                        east    14.304 to 117.760
+AXI4-Lite and interrupt         ``s_axi_*``, ``irq``                               north   31.800 to 82.242
+Clocks                          ``clk``, ``aclk``                                  south   97.602 to 103.602
+Resets and test                 ``rst_n``, ``aresetn``, ``scan_en``,               south   118.962 to 192.614
                                 ``scan_mode``, ``scan_in``, ``scan_out``
 =============================== ================================================== ======= ==================
 
@@ -63,16 +68,16 @@ macro by its master and by the unit that holds it (``u_tx_capture``, ``u_datapat
 =============================================== ===================== ====== ================ =========
 Instance                                        Macro                 Orient Lower left (um)  Pins face
 =============================================== ===================== ====== ================ =========
-``u_tx_capture.g_history[0].u_history.u_macro`` ``fakeregfile_64x64`` MY     1.080, 137.760   east
-``u_tx_capture.g_history[1].u_history.u_macro`` ``fakeregfile_64x64`` MY     21.440, 137.760  east
+``u_tx_capture.g_history[0].u_history.u_macro`` ``fakeregfile_64x64`` MY     1.080, 138.576   east
+``u_tx_capture.g_history[1].u_history.u_macro`` ``fakeregfile_64x64`` MY     21.440, 138.576  east
 ``u_tx_capture.g_history[2].u_history.u_macro`` ``fakeregfile_64x64`` MY     1.080, 1.104     east
 ``u_tx_capture.g_history[3].u_history.u_macro`` ``fakeregfile_64x64`` MY     21.440, 1.104    east
-``u_datapath.g_cov[0].u_cov.u_macro``           ``fakeregfile_64x64`` MY     83.756, 137.760  east
-``u_datapath.g_cov[1].u_cov.u_macro``           ``fakeregfile_64x64`` R0     108.116, 137.760 west
-``u_datapath.g_cov[2].u_cov.u_macro``           ``fakeregfile_64x64`` MY     83.756, 1.104    east
-``u_datapath.g_cov[3].u_cov.u_macro``           ``fakeregfile_64x64`` R0     108.116, 1.104   west
-``u_datapath.u_weights.u_macro``                ``fakeram7_64x256``   R0     165.902, 118.944 west
-``u_select.u_dictionary.u_macro``               ``fakeram7_64x21``    R0     193.642, 1.104   west
+``u_datapath.g_cov[0].u_cov.u_macro``           ``fakeregfile_64x64`` MY     84.242, 138.576  east
+``u_datapath.g_cov[1].u_cov.u_macro``           ``fakeregfile_64x64`` R0     108.602, 138.576 west
+``u_datapath.g_cov[2].u_cov.u_macro``           ``fakeregfile_64x64`` MY     84.242, 1.104    east
+``u_datapath.g_cov[3].u_cov.u_macro``           ``fakeregfile_64x64`` R0     108.602, 1.104   west
+``u_datapath.u_weights.u_macro``                ``fakeram7_64x256``   R0     166.874, 119.760 west
+``u_select.u_dictionary.u_macro``               ``fakeram7_64x21``    R0     194.614, 1.104   west
 =============================================== ===================== ====== ================ =========
 
 The transmit history sits at the west ends of both rows, with its pins toward the basis
@@ -83,8 +88,8 @@ and the dictionary the east end of the south row beside the selection unit.
 
 The channel between the two history macros of a row is 12 um, which leaves room for the pin
 escape of the western macro and for hold buffers. The other channels are wider: 54 um from the
-second history macro to the covariance banks, 16 um between the banks, 49 um from the north banks
-to the weights and 77 um from the south banks to the dictionary. The macros' y positions snap to
+second history macro to the covariance banks, 16 um between the banks, 50 um from the north banks
+to the weights and 78 um from the south banks to the dictionary. The macros' y positions snap to
 the M4 track pitch (0.048 um), so the pins lie on tracks; a north macro may stand up to one pitch
 below the core edge. Rows end 1 um from every macro edge.
 
@@ -130,16 +135,16 @@ arrival, macro clock pins included:
 =============================== ============= ============= ============= =============
 Figure                          Slow corner   Fast corner   Limit         Met
 =============================== ============= ============= ============= =============
-``clk`` insertion delay         263.3 ps      151.0 ps      350 ps        yes
-``clk`` skew                    24.2 ps       11.8 ps       80 ps         yes
-``aclk`` insertion delay        108.8 ps      58.4 ps       350 ps        yes
-``aclk`` skew                   1.5 ps        1.5 ps        80 ps         yes
-Sample port registers, spread   5.7 ps        4.7 ps        30 ps         yes
+``clk`` insertion delay         274.2 ps      160.0 ps      350 ps        yes
+``clk`` skew                    37.9 ps       19.8 ps       80 ps         yes
+``aclk`` insertion delay        168.6 ps      102.7 ps      350 ps        yes
+``aclk`` skew                   3.0 ps        3.3 ps        80 ps         yes
+Sample port registers, spread   5.6 ps        4.3 ps        30 ps         yes
 =============================== ============= ============= ============= =============
 
-The ``clk`` tree reaches 17,213 clock pins, 18 of them on macros, through 768 buffers and 79 clock
+The ``clk`` tree reaches 17,671 clock pins, 18 of them on macros, through 858 buffers and 79 clock
 gates. The macro views are typical only, so the figures that pass through a macro are estimates.
-The ``aclk`` tree is about 155 ps shorter than the ``clk`` tree at the slow corner, and the
+The ``aclk`` tree is about 105 ps shorter than the ``clk`` tree at the slow corner, and the
 crossings in the bus interface are timed with that difference.
 
 Routing
@@ -155,19 +160,19 @@ repair. The final report writes the DEF before extraction, reads the SPEF once f
 and gives M8 and M9 the extraction rules' resistance (8.4 and 8.9 mohm a square), which the
 platform leaves at zero.
 
-The latest runs (``make gds``, RTL states e0adc234 and f2e0bcc3, which synthesize alike) gave:
+The run at RTL freeze (``make gds`` on RTL state 3970d06, run ``freeze-3970d06`` in ``runs/``)
+gave:
 
 =============================== ============= ============= =============
 Figure                          Slow corner   Fast corner   Limit
 =============================== ============= ============= =============
-Setup WNS                       +23.5 ps      +272.5 ps     0
+Setup WNS                       +14.2 ps      +262.0 ps     0
 Setup TNS                       0             0             0
-Hold WNS                        +14.6 ps      +8.7 ps       0
+Hold WNS                        +22.8 ps      +8.0 ps       0
 =============================== ============= ============= =============
 
-Global route had one gcell edge one track over its reserve in its first pass, over covariance bank
-2 at (91.2, 12.0) um, and none after the repair passes that follow it. Detailed route reached no
-violation in its sixth pass. The wire length is 0.69 m with 0.93 million vias.
+Global route ended with no gcell edge over its tracks after its congestion passes. Detailed route
+reached no violation in its sixth pass. The wire length is 0.69 m with 0.98 million vias.
 
 Hand-off views
 --------------

@@ -299,3 +299,10 @@ SLVT share                             at most 35% of cells
 static IR drop                         at most 2.5% of each rail
 routing layers                         signals M1 to M7, power M8 and M9
 =====================================  ===================================
+
+RTL freeze
+----------
+
+The RTL is frozen at state 3970d06, the commit that declares the RTL's functions automatic. The
+die outline of ``integration.rst`` is derived from that RTL's synthesis. A later change of the
+RTL needs a reason from a report, a review or a failing test, and its commit names that reason.

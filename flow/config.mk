@@ -33,10 +33,11 @@ export GDS_ALLOW_EMPTY = fake.*
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQ*_ASAP7*
 
 # Floorplan
-# A 1.2:1 die at 46% of core area for cells and macros of the first synthesis (doc/integration.rst).
-export SYNTH_CELL_AREA ?= 11500.2
-export DIE_AREA ?= 0 0 200.232 166.860
-export CORE_AREA ?= 1.080 1.080 199.152 165.780
+# A 1.2:1 die at 46% of core area for cells and macros of the frozen RTL's synthesis, as
+# scripts/derive_die.py gives it (doc/integration.rst).
+export SYNTH_CELL_AREA ?= 11634.5
+export DIE_AREA ?= 0 0 201.204 167.670
+export CORE_AREA ?= 1.080 1.080 200.124 166.590
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0

@@ -23,3 +23,5 @@ grt-e0adc234,e0adc234,global route,15.3,0.0,10.2,1,,
 final-e0adc234,e0adc234,final,23.5,0.0,8.7,0,0,13282
 signoff2-e0adc234,e0adc234,sign-off,35.1,,8.7,,0,13282
 final-f2e0bcc3,f2e0bcc3,final,23.5,0.0,8.7,0,0,13282
+freeze-3970d06,3970d06,final,14.2,0.0,8.0,0,0,13762
+signoff-3970d06,3970d06,sign-off,22.5,,8.9,,0,13762

@@ -16,42 +16,45 @@ be loaded into a free slot. The block is closed flat on ASAP7 at 1.125 GHz
 
 Figures come from the runs named in the last column, recorded in `runs/`.
 Timing through the macros rests on their typical-only views with a 10%
-derate, so those figures are estimates.
+derate, and power and IR drop on the macros' Liberty views, so those
+figures are estimates.
 
-The design is **not signed off**. The last full sign-off run, on the final
-layout, passed every layout, timing, equivalence, crossing, DRC and LVS
-check. It failed bench, coverage, gate simulation, power, IR drop and the
-workload goals because the testbench then printed a second verdict after
-its first, which has been fixed since but not run again in full. The
-mutant check is open: with no mutant inserted, the RTL as Yosys reads it
-fails the testbench, while the RTL and both netlists pass it. The record
-of sign-off figures (`runs/signoff.csv`) is not written yet. RTL freeze is
-not declared. `doc/signoff.rst` gives the details.
+The last full sign-off run (`signoff-3970d06`), on the layout of the frozen
+RTL, ended **SIGNOFF PASS** with no open item. The project's own checks of
+that layout pass at both corners. `doc/signoff.rst` gives the details.
+
+RTL freeze is declared at RTL state 3970d06 (the commit "Declare the RTL's
+functions automatic"). From there on an RTL change needs a reason from a
+report, a review or a failing test, named in its commit. The die outline was
+derived for the frozen netlist (`runs/rtl-freeze.rst`).
 
 The block is flat, so sign-off's timing is already flat timing, and no
 separate flat-timing script applies.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS | 888.889 ps | +23.5 ps WNS, 0 TNS | final-e0adc234 |
-| hold, SS and FF | 8 ps uncertainty | +14.6 ps (SS), +8.7 ps (FF) | final-e0adc234 |
-| `clk` insertion delay, SS / FF | at most 350 ps | 263.3 / 151.0 ps | routed-checks |
-| `clk` skew, SS / FF | within 80 ps | 24.2 / 11.8 ps | routed-checks |
-| `aclk` insertion delay, SS / FF | at most 350 ps | 108.8 / 58.4 ps | routed-checks |
-| `aclk` skew, SS / FF | within 80 ps | 1.5 / 1.5 ps | routed-checks |
-| sample port registers around their mean | within 30 ps | 5.7 ps (SS), 4.7 ps (FF) | routed-checks |
-| sample interval | 36 cycles | 36 cycles | testbench workload |
-| received-to-cancelled latency | at most 44 cycles | 34 cycles | testbench workload |
-| update interval, two lanes | at most 24 samples | 24 samples | testbench workload |
-| starting utilization | 46% | 45.95% (first synthesis) | first-synthesis |
-| SLVT share | at most 35% of cells | 7.90% of 86,139 cells | routed-checks |
-| routing | signals M1 to M7, power M8 and M9 | signals M2 to M7, no overflow, no router violation | final-e0adc234 |
-| static IR drop | at most 2.5% per rail | within 2.5% on the first routed layout; not judged on the final one | signoff1-e0adc234 |
-| full scan | eight balanced chains | 8 chains of 2,169 or 2,170 flops | routed-checks |
+| core clock, setup at SS | 888.889 ps | +22.5 ps WNS (sign-off), +14.2 ps (layout's own report) | signoff-3970d06, freeze-3970d06 |
+| hold, SS and FF | 8 ps uncertainty | +8.9 ps worst (sign-off) | signoff-3970d06 |
+| `clk` insertion delay, SS / FF | at most 350 ps | 274.2 / 160.0 ps | rtl-freeze |
+| `clk` skew, SS / FF | within 80 ps | 37.9 / 19.8 ps | rtl-freeze |
+| `aclk` insertion delay, SS / FF | at most 350 ps | 168.6 / 102.7 ps | rtl-freeze |
+| `aclk` skew, SS / FF | within 80 ps | 3.0 / 3.3 ps | rtl-freeze |
+| sample port registers around their mean | within 30 ps | 5.6 ps (SS), 4.3 ps (FF) | rtl-freeze |
+| sample interval | 36 cycles | 36 cycles | testbench workload, signoff-3970d06 |
+| received-to-cancelled latency | at most 44 cycles | 34 cycles | testbench workload, signoff-3970d06 |
+| update interval, two lanes | at most 24 samples | 24 samples | testbench workload, signoff-3970d06 |
+| starting utilization | 46% | 45.91% (frozen RTL) | rtl-freeze |
+| SLVT share | at most 35% of cells | 5.79% of 89,710 cells | rtl-freeze |
+| routing | signals M1 to M7, power M8 and M9 | signals M2 to M7, no overflow, no router violation | freeze-3970d06 |
+| static IR drop | at most 2.5% per rail | 2.36% VDD, 1.84% VSS | signoff-3970d06 |
+| full scan | eight balanced chains | 8 chains of 2,226 or 2,227 flops, shifted without error | rtl-freeze |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.1% of branches | signoff-3970d06 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 14 of 20 | signoff-3970d06 |
 
-The die is 200.232 x 166.860 um with ten macros. `LANES` is 2: the first
+The die is 201.204 x 167.670 um with ten macros. `LANES` is 2: the first
 synthesis gave about 74,000 cells with two lanes and 93,000 with three, and
 two is nearer the plan's estimate of 50,000 (`runs/first-synthesis.rst`).
+The frozen RTL synthesizes to 78,345 standard cells.
 
 ## Using the repository
 
