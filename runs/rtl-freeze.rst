@@ -53,3 +53,16 @@ The project's own checks of the same layout passed at both corners, except that 
 simulation first stopped on the history macro model's new read/write collision error, which
 shift data trip. With that error turned off in the shift simulation, all eight chains of 2,226
 or 2,227 flops shifted without a wrong bit.
+
+Memory read paths of the same layout, from ``scripts/report_memory_paths.tcl`` with routed net
+lengths (the script had fallen back to half perimeters before, since the wire length that its
+database call returned was no number):
+
+===========  =========  ===========  ===========  ===============
+Group        Endpoints  Slack, slow  Slack, fast  Longest net
+===========  =========  ===========  ===========  ===============
+history      32         347.4 ps     456.1 ps     144.8 um
+covariance   200        381.9 ps     490.2 ps     126.5 um
+weights      512        315.1 ps     442.0 ps     117.2 um
+dictionary   42         447.2 ps     488.0 ps     216.1 um
+===========  =========  ===========  ===========  ===============

@@ -77,21 +77,42 @@ if {$tree} { set_propagated_clock [all_clocks] }
 puts "report_memory_paths: $sdc, clocks [expr {$tree ? "propagated" : "ideal, since no clock tree is built"}], $wires"
 
 # Count routed nets, whose wire length is measured rather than estimated
+# A net with a single pin, such as an unread flop output, has no wire to route and is left out.
 set routed 0
 set signal_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
     incr signal_nets
     if {[$net getWire] ne "NULL"} { incr routed }
 }
 set measured [expr {$routed > 0 && $routed == $signal_nets}]
 puts "report_memory_paths: $routed of $signal_nets signal nets routed, so net lengths are [expr {$measured ? "routed" : "estimated (half perimeter of the pins)"}]"
 
+# Routed length of a wire in database units
+# Each segment's box runs half a width past both ends, so its length is the long side less the short.
+proc routed_length {wire} {
+    set total 0
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+        while {[$itr getNextShape $shape]} {
+            set box [$shape cget -shape]
+            if {[$box isSegment]} {
+                incr total [expr {abs([$box getDX] - [$box getDY])}]
+            }
+        }
+    }
+    return $total
+}
+
 # Length of a net in um, routed or estimated
 proc net_length {net} {
     set db_net [sta::sta_to_db_net $net]
     set wire [$db_net getWire]
-    if {$::measured && $wire ne "NULL"} { return [expr {[$wire getLength] / $::dbu}] }
+    if {$::measured && $wire ne "NULL"} { return [expr {[routed_length $wire] / $::dbu}] }
     set xs {}
     set ys {}
     foreach iterm [$db_net getITerms] {
