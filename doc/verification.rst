@@ -44,8 +44,11 @@ end.
 
 The bench also makes streams of its own with random samples. In most of them
 each receive strobe comes 60 or 61 cycles after the transmit strobe of the
-same number, and the gaps are 36 or 37 cycles, so every received sample finds
-its term vector and the strobes fall on both phases of ``aclk``. The random
+same number, and the transmit gaps are 36 or 37 cycles, so the strobes fall
+on both phases of ``aclk``. Where a 37-cycle transmit gap meets a step of
+the distance from 60 to 61 cycles, the receive gap is 38 cycles. That
+strobe is late and realigns the numbering, and the bench's account
+follows it, so a few received samples after it have no vector. The random
 generator is the bench's own, so every simulator plays the same stimulus.
 
 The AXI4-Lite master presents a write's address and data together, the
@@ -178,8 +181,16 @@ Each run is chosen with ``+test=NAME``. The last column names the findings of
        sweep is refused. After a sweep, a load of the slot with the stale
        words, with every weight exponent at 19, must read back zero weights in
        both banks while the slot's term is not zero, and the outputs must
-       still equal the received samples. Then case ``load_after_reset``.
-     - R3, R14
+       still equal the received samples. Two more resets are sampled low at
+       one edge only. The first cuts a weight write where it reaches the
+       memory. After it, a load, mantissa writes to free slot 7 in bank 0
+       (bit length 9 in chain 1 and 10 in chain 3) and one update with every
+       weight exponent at 19 and a zero snapshot residual must give bank 1
+       the exponents 1, 10, 1 and 11, with E_k at most 12. The second is
+       sampled 33 cycles after the eleventh received strobe of an update, in
+       the lane cycles that cancellation leaves free, and a load and three
+       updates after it must complete. Then case ``load_after_reset``.
+     - R3, R14, S2
    * - ``bus_reset``
      - Twice: ``aresetn`` alone is asserted just after a covariance read or a
        ``PAIRING`` write was accepted, while samples flow and an enabled
@@ -221,6 +232,11 @@ Each run is chosen with ``+test=NAME``. The last column names the findings of
        ``reciprocal`` (alpha rounds up to a power of two and the reciprocal
        clips). Over outputs 1,360 to 1,599 of ``converge``, the power of the
        outputs must be at least 40 dB below that of the received samples.
+       Then ten slots are loaded, and slot 10 is loaded four times and freed
+       in between, each time after E_P is written down to ``DELTA``, so that
+       the load rescales P. Covariance reads across each rescale must return
+       P(0, 0) as it was before or after the rescale and 0 for entry
+       (11, 11) of a free slot, and E_P must then read ``DELTA`` + 2.
      - R5, R7, R13, S2
    * - ``long_run``
      - Case ``long_run``, twelve slots for 113 updates at m = 6. The bench
@@ -280,7 +296,7 @@ lock,design,bench,coverage``). The ``workload`` run prints an interval of
 36 cycles, a latency of 34 cycles and an update interval of 24 samples. The
 ``converge`` run reaches the 40 dB bar and the ``muted`` run the 20 dB bar.
 
-The eleven runs take 15 s of simulation together in Verilator. They also
+The eleven runs take 12 to 14 s of simulation together in Verilator. They also
 pass in the four-state simulator (seed 1), and in a Verilator build that
 starts every register and memory at random values (``--x-initial unique``,
 ``+verilator+rand+reset+2``, seeds 1, 2 and 3).
