@@ -229,7 +229,7 @@ signoff-run: $(RESULTS)/6_final.gds
 	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/pimc.toml --out $(SIGNOFF_OUT)
 
 own-checks: $(RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory report-clocks report-memory-paths report-cells scan-sim \
+	$(MAKE) --no-print-directory reset-sim report-clocks report-memory-paths report-cells scan-sim \
 	    CHECK_STAGE=$(RESULTS)/6_final CHECK_SPEF=$(RESULTS)/6_final.spef
 
 signoff: signoff-run own-checks
