@@ -11,8 +11,8 @@ Running it
 ----------
 
 ``make signoff`` builds what is missing, from synthesis to GDS, then runs the whole sign-off into
-``build/signoff/full`` and the project's own checks of the final layout. ``make signoff-run`` runs
-the sign-off alone. A whole run takes about 50 minutes and over 10 GB; run it in the background
+``build/signoff/full`` and the project's own checks, which are the reset simulation of the RTL
+and the checks of the final layout. ``make signoff-run`` runs the sign-off alone. A whole run takes about 50 minutes and over 10 GB; run it in the background
 and run nothing heavy beside it. Between layouts, ``signoff run signoff/pimc.toml --only
 slack,electrical`` takes a few minutes.
 
@@ -63,9 +63,4 @@ Every figure on a path through a macro rests on the macros' typical-only views w
 so it is an estimate, and so are power and IR drop, which take the macros' power from their
 Liberty views only.
 
-The mutant check left these survivors: the reset value of one bit of the basis generator's token
-pipe, the reset of a lane's second multiplier valid and of the weight lengths, three bus-port
-controls of the weight and covariance memories, an increment of the injection group of the
-updater, the address register of a core request in the bus interface, and bit 18 of the receive
-numbering after a realignment, which a run can reach only after 2^18 transmit samples.
-``doc/verification.rst`` gives the tests added for them since.
+The mutant survivors of this run, and why they have no test, are given in ``doc/verification.rst``.

@@ -341,6 +341,34 @@ the position. The function is the same, and synthesis builds the same
 decoder. Reads at a variable offset come out in range and need no such
 form.
 
+Mutants
+-------
+
+The sign-off command's mutant check runs every run on each mutant. On the
+frozen RTL it catches 28 of the 30 mutants drawn over all modules and 17 of
+the 20 drawn in control logic. Four survivors of an earlier draw led to the
+one-edge resets of the ``core_reset`` run and to the covariance reads during
+a rescale in the ``converge`` run. These five survived, and have no test:
+
+* Bit 23 of the reset value of the basis generator's token pipe. The bit is
+  the term number of a token whose valid bit stays 0, and the term field is
+  read only where that bit is set, so no output can change.
+* The pass side ignored when the weight memory picks its bus port. The bus
+  port is used only in the read and write states of a bus access, which
+  start only when no weight pass runs or waits, and a pass cannot start
+  until the bus side is idle, so no output can change.
+* The address register of a core request loaded at every ``aclk`` edge. The
+  core reads that address only at the edge after the bus side raises the
+  request, when it still holds the right value, so no output can change.
+* One bit of the injection group counter of the updater inverted. Every row
+  of u is still normalized once, and the extra groups write zero to unused
+  rows, so the only effect is that the rest of each update runs two cycles
+  later. The specification bounds that schedule but does not fix it, and a
+  test of it would pin this RTL's own timing.
+* Bit 18 of the sample number that a realignment opens with, held at 0.
+  Only a realignment after 2^18 transmit samples shows it, which takes
+  about 9.4 million ``clk`` cycles, far beyond the run time budget.
+
 What is not covered
 -------------------
 
