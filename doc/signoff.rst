@@ -19,8 +19,9 @@ slack,electrical`` takes a few minutes.
 Latest layout
 -------------
 
-The latest full run (``signoff-3970d06`` in ``runs/``) read the layout of the frozen RTL, state
-3970d06, and took 52 minutes. It ended
+The latest full run (``signoff-c9bb0b8`` in ``runs/``) ran in a clean checkout of commit c9bb0b8,
+whose layout, rebuilt there from the committed files, is that of the frozen RTL (state 3970d06).
+It took 44 minutes and ended
 
 ::
 
@@ -33,9 +34,9 @@ The latest full run (``signoff-3970d06`` in ``runs/``) read the layout of the fr
 =============== ========================================================================
 Check           Result
 =============== ========================================================================
-bench           pass, all eleven runs; 15 s of simulation
+bench           pass, all eleven runs; 13.9 s of simulation
 coverage        pass, 99.7% of lines and 99.1% of branches
-mutants         pass, 27 of 30 caught and 14 of 20 in control logic
+mutants         pass, 28 of 30 caught and 17 of 20 in control logic
 gatesim         pass, 22 items: the runs on the synthesized and the final netlist
 equiv, rtl      pass, with ``scan_en`` and ``scan_mode`` at 0; 971 of 55,093 compare points,
                 in the multipliers of the basis generator, rest on 20,000 random cycles

@@ -46,8 +46,11 @@ The whole sign-off on this layout (``signoff run signoff/pimc.toml --record``, 5
     SIGNOFF PASS pimc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 It wrote ``runs/signoff.csv``. The testbench was being extended for the surviving mutants while
-this run read it, so the bench, coverage, mutant and gate-simulation items were run again on the
-final testbench (``doc/signoff.rst``).
+this run read it, so the whole sign-off was run again (run ``signoff-c9bb0b8``, 44 minutes) in a
+clean checkout of commit c9bb0b8, which holds the final testbench. ``make gds`` there rebuilt the
+layout with the same timing (+14.2 ps setup, +8.0 ps hold) and a GDS of the same size. That run
+also ended SIGNOFF PASS with the same figures, and its mutant check caught 28 of 30 mutants and 17
+of 20 in control logic.
 
 The project's own checks of the same layout passed at both corners, except that the scan shift
 simulation first stopped on the history macro model's new read/write collision error, which

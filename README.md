@@ -19,8 +19,9 @@ Timing through the macros rests on their typical-only views with a 10%
 derate, and power and IR drop on the macros' Liberty views, so those
 figures are estimates.
 
-The last full sign-off run (`signoff-3970d06`), on the layout of the frozen
-RTL, ended **SIGNOFF PASS** with no open item. The project's own checks of
+The last full sign-off run (`signoff-c9bb0b8`), in a clean checkout of
+commit c9bb0b8 with the layout of the frozen RTL rebuilt there, ended
+**SIGNOFF PASS** with no open item. The project's own checks of
 that layout pass at both corners. `doc/signoff.rst` gives the details.
 
 RTL freeze is declared at RTL state 3970d06 (the commit "Declare the RTL's
@@ -33,23 +34,23 @@ separate flat-timing script applies.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS | 888.889 ps | +22.5 ps WNS (sign-off), +14.2 ps (layout's own report) | signoff-3970d06, freeze-3970d06 |
-| hold, SS and FF | 8 ps uncertainty | +8.9 ps worst (sign-off) | signoff-3970d06 |
+| core clock, setup at SS | 888.889 ps | +22.5 ps WNS (sign-off), +14.2 ps (layout's own report) | signoff-c9bb0b8, freeze-3970d06 |
+| hold, SS and FF | 8 ps uncertainty | +8.9 ps worst (sign-off) | signoff-c9bb0b8 |
 | `clk` insertion delay, SS / FF | at most 350 ps | 274.2 / 160.0 ps | rtl-freeze |
 | `clk` skew, SS / FF | within 80 ps | 37.9 / 19.8 ps | rtl-freeze |
 | `aclk` insertion delay, SS / FF | at most 350 ps | 168.6 / 102.7 ps | rtl-freeze |
 | `aclk` skew, SS / FF | within 80 ps | 3.0 / 3.3 ps | rtl-freeze |
 | sample port registers around their mean | within 30 ps | 5.6 ps (SS), 4.3 ps (FF) | rtl-freeze |
-| sample interval | 36 cycles | 36 cycles | testbench workload, signoff-3970d06 |
-| received-to-cancelled latency | at most 44 cycles | 34 cycles | testbench workload, signoff-3970d06 |
-| update interval, two lanes | at most 24 samples | 24 samples | testbench workload, signoff-3970d06 |
+| sample interval | 36 cycles | 36 cycles | testbench workload, signoff-c9bb0b8 |
+| received-to-cancelled latency | at most 44 cycles | 34 cycles | testbench workload, signoff-c9bb0b8 |
+| update interval, two lanes | at most 24 samples | 24 samples | testbench workload, signoff-c9bb0b8 |
 | starting utilization | 46% | 45.91% (frozen RTL) | rtl-freeze |
 | SLVT share | at most 35% of cells | 5.79% of 89,710 cells | rtl-freeze |
 | routing | signals M1 to M7, power M8 and M9 | signals M2 to M7, no overflow, no router violation | freeze-3970d06 |
-| static IR drop | at most 2.5% per rail | 2.36% VDD, 1.84% VSS | signoff-3970d06 |
+| static IR drop | at most 2.5% per rail | 2.36% VDD, 1.84% VSS | signoff-c9bb0b8 |
 | full scan | eight balanced chains | 8 chains of 2,226 or 2,227 flops, shifted without error | rtl-freeze |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.1% of branches | signoff-3970d06 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 14 of 20 | signoff-3970d06 |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.1% of branches | signoff-c9bb0b8 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | signoff-c9bb0b8 |
 
 The die is 201.204 x 167.670 um with ten macros. `LANES` is 2: the first
 synthesis gave about 74,000 cells with two lanes and 93,000 with three, and
