@@ -287,6 +287,44 @@ their paths from there::
 The four-state simulator runs the same file list and plusargs. Its command
 is given with the other tool commands in ``tools/``.
 
+Unit testbenches
+----------------
+
+Five testbenches in ``tests/`` check single blocks of the RTL with stimulus
+and expected values of their own. ``make unit-tests`` runs each of them in
+the four-state simulator (seed 1, one thread) with only the RTL files and
+models that its block needs, and CI runs the same target as its ``units``
+step, right after the model tests. Each bench prints one line as it ends,
+``unit: NAME PASS (N s)`` or ``unit: NAME FAIL ...`` with the failing lines
+above it, and the target goes on to the next bench. It exits non-zero if any
+bench failed.
+
+A bench passes only when the simulator exits 0, its log holds the bench's own
+closing line and no line of the log begins with ``FAIL``. A bench that does
+not compile, stops early or runs longer than 300 s fails. Logs and file lists
+are written to ``build/checks/unit/``.
+
+====================  ============================================  ===========================
+Testbench             Block under test                              Closing line of a pass
+====================  ============================================  ===========================
+``datapath_tb``       ``pimc_datapath``, with ``LANES`` from make   ``PASS datapath unit test``
+``front_basis_tb``    ``pimc_tx_capture`` and ``pimc_basis``        ``6336 passed, 0 failed``
+``front_pairing_tb``  ``pimc_tx_capture``, ``pimc_basis`` and       ``1039089 passed, 0 failed``
+                      ``pimc_rx_path``
+``front_regs_tb``     ``pimc_regs`` and two ``pimc_reset_sync``     ``92 passed, 0 failed``
+``front_select_tb``   ``pimc_select``                               ``589 passed, 0 failed``
+====================  ============================================  ===========================
+
+On the RTL of this repository with two lanes, ``make unit-tests`` passes all
+five benches in about 4 s, of which ``datapath_tb`` takes 2 to 3 s. The
+counts in the table are from that run. The target also passes with
+``LANES=3`` and with ``SIM_SEED`` 2 and 3. Sign-off does not run the unit
+benches, so they add nothing to its coverage figures.
+
+``make unit-NAME`` runs one bench (``make unit-front_regs_tb``).
+``RTL_FILES`` selects other sources and ``UNIT_BENCH_DIR`` another folder of
+benches, so that you can point a bench at a changed copy of the RTL.
+
 Results
 -------
 

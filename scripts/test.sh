@@ -26,6 +26,9 @@ step() {
 # Reference model
 step model make --no-print-directory model-test
 
+# Unit testbenches of the datapath and the front end
+step units make --no-print-directory unit-tests
+
 # Testbench, coverage and mutants on the RTL
 step function signoff run signoff/pimc.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
