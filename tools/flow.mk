@@ -223,10 +223,12 @@ views: $(RESULTS)/6_final.gds
 	ls -l $(VIEWS_DIR)
 
 # Sign-off of the final layout, then the own checks
+# SIGNOFF_FLAGS="--release --record" gives the release run.
 SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_FLAGS ?=
 
 signoff-run: $(RESULTS)/6_final.gds
-	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/pimc.toml --out $(SIGNOFF_OUT)
+	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/pimc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 own-checks: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory reset-sim report-clocks report-memory-paths report-cells scan-sim \
