@@ -71,7 +71,8 @@
       "+test=commands",
       "+test=converge",
       "+test=long_run",
-      "+test=muted"
+      "+test=muted",
+      "+test=saturation"
     ]
   },
   "spec": "doc/spec.rst",

@@ -21,7 +21,9 @@ Organization
      - ``rne``, ``sat``, complex helpers, sample packing, the basis term and the cancellation of one chain
    * - ``model/rls.py``
      - one pure function for each update step (u, alpha, reciprocal, k, covariance pass, weight pass) and
-       ``UpdateEngine``, which holds P, the exponents and both weight banks
+       ``UpdateEngine``, which holds P, the exponents and both weight banks. Each update record holds
+       ``clips``, the count of clipped values of each store (``u``, ``k``, ``p``, ``w``), and
+       ``saturated``, which is true exactly when one of them is not zero
    * - ``model/scoring.py``
      - the selection unit's accumulation, its score (e, S), the energy pair (g, F) and the ranking
    * - ``model/descriptor.py``
@@ -91,7 +93,10 @@ from 2 to 20 cycles after the record (up to 48 cycles for reads). A write is rep
 span meets a decision it can change: a received sample for ``cancel_en`` and ``offset``, a boundary sample for a command,
 ``update_en``, ``lambda_m`` and ``DELTA``, a vector build or a score for a restart of the selection unit, a
 received sample or an update for a weight or exponent write, and any event for a clear of ``IRQ_STATUS``.
-A read is a hazard when the value it returns can change within its span. The update passes are taken to be
+A read is a hazard when the value it returns can change within its span. ``ev_saturated`` comes with the
+store that clips, up to 631 cycles after the snapshot with two lanes and 515 with three, so a read or clear
+of ``IRQ_STATUS`` is also a hazard when its span meets the 700 cycles after a saturating update's snapshot
+(560 with three lanes). The update passes are taken to be
 running for 1,000 cycles after their snapshot. A command point within 4 cycles of the end of a sweep (44
 cycles after its last score) is a hazard too, because it could take either best descriptor. The generator
 writes no case with such a hazard.
@@ -235,6 +240,11 @@ Model tests
      - P converged far below delta at D = 14, then slot 5 loaded: the reseeded diagonal is delta exactly,
        every other entry keeps its value to within half an LSB and stays below full scale, and the next 40
        updates saturate nothing
+   * - ``test_saturation_by_store``
+     - weights at the top of their range with E_w = 19 clip only the weight store (8 values), P at full
+       scale with E_P = 31 only the covariance store, and an indefinite P at E_P = 31 with phi^H u
+       negative clips the gain (E_u = 31, alpha below 1, Er = 1) and not u. ``saturated`` is set exactly
+       when a count is not zero. It fails when the pass of k is counted as u's
 
 Each test was seen to fail on a modified copy of the model, run with ``PIMC_MODEL_DIR``:
 

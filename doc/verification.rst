@@ -2,7 +2,14 @@ Verification
 ============
 
 The top-level testbench ``tb/pimc_tb.sv`` (module ``pimc_tb``) holds one
-instance of ``pimc``, named ``dut``, with its default parameters. It reaches
+instance of ``pimc``, named ``dut``, and never overrides its parameters,
+because sign-off plays the bench on the design as configured. The bench's own
+parameter ``LANES`` (2 by default) sets the figures that it checks against:
+a latency of 34 cycles and an update every 24 received samples with two
+lanes, 27 cycles and 16 samples with three. A three-lane build must also set
+``dut.LANES`` to 3, which ``make bench-lanes3`` does from a second top module
+(see Building and running). A run refuses to start when its cases were
+written for the other lane count. The bench reaches
 the design only through its ports. It plays the test cases that the reference
 model generates (``doc/model.rst``, ``tests/cases``) and stimulus of its own,
 and it checks every cancelled output, every bus read and the protocol at the
@@ -79,7 +86,7 @@ the counters must show.
      - Rule
    * - outputs
      - Every accepted receive strobe gives exactly one ``co_valid``, in order,
-       34 cycles after the strobe. A dropped strobe gives none, and no
+       34 cycles after the strobe (27 with three lanes). A dropped strobe gives none, and no
        ``co_valid`` comes while the core is in reset.
    * - output data
      - With a case, ``co_sample`` equals the case's record bit for bit. With
@@ -110,7 +117,10 @@ the counters must show.
      - From the fourth ``clk`` edge of a core reset up to the first ``aclk``
        edge at or after ``clk`` edge E + 3, every ready is low.
    * - interrupt
-     - ``irq`` is low while the bench has every enable cleared.
+     - ``irq`` is low while the bench has every enable cleared. At every
+       ``IRQ_STATUS`` read of a case, ``irq`` equals the OR of the bits read
+       under ``IRQ_ENABLE``. The cases read ``IRQ_STATUS`` only where no
+       event can change it, so ``irq`` has followed the bits by then.
    * - unknown levels
      - No bus control output, ``irq`` or ``co_valid`` is unknown once the
        resets have acted (this matters in the four-state simulator).
@@ -248,6 +258,86 @@ Each run is chosen with ``+test=NAME``. The last column names the findings of
        duplicate load refused. Over outputs 2,180 to 2,299, after the chain
        is restored, the output power must be at least 20 dB below the input.
      - R9
+   * - ``saturation``
+     - Case ``saturated_stores``: three terms of transmit samples at
+       -3 dBFS rms, loaded at ``DELTA`` = 31, updated at m = 6. P does not
+       stay positive definite, and the u, k, P and weight stores each
+       saturate (see Saturated stores). Only the ``saturated`` interrupt is
+       enabled. In every update interval the case reads ``IRQ_STATUS`` at
+       least 705 cycles after the boundary strobe, after the update's last
+       store, and then clears bit 7, so each read shows whether that update
+       saturated a store. Every output, every read and the final weights
+       and covariance are compared with the model, and ``irq`` with each
+       status read. The run fails unless bit 7 is read both set and clear.
+     - saturated update stores
+   * - ``converge_lanes3``
+     - Three lanes only, run by ``make bench-lanes3``. Case
+       ``converge_lanes3``: every output 27 cycles after its strobe and
+       equal to the model's, and over outputs 1,360 to 1,599 the output
+       power at least 40 dB below the input. The bench reads ``UPDATES``
+       between case operations, and the largest interval between two
+       changes must be 16 received samples.
+     - R5, throughput and update interval at three lanes
+   * - ``long_run_lanes3``
+     - Three lanes only, run by ``make bench-lanes3``. Case
+       ``long_run_lanes3``, twelve slots for 176 of its 187 updates, with
+       weight words read between case operations and the covariance read
+       at the end checked for Hermitian symmetry, as in ``long_run``.
+     - R8 at three lanes
+
+Saturated stores
+~~~~~~~~~~~~~~~~
+
+Each store of an update (u, k, P and the weights) rounds and saturates, and
+``ev_saturated`` pulses when any of them clips. The model counts the clipped
+values of each store, and the generator writes the counts into the case's
+``.txt`` file:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 26
+
+   * - case
+     - u
+     - k
+     - P
+     - w
+     - updates with a clip
+   * - ``saturated_stores``
+     - 3 (11)
+     - 3 (11)
+     - 17 (401)
+     - 16 (620)
+     - 18 of 21
+   * - ``saturation``
+     - 0
+     - 0
+     - 17 (291)
+     - 11 (413)
+     - 17 of 21
+
+Each entry gives the updates in which the store clipped and, in brackets,
+the values that it clipped (I and Q counted apart). The last update of each
+case starts but does not complete before the strobes end.
+
+The gain store needs the most. Below its top, E_k leaves the shift
+Er + E_u - E_k + 1 at 20 - bitlen(Mu), and R * u_i is below
+2^19 * 2^bitlen(Mu), so every k_i fits in 20 bits. k can therefore clip only
+when E_k = clamp(Er + E_u + bitlen(Mu) - 19, -32, 31) is held at 31. Er is at
+most 1 and bitlen(Mu) at most 19, so that needs Er = 1, E_u = 31 and
+bitlen(Mu) = 19 together. Er = 1 needs alpha below 1, and with E_u = 31 the
+term rne(B+, 10 - E_u) is B+ shifted left by 21, so B must be at most 0.
+With P positive semidefinite, B follows phi^H P phi, which is far above 0
+when u is that large. E_u = 31 also needs E_P + bU of at least 64, and A is
+below 24 * 2^34, under 2^39, with twelve slots, so E_P must be 25 or more.
+The gain therefore clips only when P, at an exponent near its top, is no
+longer positive definite, which a ``DELTA`` near 31 brings about
+(``model.rst``, Findings). In ``saturated_stores`` each of the three updates
+that clip k has E_u = 31, alpha below 1 and E_P = 31. The covariance and
+weight passes of those updates clip too, so ``irq`` cannot tell the gain
+apart from them. The per-store count is checked by the model test
+``test_saturation_by_store``, and the clipped gain values through the
+weights and outputs that follow them.
 
 Figures
 -------
@@ -286,6 +376,17 @@ their paths from there::
 
 The four-state simulator runs the same file list and plusargs. Its command
 is given with the other tool commands in ``tools/``.
+
+The runs of three lanes need the design at ``LANES`` = 3, which the sign-off
+command cannot set. Run them with::
+
+    make bench-lanes3
+
+The target builds the bench in the four-state simulator with ``LANES`` = 3
+and a second top module that sets ``dut.LANES`` to 3, plays
+``converge_lanes3`` and ``long_run_lanes3``, prints the bench's lines and a
+verdict for each, and fails if either fails. The logs are in
+``build/checks/``. CI runs it as its ``lanes3`` step.
 
 Unit testbenches
 ----------------
@@ -333,11 +434,50 @@ PASS`` under the sign-off command (``signoff run signoff/pimc.toml --only
 lock,design,bench,coverage``). The ``workload`` run prints an interval of
 36 cycles, a latency of 34 cycles and an update interval of 24 samples. The
 ``converge`` run reaches the 40 dB bar and the ``muted`` run the 20 dB bar.
+The ``saturation`` run compares 21 ``IRQ_STATUS`` reads with ``irq``, 18 of
+them with bit 7 set. Sign-off allows twelve runs, and the bench now has
+twelve.
 
-The eleven runs take 12 to 14 s of simulation together in Verilator. They also
-pass in the four-state simulator (seed 1), and in a Verilator build that
-starts every register and memory at random values (``--x-initial unique``,
-``+verilator+rand+reset+2``, seeds 1, 2 and 3).
+The first eleven runs take 12 to 14 s of simulation together in Verilator, and
+the ``saturation`` run 0.5 s. All twelve pass in the four-state simulator
+(seed 1). The first eleven also passed in a Verilator build that starts every
+register and memory at random values (``--x-initial unique``,
+``+verilator+rand+reset+2``, seeds 1, 2 and 3); the ``saturation`` run was
+not run in that build.
+
+``make bench-lanes3`` passes both runs of three lanes in the four-state
+simulator (seed 1). ``converge_lanes3`` gives a latency of 27 cycles at every
+output, an update interval of 16 samples over 95 update completions and a
+residual of -56.4 dB over outputs 1,360 to 1,599. ``long_run_lanes3`` plays
+3,000 outputs with 4,932 weight reads between case operations and reads P
+back Hermitian. No fault of the RTL was found at three lanes.
+
+Each of these new checks was seen to fail once, on a copy of the repository:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - change
+     - result
+   * - last digit of output 400 of ``saturated_stores.co.hex`` changed
+     - ``saturation`` fails: "output 400 is 8000...8000, expected
+       8000...8001"
+   * - bit 7 cleared in the expected data of the first status read with it
+       set (bus record 22)
+     - ``saturation`` fails: "bus record 22: 001c reads 000000b8, expected
+       00000038"
+   * - ``irq`` of ``pimc_regs_bus.v`` formed from status bits 6 to 0 only
+     - ``saturation`` fails at every later status read: "bus record 22: irq
+       is 0 with IRQ_STATUS b8 and IRQ_ENABLE 80"
+   * - last digit of output 1,500 of ``converge_lanes3.co.hex`` changed
+     - ``make bench-lanes3`` reports ``converge_lanes3 FAIL``, still runs
+       ``long_run_lanes3`` (PASS) and exits with an error
+   * - ``dut.LANES`` left at 2 in the three-lane build
+     - ``converge_lanes3`` fails at its first output: "no co_valid for the
+       strobe at edge 136"
+   * - ``converge`` started with ``LANES`` = 3, ``converge_lanes3`` with 2
+     - both refused: "test 'converge' is not written for LANES = 3"
 
 Coverage over all runs, as the sign-off command measures it, is 99.7% of
 lines (2,526 of 2,533) and 99.1% of branches (1,087 of 1,097). These points
@@ -410,13 +550,13 @@ a rescale in the ``converge`` run. These five survived, and have no test:
 What is not covered
 -------------------
 
-* ``LANES`` = 3. The bench cannot override the parameter, and its latency
-  and update interval are those of two lanes. The cases ``converge_lanes3``
-  and ``long_run_lanes3`` are not played.
-* The phase of ``sweep_done`` and ``saturated``. The run checks that each
-  raises ``irq``, but cannot place the event on a chosen ``aclk`` phase. No
-  case makes an update store saturate, so the outputs after a saturated
-  store are not compared with the model.
+* The phase of ``sweep_done`` and ``saturated``. The runs check that each
+  raises ``irq``, but cannot place the event on a chosen ``aclk`` phase. The
+  ``saturated`` event is checked once per update interval, not per store,
+  and the gain clips only in updates in which P and the weights clip too.
+* ``LANES`` = 3 under the sign-off command, which cannot set the parameter.
+  ``make bench-lanes3`` plays the two three-lane cases in the four-state
+  simulator only, and the other runs are written for two lanes.
 * Long runs at the RTL level. ``long_run`` covers 113 updates and ``muted``
   about 60 silent updates. The runs of 5,000 and 2,000 updates of findings
   R8 and R9 are model tests only.

@@ -80,6 +80,10 @@ class Timing:
         self.score_offset = self.latency - 1
         self.interval = 24 if lanes == 2 else 16
 
+        # ev_saturated can come with any store of an update, the last at most 631 cycles after the snapshot
+        # with two lanes and 515 with three, so a status read or clear keeps clear of that span.
+        self.store_span = 700 if lanes == 2 else 560
+
 
 class Vector:
     def __init__(self, number, built, terms, live, cand_slot, cand_tag):
@@ -260,6 +264,7 @@ class Model:
         self.boundary_cycles = []
         self.score_cycles = []
         self.update_spans = []
+        self.saturation_spans = []
         self.sweep_cycles = []
         self.restart_cycles = []
         self.complete_cycles = []
@@ -444,8 +449,10 @@ class Model:
             self.update_spans.append((cycle, cycle + UPDATE_SPAN))
             if saturated:
                 self.event(cycle + 1, "saturated")
+                self.saturation_spans.append((cycle, cycle + timing.store_span))
             self.result.updates.append({
                 "sample": position, "cycle": cycle, "used": used, "saturated": saturated,
+                "clips": detail["clips"],
                 "exponent_p": self.engine.exponent_p, "exponent_u": self.engine.exponent_u,
                 "exponent_k": self.engine.exponent_k,
                 "exponent_w": list(self.engine.exponent_w[1 - self.engine.bank]),
@@ -824,6 +831,9 @@ class Model:
         def in_update(low, high):
             return any(start <= high and low <= end for start, end in self.update_spans)
 
+        def in_saturation(low, high):
+            return any(start <= high and low <= end for start, end in self.saturation_spans)
+
         where = f"bus operation {index} at cycle {cycle} ({address:#06x})"
         if op != 1:
             low = cycle + READ_SPAN[0]
@@ -842,6 +852,8 @@ class Model:
             }
             if address in follows:
                 clash = any(near(name, low, high) for name in follows[address])
+                if address == IRQ_STATUS and in_saturation(low, high):
+                    clash = True
                 if address == STATUS and any(start <= high and cycle <= end
                                              for start, end in self.bus_pending_spans):
                     clash = True
@@ -864,7 +876,7 @@ class Model:
             return f"{where}: restart meets a build or a score"
         if "weights" in effects and (near("receives", low - timing.lane_cycles, high) or in_update(low, high)):
             return f"{where}: weight write meets a sample or an update"
-        if "irq" in effects and near("events", low - 2, high + 2):
+        if "irq" in effects and (near("events", low - 2, high + 2) or in_saturation(low - 2, high + 2)):
             return f"{where}: status clear meets an event"
         return None
 

@@ -22,16 +22,23 @@ def clamp_exponent(x):
     return clamp(x, -32, 31)
 
 
+STORES = ("u", "k", "p", "w")
+
+
 class Flags:
-    """Saturation seen by the stores of one update."""
+    """Saturation seen by the stores of one update, counted per store."""
 
     def __init__(self):
         self.saturated = False
+        self.store = None
+        self.clips = {name: 0 for name in STORES}
 
     def clip(self, value, bits):
         clipped = sat(value, bits)
         if clipped != value:
             self.saturated = True
+            if self.store is not None:
+                self.clips[self.store] += 1
         return clipped
 
 
@@ -272,14 +279,17 @@ class UpdateEngine:
                     raise ValueError(f"covariance entry ({i}, {j}) read before it was written")
 
         # Form the gain
+        flags.store = "u"
         u, exponent_u, mu = pass_u(p, self.exponent_p, phi, used, flags)
         a = alpha_scaled(phi, u, exponent_u, m)
         r, exponent_r = reciprocal(a)
+        flags.store = "k"
         k, exponent_k, mk = pass_k(r, exponent_r, u, exponent_u, mu, flags)
         self.exponent_u = exponent_u
         self.exponent_k = exponent_k
 
         # Update the covariance
+        flags.store = "p"
         new_p, exponent_p, mp = pass_p(p, self.exponent_p, self.mp, k, exponent_k, u, exponent_u, used, m,
                                        delta_exp, flags)
         for i in range(SLOTS):
@@ -292,6 +302,7 @@ class UpdateEngine:
         # Update the weights into the other bank
         current = self.bank
         other = 1 - current
+        flags.store = "w"
         for c in range(CHAINS):
             column = [self.weights[current][t][c] for t in range(SLOTS)]
             for t in range(SLOTS):
@@ -304,7 +315,8 @@ class UpdateEngine:
                     self.weights[other][t][c] = new[t]
             self.exponent_w[other][c] = exponent
             self.width_w[other][c] = width
-        return flags.saturated, {"a": a, "r": r, "exponent_r": exponent_r, "u": u, "k": k}
+        return flags.saturated, {"a": a, "r": r, "exponent_r": exponent_r, "u": u, "k": k,
+                                 "clips": dict(flags.clips)}
 
     def swap(self):
         self.bank = 1 - self.bank

@@ -29,6 +29,9 @@ step model make --no-print-directory model-test
 # Unit testbenches of the datapath and the front end
 step units make --no-print-directory unit-tests
 
+# Three-lane cases on the RTL
+step lanes3 make --no-print-directory bench-lanes3
+
 # Testbench, coverage and mutants on the RTL
 step function signoff run signoff/pimc.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 

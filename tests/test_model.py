@@ -235,6 +235,50 @@ class UpdateTests(unittest.TestCase):
         # Repeat with slot 4 (x3 x3 conj(x3)) free, so that only one term loses its excitation
         muted_chain(slots=(0, 1, 2, 3, 5))
 
+    def test_saturation_by_store(self):
+        # Clip each store in turn and check that the update names it
+        full = (1 << 19) - 1
+        used = [1, 1] + [0] * 10
+        results = {}
+
+        # Weights at the top of their range with E_w at 19, and a large residual
+        engine = rls.UpdateEngine()
+        engine.reseed(0, 10, [0] * 12)
+        engine.reseed(1, 10, [1] + [0] * 11)
+        for c in range(4):
+            engine.weights[0][0][c] = (full, full)
+            engine.exponent_w[0][c] = 19
+            engine.width_w[0][c] = 19
+        phi = [(1000, 0), (0, 0)] + [(0, 0)] * 10
+        results["weights"] = engine.update(phi, [(30000, 30000)] * 4, used, 6, 10)
+
+        # P at full scale and E_P = 31, so the covariance pass has no guard bit left
+        engine = rls.UpdateEngine()
+        engine.reseed(0, 31, [0] * 12)
+        engine.reseed(1, 31, [1] + [0] * 11)
+        phi = [(1, 0), (0, 0)] + [(0, 0)] * 10
+        results["covariance"] = engine.update(phi, [(0, 0)] * 4, used, 6, 31)
+
+        # P indefinite at E_P = 31, so that E_u is held at 31 and phi^H u is negative: E_k is held at 31
+        engine = rls.UpdateEngine()
+        engine.reseed(0, 31, [0] * 12)
+        engine.reseed(1, 31, [1] + [0] * 11)
+        engine.p[0][0] = engine.p[1][1] = (0, 0)
+        engine.p[0][1] = engine.p[1][0] = (full, 0)
+        phi = [(32767, 0), (-32767, 0)] + [(0, 0)] * 10
+        results["gain"] = engine.update(phi, [(0, 0)] * 4, used, 6, 31)
+
+        for name, (saturated, detail) in results.items():
+            print(f"  {name}: clipped values {detail['clips']}", flush=True)
+            assert saturated == any(detail["clips"].values()), (name, detail["clips"])
+        weights = results["weights"][1]["clips"]
+        assert weights["w"] == 8 and weights["u"] == weights["k"] == weights["p"] == 0, weights
+        covariance = results["covariance"][1]["clips"]
+        assert covariance["p"] >= 1 and covariance["u"] == covariance["k"] == covariance["w"] == 0, covariance
+        gain = results["gain"][1]
+        assert gain["clips"]["k"] >= 1 and gain["clips"]["u"] == 0, gain["clips"]
+        assert gain["a"] < 1 << 24 and gain["exponent_r"] == 1, (gain["a"], gain["exponent_r"])
+
 
 # Selection between terms of different power
 

@@ -15,6 +15,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 import arith
 import channel
 import pimc_model as pm
+import rls
 import stimulus
 from descriptor import pack_descriptor
 
@@ -225,6 +226,15 @@ def residual_db(result, first, last):
     samples = result.samples[first:last]
     received = channel.power([sample["received"] for sample in samples])
     return round(channel.decibels(channel.power([sample["errors"] for sample in samples]) / received), 1)
+
+
+def store_figures(case, result):
+    """Count the updates that saturate each store (u, k, P and w) and the values that each clips."""
+    case.figures["saturated_updates"] = sum(1 for record in result.updates if record["saturated"])
+    for store in rls.STORES:
+        case.figures[f"updates_saturating_{store}"] = sum(1 for record in result.updates if record["clips"][store])
+    for store in rls.STORES:
+        case.figures[f"values_clipped_{store}"] = sum(record["clips"][store] for record in result.updates)
 
 
 def updates_to_margin(case, result, margin_db):
@@ -1046,8 +1056,53 @@ def case_saturation():
     set_control(case, cycle, update=1)
     final_reads(case, quiet_after(case), slots=range(3), covariance=True)
     result = case.run()
-    case.figures["saturated_updates"] = sum(1 for record in result.updates if record["saturated"])
+    store_figures(case, result)
     case.figures["residual_last_120_db"] = residual_db(result, count - 120, count)
+    return case
+
+
+def case_saturated_stores():
+    case = Case("saturated_stores",
+                "Saturation of every update store. Three terms of transmit samples at -3 dBFS rms are loaded "
+                "at DELTA = 31, so P starts at full scale with E_P at its top of 31. P does not stay "
+                "positive definite, and the update runs away. The covariance pass saturates from the "
+                "fourth update on, the weight exponents reach their top of 19 and the weight pass "
+                "saturates, and where E_u is held at 31 while phi^H u is not positive, E_k is held at 31 "
+                "and the gain saturates too. Only the saturated interrupt is enabled. IRQ_STATUS is read "
+                "and bit 7 cleared in every update interval after the update's last store, so each read "
+                "shows whether that update saturated a store.")
+    count = 600
+    transmit, received = pim_streams(count, DESCRIPTORS, random_coefficients(5, 3), seed=8, rms=0.7)
+    tx_cycles, rx_cycles = regular_streams(count)
+    case.add_tx(tx_cycles, transmit)
+    case.add_rx(rx_cycles, received)
+
+    cycle = case.write(10, pm.WINDOW, 1)
+    cycle = case.write(cycle, pm.DELTA, 31)
+    cycle = case.write(cycle, pm.IRQ_ENABLE, 0x80)
+    case.control["lambda_m"] = 6
+    for slot, descriptor in enumerate(DESCRIPTORS):
+        cycle = load_through_sweep(case, slot, descriptor, cycle + BUS_SPACING) + BUS_SPACING
+    start = set_control(case, cycle, update=1)
+
+    # Read and clear the saturated bit after the last store of every update
+    # The first update starts at the first boundary sample after the CONTROL write.
+    edges = case.rx_edges()
+    interval = case.timing.interval
+    first = case.sample_after_cycle(start + pm.BUS_SPAN[1])
+    first = -(-first // interval) * interval
+    for boundary in range(first, len(edges) - interval, interval):
+        cycle = case.read(edges[boundary] + 1 + case.timing.store_span + 4, pm.IRQ_STATUS)
+        case.write(cycle + BUS_SPACING, pm.IRQ_STATUS, 0x80, "irq")
+    final_reads(case, quiet_after(case), slots=range(3), covariance=True)
+    result = case.run()
+
+    store_figures(case, result)
+    case.figures["status_reads_with_bit_7"] = sum(1 for index, value, _ in result.reads
+                                                  if case.operations[index][2] == pm.IRQ_STATUS and value & 0x80)
+    missing = [store for store in ("k", "p", "w") if not case.figures[f"updates_saturating_{store}"]]
+    if missing:
+        raise SystemExit(f"saturated_stores: no update saturates the store of {', '.join(missing)}")
     return case
 
 
@@ -1065,6 +1120,7 @@ CASES = {
     "ages": case_ages,
     "restarts": case_restarts,
     "saturation": case_saturation,
+    "saturated_stores": case_saturated_stores,
     "realign": case_realign,
     "reseed": case_reseed,
     "ranking": case_ranking,
