@@ -35,8 +35,12 @@ module pimc_dp_slots (
     end
 
     wire [7:0] best_age = {1'b0, best_desc[6:0]} + {4'd0, (best_desc[16:13] > best_desc[20:17]) ? best_desc[16:13] : best_desc[20:17]};
+
+    // Widen the table to the index range. Entries 12 to 15 repeat 4 to 7,
+    // the cheapest fill, so the netlist stays as laid out. slot_valid masks them.
+    wire [15:0] used_wide = {slot_used[7:4], slot_used};
     wire       slot_valid = pending_slot < 4'd12;
-    wire       slot_taken = slot_valid && slot_used[pending_slot];
+    wire       slot_taken = slot_valid && used_wide[pending_slot];
     wire       load_ok = slot_valid && !slot_taken && best_valid && !(|duplicate) && best_age <= 8'd127;
     wire       free_ok = slot_taken;
 
