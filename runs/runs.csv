@@ -26,3 +26,5 @@ final-f2e0bcc3,f2e0bcc3,final,23.5,0.0,8.7,0,0,13282
 freeze-3970d06,3970d06,final,14.2,0.0,8.0,0,0,13762
 signoff-3970d06,3970d06,sign-off,22.5,,8.9,,0,13762
 signoff-c9bb0b8,c9bb0b8,sign-off,22.5,,8.9,,0,13762
+equiv-28b0d3db,28b0d3db,equivalence,,,,,,
+function-28b0d3db,28b0d3db,function,,,,,,
