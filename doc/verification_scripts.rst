@@ -106,8 +106,15 @@ capture ``tx_*`` and ``rx_*`` and those that drive ``co_*``) must lie within
 that the read data reach from the macros' read clock. The groups are the
 transmit history (four register files of ``u_tx_capture``), the covariance
 (four register files of ``u_datapath``), the weights (``fakeram7_64x256``) and
-the dictionary (``fakeram7_64x21``). It reports the worst setup slack, which
-must not be negative, and the longest net on those paths. Clocks are ideal
+the dictionary (``fakeram7_64x21``). It follows each group's read data
+register by register, found by query from the macro outputs, up to the first
+stage that holds lane operand registers (``u_datapath.g_lane[*].u_lane.op_a_*``
+and ``op_b_*``), and keeps only the registers that pass data on to them. The
+dictionary feeds no lane, so its trace ends at the selection unit's candidate
+register (``u_select.cand_desc*``). For each stage it reports the endpoint
+count, the worst setup slack, which must not be negative, and the longest
+net. A macro whose outputs reach no register, a stage that cannot be traced
+or timed, and a lane that is not reached all fail the report. Clocks are ideal
 until a tree exists. A net's length is its routed length, the sum of its
 wire segments, when every signal net of the DEF with two pins or more is
 routed, and the half perimeter of its pins otherwise.
@@ -155,7 +162,8 @@ Chain  Flops    Lockup latches  Output
 7      2,226    0               not inverted
 =====  =======  ==============  ============
 
-Memory read paths of the final layout, with propagated clocks and routed net lengths:
+Memory read paths of the final layout, with propagated clocks and routed net lengths, at the first
+register after the macros. ``runs/memory-paths.rst`` gives every stage up to the lanes:
 
 ===========  =========  ===========  ===========  ===============
 Group        Endpoints  Slack, slow  Slack, fast  Longest net

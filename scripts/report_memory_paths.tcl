@@ -135,15 +135,78 @@ proc net_length {net} {
            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $::dbu}
 }
 
-# Group the macros by the memory they hold
-set groups {
-    history    {fakeregfile_64x64 u_tx_capture.* rclk 4}
-    covariance {fakeregfile_64x64 u_datapath.* rclk 4}
-    weights    {fakeram7_64x256 * clk 1}
-    dictionary {fakeram7_64x21 * clk 1}
+# Pins of a list of cells, by direction or by library pin name
+proc pins_of {cells filter} {
+    set pins {}
+    foreach cell $cells { lappend pins {*}[get_pins -of_objects $cell -filter $filter] }
+    return $pins
 }
+
+# Worst path into every endpoint, and the longest net between the launch pins and the endpoints
+# The nets come from the logic cones rather than from the worst paths, so that the longest net of a
+# stage is the same at both corners.
+proc stage_report {label paths launch} {
+    set worst [lindex $paths 0]
+    set slack [get_property $worst slack]
+    set endpoints [lmap path $paths {get_property $path endpoint}]
+    set ahead {}
+    foreach pin [get_fanout -from $launch -flat] { dict set ahead $pin 1 }
+    set longest {0.0 ""}
+    set nets {}
+    foreach pin [get_fanin -to $endpoints -flat] {
+        if {![dict exists $ahead $pin]} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] != 1} continue
+        set name [get_full_name $net]
+        if {[dict exists $nets $name]} continue
+        dict set nets $name 1
+        set length [net_length $net]
+        if {$length > [lindex $longest 0]} { set longest [list $length $name] }
+    }
+    puts [format "report_memory_paths: %s %5d endpoints, worst setup slack %7.1f ps to %s" \
+        $label [llength $paths] $slack [get_full_name [get_property $worst endpoint]]]
+    puts [format "report_memory_paths: %s longest %s net %.1f um (%s) of %d nets" $label \
+        [expr {$::measured ? "routed" : "estimated"}] {*}$longest [dict size $nets]]
+    return $slack
+}
+
+# Register names without bit and cell suffix and with generate indices folded, most common first
+proc register_names {cells} {
+    set counts {}
+    foreach cell $cells {
+        set name [regsub {(\\?\[[0-9]+\\?\])?\$.*$} [get_full_name $cell] {}]
+        dict incr counts [regsub -all {\\?\[[0-9]+\\?\]} $name {[*]}]
+    }
+    set names {}
+    foreach {name count} [lsort -stride 2 -index 1 -integer -decreasing $counts] { lappend names "$name $count" }
+    join $names ", "
+}
+
+# Lane operand registers, the a and b words of each lane's operand stage
+set lane_operands {u_datapath.g_lane*.u_lane.op_[ab]_*}
+set lane_cells {}
+foreach cell [get_cells *] {
+    set name [get_full_name $cell]
+    if {[string match $lane_operands $name] && [regexp {g_lane\\?\[([0-9]+)} $name -> lane]} {
+        dict lappend lane_cells $lane $cell
+    }
+}
+if {[dict size $lane_cells] == 0} {
+    fail "no lane operand registers match $lane_operands"
+    finish
+}
+puts "report_memory_paths: [dict size $lane_cells] lanes, lane operand registers $lane_operands"
+
+# Group the macros by the memory they hold, each with the registers that end its trace
+# The dictionary holds term descriptors, which reach the lanes only as history addresses, so its
+# trace ends at the candidate register of the selection unit.
+set groups [list \
+    history    [list fakeregfile_64x64 u_tx_capture.* rclk 4 $lane_operands] \
+    covariance [list fakeregfile_64x64 u_datapath.* rclk 4 $lane_operands] \
+    weights    [list fakeram7_64x256 * clk 1 $lane_operands] \
+    dictionary [list fakeram7_64x21 * clk 1 u_select.cand_desc*]]
 foreach {group entry} $groups {
-    lassign $entry master pattern clock_name expected
+    lassign $entry master pattern clock_name expected reader
     set macros [get_cells -quiet -filter "ref_name==$master"]
     set macros [lsearch -all -inline -glob [lmap cell $macros {get_full_name $cell}] $pattern]
     if {[llength $macros] != $expected} {
@@ -154,8 +217,12 @@ foreach {group entry} $groups {
     set data_pins {}
     foreach name $macros {
         set cell [get_cells $name]
+        set outputs [get_pins -of_objects $cell -filter "direction==output"]
         lappend clock_pins {*}[get_pins -of_objects $cell -filter "name==$clock_name"]
-        lappend data_pins {*}[get_pins -of_objects $cell -filter "direction==output"]
+        lappend data_pins {*}$outputs
+        set loads [lsearch -all -inline [lmap pin [get_fanout -from $outputs -endpoints_only -flat] \
+            {get_property $pin lib_pin_name}] D]
+        if {[llength $loads] == 0} { fail "$group: the read data of $name reach no register" }
     }
 
     # Worst setup path of every endpoint that the read data reach
@@ -165,28 +232,93 @@ foreach {group entry} $groups {
         fail "$group: no timed path from the read data of [llength $macros] macros"
         continue
     }
-    set worst [lindex $paths 0]
-    set slack [get_property $worst slack]
-
-    # Longest net on those paths
-    set longest {0.0 ""}
-    set nets {}
-    foreach path $paths {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            set net [get_nets -quiet -of_objects $pin]
-            if {[llength $net] != 1} continue
-            set name [get_full_name $net]
-            if {[dict exists $nets $name]} continue
-            dict set nets $name 1
-            set length [net_length $net]
-            if {$length > [lindex $longest 0]} { set longest [list $length $name] }
-        }
-    }
-    puts [format "report_memory_paths: %-10s %s %2d macros, %5d endpoints, worst setup slack %7.1f ps to %s" \
-        $group $corner [llength $macros] [llength $paths] $slack [get_full_name [get_property $worst endpoint]]]
-    puts [format "report_memory_paths: %-10s %s longest %s net %.1f um (%s) of %d nets" $group $corner \
-        [expr {$measured ? "routed" : "estimated"}] {*}$longest [dict size $nets]]
+    set slack [stage_report [format "%-10s %s %2d macros," $group $corner [llength $macros]] $paths $data_pins]
     if {$slack < 0} { fail [format "%s: setup slack %.1f ps" $group $slack] }
+
+    # Follow the read data register by register up to the first stage that holds readers
+    # Further on, the data reach most of the block through control logic.
+    set stage_limit 24
+    set depth {}
+    set frontier $data_pins
+    set readers {}
+    set stage 0
+    while {[llength $frontier] && [llength $readers] == 0 && $stage < $stage_limit} {
+        incr stage
+        set reached {}
+        foreach pin [get_fanout -from $frontier -endpoints_only -flat] {
+            if {[get_property $pin lib_pin_name] ne "D"} continue
+            set cell [get_cells -of_objects $pin]
+            if {[dict exists $depth $cell]} continue
+            dict set depth $cell $stage
+            lappend reached $cell
+            if {[string match $reader [get_full_name $cell]]} { lappend readers $cell }
+        }
+        set frontier [pins_of $reached "direction==output"]
+    }
+    if {[llength $readers] == 0} {
+        fail "$group: no register matching $reader within $stage stages of the read data"
+        continue
+    }
+
+    # Walk back from the readers and keep the earlier registers that pass the data on to them
+    set route {}
+    foreach cell $readers { dict set route $cell $stage }
+    set frontier $readers
+    while {[llength $frontier]} {
+        set earlier {}
+        foreach cell [get_fanin -to [pins_of $frontier "lib_pin_name==D"] -startpoints_only -flat -only_cells] {
+            if {![dict exists $depth $cell] || [dict exists $route $cell]} continue
+            if {[dict get $depth $cell] >= $stage} continue
+            dict set route $cell [dict get $depth $cell]
+            lappend earlier $cell
+        }
+        set frontier $earlier
+    }
+
+    # Time each stage from the macros or from the earlier stages of the trace
+    set last $stage
+    set launch {}
+    for {set stage 1} {$stage <= $last} {incr stage} {
+        set cells [dict keys [dict filter $route value $stage]]
+        set label [format "%-10s %s stage %2d" $group $corner $stage]
+        if {[llength $cells] == 0} {
+            fail "$group: stage $stage of $last holds no register on the way to $reader"
+            break
+        }
+        puts "report_memory_paths: $label registers [register_names $cells]"
+        set endpoints [pins_of $cells "lib_pin_name==D"]
+        if {$stage == 1} {
+            set paths [find_timing_paths -from $clock_pins -through $data_pins -to $endpoints -path_delay max \
+                -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+            set launch_pins $data_pins
+        } else {
+            set paths [find_timing_paths -from $launch -to $endpoints -path_delay max \
+                -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+            set launch_pins [pins_of $launch "direction==output"]
+        }
+        if {[llength $paths] != [llength $endpoints]} {
+            fail "$group: stage $stage has [llength $paths] timed paths for [llength $endpoints] endpoints"
+        }
+        if {[llength $paths] == 0} break
+        set slack [stage_report $label $paths $launch_pins]
+        if {$slack < 0} { fail [format "%s: stage %d setup slack %.1f ps" $group $stage $slack] }
+        lappend launch {*}$cells
+    }
+
+    # Check that the data reach every lane, or say where the trace ends
+    if {$reader eq $lane_operands} {
+        set missing {}
+        dict for {lane cells} $lane_cells {
+            set found 0
+            foreach cell $cells { if {[dict exists $route $cell]} { set found 1 } }
+            if {!$found} { lappend missing $lane }
+        }
+        puts "report_memory_paths: [format %-10s $group] $corner reaches [llength $readers] lane operand registers\
+            of [expr {[dict size $lane_cells] - [llength $missing]}] of [dict size $lane_cells] lanes at stage $last"
+        if {[llength $missing]} { fail "$group: the read data reach no operand register of lane [join $missing {, }]" }
+    } else {
+        puts "report_memory_paths: [format %-10s $group] $corner reaches no lane, trace ends at\
+            [llength $readers] registers $reader of its reader at stage $last"
+    }
 }
 finish
