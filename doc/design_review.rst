@@ -241,3 +241,74 @@ test named in the last column, and fixed at its cause where the test failed.
        error and returns unknown data when one word is read and written in
        one cycle. Every run passes with it; with the bypass
        removed from the RTL, four runs stop on it.
+
+Review at the frozen outline
+----------------------------
+
+A reading of the routed design at the frozen outline (its run records, documents, flow and scripts,
+and the layout picture) reported six findings, F1 to F6. Nothing was run to find them. Each was
+checked with the test or run in the last column, and fixed at its cause where that showed a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 14 47
+
+   * - Id
+     - Failing case
+     - Outcome
+     - Fix and covering test
+   * - F1
+     - About 11 reads past the end of a vector were said to remain in the
+       RTL, so the equivalence reference held unknowns and the job took them
+       as any value. A fault behind such a read would pass equivalence, and
+       the bench too unless the unknown reached a checked output.
+     - fixed
+     - Synthesis of every committed RTL state gives no warning of such a read;
+       the 11 reads belonged to a state before the RTL was committed. One read
+       still left an unknown in the reference without a warning: a load or
+       free command that names slot 12 to 15 read ``slot_used`` past its end
+       in ``pimc_dp_slots.v``, a value that ``slot_valid`` then discards. It
+       now reads a table widened to the index range, and the synthesized
+       netlist is the same file as before. The other indexes that can pass
+       their data were already coded within range; ``runs/equivalence.rst``
+       lists each with the values that overrun and whether operation reaches
+       them. The equivalence job now takes the reference's unknowns as free
+       and proves the placed netlist equal in 35 s (run ``equiv-28b0d3db``).
+       A reference with the unguarded read ended with no answer after 22
+       minutes under the same job.
+   * - F2
+     - No top-level case saturated an update store, so no output after a
+       saturated weight, gain or covariance store was compared with the model.
+     - partly handled
+     - The ``saturation`` case of the ``interrupts`` run already clipped P in
+       17 updates and the weights in 11, compared bit for bit, but never u or
+       k. The model now counts the clipped values of each store, and the new
+       ``saturated_stores`` case, played by the ``saturation`` run, clips u
+       and k in 3 updates, P in 17 and the weights in 16. Every output, the
+       final weights and P are compared with the model, and the ``saturated``
+       bit and ``irq`` are checked after every update. The gain clips only
+       once P is no longer positive definite at an exponent of 25 or more,
+       which needs a ``DELTA`` near 31 (``verification.rst``, Saturated
+       stores). The RTL passes unchanged.
+   * - F3
+     - The memory path report stopped at the first register after each
+       macro, so the read data's way through the central network to the
+       lanes, where the floorplan puts the long wires, went unmeasured.
+     - fixed
+     - ``scripts/report_memory_paths.tcl`` now follows each group's read
+       data register by register to the lane operand registers, or to the
+       selection unit's candidate register for the dictionary, and gives each
+       stage's endpoints, worst slack and longest routed net. Every stage of
+       every group has positive slack at both corners. The longest network
+       wires are the last nets into lane 0's operands (125.8 um for the terms,
+       81.5 um for weights and covariance), and the tightest stage lies inside
+       the basis multipliers (16.8 ps at the slow corner). ``runs/memory-paths.rst``.
+   * - F4
+     - Five unit testbenches that several findings name as their cover were
+       run by no make target and no CI step.
+     - fixed
+     - ``make unit-tests`` runs all five, prints each verdict and fails on a
+       simulator error, a time-out, a ``FAIL`` line or a missing closing line.
+       CI runs it as its ``units`` step (about 4 s). All five pass on the
+       current RTL, at two and three lanes (``verification.rst``, Unit
+       testbenches).
