@@ -202,25 +202,34 @@ timing-final: $(RESULTS)/6_final.odb
 
 # Hand-off views
 # Each corner's timing view is written in a session of its own, from the final constraints without
-# the driving cells, which name the slow library and would add the port driver to every arc.
+# the driving cells, which name the slow library and would add the port driver to every arc. The
+# scan shift constraints are written flat from the final layout in one more session.
+# RESULTS may name a copy of another run's results: make views RESULTS=DIR -o DIR/6_final.gds
 VIEWS_DIR ?= $(PROJECT_DIR)/build/views
+VIEWS_WORK ?= $(VIEWS_DIR)-work
+# The written driving cells name the slow library, which a session at the fast corner lacks, so the
+# hand-off constraints leave the library out and take the cell from the corner that reads them.
+UNBOUND_DRIVERS := /^set_driving_cell/s/ -library [^ ]*//
+VIEW_FILES := pimc.gds pimc.lef pimc_slow.lib pimc_fast.lib pimc.v pimc.spef pimc_func.sdc pimc_shift.sdc
 
 views: $(RESULTS)/6_final.gds
-	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)
+	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/pimc.gds
 	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/pimc.v
 	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/pimc.spef
-	cp $(RESULTS)/6_final.sdc $(VIEWS_DIR)/pimc.sdc
-	grep -v "^set_driving_cell" $(RESULTS)/6_final.sdc > $(VIEWS_DIR)/pimc_views.sdc
-	for corner in slow fast; do \
-	    cd $(PROJECT_DIR) && VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT_MAKE) run \
-	        RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner | grep "^views:"; \
-	    test -s $(VIEWS_DIR)/pimc_$$corner.lib || exit 1; \
+	grep -v "^set_driving_cell" $(RESULTS)/6_final.sdc > $(VIEWS_WORK)/timing_views.sdc
+	for view in slow fast shift; do \
+	    cd $(PROJECT_DIR) && VIEW_CORNER=$$view VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
+	        VIEWS_LAYOUT=$(RESULTS)/6_final $(LAYOUT_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl \
+	        RUN_LOG_NAME_STEM=views_$$view | grep "^views:"; \
 	done
-	cp $(VIEWS_DIR)/pimc.spef $(VIEWS_DIR)/pimc_slow.spef && mv $(VIEWS_DIR)/pimc.spef $(VIEWS_DIR)/pimc_fast.spef
-	test -s $(VIEWS_DIR)/pimc.lef
-	ls -l $(VIEWS_DIR)
+	sed -e "$(UNBOUND_DRIVERS)" $(RESULTS)/6_final.sdc > $(VIEWS_DIR)/pimc_func.sdc
+	sed -i -e "$(UNBOUND_DRIVERS)" $(VIEWS_DIR)/pimc_shift.sdc
+	cd $(VIEWS_DIR) && for file in $(VIEW_FILES); do \
+	    test -s $$file || { echo "views: $$file is missing, see $(LOGS)/views_*.log"; exit 1; }; \
+	    echo "views: $$file $$(stat -c %s $$file)"; \
+	done
 
 # Sign-off of the final layout, then the own checks
 # SIGNOFF_FLAGS="--release --record" gives the release run.
