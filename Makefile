@@ -59,3 +59,25 @@ report-clocks report-memory-paths: report-%:
 	done; \
 	[ -z "$$failed" ] || { echo "$$name: FAIL at the corners$$failed, see $(CHECKS_BUILD)/$${name}_*.log"; exit 1; }; \
 	echo "$$name: PASS at both corners"
+
+# Read-back of the hand-off views
+# Each corner and mode is read in an OpenROAD session of its own, as the chip will read them.
+CHECK_THREADS ?= 4
+.PHONY: check-views
+
+check-views:
+	mkdir -p $(CHECKS_BUILD)
+	cd $(PROJECT_DIR) && VIEWS_DIR=$(VIEWS_DIR) CHECK_LOGS=$(CHECKS_BUILD) CHECK_THREADS=$(CHECK_THREADS) \
+	    openroad -no_init -no_splash -exit scripts/check_views.tcl
+
+# Figures for integrating the block, from the views and a sign-off power run
+SIGNOFF_POWER ?= $(PROJECT_DIR)/build/signoff/power
+.PHONY: report-integration
+
+report-integration:
+	mkdir -p $(CHECKS_BUILD)
+	cd $(PROJECT_DIR) && VIEWS_DIR=$(VIEWS_DIR) SIGNOFF_POWER=$(SIGNOFF_POWER) \
+	    openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/report_integration.tcl \
+	    > $(CHECKS_BUILD)/report_integration.log 2>&1; \
+	status=$$?; grep "^report_integration:" $(CHECKS_BUILD)/report_integration.log; \
+	[ $$status -eq 0 ] || { echo "report_integration: FAIL exit $$status, see $(CHECKS_BUILD)/report_integration.log"; exit 1; }

@@ -39,22 +39,24 @@ Pins
 
 Each interface has its own edge. The flow restricts each group of ports to the stretch of its
 edge that no macro row stands against, 2 um clear of the macros, and the pin placer orders the
-pins within that stretch. The stretches below are measured along the edge from the die's lower
-left corner.
+pins within that stretch. Stretches and spans are measured along the edge from the die's lower
+left corner. The span runs from the first pin centre to the last, as the abstract of the
+baseline layout of commit 0e4b9a5 gives them (``make report-integration``).
 
-=============================== ================================================== ======= ==================
-Interface                       Ports                                              Edge    Stretch (um)
-=============================== ================================================== ======= ==================
-Transmit and receive samples    ``tx_valid``, ``tx_sample``, ``rx_valid``,         west    31.104 to 136.576
-                                ``rx_sample``
-Cancelled samples               ``co_valid``, ``co_sample``                        east    14.304 to 117.760
-AXI4-Lite and interrupt         ``s_axi_*``, ``irq``                               north   31.800 to 82.242
-Clocks                          ``clk``, ``aclk``                                  south   97.602 to 103.602
-Resets and test                 ``rst_n``, ``aresetn``, ``scan_en``,               south   118.962 to 192.614
-                                ``scan_mode``, ``scan_in``, ``scan_out``
-=============================== ================================================== ======= ==================
+=============================== ===== ======= ===== ================== ==================
+Interface                       Pins  Edge    Layer Stretch (um)       Span (um)
+=============================== ===== ======= ===== ================== ==================
+Transmit and receive samples    258   west    M4    31.104 to 136.576  31.116 to 136.524
+Cancelled samples               129   east    M4    14.304 to 117.760  79.308 to 117.708
+AXI4-Lite and interrupt         115   north   M5    31.800 to 82.242   31.884 to 82.188
+Clocks                          2     south   M5    97.602 to 103.602  97.644 to 102.636
+Resets and test                 20    south   M5    118.962 to 192.614 119.052 to 179.436
+=============================== ===== ======= ===== ================== ==================
 
-Signal pins are on M4 (west and east edges) and M5 (north and south edges).
+The samples are ``tx_valid``, ``tx_sample``, ``rx_valid`` and ``rx_sample``, the cancelled samples
+``co_valid`` and ``co_sample``, the bus ``s_axi_*`` and ``irq``, the clocks ``clk`` and ``aclk``,
+and resets and test ``rst_n``, ``aresetn``, ``scan_en``, ``scan_mode``, ``scan_in`` and
+``scan_out``. Every signal pin is a 0.024 um by 0.084 um shape at the die edge.
 
 Macros
 ------
@@ -121,6 +123,81 @@ cuts of every stack 68 nm apart, where the kit's deck asks for 45 nm. The macros
 supply stripes also run parallel to M8, which is why each macro needs the M5 straps within its
 outline to reach the grid.
 
+Supply pins
+~~~~~~~~~~~
+
+The abstract gives each net its M9 straps as pin shapes. They run the height of the core, and
+the straps of the two nets alternate 5.4 um apart. The figures are those of the baseline layout
+of commit 0e4b9a5 (``make report-integration``).
+
+======= ====== ======= =========== ========== ===================== =====================
+Net     Layer  Straps  Width (um)  Pitch (um) First to last, x (um) Extent, y (um)
+======= ====== ======= =========== ========== ===================== =====================
+``VDD`` M9     18      0.640       10.800     8.160 to 192.400      1.071 to 166.630
+``VSS`` M9     19      0.640       10.800     2.760 to 197.800      1.040 to 166.599
+======= ====== ======= =========== ========== ===================== =====================
+
+The abstract obstructs every layer from M1 to M9 over the whole outline, M9 included, so that the
+chip routes nothing across the block. Your grid must therefore join the straps on M9 itself
+(straps laid over the block's own), or from the pad layer above. Check that your router accepts a
+connection to a pin that lies under an obstruction of its own layer.
+
+Supply drop
+~~~~~~~~~~~
+
+The limit of 2.5% of the supply on each rail covers the drop from the chip's supply to every cell
+of the block, because the drops of the levels add. The block's own share is measured by the
+sign-off's ``ir`` check. It takes the workload's power (see Power) at the typical corner, 0.70 V, and
+feeds each net at every one of its M9 pin shapes as an ideal supply. What is left of the 2.5% is
+the drop that your grid may add from the chip's supply down to those pins.
+
+======= ================= ====================================== ===================
+Net     Block's own drop  Worst place                            Left for the chip
+======= ================= ====================================== ===================
+``VDD`` 2.36% (16.5 mV)   ``u_tx_capture.g_history[2]``, macro   0.14% (1.0 mV)
+``VSS`` 1.84% (12.9 mV)   ``u_select.u_dictionary``, macro       0.66% (4.6 mV)
+======= ================= ====================================== ===================
+
+The figures are those of the baseline layout of commit 0e4b9a5, from ``signoff run
+signoff/pimc.toml --only power,ir --out build/signoff/power -j 4`` and ``make
+report-integration``. They equal those of run ``signoff-c9bb0b8``. The worst drops lie at macros in
+the corners of the die, whose power comes from their Liberty views and the sign-off's own macro
+figures, so they are estimates. On ``VDD`` the block leaves the chip's grid 1.0 mV, far less
+than a grid of bumps and straps usually drops. Agree the split of the 2.5% with the chip's owner
+before the chip's grid is designed.
+
+Power
+-----
+
+The sign-off's ``power`` check runs the testbench's workload on the final netlist at the typical
+corner (TT, 0.70 V), with ``clk`` at 888.889 ps, and times its power with the extracted
+parasitics. The groups below are OpenSTA's. ``make report-integration`` forms them from the
+power of each instance that the check writes (``power/instances.tsv`` in its output folder), and
+adds the macro power that ``signoff/pimc.limits.toml`` gives for each macro
+(``power.macro_mw``), as the check does. Leakage is given apart from the dynamic power of each
+group.
+
+=========================================== ============== ==================================
+Group                                       Power (mW)     Content
+=========================================== ============== ==================================
+Clock                                       7.63           874 tree buffers, 79 clock gates
+Registers                                   17.86          17,809 scan flops, 6 lockup
+                                                           latches, 4 synchronizer flops
+Logic                                       3.39           every other standard cell
+Macros, from their Liberty views            54.54          ten macros
+Macros, added by the sign-off limits        15.40          1.5 mW a register file, 3.0 and
+                                                           0.4 mW for the two SRAMs
+Leakage, all groups                         1.37           1.29 mW of it in the macros
+Total                                       100.19         over 80,554 ns of the workload
+=========================================== ============== ==================================
+
+The figures are those of the baseline layout of commit 0e4b9a5 (``signoff run signoff/pimc.toml
+--only power,ir --out build/signoff/power -j 4``, then ``make report-integration``). The total
+equals that of run ``signoff-c9bb0b8``. The macros take 71% of the total, and their figures rest
+on typical-only Liberty views of placeholder memories and on the limits' own figures, so the
+macro rows and the total are estimates. The activity comes from a simulation without cell delays,
+so glitch power is left out.
+
 Clocks
 ------
 
@@ -128,19 +205,32 @@ Clocks
 covariance banks, and each clock has its own tree from there. The trees use LVT buffers
 (BUFx4, BUFx8, BUFx12), route on M5 to M7, and the tree builder holds skew to 60 ps. Timing repair
 after the tree reads the constraints again, so that port delays count from the mean clock arrival
-of each clock's registers. ``scripts/report_clocks.tcl`` measured the trees of the latest run on
-the final layout with its extracted SPEF, each clock pin midway between its early and late
-arrival, macro clock pins included:
+of each clock's registers. ``scripts/report_clocks.tcl`` measured the trees of the baseline
+layout of commit 0e4b9a5 on the final layout with its extracted SPEF, each clock pin midway
+between its early and late arrival, macro clock pins included (``make report-clocks``). The
+figures equal those of run ``rtl-freeze``. The mean arrival and the views' insertion delay come
+from ``make check-views`` on the same layout.
 
 =============================== ============= ============= ============= =============
 Figure                          Slow corner   Fast corner   Limit         Met
 =============================== ============= ============= ============= =============
 ``clk`` insertion delay         274.2 ps      160.0 ps      350 ps        yes
 ``clk`` skew                    37.9 ps       19.8 ps       80 ps         yes
+``clk`` mean arrival            255.1 ps      150.6 ps
+``clk`` in the views            227.6 to      135.7 to
+                                276.5 ps      161.6 ps
 ``aclk`` insertion delay        168.6 ps      102.7 ps      350 ps        yes
 ``aclk`` skew                   3.0 ps        3.3 ps        80 ps         yes
+``aclk`` mean arrival           167.4 ps      101.1 ps
+``aclk`` in the views           158.2 to      95.6 to
+                                165.2 ps      101.3 ps
 Sample port registers, spread   5.6 ps        4.3 ps        30 ps         yes
 =============================== ============= ============= ============= =============
+
+The views give each clock pin its insertion delay as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs, here read at the slew that a BUFx2 gives the pin. Every port budget
+counts from the mean arrival, so the chip's registers that talk to the block should be clocked
+at about the block's mean arrival.
 
 The ``clk`` tree reaches 17,671 clock pins, 18 of them on macros, through 858 buffers and 79 clock
 gates. The macro views are typical only, so the figures that pass through a macro are estimates.
@@ -177,26 +267,96 @@ reached no violation in its sixth pass. The wire length is 0.69 m with 0.98 mill
 Hand-off views
 --------------
 
-``make views`` writes the views that you integrate into ``build/views/``:
+``make views`` writes the views that you integrate into ``build/views/`` and ends with a list of
+the files and their sizes (``views: FILE SIZE``). The sizes below are those of the baseline layout
+of commit 0e4b9a5.
 
-======================================== ==========================================================
-File                                     Content
-======================================== ==========================================================
-``pimc.gds``                             The merged GDS of the final layout
-``pimc.lef``                             The abstract, with the M9 supply pins and blockages on
-                                         the occupied layers
-``pimc_slow.lib``, ``pimc_fast.lib``     Timing views of SS at 0.63 V and 100 C and of FF at
-                                         0.77 V and 0 C, each written in a session with that
-                                         corner alone
-``pimc.v``                               The final netlist, without filler and tap cells
-``pimc_slow.spef``, ``pimc_fast.spef``   The extracted parasitics (the kit has one set of rules,
-                                         so both files are equal)
-``pimc.sdc``                             The final constraints as the flow wrote them
-======================================== ==========================================================
+===================== ========== ==================================================================
+File                  Size       Content
+===================== ========== ==================================================================
+``pimc.gds``          132.2 MB   The merged GDS of the final layout
+``pimc.lef``          84 kB      The abstract, with the outline, the signal pins, the M9 supply
+                                 pins and obstructions over the outline on every layer the block uses
+``pimc_slow.lib``     1.3 MB     Timing view of SS at 0.63 V and 100 C
+``pimc_fast.lib``     1.3 MB     Timing view of FF at 0.77 V and 0 C
+``pimc.v``            12.3 MB    The final netlist, without filler and tap cells
+``pimc.spef``         115.6 MB   The extracted parasitics, for both corners, since the kit has one
+                                 set of extraction rules
+``pimc_func.sdc``     240 kB     Functional constraints as the final layout carries them
+``pimc_shift.sdc``    244 kB     Scan shift constraints (``constraints/pimc_shift.sdc``), read on
+                                 the final layout and written out flat
+===================== ========== ==================================================================
 
-The timing views are written from ``pimc.sdc`` without its ``set_driving_cell`` lines, so that the
-port driver of the block's own constraints does not add to every arc. Drive the ports from your own
-cells when you time the chip.
+Each timing view is written in an OpenROAD session that holds that corner's libraries alone,
+because with both corners loaded the fast view takes the slow clock-to-output. The views are
+written from the functional constraints without their ``set_driving_cell`` lines, so that the
+port driver of the block's own constraints does not add to every arc. Drive the ports from your
+own cells when you time the chip. Both SDC files name the port driver without its library, so
+that each corner binds ``BUFx2_ASAP7_75t_R`` from its own libraries. Their input and output
+delays count from a ``-reference_pin`` inside the block, the register clock pin nearest the mean
+clock arrival, so read them on the linked netlist with its SPEF.
+
+``make views RESULTS=DIR -o DIR/6_final.gds`` writes the views of the results of another run,
+such as a copy of a layout built elsewhere.
+
+Reading the views back
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` reads the views as a chip does, with ``scripts/check_views.tcl`` in five
+OpenROAD sessions, and ends with PASS or FAIL. A view that is missing or cannot be read fails.
+On the baseline the check took 4 minutes with 4 threads.
+
+- The kit's technology, cell and macro LEFs and the block's LEF in one session. The macro must be
+  a BLOCK of the die's size from ``flow/config.mk``, with a pin of the right direction at the edge
+  for every port of the netlist and no other signal pin, ``VDD`` and ``VSS`` on M9 alone, and
+  obstructions on M1 to M9.
+- Both timing views in the same session, each with the kit's Liberty of its corner. Each must read
+  without a warning, have every port of the netlist, and share the kit's nominal voltage and
+  temperature.
+- For each corner and mode, the netlist linked against the kit's and the macros' views, the mode's
+  SDC read on it, where any warning fails, and the SPEF, which must annotate every driver that has
+  a load.
+- For each corner, the port timing of the Liberty view against the budgets of ``pimc_func.sdc``.
+
+Every budget counts from the mean clock arrival at the block's registers, which the check
+measures on the linked netlist with the SPEF. An input's setup is the share of the period that
+the block takes, the view's setup time plus the mean arrival, and must not exceed the period less
+the input delay. Its hold, the view's hold time less the mean arrival, must not exceed the
+negated minimum input delay (0). An output's clock-to-output, the view's delay less the mean
+arrival, must not exceed the period less the output delay and the 25 ps setup uncertainty, and its
+earliest change must come at least the 8 ps hold uncertainty after the mean arrival. The view's
+setup times already hold the setup uncertainty, and its delays do not. Each table is read at the
+slews that the constraints' BUFx2 gives the ports, and at each output's own capacitance plus the
+5 fF load. The worst port of each group, on the baseline layout of commit 0e4b9a5:
+
+=============================== ================ ============== ============== ===================
+Ports                           Figure           Slow (ps)      Fast (ps)      Budget (ps)
+=============================== ================ ============== ============== ===================
+Samples in (``clk``)            setup            285.8          135.8          at most 533.9
+                                hold             -41.8          -19.2          at most 0
+Cancelled samples (``clk``)     clock to output  284.3          139.1          at most 418.9
+                                earliest change  137.2          74.2           at least 8
+Bus inputs (``aclk``)           setup            369.6          198.9          at most 887.8
+                                hold             -58.4          -26.5          at most 0
+Bus outputs (``aclk``)          clock to output  264.0          129.1          at most 862.8
+                                earliest change  112.8          58.2           at least 8
+Resets and scan inputs          setup            198.2          92.9           at most 443.9
+                                hold             -64.1          -27.5          at most 0
+Scan outputs                    clock to output  169.3          81.4           at most 418.9
+                                earliest change  117.3          56.9           at least 8
+=============================== ================ ============== ============== ===================
+
+The mean clock arrivals are given under Clocks. The views leave out the on-chip variation
+derates and the port driver, which the block's own timing includes, so flat timing of the netlist
+with ``pimc_func.sdc`` shows less margin at the ports than the views do. Apply your own derates to
+the block's arcs. The 15 bus inputs that no register reads
+(``signoff/pimc.toml``) have no arc, nor have ``scan_en`` and ``scan_mode``, which the
+functional constraints hold at 0. Chains 0 to 5 end in ``aclk`` flops, so ``scan_out[0]`` to
+``scan_out[5]`` are timed from ``aclk`` in the view while the constraints place them on ``clk``.
+
+The check was seen to fail on three bad inputs, the baseline's views with the late clock-to-output
+of ``co_sample[97]`` raised by 300 ps in ``pimc_slow.lib`` (584.3 ps against 418.9 ps), with pin
+``co_valid`` taken out of ``pimc.lef``, and without ``pimc_fast.lib``.
 
 Scan
 ----
@@ -212,7 +372,13 @@ passes to the ``aclk`` flops, a lockup latch (DLLx1, open while ``clk`` is low) 
 for half a cycle. ``scan_en`` reaches the flops through its own buffer tree, one buffer for each
 24 flops by place.
 
-The chains are balanced to within one flop (2,106 or 2,105 flops in the latest run). SDFH stores
+.. refresh: this page gave 2,106 or 2,105 flops a chain, from a run before the RTL freeze. The
+   README gives 2,226 or 2,227 (rtl-freeze), as the baseline layout does.
+
+The chains are balanced to within one flop. On the baseline layout of commit 0e4b9a5 chain 0 has
+2,227 flops and the others 2,226, 17,809 in all, and chains 0 to 5 pass through a lockup latch to
+end in ``aclk`` flops (``make report-integration``, which traces each chain in the netlist from
+``scan_in`` to ``scan_out``). SDFH stores
 the complement of its input and drives only QN, so each flop inverts the shifted data: a bit
 shifted in appears at ``scan_out`` inverted once for each flop of the chain. The order of each
 chain is written to ``scan_chains.txt`` in the reports folder of the run.
@@ -255,14 +421,56 @@ Ports                                         Clock   Input (ps)   Output (ps)
 ``scan_in``, ``scan_out``
 ============================================= ======= ============ ============
 
+Hook-up and bring-up
+--------------------
+
+=============================== ===================================================================
+Ports                           Hook-up
+=============================== ===================================================================
+``clk``, ``aclk``               One source. ``aclk`` is ``clk`` divided by two and rises on every
+                                second rising edge of ``clk``. Both run whenever a reset is low.
+``rst_n``                       Core reset, active low, from your reset logic. It may be asserted
+                                and released at any time. It reaches the first stage of a two-flop
+                                synchronizer on ``clk`` (``u_core_reset.first_stage``) and the
+                                scan-mode bypass beside it, and nothing else.
+``aresetn``                     Bus reset, active low, the same way through ``u_bus_reset`` on
+                                ``aclk``.
+``scan_en``, ``scan_mode``      Low in functional operation, from the test controller or tied low.
+                                ``scan_mode`` high bypasses both synchronizers, so that the tester
+                                drives the resets, and ``scan_en`` high opens the clock gates and
+                                puts every flop on its scan input.
+``scan_in``, ``scan_out``       Eight chains of 2,226 or 2,227 flops, shifted at 5000 ps on both
+                                clocks. Each flop inverts the data that it shifts.
+=============================== ===================================================================
+
+The reset hook-up above is that of the netlist of the baseline layout of commit 0e4b9a5, as
+``make report-integration`` traces it. Bring the block up in this order:
+
+1. Hold ``scan_en`` and ``scan_mode`` low, and ``rst_n`` and ``aresetn`` low, while the supplies
+   come up.
+2. Start ``clk`` and ``aclk`` and let each reset be sampled low at one edge of its clock at
+   least. Each domain takes its reset two edges later.
+3. Release ``aresetn`` and ``rst_n``. With E the first ``clk`` edge that samples ``rst_n`` high
+   and F the first ``aclk`` edge that samples ``aresetn`` high, the core runs from edge E + 2 and
+   the bus interface from edge F + 2, and the bus readies rise once both are out of reset
+   (``interface.rst``, Resets).
+4. Write the configuration over the bus: ``PAIRING``, ``WINDOW``, ``IRQ_ENABLE``, then ``CONTROL``
+   with the enables that you need. ``CONTROL`` comes out of reset with cancellation on and the
+   update and selection off.
+5. Start the transmit samples, then the receive samples. The first strobe that can be accepted is
+   the one at ``clk`` edge E + 2, and the receive numbering starts at the first receive strobe
+   after transmit strobe 0.
+
 Using the block
 ---------------
 
 You need these facts when you place the block:
 
-- The supply pins are the M9 straps of ``VDD`` and ``VSS``; the block draws nothing above M9.
+- The supply pins are the M9 straps of ``VDD`` and ``VSS``, and the block draws nothing above M9.
 - Signals inside the block use M1 to M7 and its supply grid covers M8 and M9, so keep the
-  chip's own routing off the block's area.
+  chip's own routing off the block's area. The abstract obstructs M1 to M9 over the whole outline.
+- Your grid may add 0.14% of the supply on ``VDD`` and 0.66% on ``VSS`` down to the block's pins
+  (Supply drop).
 - Drive each input as a BUFx2 does, and load each output with no more than 5 fF, or time the
   ports again with your own figures.
 - ``clk`` and ``aclk`` must come from one source, with ``aclk`` rising on every second rising
@@ -273,3 +481,25 @@ You need these facts when you place the block:
   clock after the pin is sampled low, and a clock that is stopped during reset leaves the domain
   running on its old state.
 - Timing figures rest on typical-only macro views with a 10% derate, and are estimates.
+
+Refreshing the figures
+----------------------
+
+The figures on this page that name the baseline layout of commit 0e4b9a5 come from a layout of
+the frozen RTL built at that commit. These commands print them, and you run them again on the
+final layout to refresh them, with ``RESULTS`` the results folder of that run
+(``build/flow/lanes2/layout/results/asap7/pimc/base`` for the default one)::
+
+    make views
+    make check-views
+    make report-clocks CHECK_STAGE=RESULTS/6_final CHECK_SPEF=RESULTS/6_final.spef
+    signoff run signoff/pimc.toml --only power,ir --out build/signoff/power -j 4
+    make report-integration
+
+``make views`` gives the files and their sizes, and ``make check-views`` the port timing of the
+views against the budgets, the mean clock arrivals and the views' insertion delays. ``make
+report-clocks`` gives the insertion delay and skew of both clocks and the spread of the sample port
+registers. ``make report-integration`` reads the views and the power check's folder, and gives
+the pins, the supply pins, the scan chains, the reset hook-up, the power by group and the drop
+left for the chip. The power check ran on the baseline layout with 4 jobs and took 14 minutes for
+power and 19 for the drop.
