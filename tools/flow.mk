@@ -236,8 +236,10 @@ views: $(RESULTS)/6_final.gds
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_FLAGS ?=
 
+# The run empties its own folder, so its printed summary is kept beside it.
 signoff-run: $(RESULTS)/6_final.gds
-	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/pimc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	set -o pipefail; cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/pimc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	    | tee $(SIGNOFF_OUT)-summary.txt
 
 own-checks: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory reset-sim report-clocks report-memory-paths report-cells scan-sim \
