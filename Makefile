@@ -81,3 +81,24 @@ report-integration:
 	    > $(CHECKS_BUILD)/report_integration.log 2>&1; \
 	status=$$?; grep "^report_integration:" $(CHECKS_BUILD)/report_integration.log; \
 	[ $$status -eq 0 ] || { echo "report_integration: FAIL exit $$status, see $(CHECKS_BUILD)/report_integration.log"; exit 1; }
+
+# Reports of the final run beside the hand-off views
+HANDOFF_REPORTS := $(VIEWS_DIR)/reports
+.PHONY: handoff release
+
+handoff: views check-views
+	$(MAKE) --no-print-directory report-integration SIGNOFF_POWER=$(PROJECT_DIR)/$(SIGNOFF_OUT)
+	rm -rf $(HANDOFF_REPORTS)
+	mkdir -p $(HANDOFF_REPORTS)
+	cd $(PROJECT_DIR) && cp $(SIGNOFF_OUT)-summary.txt $(HANDOFF_REPORTS)/signoff_summary.txt
+	cd $(PROJECT_DIR) && cp $(SIGNOFF_OUT)/report.json $(HANDOFF_REPORTS)/signoff_report.json
+	cd $(CHECKS_BUILD) && cp report_clocks_slow.log report_clocks_fast.log report_memory_paths_slow.log \
+	    report_memory_paths_fast.log report_cells.log reset_sim.log report_integration.log check_views_*.log \
+	    $(HANDOFF_REPORTS)/
+	cp $(CHECKS_BUILD)/scan/run.log $(HANDOFF_REPORTS)/scan_shift_sim.log
+	cd $(VIEWS_DIR) && find . -type f | sort | xargs stat -c "handoff: %n %s"
+
+# Release: the whole sign-off with the release bars and its figures recorded, then the hand-off
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) --no-print-directory handoff
