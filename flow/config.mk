@@ -32,6 +32,13 @@ export GDS_ALLOW_EMPTY = fake.*
 # DFFHQx4 has no scan twin. The platform sets this list itself, so it is overridden here.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQ*_ASAP7*
 
+# Cells kept out of data repair
+# Timing repair had put clock inverters on a scan shift path, and weak cells of the list above into
+# stages that never read it. A bar does not carry over from one stage to the next, so each stage
+# that repairs sources flow/repair_cells.tcl in its own hook, the clock tree stage only once the
+# tree is built.
+export CLOCK_ONLY_CELLS = CKINVDC*_ASAP7*
+
 # Floorplan
 # A 1.2:1 die at 46% of core area for cells and macros of the frozen RTL's synthesis, as
 # scripts/derive_die.py gives it (doc/integration.rst).
@@ -41,6 +48,7 @@ export CORE_AREA ?= 1.080 1.080 200.124 166.590
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/repair_cells.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
@@ -57,6 +65,8 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 # A density of 0.55 left the lanes packed so tight that global route overflowed (runs/detailed-route.rst).
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/repair_cells.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/repair_cells.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # Scan
@@ -64,9 +74,10 @@ export SCAN_CHAINS = 8
 
 # Clock tree
 # Each clock gets its own tree from the pins at the middle of the south edge, routed on M5 to M7.
-# Repair after the tree runs in POST_CTS_TCL, once the port delays follow the tree.
+# Repair after the tree runs in POST_CTS_TCL, once the port delays follow the tree. The tree builder
+# puts no rule of its own on the nets, and POST_CTS_TCL gives the trunks one of double spacing.
 export MIN_CLK_ROUTING_LAYER = M5
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 60 \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 60 -apply_ndr none \
     -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L"
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

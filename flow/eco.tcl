@@ -7,9 +7,9 @@ load_design 5_route.odb 5_route.sdc
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-    set_dont_use $::env(DONT_USE_CELLS)
-}
+
+# Bar the weak cells and the clock inverters
+source $::env(FLOW_SCRIPTS)/repair_cells.tcl
 
 # Extract the routed wires and annotate both corners
 # The kit has one set of extraction rules, so both corners read the same SPEF.

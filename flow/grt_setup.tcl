@@ -9,3 +9,6 @@ set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5 0.25
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.25
+
+# Bar the weak cells and the clock inverters from the repairs after global route
+source $::env(FLOW_SCRIPTS)/repair_cells.tcl

@@ -1,5 +1,7 @@
 # Setup repair after placement
 
+source $::env(FLOW_SCRIPTS)/repair_cells.tcl
+
 # Repair setup under ideal clocks, then legalize again
 # Hold waits for the clock tree.
 estimate_parasitics -placement

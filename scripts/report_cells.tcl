@@ -124,4 +124,69 @@ if {$core_area > 0 && $cells > 0} {
     if {$slvt > $slvt_limit} { fail [format "SLVT share %.2f%% is over %.1f%%" $slvt $slvt_limit] }
     if {[dict get $flavours other]} { fail "[dict get $flavours other] cells of no known flavour" }
 }
+
+# Clock cells on data nets
+# The clock inverters are kept for the clock trees, so every one off a tree is a finding. The trees
+# are walked from the clock ports through buffers, inverters and clock gates, CLK to GCLK.
+set clock_only_masters {CKINVDC*}
+
+# Walk each tree from its port
+set clock_nets {}
+set tree_masters {}
+foreach port {clk aclk} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        fail "no clock port $port"
+        continue
+    }
+    set queue [list [$bterm getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $clock_nets [$net getName]]} continue
+        dict set clock_nets [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master_name [[$inst getMaster] getName]
+            if {![regexp {^(BUF|HB|INV|CKINV)} $master_name] &&
+                !([string match ICG* $master_name] && [[$iterm getMTerm] getName] eq "CLK")} continue
+            dict incr tree_masters $master_name
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+            }
+        }
+    }
+}
+set masters_text {}
+foreach name [lsort [dict keys $tree_masters]] { lappend masters_text "$name [dict get $tree_masters $name]" }
+puts "report_cells: clock trees of clk and aclk: [dict size $clock_nets] nets, cells [join $masters_text {, }]"
+
+# Find the clock-only cells with a pin on a net off the trees
+set in_trees 0
+set on_data {}
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    set clock_only 0
+    foreach pattern $clock_only_masters {
+        if {[string match $pattern $master_name]} { set clock_only 1 }
+    }
+    if {!$clock_only} continue
+    set data_nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {![dict exists $clock_nets [$net getName]]} { lappend data_nets [$net getName] }
+    }
+    if {[llength $data_nets]} {
+        lappend on_data [list [$inst getName] $master_name $data_nets]
+    } else {
+        incr in_trees
+    }
+}
+puts "report_cells: clock-only cells ($clock_only_masters): $in_trees in the clock trees, [llength $on_data] on data nets"
+foreach entry [lrange $on_data 0 9] {
+    lassign $entry name master_name data_nets
+    fail "clock-only cell $name ($master_name) on data nets [join $data_nets {, }]"
+}
+if {[llength $on_data] > 10} { fail "[expr {[llength $on_data] - 10}] more clock-only cells on data nets" }
 finish
