@@ -312,3 +312,31 @@ checked with the test or run in the last column, and fixed at its cause where th
        CI runs it as its ``units`` step (about 4 s). All five pass on the
        current RTL, at two and three lanes (``verification.rst``, Unit
        testbenches).
+   * - F5
+     - Timing repair took the clock inverters (CKINVDCx16, CKINVDCx20) as
+       data cells. Five sat on data nets of the layout at the frozen outline,
+       and on an earlier one two lay on a scan shift path.
+     - fixed
+     - A bar on cells lasts only for the session that sets it, so every stage
+       that repairs now sources ``flow/repair_cells.tcl``, which bars the
+       clock inverters and the weak cells of ``DONT_USE_CELLS``; the clock
+       tree stage does so only once the tree is built. The trees use BUFx4,
+       BUFx8 and BUFx12 alone. The weak cells had the same gap: 7,827 logic
+       cells of ``*xp*`` masters were in that layout, and none are now.
+       ``scripts/report_cells.tcl`` walks both trees from their ports and
+       fails on a clock inverter with a pin on any other net. It failed on
+       the old layout (5 found) and passes on the new one.
+       ``runs/clock-cells.rst``.
+   * - F6
+     - The clock trunks, which run from the pins at the middle of the south
+       edge to macro pins at the die's edges, had the default spacing below
+       the upper half of their levels.
+     - fixed
+     - Every trunk net (a clock net whose loads are all buffers, inverters or
+       clock gates) gets the rule ``CLOCK_TRUNK`` after the tree is built:
+       double spacing on M5 to M7 and the default width. Double width is not
+       in ASAP7's width tables for M5 to M7, and the router draws such a rule
+       as default wires. 214 nets carry the rule. Insertion delay, skew,
+       setup, hold and detailed routing meet their limits; global route
+       leaves two edges one track over the adjusted capacity, with free
+       tracks, which detailed routing closes. ``runs/clock-ndr.rst``.
