@@ -89,7 +89,11 @@ synthesized netlist plus the macro area over the core. The die was sized for
 46% from the first synthesis, so the check fails when a later synthesis
 rounds above 46% (over 46.5%). The SLVT share must be at most 35% of the
 cells. The cell count and the utilization of the layout are reported without
-a limit.
+a limit. The report also walks both clock trees from the ``clk`` and ``aclk``
+ports, through buffers, inverters and clock gates (CLK to GCLK), and lists
+the cells that it passes. The clock inverters (CKINVDC) are kept for the
+trees, so the check fails on every one that has a pin on a net outside them,
+and names the cell and its nets.
 
 ``report_clocks.tcl`` walks ``clk`` and ``aclk`` from their ports through
 buffers, inverters and clock gates to every clock pin they reach, macro pins
