@@ -98,7 +98,9 @@ handoff: views check-views
 	cp $(CHECKS_BUILD)/scan/run.log $(HANDOFF_REPORTS)/scan_shift_sim.log
 	cd $(VIEWS_DIR) && find . -type f | sort | xargs stat -c "handoff: %n %s"
 
-# Release: the whole sign-off with the release bars and its figures recorded, then the hand-off
+# Release: the whole sign-off with the release bars, then the hand-off
+# The release bars compare the figures with runs/signoff.csv, which a run of its own must have
+# written first (make signoff SIGNOFF_FLAGS=--record, then commit the file).
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 	$(MAKE) --no-print-directory handoff
