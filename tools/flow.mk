@@ -232,7 +232,8 @@ views: $(RESULTS)/6_final.gds
 	done
 
 # Sign-off of the final layout, then the own checks
-# SIGNOFF_FLAGS="--release --record" gives the release run.
+# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, and SIGNOFF_FLAGS=--release gives
+# the release run, which compares them with that record.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_FLAGS ?=
 
