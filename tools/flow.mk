@@ -239,6 +239,7 @@ SIGNOFF_FLAGS ?=
 
 # The run empties its own folder, so its printed summary is kept beside it.
 signoff-run: $(RESULTS)/6_final.gds
+	mkdir -p $(PROJECT_DIR)/$(dir $(SIGNOFF_OUT))
 	set -o pipefail; cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/pimc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	    | tee $(SIGNOFF_OUT)-summary.txt
 
