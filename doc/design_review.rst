@@ -218,12 +218,12 @@ test named in the last column, and fixed at its cause where the test failed.
        checks the reset from the synchronizer to every flop as a data path.
        ``core_reset`` and ``bus_reset`` check the new assertion edges.
    * - S5
-     - The score |sum conj(psi) e|^2 grows with the power of psi. With chain
+     - The score ``|sum conj(psi) e|^2`` grows with the power of psi. With chain
        1 transmitting 6 dB below chain 0, a chain 1 term that removes 50% of
        the residual energy scores below an uncorrelated chain 0 term that
        removes 2%, so a load takes the chain 0 term.
      - fixed
-     - The unit also sums |psi|^2 over the window and ranks V / E, compared
+     - The unit also sums ``|psi|^2`` over the window and ranks V / E, compared
        exactly by cross-multiplication on its multiplier. A window whose psi
        were all zero ranks lowest. ``BEST_ENERGY`` (0x040) reads the best
        window's energy. ``test_s5_power_normalized`` in

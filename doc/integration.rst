@@ -41,16 +41,16 @@ Each interface has its own edge. The flow restricts each group of ports to the s
 edge that no macro row stands against, 2 um clear of the macros, and the pin placer orders the
 pins within that stretch. Stretches and spans are measured along the edge from the die's lower
 left corner. The span runs from the first pin centre to the last, as the abstract of the
-baseline layout of commit 0e4b9a5 gives them (``make report-integration``).
+release run ``release-84d18f1`` gives them (``make report-integration``).
 
 =============================== ===== ======= ===== ================== ==================
 Interface                       Pins  Edge    Layer Stretch (um)       Span (um)
 =============================== ===== ======= ===== ================== ==================
 Transmit and receive samples    258   west    M4    31.104 to 136.576  31.116 to 136.524
-Cancelled samples               129   east    M4    14.304 to 117.760  79.308 to 117.708
+Cancelled samples               129   east    M4    14.304 to 117.760  80.556 to 117.708
 AXI4-Lite and interrupt         115   north   M5    31.800 to 82.242   31.884 to 82.188
-Clocks                          2     south   M5    97.602 to 103.602  97.644 to 102.636
-Resets and test                 20    south   M5    118.962 to 192.614 119.052 to 179.436
+Clocks                          2     south   M5    97.602 to 103.602  97.644 to 102.252
+Resets and test                 20    south   M5    118.962 to 192.614 119.052 to 177.132
 =============================== ===== ======= ===== ================== ==================
 
 The samples are ``tx_valid``, ``tx_sample``, ``rx_valid`` and ``rx_sample``, the cancelled samples
@@ -127,8 +127,8 @@ Supply pins
 ~~~~~~~~~~~
 
 The abstract gives each net its M9 straps as pin shapes. They run the height of the core, and
-the straps of the two nets alternate 5.4 um apart. The figures are those of the baseline layout
-of commit 0e4b9a5 (``make report-integration``).
+the straps of the two nets alternate 5.4 um apart. The figures are those of the release run
+``release-84d18f1`` (``make report-integration``).
 
 ======= ====== ======= =========== ========== ===================== =====================
 Net     Layer  Straps  Width (um)  Pitch (um) First to last, x (um) Extent, y (um)
@@ -154,15 +154,14 @@ the drop that your grid may add from the chip's supply down to those pins.
 ======= ================= ====================================== ===================
 Net     Block's own drop  Worst place                            Left for the chip
 ======= ================= ====================================== ===================
-``VDD`` 2.36% (16.5 mV)   ``u_tx_capture.g_history[2]``, macro   0.14% (1.0 mV)
-``VSS`` 1.84% (12.9 mV)   ``u_select.u_dictionary``, macro       0.66% (4.6 mV)
+``VDD`` 2.35% (16.5 mV)   ``u_tx_capture.g_history[2]``, macro   0.15% (1.0 mV)
+``VSS`` 1.98% (13.9 mV)   ``clkbuf_leaf_171_clk``, clock buffer  0.52% (3.6 mV)
 ======= ================= ====================================== ===================
 
-The figures are those of the baseline layout of commit 0e4b9a5, from ``signoff run
-signoff/pimc.toml --only power,ir --out build/signoff/power -j 4`` and ``make
-report-integration``. They equal those of run ``signoff-c9bb0b8``. The worst drops lie at macros in
-the corners of the die, whose power comes from their Liberty views and the sign-off's own macro
-figures, so they are estimates. On ``VDD`` the block leaves the chip's grid 1.0 mV, far less
+The figures are those of the release run ``release-84d18f1``, from its ``ir`` check and ``make
+report-integration`` on its folder. The worst ``VDD`` drop lies at a macro in a corner of the
+die, and the ``VSS`` drop at a clock buffer near the north edge. The macros' power comes from
+their Liberty views and the sign-off's own macro figures, so the drops are estimates. On ``VDD`` the block leaves the chip's grid 1.0 mV, far less
 than a grid of bumps and straps usually drops. Agree the split of the 2.5% with the chip's owner
 before the chip's grid is designed.
 
@@ -180,20 +179,19 @@ group.
 =========================================== ============== ==================================
 Group                                       Power (mW)     Content
 =========================================== ============== ==================================
-Clock                                       7.63           874 tree buffers, 79 clock gates
-Registers                                   17.86          17,809 scan flops, 6 lockup
+Clock                                       7.52           842 tree buffers, 79 clock gates
+Registers                                   17.80          17,809 scan flops, 4 lockup
                                                            latches, 4 synchronizer flops
-Logic                                       3.39           every other standard cell
+Logic                                       3.56           every other standard cell
 Macros, from their Liberty views            54.54          ten macros
 Macros, added by the sign-off limits        15.40          1.5 mW a register file, 3.0 and
                                                            0.4 mW for the two SRAMs
-Leakage, all groups                         1.37           1.29 mW of it in the macros
-Total                                       100.19         over 80,554 ns of the workload
+Leakage, all groups                         1.38           1.29 mW of it in the macros
+Total                                       100.20         over 80,554 ns of the workload
 =========================================== ============== ==================================
 
-The figures are those of the baseline layout of commit 0e4b9a5 (``signoff run signoff/pimc.toml
---only power,ir --out build/signoff/power -j 4``, then ``make report-integration``). The total
-equals that of run ``signoff-c9bb0b8``. The macros take 71% of the total, and their figures rest
+The figures are those of the release run ``release-84d18f1`` (its ``power`` check, then ``make
+report-integration`` on its folder). The macros take 71% of the total, and their figures rest
 on typical-only Liberty views of placeholder memories and on the limits' own figures, so the
 macro rows and the total are estimates. The activity comes from a simulation without cell delays,
 so glitch power is left out.
@@ -203,28 +201,39 @@ Clocks
 
 ``clk`` and ``aclk`` enter at the middle of the south edge, in the gap between the south
 covariance banks, and each clock has its own tree from there. The trees use LVT buffers
-(BUFx4, BUFx8, BUFx12), route on M5 to M7, and the tree builder holds skew to 60 ps. Timing repair
-after the tree reads the constraints again, so that port delays count from the mean clock arrival
-of each clock's registers. ``scripts/report_clocks.tcl`` measured the trees of the baseline
-layout of commit 0e4b9a5 on the final layout with its extracted SPEF, each clock pin midway
-between its early and late arrival, macro clock pins included (``make report-clocks``). The
-figures equal those of run ``rtl-freeze``. The mean arrival and the views' insertion delay come
-from ``make check-views`` on the same layout.
+(BUFx4, BUFx8, BUFx12), route on M5 to M7, and the tree builder holds skew to 60 ps. The clock
+inverters (CKINVDC) are kept out of every data repair, in the clock tree stage once the tree is
+built. Timing repair after the tree reads the constraints again, so that port delays count from
+the mean clock arrival of each clock's registers.
+
+The trunks of both trees have their own routing rule, ``CLOCK_TRUNK``, with double spacing on M5
+to M7 and the default width. A trunk is a clock net whose loads are all buffers, inverters or
+clock gates, so the nets at register and macro clock pins have the default rule. The width cannot
+be doubled on ASAP7, because the width tables of M5 to M7 go from the minimum (0.024 and
+0.032 um) straight to five times that, and the router draws wires of a double width rule as
+default wires. In the final DEF every trunk net carries ``+ NONDEFAULTRULE CLOCK_TRUNK``, 214 of
+them. Sign-off holds these nets to the LEF's spacing only, and no own check measures the rule's
+spacing in the routed wires.
+
+``scripts/report_clocks.tcl`` measured the trees of the release run ``release-84d18f1`` on the
+final layout with its extracted SPEF, each clock pin midway between its early and late arrival,
+macro clock pins included. The mean arrival and the views' insertion delay come from ``make
+check-views`` on the same layout.
 
 =============================== ============= ============= ============= =============
 Figure                          Slow corner   Fast corner   Limit         Met
 =============================== ============= ============= ============= =============
-``clk`` insertion delay         274.2 ps      160.0 ps      350 ps        yes
-``clk`` skew                    37.9 ps       19.8 ps       80 ps         yes
-``clk`` mean arrival            255.1 ps      150.6 ps
-``clk`` in the views            227.6 to      135.7 to
-                                276.5 ps      161.6 ps
-``aclk`` insertion delay        168.6 ps      102.7 ps      350 ps        yes
-``aclk`` skew                   3.0 ps        3.3 ps        80 ps         yes
-``aclk`` mean arrival           167.4 ps      101.1 ps
-``aclk`` in the views           158.2 to      95.6 to
-                                165.2 ps      101.3 ps
-Sample port registers, spread   5.6 ps        4.3 ps        30 ps         yes
+``clk`` insertion delay         263.9 ps      155.1 ps      350 ps        yes
+``clk`` skew                    29.1 ps       16.8 ps       80 ps         yes
+``clk`` mean arrival            248.1 ps      146.7 ps
+``clk`` in the views            225.7 to      133.1 to
+                                266.8 ps      156.3 ps
+``aclk`` insertion delay        179.1 ps      107.3 ps      350 ps        yes
+``aclk`` skew                   6.4 ps        4.7 ps        80 ps         yes
+``aclk`` mean arrival           177.6 ps      105.9 ps
+``aclk`` in the views           164.8 to      98.8 to
+                                175.1 ps      105.4 ps
+Sample port registers, spread   8.1 ps        7.6 ps        30 ps         yes
 =============================== ============= ============= ============= =============
 
 The views give each clock pin its insertion delay as ``min_clock_tree_path`` and
@@ -232,10 +241,11 @@ The views give each clock pin its insertion delay as ``min_clock_tree_path`` and
 counts from the mean arrival, so the chip's registers that talk to the block should be clocked
 at about the block's mean arrival.
 
-The ``clk`` tree reaches 17,671 clock pins, 18 of them on macros, through 858 buffers and 79 clock
-gates. The macro views are typical only, so the figures that pass through a macro are estimates.
-The ``aclk`` tree is about 105 ps shorter than the ``clk`` tree at the slow corner, and the
-crossings in the bus interface are timed with that difference.
+The ``clk`` tree reaches 17,669 clock pins, 18 of them on macros, through 827 buffers and 79 clock
+gates, and the ``aclk`` tree 166 pins through 15 buffers. The macro views are typical only, so the
+figures that pass through a macro are estimates. The ``aclk`` tree is about 85 ps shorter than
+the ``clk`` tree at the slow corner, and the crossings in the bus interface are timed with that
+difference.
 
 Routing
 -------
@@ -250,40 +260,41 @@ repair. The final report writes the DEF before extraction, reads the SPEF once f
 and gives M8 and M9 the extraction rules' resistance (8.4 and 8.9 mohm a square), which the
 platform leaves at zero.
 
-The run at RTL freeze (``make gds`` on RTL state 3970d06, run ``freeze-3970d06`` in ``runs/``)
-gave:
+The layout of the release (``make gds`` at commit edfec73, run ``layout-edfec73`` in ``runs/``,
+the same as the release run rebuilt) gave:
 
 =============================== ============= ============= =============
 Figure                          Slow corner   Fast corner   Limit
 =============================== ============= ============= =============
-Setup WNS                       +14.2 ps      +262.0 ps     0
+Setup WNS                       +17.0 ps      +245.8 ps     0
 Setup TNS                       0             0             0
-Hold WNS                        +22.8 ps      +8.0 ps       0
+Hold WNS                        +26.5 ps      +7.1 ps       0
 =============================== ============= ============= =============
 
-Global route ended with no gcell edge over its tracks after its congestion passes. Detailed route
-reached no violation in its sixth pass. The wire length is 0.69 m with 0.98 million vias.
+Global route ended with two gcell edges one track over the adjusted capacity, with free tracks at
+both, where the ``co_sample`` nets cross the root trunk of a gated branch (``runs/clock-ndr.rst``).
+Detailed route ended with no violation. The wire length is 0.69 m with 0.96 million vias.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views that you integrate into ``build/views/`` and ends with a list of
-the files and their sizes (``views: FILE SIZE``). The sizes below are those of the baseline layout
-of commit 0e4b9a5.
+the files and their sizes (``views: FILE SIZE``). The sizes below are those of the release run
+``release-84d18f1``, where ``make release`` also put the run's reports beside the views.
 
 ===================== ========== ==================================================================
 File                  Size       Content
 ===================== ========== ==================================================================
-``pimc.gds``          132.2 MB   The merged GDS of the final layout
+``pimc.gds``          130.0 MB   The merged GDS of the final layout
 ``pimc.lef``          84 kB      The abstract, with the outline, the signal pins, the M9 supply
                                  pins and obstructions over the outline on every layer the block uses
 ``pimc_slow.lib``     1.3 MB     Timing view of SS at 0.63 V and 100 C
 ``pimc_fast.lib``     1.3 MB     Timing view of FF at 0.77 V and 0 C
-``pimc.v``            12.3 MB    The final netlist, without filler and tap cells
-``pimc.spef``         115.6 MB   The extracted parasitics, for both corners, since the kit has one
+``pimc.v``            12.2 MB    The final netlist, without filler and tap cells
+``pimc.spef``         116.6 MB   The extracted parasitics, for both corners, since the kit has one
                                  set of extraction rules
-``pimc_func.sdc``     240 kB     Functional constraints as the final layout carries them
-``pimc_shift.sdc``    244 kB     Scan shift constraints (``constraints/pimc_shift.sdc``), read on
+``pimc_func.sdc``     246 kB     Functional constraints as the final layout carries them
+``pimc_shift.sdc``    245 kB     Scan shift constraints (``constraints/pimc_shift.sdc``), read on
                                  the final layout and written out flat
 ===================== ========== ==================================================================
 
@@ -304,7 +315,7 @@ Reading the views back
 
 ``make check-views`` reads the views as a chip does, with ``scripts/check_views.tcl`` in five
 OpenROAD sessions, and ends with PASS or FAIL. A view that is missing or cannot be read fails.
-On the baseline the check took 4 minutes with 4 threads.
+The check takes about 4 minutes with 4 threads.
 
 - The kit's technology, cell and macro LEFs and the block's LEF in one session. The macro must be
   a BLOCK of the die's size from ``flow/config.mk``, with a pin of the right direction at the edge
@@ -327,23 +338,23 @@ arrival, must not exceed the period less the output delay and the 25 ps setup un
 earliest change must come at least the 8 ps hold uncertainty after the mean arrival. The view's
 setup times already hold the setup uncertainty, and its delays do not. Each table is read at the
 slews that the constraints' BUFx2 gives the ports, and at each output's own capacitance plus the
-5 fF load. The worst port of each group, on the baseline layout of commit 0e4b9a5:
+5 fF load. The worst port of each group, in the release run ``release-84d18f1``:
 
 =============================== ================ ============== ============== ===================
 Ports                           Figure           Slow (ps)      Fast (ps)      Budget (ps)
 =============================== ================ ============== ============== ===================
-Samples in (``clk``)            setup            285.8          135.8          at most 533.9
-                                hold             -41.8          -19.2          at most 0
-Cancelled samples (``clk``)     clock to output  284.3          139.1          at most 418.9
-                                earliest change  137.2          74.2           at least 8
-Bus inputs (``aclk``)           setup            369.6          198.9          at most 887.8
-                                hold             -58.4          -26.5          at most 0
-Bus outputs (``aclk``)          clock to output  264.0          129.1          at most 862.8
-                                earliest change  112.8          58.2           at least 8
-Resets and scan inputs          setup            198.2          92.9           at most 443.9
-                                hold             -64.1          -27.5          at most 0
-Scan outputs                    clock to output  169.3          81.4           at most 418.9
-                                earliest change  117.3          56.9           at least 8
+Samples in (``clk``)            setup            237.3          114.5          at most 533.9
+                                hold             -65.1          -27.5          at most 0
+Cancelled samples (``clk``)     clock to output  244.3          150.5          at most 418.9
+                                earliest change  125.6          78.1           at least 8
+Bus inputs (``aclk``)           setup            371.6          186.0          at most 887.8
+                                hold             -54.1          -23.4          at most 0
+Bus outputs (``aclk``)          clock to output  240.8          118.6          at most 862.8
+                                earliest change  119.6          65.0           at least 8
+Resets and scan inputs          setup            190.8          90.4           at most 443.9
+                                hold             -66.6          -26.0          at most 0
+Scan outputs                    clock to output  173.7          81.3           at most 418.9
+                                earliest change  118.3          56.3           at least 8
 =============================== ================ ============== ============== ===================
 
 The mean clock arrivals are given under Clocks. The views leave out the on-chip variation
@@ -351,12 +362,14 @@ derates and the port driver, which the block's own timing includes, so flat timi
 with ``pimc_func.sdc`` shows less margin at the ports than the views do. Apply your own derates to
 the block's arcs. The 15 bus inputs that no register reads
 (``signoff/pimc.toml``) have no arc, nor have ``scan_en`` and ``scan_mode``, which the
-functional constraints hold at 0. Chains 0 to 5 end in ``aclk`` flops, so ``scan_out[0]`` to
-``scan_out[5]`` are timed from ``aclk`` in the view while the constraints place them on ``clk``.
+functional constraints hold at 0. Chains 0, 1, 2 and 4 pass through a lockup latch and end in
+``aclk`` flops, so their ``scan_out`` pins are timed from ``aclk`` in the view while the
+constraints place them on ``clk``. Both clocks come from one source and shift at the same
+period, so the tester can strobe every ``scan_out`` against either.
 
-The check was seen to fail on three bad inputs, the baseline's views with the late clock-to-output
-of ``co_sample[97]`` raised by 300 ps in ``pimc_slow.lib`` (584.3 ps against 418.9 ps), with pin
-``co_valid`` taken out of ``pimc.lef``, and without ``pimc_fast.lib``.
+The check was seen to fail on three bad inputs, the views of a layout built at commit 0e4b9a5 with
+the late clock-to-output of ``co_sample[97]`` raised by 300 ps in ``pimc_slow.lib`` (584.3 ps
+against 418.9 ps), with pin ``co_valid`` taken out of ``pimc.lef``, and without ``pimc_fast.lib``.
 
 Scan
 ----
@@ -372,12 +385,9 @@ passes to the ``aclk`` flops, a lockup latch (DLLx1, open while ``clk`` is low) 
 for half a cycle. ``scan_en`` reaches the flops through its own buffer tree, one buffer for each
 24 flops by place.
 
-.. refresh: this page gave 2,106 or 2,105 flops a chain, from a run before the RTL freeze. The
-   README gives 2,226 or 2,227 (rtl-freeze), as the baseline layout does.
-
-The chains are balanced to within one flop. On the baseline layout of commit 0e4b9a5 chain 0 has
-2,227 flops and the others 2,226, 17,809 in all, and chains 0 to 5 pass through a lockup latch to
-end in ``aclk`` flops (``make report-integration``, which traces each chain in the netlist from
+The chains are balanced to within one flop. In the release run ``release-84d18f1`` chain 0 has
+2,227 flops and the others 2,226, 17,809 in all, and chains 0, 1, 2 and 4 pass through a lockup
+latch to end in ``aclk`` flops (``make report-integration``, which traces each chain in the netlist from
 ``scan_in`` to ``scan_out``). SDFH stores
 the complement of its input and drives only QN, so each flop inverts the shifted data: a bit
 shifted in appears at ``scan_out`` inverted once for each flop of the chain. The order of each
@@ -443,7 +453,7 @@ Ports                           Hook-up
                                 clocks. Each flop inverts the data that it shifts.
 =============================== ===================================================================
 
-The reset hook-up above is that of the netlist of the baseline layout of commit 0e4b9a5, as
+The reset hook-up above is that of the netlist of the release run ``release-84d18f1``, as
 ``make report-integration`` traces it. Bring the block up in this order:
 
 1. Hold ``scan_en`` and ``scan_mode`` low, and ``rst_n`` and ``aresetn`` low, while the supplies
@@ -469,7 +479,7 @@ You need these facts when you place the block:
 - The supply pins are the M9 straps of ``VDD`` and ``VSS``, and the block draws nothing above M9.
 - Signals inside the block use M1 to M7 and its supply grid covers M8 and M9, so keep the
   chip's own routing off the block's area. The abstract obstructs M1 to M9 over the whole outline.
-- Your grid may add 0.14% of the supply on ``VDD`` and 0.66% on ``VSS`` down to the block's pins
+- Your grid may add 0.15% of the supply on ``VDD`` and 0.52% on ``VSS`` down to the block's pins
   (Supply drop).
 - Drive each input as a BUFx2 does, and load each output with no more than 5 fF, or time the
   ports again with your own figures.
@@ -485,10 +495,12 @@ You need these facts when you place the block:
 Refreshing the figures
 ----------------------
 
-The figures on this page that name the baseline layout of commit 0e4b9a5 come from a layout of
-the frozen RTL built at that commit. These commands print them, and you run them again on the
-final layout to refresh them, with ``RESULTS`` the results folder of that run
-(``build/flow/lanes2/layout/results/asap7/pimc/base`` for the default one)::
+The figures on this page come from the release run ``release-84d18f1``, ``make release`` in a
+clean checkout of commit 84d18f1. It writes them all: the sign-off's ``power`` and ``ir`` checks,
+the own checks (``make own-checks``) and then ``make handoff``, which writes the views, reads
+them back and runs ``make report-integration`` on the sign-off folder. The reports are kept in
+``build/views/reports/``. To refresh one figure on another layout, with ``RESULTS`` the results
+folder of that run (``build/flow/lanes2/layout/results/asap7/pimc/base`` for the default one)::
 
     make views
     make check-views
@@ -501,5 +513,4 @@ views against the budgets, the mean clock arrivals and the views' insertion dela
 report-clocks`` gives the insertion delay and skew of both clocks and the spread of the sample port
 registers. ``make report-integration`` reads the views and the power check's folder, and gives
 the pins, the supply pins, the scan chains, the reset hook-up, the power by group and the drop
-left for the chip. The power check ran on the baseline layout with 4 jobs and took 14 minutes for
-power and 19 for the drop.
+left for the chip.

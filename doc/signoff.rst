@@ -12,53 +12,63 @@ Running it
 
 ``make signoff`` builds what is missing, from synthesis to GDS, then runs the whole sign-off into
 ``build/signoff/full`` and the project's own checks, which are the reset simulation of the RTL
-and the checks of the final layout. ``make signoff-run`` runs the sign-off alone. A whole run takes about 50 minutes and over 10 GB; run it in the background
+and the checks of the final layout. ``make signoff-run`` runs the sign-off alone. A whole run takes about 35 minutes and over 10 GB; run it in the background
 and run nothing heavy beside it. Between layouts, ``signoff run signoff/pimc.toml --only
 slack,electrical`` takes a few minutes.
 
-Latest layout
--------------
+Release 1.0
+-----------
 
-The latest full run (``signoff-c9bb0b8`` in ``runs/``) ran in a clean checkout of commit c9bb0b8,
-whose layout, rebuilt there from the committed files, is that of the frozen RTL (state 3970d06).
-It took 44 minutes and ended
+The figures are recorded first, in a whole run of their own (``make signoff
+SIGNOFF_FLAGS=--record``), and committed in ``runs/signoff.csv``, because the release bars compare
+every main figure with that record and a release run may not write it. The recording run
+(``signoff-61bec63``) ran in a clean checkout of commit 61bec63 and took 34 minutes. The release
+run (``release-84d18f1``) is ``make release`` in a clean checkout of commit 84d18f1, which adds
+only the record. It rebuilt the layout from the committed files and ended
 
 ::
 
     figures: bench_sample_interval_cycles=36 bench_latency_cycles=34 bench_update_interval_samples=24
-      synth_cells=78345 die_area_um2=33736 core_area_um2=32944 cell_area_um2=13762
-      wire_length_um=6.9408e+05 power_mw=100.19 period_ns=0.88889 setup_slack_ns=0.022543
-      hold_slack_ns=0.008865 timed_endpoints=73706 exceptions=4 excepted_endpoints=0
-    SIGNOFF PASS pimc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+      synth_cells=78345 die_area_um2=33736 core_area_um2=32944 cell_area_um2=13900
+      wire_length_um=6.9244e+05 power_mw=100.2 period_ns=0.88889 setup_slack_ns=0.023042
+      hold_slack_ns=0.007618 timed_endpoints=73702 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS pimc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 =============== ========================================================================
 Check           Result
 =============== ========================================================================
-bench           pass, all eleven runs; 13.9 s of simulation
+bench           pass, all twelve runs; 12.4 s of simulation
 coverage        pass, 99.7% of lines and 99.1% of branches
 mutants         pass, 28 of 30 caught and 17 of 20 in control logic
-gatesim         pass, 22 items: the runs on the synthesized and the final netlist
-equiv, rtl      pass, with ``scan_en`` and ``scan_mode`` at 0; 971 of 55,093 compare points,
+gatesim         pass, 24 items: the runs on the synthesized and the final netlist
+equiv, rtl      pass, with ``scan_en`` and ``scan_mode`` at 0; 970 of 55,093 compare points,
                 in the multipliers of the basis generator, rest on 20,000 random cycles
 placement       pass, 4 items
 grid            pass, 7 items
 macros          pass, 15 items
-routing         pass, 5 items: no router marker, open, short or wire outside the die
-drc             pass, 3 items: no marker beyond the 32,595 in rules that stock blocks break
+routing         pass, 5 items: no router marker, open, short or wire outside the die. Nets with
+                a non-default rule are held to the LEF's spacing, not to that rule's
+drc             pass, 3 items: no marker beyond the 30,881 in rules that stock blocks break
                 too, on 72 of the die's 357 windows of 10 um
 lvs             pass, 7 items (metal and vias traced to every pin; the kit has no deck)
-slack           pass, 36 items, both modes at both corners: setup +22.5 ps and hold +8.9 ps
+slack           pass, 36 items, both modes at both corners: setup +23.0 ps and hold +7.6 ps
 electrical      pass, 13 items
 power           pass, 100.2 mW on the ``workload`` run at the typical corner
-ir              pass, 2.36% on VDD and 1.84% on VSS (limit 2.5%), with every M9 pin shape
+ir              pass, 2.35% on VDD and 1.98% on VSS (limit 2.5%), with every M9 pin shape
                 taken as an ideal supply
 crossings       pass, 4 items
 clocks, sdc     pass, 16 and 21 items
 constrained     pass, 19 items
 exceptions      pass, 3 items
-goals           pass: interval 36 cycles, latency 34 cycles, update interval 24 samples
-record          not applicable: the run wrote its 15 figures to ``runs/signoff.csv``
+goals           pass: interval 36 cycles, latency 34 cycles, update interval 24 samples, die
+                area 33,736 um2 (at most 33,736)
+record          pass: every main figure within 2% of ``runs/signoff.csv``
 =============== ========================================================================
+
+The own checks of the same layout (``make own-checks``, run by ``make release`` after the sign-off)
+pass at both corners: the reset simulation, the clock trees, the memory read paths stage by stage
+(``runs/memory-paths.rst``), the cell and SLVT report with its clock inverter check, and the scan
+shift of all eight chains. ``runs/release.rst`` gives their lines and the hand-off files.
 
 Every figure on a path through a macro rests on the macros' typical-only views with a 10% derate,
 so it is an estimate, and so are power and IR drop, which take the macros' power from their

@@ -28,3 +28,6 @@ signoff-3970d06,3970d06,sign-off,22.5,,8.9,,0,13762
 signoff-c9bb0b8,c9bb0b8,sign-off,22.5,,8.9,,0,13762
 equiv-28b0d3db,28b0d3db,equivalence,,,,,,
 function-28b0d3db,28b0d3db,function,,,,,,
+layout-edfec73,edfec73,final,17.0,0.0,7.1,2,0,13900
+signoff-61bec63,61bec63,sign-off,23.0,,7.6,,0,13900
+release-84d18f1,84d18f1,release sign-off,23.0,,7.6,,0,13900

@@ -1,0 +1,107 @@
+Release 1.0
+===========
+
+The release is commit 84d18f1. Its run, ``release-84d18f1``, was ``make release THREADS=8`` in a
+clean clone of that commit, with an empty home folder and only the installed tools on the path.
+It rebuilt the layout from the committed files in 4 minutes, ran the whole sign-off with the
+release bars, the own checks and the hand-off, and took 59 minutes. The make call ended with
+exit 0.
+
+Before it, a recording run (``signoff-61bec63``, ``make signoff SIGNOFF_FLAGS=--record`` in a clean
+clone of commit 61bec63) wrote the figures into ``runs/signoff.csv``, and commit 84d18f1 added
+only that file. The sign-off command refuses ``--record`` together with ``--release``, because
+the release bars compare every main figure with the record. The first attempt, with both flags,
+stopped at once with
+
+::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The recording run's sign-off passed, but its make call failed after it: the printed summary was
+written with ``tee`` into a folder that the run had not made yet, and the own checks did not run
+there. Commit ab8aeb9 makes the folder first.
+
+Sign-off
+--------
+
+::
+
+    figures: bench_sample_interval_cycles=36 bench_latency_cycles=34 bench_update_interval_samples=24
+      synth_cells=78345 die_area_um2=33736 core_area_um2=32944 cell_area_um2=13900
+      wire_length_um=6.9244e+05 power_mw=100.2 period_ns=0.88889 setup_slack_ns=0.023042
+      hold_slack_ns=0.007618 timed_endpoints=73702 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS pimc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check passed its 17 items, and every figure equals the recording run's. Each check's
+line is in ``doc/signoff.rst``.
+
+Own checks
+----------
+
+::
+
+    reset_sim: PASS
+    report_clocks: clk slow insertion delay 263.9 ps ... skew 29.1 ps; fast 155.1 ps, skew 16.8 ps
+    report_clocks: aclk slow insertion delay 179.1 ps ... skew 6.4 ps; fast 107.3 ps, skew 4.7 ps
+    report_clocks: PASS at both corners
+    report_memory_paths: PASS at both corners
+    report_cells: SLVT share 6.29% of 89794 cells (limit 35.0%)
+    report_cells: clock-only cells (CKINVDC*): 0 in the clock trees, 0 on data nets
+    report_cells: PASS
+    scan_sim: chain 0: length 2227, inverted, 257 bits compared, 0 wrong
+    scan_sim: chain 1: length 2226, not inverted, 258 bits compared, 0 wrong
+    ...
+    scan_sim: PASS
+
+(The two clock lines are shortened from four lines each.)
+
+Hand-off
+--------
+
+``make handoff``, the last step of ``make release``, wrote the views, read them back in five
+OpenROAD sessions (``check_views: PASS, all 5 sessions``) and put the run's reports beside them:
+
+================================================ ============
+File in ``build/views/``                         Bytes
+================================================ ============
+``pimc.gds``                                     129,988,166
+``pimc.lef``                                     84,221
+``pimc_slow.lib``                                1,298,964
+``pimc_fast.lib``                                1,291,501
+``pimc.v``                                       12,244,599
+``pimc.spef``                                    116,627,924
+``pimc_func.sdc``                                246,022
+``pimc_shift.sdc``                               245,153
+``reports/signoff_summary.txt``                  5,483
+``reports/signoff_report.json``                  61,663
+``reports/report_clocks_slow.log``, ``_fast``    2,665, 2,700
+``reports/report_memory_paths_slow.log``,        9,515, 9,518
+``_fast``
+``reports/report_cells.log``                     2,454
+``reports/scan_shift_sim.log``                   994
+``reports/reset_sim.log``                        471
+``reports/check_views_*.log`` (five)             16,070 to 18,724
+``reports/report_integration.log``               8,155
+================================================ ============
+
+The read-back lines that show each view was taken:
+
+::
+
+    check_views: slow clk mean arrival 248.1 ps, period 888.889 ps, uncertainty 25 ps setup, 8 ps hold
+    check_views: slow sample inputs, setup 237.3 ps at rx_sample[31], budget at most 533.9 ps (clk period 888.889 less input delay 355)
+    check_views: slow cancelled-sample outputs, clock to output 244.3 ps at co_sample[31], budget at most 418.9 ps (clk period 888.889 less output delay 445 and uncertainty 25)
+    check_views: slow bus inputs, setup 371.6 ps at s_axi_awvalid, budget at most 887.8 ps (aclk period 1777.778 less input delay 890)
+    check_views: fast cancelled-sample outputs, clock to output 150.5 ps at co_sample[119], budget at most 418.9 ps (clk period 888.889 less output delay 445 and uncertainty 25)
+    check_views: PASS, all 5 sessions
+
+The integration figures of ``doc/integration.rst`` come from this run's reports.
+
+Not covered
+-----------
+
+- The macros have typical-only timing views and placeholder power, so timing, power and drop
+  through them are estimates.
+- Sign-off holds the clock trunks to the LEF's spacing, not to their double-spacing rule.
+- The equivalence proof holds scan off and leaves 970 compare points to random cycles.
+- Only ``LANES`` = 2 is laid out; three lanes are run on the RTL only.
