@@ -41,6 +41,10 @@ stay open, each with its reason in the document named:
   adjusted capacity, with free tracks; detailed routing is clean.
 - The block's own static drop on `VDD` leaves the chip's grid 1.0 mV of the
   2.5% budget (`doc/integration.rst`).
+- The LEF abstract obstructs M9 over the whole outline, over the block's own
+  M9 supply pins too, and the `scan_out` pins of four chains are launched
+  by `aclk` flops while the constraints place them on `clk`
+  (`doc/integration.rst`, Hand-off views).
 
 ## Targets and results
 
