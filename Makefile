@@ -36,7 +36,7 @@ CHECKS_BUILD ?= $(PROJECT_DIR)/build/checks
 CHECK_STAGE ?= $(RESULTS)/3_place
 CHECK_SPEF ?=
 LAYOUT_REPORT := openroad -no_init -no_splash -exit
-.PHONY: scan-sim report-cells report-clocks report-memory-paths
+.PHONY: scan-sim report-cells report-clocks report-memory-paths check-trunk-spacing
 
 scan-sim:
 	cd $(PROJECT_DIR) && THREADS=$(THREADS) bash scripts/scan_shift_sim.sh $(CHECK_STAGE).v $(CHECKS_BUILD)/scan
@@ -47,6 +47,16 @@ report-cells:
 	    $(LAYOUT_REPORT) scripts/report_cells.tcl > $(CHECKS_BUILD)/report_cells.log 2>&1; \
 	status=$$?; grep "^report_cells:" $(CHECKS_BUILD)/report_cells.log; \
 	[ $$status -eq 0 ] || { echo "report_cells: FAIL exit $$status, see $(CHECKS_BUILD)/report_cells.log"; exit 1; }
+
+# Spacing of the clock trunks under their routing rule, which sign-off does not measure
+KLAYOUT_PYTHON ?= python3
+
+check-trunk-spacing:
+	mkdir -p $(CHECKS_BUILD)
+	cd $(PROJECT_DIR) && $(KLAYOUT_PYTHON) scripts/check_trunk_spacing.py $(CHECK_STAGE).def \
+	    $(FLOW_HOME)/platforms/asap7/lef > $(CHECKS_BUILD)/check_trunk_spacing.log 2>&1; \
+	status=$$?; grep "^check_trunk_spacing:" $(CHECKS_BUILD)/check_trunk_spacing.log; \
+	[ $$status -eq 0 ] || { echo "check_trunk_spacing: FAIL exit $$status, see $(CHECKS_BUILD)/check_trunk_spacing.log"; exit 1; }
 
 report-clocks report-memory-paths: report-%:
 	mkdir -p $(CHECKS_BUILD)
