@@ -244,7 +244,7 @@ signoff-run: $(RESULTS)/6_final.gds
 	    | tee $(SIGNOFF_OUT)-summary.txt
 
 own-checks: $(RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory reset-sim report-clocks report-memory-paths report-cells scan-sim \
+	$(MAKE) --no-print-directory reset-sim report-clocks report-memory-paths report-cells check-trunk-spacing scan-sim \
 	    CHECK_STAGE=$(RESULTS)/6_final CHECK_SPEF=$(RESULTS)/6_final.spef
 
 signoff: signoff-run own-checks
