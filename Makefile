@@ -103,7 +103,8 @@ handoff: views check-views
 	cd $(PROJECT_DIR) && cp $(SIGNOFF_OUT)-summary.txt $(HANDOFF_REPORTS)/signoff_summary.txt
 	cd $(PROJECT_DIR) && cp $(SIGNOFF_OUT)/report.json $(HANDOFF_REPORTS)/signoff_report.json
 	cd $(CHECKS_BUILD) && cp report_clocks_slow.log report_clocks_fast.log report_memory_paths_slow.log \
-	    report_memory_paths_fast.log report_cells.log reset_sim.log report_integration.log check_views_*.log \
+	    report_memory_paths_fast.log report_cells.log check_trunk_spacing.log reset_sim.log report_integration.log \
+	    check_views_*.log \
 	    $(HANDOFF_REPORTS)/
 	cp $(CHECKS_BUILD)/scan/run.log $(HANDOFF_REPORTS)/scan_shift_sim.log
 	cd $(VIEWS_DIR) && find . -type f | sort | xargs stat -c "handoff: %n %s"

@@ -212,8 +212,8 @@ clock gates, so the nets at register and macro clock pins have the default rule.
 be doubled on ASAP7, because the width tables of M5 to M7 go from the minimum (0.024 and
 0.032 um) straight to five times that, and the router draws wires of a double width rule as
 default wires. In the final DEF every trunk net carries ``+ NONDEFAULTRULE CLOCK_TRUNK``, 214 of
-them. Sign-off holds these nets to the LEF's spacing only, and no own check measures the rule's
-spacing in the routed wires.
+them. Sign-off holds these nets to the LEF's spacing only. ``make check-trunk-spacing`` measures
+the rule's spacing in the routed wires, and found no place under it in the release layout.
 
 ``scripts/report_clocks.tcl`` measured the trees of the release run ``release-84d18f1`` on the
 final layout with its extracted SPEF, each clock pin midway between its early and late arrival,

@@ -1,10 +1,11 @@
 Verification scripts
 ====================
 
-Sign-off does not measure every target of the specification. Five short
+Sign-off does not measure every target of the specification. Six short
 checks of the project cover the rest: a four-state reset simulation of the
-RTL, a scan shift simulation of the stitched netlist, and three reports that
-OpenROAD makes from the layout's DEF. Each check prints its progress, ends
+RTL, a scan shift simulation of the stitched netlist, three reports that
+OpenROAD makes from the layout's DEF, and a measure of the clock trunks'
+spacing that KLayout makes from the same DEF. Each check prints its progress, ends
 with a line ``NAME: PASS`` or ``NAME: FAIL ...`` and exits non-zero when it
 fails. A missing input, a line that cannot be parsed or a script that stops
 early is a failure, never a pass. Logs and generated files go to
@@ -20,6 +21,7 @@ scan shift simulation   ``make scan-sim``                 ``scripts/scan_shift_s
 cells and utilization   ``make report-cells``             ``scripts/report_cells.tcl``
 clock tree              ``make report-clocks``            ``scripts/report_clocks.tcl``
 memory read paths       ``make report-memory-paths``      ``scripts/report_memory_paths.tcl``
+clock trunk spacing     ``make check-trunk-spacing``      ``scripts/check_trunk_spacing.py``
 ======================  ================================  ======================================
 
 The layout checks read ``$(CHECK_STAGE).def`` and ``.v``, which default to
@@ -122,6 +124,13 @@ or timed, and a lane that is not reached all fail the report. Clocks are ideal
 until a tree exists. A net's length is its routed length, the sum of its
 wire segments, when every signal net of the DEF with two pins or more is
 routed, and the half perimeter of its pins otherwise.
+``check_trunk_spacing.py`` reads the final DEF with KLayout, each shape tagged with its net, and
+takes the spacing of ``CLOCK_TRUNK`` on M5 to M7 from the DEF's rule. It fails where a shape of a
+net that carries the rule comes closer than that spacing to a shape of any other net, or of no
+net, on the same layer. Sign-off holds such nets to the LEF's spacing only, which is why the
+check exists. On the release layout it found no such place (run ``release-84d18f1``'s DEF,
+measured after the release).
+
 Note that the macros have a typical timing view only, so every slack here is
 an estimate.
 
@@ -198,4 +207,7 @@ cells and utilization  every RVT cell of the DEF renamed to its      FAIL, SLVT 
 clock tree             none, the placed stage itself                 FAIL, no tree
 memory read paths      ``clk`` period cut to 300 ps in a copy of     FAIL, all four groups negative
                        the SDC (``CHECK_SDC``)                       (history -315.0 ps)
+clock trunk spacing    every leaf clock net of the release layout's  FAIL, 218 places on M5 and 59 on
+                       DEF given ``CLOCK_TRUNK``, although routed    M6 closer than the rule's spacing
+                       with the default spacing
 =====================  ============================================  =================================

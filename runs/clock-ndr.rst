@@ -121,3 +121,18 @@ trunk of a gated branch (``clknet_0__018645_``), and reports free tracks at both
 
 Detailed routing ends with no violation. The two edges are left as they are, and the sign-off run
 of the release commit judges the routed layout (``runs/release.rst``).
+
+Sign-off holds nets with a non-default rule to the LEF's spacing only. ``make check-trunk-spacing``
+(``scripts/check_trunk_spacing.py``), written after the release, measures the rule itself on the
+final DEF of the release run ``release-84d18f1``:
+
+::
+
+    check_trunk_spacing: 214 nets carry CLOCK_TRUNK, spacing M5 0.048 um, M6 0.064 um, M7 0.064 um
+    check_trunk_spacing: M5 2024 trunk shapes among 177218, 0 places closer than 0.048 um
+    check_trunk_spacing: M6 1259 trunk shapes among 102266, 0 places closer than 0.064 um
+    check_trunk_spacing: M7 678 trunk shapes among 51638, 0 places closer than 0.064 um
+    check_trunk_spacing: PASS
+
+A copy of that DEF in which every leaf clock net also claims the rule, though routed at the default
+spacing, fails with 218 places on M5 and 59 on M6.

@@ -102,6 +102,8 @@ Not covered
 
 - The macros have typical-only timing views and placeholder power, so timing, power and drop
   through them are estimates.
-- Sign-off holds the clock trunks to the LEF's spacing, not to their double-spacing rule.
+- Sign-off holds the clock trunks to the LEF's spacing, not to their double-spacing rule. The own
+  check of that rule, ``make check-trunk-spacing``, was written after this run and run on its DEF
+  (``runs/clock-ndr.rst``); ``make release`` at commit 84d18f1 does not run it.
 - The equivalence proof holds scan off and leaves 970 compare points to random cycles.
 - Only ``LANES`` = 2 is laid out; three lanes are run on the RTL only.

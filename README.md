@@ -36,9 +36,11 @@ stay open, each with its reason in the document named:
 - Five mutants survive: two of 30 and three of 20 in control logic
   (`doc/verification.rst`).
 - Sign-off holds the clock trunks to the LEF's spacing, not to their
-  double-spacing rule, and no own check measures that rule
-  (`runs/clock-ndr.rst`). Global route leaves two edges one track over its
-  adjusted capacity, with free tracks; detailed routing is clean.
+  double-spacing rule. An own check added after the release
+  (`make check-trunk-spacing`) found no place under the rule's spacing in the
+  release layout (`runs/clock-ndr.rst`). Global route leaves two edges one
+  track over its adjusted capacity, with free tracks; detailed routing is
+  clean.
 - The block's own static drop on `VDD` leaves the chip's grid 1.0 mV of the
   2.5% budget (`doc/integration.rst`).
 - The LEF abstract obstructs M9 over the whole outline, over the block's own
