@@ -84,10 +84,24 @@ File in ``build/views/``                         Bytes
 ``reports/report_integration.log``               8,155
 ================================================ ============
 
-The read-back lines that show each view was taken:
+The read-back lines that show each view was taken (the abstract and both Liberty views in one
+session, then the netlist, SPEF and constraints of each corner and mode in a session of its own;
+the fast functional and slow shift sessions print the same lines as those shown):
 
 ::
 
+    check_views: read the kit's LEFs and /work/rel2/build/views/pimc.lef (0 warnings)
+    check_views: macro pimc, class BLOCK, 201.204 x 167.670 um (die 201.204 x 167.670 um)
+    check_views: 524 signal pins for 524 netlist ports, 0 missing, 0 wrong, 0 extra; layers M5 137, M4 387
+    check_views: supply pin VDD, POWER, 18 shapes on M9
+    check_views: supply pin VSS, GROUND, 19 shapes on M9
+    check_views: pimc_slow.lib read with the kit's slow Liberty (0 warnings), 524 of 524 netlist ports, 0.63 V 100 C (kit 0.63 V 100 C)
+    check_views: pimc_fast.lib read with the kit's fast Liberty (0 warnings), 524 of 524 netlist ports, 0.77 V 0 C (kit 0.77 V 0 C)
+    check_views: slow func, pimc.v linked against the kit and macro views at slow (0 warnings), 89804 instances
+    check_views: slow func, pimc_func.sdc read on the linked netlist (0 warnings)
+    check_views: slow func, pimc.spef read (0 warnings), 270 drivers unannotated, 0 of them with a load
+    check_views: fast shift, pimc.v linked against the kit and macro views at fast (0 warnings), 89804 instances
+    check_views: fast shift, pimc_shift.sdc read on the linked netlist (0 warnings)
     check_views: slow clk mean arrival 248.1 ps, period 888.889 ps, uncertainty 25 ps setup, 8 ps hold
     check_views: slow sample inputs, setup 237.3 ps at rx_sample[31], budget at most 533.9 ps (clk period 888.889 less input delay 355)
     check_views: slow cancelled-sample outputs, clock to output 244.3 ps at co_sample[31], budget at most 418.9 ps (clk period 888.889 less output delay 445 and uncertainty 25)
