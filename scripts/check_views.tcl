@@ -8,6 +8,12 @@ set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/o
 set macros {fakeregfile_64x64 fakeram7_64x256 fakeram7_64x21}
 
 set failures 0
+
+# Give a path inside the checkout relative to it
+proc shown {path} {
+    set root $::project/
+    expr {[string first $root $path] == 0 ? [string range $path [string length $root] end] : $path}
+}
 proc fail {text} {
     incr ::failures
     puts "check_views: FAIL $text"
@@ -27,7 +33,7 @@ proc finish {} {
 # hour is stopped and fails.
 if {![info exists ::env(CHECK_VIEWS_STEP)]} {
     file mkdir $logs
-    puts "check_views: views in $views, logs in $logs"
+    puts "check_views: views in [shown $views], logs in [shown $logs]"
     set steps {abstract {timing slow func} {timing slow shift} {timing fast func} {timing fast shift}}
     set failed {}
     foreach step $steps {
@@ -48,7 +54,7 @@ if {![info exists ::env(CHECK_VIEWS_STEP)]} {
         if {[catch {close $session}] || $verdict ne "pass"} { lappend failed $name }
     }
     if {[llength $failed]} {
-        puts "check_views: FAIL in [join $failed {, }], see $logs/check_views_*.log"
+        puts "check_views: FAIL in [join $failed {, }], see [shown $logs]/check_views_*.log"
         exit 1
     }
     puts "check_views: PASS, all [llength $steps] sessions"
@@ -145,7 +151,7 @@ if {$step eq "abstract"} {
     set netlist [view pimc.v]
     read_kit_lefs
     set warnings [quietly "reading $lef" { read_lef $lef }]
-    puts "check_views: read the kit's LEFs and $lef ($warnings warnings)"
+    puts "check_views: read the kit's LEFs and [shown $lef] ($warnings warnings)"
     if {$warnings} { fail "reading the block's LEF gave $warnings warnings" }
     set master [[ord::get_db] findMaster pimc]
     if {$master eq "NULL"} {
@@ -246,6 +252,34 @@ if {$step eq "abstract"} {
         $layer getName
     }]
     puts "check_views: obstructions on [join [dict keys $obstructed] {, }]"
+
+    # Pins clear of the obstructions of their own layer
+    # An obstruction over a pin of its layer keeps the chip's router off that pin.
+    set covered {}
+    set pin_count {}
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach pin [$mpin getGeometry] {
+                set layer [$pin getTechLayer]
+                if {$layer eq "NULL"} continue
+                dict incr pin_count [$layer getName]
+                foreach box [$master getObstructions] {
+                    if {[$box getTechLayer] ne $layer} continue
+                    if {[$box xMin] < [$pin xMax] && [$pin xMin] < [$box xMax] && [$box yMin] < [$pin yMax] && [$pin yMin] < [$box yMax]} {
+                        dict lappend covered [$layer getName] [$mterm getName]
+                        break
+                    }
+                }
+            }
+        }
+    }
+    puts [format "check_views: %d of %d pin shapes under an obstruction of their layer (%s)" \
+        [llength [concat {*}[dict values $covered]]] [tcl::mathop::+ {*}[dict values $pin_count]] \
+        [join [lmap {layer count} $pin_count { string cat "$layer $count" }] ", "]]
+    dict for {layer names} $covered {
+        set names [lsort -unique $names]
+        fail "[llength $names] pins lie under an obstruction on $layer: [join [lrange $names 0 4] {, }][expr {[llength $names] > 5 ? " and more" : ""}]"
+    }
     foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
         if {$layer ni $routing} {
             fail "the kit has no routing layer $layer"
@@ -424,6 +458,27 @@ foreach line [split $text \n] {
 puts "check_views: $corner $mode, [file tail $spef] read ($warnings warnings), $unannotated drivers unannotated, $loaded of them with a load"
 if {$warnings} { fail "reading $spef gave $warnings warnings" }
 if {$loaded} { fail "$loaded loaded drivers have no parasitics in $spef" }
+
+# Chain outputs against the clock of the flop that ends each chain
+# A tester samples each chain output on the clock tree that launches it, so the shift constraints
+# must time the output against that clock.
+if {$mode eq "shift"} {
+    set budgets [port_budgets $sdc]
+    set outputs [lsort -dictionary [lmap port [get_ports -quiet scan_out*] { get_full_name $port }]]
+    if {![llength $outputs]} { fail "the netlist has no scan_out ports" }
+    foreach name $outputs {
+        utl::teeStringBegin
+        report_checks -to [get_ports $name] -path_delay max -format full
+        set text [utl::teeStringEnd]
+        if {![regexp {Startpoint: (\S+)\s*\([^)]*clocked by (\S+)\)} $text -> start launch]} {
+            fail "$corner shift: no timed path ends at $name"
+            continue
+        }
+        set timed [expr {[dict exists $budgets port $name clock] ? [dict get $budgets port $name clock] : "nothing"}]
+        puts "check_views: $corner shift $name launched by $launch at $start, timed against $timed"
+        if {$launch ne $timed} { fail "$corner shift: $name is launched by $launch and timed against $timed" }
+    }
+}
 if {$mode ne "func"} finish
 
 # Mean clock arrival at the registers, which every port budget counts from
