@@ -20,6 +20,11 @@ set bus_input_delay 890
 set bus_output_delay 890
 set control_input_delay 445
 set control_output_delay 445
+# Chain outputs on clk
+# The chain outputs carry no data that the chip samples in functional mode. They keep the clk
+# budget of the layout's closure here, so that the layout stays as it was signed off.
+set aclk_scan_chains {}
+
 source constraints/ports_samples.sdc
 source constraints/ports_axi.sdc
 source constraints/ports_test.sdc

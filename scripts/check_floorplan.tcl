@@ -243,6 +243,7 @@ set chain_count $::env(SCAN_CHAINS)
 if {$chain_count != 8} { fail "the flow sets $chain_count scan chains, not 8" }
 set lengths {}
 set stitched 0
+set aclk_ends {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
     if {$port eq "NULL"} { fail "no port scan_in\[$chain\]"; continue }
@@ -279,10 +280,25 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set net [[$object findITerm QN] getNet]
     }
     if {$end ne "scan_out\[$chain\]"} { fail "chain $chain ends at '$end', not at scan_out\[$chain\]" }
+    if {$domain eq "aclk"} { lappend aclk_ends $chain }
     lappend lengths $length
     incr stitched $length
 }
 puts "check: scan chains of $lengths flops, $stitched of $scan_flops scan flops stitched"
+
+# Chains that end on aclk, as the shift constraints name them
+# The shift constraints time each chain output against the clock that ends the chain.
+set shift_sdc [file join [file dirname [file dirname [file normalize [info script]]]] constraints pimc_shift.sdc]
+set file [open $shift_sdc]
+set named [regexp -line -inline {^set aclk_scan_chains \{([0-9 ]*)\}} [read $file]]
+close $file
+if {![llength $named]} {
+    fail "$shift_sdc names no aclk_scan_chains"
+} else {
+    set named [lsort -integer [lindex $named 1]]
+    puts "check: chains ending on aclk: [expr {[llength $aclk_ends] ? $aclk_ends : "none"}], shift constraints name [expr {[llength $named] ? $named : "none"}]"
+    if {$named ne $aclk_ends} { fail "the shift constraints name chains $named as ending on aclk, the layout $aclk_ends" }
+}
 if {$stitched != $scan_flops} { fail "[expr {$scan_flops - $stitched}] scan flops are on no chain" }
 if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
     fail "scan chains differ by more than one flop"
