@@ -19,8 +19,9 @@ among them:
     FAIL: check_placement: DPL-0033
     check_floorplan: FAIL (18 findings)
 
-For ``scripts/check_constraints.tcl``, a copy of ``pimc_func.sdc`` left out the test ports and
-added a false path from a port that does not exist:
+For ``scripts/check_constraints.tcl``, a copy of ``pimc_func.sdc`` (``bad_func.sdc``, kept outside
+the checkout, whose folder is left out of the line below) left out the test ports and added a
+false path from a port that does not exist:
 
 ::
 
@@ -28,7 +29,7 @@ added a false path from a port that does not exist:
     Warning: There are 9 input ports missing set_input_delay.
     Warning: There are 8 output ports missing set_output_delay.
     Warning: There are 16 unconstrained endpoints.
-    FAIL: check_setup found gaps in /tmp/flow/bad_func.sdc, listed above
+    FAIL: check_setup found gaps in bad_func.sdc, listed above
     check_constraints: FAIL
 
 The floorplan check also failed on real faults of the flow during its development: lockup

@@ -23,10 +23,9 @@ Run
 ---
 
 The report was run on the routed layout of commit 0e4b9a5, with its extracted SPEF, at both
-corners::
+corners. ``RESULTS`` named a copy of that layout's results folder::
 
-    make report-memory-paths CHECK_STAGE=/var/cache/pimc-baseline/6_final \
-        CHECK_SPEF=/var/cache/pimc-baseline/6_final.spef CHECKS_BUILD=$PWD/build/checks
+    make report-memory-paths CHECK_STAGE='$(RESULTS)/6_final' CHECK_SPEF='$(RESULTS)/6_final.spef'
 
 Each corner took about 5 minutes on one thread (10 minutes 8 seconds for both), most of it in
 reading the DEF and the SPEF. Both corners passed::

@@ -86,11 +86,12 @@ File in ``build/views/``                         Bytes
 
 The read-back lines that show each view was taken (the abstract and both Liberty views in one
 session, then the netlist, SPEF and constraints of each corner and mode in a session of its own;
-the fast functional and slow shift sessions print the same lines as those shown):
+the fast functional and slow shift sessions print the same lines as those shown). The path in
+the first line is given from the checkout, without the clone's own folder:
 
 ::
 
-    check_views: read the kit's LEFs and /work/rel2/build/views/pimc.lef (0 warnings)
+    check_views: read the kit's LEFs and build/views/pimc.lef (0 warnings)
     check_views: macro pimc, class BLOCK, 201.204 x 167.670 um (die 201.204 x 167.670 um)
     check_views: 524 signal pins for 524 netlist ports, 0 missing, 0 wrong, 0 extra; layers M5 137, M4 387
     check_views: supply pin VDD, POWER, 18 shapes on M9
