@@ -137,10 +137,26 @@ Net     Layer  Straps  Width (um)  Pitch (um) First to last, x (um) Extent, y (u
 ``VSS`` M9     19      0.640       10.800     2.760 to 197.800      1.040 to 166.599
 ======= ====== ======= =========== ========== ===================== =====================
 
-The abstract obstructs every layer from M1 to M9 over the whole outline, M9 included, so that the
-chip routes nothing across the block. Your grid must therefore join the straps on M9 itself
-(straps laid over the block's own), or from the pad layer above. Check that your router accepts a
-connection to a pin that lies under an obstruction of its own layer.
+The abstract obstructs every layer that the block uses over the whole outline, and cuts each
+obstruction back around the pins of its layer by that layer's minimum spacing (0.024 um on M4 and
+M5, 0.04 um on M9), so that no pin lies under an obstruction. What your router may do over the
+block, layer by layer:
+
+============ ======================================================================================
+Layer        Over the block
+============ ======================================================================================
+M1 to M3     Nothing. The layers are obstructed over the whole outline.
+M4, M5       Reach the signal pins at the west, east, north and south edges. The rest is obstructed.
+M6 to M8     Nothing. The layers are obstructed over the whole outline.
+M9           Land on the ``VDD`` and ``VSS`` straps, the block's supply pins. Between the straps
+             M9 is obstructed, so your own M9 straps must lie exactly over the block's or end at
+             the outline.
+Pad          Free. Your grid can cross the block here and join each strap through V9.
+============ ======================================================================================
+
+The block has no metal of its own on M9 between the straps. The abstract obstructs it all the
+same, to keep the chip's signals off the block's supply layer, where they would stand between
+your grid and the straps.
 
 Supply drop
 ~~~~~~~~~~~
@@ -286,8 +302,9 @@ the files and their sizes (``views: FILE SIZE``). The sizes below are those of t
 File                  Size       Content
 ===================== ========== ==================================================================
 ``pimc.gds``          130.0 MB   The merged GDS of the final layout
-``pimc.lef``          84 kB      The abstract, with the outline, the signal pins, the M9 supply
-                                 pins and obstructions over the outline on every layer the block uses
+``pimc.lef``          126 kB     The abstract, with the outline, the signal pins, the M9 supply
+                                 pins and obstructions over the outline on every layer the block
+                                 uses, cut back around the pins of their layer
 ``pimc_slow.lib``     1.3 MB     Timing view of SS at 0.63 V and 100 C
 ``pimc_fast.lib``     1.3 MB     Timing view of FF at 0.77 V and 0 C
 ``pimc.v``            12.2 MB    The final netlist, without filler and tap cells
@@ -319,8 +336,8 @@ The check takes about 4 minutes with 4 threads.
 
 - The kit's technology, cell and macro LEFs and the block's LEF in one session. The macro must be
   a BLOCK of the die's size from ``flow/config.mk``, with a pin of the right direction at the edge
-  for every port of the netlist and no other signal pin, ``VDD`` and ``VSS`` on M9 alone, and
-  obstructions on M1 to M9.
+  for every port of the netlist and no other signal pin, ``VDD`` and ``VSS`` on M9 alone,
+  obstructions on M1 to M9, and no pin shape that overlaps an obstruction of its own layer.
 - Both timing views in the same session, each with the kit's Liberty of its corner. Each must read
   without a warning, have every port of the netlist, and share the kit's nominal voltage and
   temperature.
@@ -328,6 +345,8 @@ The check takes about 4 minutes with 4 threads.
   SDC read on it, where any warning fails, and the SPEF, which must annotate every driver that has
   a load.
 - For each corner, the port timing of the Liberty view against the budgets of ``pimc_func.sdc``.
+- For each corner, the clock that launches each ``scan_out`` in shift mode, from the timed path
+  that ends at the port, which must be the clock that ``pimc_shift.sdc`` times the port against.
 
 Every budget counts from the mean clock arrival at the block's registers, which the check
 measures on the linked netlist with the SPEF. An input's setup is the share of the period that
@@ -363,9 +382,10 @@ with ``pimc_func.sdc`` shows less margin at the ports than the views do. Apply y
 the block's arcs. The 15 bus inputs that no register reads
 (``signoff/pimc.toml``) have no arc, nor have ``scan_en`` and ``scan_mode``, which the
 functional constraints hold at 0. Chains 0, 1, 2 and 4 pass through a lockup latch and end in
-``aclk`` flops, so their ``scan_out`` pins are timed from ``aclk`` in the view while the
-constraints place them on ``clk``. Both clocks come from one source and shift at the same
-period, so the tester can strobe every ``scan_out`` against either.
+``aclk`` flops, so their ``scan_out`` pins are timed from ``aclk`` in the view. The shift
+constraints time these four outputs against ``aclk`` and the other four against ``clk`` (Scan).
+The functional constraints keep all eight on ``clk``, as the layout was closed with them, because
+the scan outputs carry nothing that the chip samples in functional operation.
 
 The check was seen to fail on three bad inputs, the views of a layout built at commit 0e4b9a5 with
 the late clock-to-output of ``co_sample[97]`` raised by 300 ps in ``pimc_slow.lib`` (584.3 ps
@@ -392,6 +412,27 @@ latch to end in ``aclk`` flops (``make report-integration``, which traces each c
 the complement of its input and drives only QN, so each flop inverts the shifted data: a bit
 shifted in appears at ``scan_out`` inverted once for each flop of the chain. The order of each
 chain is written to ``scan_chains.txt`` in the reports folder of the run.
+
+Strobe each ``scan_out`` against the clock of the flop that ends its chain. The shift constraints
+time each output against that clock, and the floorplan check fails if they name another.
+
+===== ======== ============= ===================== ==========================
+Chain Flops    Lockup latch  Launching clock of    Timed in shift mode
+                             ``scan_out``          against
+===== ======== ============= ===================== ==========================
+0     2,227    yes           ``aclk``              ``aclk``
+1     2,226    yes           ``aclk``              ``aclk``
+2     2,226    yes           ``aclk``              ``aclk``
+3     2,226    no            ``clk``               ``clk``
+4     2,226    yes           ``aclk``              ``aclk``
+5     2,226    no            ``clk``               ``clk``
+6     2,226    no            ``clk``               ``clk``
+7     2,226    no            ``clk``               ``clk``
+===== ======== ============= ===================== ==========================
+
+Which chains end on ``aclk`` follows from placement, because a chain ends on ``aclk`` wherever
+its strip holds a bus register. A new layout must therefore list them again in
+``constraints/pimc_shift.sdc`` (``aclk_scan_chains``).
 
 Constraints
 -----------
@@ -430,6 +471,9 @@ Ports                                         Clock   Input (ps)   Output (ps)
 ``rst_n``, ``scan_en``, ``scan_mode``,        clk     445          445
 ``scan_in``, ``scan_out``
 ============================================= ======= ============ ============
+
+These are the functional budgets. In scan shift mode every port has 2000 ps, and ``scan_out`` of
+chains 0, 1, 2 and 4 is timed against ``aclk`` (Scan).
 
 Hook-up and bring-up
 --------------------
@@ -478,7 +522,10 @@ You need these facts when you place the block:
 
 - The supply pins are the M9 straps of ``VDD`` and ``VSS``, and the block draws nothing above M9.
 - Signals inside the block use M1 to M7 and its supply grid covers M8 and M9, so keep the
-  chip's own routing off the block's area. The abstract obstructs M1 to M9 over the whole outline.
+  chip's own routing off the block's area below the pad layer. The abstract obstructs M1 to M9
+  over the whole outline except at the pins (Supply pins).
+- Strobe each ``scan_out`` against the clock that launches it, ``aclk`` for chains 0, 1, 2 and 4
+  and ``clk`` for the others (Scan).
 - Your grid may add 0.15% of the supply on ``VDD`` and 0.52% on ``VSS`` down to the block's pins
   (Supply drop).
 - Drive each input as a BUFx2 does, and load each output with no more than 5 fF, or time the

@@ -12,6 +12,26 @@ be loaded into a free slot. The block is closed flat on ASAP7 at 1.125 GHz
 
 ![layout](doc/layout.png)
 
+## Release 1.0.1
+
+Release 1.0.1 corrects two faults of the hand-off views and changes no cell
+or wire of the layout (`runs/handoff-corrections.rst`):
+
+- The LEF abstract obstructed every layer over the whole outline, over the
+  M9 supply pins and the M4 and M5 signal pins too. Each obstruction is now
+  cut back around the pins of its layer, and the read-back fails on a pin
+  under an obstruction of its layer. `doc/integration.rst` (Supply pins)
+  says what the chip may route over the block, layer by layer.
+- The `scan_out` pins of chains 0, 1, 2 and 4 are launched by `aclk` flops,
+  and the shift constraints now time them against `aclk`. The read-back
+  fails on a chain output timed against another clock than the one that
+  launches it, and the floorplan check on a list of `aclk` chains that
+  differs from the layout. The functional constraints keep all eight on
+  `clk`, as the layout was closed with them.
+
+The records give their paths from the checkout or as a make variable. All
+other figures are those of release 1.0.
+
 ## Release 1.0
 
 Release 1.0 is commit 84d18f1. Its release run (`release-84d18f1`), `make
@@ -43,10 +63,6 @@ stay open, each with its reason in the document named:
   clean.
 - The block's own static drop on `VDD` leaves the chip's grid 1.0 mV of the
   2.5% budget (`doc/integration.rst`).
-- The LEF abstract obstructs M9 over the whole outline, over the block's own
-  M9 supply pins too, and the `scan_out` pins of four chains are launched
-  by `aclk` flops while the constraints place them on `clk`
-  (`doc/integration.rst`, Hand-off views).
 
 ## Targets and results
 
