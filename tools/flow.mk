@@ -2,6 +2,7 @@
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 LANES ?= 2
 THREADS ?= 8
 FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
