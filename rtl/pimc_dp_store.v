@@ -3,6 +3,7 @@
 module pimc_dp_store (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        in_valid,
     input  wire [2:0]  in_kind,
     input  wire [3:0]  in_index_a,
@@ -119,7 +120,20 @@ module pimc_dp_store (
         end
     end
 
-    always @(posedge clk) begin
+    // The data registers of each stage are clocked only while the stage before holds a valid
+    // operation, so they keep stale values in between. Only the valid flags carry a reset, and
+    // they stay on clk so that a reset never waits for a gated clock. The outputs other than
+    // out_valid hold their last result in the same way.
+    wire s0_clk;
+
+    pimc_clock_gate u_s0_gate (
+        .clk         (clk),
+        .enable      (in_valid),
+        .test_enable (scan_en),
+        .gated_clk   (s0_clk)
+    );
+
+    always @(posedge s0_clk) begin
         s0_kind <= in_kind;
         s0_index_a <= in_index_a;
         s0_index_b <= in_index_b;
@@ -180,7 +194,16 @@ module pimc_dp_store (
         end
     end
 
-    always @(posedge clk) begin
+    wire sa_clk;
+
+    pimc_clock_gate u_sa_gate (
+        .clk         (clk),
+        .enable      (s0_valid),
+        .test_enable (scan_en),
+        .gated_clk   (sa_clk)
+    );
+
+    always @(posedge sa_clk) begin
         sa_kind <= s0_kind;
         sa_index_a <= s0_index_a;
         sa_index_b <= s0_index_b;
@@ -225,7 +248,16 @@ module pimc_dp_store (
         end
     end
 
-    always @(posedge clk) begin
+    wire s1_clk;
+
+    pimc_clock_gate u_s1_gate (
+        .clk         (clk),
+        .enable      (sa_valid),
+        .test_enable (scan_en),
+        .gated_clk   (s1_clk)
+    );
+
+    always @(posedge s1_clk) begin
         s1_kind <= sa_kind;
         s1_index_a <= sa_index_a;
         s1_index_b <= sa_index_b;
@@ -272,7 +304,16 @@ module pimc_dp_store (
         end
     end
 
-    always @(posedge clk) begin
+    wire s2_clk;
+
+    pimc_clock_gate u_s2_gate (
+        .clk         (clk),
+        .enable      (s1_valid),
+        .test_enable (scan_en),
+        .gated_clk   (s2_clk)
+    );
+
+    always @(posedge s2_clk) begin
         s2_kind <= s1_kind;
         s2_index_a <= s1_index_a;
         s2_index_b <= s1_index_b;
@@ -312,7 +353,16 @@ module pimc_dp_store (
         end
     end
 
-    always @(posedge clk) begin
+    wire s3_clk;
+
+    pimc_clock_gate u_s3_gate (
+        .clk         (clk),
+        .enable      (s2_valid),
+        .test_enable (scan_en),
+        .gated_clk   (s3_clk)
+    );
+
+    always @(posedge s3_clk) begin
         s3_kind <= s2_kind;
         s3_index_a <= s2_index_a;
         s3_index_b <= s2_index_b;
@@ -344,7 +394,16 @@ module pimc_dp_store (
         end
     end
 
-    always @(posedge clk) begin
+    wire s4_clk;
+
+    pimc_clock_gate u_s4_gate (
+        .clk         (clk),
+        .enable      (s3_valid),
+        .test_enable (scan_en),
+        .gated_clk   (s4_clk)
+    );
+
+    always @(posedge s4_clk) begin
         s4_kind <= s3_kind;
         s4_index_a <= s3_index_a;
         s4_index_b <= s3_index_b;
@@ -384,7 +443,16 @@ module pimc_dp_store (
         end
     end
 
-    always @(posedge clk) begin
+    wire s5_clk;
+
+    pimc_clock_gate u_s5_gate (
+        .clk         (clk),
+        .enable      (s4_valid),
+        .test_enable (scan_en),
+        .gated_clk   (s5_clk)
+    );
+
+    always @(posedge s5_clk) begin
         s5_kind <= s4_kind;
         s5_index_a <= s4_index_a;
         s5_index_b <= s4_index_b;
@@ -413,7 +481,16 @@ module pimc_dp_store (
         end
     end
 
-    always @(posedge clk) begin
+    wire s6_clk;
+
+    pimc_clock_gate u_s6_gate (
+        .clk         (clk),
+        .enable      (s5_valid),
+        .test_enable (scan_en),
+        .gated_clk   (s6_clk)
+    );
+
+    always @(posedge s6_clk) begin
         s6_kind <= s5_kind;
         s6_index_a <= s5_index_a;
         s6_index_b <= s5_index_b;
@@ -449,7 +526,16 @@ module pimc_dp_store (
         end
     end
 
-    always @(posedge clk) begin
+    wire s7_clk;
+
+    pimc_clock_gate u_s7_gate (
+        .clk         (clk),
+        .enable      (s6_valid),
+        .test_enable (scan_en),
+        .gated_clk   (s7_clk)
+    );
+
+    always @(posedge s7_clk) begin
         s7_kind <= s6_kind;
         s7_index_a <= s6_index_a;
         s7_index_b <= s6_index_b;
@@ -477,7 +563,16 @@ module pimc_dp_store (
         end
     end
 
-    always @(posedge clk) begin
+    wire out_clk;
+
+    pimc_clock_gate u_out_gate (
+        .clk         (clk),
+        .enable      (s7_valid),
+        .test_enable (scan_en),
+        .gated_clk   (out_clk)
+    );
+
+    always @(posedge out_clk) begin
         out_kind <= s7_kind;
         out_index_a <= s7_index_a;
         out_index_b <= s7_index_b;

@@ -5,6 +5,7 @@ module pimc_lane #(
 ) (
     input  wire                 clk,
     input  wire                 rst_n,
+    input  wire                 scan_en,
     input  wire                 in_valid,
     input  wire [2:0]           in_acc,
     input  wire                 in_first,
@@ -42,7 +43,19 @@ module pimc_lane #(
         end
     end
 
-    always @(posedge clk) begin
+    // The data registers of each stage are clocked only while the stage before holds a valid
+    // product, so they keep stale values in between. Only the valid flags carry a reset, and
+    // they stay on clk so that a reset never waits for a gated clock.
+    wire op_clk;
+
+    pimc_clock_gate u_op_gate (
+        .clk         (clk),
+        .enable      (in_valid),
+        .test_enable (scan_en),
+        .gated_clk   (op_clk)
+    );
+
+    always @(posedge op_clk) begin
         op_acc <= in_acc;
         op_first <= in_first;
         op_last <= in_last;
@@ -99,7 +112,16 @@ module pimc_lane #(
         end
     end
 
-    always @(posedge clk) begin
+    wire m1_clk;
+
+    pimc_clock_gate u_m1_gate (
+        .clk         (clk),
+        .enable      (op_valid),
+        .test_enable (scan_en),
+        .gated_clk   (m1_clk)
+    );
+
+    always @(posedge m1_clk) begin
         m1_acc <= op_acc;
         m1_first <= op_first;
         m1_last <= op_last;
@@ -154,7 +176,16 @@ module pimc_lane #(
         end
     end
 
-    always @(posedge clk) begin
+    wire m2_clk;
+
+    pimc_clock_gate u_m2_gate (
+        .clk         (clk),
+        .enable      (m1_valid),
+        .test_enable (scan_en),
+        .gated_clk   (m2_clk)
+    );
+
+    always @(posedge m2_clk) begin
         m2_acc <= m1_acc;
         m2_first <= m1_first;
         m2_last <= m1_last;
@@ -183,7 +214,16 @@ module pimc_lane #(
         end
     end
 
-    always @(posedge clk) begin
+    wire m3_clk;
+
+    pimc_clock_gate u_m3_gate (
+        .clk         (clk),
+        .enable      (m2_valid),
+        .test_enable (scan_en),
+        .gated_clk   (m3_clk)
+    );
+
+    always @(posedge m3_clk) begin
         m3_acc <= m2_acc;
         m3_first <= m2_first;
         m3_last <= m2_last;
@@ -240,15 +280,43 @@ module pimc_lane #(
     wire [43:0] next_i = base_i + prod_re;
     wire [43:0] next_q = base_q + prod_im;
 
-    integer index;
+    // Chain accumulators, one clock gate each
+    genvar chain;
+    generate
+        for (chain = 0; chain < 4; chain = chain + 1) begin : g_chain
+            wire chain_clk;
 
-    always @(posedge clk) begin
-        for (index = 0; index < 5; index = index + 1) begin
-            if (m3_valid && m3_acc == index[2:0]) begin
-                acc_i[index] <= next_i;
-                acc_q[index] <= next_q;
+            pimc_clock_gate u_chain_gate (
+                .clk         (clk),
+                .enable      (m3_valid && m3_acc == chain),
+                .test_enable (scan_en),
+                .gated_clk   (chain_clk)
+            );
+
+            always @(posedge chain_clk) begin
+                acc_i[chain] <= next_i;
+                acc_q[chain] <= next_q;
             end
+
+            assign chain_acc[88*chain+43:88*chain] = acc_i[chain];
+            assign chain_acc[88*chain+87:88*chain+44] = acc_q[chain];
         end
+    endgenerate
+
+    // Result accumulator and its tag, which the updater reads only with res_valid
+    wire result_clk;
+
+    pimc_clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (m3_valid && m3_acc == 3'd4),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+    );
+
+    always @(posedge result_clk) begin
+        acc_i[4] <= next_i;
+        acc_q[4] <= next_q;
+        res_tag <= m3_tag;
     end
 
     always @(posedge clk) begin
@@ -259,19 +327,7 @@ module pimc_lane #(
         end
     end
 
-    always @(posedge clk) begin
-        res_tag <= m3_tag;
-    end
-
     assign res_i = acc_i[4];
     assign res_q = acc_q[4];
-
-    genvar chain;
-    generate
-        for (chain = 0; chain < 4; chain = chain + 1) begin : g_chain
-            assign chain_acc[88*chain+43:88*chain] = acc_i[chain];
-            assign chain_acc[88*chain+87:88*chain+44] = acc_q[chain];
-        end
-    endgenerate
 
 endmodule

@@ -937,6 +937,33 @@ module datapath_tb #(
         $display("Bus reads during the update finished at edge %0d", edge_count);
     end
 
+    // Flags with a reset value in every lane and store unit, and the load
+    // conditions of the first banks of lane 0 and its store unit
+    wire [LANES-1:0] lane_flags;
+    wire [LANES-1:0] store_flags;
+    wire [3:0]       lane_stages = {dut.g_lane[0].u_lane.m3_valid, dut.g_lane[0].u_lane.m2_valid,
+                                    dut.g_lane[0].u_lane.m1_valid, dut.g_lane[0].u_lane.op_valid};
+    wire [8:0]       store_stages = {dut.g_lane[0].u_store.s7_valid, dut.g_lane[0].u_store.s6_valid,
+                                     dut.g_lane[0].u_store.s5_valid, dut.g_lane[0].u_store.s4_valid,
+                                     dut.g_lane[0].u_store.s3_valid, dut.g_lane[0].u_store.s2_valid,
+                                     dut.g_lane[0].u_store.s1_valid, dut.g_lane[0].u_store.sa_valid,
+                                     dut.g_lane[0].u_store.s0_valid};
+    wire             gated_off = !dut.lane_valid[0] && !dut.store_in_valid[0];
+
+    genvar probe;
+    generate
+        for (probe = 0; probe < LANES; probe = probe + 1) begin : g_probe
+            assign lane_flags[probe] = |{dut.g_lane[probe].u_lane.op_valid, dut.g_lane[probe].u_lane.m1_valid,
+                                         dut.g_lane[probe].u_lane.m2_valid, dut.g_lane[probe].u_lane.m3_valid,
+                                         dut.g_lane[probe].u_lane.res_valid};
+            assign store_flags[probe] = |{dut.g_lane[probe].u_store.s0_valid, dut.g_lane[probe].u_store.sa_valid,
+                                          dut.g_lane[probe].u_store.s1_valid, dut.g_lane[probe].u_store.s2_valid,
+                                          dut.g_lane[probe].u_store.s3_valid, dut.g_lane[probe].u_store.s4_valid,
+                                          dut.g_lane[probe].u_store.s5_valid, dut.g_lane[probe].u_store.s6_valid,
+                                          dut.g_lane[probe].u_store.s7_valid, dut.g_lane[probe].u_store.out_valid};
+        end
+    endgenerate
+
     // Wait for the next boundary sample to be the one strobed next
     // Compare the pairing errors since the core reset with the late strobes
     // and the strobes without a vector
@@ -1218,6 +1245,57 @@ module datapath_tb #(
         end
         live_mask = 12'h807;
         for (count = 0; count < INTERVAL * 8; count = count + 1) strobe(36);
+
+        // Reset for one edge while lane 0 and its store unit hold work, in a cycle in which
+        // the load conditions of their first banks are low. Every flag must take its reset
+        // value at that edge, and no result may leave a lane or a store unit until new work
+        // arrives, because the gated banks keep their stale contents.
+        $display("One-edge core reset with work in the lanes and store units");
+        run_to_boundary();
+        strobe(36);
+        check_pairing();
+        count = 0;
+        @(negedge clk);
+        while (count < 5000 && !(gated_off && |lane_stages && |store_stages)) begin
+            count = count + 1;
+            @(negedge clk);
+        end
+        if (count == 5000) begin
+            $display("FAIL no cycle with work in lane 0 and its store unit and their first banks gated off");
+            errors = errors + 1;
+        end
+        $display("Reset at edge %0d with lane 0 stages %b and store stages %b busy", edge_count + 1, lane_stages,
+                 store_stages);
+        rst_n = 1'b0;
+        @(negedge clk);
+        rst_n = 1'b1;
+        outputs_seen = strobes_seen;
+        if (lane_flags !== {LANES{1'b0}} || store_flags !== {LANES{1'b0}}) begin
+            $display("FAIL flags after the reset: lanes %b, store units %b", lane_flags, store_flags);
+            errors = errors + 1;
+        end
+        for (count = 0; count < 64; count = count + 1) begin
+            @(negedge clk);
+            if (dut.res_valid !== {LANES{1'b0}} || dut.store_valid !== {LANES{1'b0}} || ev_saturated !== 1'b0) begin
+                $display("FAIL result %b or store %b leaves the lanes %0d cycles after the reset", dut.res_valid,
+                         dut.store_valid, count + 1);
+                errors = errors + 1;
+            end
+        end
+        last_update_count = update_count;
+        rx_number = 0;
+        live_mask = 0;
+        for (slot = 0; slot < 3; slot = slot + 1) begin
+            command(1, slot, 500 + slot);
+            while (slot_used[slot] !== 1'b1) strobe(36);
+        end
+        live_mask = 12'h807;
+        for (count = 0; count < INTERVAL * 4; count = count + 1) strobe(36);
+        $display("Updates after the one-edge reset: %0d", update_count);
+        if (last_update_count !== 16'd0 || update_count < 2) begin
+            $display("FAIL updates after the one-edge reset: %0d before, %0d after", last_update_count, update_count);
+            errors = errors + 1;
+        end
 
         // Silence two slots for many updates, after a core reset and with a small delta so
         // that their diagonals reach it. Their rows are held, the entry between them stops
