@@ -233,22 +233,66 @@ module pimc_basis (
     wire at3_c = present3 & (operand3 == 2'd2);
     wire at6_c = present6 & (operand6 == 2'd2);
 
-    always @(posedge clk) begin
-        if (at2_a) begin
-            operand_a <= operand;
-        end
-        if (at2_b) begin
-            operand_b <= operand;
-        end
-        if (at2_c) begin
-            operand_c <= operand;
-        end
-        if (at3_c) begin
-            operand_c_delay <= operand_c;
-        end
-        if (at6_c) begin
-            operand_c_late <= operand_c_delay;
-        end
+    // Gate each register by its load cycle, one in three
+    wire at2_a_clk;
+    wire at2_b_clk;
+    wire at2_c_clk;
+    wire at3_c_clk;
+    wire at6_c_clk;
+
+    pimc_clock_gate u_at2_a_gate (
+        .clk         (clk),
+        .enable      (at2_a),
+        .test_enable (scan_en),
+        .gated_clk   (at2_a_clk)
+    );
+
+    pimc_clock_gate u_at2_b_gate (
+        .clk         (clk),
+        .enable      (at2_b),
+        .test_enable (scan_en),
+        .gated_clk   (at2_b_clk)
+    );
+
+    pimc_clock_gate u_at2_c_gate (
+        .clk         (clk),
+        .enable      (at2_c),
+        .test_enable (scan_en),
+        .gated_clk   (at2_c_clk)
+    );
+
+    pimc_clock_gate u_at3_c_gate (
+        .clk         (clk),
+        .enable      (at3_c),
+        .test_enable (scan_en),
+        .gated_clk   (at3_c_clk)
+    );
+
+    pimc_clock_gate u_at6_c_gate (
+        .clk         (clk),
+        .enable      (at6_c),
+        .test_enable (scan_en),
+        .gated_clk   (at6_c_clk)
+    );
+
+    always @(posedge at2_a_clk) begin
+        operand_a <= operand;
+    end
+
+    always @(posedge at2_b_clk) begin
+        operand_b <= operand;
+    end
+
+    always @(posedge at2_c_clk) begin
+        operand_c <= operand;
+    end
+
+    always @(posedge at3_c_clk) begin
+        operand_c_delay <= operand_c;
+    end
+
+    always @(posedge at6_c_clk) begin
+        operand_c_late <= operand_c_delay;
     end
 
     // Multiply a by b
@@ -307,23 +351,57 @@ module pimc_basis (
     wire at6_b = present6 & (operand6 == 2'd1);
     wire at7_b = present7 & (operand7 == 2'd1);
     wire at7_c = present7 & (operand7 == 2'd2);
+    wire at6_a_clk;
+    wire at6_b_clk;
+    wire at7_b_clk;
+    wire at7_c_clk;
 
-    always @(posedge clk) begin
-        if (at6_a) begin
-            first_k1 <= product1;
-        end
-        if (at6_b) begin
-            p_q_sum <= {first_k1[33], first_k1} + {product1[33], product1};
-        end
-        if (at6_c) begin
-            p_i_sum <= {first_k1[33], first_k1} - {product1[33], product1};
-        end
-        if (at7_b) begin
-            p16_q <= round_sat(p_q_sum);
-        end
-        if (at7_c) begin
-            p16_i <= round_sat(p_i_sum);
-        end
+    pimc_clock_gate u_at6_a_gate (
+        .clk         (clk),
+        .enable      (at6_a),
+        .test_enable (scan_en),
+        .gated_clk   (at6_a_clk)
+    );
+
+    pimc_clock_gate u_at6_b_gate (
+        .clk         (clk),
+        .enable      (at6_b),
+        .test_enable (scan_en),
+        .gated_clk   (at6_b_clk)
+    );
+
+    pimc_clock_gate u_at7_b_gate (
+        .clk         (clk),
+        .enable      (at7_b),
+        .test_enable (scan_en),
+        .gated_clk   (at7_b_clk)
+    );
+
+    pimc_clock_gate u_at7_c_gate (
+        .clk         (clk),
+        .enable      (at7_c),
+        .test_enable (scan_en),
+        .gated_clk   (at7_c_clk)
+    );
+
+    always @(posedge at6_a_clk) begin
+        first_k1 <= product1;
+    end
+
+    always @(posedge at6_b_clk) begin
+        p_q_sum <= {first_k1[33], first_k1} + {product1[33], product1};
+    end
+
+    always @(posedge at6_c_clk) begin
+        p_i_sum <= {first_k1[33], first_k1} - {product1[33], product1};
+    end
+
+    always @(posedge at7_b_clk) begin
+        p16_q <= round_sat(p_q_sum);
+    end
+
+    always @(posedge at7_c_clk) begin
+        p16_i <= round_sat(p_i_sum);
     end
 
     // Multiply p16 by conj(c).
@@ -382,18 +460,42 @@ module pimc_basis (
     wire at12_b = present12 & (operand12 == 2'd1);
     wire at12_c = present12 & (operand12 == 2'd2);
     wire at13_c = present13 & (operand13 == 2'd2);
+    wire at12_a_clk;
+    wire at12_b_clk;
+    wire at12_c_clk;
 
-    always @(posedge clk) begin
-        if (at12_a) begin
-            second_k3 <= product2;
-        end
-        if (at12_b) begin
-            second_k2 <= product2;
-        end
-        if (at12_c) begin
-            t_i_sum <= {product2[33], product2} - {second_k3[33], second_k3} + ROUND_HALF;
-            t_q_sum <= {product2[33], product2} - {second_k2[33], second_k2} + ROUND_HALF;
-        end
+    pimc_clock_gate u_at12_a_gate (
+        .clk         (clk),
+        .enable      (at12_a),
+        .test_enable (scan_en),
+        .gated_clk   (at12_a_clk)
+    );
+
+    pimc_clock_gate u_at12_b_gate (
+        .clk         (clk),
+        .enable      (at12_b),
+        .test_enable (scan_en),
+        .gated_clk   (at12_b_clk)
+    );
+
+    pimc_clock_gate u_at12_c_gate (
+        .clk         (clk),
+        .enable      (at12_c),
+        .test_enable (scan_en),
+        .gated_clk   (at12_c_clk)
+    );
+
+    always @(posedge at12_a_clk) begin
+        second_k3 <= product2;
+    end
+
+    always @(posedge at12_b_clk) begin
+        second_k2 <= product2;
+    end
+
+    always @(posedge at12_c_clk) begin
+        t_i_sum <= {product2[33], product2} - {second_k3[33], second_k3} + ROUND_HALF;
+        t_q_sum <= {product2[33], product2} - {second_k2[33], second_k2} + ROUND_HALF;
     end
 
     wire [31:0] term_value = {round_biased(t_q_sum), round_biased(t_i_sum)};
@@ -563,7 +665,17 @@ module pimc_basis (
         snap_terms <= match_terms;
     end
 
-    always @(posedge clk) begin
+    // The lookup fields have reset values, so their gate opens in reset too
+    wire lookup_clk;
+
+    pimc_clock_gate u_lookup_gate (
+        .clk         (clk),
+        .enable      (snap_req | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (lookup_clk)
+    );
+
+    always @(posedge lookup_clk) begin
         if (!rst_n) begin
             snap_hit <= 1'b0;
             snap_live <= 12'd0;
@@ -590,9 +702,26 @@ module pimc_basis (
     always @(posedge clk) begin
         if (!rst_n) begin
             win_ack <= 1'b0;
-            win_rdata <= 32'd0;
         end else begin
             win_ack <= win_req & ~win_ack;
+        end
+    end
+
+    // Clock the data while a request or an acknowledge is out.
+    // The data are zero whenever the acknowledge is low, so an idle cycle would load what they hold.
+    wire window_clk;
+
+    pimc_clock_gate u_window_gate (
+        .clk         (clk),
+        .enable      (win_req | win_ack | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (window_clk)
+    );
+
+    always @(posedge window_clk) begin
+        if (!rst_n) begin
+            win_rdata <= 32'd0;
+        end else begin
             win_rdata <= (win_req & ~win_ack & window_ok) ? {{16{window_half[15]}}, window_half} : 32'd0;
         end
     end

@@ -97,7 +97,18 @@ module pimc_select (
     wire [63:0] entry_bit = 64'd1 << entry;
     wire [63:0] eligible_next = bus_write ? ((eligible & ~entry_bit) | ({64{written_ok}} & entry_bit)) : eligible;
 
-    always @(posedge clk) begin
+    // Clock the entry flags on bus requests.
+    // The request is a shallow superset of bus_write, which waits on the scanner's read.
+    wire flag_clk;
+
+    pimc_clock_gate u_flag_gate (
+        .clk         (clk),
+        .enable      (win_req | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (flag_clk)
+    );
+
+    always @(posedge flag_clk) begin
         if (!rst_n) begin
             written <= 64'd0;
             eligible <= 64'd0;
@@ -110,7 +121,17 @@ module pimc_select (
     end
 
     // Detect restarts
-    always @(posedge clk) begin
+    wire window_changed = (cfg_window != window_seen);
+    wire window_clk;
+
+    pimc_clock_gate u_window_gate (
+        .clk         (clk),
+        .enable      (window_changed | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (window_clk)
+    );
+
+    always @(posedge window_clk) begin
         if (!rst_n) begin
             window_seen <= 16'd256;
         end else begin
@@ -118,18 +139,20 @@ module pimc_select (
         end
     end
 
-    wire restart = bus_write | sweep_restart | (cfg_window != window_seen);
+    wire restart = bus_write | sweep_restart | window_changed;
     wire clear = restart | ~cfg_select_en;
+
+    // Widen clear for the gate enables.
+    // The bus request stands in for bus_write, so that no enable waits on the scanner.
+    wire clear_request = ~cfg_select_en | sweep_restart | win_req | window_changed;
 
     // Serve bus accesses
     always @(posedge clk) begin
         if (!rst_n) begin
             bus_state <= BUS_IDLE;
             win_ack <= 1'b0;
-            win_rdata <= 32'd0;
         end else begin
             win_ack <= 1'b0;
-            win_rdata <= 32'd0;
             case (bus_state)
                 BUS_IDLE: begin
                     if (bus_read) begin
@@ -142,12 +165,32 @@ module pimc_select (
                 BUS_DATA: begin
                     bus_state <= BUS_ACK;
                     win_ack <= 1'b1;
-                    win_rdata <= {11'd0, written[entry] ? dictionary_rdata : 21'd0};
                 end
                 default: begin
                     bus_state <= BUS_IDLE;
                 end
             endcase
+        end
+    end
+
+    // Clock the read data out of idle only.
+    // It is zero in idle, since the state before idle is always ack or idle.
+    wire read_clk;
+
+    pimc_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      ((bus_state != BUS_IDLE) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always @(posedge read_clk) begin
+        if (!rst_n) begin
+            win_rdata <= 32'd0;
+        end else if (bus_state == BUS_DATA) begin
+            win_rdata <= {11'd0, written[entry] ? dictionary_rdata : 21'd0};
+        end else begin
+            win_rdata <= 32'd0;
         end
     end
 
@@ -169,16 +212,13 @@ module pimc_select (
     always @(posedge clk) begin
         if (!rst_n || clear) begin
             scan_state <= SCAN_SEARCH;
-            remaining <= eligible_next;
             wrap_seen <= 1'b0;
         end else begin
             case (scan_state)
                 SCAN_SEARCH: begin
                     if (scan_read) begin
                         scan_state <= SCAN_WAIT;
-                        remaining <= remaining & (remaining - 64'd1);
                     end else if (searching && eligible != 64'd0) begin
-                        remaining <= eligible;
                         wrap_seen <= 1'b1;
                     end
                 end
@@ -195,9 +235,42 @@ module pimc_select (
         end
     end
 
-    always @(posedge clk) begin
+    // Clock the remaining entries while searching or clearing
+    wire remaining_clk;
+
+    pimc_clock_gate u_remaining_gate (
+        .clk         (clk),
+        .enable      (searching | clear_request | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (remaining_clk)
+    );
+
+    always @(posedge remaining_clk) begin
+        if (!rst_n || clear) begin
+            remaining <= eligible_next;
+        end else if (scan_read) begin
+            remaining <= remaining & (remaining - 64'd1);
+        end else if (searching && eligible != 64'd0) begin
+            remaining <= eligible;
+        end
+    end
+
+    // Clock the probed entry in the wait and check cycles
+    wire probe_clk;
+
+    pimc_clock_gate u_probe_gate (
+        .clk         (clk),
+        .enable      (scan_state != SCAN_SEARCH),
+        .test_enable (scan_en),
+        .gated_clk   (probe_clk)
+    );
+
+    always @(posedge probe_clk) begin
         if (scan_state == SCAN_WAIT) begin
             probe_desc <= dictionary_rdata;
+        end
+        if (found) begin
+            next_desc <= probe_desc;
         end
     end
 
@@ -226,13 +299,17 @@ module pimc_select (
         end
     end
 
-    always @(posedge clk) begin
-        if (found) begin
-            next_desc <= probe_desc;
-        end
-    end
+    // Clock the candidate on scores, promotions and clears
+    wire candidate_clk;
 
-    always @(posedge clk) begin
+    pimc_clock_gate u_candidate_gate (
+        .clk         (clk),
+        .enable      (score_valid | promote_next | clear_request | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (candidate_clk)
+    );
+
+    always @(posedge candidate_clk) begin
         if (!rst_n || clear) begin
             cand_valid <= 1'b0;
             window_count <= 16'd0;
@@ -247,7 +324,7 @@ module pimc_select (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge candidate_clk) begin
         if (!rst_n) begin
             cand_desc <= 21'd0;
             cand_tag <= 8'd0;
@@ -277,9 +354,6 @@ module pimc_select (
     always @(posedge sample_clk) begin
         sample_psi <= score_psi;
         sample_err <= score_err;
-    end
-
-    always @(posedge clk) begin
         if (window_end) begin
             engine_desc <= cand_desc;
         end
@@ -421,31 +495,55 @@ module pimc_select (
     end
 
     // Accumulate by chain and part
-    reg [383:0] accumulator;
-    integer     part;
+    wire [383:0] accumulator;
 
     wire [2:0]  accumulate_index = target_pipe[8:6];
     wire [47:0] accumulate_old = accumulator[48*accumulate_index +: 48];
     wire [47:0] product_wide = {{16{product[31]}}, product};
     wire [47:0] accumulate_new = negate_pipe[2] ? accumulate_old - product_wide : accumulate_old + product_wide;
     wire        engine_clear = engine_busy & (step == COMPARE_STEP);
+    wire        engine_reset = ~rst_n | clear_request | engine_clear;
 
-    always @(posedge clk) begin
-        if (!rst_n || clear || engine_clear) begin
-            accumulator <= 384'd0;
-        end else if (product_valid_pipe[2]) begin
-            for (part = 0; part < 8; part = part + 1) begin
-                if (accumulate_index == part[2:0]) begin
-                    accumulator[48*part +: 48] <= accumulate_new;
+    // One clock gate a part
+    genvar part;
+
+    generate
+        for (part = 0; part < 8; part = part + 1) begin : g_part
+            wire       part_clk;
+            wire       part_load = product_valid_pipe[2] & (accumulate_index == part);
+            reg [47:0] part_sum;
+
+            pimc_clock_gate u_part_gate (
+                .clk         (clk),
+                .enable      (part_load | engine_reset),
+                .test_enable (scan_en),
+                .gated_clk   (part_clk)
+            );
+
+            always @(posedge part_clk) begin
+                if (!rst_n || clear || engine_clear) begin
+                    part_sum <= 48'd0;
+                end else if (part_load) begin
+                    part_sum <= accumulate_new;
                 end
             end
+
+            assign accumulator[48*part +: 48] = part_sum;
         end
-    end
+    endgenerate
 
     // Accumulate the energy of psi
     reg [46:0] energy;
+    wire       energy_clk;
 
-    always @(posedge clk) begin
+    pimc_clock_gate u_energy_gate (
+        .clk         (clk),
+        .enable      (energy_valid_pipe[2] | engine_reset),
+        .test_enable (scan_en),
+        .gated_clk   (energy_clk)
+    );
+
+    always @(posedge energy_clk) begin
         if (!rst_n || clear || engine_clear) begin
             energy <= 47'd0;
         end else if (energy_valid_pipe[2]) begin
@@ -476,11 +574,20 @@ module pimc_select (
         end
     end
 
-    always @(posedge clk) begin
-        if (engine_busy && step == EDGE_STEP) begin
+    wire edge_clk;
+
+    pimc_clock_gate u_edge_gate (
+        .clk         (clk),
+        .enable      (engine_busy & ((step == EDGE_STEP) | (step == SHIFT_STEP))),
+        .test_enable (scan_en),
+        .gated_clk   (edge_clk)
+    );
+
+    always @(posedge edge_clk) begin
+        if (step == EDGE_STEP) begin
             top_changes <= sign_changes[46:15];
         end
-        if (engine_busy && step == SHIFT_STEP) begin
+        if (step == SHIFT_STEP) begin
             score_shift <= shift_next;
         end
     end
@@ -500,15 +607,30 @@ module pimc_select (
         end
     end
 
-    always @(posedge clk) begin
-        if (load_square) begin
-            square_value <= square_shifted;
-        end
+    wire square_clk;
+
+    pimc_clock_gate u_square_gate (
+        .clk         (clk),
+        .enable      (load_square),
+        .test_enable (scan_en),
+        .gated_clk   (square_clk)
+    );
+
+    always @(posedge square_clk) begin
+        square_value <= square_shifted;
     end
 
     reg [33:0] score_sum;
+    wire       sum_clk;
 
-    always @(posedge clk) begin
+    pimc_clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (square_valid_pipe[2] | engine_reset),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clk)
+    );
+
+    always @(posedge sum_clk) begin
         if (!rst_n || clear || engine_clear) begin
             score_sum <= 34'd0;
         end else if (square_valid_pipe[2]) begin
@@ -531,12 +653,20 @@ module pimc_select (
     end
 
     wire [78:0] energy_extended = {32'd0, energy};
+    wire        normal_clk;
 
-    always @(posedge clk) begin
-        if (engine_busy && step == ENERGY_EDGE_STEP) begin
+    pimc_clock_gate u_normal_gate (
+        .clk         (clk),
+        .enable      (engine_busy & ((step == ENERGY_EDGE_STEP) | (step == ENERGY_SHIFT_STEP))),
+        .test_enable (scan_en),
+        .gated_clk   (normal_clk)
+    );
+
+    always @(posedge normal_clk) begin
+        if (step == ENERGY_EDGE_STEP) begin
             energy_shift <= energy_shift_next;
         end
-        if (engine_busy && step == ENERGY_SHIFT_STEP) begin
+        if (step == ENERGY_SHIFT_STEP) begin
             energy_mantissa <= energy_extended[{1'b0, energy_shift} +: 15];
         end
     end
@@ -559,13 +689,21 @@ module pimc_select (
     reg        order_new_heavier;
     reg [6:0]  order_distance;
     reg [47:0] overflow_mask;
+    wire       order_clk;
 
-    always @(posedge clk) begin
-        if (engine_busy && step == ORDER_STEP) begin
+    pimc_clock_gate u_order_gate (
+        .clk         (clk),
+        .enable      (engine_busy & ((step == ORDER_STEP) | (step == MASK_STEP))),
+        .test_enable (scan_en),
+        .gated_clk   (order_clk)
+    );
+
+    always @(posedge order_clk) begin
+        if (step == ORDER_STEP) begin
             order_new_heavier <= new_heavier;
             order_distance <= weight_distance;
         end
-        if (engine_busy && step == MASK_STEP) begin
+        if (step == MASK_STEP) begin
             overflow_mask <= ~({48{1'b1}} >> order_distance);
         end
     end
@@ -610,12 +748,19 @@ module pimc_select (
     wire [32:0] gather_old = gather_heavy ? heavy[32:0] : light[32:0];
     wire [47:0] gather_base = cross_first_pipe[2] ? 48'd0 : {gather_old, 15'd0};
     wire [47:0] gather_sum = gather_base + {16'd0, product};
+    wire        gather_clk;
 
-    always @(posedge clk) begin
-        if (cross_valid_pipe[2] && gather_heavy) begin
+    pimc_clock_gate u_gather_gate (
+        .clk         (clk),
+        .enable      (cross_valid_pipe[2]),
+        .test_enable (scan_en),
+        .gated_clk   (gather_clk)
+    );
+
+    always @(posedge gather_clk) begin
+        if (gather_heavy) begin
             heavy <= gather_sum;
-        end
-        if (cross_valid_pipe[2] && !gather_heavy) begin
+        end else begin
             light <= gather_sum;
         end
     end
@@ -628,13 +773,21 @@ module pimc_select (
 
     wire [47:0] coarse_shifted = heavy << {order_distance[5:3], 3'd0};
     wire [47:0] fine_shifted = align_low << order_distance[2:0];
+    wire        align_clk;
 
-    always @(posedge clk) begin
-        if (engine_busy && step == ALIGN_STEP) begin
+    pimc_clock_gate u_align_gate (
+        .clk         (clk),
+        .enable      (engine_busy & ((step == ALIGN_STEP) | (step == FINE_ALIGN_STEP))),
+        .test_enable (scan_en),
+        .gated_clk   (align_clk)
+    );
+
+    always @(posedge align_clk) begin
+        if (step == ALIGN_STEP) begin
             align_overflow <= |(heavy & overflow_mask);
             align_low <= coarse_shifted;
         end
-        if (engine_busy && step == FINE_ALIGN_STEP) begin
+        if (step == FINE_ALIGN_STEP) begin
             align_low <= fine_shifted;
         end
     end
@@ -659,7 +812,17 @@ module pimc_select (
         end
     end
 
-    always @(posedge clk) begin
+    // Clock the running best in the compare cycle
+    wire running_clk;
+
+    pimc_clock_gate u_running_gate (
+        .clk         (clk),
+        .enable      (compare),
+        .test_enable (scan_en),
+        .gated_clk   (running_clk)
+    );
+
+    always @(posedge running_clk) begin
         if (take_new) begin
             running_desc <= engine_desc;
             running_shift <= score_shift;
@@ -689,8 +852,25 @@ module pimc_select (
     reg [25:0] best_sum;
     reg [5:0]  best_energy_shift;
     reg [14:0] best_energy_mantissa;
+    wire       best_clk;
 
     always @(posedge clk) begin
+        if (!rst_n) begin
+            ev_sweep_done <= 1'b0;
+        end else begin
+            ev_sweep_done <= publish & running_valid;
+        end
+    end
+
+    // Clock the best while a publish is pending
+    pimc_clock_gate u_best_gate (
+        .clk         (clk),
+        .enable      ((publish_request & running_valid) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (best_clk)
+    );
+
+    always @(posedge best_clk) begin
         if (!rst_n) begin
             best_valid <= 1'b0;
             best_desc <= 21'd0;
@@ -698,9 +878,7 @@ module pimc_select (
             best_sum <= 26'd0;
             best_energy_shift <= 6'd0;
             best_energy_mantissa <= 15'd0;
-            ev_sweep_done <= 1'b0;
         end else begin
-            ev_sweep_done <= publish & running_valid;
             if (publish && running_valid) begin
                 best_valid <= 1'b1;
                 best_desc <= running_desc;

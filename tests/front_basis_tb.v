@@ -424,6 +424,9 @@ module front_basis_tb;
         #10;
         @(negedge clk);
         rst_n = 1'b1;
+        check(!win_ack && win_rdata == 32'd0, "term table answer zero after the first reset");
+        check(!snap_hit && snap_live == 12'd0 && snap_cand_slot == 4'd0 && !snap_cand_valid && snap_cand_tag == 8'd0,
+              "lookup fields zero after the first reset");
         repeat (20) @(negedge clk);
 
         $display("front_basis_tb: hand-computed term");
@@ -487,6 +490,25 @@ module front_basis_tb;
             win_req = 1'b0;
         end
         check(window_errors == 0, "term table reads the newest vector");
+
+        $display("front_basis_tb: reset with no lookup");
+        // Request after the bench's own lookups at this edge, so that the hit is held
+        repeat (60) @(negedge clk);
+        #0.5;
+        snap_req = 1'b1;
+        snap_num = accepted - 1;
+        @(negedge clk);
+        check(snap_hit && snap_live == expected_live[accepted - 1] && snap_cand_tag == expected_cand_tag[accepted - 1],
+              "lookup held before the reset");
+        check(snap_live != 12'd0 && snap_cand_tag != 8'd0, "lookup fields other than their reset values");
+        rst_n = 1'b0;
+        while (core_rst_n) @(negedge clk);
+        @(negedge clk);
+        check(!snap_hit && snap_live == 12'd0 && snap_cand_slot == 4'd0 && !snap_cand_valid && snap_cand_tag == 8'd0,
+              "lookup fields cleared by one reset edge");
+        check(!win_ack && win_rdata == 32'd0, "term table answer cleared by one reset edge");
+        repeat (4) @(negedge clk);
+        rst_n = 1'b1;
 
         repeat (10) @(negedge clk);
         $display("front_basis_tb: %0d vectors compared, %0d misses checked", hits_checked, misses_checked);

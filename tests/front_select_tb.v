@@ -649,6 +649,7 @@ module front_select_tb;
         repeat (4) @(negedge clk);
         rst_n = 1'b1;
         clear_acc;
+        check(!win_ack && win_rdata == 32'd0, "read answer zero after the first reset");
         repeat (4) @(negedge clk);
 
         $display("front_select_tb: dictionary writes and reads");
@@ -858,6 +859,51 @@ module front_select_tb;
         check(best_valid && !cand_valid, "stopped, best kept");
         check(compared == windows, "every window compared");
         $display("     %0d window scores compared", compared);
+
+        $display("front_select_tb: reset with the gated banks idle");
+        slot_used = 12'd0;
+        cfg_window = 16'd2;
+        cfg_select_en = 1'b1;
+        @(negedge clk);
+        @(negedge clk);
+        clear_acc;
+        running_valid = 1'b0;
+        sweep_windows = 0;
+        list_sweep;
+        driving = 1'b1;
+
+        // Stop after the squares of the first window, before its compare
+        while (!(u_select.engine_busy && u_select.engine_last && u_select.step == 6'd34)) @(negedge clk);
+        driving = 1'b0;
+        check(best_valid && cand_valid && cand_tag != 8'd0 && u_select.written != 64'd0 && u_select.eligible != 64'd0,
+              "best, candidate and entry flags set before the reset");
+        check(u_select.window_seen == 16'd2 && u_select.energy != 47'd0 && u_select.score_sum != 34'd0,
+              "window, energy and score sum set before the reset");
+        for (k = 0; k < 8; k = k + 1) begin
+            check(u_select.accumulator[48*k +: 48] != 48'd0, "accumulator part set before the reset");
+        end
+
+        // Hold every load condition low, so that only the reset opens the gates
+        rst_n = 1'b0;
+        @(negedge clk);
+        check(!best_valid && best_desc == 21'd0 && best_score == 32'd0 && best_energy == 32'd0,
+              "best cleared by one reset edge");
+        check(!cand_valid && cand_desc == 21'd0 && cand_tag == 8'd0 && u_select.window_count == 16'd0,
+              "candidate cleared by one reset edge");
+        check(u_select.written == 64'd0 && u_select.eligible == 64'd0, "entry flags cleared by one reset edge");
+        check(u_select.window_seen == 16'd256, "window register at 256 after one reset edge");
+        check(u_select.energy == 47'd0 && u_select.score_sum == 34'd0, "energy and score sum cleared by one reset edge");
+        for (k = 0; k < 8; k = k + 1) begin
+            check(u_select.accumulator[48*k +: 48] == 48'd0, "accumulator part cleared by one reset edge");
+        end
+        check(!win_ack && win_rdata == 32'd0, "read answer cleared by one reset edge");
+        @(negedge clk);
+        check(u_select.remaining == 64'd0, "remaining entries cleared by two reset edges");
+        rst_n = 1'b1;
+        written = 64'd0;
+        repeat (10) @(negedge clk);
+        check(!cand_valid && !best_valid, "no candidate and no best after the reset");
+        bus_access(1'b0, 6'd0, 21'd0);
 
         repeat (10) @(negedge clk);
         $display("%0d passed, %0d failed", passed, failed);
