@@ -130,6 +130,7 @@ module pimc_datapath #(
     pimc_dp_slots u_slots (
         .clk            (clk),
         .rst_n          (rst_n),
+        .scan_en        (scan_en),
         .cmd_valid      (cmd_valid),
         .cmd_op         (cmd_op),
         .cmd_slot       (cmd_slot),
@@ -220,6 +221,7 @@ module pimc_datapath #(
     ) u_network (
         .clk              (clk),
         .rst_n            (rst_n),
+        .scan_en          (scan_en),
         .accept_now       (accept_now),
         .bank             (bank),
         .mask             (mask),
@@ -283,6 +285,7 @@ module pimc_datapath #(
             ) u_lane (
                 .clk       (clk),
                 .rst_n     (rst_n),
+                .scan_en   (scan_en),
                 .in_valid  (lane_valid[lane]),
                 .in_acc    (lane_acc[3*lane+:3]),
                 .in_first  (lane_first[lane]),
@@ -303,6 +306,7 @@ module pimc_datapath #(
             pimc_dp_store u_store (
                 .clk           (clk),
                 .rst_n         (rst_n),
+                .scan_en       (scan_en),
                 .in_valid      (store_in_valid[lane]),
                 .in_kind       (store_in_kind[3*lane+:3]),
                 .in_index_a    (store_in_index_a[4*lane+:4]),
@@ -348,6 +352,7 @@ module pimc_datapath #(
     ) u_covq (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .store_valid   (store_valid),
         .store_kind    (store_kind),
         .store_index_a (store_index_a),

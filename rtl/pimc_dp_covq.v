@@ -5,6 +5,7 @@ module pimc_dp_covq #(
 ) (
     input  wire               clk,
     input  wire               rst_n,
+    input  wire               scan_en,
     input  wire [LANES-1:0]   store_valid,
     input  wire [LANES*3-1:0] store_kind,
     input  wire [LANES*4-1:0] store_index_a,
@@ -39,7 +40,7 @@ module pimc_dp_covq #(
     localparam integer DEPTH = 4;
 
     // Queue entries: {write, Q, I, j, i}
-    reg [48:0] queue [0:3][0:DEPTH-1];
+    wire [48:0] queue_head [0:3];
     reg [2:0]  fill [0:3];
     reg [3:0]  reserved [0:3];
     reg [3:0]  mirror;
@@ -114,11 +115,18 @@ module pimc_dp_covq #(
         end
     end
 
-    always @(posedge clk) begin
-        if (seed_start) begin
-            seed_row <= seed_slot;
-            seed_value <= seed_delta;
-        end
+    wire seed_clk;
+
+    pimc_clock_gate u_seed_gate (
+        .clk         (clk),
+        .enable      (seed_start),
+        .test_enable (scan_en),
+        .gated_clk   (seed_clk)
+    );
+
+    always @(posedge seed_clk) begin
+        seed_row <= seed_slot;
+        seed_value <= seed_delta;
     end
 
     // Write ports: reseed, else the head of the queue, registered before the
@@ -139,7 +147,7 @@ module pimc_dp_covq #(
         write_data = 256'd0;
         pop = 4'd0;
         for (index = 0; index < 4; index = index + 1) begin
-            head = queue[index][0];
+            head = queue_head[index];
             seed_word = 6'd0;
             entry_word = {head[3:0], 1'b0} + {1'b0, head[3:0]} + {4'd0, head[7:6]};
             mirror_word = {head[7:4], 1'b0} + {1'b0, head[7:4]} + {4'd0, head[3:2]};
@@ -180,13 +188,6 @@ module pimc_dp_covq #(
     end
 
     always @(posedge clk) begin
-        mem_waddr <= write_addr;
-        mem_wdata <= write_data;
-    end
-
-    integer slot;
-
-    always @(posedge clk) begin
         if (!rst_n) begin
             for (index = 0; index < 4; index = index + 1) begin
                 fill[index] <= 3'd0;
@@ -206,23 +207,54 @@ module pimc_dp_covq #(
         end
     end
 
-    always @(posedge clk) begin
-        for (index = 0; index < 4; index = index + 1) begin
-            for (slot = 0; slot < DEPTH; slot = slot + 1) begin
-                if (pop[index]) begin
-                    if (slot == DEPTH - 1) begin
-                        queue[index][slot] <= push_entry[index];
-                    end else if (push[index] && slot + 1 == {29'd0, fill[index]}) begin
-                        queue[index][slot] <= push_entry[index];
-                    end else begin
-                        queue[index][slot] <= queue[index][slot + 1];
+    // Queue and write registers of each macro
+    generate
+        for (m = 0; m < 4; m = m + 1) begin : g_macro
+            reg [48:0] queue [0:DEPTH-1];
+            wire       queue_clk;
+            wire       write_clk;
+            integer    entry;
+
+            pimc_clock_gate u_queue_gate (
+                .clk         (clk),
+                .enable      (push[m] || fill[m] != 3'd0),
+                .test_enable (scan_en),
+                .gated_clk   (queue_clk)
+            );
+
+            always @(posedge queue_clk) begin
+                for (entry = 0; entry < DEPTH; entry = entry + 1) begin
+                    if (pop[m]) begin
+                        if (entry == DEPTH - 1) begin
+                            queue[entry] <= push_entry[m];
+                        end else if (push[m] && entry + 1 == {29'd0, fill[m]}) begin
+                            queue[entry] <= push_entry[m];
+                        end else begin
+                            queue[entry] <= queue[entry + 1];
+                        end
+                    end else if (push[m] && entry == {29'd0, fill[m]}) begin
+                        queue[entry] <= push_entry[m];
                     end
-                end else if (push[index] && slot == {29'd0, fill[index]}) begin
-                    queue[index][slot] <= push_entry[index];
                 end
             end
+
+            assign queue_head[m] = queue[0];
+
+            // The write registers are zero between writes, so their gate also
+            // opens in the cycle after a write, to clear them, and in reset.
+            pimc_clock_gate u_write_gate (
+                .clk         (clk),
+                .enable      (!rst_n || write_we[m] || mem_we[m]),
+                .test_enable (scan_en),
+                .gated_clk   (write_clk)
+            );
+
+            always @(posedge write_clk) begin
+                mem_waddr[6*m+:6] <= write_addr[6*m+:6];
+                mem_wdata[64*m+:64] <= write_data[64*m+:64];
+            end
         end
-    end
+    endgenerate
 
     // Bus reads of the covariance window
     localparam [1:0] BUS_IDLE = 2'd0;
@@ -278,10 +310,8 @@ module pimc_dp_covq #(
             bus_state <= BUS_IDLE;
             bus_served <= 1'b0;
             win_ack <= 1'b0;
-            win_rdata <= 32'd0;
         end else begin
             win_ack <= 1'b0;
-            win_rdata <= 32'd0;
             if (!win_req) begin
                 bus_served <= 1'b0;
             end
@@ -307,19 +337,38 @@ module pimc_dp_covq #(
                 default: begin
                     bus_state <= BUS_IDLE;
                     win_ack <= 1'b1;
-                    if (bus_keep) begin
-                        if (bus_quadrature) begin
-                            win_rdata <= {{12{bus_entry[39]}}, bus_entry[39:20]};
-                        end else begin
-                            win_rdata <= {{12{bus_entry[19]}}, bus_entry[19:0]};
-                        end
-                    end
                 end
             endcase
         end
     end
 
-    always @(posedge clk) begin
+    // Bus registers, clocked during an access
+    // The read data is zero outside the answer, so the gate also opens in the
+    // cycle after the answer, to clear it, and in reset.
+    wire bus_clk;
+
+    pimc_clock_gate u_bus_gate (
+        .clk         (clk),
+        .enable      (!rst_n || bus_go || bus_state != BUS_IDLE || win_ack),
+        .test_enable (scan_en),
+        .gated_clk   (bus_clk)
+    );
+
+    always @(posedge bus_clk) begin
+        if (!rst_n) begin
+            win_rdata <= 32'd0;
+        end else if (bus_state == BUS_DONE && bus_keep) begin
+            if (bus_quadrature) begin
+                win_rdata <= {{12{bus_entry[39]}}, bus_entry[39:20]};
+            end else begin
+                win_rdata <= {{12{bus_entry[19]}}, bus_entry[19:0]};
+            end
+        end else begin
+            win_rdata <= 32'd0;
+        end
+    end
+
+    always @(posedge bus_clk) begin
         if (bus_go) begin
             bus_row <= decoded_row;
             bus_column <= decoded_column;

@@ -3,6 +3,7 @@
 module pimc_dp_slots (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire         cmd_valid,
     input  wire [1:0]   cmd_op,
     input  wire [3:0]   cmd_slot,
@@ -115,7 +116,16 @@ module pimc_dp_slots (
     end
 
     // Descriptors, cleared by the core reset
-    always @(posedge clk) begin
+    wire desc_clk;
+
+    pimc_clock_gate u_desc_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (act && accept_ok && pending_op == 2'd1)),
+        .test_enable (scan_en),
+        .gated_clk   (desc_clk)
+    );
+
+    always @(posedge desc_clk) begin
         for (slot = 0; slot < 12; slot = slot + 1) begin
             if (!rst_n) begin
                 desc[slot] <= 21'd0;

@@ -333,11 +333,9 @@ module pimc_dp_wmem #(
             bus_state <= BUS_IDLE;
             bus_served <= 1'b0;
             win_ack <= 1'b0;
-            win_rdata <= 32'd0;
             bus_wrote <= 1'b0;
         end else begin
             win_ack <= 1'b0;
-            win_rdata <= 32'd0;
             bus_wrote <= 1'b0;
             if (!win_req) begin
                 bus_served <= 1'b0;
@@ -364,11 +362,6 @@ module pimc_dp_wmem #(
                     end else begin
                         bus_state <= BUS_IDLE;
                         win_ack <= 1'b1;
-                        if (bus_quadrature) begin
-                            win_rdata <= {{12{bus_field[39]}}, bus_field[39:20]};
-                        end else begin
-                            win_rdata <= {{12{bus_field[19]}}, bus_field[19:0]};
-                        end
                     end
                 end
                 default: begin
@@ -382,7 +375,33 @@ module pimc_dp_wmem #(
         end
     end
 
-    always @(posedge clk) begin
+    // Bus registers, clocked during an access
+    // The read data is zero outside the answer, so the gate also opens in the
+    // cycle after the answer, to clear it, and in reset.
+    wire bus_clk;
+
+    pimc_clock_gate u_bus_gate (
+        .clk         (clk),
+        .enable      (!rst_n || bus_go || bus_state != BUS_IDLE || win_ack),
+        .test_enable (scan_en),
+        .gated_clk   (bus_clk)
+    );
+
+    always @(posedge bus_clk) begin
+        if (!rst_n) begin
+            win_rdata <= 32'd0;
+        end else if (bus_state == BUS_CAPTURE && !bus_write) begin
+            if (bus_quadrature) begin
+                win_rdata <= {{12{bus_field[39]}}, bus_field[39:20]};
+            end else begin
+                win_rdata <= {{12{bus_field[19]}}, bus_field[19:0]};
+            end
+        end else begin
+            win_rdata <= 32'd0;
+        end
+    end
+
+    always @(posedge bus_clk) begin
         if (bus_go) begin
             bus_word <= win_addr[7:3];
             bus_chain <= win_addr[2:1];

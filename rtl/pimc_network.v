@@ -6,6 +6,7 @@ module pimc_network #(
 ) (
     input  wire                       clk,
     input  wire                       rst_n,
+    input  wire                       scan_en,
     input  wire                       accept_now,
     input  wire                       bank,
     input  wire [11:0]                mask,
@@ -101,11 +102,17 @@ module pimc_network #(
     localparam integer WORDS = LANES == 2 ? 1 : 2;
 
     reg [255:0] word_reg [0:WORDS-1];
+    wire        word_clk;
 
-    always @(posedge clk) begin
-        if (load_word) begin
-            word_reg[load_select & (WORDS == 2)] <= sram_rdata;
-        end
+    pimc_clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (load_word),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+    );
+
+    always @(posedge word_clk) begin
+        word_reg[load_select & (WORDS == 2)] <= sram_rdata;
     end
 
     // Covariance read data, registered before use
@@ -224,11 +231,18 @@ module pimc_network #(
                 end
             end
 
-            always @(posedge clk) begin
-                if (active && count == SUM_COUNT) begin
-                    for (part = 0; part < 8; part = part + 1) begin
-                        sum[44*part+:44] <= total[part];
-                    end
+            wire sum_clk;
+
+            pimc_clock_gate u_sum_gate (
+                .clk         (clk),
+                .enable      (active && count == SUM_COUNT),
+                .test_enable (scan_en),
+                .gated_clk   (sum_clk)
+            );
+
+            always @(posedge sum_clk) begin
+                for (part = 0; part < 8; part = part + 1) begin
+                    sum[44*part+:44] <= total[part];
                 end
             end
         end

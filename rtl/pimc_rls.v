@@ -389,18 +389,6 @@ module pimc_rls #(
     always @(posedge clk) begin
         for (lane = 0; lane < LANES; lane = lane + 1) begin
             alpha_part[lane] <= result_i[lane];
-            if (res_valid[lane] && result_kind[lane] == KIND_U) begin
-                sum_magnitude[lane] <= magnitude44(result_i[lane]) | magnitude44(result_q[lane]);
-            end else begin
-                sum_magnitude[lane] <= 44'd0;
-            end
-            if (store_valid[lane]) begin
-                store_magnitude[lane] <= magnitude20(out_i[lane]) | magnitude20(out_q[lane]);
-                magnitude_kind[lane] <= out_kind[lane];
-            end else begin
-                store_magnitude[lane] <= 20'd0;
-                magnitude_kind[lane] <= 3'd0;
-            end
             magnitude_chain[lane] <= out_b[lane][1:0];
             if (out_kind[lane] == KIND_P) begin
                 magnitude_keep[lane] <= used_wide[out_a[lane]] && used_wide[out_b[lane]];
@@ -1062,15 +1050,6 @@ module pimc_rls #(
     wire [5:0] win_weight_value = $signed(win_value) > $signed(6'd19) ? 6'd19 : win_value;
     wire       win_go = win_req && win_addr[4] && !win_served;
 
-    // Take a bus write of an exponent one cycle after its request
-    always @(posedge clk) begin
-        if (win_go) begin
-            exp_write_index <= win_index;
-            exp_write_value <= win_value;
-            exp_write_weight <= win_weight_value;
-        end
-    end
-
     always @(*) begin
         case (win_index)
             4'd0, 4'd1, 4'd2, 4'd3, 4'd4, 4'd5, 4'd6, 4'd7: win_read = exp_w[win_index[2:0]];
@@ -1101,17 +1080,8 @@ module pimc_rls #(
             rescale_run <= 1'b0;
             pass_start <= 1'b0;
             win_ack <= 1'b0;
-            win_rdata <= 32'd0;
             win_served <= 1'b0;
             exp_write <= 1'b0;
-            exp_p <= 6'd0;
-            exp_k <= 6'd0;
-            exp_u <= 6'd0;
-            length_p <= 5'd0;
-            for (chain = 0; chain < 8; chain = chain + 1) begin
-                exp_w[chain] <= 6'h20;
-                length_w[chain] <= 5'd0;
-            end
         end else begin
             ev_update_done <= 1'b0;
             ev_saturated <= saturated_now;
@@ -1120,7 +1090,6 @@ module pimc_rls #(
             zero_start <= 1'b0;
             pass_start <= 1'b0;
             win_ack <= 1'b0;
-            win_rdata <= 32'd0;
 
             // Bank swap at a boundary sample
             if (boundary_now && phase == DONE) begin
@@ -1133,10 +1102,6 @@ module pimc_rls #(
             // Reseed of a loaded slot
             if (load_go) begin
                 seed_waiting <= 1'b1;
-                if (load_first) begin
-                    exp_p <= clamp_exp(wide(cfg_delta_exp) + 9'd2, 9'h1E0, 9'd31);
-                    length_p <= 5'd0;
-                end
             end
             if (seed_waiting) begin
                 seed_waiting <= 1'b0;
@@ -1148,15 +1113,10 @@ module pimc_rls #(
             if (rescale_done) begin
                 rescale_run <= 1'b0;
                 seed_late <= 1'b1;
-                exp_p <= rescale_exp;
-                length_p <= length20(or_p);
             end
             if (seed_waiting && !rescale_begin || seed_late) begin
                 seed_late <= 1'b0;
                 seed_start <= 1'b1;
-                if (length20(seed_mant) > length_p) begin
-                    length_p <= length20(seed_mant);
-                end
             end
 
             if (error_load) begin
@@ -1240,31 +1200,13 @@ module pimc_rls #(
                 PW_WAIT: begin
                     if (drained) begin
                         phase <= DONE;
-                        exp_p <= exp_p_next;
-                        length_p <= length20(or_p);
-                        for (chain = 0; chain < 4; chain = chain + 1) begin
-                            length_w[{!bank, chain[1:0]}] <= length20(or_w[chain]);
-                        end
                     end
                 end
                 default: begin
                 end
             endcase
 
-            // Exponents set by the sequence
-            if (phase == U_SCALE && step == 3'd1) begin
-                exp_u <= clamp_exp(wide(exp_p) + {3'd0, length44(or_sum)} - 9'd33, 9'h1E0, 9'd31);
-            end
-            if (phase == PREPARE && step == 3'd4) begin
-                for (chain = 0; chain < 4; chain = chain + 1) begin
-                    exp_w[{!bank, chain[1:0]}] <= exp_w_next[chain];
-                end
-            end
-            if (phase == RECIP && recip_done) begin
-                exp_k <= clamp_exp({{2{recip_exp[6]}}, recip_exp} + wide(exp_u) + {4'd0, length20(or_u)} - 9'd19, 9'h1E0, 9'd31);
-            end
-
-            // Bus writes of exponents, after the sequence's own
+            // Bus accesses of exponents
             if (!win_req) begin
                 win_served <= 1'b0;
             end
@@ -1272,46 +1214,12 @@ module pimc_rls #(
             if (win_go) begin
                 win_served <= 1'b1;
                 win_ack <= 1'b1;
-                win_rdata <= {{26{win_read[5]}}, win_read};
-            end
-            if (exp_write) begin
-                if (exp_write_index < 4'd8) begin
-                    exp_w[exp_write_index[2:0]] <= exp_write_weight;
-                end else if (exp_write_index == 4'd8) begin
-                    exp_p <= exp_write_value;
-                end else if (exp_write_index == 4'd9) begin
-                    exp_k <= exp_write_value;
-                end else if (exp_write_index == 4'd10) begin
-                    exp_u <= exp_write_value;
-                end
-            end
-            if (bus_wrote && bus_wrote_length > length_w[{bus_wrote_bank, bus_wrote_chain}]) begin
-                length_w[{bus_wrote_bank, bus_wrote_chain}] <= bus_wrote_length;
             end
         end
     end
 
     // Counters of the sequence
     always @(posedge clk) begin
-        if (load_go) begin
-            command_delta <= cfg_delta_exp;
-            rescale_exp <= clamp_exp(wide(cfg_delta_exp) + 9'd2, 9'h1E0, 9'd31);
-        end
-        if (seed_waiting) begin
-            seed_slot <= load_slot;
-            zero_slot <= load_slot;
-        end
-        if (seed_waiting || seed_late) begin
-            seed_delta <= seed_mant;
-        end
-        if (alpha_seen) begin
-            alpha_sum_held <= alpha_sum;
-        end
-        if (recip_done) begin
-            r_value <= recip_mant;
-            r_exp <= recip_exp;
-        end
-
         if (phase == SEED_WAIT || phase == U_WAIT || phase == U_NORM_WAIT || phase == ALPHA_WAIT || phase == RECIP) begin
             launch_group <= 4'd0;
             launch_column <= 4'd0;
@@ -1324,16 +1232,6 @@ module pimc_rls #(
             end
         end else if (launch_ok && (phase == ALPHA || phase == K_PASS)) begin
             launch_group <= launch_group + 4'd1;
-        end
-
-        if (phase == SEED_WAIT) begin
-            or_sum <= 44'd0;
-            or_u <= 20'd0;
-            or_k <= 20'd0;
-        end else begin
-            or_sum <= or_sum_next;
-            or_u <= or_u_next;
-            or_k <= or_k_next;
         end
 
         if (phase == SEED_WAIT || phase == U_SCALE || phase == RECIP) begin
@@ -1374,6 +1272,39 @@ module pimc_rls #(
             step <= step + 3'd1;
         end else begin
             step <= 3'd0;
+        end
+        pass_seen <= phase == PW_PASS && (pass_seen || pass_busy);
+    end
+
+    // Settings of the passes, loaded in a few cycles of an update
+    wire setting_clk;
+
+    pimc_clock_gate u_setting_gate (
+        .clk         (clk),
+        .enable      (phase == U_SCALE || phase == K_PASS || phase == PREPARE || load_go || seed_waiting || seed_late
+                      || alpha_seen || recip_done),
+        .test_enable (scan_en),
+        .gated_clk   (setting_clk)
+    );
+
+    always @(posedge setting_clk) begin
+        if (load_go) begin
+            command_delta <= cfg_delta_exp;
+            rescale_exp <= clamp_exp(wide(cfg_delta_exp) + 9'd2, 9'h1E0, 9'd31);
+        end
+        if (seed_waiting) begin
+            seed_slot <= load_slot;
+            zero_slot <= load_slot;
+        end
+        if (seed_waiting || seed_late) begin
+            seed_delta <= seed_mant;
+        end
+        if (alpha_seen) begin
+            alpha_sum_held <= alpha_sum;
+        end
+        if (recip_done) begin
+            r_value <= recip_mant;
+            r_exp <= recip_exp;
         end
 
         // Step 1, after the maxima have settled: bit lengths and the exponent of P
@@ -1423,17 +1354,78 @@ module pimc_rls #(
         if (phase == K_PASS && launch_group == 4'd0) begin
             shift_k <= {r_exp[6], r_exp} + {{2{exp_u[5]}}, exp_u} - {{2{exp_k[5]}}, exp_k} + 8'd1;
         end
-
-        pass_seen <= phase == PW_PASS && (pass_seen || pass_busy);
     end
 
     // Covariance and weight pass bookkeeping
     always @(posedge clk) begin
-        if (rescale_begin) begin
+        if (rescale_begin || phase == PREPARE) begin
             pair_index <= 7'd0;
+        end else if (pair_go) begin
+            pair_index <= pair_index + 7'd1;
+        end
+
+        if (!rst_n || word_launched) begin
+            weight_launched <= 3'd0;
+        end else if (phase == PW_PASS && go_kind == KIND_W) begin
+            weight_launched <= weight_launched + taken[2:0];
+        end
+    end
+
+    // Magnitudes and maxima
+    // A magnitude is zero unless a result or store came in the cycle before,
+    // which the two flags mark. The gate also opens in reset, so that no
+    // stale magnitude survives it.
+    reg  sum_arrived;
+    reg  store_arrived;
+    wire maximum_clk;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            sum_arrived <= 1'b0;
+            store_arrived <= 1'b0;
+        end else begin
+            sum_arrived <= u_arrivals != 4'd0;
+            store_arrived <= store_valid != {LANES{1'b0}};
+        end
+    end
+
+    pimc_clock_gate u_maximum_gate (
+        .clk         (clk),
+        .enable      (!rst_n || u_arrivals != 4'd0 || sum_arrived || store_valid != {LANES{1'b0}} || store_arrived
+                      || phase == SEED_WAIT || phase == PREPARE || seed_waiting),
+        .test_enable (scan_en),
+        .gated_clk   (maximum_clk)
+    );
+
+    always @(posedge maximum_clk) begin
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            if (res_valid[lane] && result_kind[lane] == KIND_U) begin
+                sum_magnitude[lane] <= magnitude44(result_i[lane]) | magnitude44(result_q[lane]);
+            end else begin
+                sum_magnitude[lane] <= 44'd0;
+            end
+            if (store_valid[lane]) begin
+                store_magnitude[lane] <= magnitude20(out_i[lane]) | magnitude20(out_q[lane]);
+                magnitude_kind[lane] <= out_kind[lane];
+            end else begin
+                store_magnitude[lane] <= 20'd0;
+                magnitude_kind[lane] <= 3'd0;
+            end
+        end
+
+        if (phase == SEED_WAIT) begin
+            or_sum <= 44'd0;
+            or_u <= 20'd0;
+            or_k <= 20'd0;
+        end else begin
+            or_sum <= or_sum_next;
+            or_u <= or_u_next;
+            or_k <= or_k_next;
+        end
+
+        if (rescale_begin) begin
             or_p <= 20'd0;
         end else if (phase == PREPARE) begin
-            pair_index <= 7'd0;
             or_p <= 20'd0;
             for (chain = 0; chain < 4; chain = chain + 1) begin
                 or_w[chain] <= 20'd0;
@@ -1443,15 +1435,109 @@ module pimc_rls #(
             for (chain = 0; chain < 4; chain = chain + 1) begin
                 or_w[chain] <= or_w_next[chain];
             end
-            if (pair_go) begin
-                pair_index <= pair_index + 7'd1;
+        end
+    end
+
+    // Exponents and bit lengths, set in a few phases of an update, by a
+    // reseed or by the bus
+    wire exponent_clk;
+
+    pimc_clock_gate u_exponent_gate (
+        .clk         (clk),
+        .enable      (!rst_n || phase == U_SCALE || phase == RECIP || phase == PREPARE || phase == PW_WAIT || load_go
+                      || seed_waiting || seed_late || rescale_run || exp_write || bus_wrote),
+        .test_enable (scan_en),
+        .gated_clk   (exponent_clk)
+    );
+
+    always @(posedge exponent_clk) begin
+        if (!rst_n) begin
+            exp_p <= 6'd0;
+            exp_k <= 6'd0;
+            exp_u <= 6'd0;
+            length_p <= 5'd0;
+            for (chain = 0; chain < 8; chain = chain + 1) begin
+                exp_w[chain] <= 6'h20;
+                length_w[chain] <= 5'd0;
+            end
+        end else begin
+            // Reseed of a loaded slot
+            if (load_go && load_first) begin
+                exp_p <= clamp_exp(wide(cfg_delta_exp) + 9'd2, 9'h1E0, 9'd31);
+                length_p <= 5'd0;
+            end
+            if (rescale_done) begin
+                exp_p <= rescale_exp;
+                length_p <= length20(or_p);
+            end
+            if ((seed_waiting && !rescale_begin || seed_late) && length20(seed_mant) > length_p) begin
+                length_p <= length20(seed_mant);
+            end
+
+            // End of the passes
+            if (phase == PW_WAIT && drained) begin
+                exp_p <= exp_p_next;
+                length_p <= length20(or_p);
+                for (chain = 0; chain < 4; chain = chain + 1) begin
+                    length_w[{!bank, chain[1:0]}] <= length20(or_w[chain]);
+                end
+            end
+
+            // Exponents set by the sequence
+            if (phase == U_SCALE && step == 3'd1) begin
+                exp_u <= clamp_exp(wide(exp_p) + {3'd0, length44(or_sum)} - 9'd33, 9'h1E0, 9'd31);
+            end
+            if (phase == PREPARE && step == 3'd4) begin
+                for (chain = 0; chain < 4; chain = chain + 1) begin
+                    exp_w[{!bank, chain[1:0]}] <= exp_w_next[chain];
+                end
+            end
+            if (phase == RECIP && recip_done) begin
+                exp_k <= clamp_exp({{2{recip_exp[6]}}, recip_exp} + wide(exp_u) + {4'd0, length20(or_u)} - 9'd19, 9'h1E0, 9'd31);
+            end
+
+            // Bus writes, after the sequence's own
+            if (exp_write) begin
+                if (exp_write_index < 4'd8) begin
+                    exp_w[exp_write_index[2:0]] <= exp_write_weight;
+                end else if (exp_write_index == 4'd8) begin
+                    exp_p <= exp_write_value;
+                end else if (exp_write_index == 4'd9) begin
+                    exp_k <= exp_write_value;
+                end else if (exp_write_index == 4'd10) begin
+                    exp_u <= exp_write_value;
+                end
+            end
+            if (bus_wrote && bus_wrote_length > length_w[{bus_wrote_bank, bus_wrote_chain}]) begin
+                length_w[{bus_wrote_bank, bus_wrote_chain}] <= bus_wrote_length;
             end
         end
+    end
 
-        if (!rst_n || word_launched) begin
-            weight_launched <= 3'd0;
-        end else if (phase == PW_PASS && go_kind == KIND_W) begin
-            weight_launched <= weight_launched + taken[2:0];
+    // Bus registers of the exponent window
+    // The read data is zero outside the answer, so the gate also opens in the
+    // cycle after the answer, to clear it, and in reset.
+    wire window_clk;
+
+    pimc_clock_gate u_window_gate (
+        .clk         (clk),
+        .enable      (!rst_n || win_go || win_ack),
+        .test_enable (scan_en),
+        .gated_clk   (window_clk)
+    );
+
+    always @(posedge window_clk) begin
+        if (!rst_n) begin
+            win_rdata <= 32'd0;
+        end else if (win_go) begin
+            win_rdata <= {{26{win_read[5]}}, win_read};
+        end else begin
+            win_rdata <= 32'd0;
+        end
+        if (win_go) begin
+            exp_write_index <= win_index;
+            exp_write_value <= win_value;
+            exp_write_weight <= win_weight_value;
         end
     end
 

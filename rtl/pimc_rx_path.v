@@ -129,8 +129,16 @@ module pimc_rx_path #(
     // below take only local registers and a transmit strobe seen in this cycle just picks the result.
     reg [23:0] rebased;
     reg [23:0] rebased_next;
+    wire       rebase_clk;
 
-    always @(posedge clk) begin
+    pimc_clock_gate u_rebase_gate (
+        .clk         (clk),
+        .enable      (tx_strobe || (opening && !learned)),
+        .test_enable (scan_en),
+        .gated_clk   (rebase_clk)
+    );
+
+    always @(posedge rebase_clk) begin
         if (opening && !learned) begin
             rebased <= 24'd0;
             rebased_next <= 24'd1;
@@ -180,15 +188,24 @@ module pimc_rx_path #(
         end
     end
 
-    reg withheld;
+    // Settings and held sample of the strobe, loaded once a strobe
+    reg         withheld;
+    wire        held_clk;
+    reg [127:0] held;
 
-    always @(posedge clk) begin
-        if (accept_now) begin
-            snap_num <= opening ? opened_vector : counted_vector;
-            withheld <= unaligned;
-            cancel_taken <= cfg_cancel_en;
-            boundary <= position == 5'd0;
-        end
+    pimc_clock_gate u_held_gate (
+        .clk         (clk),
+        .enable      (accept_now),
+        .test_enable (scan_en),
+        .gated_clk   (held_clk)
+    );
+
+    always @(posedge held_clk) begin
+        snap_num <= opening ? opened_vector : counted_vector;
+        withheld <= unaligned;
+        cancel_taken <= cfg_cancel_en;
+        boundary <= position == 5'd0;
+        held <= port_sample;
     end
 
     // Withhold a vector built before the realigning strobe.
@@ -209,21 +226,6 @@ module pimc_rx_path #(
         if (snap_req) begin
             stale <= strobes_since != 2'd3 && (behind[23:2] != 22'd0 || behind[1:0] >= strobes_since);
         end
-    end
-
-    // Held sample, loaded once a strobe
-    wire held_clk;
-    reg [127:0] held;
-
-    pimc_clock_gate u_held_gate (
-        .clk         (clk),
-        .enable      (accept_now),
-        .test_enable (scan_en),
-        .gated_clk   (held_clk)
-    );
-
-    always @(posedge held_clk) begin
-        held <= port_sample;
     end
 
     // Vector lookup answer and the masks
@@ -292,18 +294,37 @@ module pimc_rx_path #(
         end
     end
 
-    always @(posedge clk) begin
-        if (frame_go) begin
-            amounts <= amounts_next;
-            sticky_masks <= sticky_masks_next;
-        end
-        if (lookup_now) begin
-            paired <= hit_now;
-            mask <= hit_now ? mask_now : 12'd0;
-            candidate <= snap_cand_valid && snap_cand_slot < 4'd12;
-            score_tag <= snap_cand_tag;
-            score_psi <= candidate_term;
-        end
+    // Output shifts, once a frame
+    wire amount_clk;
+
+    pimc_clock_gate u_amount_gate (
+        .clk         (clk),
+        .enable      (frame_go),
+        .test_enable (scan_en),
+        .gated_clk   (amount_clk)
+    );
+
+    always @(posedge amount_clk) begin
+        amounts <= amounts_next;
+        sticky_masks <= sticky_masks_next;
+    end
+
+    // Lookup answer, once a frame
+    wire lookup_clk;
+
+    pimc_clock_gate u_lookup_gate (
+        .clk         (clk),
+        .enable      (lookup_now),
+        .test_enable (scan_en),
+        .gated_clk   (lookup_clk)
+    );
+
+    always @(posedge lookup_clk) begin
+        paired <= hit_now;
+        mask <= hit_now ? mask_now : 12'd0;
+        candidate <= snap_cand_valid && snap_cand_slot < 4'd12;
+        score_tag <= snap_cand_tag;
+        score_psi <= candidate_term;
     end
 
     // Output shift with rounding bits. Shifts of 45 and more give the same
@@ -383,11 +404,26 @@ module pimc_rx_path #(
         end
     end
 
+    // Keep the output port registers on the ungated clock, so that they stay
+    // balanced with the other sample port registers.
     always @(posedge clk) begin
         if (shift_valid) begin
             co_sample <= cancel_taken && paired ? residual : held;
-            score_err <= residual;
         end
+    end
+
+    // Residuals for the selection unit
+    wire score_clk;
+
+    pimc_clock_gate u_score_gate (
+        .clk         (clk),
+        .enable      (shift_valid),
+        .test_enable (scan_en),
+        .gated_clk   (score_clk)
+    );
+
+    always @(posedge score_clk) begin
+        score_err <= residual;
     end
 
 endmodule
