@@ -29,7 +29,7 @@ reset-sim:
 	fi
 
 # Unit testbenches and the sources each one needs
-UNIT_BENCHES := datapath_tb front_basis_tb front_pairing_tb front_regs_tb front_select_tb
+UNIT_BENCHES := datapath_tb dp_gating_tb front_basis_tb front_pairing_tb front_regs_tb front_select_tb
 UNIT_BENCH_DIR ?= $(PROJECT_DIR)/tests
 UNIT_BUILD ?= $(CHECKS_BUILD)/unit
 UNIT_TIMEOUT ?= 300
@@ -39,6 +39,7 @@ MODEL_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/models/*.v))
 datapath_tb_MODULES := pimc_datapath pimc_dp_covq pimc_dp_recip pimc_dp_slots pimc_dp_store pimc_dp_wmem \
     pimc_lane pimc_network pimc_rls pimc_rx_path pimc_rf_64x64 pimc_sram_64x256 pimc_clock_gate \
     fakeregfile_64x64 fakeram7_64x256 ICGx1_ASAP7_75t_R
+dp_gating_tb_MODULES := pimc_dp_slots pimc_rls pimc_dp_recip pimc_clock_gate ICGx1_ASAP7_75t_R
 front_basis_tb_MODULES := pimc_reset_sync pimc_tx_capture pimc_basis pimc_rf_64x64 pimc_clock_gate \
     fakeregfile_64x64 ICGx1_ASAP7_75t_R
 front_pairing_tb_MODULES := $(front_basis_tb_MODULES) pimc_rx_path
@@ -52,6 +53,7 @@ unit_files = $(filter $(addprefix %/,$(addsuffix .v,$($(1)_MODULES))),$(RTL_FILE
 # datapath_tb prints its own verdict. The others count their checks and end with "N passed, M failed".
 datapath_tb_PASS := ^PASS datapath unit test$$
 front_basis_tb_PASS := ^[1-9][0-9]* passed, 0 failed$$
+dp_gating_tb_PASS := $(front_basis_tb_PASS)
 front_pairing_tb_PASS := $(front_basis_tb_PASS)
 front_regs_tb_PASS := $(front_basis_tb_PASS)
 front_select_tb_PASS := $(front_basis_tb_PASS)
