@@ -66,3 +66,16 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by placement"
+
+# Release 1.1 targets, tighter than the locked limits
+# The standard cells' power is judged apart from the macros, whose power comes from placeholder
+# views. The block's own static drop, the worse of the two rails, must leave the chip's grid 1%
+# of the supply. The locked file already sets the drop limit, so the tighter bar is a goal.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 20.0
