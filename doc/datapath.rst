@@ -34,7 +34,11 @@ The group holds the weight SRAM (``pimc_sram_64x256``) and the four
 covariance register files (``pimc_rf_64x64``). Register banks that load
 rarely (the held sample, the snapshot and its residuals, each row of u and k,
 and the fields of the two weight buffers) are clocked through
-``pimc_clock_gate`` with the test enable on ``scan_en``.
+``pimc_clock_gate`` with the test enable on ``scan_en``. So are the stages
+of the lanes and store units, the covariance queues, the slot descriptors,
+the settings, maxima and exponents of the updater and several banks of the
+receive path. ``clock_gating.rst`` gives every gated bank with its enable and
+its reset handling.
 
 In this document, edge P is the rising edge of ``clk`` at which a receive
 strobe is sampled at the pin, edge P + k is the k-th edge after it, and cycle
@@ -656,7 +660,9 @@ Reset, events and status
 
 A core reset frees every slot, abandons an update, clears the pending
 command, sets every counter to zero, restarts sample numbering and the
-boundary grid, and returns the exponents to their initial values. A sample in
+boundary grid, and returns the exponents to their initial values. The gated
+banks that hold the descriptors and the exponents have the reset in their
+enables, so it acts at its first edge (``clock_gating.rst``). A sample in
 the datapath when the reset comes gives no output. Memory contents are kept
 but are never read without the masks above.
 

@@ -369,4 +369,8 @@ Register banks that load rarely are clocked through ``pimc_clock_gate`` with
 ``test_enable`` on ``scan_en``: the transmit sample registers, the latched
 build inputs of the basis generator, each term register and tag set of the
 term buffers, the lookup output register, the sample register of the
-selection unit, and the configuration registers of the bus interface.
+selection unit, and the configuration registers of the bus interface. The
+term operand, lookup and read-data registers of the basis generator and
+most banks of the selection unit, from its entry flags to the score engine
+and the best, are gated too. ``clock_gating.rst`` lists each gated bank with
+its enable, its duty in the ``workload`` run and its reset handling.

@@ -391,7 +391,7 @@ verdict for each, and fails if either fails. The logs are in
 Unit testbenches
 ----------------
 
-Five testbenches in ``tests/`` check single blocks of the RTL with stimulus
+Six testbenches in ``tests/`` check single blocks of the RTL with stimulus
 and expected values of their own. ``make unit-tests`` runs each of them in
 the four-state simulator (seed 1, one thread) with only the RTL files and
 models that its block needs, and CI runs the same target as its ``units``
@@ -409,18 +409,34 @@ are written to ``build/checks/unit/``.
 Testbench             Block under test                              Closing line of a pass
 ====================  ============================================  ===========================
 ``datapath_tb``       ``pimc_datapath``, with ``LANES`` from make   ``PASS datapath unit test``
-``front_basis_tb``    ``pimc_tx_capture`` and ``pimc_basis``        ``6336 passed, 0 failed``
+``dp_gating_tb``      ``pimc_dp_slots`` and ``pimc_rls``            ``34 passed, 0 failed``
+``front_basis_tb``    ``pimc_tx_capture`` and ``pimc_basis``        ``6342 passed, 0 failed``
 ``front_pairing_tb``  ``pimc_tx_capture``, ``pimc_basis`` and       ``1039089 passed, 0 failed``
                       ``pimc_rx_path``
 ``front_regs_tb``     ``pimc_regs`` and two ``pimc_reset_sync``     ``92 passed, 0 failed``
-``front_select_tb``   ``pimc_select``                               ``589 passed, 0 failed``
+``front_select_tb``   ``pimc_select``                               ``618 passed, 0 failed``
 ====================  ============================================  ===========================
 
 On the RTL of this repository with two lanes, ``make unit-tests`` passes all
-five benches in about 4 s, of which ``datapath_tb`` takes 2 to 3 s. The
+six benches in about 4 s, of which ``datapath_tb`` takes 2 to 3 s. The
 counts in the table are from that run. The target also passes with
 ``LANES=3`` and with ``SIM_SEED`` 2 and 3. Sign-off does not run the unit
 benches, so they add nothing to its coverage figures.
+
+Four benches reset clock-gated banks that hold data while their load
+conditions are low, a cycle that the top-level bench cannot choose from the
+ports. ``clock_gating.rst`` gives what each case checks and how each was
+seen to fail.
+
+* ``datapath_tb`` resets for one edge while lane 0 and its store unit hold
+  work, and checks the valid flags and the updates that follow.
+* ``front_select_tb`` resets in the middle of a window's score and checks
+  every gated bank with a reset value after one edge.
+* ``front_basis_tb`` resets with ``snap_req`` low and checks the lookup
+  fields and the term table answer.
+* ``dp_gating_tb`` (``tests/dp_gating_tb.v``, 34 checks) loads two slots and
+  writes exponents, then holds the core reset and checks the descriptors
+  and every exponent.
 
 ``make unit-NAME`` runs one bench (``make unit-front_regs_tb``).
 ``RTL_FILES`` selects other sources and ``UNIT_BENCH_DIR`` another folder of
