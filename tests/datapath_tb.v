@@ -964,6 +964,273 @@ module datapath_tb #(
         end
     endgenerate
 
+    // Gated banks of every lane and its store unit, nine in the lane and ten in the store unit.
+    // The enables are rebuilt from the stage flags rather than read at the gate pins, so that an
+    // enable stuck at a pin still shows as a bank that loads while it should hold.
+    localparam integer UNIT_BANKS = 19;
+    localparam integer BANKS = UNIT_BANKS * LANES;
+
+    wire [511:0]     bank_value [0:BANKS-1];
+    wire [BANKS-1:0] bank_enable;
+
+    generate
+        for (probe = 0; probe < LANES; probe = probe + 1) begin : g_bank
+            // Lane banks: operands, three multiplier stages, four chains and the result
+            assign bank_enable[UNIT_BANKS*probe+:9] = {
+                dut.g_lane[probe].u_lane.m3_valid && dut.g_lane[probe].u_lane.m3_acc == 3'd4,
+                dut.g_lane[probe].u_lane.m3_valid && dut.g_lane[probe].u_lane.m3_acc == 3'd3,
+                dut.g_lane[probe].u_lane.m3_valid && dut.g_lane[probe].u_lane.m3_acc == 3'd2,
+                dut.g_lane[probe].u_lane.m3_valid && dut.g_lane[probe].u_lane.m3_acc == 3'd1,
+                dut.g_lane[probe].u_lane.m3_valid && dut.g_lane[probe].u_lane.m3_acc == 3'd0,
+                dut.g_lane[probe].u_lane.m2_valid, dut.g_lane[probe].u_lane.m1_valid,
+                dut.g_lane[probe].u_lane.op_valid, dut.g_lane[probe].u_lane.in_valid};
+            assign bank_value[UNIT_BANKS*probe] = {
+                dut.g_lane[probe].u_lane.op_acc, dut.g_lane[probe].u_lane.op_first,
+                dut.g_lane[probe].u_lane.op_last, dut.g_lane[probe].u_lane.op_conj,
+                dut.g_lane[probe].u_lane.op_a_i, dut.g_lane[probe].u_lane.op_a_q,
+                dut.g_lane[probe].u_lane.op_b_i, dut.g_lane[probe].u_lane.op_b_q,
+                dut.g_lane[probe].u_lane.op_tag};
+            assign bank_value[UNIT_BANKS*probe+1] = {
+                dut.g_lane[probe].u_lane.m1_acc, dut.g_lane[probe].u_lane.m1_first,
+                dut.g_lane[probe].u_lane.m1_last, dut.g_lane[probe].u_lane.m1_conj,
+                dut.g_lane[probe].u_lane.m1_tag,
+                dut.g_lane[probe].u_lane.ii_part3, dut.g_lane[probe].u_lane.ii_part2,
+                dut.g_lane[probe].u_lane.ii_part1, dut.g_lane[probe].u_lane.ii_part0,
+                dut.g_lane[probe].u_lane.qq_part3, dut.g_lane[probe].u_lane.qq_part2,
+                dut.g_lane[probe].u_lane.qq_part1, dut.g_lane[probe].u_lane.qq_part0,
+                dut.g_lane[probe].u_lane.iq_part3, dut.g_lane[probe].u_lane.iq_part2,
+                dut.g_lane[probe].u_lane.iq_part1, dut.g_lane[probe].u_lane.iq_part0,
+                dut.g_lane[probe].u_lane.qi_part3, dut.g_lane[probe].u_lane.qi_part2,
+                dut.g_lane[probe].u_lane.qi_part1, dut.g_lane[probe].u_lane.qi_part0};
+            assign bank_value[UNIT_BANKS*probe+2] = {
+                dut.g_lane[probe].u_lane.m2_acc, dut.g_lane[probe].u_lane.m2_first,
+                dut.g_lane[probe].u_lane.m2_last, dut.g_lane[probe].u_lane.m2_conj,
+                dut.g_lane[probe].u_lane.m2_tag,
+                dut.g_lane[probe].u_lane.prod_ii, dut.g_lane[probe].u_lane.prod_qq,
+                dut.g_lane[probe].u_lane.prod_iq, dut.g_lane[probe].u_lane.prod_qi};
+            assign bank_value[UNIT_BANKS*probe+3] = {
+                dut.g_lane[probe].u_lane.m3_acc, dut.g_lane[probe].u_lane.m3_first,
+                dut.g_lane[probe].u_lane.m3_last, dut.g_lane[probe].u_lane.m3_tag,
+                dut.g_lane[probe].u_lane.m3_re, dut.g_lane[probe].u_lane.m3_im};
+            assign bank_value[UNIT_BANKS*probe+4] = {dut.g_lane[probe].u_lane.acc_i[0], dut.g_lane[probe].u_lane.acc_q[0]};
+            assign bank_value[UNIT_BANKS*probe+5] = {dut.g_lane[probe].u_lane.acc_i[1], dut.g_lane[probe].u_lane.acc_q[1]};
+            assign bank_value[UNIT_BANKS*probe+6] = {dut.g_lane[probe].u_lane.acc_i[2], dut.g_lane[probe].u_lane.acc_q[2]};
+            assign bank_value[UNIT_BANKS*probe+7] = {dut.g_lane[probe].u_lane.acc_i[3], dut.g_lane[probe].u_lane.acc_q[3]};
+            assign bank_value[UNIT_BANKS*probe+8] = {
+                dut.g_lane[probe].u_lane.acc_i[4], dut.g_lane[probe].u_lane.acc_q[4],
+                dut.g_lane[probe].u_lane.res_tag};
+
+            // Store banks: inputs, alignment, seven stages and the outputs
+            assign bank_enable[UNIT_BANKS*probe+9+:10] = {
+                dut.g_lane[probe].u_store.s7_valid, dut.g_lane[probe].u_store.s6_valid,
+                dut.g_lane[probe].u_store.s5_valid, dut.g_lane[probe].u_store.s4_valid,
+                dut.g_lane[probe].u_store.s3_valid, dut.g_lane[probe].u_store.s2_valid,
+                dut.g_lane[probe].u_store.s1_valid, dut.g_lane[probe].u_store.sa_valid,
+                dut.g_lane[probe].u_store.s0_valid, dut.g_lane[probe].u_store.in_valid};
+            assign bank_value[UNIT_BANKS*probe+9] = {
+                dut.g_lane[probe].u_store.s0_kind, dut.g_lane[probe].u_store.s0_index_a,
+                dut.g_lane[probe].u_store.s0_index_b, dut.g_lane[probe].u_store.s0_old_i,
+                dut.g_lane[probe].u_store.s0_old_q, dut.g_lane[probe].u_store.s0_prod_i,
+                dut.g_lane[probe].u_store.s0_prod_q, dut.g_lane[probe].u_store.s0_shift_old,
+                dut.g_lane[probe].u_store.s0_shift_prod, dut.g_lane[probe].u_store.s0_subtract,
+                dut.g_lane[probe].u_store.s0_divide, dut.g_lane[probe].u_store.s0_diagonal,
+                dut.g_lane[probe].u_store.s0_delta_bit, dut.g_lane[probe].u_store.s0_extra};
+            assign bank_value[UNIT_BANKS*probe+10] = {
+                dut.g_lane[probe].u_store.sa_kind, dut.g_lane[probe].u_store.sa_index_a,
+                dut.g_lane[probe].u_store.sa_index_b, dut.g_lane[probe].u_store.sa_old_i,
+                dut.g_lane[probe].u_store.sa_old_q, dut.g_lane[probe].u_store.sa_prod_i,
+                dut.g_lane[probe].u_store.sa_prod_q, dut.g_lane[probe].u_store.sa_subtract,
+                dut.g_lane[probe].u_store.sa_divide, dut.g_lane[probe].u_store.sa_diagonal,
+                dut.g_lane[probe].u_store.sa_delta_bit, dut.g_lane[probe].u_store.sa_extra};
+            assign bank_value[UNIT_BANKS*probe+11] = {
+                dut.g_lane[probe].u_store.s1_kind, dut.g_lane[probe].u_store.s1_index_a,
+                dut.g_lane[probe].u_store.s1_index_b, dut.g_lane[probe].u_store.s1_old_i,
+                dut.g_lane[probe].u_store.s1_old_q, dut.g_lane[probe].u_store.s1_prod_i,
+                dut.g_lane[probe].u_store.s1_prod_q, dut.g_lane[probe].u_store.s1_increment,
+                dut.g_lane[probe].u_store.s1_saturated, dut.g_lane[probe].u_store.s1_subtract,
+                dut.g_lane[probe].u_store.s1_divide, dut.g_lane[probe].u_store.s1_diagonal,
+                dut.g_lane[probe].u_store.s1_delta_bit, dut.g_lane[probe].u_store.s1_extra};
+            assign bank_value[UNIT_BANKS*probe+12] = {
+                dut.g_lane[probe].u_store.s2_kind, dut.g_lane[probe].u_store.s2_index_a,
+                dut.g_lane[probe].u_store.s2_index_b, dut.g_lane[probe].u_store.s2_i,
+                dut.g_lane[probe].u_store.s2_q, dut.g_lane[probe].u_store.s2_saturated,
+                dut.g_lane[probe].u_store.s2_divide, dut.g_lane[probe].u_store.s2_diagonal,
+                dut.g_lane[probe].u_store.s2_delta_bit, dut.g_lane[probe].u_store.s2_extra};
+            assign bank_value[UNIT_BANKS*probe+13] = {
+                dut.g_lane[probe].u_store.s3_kind, dut.g_lane[probe].u_store.s3_index_a,
+                dut.g_lane[probe].u_store.s3_index_b, dut.g_lane[probe].u_store.s3_i,
+                dut.g_lane[probe].u_store.s3_q, dut.g_lane[probe].u_store.s3_i_term,
+                dut.g_lane[probe].u_store.s3_q_term, dut.g_lane[probe].u_store.s3_divide,
+                dut.g_lane[probe].u_store.s3_saturated, dut.g_lane[probe].u_store.s3_extra};
+            assign bank_value[UNIT_BANKS*probe+14] = {
+                dut.g_lane[probe].u_store.s4_kind, dut.g_lane[probe].u_store.s4_index_a,
+                dut.g_lane[probe].u_store.s4_index_b, dut.g_lane[probe].u_store.s4_i,
+                dut.g_lane[probe].u_store.s4_q, dut.g_lane[probe].u_store.s4_divide,
+                dut.g_lane[probe].u_store.s4_saturated, dut.g_lane[probe].u_store.s4_extra};
+            assign bank_value[UNIT_BANKS*probe+15] = {
+                dut.g_lane[probe].u_store.s5_kind, dut.g_lane[probe].u_store.s5_index_a,
+                dut.g_lane[probe].u_store.s5_index_b, dut.g_lane[probe].u_store.s5_i,
+                dut.g_lane[probe].u_store.s5_q, dut.g_lane[probe].u_store.s5_i_term,
+                dut.g_lane[probe].u_store.s5_q_term, dut.g_lane[probe].u_store.s5_divide,
+                dut.g_lane[probe].u_store.s5_saturated};
+            assign bank_value[UNIT_BANKS*probe+16] = {
+                dut.g_lane[probe].u_store.s6_kind, dut.g_lane[probe].u_store.s6_index_a,
+                dut.g_lane[probe].u_store.s6_index_b, dut.g_lane[probe].u_store.s6_i,
+                dut.g_lane[probe].u_store.s6_q, dut.g_lane[probe].u_store.s6_saturated};
+            assign bank_value[UNIT_BANKS*probe+17] = {
+                dut.g_lane[probe].u_store.s7_kind, dut.g_lane[probe].u_store.s7_index_a,
+                dut.g_lane[probe].u_store.s7_index_b, dut.g_lane[probe].u_store.s7_i,
+                dut.g_lane[probe].u_store.s7_q, dut.g_lane[probe].u_store.s7_inc_i,
+                dut.g_lane[probe].u_store.s7_inc_q, dut.g_lane[probe].u_store.s7_saturated};
+            assign bank_value[UNIT_BANKS*probe+18] = {
+                dut.g_lane[probe].u_store.out_kind, dut.g_lane[probe].u_store.out_index_a,
+                dut.g_lane[probe].u_store.out_index_b, dut.g_lane[probe].u_store.out_i,
+                dut.g_lane[probe].u_store.out_q, dut.g_lane[probe].u_store.out_saturated};
+        end
+    endgenerate
+
+    // Name of a bank by its place in a unit
+    function [127:0] bank_name;
+        input integer index;
+        begin
+            case (index)
+                0: bank_name = "u_lane op";
+                1: bank_name = "u_lane m1";
+                2: bank_name = "u_lane m2";
+                3: bank_name = "u_lane m3";
+                4: bank_name = "u_lane chain0";
+                5: bank_name = "u_lane chain1";
+                6: bank_name = "u_lane chain2";
+                7: bank_name = "u_lane chain3";
+                8: bank_name = "u_lane result";
+                9: bank_name = "u_store s0";
+                10: bank_name = "u_store sa";
+                11: bank_name = "u_store s1";
+                12: bank_name = "u_store s2";
+                13: bank_name = "u_store s3";
+                14: bank_name = "u_store s4";
+                15: bank_name = "u_store s5";
+                16: bank_name = "u_store s6";
+                17: bank_name = "u_store s7";
+                default: bank_name = "u_store out";
+            endcase
+        end
+    endfunction
+
+    // Compare each bank, at every edge, with its value before the previous edge, and fail it if
+    // it changed although its enable was low at that edge. The blocks read the registers before
+    // this edge's updates.
+    // A pipeline bank's inputs change only at an edge where the bank before it loads, and that
+    // raises its own enable for the next edge, so a bank that loads when it should hold shows
+    // only after a reset in that edge. Such holds are counted apart for the pipeline banks.
+    localparam [UNIT_BANKS-1:0] PIPELINE_MASK = 19'b1111111110000001110;
+
+    wire [BANKS-1:0] pipeline_banks = {LANES{PIPELINE_MASK}};
+    reg  [BANKS-1:0] enable_before = {BANKS{1'b1}};
+    reg  [BANKS-1:0] exposed = {BANKS{1'b0}};
+    integer          changed_edge [0:BANKS-1];
+    integer          held_cycles [0:BANKS-1];
+    integer          exposed_holds [0:BANKS-1];
+    integer          hold_failures [0:BANKS-1];
+    integer          bank;
+    integer          gain;
+    integer          gain_wanted;
+    integer          bank_resets = 0;
+    integer          reset_rounds;
+
+    initial begin
+        for (bank = 0; bank < BANKS; bank = bank + 1) begin
+            changed_edge[bank] = -2;
+            held_cycles[bank] = 0;
+            exposed_holds[bank] = 0;
+            hold_failures[bank] = 0;
+        end
+    end
+
+    always @(posedge clk) begin
+        enable_before <= bank_enable;
+    end
+
+    generate
+        for (probe = 0; probe < BANKS; probe = probe + 1) begin : g_hold
+            reg [511:0] value_before;
+
+            always @(posedge clk) begin
+                if (enable_before[probe] === 1'b0) begin
+                    held_cycles[probe] = held_cycles[probe] + 1;
+                    if (bank_value[probe] !== value_before) begin
+                        if (hold_failures[probe] < 3) begin
+                            $display("FAIL bank g_lane[%0d].%0s changed at edge %0d with its enable low",
+                                     probe / UNIT_BANKS, bank_name(probe % UNIT_BANKS), edge_count);
+                        end
+                        hold_failures[probe] = hold_failures[probe] + 1;
+                        errors = errors + 1;
+                        value_before = bank_value[probe];
+                        changed_edge[probe] <= edge_count;
+                    end
+                end else if (bank_value[probe] !== value_before) begin
+                    value_before = bank_value[probe];
+                    changed_edge[probe] <= edge_count;
+                end
+            end
+
+            if (PIPELINE_MASK[probe % UNIT_BANKS]) begin : g_exposure
+                always @(posedge clk) begin
+                    if (enable_before[probe] === 1'b0 && changed_edge[probe - 1] == edge_count - 1) begin
+                        exposed[probe] = 1'b1;
+                        exposed_holds[probe] = exposed_holds[probe] + 1;
+                    end
+                end
+            end
+        end
+    endgenerate
+
+    // Pipeline banks that a reset at the coming edge would leave holding new inputs
+    function integer reset_gain;
+        input [BANKS-1:0] wanted;
+        integer           position;
+        begin
+            reset_gain = 0;
+            for (position = 0; position < BANKS; position = position + 1) begin
+                reset_gain = reset_gain + (wanted[position] === 1'b1);
+            end
+        end
+    endfunction
+
+    // Report the held cycles of every bank. A bank fails if it never held, if it changed, or if
+    // it is a pipeline bank that never held just after the bank before it loaded.
+    task automatic report_holds;
+        integer unit;
+        integer index;
+        begin
+            for (unit = 0; unit < LANES; unit = unit + 1) begin
+                $display("Held cycles checked in g_lane[%0d], with those just after a load before them:", unit);
+                for (index = 0; index < UNIT_BANKS; index = index + 1) begin
+                    bank = UNIT_BANKS * unit + index;
+                    if (pipeline_banks[bank]) begin
+                        $display("  %0s %0d, %0d after a load, %0d changed", bank_name(index), held_cycles[bank],
+                                 exposed_holds[bank], hold_failures[bank]);
+                    end else begin
+                        $display("  %0s %0d, %0d changed", bank_name(index), held_cycles[bank], hold_failures[bank]);
+                    end
+                    if (held_cycles[bank] == 0) begin
+                        $display("FAIL bank g_lane[%0d].%0s never held", unit, bank_name(index));
+                        errors = errors + 1;
+                    end
+                    if (pipeline_banks[bank] && exposed_holds[bank] == 0) begin
+                        $display("FAIL bank g_lane[%0d].%0s never held just after a load before it", unit,
+                                 bank_name(index));
+                        errors = errors + 1;
+                    end
+                    if (hold_failures[bank] != 0) begin
+                        $display("FAIL bank g_lane[%0d].%0s changed in %0d cycles with its enable low", unit,
+                                 bank_name(index), hold_failures[bank]);
+                    end
+                end
+            end
+        end
+    endtask
+
     // Wait for the next boundary sample to be the one strobed next
     // Compare the pairing errors since the core reset with the late strobes
     // and the strobes without a vector
@@ -1397,6 +1664,51 @@ module datapath_tb #(
             errors = errors + 1;
         end
 
+        // One-edge resets while the lanes and store units are busy, until every pipeline bank has
+        // held just after the bank before it loaded. Each reset is taken at the first edge of an
+        // update that would expose at least gain_wanted more banks, and gain_wanted is halved
+        // after an update without such an edge.
+        $display("One-edge core resets while the pipeline banks load");
+        gain_wanted = reset_gain(pipeline_banks);
+        reset_rounds = 0;
+        while ((exposed & pipeline_banks) != pipeline_banks && reset_rounds < 40) begin
+            reset_rounds = reset_rounds + 1;
+            if (gain_wanted > reset_gain(pipeline_banks & ~exposed)) begin
+                gain_wanted = reset_gain(pipeline_banks & ~exposed);
+            end
+            run_to_boundary();
+            strobe(36);
+            check_pairing();
+            gain = 0;
+            count = 0;
+            while (count < INTERVAL * 36 && gain < gain_wanted) begin
+                @(negedge clk);
+                gain = reset_gain(pipeline_banks & ~exposed & (bank_enable << 1));
+                count = count + 1;
+            end
+            if (gain < gain_wanted) begin
+                gain_wanted = (gain_wanted + 1) / 2;
+            end else begin
+                bank_resets = bank_resets + 1;
+                $display("Reset %0d at edge %0d, %0d edges after the boundary strobe, for %0d more banks",
+                         bank_resets, edge_count + 1, count, gain);
+                rst_n = 1'b0;
+                @(negedge clk);
+                rst_n = 1'b1;
+                outputs_seen = strobes_seen;
+                rx_number = 0;
+                live_mask = 0;
+                for (slot = 0; slot < 3; slot = slot + 1) begin
+                    command(1, slot, 600 + 10 * bank_resets + slot);
+                    while (slot_used[slot] !== 1'b1) strobe(36);
+                end
+                live_mask = 12'h007;
+                for (count = 0; count < INTERVAL * 2; count = count + 1) strobe(36);
+            end
+        end
+        $display("Pipeline banks held just after a load before them: %0d of %0d, after %0d resets in %0d updates",
+                 reset_gain(exposed & pipeline_banks), reset_gain(pipeline_banks), bank_resets, reset_rounds);
+
         repeat (200) @(negedge clk);
         check_pairing();
         $display("Outputs %0d of %0d strobes, drops %0d, pairing errors %0d, updates %0d, scores %0d",
@@ -1418,6 +1730,7 @@ module datapath_tb #(
             $display("FAIL no scoring outputs");
             errors = errors + 1;
         end
+        report_holds();
         if (logging) begin
             $fclose(log_file);
         end
