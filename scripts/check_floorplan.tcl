@@ -328,6 +328,17 @@ if {$::env(MIN_ROUTING_LAYER) ne "M2" || $::env(MAX_ROUTING_LAYER) ne "M7"} {
     fail "signal layers are $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), not M2 to M7"
 }
 set supply_layers {}
+
+# Find the row ends that face a macro, where M3 straps tie the rails to M8
+set core [$block getCoreArea]
+set row_ends {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > [$core xMin]} { dict set row_ends [$box xMin] 1 }
+    if {[$box xMax] < [$core xMax]} { dict set row_ends [$box xMax] 1 }
+}
+set end_reach [expr {round(0.2 * $dbu)}]
+set row_end_straps 0
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
     foreach swire [$net getSWires] {
@@ -345,6 +356,14 @@ foreach net [$block getNets] {
                     set inside 1
                 }
             }
+            set at_row_end 0
+            foreach x [dict keys $row_ends] {
+                if {[$box xMin] >= $x - $end_reach && [$box xMax] <= $x + $end_reach} { set at_row_end 1 }
+            }
+            if {$layer eq "M3" && $at_row_end} {
+                incr row_end_straps
+                continue
+            }
             # A macro strap may run on to the M8 strap that straddles the macro's edge
             if {!($layer eq "M5" && $inside)} {
                 fail [format "supply wire on %s outside the macro grids at %.3f %.3f" $layer [um [$box xMin]] [um [$box yMin]]]
@@ -359,7 +378,7 @@ foreach net [$block getNets] {
         }
     }
 }
-puts "check: supply wires by layer: $supply_layers"
+puts "check: supply wires by layer: $supply_layers, $row_end_straps M3 straps at row ends beside macros"
 
 # Supply pins of every instance
 set open_supply 0
