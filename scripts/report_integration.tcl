@@ -201,6 +201,21 @@ set table [open [need $signoff/power/instances.tsv]]
 gets $table
 set sums {}
 set counts {}
+set unit_registers {}
+set unit_counts {}
+
+# Name the unit of a register by its place in the hierarchy
+proc register_unit {instance} {
+    foreach {pattern unit} {
+        {u_datapath.g_lane\[*\].u_store.*} "lane stores" {u_datapath.g_lane\[*\].u_lane.*} "lanes"
+        u_select.* "selection" u_basis.* "basis" u_datapath.u_rls.* "updater" u_datapath.u_covq.* "covariance queue"
+        u_datapath.u_rx_path.* "receive path" u_tx_capture.* "transmit capture" u_regs.* "bus and registers"
+    } {
+        if {[string match $pattern $instance]} { return $unit }
+    }
+    return "other"
+}
+
 while {[gets $table line] >= 0} {
     lassign [split $line \t] instance cell internal switching leakage total
     if {[regexp {^(FILLER|DECAP|TAPCELL)} $cell]} {
@@ -215,6 +230,11 @@ while {[gets $table line] >= 0} {
         set group logic
     }
     dict incr counts $group
+    if {$group eq "registers"} {
+        dict set unit_registers [register_unit $instance] [expr {[dict exists $unit_registers [register_unit $instance]] ? \
+            [dict get $unit_registers [register_unit $instance]] + $total * 1e3 : $total * 1e3}]
+        dict incr unit_counts [register_unit $instance]
+    }
     foreach {name value} [list dynamic [expr {($internal + $switching) * 1e3}] leakage [expr {$leakage * 1e3}]] {
         dict set sums $group $name [expr {[dict exists $sums $group $name] ? [dict get $sums $group $name] + $value : $value}]
     }
@@ -235,6 +255,16 @@ foreach group {clock registers logic macros} {
         puts [format "report_integration: power %s %.2f mW dynamic, %.3f mW leakage, %d instances" $group $dynamic $leak [dict get $counts $group]]
     }
 }
+foreach unit [lsort [dict keys $unit_registers]] {
+    puts [format "report_integration: power registers of %s %.2f mW, %d instances" $unit [dict get $unit_registers $unit] \
+        [dict get $unit_counts $unit]]
+}
+set standard_cells [expr {[dict get $figures clock_power_mw] + [dict get $figures sequential_power_mw] + \
+    [dict get $figures combinational_power_mw]}]
+puts [format "report_integration: power standard cells %.2f mW (sign-off clock %.2f, sequential %.2f, combinational %.2f)" \
+    $standard_cells [dict get $figures clock_power_mw] [dict get $figures sequential_power_mw] [dict get $figures combinational_power_mw]]
+puts [format "report_integration: power without the macros' placeholder power %.2f mW (macros %.2f mW of %.2f mW)" \
+    [expr {[dict get $figures power_mw] - [dict get $figures macro_power_mw]}] [dict get $figures macro_power_mw] [dict get $figures power_mw]]
 puts [format "report_integration: power leakage %.2f mW in all, total %.2f mW (sign-off %.2f mW over %.0f ns of the workload)" \
     $leakage [expr {$counted + $added}] [dict get $figures power_mw] [dict get $figures workload_ns]]
 
