@@ -340,3 +340,67 @@ checked with the test or run in the last column, and fixed at its cause where th
        setup, hold and detailed routing meet their limits; global route
        leaves two edges one track over the adjusted capacity, with free
        tracks, which detailed routing closes. ``runs/clock-ndr.rst``.
+
+Review of the power and drop change
+-----------------------------------
+
+The change after release 1.0.1 that gates register banks and reworks the grid was reviewed
+against the requirements and the plan before it was made. The review reported four findings,
+P1 to P4. Each is covered by the test or run in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 26 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - serious
+     - A gated bank whose enable is only its load condition gets no clock
+       edge while ``rst_n`` is held in mid-traffic, so its synchronous reset
+       never happens: slots stay loaded, and the next sample is cancelled
+       with the old weights.
+     - Every enable of a bank that holds a register with a reset value
+       includes ``~rst_n``; the other banks hold no register with a reset
+       value (``clock_gating.rst``, Rules for an enable).
+     - The core and bus reset runs of the top-level testbench, and the reset
+       cases of ``datapath_tb``, ``front_select_tb``, ``front_basis_tb`` and
+       ``dp_gating_tb``, each seen to fail on a copy without its reset term
+       (``clock_gating.rst``, How function is held). Five reset terms have
+       no reset case; that page lists them.
+   * - P2
+     - serious
+     - With all twelve terms on one chain, its history macro is read in
+       every read cycle, so a drop judged at the workload's spread of terms
+       understates the worst case at that macro.
+     - The drop is judged on the new grid with the release 1.0 netlist, in
+       which every macro is clocked in every cycle, as well as on the release
+       1.1 layout.
+     - Sign-off's ``power`` and ``ir`` checks: run ``grid-final`` (new grid,
+       release 1.0 netlist, 1.11% on ``VDD`` and 0.71% on ``VSS``,
+       ``runs/grid-drop.rst``), and the release run of 1.1
+       (``runs/release.rst``).
+   * - P3
+     - moderate
+     - The sign-off feeds the block at its whole M9 pin shapes, so the drop
+       along the M9 straps between the chip's landings is counted in neither
+       the block's share nor the chip's.
+     - The integration notes give the landing pitch on each strap and the
+       drop along M9 at that pitch, and the chip's share leaves it out.
+     - The calculation from the V8 currents of run ``grid-final`` and the
+       strap's resistance (``runs/grid-drop.rst``, Drop along the M9
+       straps; ``integration.rst``, Supply drop).
+   * - P4
+     - moderate
+     - Most of the power that gating the macro clocks would remove is the
+       placeholder views' clock-pin power, so a total-power target would be
+       met on invented power. The breakdown also left out 1.4 mW of leakage.
+     - The power target is on the standard cells alone (clock, sequential
+       and combinational power, a goal in ``signoff/pimc.toml``). The macro
+       clocks are not gated in this release. The total is given with and
+       without the macros' power, and leakage apart.
+     - The sign-off's power figures by group on the release 1.1 layout
+       (``integration.rst``, Power).
