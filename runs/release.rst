@@ -1,5 +1,82 @@
+Release runs
+============
+
+Release 1.0.1
+-------------
+
+The release is commit 853a311. Its run, ``release-853a311``, was ``make release THREADS=8`` in a
+clean clone of that commit, with an empty home folder and only the installed tools on the path.
+It ended with exit 0 and ``SIGNOFF PASS`` under the release bars. Release 1.0.1 changes the
+hand-off views, the shift constraints and the records, and no cell or wire: the clone built the
+layout from the committed files, and its final DEF and netlist are the same files, byte for byte,
+as those of a build of the release 1.0 commit 84d18f1 in a clean clone (MD5 0d8e52cb of the DEF,
+4499af2e of the netlist). The two GDS files differ in 1,144 bytes, all of them in the date fields
+of the library and structure headers. No recording run was needed, because the figures did not
+move: the record check passed its 17 items against the record of release 1.0.
+
+The run took three attempts. The first clone stopped at once, because synthesis reads the flow's
+home from the environment and make did not pass on its default; commit 853a311 exports it. In
+the second and third, the sign-off was stopped by the kernel for want of memory while other
+sign-off runs shared the machine, before its last checks had ended. ``make release`` was then
+run again in the third clone, alone on the machine. It found the layout that the clone had built
+up to date, and ran the whole sign-off, the own checks and the hand-off in 63 minutes.
+
+::
+
+    PASS  ir           2 of 2 items passed, 1317 s
+    PASS  rtl          7 of 7 items passed, 1902 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_sample_interval_cycles=36 bench_latency_cycles=34 bench_update_interval_samples=24
+      synth_cells=78345 die_area_um2=33736 core_area_um2=32944 cell_area_um2=13900
+      wire_length_um=6.9244e+05 power_mw=100.2 period_ns=0.88889 setup_slack_ns=0.023042
+      hold_slack_ns=0.007618 timed_endpoints=73702 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS pimc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks passed with the figures of release 1.0 (``reset_sim: PASS``, ``report_clocks``
+263.9 and 155.1 ps of ``clk`` insertion, ``report_memory_paths: PASS``, ``report_cells``,
+``check_trunk_spacing: PASS`` with 0 places under the rule, ``scan_sim: PASS`` on all eight
+chains).
+
+The views, as ``make handoff`` listed them:
+
+================================================ ============
+File in ``build/views/``                         Bytes
+================================================ ============
+``pimc.gds``                                     129,988,166
+``pimc.lef``                                     125,691
+``pimc_slow.lib``                                1,298,964
+``pimc_fast.lib``                                1,291,501
+``pimc.v``                                       12,244,599
+``pimc.spef``                                    116,627,924
+``pimc_func.sdc``                                246,022
+``pimc_shift.sdc``                               245,017
+``reports/check_views_*.log`` (five)             16,553 to 27,257
+``reports/report_integration.log``               8,159
+================================================ ============
+
+The read-back lines that show the supply pins clear and the chain outputs on their own clocks
+(the abstract session, then the slow shift session; the fast shift session prints the same
+clocks):
+
+::
+
+    check_views: read the kit's LEFs and build/views/pimc.lef (0 warnings)
+    check_views: 524 signal pins for 524 netlist ports, 0 missing, 0 wrong, 0 extra; layers M5 137, M4 387
+    check_views: supply pin VDD, POWER, 18 shapes on M9
+    check_views: supply pin VSS, GROUND, 19 shapes on M9
+    check_views: 0 of 561 pin shapes under an obstruction of their layer (M5 137, M4 387, M9 37)
+    check_views: slow shift scan_out[0] launched by aclk at u_regs.u_bus.bus_req_addr[6]$_DFFE_PP_, timed against aclk
+    check_views: slow shift scan_out[1] launched by aclk at u_regs.u_bus.bus_req_wdata[9]$_DFFE_PP_, timed against aclk
+    check_views: slow shift scan_out[2] launched by aclk at u_regs.u_bus.bus_req_addr[10]$_DFFE_PP_, timed against aclk
+    check_views: slow shift scan_out[3] launched by clk at u_datapath.u_covq.mem_wdata[158]$_DFF_P_, timed against clk
+    check_views: slow shift scan_out[4] launched by aclk at u_regs.u_bus.w_data[20]$_DFFE_PP_, timed against aclk
+    check_views: slow shift scan_out[5] launched by clk at u_datapath.g_lane[0].u_store.s5_i_term[44]$_DFF_P_, timed against clk
+    check_views: slow shift scan_out[6] launched by clk at u_datapath.g_lane[0].u_store.s6_i[18]$_DFF_P_, timed against clk
+    check_views: slow shift scan_out[7] launched by clk at u_datapath.g_lane[1].u_store.s5_i_term[17]$_DFF_P_, timed against clk
+    check_views: PASS, all 5 sessions
+
 Release 1.0
-===========
+-----------
 
 The release is commit 84d18f1. Its run, ``release-84d18f1``, was ``make release THREADS=8`` in a
 clean clone of that commit, with an empty home folder and only the installed tools on the path.
@@ -22,7 +99,7 @@ written with ``tee`` into a folder that the run had not made yet, and the own ch
 there. Commit ab8aeb9 makes the folder first.
 
 Sign-off
---------
+~~~~~~~~
 
 ::
 
@@ -36,7 +113,7 @@ The record check passed its 17 items, and every figure equals the recording run'
 line is in ``doc/signoff.rst``.
 
 Own checks
-----------
+~~~~~~~~~~
 
 ::
 
@@ -56,7 +133,7 @@ Own checks
 (The two clock lines are shortened from four lines each.)
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff``, the last step of ``make release``, wrote the views, read them back in five
 OpenROAD sessions (``check_views: PASS, all 5 sessions``) and put the run's reports beside them:
@@ -113,7 +190,7 @@ the first line is given from the checkout, without the clone's own folder:
 The integration figures of ``doc/integration.rst`` come from this run's reports.
 
 Not covered
------------
+~~~~~~~~~~~
 
 - The macros have typical-only timing views and placeholder power, so timing, power and drop
   through them are estimates.

@@ -32,3 +32,4 @@ layout-edfec73,edfec73,final,17.0,0.0,7.1,2,0,13900
 signoff-61bec63,61bec63,sign-off,23.0,,7.6,,0,13900
 release-84d18f1,84d18f1,release sign-off,23.0,,7.6,,0,13900
 timing-754913a,754913a,timing on the 1.0 layout,23.0,,7.6,,,13900
+release-853a311,853a311,release sign-off,23.0,,7.6,,0,13900

@@ -14,8 +14,12 @@ be loaded into a free slot. The block is closed flat on ASAP7 at 1.125 GHz
 
 ## Release 1.0.1
 
-Release 1.0.1 corrects two faults of the hand-off views and changes no cell
-or wire of the layout (`runs/handoff-corrections.rst`):
+Release 1.0.1 is commit 853a311. Its release run (`release-853a311`), `make
+release` in a clean checkout of that commit, ended **SIGNOFF PASS** under the
+release bars with every figure of release 1.0, and its final DEF and netlist
+are the same files as those built from the release 1.0 commit
+(`runs/release.rst`). It corrects two faults of the hand-off views
+(`runs/handoff-corrections.rst`):
 
 - The LEF abstract obstructed every layer over the whole outline, over the
   M9 supply pins and the M4 and M5 signal pins too. Each obstruction is now
