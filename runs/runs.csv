@@ -35,5 +35,5 @@ timing-754913a,754913a,timing on the 1.0 layout,23.0,,7.6,,,13900
 release-853a311,853a311,release sign-off,23.0,,7.6,,0,13900
 ir-base,32c7917,power and drop on the 1.0 layout,,,,,,13900
 gated-oldgrid,ba4f44f,gated RTL on the old grid,22.0,,6.4,,0,13912
-grid-final,7a2eb9a,new grid with the 1.0 netlist,26.4,,9.1,,0,
+grid-final,32c7917,1.0 netlist on the grid of 7a2eb9a,26.4,,9.1,,0,
 signoff-e1609d2,e1609d2,sign-off record,21.0,,7.0,,0,13893
