@@ -54,11 +54,11 @@ proc clock_network {port} {
     set buffers 0
     set gates 0
     set port_net [[[ord::get_db_block] findBTerm $port] getNet]
-    set queue [list [list [get_nets [$port_net getName]] 0]]
+    set queue [list [list [get_nets [$port_net getName]] 0 0]]
     set seen {}
     while {[llength $queue]} {
         set queue [lassign $queue entry]
-        lassign $entry net depth
+        lassign $entry net depth gated
         foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
             set cell [get_cells -of_objects $pin]
             set master [get_property $cell ref_name]
@@ -68,14 +68,14 @@ proc clock_network {port} {
                 dict set seen $name 1
                 incr buffers
                 foreach output [get_pins -of_objects $cell -filter "direction==output"] {
-                    lappend queue [list [get_nets -of_objects $output] [expr {$depth + 1}]]
+                    lappend queue [list [get_nets -of_objects $output] [expr {$depth + 1}] $gated]
                 }
             } elseif {[string match ICG* $master] && [get_name $pin] eq "CLK"} {
                 dict set seen $name 1
                 incr gates
-                lappend queue [list [get_nets -of_objects [get_pins -of_objects $cell -filter "name==GCLK"]] $depth]
+                lappend queue [list [get_nets -of_objects [get_pins -of_objects $cell -filter "name==GCLK"]] $depth 1]
             } else {
-                lappend sinks [list $pin $depth $master]
+                lappend sinks [list $pin $depth $master $gated]
             }
         }
     }
@@ -144,9 +144,12 @@ proc latency {pin} {
 foreach clock $clocks {
     set latest ""
     set earliest ""
+    set gated_latest ""
+    set gated_earliest ""
+    set gated_pins 0
     set unclocked 0
     foreach sink [dict get $networks $clock] {
-        lassign $sink pin
+        lassign $sink pin depth master gated
         set time [latency $pin]
         if {$time eq ""} {
             incr unclocked
@@ -154,6 +157,14 @@ foreach clock $clocks {
         }
         if {$latest eq "" || $time > [lindex $latest 0]} { set latest [list $time [get_full_name $pin]] }
         if {$earliest eq "" || $time < [lindex $earliest 0]} { set earliest [list $time [get_full_name $pin]] }
+        if {!$gated} continue
+        incr gated_pins
+        if {$gated_latest eq "" || $time > $gated_latest} { set gated_latest $time }
+        if {$gated_earliest eq "" || $time < $gated_earliest} { set gated_earliest $time }
+    }
+    if {$gated_pins} {
+        puts [format "report_clocks: %s %s %d pins behind clock gates, insertion delay %.1f ps, skew among them %.1f ps" \
+            $clock $corner $gated_pins $gated_latest [expr {$gated_latest - $gated_earliest}]]
     }
     if {$unclocked} { fail "$unclocked clock pins of $clock have no arrival" }
     if {$latest eq ""} continue
