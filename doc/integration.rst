@@ -109,19 +109,25 @@ M9           Straps 0.64 um wide, one of each net every 10.8 um (5.4 um apart); 
 M2 to M9     Stacked vias at each crossing of a rail and a strap of its net, two cuts wide with the
              cuts 0.1 um apart
 M8           Straps 0.36 um wide and 0.81 um apart, alternating between the nets, joined to M9 by
-             the rail stacks that pass through them
-M5           Straps on each macro, 0.12 um wide every 2.16 um within its outline, joined to the
-             macro's M4 stripes below and to M8 above by stacks with cuts 0.1 um apart
+             the rail stacks that pass through them, and over the macros by via arrays of their own
+             (three by six cuts, 0.114 um apart) at each M9 strap of their net
+M5           Straps on each macro, 0.12 um wide every 2.16 um within its outline (every 1.08 um on
+             the dictionary), joined to the macro's M4 stripes below and to M8 above by stacks with
+             cuts 0.1 um apart
+M3           Two straps, one of each net, on the tap cells of each column of row ends beside a
+             macro, joined to every rail of their net and to every M8 strap of their net
 ============ ========================================================================================
 
 The M8 straps run parallel to the rails, and each is centred on a rail of its own net and stays
 clear of the rails of the other net. A via stack from a rail to M9 therefore passes only through
-M8 of its own net, and the M8 straps spread current between the M9 straps. The straps need no
-via arrays of their own to M9, since the rail stacks already join them at every crossing, and
-arrays laid over those stacks leave overlapping V8 cuts. The cut pitch of 0.1 um keeps the V6
-cuts of every stack 68 nm apart, where the kit's deck asks for 45 nm. The macros' own M4
-supply stripes also run parallel to M8, which is why each macro needs the M5 straps within its
-outline to reach the grid.
+M8 of its own net, and the M8 straps spread current between the M9 straps. Over the rows the
+rail stacks join the M8 straps to M9 at every crossing, so the straps get no via arrays there,
+where arrays would overlap the stacks' V8 cuts. No rows lie over a macro, so over each macro
+the M8 straps get via arrays of their own. A rail that ends at a macro is fed from one side only,
+so the M3 straps at each column of row ends tie the rails there to M8. The cut pitch of 0.1 um
+keeps the V6 cuts of every stack 68 nm apart, where the kit's deck asks for 45 nm. The macros'
+own M4 supply stripes also run parallel to M8, which is why each macro needs the M5 straps within
+its outline to reach the grid. ``runs/grid-drop.rst`` gives the drop that each part removed.
 
 Supply pins
 ~~~~~~~~~~~
@@ -167,19 +173,51 @@ sign-off's ``ir`` check. It takes the workload's power (see Power) at the typica
 feeds each net at every one of its M9 pin shapes as an ideal supply. What is left of the 2.5% is
 the drop that your grid may add from the chip's supply down to those pins.
 
-======= ================= ====================================== ===================
-Net     Block's own drop  Worst place                            Left for the chip
-======= ================= ====================================== ===================
-``VDD`` 2.35% (16.5 mV)   ``u_tx_capture.g_history[2]``, macro   0.15% (1.0 mV)
-``VSS`` 1.98% (13.9 mV)   ``clkbuf_leaf_171_clk``, clock buffer  0.52% (3.6 mV)
-======= ================= ====================================== ===================
+The drop is judged twice, each time with the sign-off's ``ir`` check and at most 1.5% on each rail
+(a goal in ``signoff/pimc.toml``). The release 1.1 layout runs the gated workload. The same grid
+with the release 1.0 netlist clocks every macro and every register in every cycle, the worst case
+that the workload's terms allow at a history macro (``design_review.rst``, P2).
 
-The figures are those of the release run ``release-84d18f1``, from its ``ir`` check and ``make
-report-integration`` on its folder. The worst ``VDD`` drop lies at a macro in a corner of the
-die, and the ``VSS`` drop at a clock buffer near the north edge. The macros' power comes from
-their Liberty views and the sign-off's own macro figures, so the drops are estimates. On ``VDD`` the block leaves the chip's grid 1.0 mV, far less
-than a grid of bumps and straps usually drops. Agree the split of the 2.5% with the chip's owner
-before the chip's grid is designed.
+=================================== ======= ================= ====================================
+Judgement                           Net     Block's own drop  Worst place
+=================================== ======= ================= ====================================
+Release 1.1 layout                  ``VDD`` 1.11% (7.8 mV)    ``u_select.u_dictionary``, macro
+(run ``signoff-e1609d2``, 86.2 mW)  ``VSS`` 0.70% (4.9 mV)    ``u_tx_capture.g_history[0]``, macro
+New grid, release 1.0 netlist       ``VDD`` 1.11% (7.8 mV)    ``u_select.u_dictionary``, macro
+(run ``grid-final``, 100.3 mW)      ``VSS`` 0.71% (4.9 mV)    ``rebuffer8683``, buffer
+Release 1.0 (``release-84d18f1``)   ``VDD`` 2.35% (16.5 mV)   ``u_tx_capture.g_history[2]``, macro
+                                    ``VSS`` 1.98% (13.9 mV)   ``clkbuf_leaf_171_clk``, buffer
+=================================== ======= ================= ====================================
+
+The macros' power comes from their Liberty views and the sign-off's own macro figures, so the
+drops are estimates.
+
+The sign-off feeds each net at its whole M9 pin shapes, so the drop along a strap between the
+places where your grid lands on it comes on top of these figures. A strap of 0.64 um has
+0.627 ohm/um at the sign-off's 0.401 ohm a square. The straps over the macros carry the most
+current, up to 24.8 mA on the ``VDD`` strap at x = 8.48 um over two history macros, against
+8 mA on an average strap. From the V8 currents of run ``grid-final``, with a landing at each end of
+a strap and evenly spaced between, the worst strap drops:
+
+=============== ============================== ==============================
+Landing pitch   Worst strap, ``VDD``           Worst strap, ``VSS``
+=============== ============================== ==============================
+4 um            0.56 mV (0.08%)                0.57 mV (0.08%)
+10 um           3.17 mV (0.45%)                3.14 mV (0.45%)
+20 um           11.11 mV (1.59%)               9.04 mV (1.29%)
+=============== ============================== ==============================
+
+Land on every strap at least every 4 um along its length, with a landing at each end, or lay a
+strap of your grid along each of the block's straps over its whole length. The drop along M9 then
+stays under 0.1% (0.7 mV). What your grid may add from the chip's supply to those landings is
+the 2.5% less the block's own drop, the worse of the two judgements, and the 0.1% along M9:
+
+======= =========================== =========================
+Net     Block's own drop and M9     Left for your grid
+======= =========================== =========================
+``VDD`` 1.11% + 0.1%                1.29% (9.0 mV at 0.70 V)
+``VSS`` 0.71% + 0.1%                1.69% (11.8 mV at 0.70 V)
+======= =========================== =========================
 
 Power
 -----
@@ -192,25 +230,33 @@ adds the macro power that ``signoff/pimc.limits.toml`` gives for each macro
 (``power.macro_mw``), as the check does. Leakage is given apart from the dynamic power of each
 group.
 
-=========================================== ============== ==================================
-Group                                       Power (mW)     Content
-=========================================== ============== ==================================
-Clock                                       7.52           842 tree buffers, 79 clock gates
-Registers                                   17.80          17,809 scan flops, 4 lockup
-                                                           latches, 4 synchronizer flops
-Logic                                       3.56           every other standard cell
-Macros, from their Liberty views            54.54          ten macros
-Macros, added by the sign-off limits        15.40          1.5 mW a register file, 3.0 and
-                                                           0.4 mW for the two SRAMs
-Leakage, all groups                         1.38           1.29 mW of it in the macros
-Total                                       100.20         over 80,554 ns of the workload
-=========================================== ============== ==================================
+=========================================== ============ ============ ================================
+Group                                       Release 1.0  Release 1.1  Content in release 1.1
+                                            (mW)         (mW)
+=========================================== ============ ============ ================================
+Clock                                       7.52         4.60         1,617 tree buffers, 176 clock
+                                                                      gates
+Registers                                   17.80        7.32         17,811 scan flops, 3 lockup
+                                                                      latches, 4 synchronizer flops
+Logic                                       3.56         2.92         every other standard cell
+Macros, from their Liberty views            54.54        54.53        ten macros
+Macros, added by the sign-off limits        15.40        15.40        1.5 mW a register file, 3.0
+                                                                      and 0.4 mW for the two SRAMs
+Leakage, all groups                         1.38         1.38         1.29 mW of it in the macros
+Total                                       100.20       86.16        over 80,554 ns of the workload
+Total without the macros                    28.97        14.93        the standard cells, leakage
+                                                                      included
+=========================================== ============ ============ ================================
 
-The figures are those of the release run ``release-84d18f1`` (its ``power`` check, then ``make
-report-integration`` on its folder). The macros take 71% of the total, and their figures rest
-on typical-only Liberty views of placeholder memories and on the limits' own figures, so the
-macro rows and the total are estimates. The activity comes from a simulation without cell delays,
-so glitch power is left out.
+The release 1.0 figures are those of its release run ``release-84d18f1``, and the release 1.1
+figures those of the recording run ``signoff-e1609d2`` (its ``power`` check, grouped as ``make
+report-integration`` groups them). The standard cells, the sign-off's clock, sequential and
+combinational figures together, went from 28.97 mW to 14.93 mW against a goal of at most 20 mW.
+Most of the saving comes from the clock gates of ``clock_gating.rst``; ``runs/power-gating.rst``
+gives the registers' power unit by unit. The macros are not gated. They take 83% of the total in
+release 1.1, and their figures rest on typical-only Liberty views of placeholder memories and on
+the limits' own figures, so the macro rows and both totals with them are estimates. The activity
+comes from a simulation without cell delays, so glitch power is left out.
 
 Clocks
 ------
@@ -405,9 +451,9 @@ passes to the ``aclk`` flops, a lockup latch (DLLx1, open while ``clk`` is low) 
 for half a cycle. ``scan_en`` reaches the flops through its own buffer tree, one buffer for each
 24 flops by place.
 
-The chains are balanced to within one flop. In the release run ``release-84d18f1`` chain 0 has
-2,227 flops and the others 2,226, 17,809 in all, and chains 0, 1, 2 and 4 pass through a lockup
-latch to end in ``aclk`` flops (``make report-integration``, which traces each chain in the netlist from
+The chains are balanced to within one flop. In release 1.1 (recording run ``signoff-e1609d2``)
+chains 0, 1 and 2 have 2,227 flops and the others 2,226, 17,811 in all, and chains 2, 3 and 4
+pass through a lockup latch to end in ``aclk`` flops (``make report-integration``, which traces each chain in the netlist from
 ``scan_in`` to ``scan_out``). SDFH stores
 the complement of its input and drives only QN, so each flop inverts the shifted data: a bit
 shifted in appears at ``scan_out`` inverted once for each flop of the chain. The order of each
@@ -420,10 +466,10 @@ time each output against that clock, and the floorplan check fails if they name 
 Chain Flops    Lockup latch  Launching clock of    Timed in shift mode
                              ``scan_out``          against
 ===== ======== ============= ===================== ==========================
-0     2,227    yes           ``aclk``              ``aclk``
-1     2,226    yes           ``aclk``              ``aclk``
-2     2,226    yes           ``aclk``              ``aclk``
-3     2,226    no            ``clk``               ``clk``
+0     2,227    no            ``clk``               ``clk``
+1     2,227    no            ``clk``               ``clk``
+2     2,227    yes           ``aclk``              ``aclk``
+3     2,226    yes           ``aclk``              ``aclk``
 4     2,226    yes           ``aclk``              ``aclk``
 5     2,226    no            ``clk``               ``clk``
 6     2,226    no            ``clk``               ``clk``
@@ -473,7 +519,7 @@ Ports                                         Clock   Input (ps)   Output (ps)
 ============================================= ======= ============ ============
 
 These are the functional budgets. In scan shift mode every port has 2000 ps, and ``scan_out`` of
-chains 0, 1, 2 and 4 is timed against ``aclk`` (Scan).
+chains 2, 3 and 4 is timed against ``aclk`` (Scan).
 
 Hook-up and bring-up
 --------------------
@@ -524,10 +570,10 @@ You need these facts when you place the block:
 - Signals inside the block use M1 to M7 and its supply grid covers M8 and M9, so keep the
   chip's own routing off the block's area below the pad layer. The abstract obstructs M1 to M9
   over the whole outline except at the pins (Supply pins).
-- Strobe each ``scan_out`` against the clock that launches it, ``aclk`` for chains 0, 1, 2 and 4
+- Strobe each ``scan_out`` against the clock that launches it, ``aclk`` for chains 2, 3 and 4
   and ``clk`` for the others (Scan).
-- Your grid may add 0.15% of the supply on ``VDD`` and 0.52% on ``VSS`` down to the block's pins
-  (Supply drop).
+- Land on each M9 strap at least every 4 um, or lay your own strap along it. Your grid may then
+  add 1.29% of the supply on ``VDD`` and 1.69% on ``VSS`` down to those landings (Supply drop).
 - Drive each input as a BUFx2 does, and load each output with no more than 5 fF, or time the
   ports again with your own figures.
 - ``clk`` and ``aclk`` must come from one source, with ``aclk`` rising on every second rising

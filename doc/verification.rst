@@ -563,6 +563,23 @@ a rescale in the ``converge`` run. These five survived, and have no test:
   Only a realignment after 2^18 transmit samples shows it, which takes
   about 9.4 million ``clk`` cycles, far beyond the run time budget.
 
+The gated RTL of release 1.1 draws other mutants. In its recording run
+``signoff-e1609d2`` the check caught 26 of 30 and 18 of 20 (the limits are
+26 and 14), and six survived. Four are those above (the token pipe bit, the
+weight memory's port choice, the core request's address register and the
+injection group counter). The other two are new to the draw:
+
+* The enable of lane 1's first multiplier bank held at 1 (``u_m1_gate``).
+  The bank then loads in every cycle, and its registers are read only with
+  their valid flag, so no port can change. The top-level testbench sees only
+  the ports. ``datapath_tb`` now checks that every gated bank of the lanes
+  and store units keeps its value at each edge whose enable was low, and a
+  copy of the RTL with this mutant fails it (``clock_gating.rst``).
+* The updater's ``ALPHA_WAIT`` state leaving for ``RECIP`` whether or not the
+  alpha sum has arrived (``rtl/pimc_rls.v``, the ``alpha_seen`` condition).
+  No run shows a difference at the ports. Why it survives was not worked
+  out, and it has no test. It is listed as open.
+
 What is not covered
 -------------------
 
