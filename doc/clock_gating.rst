@@ -471,4 +471,23 @@ Some reset terms could not be shown failing:
 Clock tree at the gated pins
 ----------------------------
 
-.. insertion and skew figures: filled in from the layout run
+The clock tree builder places each gate in the ``clk`` tree and builds a subtree below it, and
+timing repair then meets each enable's setup time at the gate, whose clock arrives earlier than
+its registers' clocks. ``make report-clocks`` (``scripts/report_clocks.tcl``) measured the layout
+of the recording run ``signoff-e1609d2`` with its extracted SPEF, each clock pin midway between
+its early and late arrival:
+
+=============================================== ============= ============= =========
+Figure                                          Slow corner   Fast corner   Limit
+=============================================== ============= ============= =========
+``clk`` pins behind a gate                      15,236        15,236
+Insertion delay at those pins                   288.6 ps      168.9 ps      350 ps
+Skew among those pins                           27.6 ps       25.1 ps
+``clk`` insertion delay, every pin              288.6 ps      169.3 ps      350 ps
+``clk`` skew, every pin                         33.0 ps       25.4 ps       80 ps
+=============================================== ============= ============= =========
+
+Release 1.0, with 79 gates, had 263.9 and 155.1 ps of insertion and 29.1 and 16.8 ps of skew.
+The tree now has 1,604 buffers and 176 gates on ``clk``, against 827 and 79. The sign-off's timing
+checks, clock gating checks included, pass on the same layout with 21.0 ps of setup slack and
+7.0 ps of hold slack.
