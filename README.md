@@ -12,6 +12,50 @@ be loaded into a free slot. The block is closed flat on ASAP7 at 1.125 GHz
 
 ![layout](doc/layout.png)
 
+## Release 1.1
+
+Release 1.1 is commit 78b5381. Its release run (`release-78b5381`), `make
+release` in a clean checkout of that commit, rebuilt the layout from the
+committed files and ended **SIGNOFF PASS** under the release bars, with every
+figure within 2% of the record written by the recording run
+`signoff-e1609d2` (`runs/release.rst`). It recovers power in the standard
+cells and leaves the chip's grid a usable share of the supply drop
+(`runs/power-gating.rst`, `runs/grid-drop.rst`):
+
+- 97 clock gates on register banks that load in only part of the 36-cycle
+  frame, each enabled by a load condition of the RTL, with the core reset in
+  the enable of every bank that holds a register with a reset value
+  (`doc/clock_gating.rst`). 15,233 of 17,815 registers are now behind 176
+  gates. The macros' clocks are not gated.
+- Via arrays from M8 to M9 over the macros, M3 straps that tie the rails
+  ending at a macro to M8, and a denser grid on the dictionary.
+- Two goals in `signoff/pimc.toml` beside the locked limits: the standard
+  cells' power (the sign-off's clock, sequential and combinational figures)
+  at most 20 mW, and the block's own drop at most 1.5% on each rail. The
+  locked file already sets the drop limit, and the configuration may not set
+  it again, so the tighter bar is a goal on `ir_drop_pct`.
+
+| Figure | Release 1.0 | Release 1.1 | Run |
+|---|---|---|---|
+| standard cells' power, at most 20 mW | 28.97 mW | 14.93 mW | release-84d18f1, release-78b5381 |
+| of it: clock tree and gates, registers, logic | 7.52, 17.82, 3.63 mW | 4.60, 7.36, 2.97 mW | same |
+| total power of the workload | 100.2 mW | 86.2 mW | same |
+| total without the macros' placeholder power | 28.97 mW | 14.93 mW | same |
+| block's own drop on the release layout, at most 1.5% | 2.35% VDD, 1.98% VSS | 1.11% VDD, 0.70% VSS | same |
+| block's own drop, release 1.0 netlist on the new grid | | 1.11% VDD, 0.71% VSS | grid-final |
+| left for the chip's grid, with 0.1% along M9 | 0.15% VDD, 0.52% VSS (nothing along M9 counted) | 1.29% VDD, 1.69% VSS | `doc/integration.rst` |
+
+The chip must land on each M9 strap at least every 4 um, or lay a strap of
+its own along it, to keep the drop along M9 under 0.1%. Every limit and
+target of release 1.0 still holds (Targets and results). The items of
+release 1.0 below stay open, with these changes: six mutants survive in
+release 1.1's draw (26 of 30 and 18 of 20 caught), one of them in a gate
+enable, which a unit testbench now catches, and one in the updater that was
+not worked out (`doc/verification.rst`); five reset terms of the enables
+have no reset case of their own (`doc/clock_gating.rst`); equivalence leaves
+1,148 of 55,380 compare points to random cycles; and the drop figures rest
+on the macros' placeholder power.
+
 ## Release 1.0.1
 
 Release 1.0.1 is commit 853a311. Its release run (`release-853a311`), `make
@@ -66,38 +110,40 @@ stay open, each with its reason in the document named:
   track over its adjusted capacity, with free tracks; detailed routing is
   clean.
 - The block's own static drop on `VDD` leaves the chip's grid 1.0 mV of the
-  2.5% budget (`doc/integration.rst`).
+  2.5% budget (`doc/integration.rst`). Release 1.1 leaves it 1.29%.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/`.
-`release-84d18f1` is the release run; `layout-edfec73` is the flow's own
-report of the same layout, built from the same flow files. The die outline
+`release-78b5381` is the release run of release 1.1 and `release-84d18f1`
+that of release 1.0, whose figures release 1.0.1 repeats; `layout-edfec73` is
+the flow's own report of the 1.0 layout, built from the same flow files. The die outline
 was derived for the frozen RTL (`runs/rtl-freeze.rst`). Since the freeze at
 RTL state 3970d06, one RTL change was made, for a read past the end of a
 vector, and it leaves the netlist the same file (`runs/equivalence.rst`).
 The block is flat, so sign-off's timing is already flat timing.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| core clock, setup at SS | 888.889 ps | +23.0 ps WNS (sign-off), +17.0 ps (layout's own report) | release-84d18f1, layout-edfec73 |
-| hold, SS and FF | 8 ps uncertainty | +7.6 ps worst (sign-off) | release-84d18f1 |
-| `clk` insertion delay, SS / FF | at most 350 ps | 263.9 / 155.1 ps | release-84d18f1 |
-| `clk` skew, SS / FF | within 80 ps | 29.1 / 16.8 ps | release-84d18f1 |
-| `aclk` insertion delay, SS / FF | at most 350 ps | 179.1 / 107.3 ps | release-84d18f1 |
-| `aclk` skew, SS / FF | within 80 ps | 6.4 / 4.7 ps | release-84d18f1 |
-| sample port registers around their mean | within 30 ps | 8.1 ps (SS), 7.6 ps (FF) | release-84d18f1 |
-| sample interval | 36 cycles | 36 cycles | testbench workload, release-84d18f1 |
-| received-to-cancelled latency | at most 44 cycles | 34 cycles (27 with three lanes) | testbench, release-84d18f1 and `make bench-lanes3` |
-| update interval | at most 24 samples | 24 samples with two lanes, 16 with three | testbench, release-84d18f1 and `make bench-lanes3` |
-| die area | at most 33,736 um2 | 33,736 um2 (201.204 x 167.670 um) | release-84d18f1 |
-| starting utilization | 46% | 45.91% (frozen RTL) | release-84d18f1 |
-| SLVT share | at most 35% of cells | 6.29% of 89,794 cells | release-84d18f1 |
-| routing | signals M1 to M7, power M8 and M9 | signals M2 to M7, no router violation | release-84d18f1 |
-| static IR drop | at most 2.5% per rail | 2.35% VDD, 1.98% VSS | release-84d18f1 |
-| full scan | eight balanced chains | 8 chains of 2,226 or 2,227 flops, shifted without error | release-84d18f1 |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.1% of branches | release-84d18f1 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | release-84d18f1 |
+| Target | Limit | Release 1.1 | Release 1.0 | Run |
+|---|---|---|---|---|
+| core clock, setup at SS | 888.889 ps | +21.0 ps WNS | +23.0 ps WNS (sign-off), +17.0 ps (layout's own report) | release-78b5381; release-84d18f1, layout-edfec73 |
+| hold, SS and FF | 8 ps uncertainty | +7.0 ps worst | +7.6 ps worst (sign-off) | release-78b5381; release-84d18f1 |
+| `clk` insertion delay, SS / FF | at most 350 ps | 288.6 / 169.3 ps | 263.9 / 155.1 ps | release-78b5381; release-84d18f1 |
+| `clk` skew, SS / FF | within 80 ps | 33.0 / 25.4 ps | 29.1 / 16.8 ps | release-78b5381; release-84d18f1 |
+| `aclk` insertion delay, SS / FF | at most 350 ps | 115.7 / 68.7 ps | 179.1 / 107.3 ps | release-78b5381; release-84d18f1 |
+| `aclk` skew, SS / FF | within 80 ps | 4.1 / 3.2 ps | 6.4 / 4.7 ps | release-78b5381; release-84d18f1 |
+| sample port registers around their mean | within 30 ps | 10.6 ps (SS), 9.8 ps (FF) | 8.1 ps (SS), 7.6 ps (FF) | release-78b5381; release-84d18f1 |
+| sample interval | 36 cycles | 36 cycles | 36 cycles | testbench workload |
+| received-to-cancelled latency | at most 44 cycles | 34 cycles | 34 cycles (27 with three lanes) | testbench; `make bench-lanes3` |
+| update interval | at most 24 samples | 24 samples | 24 samples with two lanes, 16 with three | testbench; `make bench-lanes3` |
+| die area | at most 33,736 um2 | 33,736 um2 | 33,736 um2 (201.204 x 167.670 um) | release-78b5381; release-84d18f1 |
+| starting utilization | 46% | 45.91% | 45.91% (frozen RTL) | release-78b5381; release-84d18f1 |
+| SLVT share | at most 35% of cells | 5.08% of 90,022 cells | 6.29% of 89,794 cells | release-78b5381; release-84d18f1 |
+| routing | signals M1 to M7, power M8 and M9 | signals M2 to M7, no router violation | signals M2 to M7, no router violation | release-78b5381; release-84d18f1 |
+| static IR drop | at most 2.5% per rail (1.5% goal in 1.1) | 1.11% VDD, 0.70% VSS | 2.35% VDD, 1.98% VSS | release-78b5381; release-84d18f1 |
+| standard cells' power | at most 20 mW (goal in 1.1) | 14.93 mW | 28.97 mW | release-78b5381; release-84d18f1 |
+| full scan | eight balanced chains | 8 chains of 2,226 or 2,227 flops, shifted without error | the same | release-78b5381; release-84d18f1 |
+| coverage | 90% of lines and branches | 99.7% of lines, 98.9% of branches | 99.7% of lines, 99.1% of branches | release-78b5381; release-84d18f1 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | 28 of 30, 17 of 20 | release-78b5381; release-84d18f1 |
 
 The die holds ten macros. `LANES` is 2: the first synthesis gave about
 74,000 cells with two lanes and 93,000 with three, and two is nearer the
@@ -110,7 +156,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the reference model's tests, the five unit testbenches, the two
+It runs the reference model's tests, the six unit testbenches, the two
 three-lane cases on the RTL, the testbench with its coverage and mutants under
 the sign-off command, synthesis to global placement with the floorplan and
 constraint checks, equivalence of the placed netlist with the RTL, and the
