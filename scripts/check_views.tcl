@@ -461,21 +461,64 @@ if {$loaded} { fail "$loaded loaded drivers have no parasitics in $spef" }
 
 # Chain outputs against the clock of the flop that ends each chain
 # A tester samples each chain output on the clock tree that launches it, so the shift constraints
-# must time the output against that clock.
+# must time the output against that clock. The launching flop and its clock are traced in the
+# netlist, because OpenSTA passes no edge through a clock gate whose test enable is held at 1, and
+# leaves the gated flops at the ends of chains untimed in this mode.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+proc launching_clock {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
 if {$mode eq "shift"} {
     set budgets [port_budgets $sdc]
+    set block [ord::get_db_block]
     set outputs [lsort -dictionary [lmap port [get_ports -quiet scan_out*] { get_full_name $port }]]
     if {![llength $outputs]} { fail "the netlist has no scan_out ports" }
     foreach name $outputs {
-        utl::teeStringBegin
-        report_checks -to [get_ports $name] -path_delay max -format full
-        set text [utl::teeStringEnd]
-        if {![regexp {Startpoint: (\S+)\s*\([^)]*clocked by (\S+)\)} $text -> start launch]} {
-            fail "$corner shift: no timed path ends at $name"
+        set net [[$block findBTerm $name] getNet]
+        set flop ""
+        for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+            set driver [driver_of $net]
+            if {$driver eq ""} break
+            set inst [$driver getInst]
+            if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+                set net [[$inst findITerm A] getNet]
+                continue
+            }
+            set flop $inst
+            break
+        }
+        if {$flop eq "" || [$flop findITerm CLK] eq "NULL"} {
+            fail "$corner shift: no flop drives $name through buffers"
+            continue
+        }
+        set launch [launching_clock [[$flop findITerm CLK] getNet]]
+        if {$launch eq ""} {
+            fail "$corner shift: the clock of [$flop getName], which drives $name, reaches no clock port"
             continue
         }
         set timed [expr {[dict exists $budgets port $name clock] ? [dict get $budgets port $name clock] : "nothing"}]
-        puts "check_views: $corner shift $name launched by $launch at $start, timed against $timed"
+        puts "check_views: $corner shift $name launched by $launch at [$flop getName], timed against $timed"
         if {$launch ne $timed} { fail "$corner shift: $name is launched by $launch and timed against $timed" }
     }
 }
