@@ -57,6 +57,14 @@ layout was closed with them. The corrected views::
     check_views: slow shift scan_out[3] launched by clk at u_datapath.u_covq.mem_wdata[158]$_DFF_P_, timed against clk
     check_views: PASS, all 5 sessions
 
+This first form of the check took the launching clock from the timed path that ends at each
+output. On the gated layout of release 1.1, five chains end on flops behind clock gates, which
+OpenSTA leaves untimed in shift mode because the gates' test enable is held at 1, so the check
+found no path there and failed. It now traces each output's driver through buffers to its flop
+and the flop's clock through buffers and gates to the clock port (commit 779ec37). On the release
+1.0 views the traced form fails as the first did (``FAIL (4 findings)``, chains 0, 1, 2 and 4
+launched by ``aclk`` and timed against ``clk``).
+
 Which chains end on ``aclk`` follows from placement. The floorplan check, which traces every
 chain on the placed design, now also compares the chains that end on ``aclk`` with the list in
 ``pimc_shift.sdc``. With chain 4 left out of the list it failed::
