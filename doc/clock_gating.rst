@@ -474,7 +474,8 @@ Clock tree at the gated pins
 The clock tree builder places each gate in the ``clk`` tree and builds a subtree below it, and
 timing repair then meets each enable's setup time at the gate, whose clock arrives earlier than
 its registers' clocks. ``make report-clocks`` (``scripts/report_clocks.tcl``) measured the layout
-of the recording run ``signoff-e1609d2`` with its extracted SPEF, each clock pin midway between
+of the recording run ``signoff-e1609d2``, whose final DEF is the same file as that of the release
+run ``release-78b5381``, with its extracted SPEF, each clock pin midway between
 its early and late arrival:
 
 =============================================== ============= ============= =========

@@ -41,16 +41,16 @@ Each interface has its own edge. The flow restricts each group of ports to the s
 edge that no macro row stands against, 2 um clear of the macros, and the pin placer orders the
 pins within that stretch. Stretches and spans are measured along the edge from the die's lower
 left corner. The span runs from the first pin centre to the last, as the abstract of the
-release run ``release-84d18f1`` gives them (``make report-integration``).
+release run ``release-78b5381`` gives them (``make report-integration``).
 
 =============================== ===== ======= ===== ================== ==================
 Interface                       Pins  Edge    Layer Stretch (um)       Span (um)
 =============================== ===== ======= ===== ================== ==================
 Transmit and receive samples    258   west    M4    31.104 to 136.576  31.116 to 136.524
-Cancelled samples               129   east    M4    14.304 to 117.760  80.556 to 117.708
+Cancelled samples               129   east    M4    14.304 to 117.760  65.868 to 117.708
 AXI4-Lite and interrupt         115   north   M5    31.800 to 82.242   31.884 to 82.188
-Clocks                          2     south   M5    97.602 to 103.602  97.644 to 102.252
-Resets and test                 20    south   M5    118.962 to 192.614 119.052 to 177.132
+Clocks                          2     south   M5    97.602 to 103.602  97.644 to 97.740
+Resets and test                 20    south   M5    118.962 to 192.614 119.052 to 180.108
 =============================== ===== ======= ===== ================== ==================
 
 The samples are ``tx_valid``, ``tx_sample``, ``rx_valid`` and ``rx_sample``, the cancelled samples
@@ -134,7 +134,7 @@ Supply pins
 
 The abstract gives each net its M9 straps as pin shapes. They run the height of the core, and
 the straps of the two nets alternate 5.4 um apart. The figures are those of the release run
-``release-84d18f1`` (``make report-integration``).
+``release-78b5381`` (``make report-integration``), and are the same in release 1.0.
 
 ======= ====== ======= =========== ========== ===================== =====================
 Net     Layer  Straps  Width (um)  Pitch (um) First to last, x (um) Extent, y (um)
@@ -182,7 +182,7 @@ that the workload's terms allow at a history macro (``design_review.rst``, P2).
 Judgement                           Net     Block's own drop  Worst place
 =================================== ======= ================= ====================================
 Release 1.1 layout                  ``VDD`` 1.11% (7.8 mV)    ``u_select.u_dictionary``, macro
-(run ``signoff-e1609d2``, 86.2 mW)  ``VSS`` 0.70% (4.9 mV)    ``u_tx_capture.g_history[0]``, macro
+(run ``release-78b5381``, 86.2 mW)  ``VSS`` 0.70% (4.9 mV)    ``u_tx_capture.g_history[0]``, macro
 New grid, release 1.0 netlist       ``VDD`` 1.11% (7.8 mV)    ``u_select.u_dictionary``, macro
 (run ``grid-final``, 100.3 mW)      ``VSS`` 0.71% (4.9 mV)    ``rebuffer8683``, buffer
 Release 1.0 (``release-84d18f1``)   ``VDD`` 2.35% (16.5 mV)   ``u_tx_capture.g_history[2]``, macro
@@ -249,7 +249,7 @@ Total without the macros                    28.97        14.93        the standa
 =========================================== ============ ============ ================================
 
 The release 1.0 figures are those of its release run ``release-84d18f1``, and the release 1.1
-figures those of the recording run ``signoff-e1609d2`` (its ``power`` check, grouped as ``make
+figures those of the release run ``release-78b5381`` (its ``power`` check, grouped as ``make
 report-integration`` groups them). The standard cells, the sign-off's clock, sequential and
 combinational figures together, went from 28.97 mW to 14.93 mW against a goal of at most 20 mW.
 Most of the saving comes from the clock gates of ``clock_gating.rst``; ``runs/power-gating.rst``
@@ -273,11 +273,11 @@ to M7 and the default width. A trunk is a clock net whose loads are all buffers,
 clock gates, so the nets at register and macro clock pins have the default rule. The width cannot
 be doubled on ASAP7, because the width tables of M5 to M7 go from the minimum (0.024 and
 0.032 um) straight to five times that, and the router draws wires of a double width rule as
-default wires. In the final DEF every trunk net carries ``+ NONDEFAULTRULE CLOCK_TRUNK``, 214 of
-them. Sign-off holds these nets to the LEF's spacing only. ``make check-trunk-spacing`` measures
+default wires. In the final DEF every trunk net carries ``+ NONDEFAULTRULE CLOCK_TRUNK``, 418 of
+them in release 1.1 (214 in release 1.0, before the new clock gates). Sign-off holds these nets to the LEF's spacing only. ``make check-trunk-spacing`` measures
 the rule's spacing in the routed wires, and found no place under it in the release layout.
 
-``scripts/report_clocks.tcl`` measured the trees of the release run ``release-84d18f1`` on the
+``scripts/report_clocks.tcl`` measured the trees of the release run ``release-78b5381`` on the
 final layout with its extracted SPEF, each clock pin midway between its early and late arrival,
 macro clock pins included. The mean arrival and the views' insertion delay come from ``make
 check-views`` on the same layout.
@@ -285,17 +285,17 @@ check-views`` on the same layout.
 =============================== ============= ============= ============= =============
 Figure                          Slow corner   Fast corner   Limit         Met
 =============================== ============= ============= ============= =============
-``clk`` insertion delay         263.9 ps      155.1 ps      350 ps        yes
-``clk`` skew                    29.1 ps       16.8 ps       80 ps         yes
-``clk`` mean arrival            248.1 ps      146.7 ps
-``clk`` in the views            225.7 to      133.1 to
-                                266.8 ps      156.3 ps
-``aclk`` insertion delay        179.1 ps      107.3 ps      350 ps        yes
-``aclk`` skew                   6.4 ps        4.7 ps        80 ps         yes
-``aclk`` mean arrival           177.6 ps      105.9 ps
-``aclk`` in the views           164.8 to      98.8 to
-                                175.1 ps      105.4 ps
-Sample port registers, spread   8.1 ps        7.6 ps        30 ps         yes
+``clk`` insertion delay         288.6 ps      169.3 ps      350 ps        yes
+``clk`` skew                    33.0 ps       25.4 ps       80 ps         yes
+``clk`` mean arrival            273.2 ps      156.9 ps
+``clk`` in the views            245.6 to      138.9 to
+                                292.0 ps      170.0 ps
+``aclk`` insertion delay        115.7 ps      68.7 ps       350 ps        yes
+``aclk`` skew                   4.1 ps        3.2 ps        80 ps         yes
+``aclk`` mean arrival           114.6 ps      67.9 ps
+``aclk`` in the views           106.9 to      63.2 to
+                                114.8 ps      68.2 ps
+Sample port registers, spread   10.6 ps       9.8 ps        30 ps         yes
 =============================== ============= ============= ============= =============
 
 The views give each clock pin its insertion delay as ``min_clock_tree_path`` and
@@ -303,8 +303,9 @@ The views give each clock pin its insertion delay as ``min_clock_tree_path`` and
 counts from the mean arrival, so the chip's registers that talk to the block should be clocked
 at about the block's mean arrival.
 
-The ``clk`` tree reaches 17,669 clock pins, 18 of them on macros, through 827 buffers and 79 clock
-gates, and the ``aclk`` tree 166 pins through 15 buffers. The macro views are typical only, so the
+The ``clk`` tree reaches 17,670 clock pins, 18 of them on macros, through 1,604 buffers and 176
+clock gates, and the ``aclk`` tree 166 pins through 13 buffers. 15,236 of the ``clk`` pins lie
+behind a gate (``clock_gating.rst``). The macro views are typical only, so the
 figures that pass through a macro are estimates. The ``aclk`` tree is about 85 ps shorter than
 the ``clk`` tree at the slow corner, and the crossings in the bus interface are timed with that
 difference.
@@ -342,22 +343,22 @@ Hand-off views
 
 ``make views`` writes the views that you integrate into ``build/views/`` and ends with a list of
 the files and their sizes (``views: FILE SIZE``). The sizes below are those of the release run
-``release-84d18f1``, where ``make release`` also put the run's reports beside the views.
+``release-78b5381``.
 
 ===================== ========== ==================================================================
 File                  Size       Content
 ===================== ========== ==================================================================
-``pimc.gds``          130.0 MB   The merged GDS of the final layout
-``pimc.lef``          126 kB     The abstract, with the outline, the signal pins, the M9 supply
+``pimc.gds``          129.5 MB   The merged GDS of the final layout
+``pimc.lef``          122 kB     The abstract, with the outline, the signal pins, the M9 supply
                                  pins and obstructions over the outline on every layer the block
                                  uses, cut back around the pins of their layer
 ``pimc_slow.lib``     1.3 MB     Timing view of SS at 0.63 V and 100 C
 ``pimc_fast.lib``     1.3 MB     Timing view of FF at 0.77 V and 0 C
 ``pimc.v``            12.2 MB    The final netlist, without filler and tap cells
-``pimc.spef``         116.6 MB   The extracted parasitics, for both corners, since the kit has one
+``pimc.spef``         115.1 MB   The extracted parasitics, for both corners, since the kit has one
                                  set of extraction rules
-``pimc_func.sdc``     246 kB     Functional constraints as the final layout carries them
-``pimc_shift.sdc``    245 kB     Scan shift constraints (``constraints/pimc_shift.sdc``), read on
+``pimc_func.sdc``     243 kB     Functional constraints as the final layout carries them
+``pimc_shift.sdc``    246 kB     Scan shift constraints (``constraints/pimc_shift.sdc``), read on
                                  the final layout and written out flat
 ===================== ========== ==================================================================
 
@@ -403,23 +404,23 @@ arrival, must not exceed the period less the output delay and the 25 ps setup un
 earliest change must come at least the 8 ps hold uncertainty after the mean arrival. The view's
 setup times already hold the setup uncertainty, and its delays do not. Each table is read at the
 slews that the constraints' BUFx2 gives the ports, and at each output's own capacitance plus the
-5 fF load. The worst port of each group, in the release run ``release-84d18f1``:
+5 fF load. The worst port of each group, in the views of the release run ``release-78b5381``:
 
 =============================== ================ ============== ============== ===================
 Ports                           Figure           Slow (ps)      Fast (ps)      Budget (ps)
 =============================== ================ ============== ============== ===================
-Samples in (``clk``)            setup            237.3          114.5          at most 533.9
-                                hold             -65.1          -27.5          at most 0
-Cancelled samples (``clk``)     clock to output  244.3          150.5          at most 418.9
-                                earliest change  125.6          78.1           at least 8
-Bus inputs (``aclk``)           setup            371.6          186.0          at most 887.8
-                                hold             -54.1          -23.4          at most 0
-Bus outputs (``aclk``)          clock to output  240.8          118.6          at most 862.8
-                                earliest change  119.6          65.0           at least 8
-Resets and scan inputs          setup            190.8          90.4           at most 443.9
-                                hold             -66.6          -26.0          at most 0
-Scan outputs                    clock to output  173.7          81.3           at most 418.9
-                                earliest change  118.3          56.3           at least 8
+Samples in (``clk``)            setup            220.7          102.8          at most 533.9
+                                hold             -68.9          -26.3          at most 0
+Cancelled samples (``clk``)     clock to output  309.9          163.9          at most 418.9
+                                earliest change  167.7          88.7           at least 8
+Bus inputs (``aclk``)           setup            338.8          173.1          at most 887.8
+                                hold             -77.1          -34.1          at most 0
+Bus outputs (``aclk``)          clock to output  283.2          135.5          at most 862.8
+                                earliest change  138.4          74.2           at least 8
+Resets and scan inputs          setup            185.0          88.5           at most 443.9
+                                hold             -55.9          -29.9          at most 0
+Scan outputs                    clock to output  239.9          120.9          at most 418.9
+                                earliest change  100.2          50.3           at least 8
 =============================== ================ ============== ============== ===================
 
 The mean clock arrivals are given under Clocks. The views leave out the on-chip variation
@@ -427,9 +428,9 @@ derates and the port driver, which the block's own timing includes, so flat timi
 with ``pimc_func.sdc`` shows less margin at the ports than the views do. Apply your own derates to
 the block's arcs. The 15 bus inputs that no register reads
 (``signoff/pimc.toml``) have no arc, nor have ``scan_en`` and ``scan_mode``, which the
-functional constraints hold at 0. Chains 0, 1, 2 and 4 pass through a lockup latch and end in
+functional constraints hold at 0. Chains 2, 3 and 4 pass through a lockup latch and end in
 ``aclk`` flops, so their ``scan_out`` pins are timed from ``aclk`` in the view. The shift
-constraints time these four outputs against ``aclk`` and the other four against ``clk`` (Scan).
+constraints time these three outputs against ``aclk`` and the other five against ``clk`` (Scan).
 The functional constraints keep all eight on ``clk``, as the layout was closed with them, because
 the scan outputs carry nothing that the chip samples in functional operation.
 
@@ -451,7 +452,7 @@ passes to the ``aclk`` flops, a lockup latch (DLLx1, open while ``clk`` is low) 
 for half a cycle. ``scan_en`` reaches the flops through its own buffer tree, one buffer for each
 24 flops by place.
 
-The chains are balanced to within one flop. In release 1.1 (recording run ``signoff-e1609d2``)
+The chains are balanced to within one flop. In release 1.1 (release run ``release-78b5381``)
 chains 0, 1 and 2 have 2,227 flops and the others 2,226, 17,811 in all, and chains 2, 3 and 4
 pass through a lockup latch to end in ``aclk`` flops (``make report-integration``, which traces each chain in the netlist from
 ``scan_in`` to ``scan_out``). SDFH stores
@@ -543,7 +544,7 @@ Ports                           Hook-up
                                 clocks. Each flop inverts the data that it shifts.
 =============================== ===================================================================
 
-The reset hook-up above is that of the netlist of the release run ``release-84d18f1``, as
+The reset hook-up above is that of the netlist of the release run ``release-78b5381``, as
 ``make report-integration`` traces it. Bring the block up in this order:
 
 1. Hold ``scan_en`` and ``scan_mode`` low, and ``rst_n`` and ``aresetn`` low, while the supplies
@@ -588,8 +589,11 @@ You need these facts when you place the block:
 Refreshing the figures
 ----------------------
 
-The figures on this page come from the release run ``release-84d18f1``, ``make release`` in a
-clean checkout of commit 84d18f1. It writes them all: the sign-off's ``power`` and ``ir`` checks,
+The figures on this page come from the release run ``release-78b5381``, ``make release`` in a
+clean checkout of commit 78b5381, where the figures of release 1.0 are not named as such. Its
+read-back of the views failed on a fault of the check, which commit 779ec37 corrects, and ``make
+check-views`` and ``make report-integration`` were run again on that run's views with the
+corrected check. ``make release`` writes them all: the sign-off's ``power`` and ``ir`` checks,
 the own checks (``make own-checks``) and then ``make handoff``, which writes the views, reads
 them back and runs ``make report-integration`` on the sign-off folder. The reports are kept in
 ``build/views/reports/``. To refresh one figure on another layout, with ``RESULTS`` the results

@@ -14,13 +14,19 @@ be loaded into a free slot. The block is closed flat on ASAP7 at 1.125 GHz
 
 ## Release 1.1
 
-Release 1.1 is commit 78b5381. Its release run (`release-78b5381`), `make
-release` in a clean checkout of that commit, rebuilt the layout from the
-committed files and ended **SIGNOFF PASS** under the release bars, with every
-figure within 2% of the record written by the recording run
-`signoff-e1609d2` (`runs/release.rst`). It recovers power in the standard
-cells and leaves the chip's grid a usable share of the supply drop
-(`runs/power-gating.rst`, `runs/grid-drop.rst`):
+Release 1.1 is built from commit 78b5381. Its release run
+(`release-78b5381`), `make release` in a clean checkout of that commit,
+rebuilt the layout from the committed files and ended **SIGNOFF PASS** under
+the release bars, with every figure equal to the record written by the
+recording run `signoff-e1609d2`, and the own checks passed. Its make call
+then failed at the read-back of the views: the new check of the scan outputs'
+clocks found no timed path at five chains that end on gated flops, a fault of
+the check and not of the views. Commit 779ec37 traces those clocks in the
+netlist instead, and the views of that run then read back clean in all five
+sessions (`runs/release.rst`). A release run of a commit with the corrected
+check is still to be made, so release 1.1 is not yet closed. The change
+recovers power in the standard cells and leaves the chip's grid a usable
+share of the supply drop (`runs/power-gating.rst`, `runs/grid-drop.rst`):
 
 - 97 clock gates on register banks that load in only part of the 36-cycle
   frame, each enabled by a load condition of the RTL, with the core reset in
