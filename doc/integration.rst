@@ -593,7 +593,9 @@ The figures on this page come from the release run ``release-78b5381``, ``make r
 clean checkout of commit 78b5381, where the figures of release 1.0 are not named as such. Its
 read-back of the views failed on a fault of the check, which commit 779ec37 corrects, and ``make
 check-views`` and ``make report-integration`` were run again on that run's views with the
-corrected check. ``make release`` writes them all: the sign-off's ``power`` and ``ir`` checks,
+corrected check. The release run of release 1.1, ``release-8279038`` (commit 8279038), built the
+same final DEF, netlist, LEF, Liberty, SPEF and SDC files, read them back clean, and gave the same
+``report_integration`` lines (``runs/release.rst``). ``make release`` writes them all: the sign-off's ``power`` and ``ir`` checks,
 the own checks (``make own-checks``) and then ``make handoff``, which writes the views, reads
 them back and runs ``make report-integration`` on the sign-off folder. The reports are kept in
 ``build/views/reports/``. To refresh one figure on another layout, with ``RESULTS`` the results

@@ -145,5 +145,7 @@ Not checked
 - LVS, antennas and the rest of the sign-off were not run on the rebuilt layout, nor the
   dynamic drop. Current density is not judged (ASAP7 gives no limits).
 - The macros' power is Liberty's and the sign-off's placeholder figures, so every drop here is an
-  estimate. The drop on the gated release 1.1 layout is still to be judged.
+  estimate. (This run judged the release 1.0 netlist only. The gated release 1.1 layout was judged
+  by the sign-off of ``signoff-e1609d2`` and ``release-8279038``: 1.11% on ``VDD`` and 0.70% on
+  ``VSS``, ``runs/release.rst``.)
 - The drop along M9 assumes ideal landings and leaves out the chip's own vias and straps.

@@ -4,20 +4,22 @@ Release runs
 Release 1.1
 -----------
 
-The release is commit 78b5381. Its run, ``release-78b5381``, was ``make release THREADS=8`` in a
+The release is commit 8279038. Its run, ``release-8279038``, was ``make release THREADS=8`` in a
 clean clone of that commit, with an empty home folder and only the installed tools on the path,
 alone on the machine. It rebuilt the layout from the committed files, ran the whole sign-off with
-the release bars, the own checks and the hand-off, and ended with exit 0.
+the release bars and the own checks, wrote the hand-off views, read them back in all five
+sessions, and ended with exit 0 after 61 minutes.
 
 Before it, the recording run ``signoff-e1609d2`` (``make signoff SIGNOFF_FLAGS=--record`` in a
-clean clone of commit e1609d2) passed every check and wrote the figures, and commit 78b5381 added
-only ``runs/signoff.csv``. The commits between e1609d2 and 78b5381 change the README and the
-records only.
+clean clone of commit e1609d2) passed every check and wrote the figures, which commit 78b5381
+added as ``runs/signoff.csv``, the record that the sign-off's record check reads. The other
+commits after e1609d2 change the records, the README, the layout picture, the own clock report and
+the read-back check (below); no file that builds the layout changed.
 
 ::
 
-    PASS  ir           2 of 2 items passed, 1616 s
-    PASS  rtl          7 of 7 items passed, 2379 s
+    PASS  ir           2 of 2 items passed, 1167 s
+    PASS  rtl          7 of 7 items passed, 1975 s
     PASS  goals        6 of 6 items passed, 0 s
     PASS  record       18 of 18 items passed, 0 s
     figures: bench_sample_interval_cycles=36 bench_latency_cycles=34 bench_update_interval_samples=24
@@ -27,56 +29,56 @@ records only.
       standard_cell_power_mw=14.931
     SIGNOFF PASS pimc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The goals include the two of this release::
+The goals include the two of this release (``build/signoff/full``, the goals section)::
 
     goals ir_drop_pct pass 1.1086 (at most 1.5)
     goals standard_cell_power_mw pass 14.931 (at most 20)
 
-The run's final DEF is the same file as that of the recording run (MD5 73c3e177). The own checks
+The run's final DEF and netlist are the same files as those of the recording run and of the
+earlier release run below (MD5 73c3e177 and 1316bbaf). Of the views, only the GDS differs from the
+earlier run's, in 289 records: the library's and each structure's date fields. The own checks
 passed::
 
     reset_sim: PASS
     report_clocks: clk slow insertion delay 288.6 ps ... skew 33.0 ps; fast 169.3 ps, skew 25.4 ps
+    report_clocks: clk slow 15236 pins behind clock gates, insertion delay 288.6 ps, skew among them 27.6 ps
     report_clocks: aclk slow insertion delay 115.7 ps ... skew 4.1 ps; fast 68.7 ps, skew 3.2 ps
     report_clocks: PASS at both corners
     report_memory_paths: PASS at both corners
+    report_cells: utilization at the start 45.10% (limit 46.5%)
     report_cells: SLVT share 5.08% of 90022 cells (limit 35.0%)
     report_cells: clock-only cells (CKINVDC*): 0 in the clock trees, 0 on data nets
     check_trunk_spacing: 418 nets carry CLOCK_TRUNK, spacing M5 0.048 um, M6 0.064 um, M7 0.064 um
     check_trunk_spacing: PASS
     scan_sim: PASS
 
-(The clock lines are shortened from four lines each.) ``make handoff`` then wrote the views, and
-the read-back failed in both shift sessions, which ended the make call with exit 2 after 70
-minutes::
+(The clock lines are shortened from four lines each.) ``make handoff`` then wrote the views and
+read them back::
 
-    check_views: FAIL slow shift: no timed path ends at scan_out[0]
-    check_views: slow shift scan_out[2] launched by aclk at u_regs.u_bus.s_axi_rdata[21]$_DFFE_PP_, timed against aclk
-    check_views: FAIL (5 findings)
-    check_views: FAIL in timing_slow_shift, timing_fast_shift, see build/checks/check_views_*.log
-
-The fault was in the check. It took each output's launching clock from the timed path that ends
-there, and in this layout five chains end on flops behind clock gates, which OpenSTA leaves
-untimed in shift mode because the gates' test enable is held at 1 (the sign-off times them, and
-its timing passed in both modes). Commit 779ec37 traces the launching clock in the netlist
-instead (``runs/handoff-corrections.rst``). ``make check-views`` with the corrected check, run on
-this run's views, passed in all five sessions, and ``make report-integration`` on its sign-off
-folder gave the figures of ``doc/integration.rst``::
-
+    check_views: 524 signal pins for 524 netlist ports, 0 missing, 0 wrong, 0 extra; layers M5 137, M4 387
     check_views: 0 of 561 pin shapes under an obstruction of their layer (M5 137, M4 387, M9 37)
+    check_views: pimc_slow.lib read with the kit's slow Liberty (0 warnings), 524 of 524 netlist ports, 0.63 V 100 C (kit 0.63 V 100 C)
+    check_views: pimc_fast.lib read with the kit's fast Liberty (0 warnings), 524 of 524 netlist ports, 0.77 V 0 C (kit 0.77 V 0 C)
+    check_views: slow cancelled-sample outputs, clock to output 309.9 ps at co_sample[98], budget at most 418.9 ps (clk period 888.889 less output delay 445 and uncertainty 25)
+    check_views: fast cancelled-sample outputs, clock to output 163.9 ps at co_sample[98], budget at most 418.9 ps (clk period 888.889 less output delay 445 and uncertainty 25)
     check_views: slow shift scan_out[0] launched by clk at u_select.align_low\[42\]$_DFFE_PP_, timed against clk
     check_views: slow shift scan_out[2] launched by aclk at u_regs.u_bus.s_axi_rdata\[21\]$_DFFE_PP_, timed against aclk
     check_views: slow shift scan_out[3] launched by aclk at u_regs.u_bus.ar_addr\[7\]$_DFFE_PP_, timed against aclk
     check_views: slow shift scan_out[4] launched by aclk at u_regs.u_bus.bus_req_wdata\[11\]$_DFFE_PP_, timed against aclk
-    check_views: slow cancelled-sample outputs, clock to output 309.9 ps at co_sample[98], budget at most 418.9 ps (clk period 888.889 less output delay 445 and uncertainty 25)
     check_views: PASS, all 5 sessions
     report_integration: power standard cells 14.93 mW (sign-off clock 4.60, sequential 7.36, combinational 2.97)
     report_integration: power without the macros' placeholder power 14.93 mW (macros 71.22 mW of 86.16 mW)
     report_integration: drop VDD 1.11% (7.8 mV of 700 mV) at u_select.u_dictionary.u_macro, the chip may add 1.39% (9.7 mV) within 2.5%
     report_integration: drop VSS 0.70% (4.9 mV of 700 mV) at u_tx_capture.g_history[0].u_history.u_macro, the chip may add 1.80% (12.6 mV) within 2.5%
 
-The report's share for the chip leaves out the drop along M9, which ``doc/integration.rst``
-subtracts as well. The views that the run wrote:
+Each timing view was written in a session that loaded its own corner alone, so the fast view
+carries the fast corner's delays (clock to output 163.9 ps at ``co_sample[98]``, against 309.9 ps
+in the slow view). The report's share for the chip leaves out the drop along M9, which
+``doc/integration.rst`` subtracts as well. In the functional sessions the read-back notes that
+``scan_out[2]`` to ``[4]`` are launched by ``aclk`` flops and constrained on ``clk``: the
+functional constraints keep every chain output on ``clk`` (``runs/handoff-corrections.rst``), and
+only the shift constraints time them against ``aclk``. The views that the run wrote, with its
+reports in ``build/views/reports/``:
 
 ================================================ ============
 File in ``build/views/``                         Bytes
@@ -91,10 +93,26 @@ File in ``build/views/``                         Bytes
 ``pimc_shift.sdc``                               245,673
 ================================================ ============
 
-Not done: a release run of a commit that holds the corrected check, which would end with exit 0
-and the reports beside the views. No file that builds the layout or that the sign-off reads
-changed after 78b5381. The own clock report gained lines for the pins behind gates (commit
-a52b7db), and the read-back its traced clock check.
+Earlier release run of commit 78b5381
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first release run, ``release-78b5381``, was ``make release THREADS=8`` in a clean clone of
+commit 78b5381 in the same way. It ended with SIGNOFF PASS under the release bars with the same
+figures (goals 6 of 6, record 18 of 18) and the same final DEF, and the own checks passed. The
+read-back then failed in both shift sessions, which ended the make call with exit 2 after 70
+minutes::
+
+    check_views: FAIL slow shift: no timed path ends at scan_out[0]
+    check_views: slow shift scan_out[2] launched by aclk at u_regs.u_bus.s_axi_rdata[21]$_DFFE_PP_, timed against aclk
+    check_views: FAIL (5 findings)
+    check_views: FAIL in timing_slow_shift, timing_fast_shift, see build/checks/check_views_*.log
+
+The fault was in the check. It took each output's launching clock from the timed path that ends
+there, and in this layout five chains end on flops behind clock gates, which OpenSTA leaves
+untimed in shift mode because the gates' test enable is held at 1 (the sign-off times them, and
+its timing passed in both modes). Commit 779ec37 traces the launching clock in the netlist
+instead (``runs/handoff-corrections.rst``). ``make check-views`` with the corrected check, run on
+that run's views, passed in all five sessions; the run above repeats it from a clean clone.
 
 Release 1.0.1
 -------------

@@ -38,3 +38,4 @@ gated-oldgrid,ba4f44f,gated RTL on the old grid,22.0,,6.4,,0,13912
 grid-final,32c7917,1.0 netlist on the grid of 7a2eb9a,26.4,,9.1,,0,
 signoff-e1609d2,e1609d2,sign-off record,21.0,,7.0,,0,13893
 release-78b5381,78b5381,release sign-off (read-back failed on the check),21.0,,7.0,,0,13893
+release-8279038,8279038,release sign-off and views read back,21.0,,7.0,,0,13893

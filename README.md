@@ -14,19 +14,16 @@ be loaded into a free slot. The block is closed flat on ASAP7 at 1.125 GHz
 
 ## Release 1.1
 
-Release 1.1 is built from commit 78b5381. Its release run
-(`release-78b5381`), `make release` in a clean checkout of that commit,
-rebuilt the layout from the committed files and ended **SIGNOFF PASS** under
-the release bars, with every figure equal to the record written by the
-recording run `signoff-e1609d2`, and the own checks passed. Its make call
-then failed at the read-back of the views: the new check of the scan outputs'
-clocks found no timed path at five chains that end on gated flops, a fault of
-the check and not of the views. Commit 779ec37 traces those clocks in the
-netlist instead, and the views of that run then read back clean in all five
-sessions (`runs/release.rst`). A release run of a commit with the corrected
-check is still to be made, so release 1.1 is not yet closed. The change
-recovers power in the standard cells and leaves the chip's grid a usable
-share of the supply drop (`runs/power-gating.rst`, `runs/grid-drop.rst`):
+Release 1.1 is commit 8279038. Its release run (`release-8279038`), `make
+release` in a clean checkout of that commit, rebuilt the layout from the
+committed files and ended **SIGNOFF PASS** under the release bars, with every
+figure equal to the record written by the recording run `signoff-e1609d2`
+and both goals of this release met. The own checks passed, and the hand-off
+views were written and read back in all five sessions; make exited 0
+(`runs/release.rst`). An earlier release run of commit 78b5381 gave the same
+layout and figures but failed at the read-back, on a fault of the check
+that commit 779ec37 mends. The change recovers power in the standard cells
+and leaves the chip's grid a usable share of the supply drop (`runs/power-gating.rst`, `runs/grid-drop.rst`):
 
 - 97 clock gates on register banks that load in only part of the 36-cycle
   frame, each enabled by a load condition of the RTL, with the core reset in
@@ -43,7 +40,7 @@ share of the supply drop (`runs/power-gating.rst`, `runs/grid-drop.rst`):
 
 | Figure | Release 1.0 | Release 1.1 | Run |
 |---|---|---|---|
-| standard cells' power, at most 20 mW | 28.97 mW | 14.93 mW | release-84d18f1, release-78b5381 |
+| standard cells' power, at most 20 mW | 28.97 mW | 14.93 mW | release-84d18f1, release-8279038 |
 | of it: clock tree and gates, registers, logic | 7.52, 17.82, 3.63 mW | 4.60, 7.36, 2.97 mW | same |
 | total power of the workload | 100.2 mW | 86.2 mW | same |
 | total without the macros' placeholder power | 28.97 mW | 14.93 mW | same |
@@ -121,7 +118,7 @@ stay open, each with its reason in the document named:
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/`.
-`release-78b5381` is the release run of release 1.1 and `release-84d18f1`
+`release-8279038` is the release run of release 1.1 and `release-84d18f1`
 that of release 1.0, whose figures release 1.0.1 repeats; `layout-edfec73` is
 the flow's own report of the 1.0 layout, built from the same flow files. The die outline
 was derived for the frozen RTL (`runs/rtl-freeze.rst`). Since the freeze at
@@ -131,25 +128,25 @@ The block is flat, so sign-off's timing is already flat timing.
 
 | Target | Limit | Release 1.1 | Release 1.0 | Run |
 |---|---|---|---|---|
-| core clock, setup at SS | 888.889 ps | +21.0 ps WNS | +23.0 ps WNS (sign-off), +17.0 ps (layout's own report) | release-78b5381; release-84d18f1, layout-edfec73 |
-| hold, SS and FF | 8 ps uncertainty | +7.0 ps worst | +7.6 ps worst (sign-off) | release-78b5381; release-84d18f1 |
-| `clk` insertion delay, SS / FF | at most 350 ps | 288.6 / 169.3 ps | 263.9 / 155.1 ps | release-78b5381; release-84d18f1 |
-| `clk` skew, SS / FF | within 80 ps | 33.0 / 25.4 ps | 29.1 / 16.8 ps | release-78b5381; release-84d18f1 |
-| `aclk` insertion delay, SS / FF | at most 350 ps | 115.7 / 68.7 ps | 179.1 / 107.3 ps | release-78b5381; release-84d18f1 |
-| `aclk` skew, SS / FF | within 80 ps | 4.1 / 3.2 ps | 6.4 / 4.7 ps | release-78b5381; release-84d18f1 |
-| sample port registers around their mean | within 30 ps | 10.6 ps (SS), 9.8 ps (FF) | 8.1 ps (SS), 7.6 ps (FF) | release-78b5381; release-84d18f1 |
+| core clock, setup at SS | 888.889 ps | +21.0 ps WNS | +23.0 ps WNS (sign-off), +17.0 ps (layout's own report) | release-8279038; release-84d18f1, layout-edfec73 |
+| hold, SS and FF | 8 ps uncertainty | +7.0 ps worst | +7.6 ps worst (sign-off) | release-8279038; release-84d18f1 |
+| `clk` insertion delay, SS / FF | at most 350 ps | 288.6 / 169.3 ps | 263.9 / 155.1 ps | release-8279038; release-84d18f1 |
+| `clk` skew, SS / FF | within 80 ps | 33.0 / 25.4 ps | 29.1 / 16.8 ps | release-8279038; release-84d18f1 |
+| `aclk` insertion delay, SS / FF | at most 350 ps | 115.7 / 68.7 ps | 179.1 / 107.3 ps | release-8279038; release-84d18f1 |
+| `aclk` skew, SS / FF | within 80 ps | 4.1 / 3.2 ps | 6.4 / 4.7 ps | release-8279038; release-84d18f1 |
+| sample port registers around their mean | within 30 ps | 10.6 ps (SS), 9.8 ps (FF) | 8.1 ps (SS), 7.6 ps (FF) | release-8279038; release-84d18f1 |
 | sample interval | 36 cycles | 36 cycles | 36 cycles | testbench workload |
 | received-to-cancelled latency | at most 44 cycles | 34 cycles | 34 cycles (27 with three lanes) | testbench; `make bench-lanes3` |
 | update interval | at most 24 samples | 24 samples | 24 samples with two lanes, 16 with three | testbench; `make bench-lanes3` |
-| die area | at most 33,736 um2 | 33,736 um2 | 33,736 um2 (201.204 x 167.670 um) | release-78b5381; release-84d18f1 |
-| starting utilization | 46% | 45.91% | 45.91% (frozen RTL) | release-78b5381; release-84d18f1 |
-| SLVT share | at most 35% of cells | 5.08% of 90,022 cells | 6.29% of 89,794 cells | release-78b5381; release-84d18f1 |
-| routing | signals M1 to M7, power M8 and M9 | signals M2 to M7, no router violation | signals M2 to M7, no router violation | release-78b5381; release-84d18f1 |
-| static IR drop | at most 2.5% per rail (1.5% goal in 1.1) | 1.11% VDD, 0.70% VSS | 2.35% VDD, 1.98% VSS | release-78b5381; release-84d18f1 |
-| standard cells' power | at most 20 mW (goal in 1.1) | 14.93 mW | 28.97 mW | release-78b5381; release-84d18f1 |
-| full scan | eight balanced chains | 8 chains of 2,226 or 2,227 flops, shifted without error | the same | release-78b5381; release-84d18f1 |
-| coverage | 90% of lines and branches | 99.7% of lines, 98.9% of branches | 99.7% of lines, 99.1% of branches | release-78b5381; release-84d18f1 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | 28 of 30, 17 of 20 | release-78b5381; release-84d18f1 |
+| die area | at most 33,736 um2 | 33,736 um2 | 33,736 um2 (201.204 x 167.670 um) | release-8279038; release-84d18f1 |
+| starting utilization | 46% | 45.10% (`report_cells`) | 45.91% (frozen RTL) | release-8279038; release-84d18f1 |
+| SLVT share | at most 35% of cells | 5.08% of 90,022 cells | 6.29% of 89,794 cells | release-8279038; release-84d18f1 |
+| routing | signals M1 to M7, power M8 and M9 | signals M2 to M7, no router violation | signals M2 to M7, no router violation | release-8279038; release-84d18f1 |
+| static IR drop | at most 2.5% per rail (1.5% goal in 1.1) | 1.11% VDD, 0.70% VSS | 2.35% VDD, 1.98% VSS | release-8279038; release-84d18f1 |
+| standard cells' power | at most 20 mW (goal in 1.1) | 14.93 mW | 28.97 mW | release-8279038; release-84d18f1 |
+| full scan | eight balanced chains | 8 chains of 2,226 or 2,227 flops, shifted without error | the same | release-8279038; release-84d18f1 |
+| coverage | 90% of lines and branches | 99.7% of lines, 98.9% of branches | 99.7% of lines, 99.1% of branches | release-8279038; release-84d18f1 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | 28 of 30, 17 of 20 | release-8279038; release-84d18f1 |
 
 The die holds ten macros. `LANES` is 2: the first synthesis gave about
 74,000 cells with two lanes and 93,000 with three, and two is nearer the
