@@ -58,6 +58,33 @@ check-trunk-spacing:
 	status=$$?; grep "^check_trunk_spacing:" $(CHECKS_BUILD)/check_trunk_spacing.log; \
 	[ $$status -eq 0 ] || { echo "check_trunk_spacing: FAIL exit $$status, see $(CHECKS_BUILD)/check_trunk_spacing.log"; exit 1; }
 
+# Reach of the spare islands, which sign-off does not measure
+# The second target removes one island from a copy of the layout, where the check must fail: the
+# island at the closed end of the north channel between the history macros.
+LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
+SPARE_FAULT_ISLAND ?= spare_69
+.PHONY: check-spare-reach check-spare-reach-fault
+
+check-spare-reach:
+	mkdir -p $(CHECKS_BUILD)
+	cd $(PROJECT_DIR) && python3 scripts/check_spare_reach.py $(CHECK_STAGE).def $(LEF_DIR) \
+	    > $(CHECKS_BUILD)/check_spare_reach.log 2>&1; \
+	status=$$?; grep "^check_spare_reach:" $(CHECKS_BUILD)/check_spare_reach.log; \
+	[ $$status -eq 0 ] || { echo "check_spare_reach: FAIL exit $$status, see $(CHECKS_BUILD)/check_spare_reach.log"; exit 1; }
+
+check-spare-reach-fault:
+	mkdir -p $(CHECKS_BUILD)
+	sed -e '/^    - $(SPARE_FAULT_ISLAND)_/d' $(CHECK_STAGE).def > $(CHECKS_BUILD)/without_$(SPARE_FAULT_ISLAND).def
+	! grep -q "^    - $(SPARE_FAULT_ISLAND)_" $(CHECKS_BUILD)/without_$(SPARE_FAULT_ISLAND).def
+	cd $(PROJECT_DIR) && python3 scripts/check_spare_reach.py $(CHECKS_BUILD)/without_$(SPARE_FAULT_ISLAND).def $(LEF_DIR) \
+	    > $(CHECKS_BUILD)/check_spare_reach_fault.log 2>&1; \
+	status=$$?; grep "^check_spare_reach:" $(CHECKS_BUILD)/check_spare_reach_fault.log; \
+	if [ $$status -eq 1 ] && grep -q "^check_spare_reach: FAIL .* sites lie more than" $(CHECKS_BUILD)/check_spare_reach_fault.log; then \
+	    echo "check_spare_reach_fault: PASS, the check fails on the layout without $(SPARE_FAULT_ISLAND)"; \
+	else \
+	    echo "check_spare_reach_fault: FAIL, the check gave exit $$status on the layout without $(SPARE_FAULT_ISLAND)"; exit 1; \
+	fi
+
 report-clocks report-memory-paths: report-%:
 	mkdir -p $(CHECKS_BUILD)
 	name=report_$(subst -,_,$*); failed=""; \

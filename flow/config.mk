@@ -50,6 +50,11 @@ export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/repair_cells.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+
+# Spare cells
+# Islands of spare cells are placed and fixed once the tap cells stand, before global placement,
+# so that a later logic change can be made in metal alone (doc/metal_eco.rst).
+export POST_TAPCELL_TCL = $(FLOW_SCRIPTS)/spares.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
 # Routing layers
