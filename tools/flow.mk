@@ -64,7 +64,7 @@ floorplan: $(RESULTS)/1_2_yosys.v
 	cd $(PROJECT_DIR) && $(LAYOUT_MAKE) floorplan
 
 # The stages after global route have their own rules, so their scripts do not start the layout again.
-LATE_STAGE_FILES := $(addprefix $(PROJECT_DIR)/flow/,eco.tcl final_setup.tcl final_timing.tcl views.tcl)
+LATE_STAGE_FILES := $(addprefix $(PROJECT_DIR)/flow/,eco.tcl final_setup.tcl final_timing.tcl views.tcl metal_eco.tcl)
 
 $(RESULTS)/3_place.odb: $(RESULTS)/1_2_yosys.v $(filter-out $(LATE_STAGE_FILES),$(wildcard $(PROJECT_DIR)/flow/*))
 	rm -f $(RESULTS)/1_synth.odb
@@ -74,7 +74,7 @@ $(RESULTS)/3_place.def $(RESULTS)/3_place.v: $(RESULTS)/3_place.odb $(PROJECT_DI
 	cd $(PROJECT_DIR) && STAGE_DB=$< STAGE_OUT=$(RESULTS)/3_place $(LAYOUT_RUN) flow/export.tcl \
 	    > $(LOGS)/3_export.log 2>&1 || (tail -20 $(LOGS)/3_export.log; exit 1)
 
-place: $(RESULTS)/3_place.def check-floorplan check-constraints
+place: $(RESULTS)/3_place.def check-floorplan check-constraints check-spare-reach check-spare-reach-fault
 
 cts: $(RESULTS)/4_cts.odb
 
@@ -246,9 +246,9 @@ signoff-run: $(RESULTS)/6_final.gds
 
 own-checks: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory reset-sim report-clocks report-memory-paths report-cells check-trunk-spacing scan-sim \
-	    CHECK_STAGE=$(RESULTS)/6_final CHECK_SPEF=$(RESULTS)/6_final.spef
+	    check-spare-reach check-spare-reach-fault CHECK_STAGE=$(RESULTS)/6_final CHECK_SPEF=$(RESULTS)/6_final.spef
 
-signoff: signoff-run own-checks
+signoff: signoff-run own-checks eco-refusal eco-signoff
 
 # Picture of the final layout, and the small copy for the documents
 final-picture: $(RESULTS)/6_final.odb
@@ -256,3 +256,58 @@ final-picture: $(RESULTS)/6_final.odb
 	    openroad -no_splash -exit scripts/layout_picture.tcl > $(LOGS)/final_picture.log 2>&1
 	convert $(REPORTS)/6_final.png -resize 800x $(PROJECT_DIR)/doc/layout.png
 	@echo "picture: $(REPORTS)/6_final.png, and doc/layout.png at 800 pixels wide"
+
+# Metal-only change on the released layout
+# The stage reads a copy of the final database and the edit list eco/$(ECO).edits, and writes a
+# variant of its own, so that the released results stay as they are. make eco-signoff runs the
+# change's own sign-off configuration on it.
+ECO ?= rehearsal
+ECO_VARIANT := eco_$(ECO)
+ECO_RESULTS := $(LAYOUT_DIR)/results/asap7/pimc/$(ECO_VARIANT)
+ECO_LOGS := $(LAYOUT_DIR)/logs/asap7/pimc/$(ECO_VARIANT)
+ECO_SIGNOFF_OUT ?= build/signoff/$(ECO_VARIANT)
+.PHONY: metal-eco eco-signoff eco-refusal
+
+metal-eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(PROJECT_DIR)/eco/$(ECO).edits $(PROJECT_DIR)/flow/metal_eco.tcl
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
+	cd $(PROJECT_DIR) && ECO_EDITS=$(PROJECT_DIR)/eco/$(ECO).edits $(LAYOUT_MAKE) FLOW_VARIANT=$(ECO_VARIANT) \
+	    run RUN_SCRIPT=$(PROJECT_DIR)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_metal_eco > /dev/null; \
+	status=$$?; grep -E "^metal_eco:|FLW-09[56]" $(ECO_LOGS)/6_metal_eco.log; [ $$status -eq 0 ]
+	grep -q "^metal_eco: done" $(ECO_LOGS)/6_metal_eco.log
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(PROJECT_DIR)/flow/final_setup.tcl $(PROJECT_DIR)/flow/final_timing.tcl
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	cd $(PROJECT_DIR) && $(LAYOUT_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-6_report > /dev/null
+	grep "^final:" $(ECO_LOGS)/6_report.log
+	cd $(PROJECT_DIR) && $(LAYOUT_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-gds > $(ECO_LOGS)/6_gds_make.log 2>&1 \
+	    || (tail -20 $(ECO_LOGS)/6_gds_make.log; exit 1)
+	ls -l $@
+
+eco-signoff: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(PROJECT_DIR)/$(dir $(ECO_SIGNOFF_OUT))
+	set -o pipefail; cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/pimc_eco.toml -D variant=$(ECO_VARIANT) \
+	    --out $(ECO_SIGNOFF_OUT) | tee $(ECO_SIGNOFF_OUT)-summary.txt
+
+# The stage must refuse an edit list that leaves an input open, and write no database
+REFUSED_EDITS := refused_open_input
+REFUSED_RESULTS := $(LAYOUT_DIR)/results/asap7/pimc/eco_$(REFUSED_EDITS)
+REFUSED_LOGS := $(LAYOUT_DIR)/logs/asap7/pimc/eco_$(REFUSED_EDITS)
+
+eco-refusal: $(RESULTS)/6_final.odb
+	rm -rf $(REFUSED_RESULTS) $(REFUSED_LOGS)
+	mkdir -p $(REFUSED_RESULTS) $(REFUSED_LOGS)
+	cp $(RESULTS)/6_final.odb $(REFUSED_RESULTS)/eco_start.odb
+	cp $(RESULTS)/6_final.sdc $(REFUSED_RESULTS)/eco_start.sdc
+	cd $(PROJECT_DIR) && ECO_EDITS=$(PROJECT_DIR)/eco/$(REFUSED_EDITS).edits $(LAYOUT_MAKE) FLOW_VARIANT=eco_$(REFUSED_EDITS) \
+	    run RUN_SCRIPT=$(PROJECT_DIR)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_metal_eco > /dev/null 2>&1; \
+	status=$$?; grep -E "^metal_eco:|FLW-0964" $(REFUSED_LOGS)/6_metal_eco.log; \
+	if [ $$status -ne 0 ] && grep -q "FLW-0964" $(REFUSED_LOGS)/6_metal_eco.log && [ ! -e $(REFUSED_RESULTS)/6_1_fill.odb ]; then \
+	    echo "eco_refusal: PASS, the stage refused eco/$(REFUSED_EDITS).edits and wrote no database"; \
+	else \
+	    echo "eco_refusal: FAIL, the stage gave exit $$status on eco/$(REFUSED_EDITS).edits"; exit 1; \
+	fi
