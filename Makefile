@@ -63,7 +63,7 @@ check-trunk-spacing:
 # island at the closed end of the north channel between the history macros.
 LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
 SPARE_FAULT_ISLAND ?= spare_69
-.PHONY: check-spare-reach check-spare-reach-fault
+.PHONY: check-spare-reach check-spare-reach-fault spare-picture
 
 check-spare-reach:
 	mkdir -p $(CHECKS_BUILD)
@@ -84,6 +84,12 @@ check-spare-reach-fault:
 	else \
 	    echo "check_spare_reach_fault: FAIL, the check gave exit $$status on the layout without $(SPARE_FAULT_ISLAND)"; exit 1; \
 	fi
+
+# Drawing of the spare islands for the documents
+spare-picture:
+	cd $(PROJECT_DIR) && python3 scripts/draw_spare_islands.py $(CHECK_STAGE).def $(LEF_DIR) $(CHECKS_BUILD)/spare_islands.svg
+	convert $(CHECKS_BUILD)/spare_islands.svg $(PROJECT_DIR)/doc/spare_islands.png
+	@echo "picture: doc/spare_islands.png"
 
 report-clocks report-memory-paths: report-%:
 	mkdir -p $(CHECKS_BUILD)
