@@ -13,7 +13,7 @@ gds = "build/flow/lanes2/layout/results/asap7/pimc/$variant/6_final.gds"
 
 # The released database, of which only the wires above the cells may change
 [frozen]
-start = "build/flow/lanes2/layout/results/asap7/pimc/base/6_final.odb"
+start = "build/flow/lanes2/layout/results/asap7/pimc/base/6_final.def"
 keep = ["base_layers", "pins", "outline"]
 reason = "a metal-only change keeps every cell, tap and filler of the base layers in its place, with the pins and the outline"
 
