@@ -212,18 +212,25 @@ def main():
         loads = defaultdict(list)
         outputs = {}
         scan_flops = 0
+        open_buffers = 0
         for master, name, pins in instances:
             relevant = is_scan_flop(master) or is_latch(master) or is_buffer(master)
             scan_flops += is_scan_flop(master)
             if not relevant:
                 continue
             output = "QN" if is_scan_flop(master) else ("Q" if is_latch(master) else "Y")
+
+            # A buffer or inverter whose output is open, such as a spare, carries no chain
+            if is_buffer(master) and not pins.get(output):
+                open_buffers += 1
+                continue
             if output not in pins or len(pins[output]) != 1:
                 raise TraceError(f"{name} ({master}) has no single-bit {output}")
             outputs[name] = nets.find(pins[output][0])
             for pin in ("SI", "D", "A"):
                 if pin in pins and len(pins[pin]) == 1:
                     loads[nets.find(pins[pin][0])].append((master, name, pin))
+        print(f"scan_trace: {open_buffers} buffers and inverters with an open output, which carry no chain")
         ports_out = {}
         for port, direction in ports.items():
             if direction == "output" and port == "scan_out":
