@@ -544,9 +544,11 @@ proc port_slew {name} {
     set port [get_ports $name]
     expr {max([get_property $port slew_max_rise], [get_property $port slew_max_fall])}
 }
+# The writer may put other attributes between the direction and the capacitance, such as
+# same_signal where two outputs carry the same function (two chains that end on spare flops).
 set capacitance {}
 set file [open $library]
-foreach {-> pin value} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : output;\s*capacitance : ([0-9.]+);} [read $file]] {
+foreach {-> pin value} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : output;(?:\s*\w+ : [^;\n]*;)*?\s*capacitance : ([0-9.]+);} [read $file]] {
     dict set capacitance $pin $value
 }
 close $file
@@ -643,9 +645,9 @@ foreach key $order {
 }
 
 # Ports without an arc in the view
-# Inputs that no register reads are listed in the sign-off configuration. The scan controls, which
+# Inputs that no register reads are listed in the sign-off settings of every layout. The scan controls, which
 # the functional constraints hold by case analysis, have no arc either.
-set file [open $project/signoff/pimc.toml]
+set file [open $project/signoff/pimc_common.toml]
 set unread ""
 regexp {what = "unread_input"\s*names = \[([^\n]*)\]} [read $file] -> unread
 close $file
