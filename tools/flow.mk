@@ -266,6 +266,11 @@ ECO_VARIANT := eco_$(ECO)
 ECO_RESULTS := $(LAYOUT_DIR)/results/asap7/pimc/$(ECO_VARIANT)
 ECO_LOGS := $(LAYOUT_DIR)/logs/asap7/pimc/$(ECO_VARIANT)
 ECO_SIGNOFF_OUT ?= build/signoff/$(ECO_VARIANT)
+
+# A change's sign-off writes its figures to runs/signoff.csv the first time, when the record has
+# no row for the configuration, and compares with them once they are committed.
+ECO_RECORDED := $(shell grep -q '^pimc_eco,' $(PROJECT_DIR)/runs/signoff.csv 2>/dev/null && echo yes)
+ECO_SIGNOFF_FLAGS ?= $(if $(ECO_RECORDED),,--record)
 .PHONY: metal-eco eco-signoff eco-refusal
 
 metal-eco: $(ECO_RESULTS)/6_final.gds
@@ -291,7 +296,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(PROJECT_DIR)/flow/fina
 eco-signoff: $(ECO_RESULTS)/6_final.gds
 	mkdir -p $(PROJECT_DIR)/$(dir $(ECO_SIGNOFF_OUT))
 	set -o pipefail; cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/pimc_eco.toml -D variant=$(ECO_VARIANT) \
-	    --out $(ECO_SIGNOFF_OUT) | tee $(ECO_SIGNOFF_OUT)-summary.txt
+	    --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_FLAGS) | tee $(ECO_SIGNOFF_OUT)-summary.txt
 
 # The stage must refuse an edit list that leaves an input open, and write no database
 REFUSED_EDITS := refused_open_input
