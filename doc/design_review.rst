@@ -404,3 +404,68 @@ P1 to P4. Each is covered by the test or run in the last column.
        without the macros' power, and leakage apart.
      - The sign-off's power figures by group on the release 1.1 layout
        (``integration.rst``, Power).
+
+Review of the metal-only change plan
+------------------------------------
+
+The plan for release 1.2 (spare cells in the base layout, a metal-only change stage and its
+rehearsal) was reviewed once against the requirements, the plan and the sign-off command's help
+before the work began. It reported five findings, E1 to E5. Each is covered by the test or run in
+the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 26 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - With islands only in the band between the macro rows, a site at the north core edge in the
+       widest gap between macros (about x = 57, y = 166 um) lies 27.7 um from any island. That gap
+       holds the bus interface under the bus pins, the only ``aclk`` logic, so no ``aclk`` spare
+       is near it either.
+     - Islands also stand in the gaps within both macro rows, and the six islands of the north gap
+       under the bus pins hold ``aclk`` flops. Four islands stand in the 12 um channels between
+       the history macros, away from the pin face, because no site outside a channel reaches its
+       closed end (``metal_eco.rst``, Placement).
+     - ``make check-spare-reach`` on the release 1.2 layout (worst 19.66 um), and
+       ``make check-spare-reach-fault``, where the same check fails without ``spare_69``
+       (1,009 sites beyond 20 um). Both run in CI on the placed design.
+   * - E2
+     - moderate
+     - An edit list that only disconnects, connects and uses spares leaves a freed input of an
+       existing cell open, which sign-off's structure check fails and which floats in silicon.
+     - Tying a freed input to the island's tie net is an edit of its own, and the stage refuses a
+       list that leaves any input open.
+     - ``make eco-refusal``: the stage refuses ``eco/refused_open_input.edits`` (FLW-0964) and
+       writes no database.
+   * - E3
+     - moderate
+     - An ECO's detailed route on a routed block can stop with a pin access error on nets that
+       the edits did not touch, and the plan named M1 for routing, where the flow routes signals
+       on M2 to M7.
+     - The stage also rips up any net that the router names, reports ``nets_rerouted``, and
+       routes on M2 to M7 with the vias from M1 up.
+     - The rehearsal (``runs/metal-eco.rst``): 16 nets rerouted, none named by the router, and
+       sign-off's frozen check keeping the base layers.
+   * - E4
+     - moderate
+     - A rehearsal on a quiet island with an ungated register near slack to spare passes while
+       proving nothing: a real fix lands in the crowded central band, on a gated register near the
+       worst slack, where 20 um detours through small spares cost tens of picoseconds.
+     - The rehearsal takes the busiest island of the central band and a gated register within
+       50 ps of the worst slack, with its data cone, a spare flop and the hold multiplexer.
+     - The rehearsal's whole sign-off (``runs/metal-eco.rst``). Its first mapping missed setup by
+       24.4 ps, which is the cost that the finding foresaw.
+   * - E5
+     - minor
+     - The frozen check names cells only in its except list. A correct metal-only change moves
+       and resizes no spare, so an except entry for spares matches nothing and fails, and would
+       hide a real base-layer change.
+     - No except entry. The ``spare_`` prefix serves only the project's own checks and reports.
+     - Sign-off's frozen check on the rehearsal, with base layers, pins and outline kept
+       (``signoff/pimc_eco.toml``).

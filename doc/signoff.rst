@@ -3,17 +3,28 @@ Sign-off
 
 The block is signed off flat, in functional and scan shift mode, at the slow corner (SS, 0.63 V,
 100 C) and the fast corner (FF, 0.77 V, 0 C), from the final DEF and GDS of the default run. The
-configuration is ``signoff/pimc.toml``, which includes the specification's limits in
+configuration is ``signoff/pimc.toml``, which names the release layout's files and includes the
+settings that every layout shares (``signoff/pimc_common.toml``: modes, macros, crossings, allowed
+structures, inserted scan and the goals) and, through them, the specification's limits in
 ``signoff/pimc.limits.toml``. Items that fail and are understood stand in the list of open items
 (``signoff/pending``), with their figure and cause. The list is empty.
+
+A metal-only change on the release layout is signed off with ``signoff/pimc_eco.toml``, which
+includes the same shared settings, names the change's layout variant, freezes the base layers,
+pins and outline of the release DEF, and adds goals that no cell is added, removed, moved or
+resized (``metal_eco.rst``).
 
 Running it
 ----------
 
 ``make signoff`` builds what is missing, from synthesis to GDS, then runs the whole sign-off into
 ``build/signoff/full`` and the project's own checks, which are the reset simulation of the RTL
-and the checks of the final layout. ``make signoff-run`` runs the sign-off alone. A whole run takes about 35 minutes and over 10 GB; run it in the background
-and run nothing heavy beside it. Between layouts, ``signoff run signoff/pimc.toml --only
+and the checks of the final layout. It then rebuilds the metal-only rehearsal, runs the stage on
+a list that it must refuse, and signs the rehearsal off into ``build/signoff/eco_rehearsal``.
+``make signoff-run`` runs the release layout's sign-off alone, and ``make eco-signoff`` the
+rehearsal's. Each whole run takes about 35 minutes and up to 30 GB; run one at a time, in the
+background, and run nothing heavy beside it. Two sign-offs side by side on a machine with 47 GB
+were both stopped for lack of memory. Between layouts, ``signoff run signoff/pimc.toml --only
 slack,electrical`` takes a few minutes.
 
 Release 1.0

@@ -39,3 +39,8 @@ grid-final,32c7917,1.0 netlist on the grid of 7a2eb9a,26.4,,9.1,,0,
 signoff-e1609d2,e1609d2,sign-off record,21.0,,7.0,,0,13893
 release-78b5381,78b5381,release sign-off (read-back failed on the check),21.0,,7.0,,0,13893
 release-8279038,8279038,release sign-off and views read back,21.0,,7.0,,0,13893
+slack-8279038,8279038,sign-off slack and clocks of the release 1.1 layout in both modes,21.0,,7.0,,,
+spares-d5c6a7c,d5c6a7c,final with 74 spare islands (layout's own report),17.2,0.0,6.1,,0,
+eco-first-de5efd7,de5efd7,metal-only rehearsal first mapping (layout's own report),-24.4,-24.4,6.1,,0,
+eco-rehearsal-de5efd7,de5efd7,metal-only rehearsal second mapping (layout's own report),2.9,0.0,6.1,,0,
+signoff-e11b718,e11b718,sign-off record of the release 1.2 layout,21.6,,5.1,,0,13884
