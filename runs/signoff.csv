@@ -15,3 +15,19 @@ pimc,standard_cell_power_mw,15.2331
 pimc,synth_cells,75329
 pimc,timed_endpoints,74052
 pimc,wire_length_um,703741
+pimc_eco,bench_latency_cycles,34
+pimc_eco,bench_sample_interval_cycles,36
+pimc_eco,bench_update_interval_samples,24
+pimc_eco,cell_area_um2,13884
+pimc_eco,core_area_um2,32943.8
+pimc_eco,die_area_um2,33735.9
+pimc_eco,excepted_endpoints,0
+pimc_eco,exceptions,4
+pimc_eco,hold_slack_ns,0.004645
+pimc_eco,period_ns,0.888889
+pimc_eco,power_mw,86.46
+pimc_eco,setup_slack_ns,0.013568
+pimc_eco,standard_cell_power_mw,15.2335
+pimc_eco,synth_cells,75329
+pimc_eco,timed_endpoints,74054
+pimc_eco,wire_length_um,703939
