@@ -41,16 +41,16 @@ Each interface has its own edge. The flow restricts each group of ports to the s
 edge that no macro row stands against, 2 um clear of the macros, and the pin placer orders the
 pins within that stretch. Stretches and spans are measured along the edge from the die's lower
 left corner. The span runs from the first pin centre to the last, as the abstract of the
-release run ``release-78b5381`` gives them (``make report-integration``).
+release run ``release-3a26ef7`` gives them (``make report-integration``).
 
 =============================== ===== ======= ===== ================== ==================
 Interface                       Pins  Edge    Layer Stretch (um)       Span (um)
 =============================== ===== ======= ===== ================== ==================
 Transmit and receive samples    258   west    M4    31.104 to 136.576  31.116 to 136.524
-Cancelled samples               129   east    M4    14.304 to 117.760  65.868 to 117.708
+Cancelled samples               129   east    M4    14.304 to 117.760  105.420 to 117.708
 AXI4-Lite and interrupt         115   north   M5    31.800 to 82.242   31.884 to 82.188
 Clocks                          2     south   M5    97.602 to 103.602  97.644 to 97.740
-Resets and test                 20    south   M5    118.962 to 192.614 119.052 to 180.108
+Resets and test                 20    south   M5    118.962 to 192.614 119.052 to 187.020
 =============================== ===== ======= ===== ================== ==================
 
 The samples are ``tx_valid``, ``tx_sample``, ``rx_valid`` and ``rx_sample``, the cancelled samples
@@ -95,6 +95,28 @@ to the weights and 78 um from the south banks to the dictionary. The macros' y p
 the M4 track pitch (0.048 um), so the pins lie on tracks; a north macro may stand up to one pitch
 below the core edge. Rows end 1 um from every macro edge.
 
+Spare cells
+-----------
+
+From release 1.2 the base layers hold 74 islands of spare cells, so that a late logic change can
+be made in the metal layers alone (``metal_eco.rst``). Each island holds 14 cells, 1,036 in all,
+which is 1.16% of the 89,212 placed cells of the release run ``release-3a26ef7``. Every spare's
+name starts with ``spare_`` and the number of its island (``spare_00`` to ``spare_73``). The
+islands are fixed before global placement, and the layout differs slightly from that of release
+1.1. The outputs of the spares are open, and the block's ports are the same as before.
+
+In that layout every site lies within 19.66 um of an island (``make check-spare-reach``). The
+islands keep 5 um clear of every macro pin face, and stay out of the gaps between the covariance
+banks and out of a box 25 um wide and 36 um high round the clock pins. Four islands
+(``spare_04``, ``spare_16``, ``spare_59`` and ``spare_69``) stand in the 12 um channels between
+the history macros, in the half away from the pin face of the western macro. The island names and
+their boxes are written to ``spare_islands.txt`` in the reports folder of the run.
+
+Each island has one spare scan flop. It is clocked from an ungated leaf of ``clk``, except in the
+six islands of the north gap under the bus pins (``spare_60``, ``spare_61``, ``spare_64``,
+``spare_66``, ``spare_68`` and ``spare_70``), where it runs on ``aclk``. The spare flops are
+stitched into the scan chains and counted in the clock trees (Scan, Clocks).
+
 Power grid
 ----------
 
@@ -134,7 +156,7 @@ Supply pins
 
 The abstract gives each net its M9 straps as pin shapes. They run the height of the core, and
 the straps of the two nets alternate 5.4 um apart. The figures are those of the release run
-``release-78b5381`` (``make report-integration``), and are the same in release 1.0.
+``release-3a26ef7`` (``make report-integration``), and are the same in releases 1.0 and 1.1.
 
 ======= ====== ======= =========== ========== ===================== =====================
 Net     Layer  Straps  Width (um)  Pitch (um) First to last, x (um) Extent, y (um)
@@ -174,20 +196,20 @@ feeds each net at every one of its M9 pin shapes as an ideal supply. What is lef
 the drop that your grid may add from the chip's supply down to those pins.
 
 The drop is judged twice, each time with the sign-off's ``ir`` check and at most 1.5% on each rail
-(a goal in ``signoff/pimc.toml``). The release 1.1 layout runs the gated workload. The same grid
+(a goal in ``signoff/pimc.toml``). The release 1.2 layout runs the gated workload. The same grid
 with the release 1.0 netlist clocks every macro and every register in every cycle, the worst case
 that the workload's terms allow at a history macro (``design_review.rst``, P2).
 
-=================================== ======= ================= ====================================
-Judgement                           Net     Block's own drop  Worst place
-=================================== ======= ================= ====================================
-Release 1.1 layout                  ``VDD`` 1.11% (7.8 mV)    ``u_select.u_dictionary``, macro
-(run ``release-78b5381``, 86.2 mW)  ``VSS`` 0.70% (4.9 mV)    ``u_tx_capture.g_history[0]``, macro
-New grid, release 1.0 netlist       ``VDD`` 1.11% (7.8 mV)    ``u_select.u_dictionary``, macro
-(run ``grid-final``, 100.3 mW)      ``VSS`` 0.71% (4.9 mV)    ``rebuffer8683``, buffer
-Release 1.0 (``release-84d18f1``)   ``VDD`` 2.35% (16.5 mV)   ``u_tx_capture.g_history[2]``, macro
-                                    ``VSS`` 1.98% (13.9 mV)   ``clkbuf_leaf_171_clk``, buffer
-=================================== ======= ================= ====================================
+==================================== ======= ================= ====================================
+Judgement                            Net     Block's own drop  Worst place
+==================================== ======= ================= ====================================
+Release 1.2 layout                   ``VDD`` 1.11% (7.8 mV)    ``u_select.u_dictionary``, macro
+(run ``release-3a26ef7``, 86.5 mW)   ``VSS`` 0.70% (4.9 mV)    ``u_tx_capture.g_history[0]``, macro
+New grid, release 1.0 netlist        ``VDD`` 1.11% (7.8 mV)    ``u_select.u_dictionary``, macro
+(run ``grid-final``, 100.3 mW)       ``VSS`` 0.71% (4.9 mV)    ``rebuffer8683``, buffer
+Release 1.0 (``release-84d18f1``)    ``VDD`` 2.35% (16.5 mV)   ``u_tx_capture.g_history[2]``, macro
+                                     ``VSS`` 1.98% (13.9 mV)   ``clkbuf_leaf_171_clk``, buffer
+==================================== ======= ================= ====================================
 
 The macros' power comes from their Liberty views and the sign-off's own macro figures, so the
 drops are estimates.
@@ -230,33 +252,36 @@ adds the macro power that ``signoff/pimc.limits.toml`` gives for each macro
 (``power.macro_mw``), as the check does. Leakage is given apart from the dynamic power of each
 group.
 
-=========================================== ============ ============ ================================
-Group                                       Release 1.0  Release 1.1  Content in release 1.1
-                                            (mW)         (mW)
-=========================================== ============ ============ ================================
-Clock                                       7.52         4.60         1,617 tree buffers, 176 clock
-                                                                      gates
-Registers                                   17.80        7.32         17,811 scan flops, 3 lockup
-                                                                      latches, 4 synchronizer flops
-Logic                                       3.56         2.92         every other standard cell
-Macros, from their Liberty views            54.54        54.53        ten macros
-Macros, added by the sign-off limits        15.40        15.40        1.5 mW a register file, 3.0
-                                                                      and 0.4 mW for the two SRAMs
-Leakage, all groups                         1.38         1.38         1.29 mW of it in the macros
-Total                                       100.20       86.16        over 80,554 ns of the workload
-Total without the macros                    28.97        14.93        the standard cells, leakage
-                                                                      included
-=========================================== ============ ============ ================================
+=========================================== ============ ============ ============ ================================
+Group                                       Release 1.0  Release 1.1  Release 1.2  Content in release 1.2
+                                            (mW)         (mW)         (mW)
+=========================================== ============ ============ ============ ================================
+Clock                                       7.52         4.60         4.76         1,309 tree buffers, 176 clock
+                                                                                   gates
+Registers                                   17.80        7.32         7.46         17,885 scan flops (74 of them
+                                                                                   spare), 4 lockup latches, 4
+                                                                                   synchronizer flops
+Logic                                       3.56         2.92         2.91         every other standard cell
+Macros, from their Liberty views            54.54        54.53        54.54        ten macros
+Macros, added by the sign-off limits        15.40        15.40        15.40        1.5 mW a register file, 3.0
+                                                                                   and 0.4 mW for the two SRAMs
+Leakage, all groups                         1.38         1.38         1.40         1.29 mW of it in the macros
+Total                                       100.20       86.16        86.46        over 80,554 ns of the workload
+Total without the macros                    28.97        14.93        15.23        the standard cells, leakage
+                                                                                   included
+=========================================== ============ ============ ============ ================================
 
-The release 1.0 figures are those of its release run ``release-84d18f1``, and the release 1.1
-figures those of the release run ``release-78b5381`` (its ``power`` check, grouped as ``make
+The release 1.0 figures are those of its release run ``release-84d18f1``, the release 1.1
+figures those of the release run ``release-78b5381``, and the release 1.2 figures those of the
+release run ``release-3a26ef7`` (each from its ``power`` check, grouped as ``make
 report-integration`` groups them). The standard cells, the sign-off's clock, sequential and
-combinational figures together, went from 28.97 mW to 14.93 mW against a goal of at most 20 mW.
-Most of the saving comes from the clock gates of ``clock_gating.rst``; ``runs/power-gating.rst``
-gives the registers' power unit by unit. The macros are not gated. They take 83% of the total in
-release 1.1, and their figures rest on typical-only Liberty views of placeholder memories and on
-the limits' own figures, so the macro rows and both totals with them are estimates. The activity
-comes from a simulation without cell delays, so glitch power is left out.
+combinational figures together, went from 28.97 mW in release 1.0 to 14.93 mW in release 1.1,
+and take 15.23 mW in release 1.2, against a goal of at most 20 mW. Most of the saving comes from
+the clock gates of ``clock_gating.rst``, and ``runs/power-gating.rst`` gives the registers' power
+unit by unit. The macros are not gated. They take 82% of the total in release 1.2, and their
+figures rest on typical-only Liberty views of placeholder memories and on the limits' own
+figures, so the macro rows and both totals with them are estimates. The activity comes from a
+simulation without cell delays, so glitch power is left out.
 
 Clocks
 ------
@@ -277,7 +302,7 @@ default wires. In the final DEF every trunk net carries ``+ NONDEFAULTRULE CLOCK
 them in release 1.1 (214 in release 1.0, before the new clock gates). Sign-off holds these nets to the LEF's spacing only. ``make check-trunk-spacing`` measures
 the rule's spacing in the routed wires, and found no place under it in the release layout.
 
-``scripts/report_clocks.tcl`` measured the trees of the release run ``release-78b5381`` on the
+``scripts/report_clocks.tcl`` measured the trees of the release run ``release-3a26ef7`` on the
 final layout with its extracted SPEF, each clock pin midway between its early and late arrival,
 macro clock pins included. The mean arrival and the views' insertion delay come from ``make
 check-views`` on the same layout.
@@ -285,17 +310,17 @@ check-views`` on the same layout.
 =============================== ============= ============= ============= =============
 Figure                          Slow corner   Fast corner   Limit         Met
 =============================== ============= ============= ============= =============
-``clk`` insertion delay         288.6 ps      169.3 ps      350 ps        yes
-``clk`` skew                    33.0 ps       25.4 ps       80 ps         yes
-``clk`` mean arrival            273.2 ps      156.9 ps
-``clk`` in the views            245.6 to      138.9 to
-                                292.0 ps      170.0 ps
-``aclk`` insertion delay        115.7 ps      68.7 ps       350 ps        yes
-``aclk`` skew                   4.1 ps        3.2 ps        80 ps         yes
-``aclk`` mean arrival           114.6 ps      67.9 ps
-``aclk`` in the views           106.9 to      63.2 to
-                                114.8 ps      68.2 ps
-Sample port registers, spread   10.6 ps       9.8 ps        30 ps         yes
+``clk`` insertion delay         303.3 ps      175.3 ps      350 ps        yes
+``clk`` skew                    33.4 ps       22.8 ps       80 ps         yes
+``clk`` mean arrival            286.4 ps      165.8 ps
+``clk`` in the views            260.1 to      147.6 to
+                                305.7 ps      176.7 ps
+``aclk`` insertion delay        144.5 ps      89.4 ps       350 ps        yes
+``aclk`` skew                   5.0 ps        4.2 ps        80 ps         yes
+``aclk`` mean arrival           142.6 ps      87.5 ps
+``aclk`` in the views           133.3 to      81.8 to
+                                142.5 ps      88.6 ps
+Sample port registers, spread   6.7 ps        5.3 ps        30 ps         yes
 =============================== ============= ============= ============= =============
 
 The views give each clock pin its insertion delay as ``min_clock_tree_path`` and
@@ -303,12 +328,12 @@ The views give each clock pin its insertion delay as ``min_clock_tree_path`` and
 counts from the mean arrival, so the chip's registers that talk to the block should be clocked
 at about the block's mean arrival.
 
-The ``clk`` tree reaches 17,670 clock pins, 18 of them on macros, through 1,604 buffers and 176
-clock gates, and the ``aclk`` tree 166 pins through 13 buffers. 15,236 of the ``clk`` pins lie
-behind a gate (``clock_gating.rst``). The macro views are typical only, so the
-figures that pass through a macro are estimates. The ``aclk`` tree is about 85 ps shorter than
-the ``clk`` tree at the slow corner, and the crossings in the bus interface are timed with that
-difference.
+The ``clk`` tree reaches 17,739 clock pins, 18 of them on macros and 68 on spare flops, through
+1,294 buffers and 176 clock gates, and the ``aclk`` tree 172 pins, six of them on spare flops,
+through 15 buffers. 15,235 of the ``clk`` pins lie behind a gate (``clock_gating.rst``). The
+macro views are typical only, so the figures that pass through a macro are estimates. The mean
+arrival of ``aclk`` is about 144 ps earlier than that of ``clk`` at the slow corner, and the
+crossings in the bus interface are timed with that difference.
 
 Routing
 -------
@@ -323,42 +348,42 @@ repair. The final report writes the DEF before extraction, reads the SPEF once f
 and gives M8 and M9 the extraction rules' resistance (8.4 and 8.9 mohm a square), which the
 platform leaves at zero.
 
-The layout of the release (``make gds`` at commit edfec73, run ``layout-edfec73`` in ``runs/``,
-the same as the release run rebuilt) gave:
+The final report of the flow in the release run ``release-3a26ef7`` gave:
 
 =============================== ============= ============= =============
 Figure                          Slow corner   Fast corner   Limit
 =============================== ============= ============= =============
-Setup WNS                       +17.0 ps      +245.8 ps     0
+Setup WNS                       +17.2 ps      +245.4 ps     0
 Setup TNS                       0             0             0
-Hold WNS                        +26.5 ps      +7.1 ps       0
+Hold WNS                        +23.1 ps      +6.1 ps       0
 =============================== ============= ============= =============
 
 Global route ended with two gcell edges one track over the adjusted capacity, with free tracks at
 both, where the ``co_sample`` nets cross the root trunk of a gated branch (``runs/clock-ndr.rst``).
-Detailed route ended with no violation. The wire length is 0.69 m with 0.96 million vias.
+Detailed route ended with no violation, and the sign-off of the run measured 0.70 m of wire with
+0.95 million vias.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views that you integrate into ``build/views/`` and ends with a list of
 the files and their sizes (``views: FILE SIZE``). The sizes below are those of the release run
-``release-78b5381``.
+``release-3a26ef7``.
 
 ===================== ========== ==================================================================
 File                  Size       Content
 ===================== ========== ==================================================================
-``pimc.gds``          129.5 MB   The merged GDS of the final layout
-``pimc.lef``          122 kB     The abstract, with the outline, the signal pins, the M9 supply
+``pimc.gds``          129.2 MB   The merged GDS of the final layout
+``pimc.lef``          126 kB     The abstract, with the outline, the signal pins, the M9 supply
                                  pins and obstructions over the outline on every layer the block
                                  uses, cut back around the pins of their layer
 ``pimc_slow.lib``     1.3 MB     Timing view of SS at 0.63 V and 100 C
 ``pimc_fast.lib``     1.3 MB     Timing view of FF at 0.77 V and 0 C
-``pimc.v``            12.2 MB    The final netlist, without filler and tap cells
-``pimc.spef``         115.1 MB   The extracted parasitics, for both corners, since the kit has one
+``pimc.v``            12.1 MB    The final netlist, without filler and tap cells
+``pimc.spef``         116.5 MB   The extracted parasitics, for both corners, since the kit has one
                                  set of extraction rules
-``pimc_func.sdc``     243 kB     Functional constraints as the final layout carries them
-``pimc_shift.sdc``    246 kB     Scan shift constraints (``constraints/pimc_shift.sdc``), read on
+``pimc_func.sdc``     242 kB     Functional constraints as the final layout carries them
+``pimc_shift.sdc``    229 kB     Scan shift constraints (``constraints/pimc_shift.sdc``), read on
                                  the final layout and written out flat
 ===================== ========== ==================================================================
 
@@ -404,23 +429,23 @@ arrival, must not exceed the period less the output delay and the 25 ps setup un
 earliest change must come at least the 8 ps hold uncertainty after the mean arrival. The view's
 setup times already hold the setup uncertainty, and its delays do not. Each table is read at the
 slews that the constraints' BUFx2 gives the ports, and at each output's own capacitance plus the
-5 fF load. The worst port of each group, in the views of the release run ``release-78b5381``:
+5 fF load. The worst port of each group, in the views of the release run ``release-3a26ef7``:
 
 =============================== ================ ============== ============== ===================
 Ports                           Figure           Slow (ps)      Fast (ps)      Budget (ps)
 =============================== ================ ============== ============== ===================
-Samples in (``clk``)            setup            220.7          102.8          at most 533.9
-                                hold             -68.9          -26.3          at most 0
-Cancelled samples (``clk``)     clock to output  309.9          163.9          at most 418.9
-                                earliest change  167.7          88.7           at least 8
-Bus inputs (``aclk``)           setup            338.8          173.1          at most 887.8
-                                hold             -77.1          -34.1          at most 0
-Bus outputs (``aclk``)          clock to output  283.2          135.5          at most 862.8
-                                earliest change  138.4          74.2           at least 8
-Resets and scan inputs          setup            185.0          88.5           at most 443.9
-                                hold             -55.9          -29.9          at most 0
-Scan outputs                    clock to output  239.9          120.9          at most 418.9
-                                earliest change  100.2          50.3           at least 8
+Samples in (``clk``)            setup            296.8          135.2          at most 533.9
+                                hold             -67.1          -28.4          at most 0
+Cancelled samples (``clk``)     clock to output  285.8          148.1          at most 418.9
+                                earliest change  152.7          86.8           at least 8
+Bus inputs (``aclk``)           setup            326.6          177.8          at most 887.8
+                                hold             -68.7          -28.9          at most 0
+Bus outputs (``aclk``)          clock to output  282.4          135.1          at most 862.8
+                                earliest change  133.0          71.1           at least 8
+Resets and scan inputs          setup            188.0          89.3           at most 443.9
+                                hold             -52.6          -21.9          at most 0
+Scan outputs                    clock to output  137.8          63.4           at most 418.9
+                                earliest change  84.5           41.1           at least 8
 =============================== ================ ============== ============== ===================
 
 The mean clock arrivals are given under Clocks. The views leave out the on-chip variation
@@ -428,11 +453,13 @@ derates and the port driver, which the block's own timing includes, so flat timi
 with ``pimc_func.sdc`` shows less margin at the ports than the views do. Apply your own derates to
 the block's arcs. The 15 bus inputs that no register reads
 (``signoff/pimc.toml``) have no arc, nor have ``scan_en`` and ``scan_mode``, which the
-functional constraints hold at 0. Chains 2, 3 and 4 pass through a lockup latch and end in
+functional constraints hold at 0. Chains 0, 1, 2 and 3 pass through a lockup latch and end in
 ``aclk`` flops, so their ``scan_out`` pins are timed from ``aclk`` in the view. The shift
-constraints time these three outputs against ``aclk`` and the other five against ``clk`` (Scan).
+constraints time these four outputs against ``aclk`` and the other four against ``clk`` (Scan).
 The functional constraints keep all eight on ``clk``, as the layout was closed with them, because
-the scan outputs carry nothing that the chip samples in functional operation.
+the scan outputs carry nothing that the chip samples in functional operation. Because chains 4
+and 7 end on spare flops whose data input is tied low, both timing views give ``scan_out[4]`` the
+attribute ``same_signal : "=scan_out[7]"``.
 
 The check was seen to fail on three bad inputs, the views of a layout built at commit 0e4b9a5 with
 the late clock-to-output of ``co_sample[97]`` raised by 300 ps in ``pimc_slow.lib`` (584.3 ps
@@ -452,10 +479,12 @@ passes to the ``aclk`` flops, a lockup latch (DLLx1, open while ``clk`` is low) 
 for half a cycle. ``scan_en`` reaches the flops through its own buffer tree, one buffer for each
 24 flops by place.
 
-The chains are balanced to within one flop. In release 1.1 (release run ``release-78b5381``)
-chains 0, 1 and 2 have 2,227 flops and the others 2,226, 17,811 in all, and chains 2, 3 and 4
-pass through a lockup latch to end in ``aclk`` flops (``make report-integration``, which traces each chain in the netlist from
-``scan_in`` to ``scan_out``). SDFH stores
+The chains are balanced to within one flop. In release 1.2 (release run ``release-3a26ef7``)
+chains 0 to 4 have 2,236 flops and the others 2,235, 17,885 in all with the 74 spare flops, and
+chains 0, 1, 2 and 3 pass through a lockup latch to end in ``aclk`` flops (``make
+report-integration``, which traces each chain in the netlist from ``scan_in`` to ``scan_out``).
+Chain 3 ends on the spare flop of ``spare_68`` and chains 4 and 7 on those of ``spare_01`` and
+``spare_03`` (``make check-views``). SDFH stores
 the complement of its input and drives only QN, so each flop inverts the shifted data: a bit
 shifted in appears at ``scan_out`` inverted once for each flop of the chain. The order of each
 chain is written to ``scan_chains.txt`` in the reports folder of the run.
@@ -467,14 +496,14 @@ time each output against that clock, and the floorplan check fails if they name 
 Chain Flops    Lockup latch  Launching clock of    Timed in shift mode
                              ``scan_out``          against
 ===== ======== ============= ===================== ==========================
-0     2,227    no            ``clk``               ``clk``
-1     2,227    no            ``clk``               ``clk``
-2     2,227    yes           ``aclk``              ``aclk``
-3     2,226    yes           ``aclk``              ``aclk``
-4     2,226    yes           ``aclk``              ``aclk``
-5     2,226    no            ``clk``               ``clk``
-6     2,226    no            ``clk``               ``clk``
-7     2,226    no            ``clk``               ``clk``
+0     2,236    yes           ``aclk``              ``aclk``
+1     2,236    yes           ``aclk``              ``aclk``
+2     2,236    yes           ``aclk``              ``aclk``
+3     2,236    yes           ``aclk``              ``aclk``
+4     2,236    no            ``clk``               ``clk``
+5     2,235    no            ``clk``               ``clk``
+6     2,235    no            ``clk``               ``clk``
+7     2,235    no            ``clk``               ``clk``
 ===== ======== ============= ===================== ==========================
 
 Which chains end on ``aclk`` follows from placement, because a chain ends on ``aclk`` wherever
@@ -520,7 +549,7 @@ Ports                                         Clock   Input (ps)   Output (ps)
 ============================================= ======= ============ ============
 
 These are the functional budgets. In scan shift mode every port has 2000 ps, and ``scan_out`` of
-chains 2, 3 and 4 is timed against ``aclk`` (Scan).
+chains 0, 1, 2 and 3 is timed against ``aclk`` (Scan).
 
 Hook-up and bring-up
 --------------------
@@ -540,11 +569,11 @@ Ports                           Hook-up
                                 ``scan_mode`` high bypasses both synchronizers, so that the tester
                                 drives the resets, and ``scan_en`` high opens the clock gates and
                                 puts every flop on its scan input.
-``scan_in``, ``scan_out``       Eight chains of 2,226 or 2,227 flops, shifted at 5000 ps on both
+``scan_in``, ``scan_out``       Eight chains of 2,235 or 2,236 flops, shifted at 5000 ps on both
                                 clocks. Each flop inverts the data that it shifts.
 =============================== ===================================================================
 
-The reset hook-up above is that of the netlist of the release run ``release-78b5381``, as
+The reset hook-up above is that of the netlist of the release run ``release-3a26ef7``, as
 ``make report-integration`` traces it. Bring the block up in this order:
 
 1. Hold ``scan_en`` and ``scan_mode`` low, and ``rst_n`` and ``aresetn`` low, while the supplies
@@ -571,7 +600,7 @@ You need these facts when you place the block:
 - Signals inside the block use M1 to M7 and its supply grid covers M8 and M9, so keep the
   chip's own routing off the block's area below the pad layer. The abstract obstructs M1 to M9
   over the whole outline except at the pins (Supply pins).
-- Strobe each ``scan_out`` against the clock that launches it, ``aclk`` for chains 2, 3 and 4
+- Strobe each ``scan_out`` against the clock that launches it, ``aclk`` for chains 0, 1, 2 and 3
   and ``clk`` for the others (Scan).
 - Land on each M9 strap at least every 4 um, or lay your own strap along it. Your grid may then
   add 1.29% of the supply on ``VDD`` and 1.69% on ``VSS`` down to those landings (Supply drop).
@@ -589,17 +618,19 @@ You need these facts when you place the block:
 Refreshing the figures
 ----------------------
 
-The figures on this page come from the release run ``release-78b5381``, ``make release`` in a
-clean checkout of commit 78b5381, where the figures of release 1.0 are not named as such. Its
-read-back of the views failed on a fault of the check, which commit 779ec37 corrects, and ``make
-check-views`` and ``make report-integration`` were run again on that run's views with the
+Every figure on this page that names no other release or run comes from the release run
+``release-3a26ef7``, ``make release`` in a clean checkout of the release 1.2 commit. The
+figures of release 1.1 came from the release run ``release-78b5381`` (commit 78b5381). Its
+read-back of the views failed on a fault of the check, which commit 779ec37 corrects, and
+``make check-views`` and ``make report-integration`` were run again on that run's views with the
 corrected check. The release run of release 1.1, ``release-8279038`` (commit 8279038), built the
-same final DEF, netlist, LEF, Liberty, SPEF and SDC files, read them back clean, and gave the same
-``report_integration`` lines (``runs/release.rst``). ``make release`` writes them all: the sign-off's ``power`` and ``ir`` checks,
-the own checks (``make own-checks``) and then ``make handoff``, which writes the views, reads
-them back and runs ``make report-integration`` on the sign-off folder. The reports are kept in
-``build/views/reports/``. To refresh one figure on another layout, with ``RESULTS`` the results
-folder of that run (``build/flow/lanes2/layout/results/asap7/pimc/base`` for the default one)::
+same final DEF, netlist, LEF, Liberty, SPEF and SDC files, read them back clean, and gave the
+same ``report_integration`` lines (``runs/release.rst``). ``make release`` writes them all: the
+sign-off's ``power`` and ``ir`` checks, the own checks (``make own-checks``) and then
+``make handoff``, which writes the views, reads them back and runs ``make report-integration`` on
+the sign-off folder. The reports are kept in ``build/views/reports/``. To refresh one figure on
+another layout, with ``RESULTS`` the results folder of that run
+(``build/flow/lanes2/layout/results/asap7/pimc/base`` for the default one)::
 
     make views
     make check-views

@@ -95,20 +95,20 @@ wrappers            ``pimc_rf_64x64``,           every macro, clock gate and
 Memories
 --------
 
-===================  ===================  =====  ================================
-Memory               Macro                Count  Use
-===================  ===================  =====  ================================
-transmit history     ``fakeregfile_64x64``  4    one a chain, 128 samples, two to
-                     (1R1W)                      a word, written with the mask
-covariance           ``fakeregfile_64x64``  4    entry (i, j) in macro
-                     (1R1W)                      (i + j) mod 4, word
-                                                 3i + floor(j/4)
-weights              ``fakeram7_64x256``    1    word ``12*bank + t`` holds slot
-                     (single port)               t's four chain weights; two
-                                                 banks of 12 words
-dictionary           ``fakeram7_64x21``     1    64 candidate term descriptors
+===================  ======================  =====  ================================
+Memory               Macro                   Count  Use
+===================  ======================  =====  ================================
+transmit history     ``fakeregfile_64x64``   4      one a chain, 128 samples, two to
+                     (1R1W)                         a word, written with the mask
+covariance           ``fakeregfile_64x64``   4      entry (i, j) in macro
+                     (1R1W)                         (i + j) mod 4, word
+                                                    3i + floor(j/4)
+weights              ``fakeram7_64x256``     1      word ``12*bank + t`` holds slot
+                     (single port)                  t's four chain weights; two
+                                                    banks of 12 words
+dictionary           ``fakeram7_64x21``      1      64 candidate term descriptors
                      (single port)
-===================  ===================  =====  ================================
+===================  ======================  =====  ================================
 
 The skew of the covariance layout lets any four consecutive entries of a row
 or a column be read in one cycle, one from each macro. The platform's models
@@ -278,6 +278,30 @@ delay stays at most 350 ps and skew within 80 ps on both clocks at both
 corners, macro clock pins included. The sample port registers at the west and
 east edges are clocked within 30 ps of their own mean at both corners. SLVT
 cells stay at most 35% of all cells.
+
+Spare cells
+-----------
+
+From release 1.2 the base layout holds spare cells, so that a late logic
+change can be made in metal alone. They stand in islands that the floorplan
+fixes before global placement, in the band between the macro rows and in the
+gaps between macros within both rows, clear of the macro channels and of the
+clock root. Every island holds an inverter, a buffer, 2-input NAND and NOR,
+AND-OR-invert and OR-AND-invert cells, an XOR, a multiplexer or its AND-OR
+form, a scan flop and its own tie cells, in the drives that the design uses
+most. Inputs are tied, outputs are open, and names start with ``spare_``.
+Spare flops run on ungated leaves of ``clk``, except in the islands of the
+north gap under the bus pins, which run on ``aclk``. They are stitched into
+the scan chains, which stay balanced within one flop. About 1% of the placed
+cells are spares, and every site lies within 20 um of an island that holds
+every kind.
+
+A change is a list of netlist edits, applied by a scripted stage to the
+release database. The stage refuses a list that leaves an input open, keeps
+every cell in its place and size, and routes the touched nets on M2 to M7.
+The change has its own sign-off with the same limits, which keeps the base
+layers, pins and outline of the release. ``metal_eco.rst`` gives the islands
+as built and the stage.
 
 Targets
 -------

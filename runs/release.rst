@@ -1,6 +1,71 @@
 Release runs
 ============
 
+Release 1.2
+-----------
+
+The release is commit 3a26ef7. Its run, ``release-3a26ef7``, was ``make release THREADS=8`` in a
+clean clone of that commit, with an empty home folder and only the installed tools on the path,
+alone on the machine. It rebuilt the layout from the committed files, ran the whole sign-off with
+the release bars and the own checks, rebuilt the metal-only rehearsal, saw the stage refuse an
+open input, signed the rehearsal off with its own configuration, wrote the hand-off views, read
+them back in all five sessions, and ended with exit 0 after 100 minutes.
+
+::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pimc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    reset_sim: PASS
+    report_clocks: PASS at both corners
+    report_memory_paths: PASS at both corners
+    report_cells: PASS
+    check_trunk_spacing: PASS
+    scan_sim: PASS
+    check_spare_reach: PASS every site within 20 um of an island that holds every kind
+    check_spare_reach_fault: PASS, the check fails on the layout without spare_69
+    eco_refusal: PASS, the stage refused eco/refused_open_input.edits and wrote no database
+    metal_eco: nets_rerouted 16, 16 that the edits touched and 0 that the router named; 38 nets have other wiring after the route
+    metal_eco: longest new wire 88.54 um on _054768_
+    final: corner slow setup WNS 2.9 ps, TNS 0.0 ps, hold WNS 23.1 ps, TNS 0.0 ps
+    PASS  frozen       3 of 3 items passed, 431 s
+    PASS  goals        10 of 10 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pimc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    check_views: PASS, all 5 sessions
+
+The rehearsal's sign-off had no record to compare with, so it wrote one; commit faf5763 adds those
+rows to ``runs/signoff.csv`` unchanged, and later runs of ``make eco-signoff`` compare with them.
+The rebuilt final DEF and netlist of the release layout are the same files as in the recording
+run, and the own checks, the read-back and ``make report-integration`` gave the same lines as on
+that layout, so the figures of ``doc/integration.rst`` and ``doc/metal_eco.rst`` are this run's.
+
+Before it, the recording run ``signoff-e11b718`` (``make signoff-run SIGNOFF_FLAGS=--record`` at
+commit e11b718, alone on the machine) passed every check and wrote the figures, which commit
+2acfe27 added as ``runs/signoff.csv``. The commits after e11b718 change the scan trace and the
+read-back of the own checks, the records and the documents; no file that builds the layout
+changed, and the release run's final DEF is the same file as the recording run's (MD5 645cc26c). A
+first recording run, with the rehearsal's sign-off beside it, was stopped for lack of memory,
+as both sign-offs were; the two then ran one after the other.
+
+Release 1.1 in both modes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The record of release 1.1 gives the worst setup and hold only. To set each mode and corner of
+release 1.2 beside release 1.1, run ``slack-8279038`` timed the release 1.1 layout again:
+``signoff run signoff/pimc.toml --only slack,clocks`` in a clean checkout of commit 8279038, on the
+final DEF and GDS of an earlier build of the same layout files (DEF MD5 73c3e177, the same file as
+the release run's). Both checks passed, with the worst setup and hold of the record (+21.0 and +7.0 ps).
+
+=============================== =================== ===================
+Slack (ps)                      Release 1.1         Release 1.2
+=============================== =================== ===================
+setup, functional, SS / FF      +21.0 / +254.0      +21.6 / +267.7
+setup, shift, SS / FF           +2164.8 / +2312.6   +2187.0 / +2332.8
+hold, functional, SS / FF       +19.8 / +7.0        +22.5 / +5.1
+hold, shift, SS / FF            +19.8 / +7.0        +22.5 / +5.1
+=============================== =================== ===================
+
 Release 1.1
 -----------
 

@@ -42,5 +42,7 @@ release-8279038,8279038,release sign-off and views read back,21.0,,7.0,,0,13893
 slack-8279038,8279038,sign-off slack and clocks of the release 1.1 layout in both modes,21.0,,7.0,,,
 spares-d5c6a7c,d5c6a7c,final with 74 spare islands (layout's own report),17.2,0.0,6.1,,0,
 eco-first-de5efd7,de5efd7,metal-only rehearsal first mapping (layout's own report),-24.4,-24.4,6.1,,0,
-eco-rehearsal-de5efd7,de5efd7,metal-only rehearsal second mapping (layout's own report),2.9,0.0,6.1,,0,
+eco-2acfe27,2acfe27,metal-only rehearsal second mapping (layout's own report),2.9,0.0,6.1,,0,
+eco-2acfe27,2acfe27,metal-only rehearsal sign-off (all but the record passed),13.6,,4.6,,0,13884
 signoff-e11b718,e11b718,sign-off record of the release 1.2 layout,21.6,,5.1,,0,13884
+release-3a26ef7,3a26ef7,release sign-off with the rehearsal signed off and views read back,21.6,,5.1,,0,13884

@@ -12,6 +12,67 @@ be loaded into a free slot. The block is closed flat on ASAP7 at 1.125 GHz
 
 ![layout](doc/layout.png)
 
+## Release 1.2
+
+Release 1.2 is commit 3a26ef7. Its release run (`release-3a26ef7`), `make
+release` in a clean checkout of that commit, rebuilt the layout from the
+committed files and ended **SIGNOFF PASS** under the release bars, with every
+figure equal to the record written by the recording run `signoff-e11b718`.
+The same run rebuilt the metal-only rehearsal and signed it off with its own
+configuration, ran the own checks, and wrote the hand-off views and read
+them back (`runs/release.rst`). The release makes the block ready for a late
+logic change in metal alone (`doc/metal_eco.rst`, `runs/metal-eco.rst`):
+
+- 74 islands of 14 spare cells, 1,036 cells or 1.16% of the placed cells,
+  placed and fixed before global placement. Each holds a scan flop, tie
+  cells, inverters, a buffer, NAND2, NOR2, AOI21, AOI22, OAI21, OAI22, XOR2
+  and an AO22 that serves as a multiplexer. Every site lies within 19.66 um
+  of an island (`make check-spare-reach`, which fails on the layout with an
+  island removed). The six islands under the bus pins clock their flop from
+  `aclk`, the others from ungated leaves of `clk`. The spare flops are on the
+  scan chains, so chains 0 to 3 now end on `aclk`.
+- A scripted stage, `make metal-eco ECO=NAME`, applies the edit list
+  `eco/NAME.edits` (disconnect, tie, connect, use) to a copy of the release
+  database, routes the touched nets on M2 to M7, and fails if a cell moved.
+  It refuses a list that leaves an input open (`make eco-refusal`).
+  `signoff/pimc_eco.toml` signs a change off with the same limits and a
+  `[frozen]` table that keeps the base layers, pins and outline.
+- The rehearsal rebuilds the register `u_rls.sum_magnitude[1][42]` behind
+  the clock gate `u_maximum_gate`, and its data cone, from the spares of
+  `spare_54`, the busiest island of the central band, with a hold
+  multiplexer on the ungated spare flop. Its whole sign-off with
+  `signoff/pimc_eco.toml` ended SIGNOFF PASS in the release run. It costs 8 ps
+  of setup, and the spare flop becomes the block's worst endpoint at
+  +13.6 ps (release layout +21.6 ps). Its first mapping, through three
+  levels of spares, missed setup by 24.4 ps in the flow's report.
+
+| Figure | Release 1.1 | Release 1.2 | Run |
+|---|---|---|---|
+| spare cells | none | 1,036 in 74 islands, 1.16% of 89,212 placed cells | signoff-e11b718 |
+| farthest site from an island, at most 20 um | | 19.66 um | signoff-e11b718 |
+| rehearsal, setup at SS / hold at FF | | +13.6 / +4.6 ps | eco-2acfe27, release-3a26ef7 |
+| rehearsal, nets rerouted and longest new wire | | 16 by the stage, 47 by sign-off's count; 88.54 um | eco-2acfe27, release-3a26ef7 |
+| rehearsal, cells added, removed, moved, resized | | 0, 0, 0, 0 (frozen check) | eco-2acfe27, release-3a26ef7 |
+
+Every limit, goal and figure of release 1.1 still holds with the spares
+in the layout; Targets and results gives each beside its release 1.1
+figure. These items are open:
+
+- Four islands stand in the 12 um channels between the history macros, in
+  the half away from the pin face, where the specification keeps islands
+  clear of the macro channels. The closed end of each channel lies more than
+  20 um from any place outside it (`doc/metal_eco.rst`, Placement).
+- The spare gates are RVT cells of drive 1. Through them the rehearsal's
+  first mapping missed setup by 24.4 ps, and the second keeps the late
+  inputs to two gate levels and leaves +13.6 ps at sign-off (+2.9 ps in the
+  flow's report). A change on a path within a few tens of picoseconds of
+  the worst slack may not fit the spares.
+- The stage's retry on nets that the router names was not exercised in the
+  rehearsal, where the router named none. No simulation compares the spare
+  flop with the register that it copies, cycle by cycle; sign-off's
+  equivalence and gate-level runs cover the changed netlist.
+- The items of release 1.1 below stay open as they were.
+
 ## Release 1.1
 
 Release 1.1 is commit 8279038. Its release run (`release-8279038`), `make
@@ -118,35 +179,39 @@ stay open, each with its reason in the document named:
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/`.
-`release-8279038` is the release run of release 1.1 and `release-84d18f1`
-that of release 1.0, whose figures release 1.0.1 repeats; `layout-edfec73` is
-the flow's own report of the 1.0 layout, built from the same flow files. The die outline
-was derived for the frozen RTL (`runs/rtl-freeze.rst`). Since the freeze at
-RTL state 3970d06, one RTL change was made, for a read past the end of a
-vector, and it leaves the netlist the same file (`runs/equivalence.rst`).
-The block is flat, so sign-off's timing is already flat timing.
+`release-3a26ef7` is the release run of release 1.2, whose figures equal
+those of its recording run `signoff-e11b718`, and `release-8279038` that of
+release 1.1; `slack-8279038` timed the release 1.1 layout again in both modes
+(`runs/release.rst`). The die outline was derived for the frozen RTL
+(`runs/rtl-freeze.rst`). Since the freeze at RTL state 3970d06, one RTL
+change was made, for a read past the end of a vector, and it leaves the
+netlist the same file (`runs/equivalence.rst`). The block is flat, so
+sign-off's timing is already flat timing.
 
-| Target | Limit | Release 1.1 | Release 1.0 | Run |
+| Target | Limit | Release 1.2 | Release 1.1 | Run |
 |---|---|---|---|---|
-| core clock, setup at SS | 888.889 ps | +21.0 ps WNS | +23.0 ps WNS (sign-off), +17.0 ps (layout's own report) | release-8279038; release-84d18f1, layout-edfec73 |
-| hold, SS and FF | 8 ps uncertainty | +7.0 ps worst | +7.6 ps worst (sign-off) | release-8279038; release-84d18f1 |
-| `clk` insertion delay, SS / FF | at most 350 ps | 288.6 / 169.3 ps | 263.9 / 155.1 ps | release-8279038; release-84d18f1 |
-| `clk` skew, SS / FF | within 80 ps | 33.0 / 25.4 ps | 29.1 / 16.8 ps | release-8279038; release-84d18f1 |
-| `aclk` insertion delay, SS / FF | at most 350 ps | 115.7 / 68.7 ps | 179.1 / 107.3 ps | release-8279038; release-84d18f1 |
-| `aclk` skew, SS / FF | within 80 ps | 4.1 / 3.2 ps | 6.4 / 4.7 ps | release-8279038; release-84d18f1 |
-| sample port registers around their mean | within 30 ps | 10.6 ps (SS), 9.8 ps (FF) | 8.1 ps (SS), 7.6 ps (FF) | release-8279038; release-84d18f1 |
+| core clock, setup at SS | 888.889 ps | +21.6 ps WNS (sign-off), +17.2 ps (layout's own report) | +21.0 ps WNS | release-3a26ef7; release-8279038 |
+| setup, functional mode, SS / FF | not negative | +21.6 / +267.7 ps | +21.0 / +254.0 ps | release-3a26ef7; slack-8279038 |
+| setup, shift mode, SS / FF | not negative | +2187.0 / +2332.8 ps | +2164.8 / +2312.6 ps | release-3a26ef7; slack-8279038 |
+| hold, functional mode, SS / FF | 8 ps uncertainty | +22.5 / +5.1 ps | +19.8 / +7.0 ps | release-3a26ef7; slack-8279038 |
+| hold, shift mode, SS / FF | 8 ps uncertainty | +22.5 / +5.1 ps | +19.8 / +7.0 ps | release-3a26ef7; slack-8279038 |
+| `clk` insertion delay, SS / FF | at most 350 ps | 303.3 / 175.3 ps | 288.6 / 169.3 ps | release-3a26ef7; release-8279038 |
+| `clk` skew, SS / FF | within 80 ps | 33.4 / 22.8 ps | 33.0 / 25.4 ps | release-3a26ef7; release-8279038 |
+| `aclk` insertion delay, SS / FF | at most 350 ps | 144.5 / 89.4 ps | 115.7 / 68.7 ps | release-3a26ef7; release-8279038 |
+| `aclk` skew, SS / FF | within 80 ps | 5.0 / 4.2 ps | 4.1 / 3.2 ps | release-3a26ef7; release-8279038 |
+| sample port registers around their mean | within 30 ps | 6.7 ps (SS), 5.3 ps (FF) | 10.6 ps (SS), 9.8 ps (FF) | release-3a26ef7; release-8279038 |
 | sample interval | 36 cycles | 36 cycles | 36 cycles | testbench workload |
 | received-to-cancelled latency | at most 44 cycles | 34 cycles | 34 cycles (27 with three lanes) | testbench; `make bench-lanes3` |
 | update interval | at most 24 samples | 24 samples | 24 samples with two lanes, 16 with three | testbench; `make bench-lanes3` |
-| die area | at most 33,736 um2 | 33,736 um2 | 33,736 um2 (201.204 x 167.670 um) | release-8279038; release-84d18f1 |
-| starting utilization | 46% | 45.10% (`report_cells`) | 45.91% (frozen RTL) | release-8279038; release-84d18f1 |
-| SLVT share | at most 35% of cells | 5.08% of 90,022 cells | 6.29% of 89,794 cells | release-8279038; release-84d18f1 |
-| routing | signals M1 to M7, power M8 and M9 | signals M2 to M7, no router violation | signals M2 to M7, no router violation | release-8279038; release-84d18f1 |
-| static IR drop | at most 2.5% per rail (1.5% goal in 1.1) | 1.11% VDD, 0.70% VSS | 2.35% VDD, 1.98% VSS | release-8279038; release-84d18f1 |
-| standard cells' power | at most 20 mW (goal in 1.1) | 14.93 mW | 28.97 mW | release-8279038; release-84d18f1 |
-| full scan | eight balanced chains | 8 chains of 2,226 or 2,227 flops, shifted without error | the same | release-8279038; release-84d18f1 |
-| coverage | 90% of lines and branches | 99.7% of lines, 98.9% of branches | 99.7% of lines, 99.1% of branches | release-8279038; release-84d18f1 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | 28 of 30, 17 of 20 | release-8279038; release-84d18f1 |
+| die area | at most 33,736 um2 | 33,736 um2 | 33,736 um2 (201.204 x 167.670 um) | release-3a26ef7; release-8279038 |
+| starting utilization | 46% | 45.10% (`report_cells`) | 45.10% | release-3a26ef7; release-8279038 |
+| SLVT share | at most 35% of cells | 6.41% of 89,212 cells | 5.08% of 90,022 cells | release-3a26ef7; release-8279038 |
+| routing | signals M1 to M7, power M8 and M9 | signals M2 to M7, no router violation | signals M2 to M7, no router violation | release-3a26ef7; release-8279038 |
+| static IR drop | at most 2.5% per rail (1.5% goal from 1.1) | 1.11% VDD, 0.70% VSS | 1.11% VDD, 0.70% VSS | release-3a26ef7; release-8279038 |
+| standard cells' power | at most 20 mW (goal from 1.1) | 15.23 mW | 14.93 mW | release-3a26ef7; release-8279038 |
+| full scan | eight balanced chains | 8 chains of 2,235 or 2,236 flops, shifted without error | 8 chains of 2,226 or 2,227 flops, the same | release-3a26ef7; release-8279038 |
+| coverage | 90% of lines and branches | 99.7% of lines, 98.9% of branches | 99.7% of lines, 98.9% of branches | release-3a26ef7; release-8279038 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | release-3a26ef7; release-8279038 |
 
 The die holds ten macros. `LANES` is 2: the first synthesis gave about
 74,000 cells with two lanes and 93,000 with three, and two is nearer the
@@ -161,12 +226,14 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the reference model's tests, the six unit testbenches, the two
 three-lane cases on the RTL, the testbench with its coverage and mutants under
-the sign-off command, synthesis to global placement with the floorplan and
-constraint checks, equivalence of the placed netlist with the RTL, and the
-early sign-off of the placed layout. It ends with a line that counts the
-passed and failed steps. `make signoff` rebuilds the layout to GDS from a
-clean checkout and runs the whole sign-off with the project's own checks,
-and `make views` writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF
+the sign-off command, synthesis to global placement with the floorplan,
+constraint and spare reach checks, equivalence of the placed netlist with the
+RTL, and the early sign-off of the placed layout. It ends with a line that
+counts the passed and failed steps. `make signoff` rebuilds the layout to GDS
+from a clean checkout and runs the whole sign-off with the project's own
+checks, then rebuilds the metal-only rehearsal, shows the stage refusing an
+open input and signs the rehearsal off with its own configuration. `make
+views` writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF
 and SDC) to `build/views/`. `make release` runs the whole sign-off with the
 release bars and the own checks, then writes the views, reads them back and
 puts the run's reports beside them in `build/views/reports/`.
@@ -178,9 +245,10 @@ puts the run's reports beside them in `build/views/reports/`.
 | `tb/` | the self-checking top-level testbench |
 | `model/`, `tests/` | the bit-exact reference model, its tests, and the generated test cases |
 | `constraints/` | SDC by mode, clock and interface |
-| `flow/` | floorplan, macro, pin, power-grid, scan, clock-tree, repair and ECO scripts |
+| `flow/` | floorplan, macro, pin, spare-cell, power-grid, scan, clock-tree, repair, ECO and metal-only change scripts |
+| `eco/` | edit lists of metal-only changes: the rehearsal, its first mapping, and a list that the stage must refuse |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `signoff/` | the sign-off configurations of the release and of a metal-only change, their shared settings, the locked limits and the open items |
 | `doc/` | the specification, interface, integration notes and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools |
@@ -195,4 +263,4 @@ The project needs these installed tools:
   tools. `tools/README.rst` names them, with their versions and the steps
   that each runs.
 - OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator,
-  Yosys, KLayout and Python 3.
+  Yosys, KLayout, ImageMagick, and Python 3 with NumPy.
