@@ -54,8 +54,8 @@ logic change in metal alone (`doc/metal_eco.rst`, `runs/metal-eco.rst`):
 | rehearsal, nets rerouted and longest new wire | | 16 by the stage, 47 by sign-off's count; 88.54 um | eco-2acfe27, release-3a26ef7 |
 | rehearsal, cells added, removed, moved, resized | | 0, 0, 0, 0 (frozen check) | eco-2acfe27, release-3a26ef7 |
 
-Every limit, goal and figure of release 1.1 still holds with the spares
-in the layout; Targets and results gives each beside its release 1.1
+Every limit and goal of release 1.1 still holds with the spares in the
+layout, and Targets and results gives each figure beside its release 1.1
 figure. These items are open:
 
 - Four islands stand in the 12 um channels between the history macros, in
@@ -67,6 +67,8 @@ figure. These items are open:
   inputs to two gate levels and leaves +13.6 ps at sign-off (+2.9 ps in the
   flow's report). A change on a path within a few tens of picoseconds of
   the worst slack may not fit the spares.
+- In the rehearsal the hold slack at FF fell by 0.5 ps on a scan path that
+  the edits do not touch. Its cause was not traced.
 - The stage's retry on nets that the router names was not exercised in the
   rehearsal, where the router named none. No simulation compares the spare
   flop with the register that it copies, cycle by cycle; sign-off's
