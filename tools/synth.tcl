@@ -1,15 +1,22 @@
 # pimc synthesis
 
 # Read the settings from the command line
-# Words: -lanes N -out DIR -threads N -sdc FILE -effort LEVEL -margin PS -derate FACTOR
+# Words: -top MODULE -lanes N -out DIR -threads N -sdc FILE -effort LEVEL -margin PS -derate FACTOR
 #        -dont_use "CELLS" -rtl "FILES"
-array set setting {-lanes 2 -out build/flow/synth -threads 8 -sdc constraints/pimc_func.sdc -rtl {}
+# The top pimc takes LANES from -lanes. Another top, such as the derivative pimc_lanes3, sets LANES
+# on its own instance of pimc, and the netlist is named after it.
+array set setting {-top pimc -lanes 2 -out build/flow/synth -threads 8 -sdc constraints/pimc_func.sdc -rtl {}
                    -effort medium -margin 0 -derate 1.05 -dont_use {}}
 array set setting $argv
 set out $setting(-out)
 file mkdir $out
 set_thread_count $setting(-threads)
-puts "synthesis: LANES=$setting(-lanes), results in $out"
+set top $setting(-top)
+if {$top eq "pimc"} {
+    puts "synthesis: LANES=$setting(-lanes), results in $out"
+} else {
+    puts "synthesis: top $top, results in $out"
+}
 
 # Read the slow corner of the three threshold flavours, then the macros
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -46,7 +53,11 @@ set_design_rules -same_polarity -keep_tap_names
 set rtl $setting(-rtl)
 if {$rtl eq ""} { set rtl [lsort [glob rtl/*.v]] }
 puts "synthesis: reading [llength $rtl] RTL files"
-read_rtl -top pimc -parameter LANES=$setting(-lanes) -ignore_assertions {*}$rtl
+if {$top eq "pimc"} {
+    read_rtl -top pimc -parameter LANES=$setting(-lanes) -ignore_assertions {*}$rtl
+} else {
+    read_rtl -top $top -ignore_assertions {*}$rtl
+}
 link_design
 
 # Keep the instantiated clock gates, also those that are always open
@@ -67,10 +78,10 @@ file delete -force $out/stages
 synthesize -effort $setting(-effort) -stages $out/stages
 
 # Write the netlist and reports
-write_netlist $out/pimc.v
+write_netlist $out/$top.v
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
 report_estimate -path_count 4 > $out/estimate.txt
 report_checks -path_count 20 > $out/paths.txt
 report_memories > $out/memories.txt
-puts "synthesis: done, netlist $out/pimc.v"
+puts "synthesis: done, netlist $out/$top.v"
