@@ -1,6 +1,7 @@
 # pimc sign-off configuration
 
-include = "signoff/pimc_common.toml"
+include = ["signoff/pimc_common.toml", "signoff/pimc.limits.toml"]
+design = "design.json"
 
 [files]
 synth = "build/flow/lanes2/synth/pimc.v"

@@ -1,7 +1,6 @@
-# pimc sign-off settings of every layout
+# Sign-off settings of both levels
+# Each level's configuration includes this file beside its own locked limits.
 
-include = "signoff/pimc.limits.toml"
-design = "design.json"
 patience = 3
 
 # Clocks from one source

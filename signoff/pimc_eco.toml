@@ -1,6 +1,7 @@
 # pimc metal-only change
 
-include = "signoff/pimc_common.toml"
+include = ["signoff/pimc_common.toml", "signoff/pimc.limits.toml"]
+design = "design.json"
 
 # The change's layout variant (make metal-eco ECO=NAME writes eco_NAME)
 [vars]

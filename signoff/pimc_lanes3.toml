@@ -1,0 +1,9 @@
+# pimc_lanes3 sign-off configuration
+
+include = ["signoff/pimc_common.toml", "signoff/pimc_lanes3.limits.toml"]
+design = "designs/pimc_lanes3.json"
+
+[files]
+synth = "build/flow/lanes3/synth/pimc_lanes3.v"
+def = "build/flow/lanes3/layout/results/asap7/pimc_lanes3/base/6_final.def"
+gds = "build/flow/lanes3/layout/results/asap7/pimc_lanes3/base/6_final.gds"
