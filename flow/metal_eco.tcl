@@ -13,6 +13,10 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 #   connect INSTANCE PIN NET        put a pin on a net, off the one it was on
 #   use SPARE PIN NET               drive a new net from a spare cell's output
 set edits {}
+set edits_name $::env(ECO_EDITS)
+if {[string first $::env(PROJECT_DIR)/ $edits_name] == 0} {
+    set edits_name [string range $edits_name [string length $::env(PROJECT_DIR)/] end]
+}
 set file [open $::env(ECO_EDITS)]
 set number 0
 foreach line [split [read $file] "\n"] {
@@ -20,16 +24,16 @@ foreach line [split [read $file] "\n"] {
     set words [regexp -all -inline {\S+} [regsub {#.*} $line ""]]
     if {![llength $words]} continue
     if {[lindex $words 0] ni {disconnect tie connect use}} {
-        utl::error FLW 951 "$::env(ECO_EDITS):$number: unknown edit '[lindex $words 0]'"
+        utl::error FLW 951 "$edits_name:$number: unknown edit '[lindex $words 0]'"
     }
     set count [dict get {disconnect 3 tie 5 connect 4 use 4} [lindex $words 0]]
     if {[llength $words] != $count} {
-        utl::error FLW 952 "$::env(ECO_EDITS):$number: '[lindex $words 0]' takes [expr {$count - 1}] names"
+        utl::error FLW 952 "$edits_name:$number: '[lindex $words 0]' takes [expr {$count - 1}] names"
     }
     lappend edits [list $number {*}$words]
 }
 close $file
-puts "metal_eco: [llength $edits] edits from $::env(ECO_EDITS)"
+puts "metal_eco: [llength $edits] edits from $edits_name"
 
 proc pin_of {number instance pin} {
     set inst [[ord::get_db_block] findInst $instance]

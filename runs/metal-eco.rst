@@ -98,7 +98,7 @@ report, from ``make eco-signoff`` at commit 2acfe27 (run ``eco-2acfe27``), which
 
 ::
 
-    metal_eco: 23 edits from /work/main/eco/rehearsal.edits
+    metal_eco: 23 edits from eco/rehearsal.edits
     metal_eco: 0 inputs on no net before the change
     metal_eco: 16 nets to route, 0 nets removed
     metal_eco: nets_rerouted 16, 16 that the edits touched and 0 that the router named; 38 nets have other wiring after the route
@@ -154,6 +154,72 @@ report (+13.6 against +2.9 ps); on the release layout the two differ by 4.4 ps (
 The worst hold path, from ``scan_in[2]``, lost 0.5 ps though the edits do not touch it; its cause
 was not traced.
 
+Why sign-off gives the spare flop 10.7 ps more
+----------------------------------------------
+
+The stage itself times nothing. The final report after it extracts the whole routed layout with
+``extract_parasitics`` and the platform's ``rcx_patterns.rules``, writes ``6_final.spef``, and
+``flow/final_timing.tcl`` reads that SPEF at both corners, so the new nets are extracted from
+their detailed routes like every other net. No estimate from placement or global routing is used,
+and nothing comes from the SPEF of the layout before the change. Sign-off extracts the same layout
+with the same rules file in OpenROAD, after it has given the cut layers their resistance (17.2 ohm
+on V1 to V3, down to 6.3 ohm on V8 and V9).
+
+The rehearsal's ``6_final.odb`` was timed in one session with the flow's libraries and
+constraints, loaded as ``flow/final_timing.tcl`` loads them, first with the flow's ``6_final.spef``
+and then with sign-off's ``parasitics/SS.spef``. The spare flop's worst path gave +2.91 ps and
++13.62 ps, the figures of the two reports, so the whole gap lies in the parasitics. Stage by stage
+at the slow corner (ps):
+
+====================================================== ========= ============= ==============
+Stage                                                  Flow SPEF Sign-off SPEF Sign-off gains
+====================================================== ========= ============= ==============
+launch clock to ``acc_q[4][1]/CLK``                    302.37    303.98        -1.61
+old data path, the flop and 23 gates to ``_124793_/Y`` 756.28    748.01        +8.27
+new wire to ``spare_54_aoi22/A1``                      1.76      1.76          0.00
+AOI22, AOI21 and their two new nets                    45.65     44.55         +1.10
+capture clock to ``spare_54_flop/CLK``                 269.34    272.40        +3.06
+reconvergence credit less setup time                   -24.27    -24.37        -0.10
+slack                                                  +2.91     +13.62        +10.71
+====================================================== ========= ============= ==============
+
+The new nets do not cause the gap. The old data path does, and there the cell delays differ
+(791.14 against 781.44 ps) while the wire delays agree (12.52 against 12.90 ps). The flow's
+extraction puts more capacitance on the data nets, 71.0 fF against 68.9 fF summed over the path
+and 119.1 pF against 109.5 pF over the block. On the path's clock nets it puts less, and sign-off's
+clock wires are 1.5 ps slower to the launching flop and 1.9 ps slower to the capturing one.
+Via resistance is not the difference. The flow's extraction wrote the same SPEF byte for byte
+with sign-off's cut resistances set in the database, and its wire delays already match
+sign-off's, whereas OpenROAD's extraction without the cut resistances gave 0.93 ps on the new
+wire and +18.86 ps of slack.
+
+The cone had the same gap before the change. On the release layout the register's own path, from
+``acc_q[4][1]`` through ``_124793_`` and the AO221 to ``sum_magnitude[1][42]``, gives +42.06 ps
+with the flow's SPEF and +52.13 ps with sign-off's, 10.07 ps apart. The 4.4 ps between the two
+reports on the release layout compares different endpoints. The flow's worst endpoint
+``prod_ii[39]`` (+17.16 ps) has +24.8 ps in sign-off, and sign-off's worst ``product1[32]``
+(+21.6 ps) has +18.41 ps in the flow. The flow's report therefore errs on the safe side at the slow
+corner, by 3 to 11 ps on the paths compared here. Which part of the flow's extraction adds the
+capacitance was not traced, and the fast corner was not compared.
+
+The sessions ran through the layout make's ``run`` target (``RUN_SCRIPT``, ``FLOW_VARIANT``), in
+this order:
+
+::
+
+    make metal-eco ECO=rehearsal THREADS=4    (the stage and final report again, the same figures)
+    load_design 6_final.odb 6_final.sdc
+    read_sdc $::env(LAYOUT_SDC)
+    set_propagated_clock [all_clocks]
+    read_spef -corner slow 6_final.spef       (then sign-off's parasitics/SS.spef)
+    report_checks -corner slow -path_delay max -to spare_54_flop/D -format full_clock_expanded \
+        -fields {input_pin slew cap fanout} -digits 2
+    # OpenROAD on sign-off's layout/final.odb, without the cut resistances
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file rcx_patterns.rules
+    write_spef no_cuts.spef
+    # release layout, the same cone
+    report_checks -corner slow -path_delay max -through _124793_/Y ...
 
 Refused list
 ------------
@@ -162,7 +228,7 @@ Refused list
 
 ::
 
-    metal_eco: 1 edits from /work/main/eco/refused_open_input.edits
+    metal_eco: 1 edits from eco/refused_open_input.edits
     metal_eco: 0 inputs on no net before the change
     metal_eco: REFUSED _119511_/A2 is an input on no net
     [ERROR FLW-0964] the change is refused: 1 faults in the edit list
