@@ -279,7 +279,7 @@ Update cadence
 --------------
 
 Updates run on a fixed grid of received samples. The update interval N is
-24 with two lanes and 16 with three. A boundary sample is one whose position,
+24 with two lanes and 16 with three (see Interval and lane count). A boundary sample is one whose position,
 counted in accepted received samples since the core reset, is a multiple of
 N (samples 0, N, 2N and so on, a count that does not wrap with the 24-bit
 sample number). At the acceptance of a boundary sample, in this order:
@@ -575,6 +575,83 @@ the store unit. Each P result is written twice into its macro (entry and
 mirror), so each macro takes 36 writes a pass. A write queue of four entries
 a macro absorbs the bursts, and a group waits while a queue that it writes
 could overflow.
+
+Interval and lane count
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirement scales the update interval with the spare lane cycles of a
+frame, S = 36 ``LANES`` - 48, to at most 24 x 24 / S samples. That is 24
+samples with two lanes (S = 24) and 9.6 with three (S = 60), so 9. Two lanes
+meet it. Three lanes do not, because most of an update waits on dependent
+steps and on the weight pass rather than on lane cycles. N is therefore the
+requirement with two lanes and, with three, the smallest number of frames
+that holds the longest update with one frame to spare, as the unit
+testbench checks: 515 / 36 + 1 rounded up, that is 16.
+
+The run ``make unit-datapath_tb LANES=3`` prints the steps of its longest
+update, which has a load with a rescale at its snapshot and a strobe every
+36 cycles. Its 107 lane cycles (48 for u, 4 for alpha, 4 for k, 27 groups of
+the P pass and 24 weight operations) would take 5.4 frames at 20 free lane
+cycles a frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step, three lanes
+     - Edges
+     - Cycles
+   * - rescale and reseed of the load
+     - P + 4 to P + 85
+     - 81
+   * - u pass and its rounding
+     - P + 85 to P + 193
+     - 108
+   * - alpha and the reciprocal
+     - P + 193 to P + 252
+     - 59
+   * - k and the settings of the passes
+     - P + 252 to P + 295
+     - 43
+   * - P and weight pass
+     - P + 295 to P + 510
+     - 215
+   * - last store, once the queues are empty
+     - P + 515
+     - 5
+   * - next boundary strobe, N = 16
+     - P + 576
+     - 61 after the last store
+   * - next boundary strobe, N = 9 (9 x 36 = 324)
+     - P + 324
+     - 191 before the last store
+
+Without a rescale at the snapshot the longest update ends at P + 443, which
+also misses P + 324. Even a P and weight pass limited only by its 51 lane
+cycles would need 2.5 frames after P + 295, so a nine-sample grid also needs
+a shorter rescale and u pass, not only a faster weight pass.
+
+With three lanes a group holds up to three P entries, each in a different
+macro, and each entry is written twice (entry and mirror) through the
+macro's single write port. A macro therefore receives up to two writes a
+cycle and drains one. In the P and weight pass of the longest update the
+lanes have 120 free cycles. They launch the 27 groups and 24 weight
+operations in 51 of them, wait for room in a write queue in 56 and wait for
+a weight word in 13. Deeper queues remove the waits for room, but the lanes
+then wait for weight words instead, because the weight pass sets the pace.
+The same run on copies of ``pimc_dp_covq.v`` with other depths gave:
+
+=================  ===============  ===============  ==========
+Entries a macro    Waits for room   Waits for words  Last store
+=================  ===============  ===============  ==========
+4                  56               13               P + 515
+6                  25               44               P + 513
+8                  12               57               P + 513
+16                 0                69               P + 513
+=================  ===============  ===============  ==========
+
+The queues therefore keep four entries with three lanes too. The unit
+testbench fails if a queue ever holds more than ``DEPTH`` entries, or if an
+update is still running at the boundary that should complete it.
 
 Memory layouts
 --------------

@@ -202,6 +202,16 @@ and P passes of one update and the snapshot of the next. ``datapath.rst``
 gives the cycle budget, in which the last store of an update comes at most
 575 cycles after its boundary strobe with two lanes, against 864.
 
+With three lanes the requirement scales with the spare lane cycles to an
+update every 24 x 24 / 60 = 9.6 samples or sooner, and the three-lane build
+does not meet it. Its longest update ends 515 cycles after its boundary
+strobe, against 9 x 36 = 324 cycles for nine samples, because the rescale of
+a load, the waits between dependent steps and the weight pass take most of
+that time, not the lanes. The three-lane grid is therefore 16 samples, the
+smallest that holds the longest update with one frame to spare.
+``datapath.rst`` gives the three-lane budget and the covariance write queue
+depth (four entries a macro with either lane count).
+
 Size
 ----
 

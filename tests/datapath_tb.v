@@ -487,34 +487,106 @@ module datapath_tb #(
     endfunction
 
 
-    // Longest update, from the boundary strobe to its last store, and the
-    // start of the u pass with and without a rescale at the snapshot
+    // Longest update, from the boundary strobe of its snapshot to its last
+    // store, and the start of the u pass with and without a rescale at the
+    // snapshot
     integer boundary_edge = 0;
+    integer update_edge = 0;
     integer rescale_edge = 0;
     integer longest_update = 0;
     integer u_start_plain = 0;
     integer u_start_rescaled = 0;
     integer update_rescaled = 0;
+    integer longest_plain = 0;
     reg     rescale_at_snapshot = 1'b0;
+
+    // Last store against the boundary at which the update completes
+    integer last_store = 0;
+    integer least_margin = 1 << 30;
+    integer margin_store = 0;
+    integer margin_boundary = 0;
+    integer overruns = 0;
 
     always @(posedge clk) begin
         if (rst_n && dut.u_rx_path.boundary_now) begin
             boundary_edge = edge_count - 1;
+            if (dut.u_rls.phase == dut.u_rls.DONE && boundary_edge - update_edge - last_store < least_margin) begin
+                least_margin = boundary_edge - update_edge - last_store;
+                margin_store = last_store;
+                margin_boundary = boundary_edge - update_edge;
+            end
+            if (dut.u_rls.running) begin
+                overruns = overruns + 1;
+                if (overruns <= 5) begin
+                    $display("FAIL update of the boundary at edge %0d still running at the boundary %0d cycles later, phase %0d",
+                             update_edge, boundary_edge - update_edge, dut.u_rls.phase);
+                end
+                errors = errors + 1;
+            end
+        end
+        if (rst_n && phase_before == dut.u_rls.IDLE && dut.u_rls.phase == dut.u_rls.SEED_WAIT) begin
+            update_edge = boundary_edge;
         end
         if (rst_n && phase_before == dut.u_rls.SEED_WAIT && dut.u_rls.phase == dut.u_rls.U_PASS) begin
-            rescale_at_snapshot = rescale_edge > boundary_edge;
+            rescale_at_snapshot = rescale_edge > update_edge;
             if (rescale_at_snapshot) begin
-                u_start_rescaled = edge_count - boundary_edge - 1;
-            end else if (edge_count - boundary_edge - 1 > u_start_plain) begin
-                u_start_plain = edge_count - boundary_edge - 1;
+                u_start_rescaled = edge_count - update_edge - 1;
+            end else if (edge_count - update_edge - 1 > u_start_plain) begin
+                u_start_plain = edge_count - update_edge - 1;
             end
         end
         if (rst_n && phase_before == dut.u_rls.PW_WAIT && dut.u_rls.phase == dut.u_rls.DONE) begin
-            if (edge_count - boundary_edge > longest_update) begin
-                longest_update = edge_count - boundary_edge;
+            last_store = edge_count - update_edge;
+            if (last_store > longest_update) begin
+                longest_update = last_store;
             end
             if (rescale_at_snapshot) begin
-                update_rescaled = edge_count - boundary_edge;
+                update_rescaled = last_store;
+            end else if (last_store > longest_plain) begin
+                longest_plain = last_store;
+            end
+        end
+    end
+
+    // Steps of each update from the boundary strobe of its snapshot, kept for
+    // the longest one, and the free lane cycles of its P and weight pass
+    integer step_edge [0:15];
+    integer longest_steps [0:15];
+    integer free_cycles = 0;
+    integer room_waits = 0;
+    integer word_waits = 0;
+    integer longest_free = 0;
+    integer longest_room = 0;
+    integer longest_word = 0;
+    integer step;
+
+    always @(posedge clk) begin
+        if (rst_n && dut.u_rls.phase != phase_before) begin
+            step_edge[dut.u_rls.phase] = edge_count - 1 - update_edge;
+            if (dut.u_rls.phase == dut.u_rls.SEED_WAIT) begin
+                step_edge[dut.u_rls.phase] = 0;
+                free_cycles = 0;
+                room_waits = 0;
+                word_waits = 0;
+            end
+            if (dut.u_rls.phase == dut.u_rls.DONE && edge_count - update_edge >= longest_update) begin
+                for (step = 0; step < 16; step = step + 1) begin
+                    longest_steps[step] = step_edge[step];
+                end
+                longest_steps[dut.u_rls.DONE] = edge_count - update_edge;
+                longest_free = free_cycles;
+                longest_room = room_waits;
+                longest_word = word_waits;
+            end
+        end
+        if (rst_n && dut.u_rls.phase == dut.u_rls.PW_PASS && dut.u_rls.launch_ok) begin
+            free_cycles = free_cycles + 1;
+            if (!dut.u_rls.weight_go && !dut.u_rls.pair_go) begin
+                if (dut.u_rls.pair_index != dut.u_rls.P_GROUPS) begin
+                    room_waits = room_waits + 1;
+                end else begin
+                    word_waits = word_waits + 1;
+                end
             end
         end
     end
@@ -841,7 +913,7 @@ module datapath_tb #(
 
     always @(posedge clk) begin
         for (queue_macro = 0; queue_macro < 4; queue_macro = queue_macro + 1) begin
-            if (rst_n && dut.u_covq.fill[queue_macro] > 3'd4) begin
+            if (rst_n && dut.u_covq.fill[queue_macro] > dut.u_covq.DEPTH) begin
                 $display("FAIL covariance write queue %0d overflows", queue_macro);
                 errors = errors + 1;
             end
@@ -1714,6 +1786,16 @@ module datapath_tb #(
         $display("Outputs %0d of %0d strobes, drops %0d, pairing errors %0d, updates %0d, scores %0d",
                  outputs_seen, strobes_seen, rx_drop_count, pair_error_count, update_count, scores);
         $display("Longest update: %0d cycles from the boundary strobe, against %0d", longest_update, INTERVAL * 36);
+        $display("Longest update without a rescale at its snapshot: %0d cycles", longest_plain);
+        $display("Least margin: last store by edge P + %0d, next boundary strobe at edge P + %0d, %0d cycles before it",
+                 margin_store, margin_boundary, least_margin);
+        $display("Updates still running at their boundary: %0d", overruns);
+        $display("Steps of the longest update from edge P: u pass P + %0d, alpha P + %0d, reciprocal P + %0d to P + %0d, P and weight pass P + %0d to P + %0d, last store P + %0d",
+                 longest_steps[dut.u_rls.U_PASS], longest_steps[dut.u_rls.ALPHA], longest_steps[dut.u_rls.RECIP],
+                 longest_steps[dut.u_rls.K_PASS], longest_steps[dut.u_rls.PW_PASS], longest_steps[dut.u_rls.PW_WAIT],
+                 longest_steps[dut.u_rls.DONE]);
+        $display("Free lane cycles of its P and weight pass: %0d, %0d waiting for queue room, %0d waiting for weight words",
+                 longest_free, longest_room, longest_word);
         $display("Rescales checked: %0d, largest write queue fill during them %0d", rescale_checks, rescale_fill);
         $display("P passes checked: %0d, %0d entries wrong", passes_checked, pass_failures);
         $display("Off-diagonal P stores checked against the held rows: %0d, %0d of them held, %0d wrong",

@@ -3,6 +3,7 @@
 import math
 import os
 import random
+import re
 from fractions import Fraction
 import sys
 import unittest
@@ -545,6 +546,22 @@ def stepped_channel(count, seed, interval, levels):
     received = channel.PimChannel(TERMS[:3], coefficients, noise_rms=1.0, seed=seed + 2).received(transmit)
     series = [channel.term_series(transmit, descriptor) for descriptor in TERMS]
     return received, series
+
+
+class TimingTests(unittest.TestCase):
+
+    # Update grid of the RTL
+
+    def test_interval_matches_rtl(self):
+        path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "pimc_rx_path.v")
+        with open(path) as handle:
+            found = re.search(r"INTERVAL = LANES == 2 \? 5'd(\d+) : 5'd(\d+);", handle.read())
+        assert found, f"no update interval in {path}"
+        rtl = {2: int(found.group(1)), 3: int(found.group(2))}
+        for lanes in (2, 3):
+            model = pimc_model.Timing(lanes).interval
+            assert model == rtl[lanes], \
+                f"{lanes} lanes: the model updates every {model} samples, the RTL every {rtl[lanes]}"
 
 
 class SecondReviewTests(unittest.TestCase):

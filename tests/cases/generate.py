@@ -503,6 +503,50 @@ def case_reseed():
     return case
 
 
+def case_snapshot_load_lanes3():
+    case = Case("snapshot_load_lanes3",
+                "A load at the snapshot of an update, with three lanes and both directions strobing every "
+                "36 cycles. Two terms are loaded at DELTA = 14 and the update runs at m = 6 until E_P is at "
+                "or below the reseed exponent. A third term is then loaded with the update still running, "
+                "so that its command point is the snapshot of an update and P is rescaled to "
+                "E_P = DELTA + 2 and reseeded before that update reads it. The update is switched off "
+                "during that update, which therefore is the last one, and the exponents, the covariance "
+                "entries and the weights of the three slots are read after the strobes stop.", lanes=3)
+    count = 760
+    transmit, received = pim_streams(count, DESCRIPTORS, random_coefficients(61, 3), seed=62)
+    tx_cycles, rx_cycles = regular_streams(count)
+    case.add_tx(tx_cycles, transmit)
+    case.add_rx(rx_cycles, received)
+    edges = case.rx_edges()
+
+    cycle = case.write(10, pm.DELTA, 14)
+    cycle = case.write(cycle, pm.WINDOW, 2)
+    case.control["lambda_m"] = 6
+    for slot, descriptor in enumerate(DESCRIPTORS[:2]):
+        cycle = load_through_sweep(case, slot, descriptor, cycle + BUS_SPACING) + BUS_SPACING
+    set_control(case, cycle, update=1)
+    boundary = load_through_sweep(case, 2, DESCRIPTORS[2], edges[480])
+    set_control(case, boundary + 100, update=0)
+    final_reads(case, quiet_after(case), slots=range(3), covariance=True)
+    result = case.run()
+
+    # The load must meet a snapshot that rescales P, and that update must be the last
+    loaded = edges.index(boundary)
+    last = result.updates[-1]
+    before = result.updates[-2]["exponent_p"]
+    if last["sample"] != loaded or not last["used"][2]:
+        raise SystemExit(f"{case.name}: the last update starts at sample {last['sample']}, not at the load's "
+                         f"boundary sample {loaded}")
+    if before > 14:
+        raise SystemExit(f"{case.name}: E_P is {before} before the load, so the load does not rescale P")
+    case.figures["load_boundary_sample"] = loaded
+    case.figures["exponent_p_before_load"] = before
+    case.figures["exponent_p_after_update"] = last["exponent_p"]
+    case.figures["delta_exponent"] = 14
+    case.figures["residual_after_update_db"] = residual_db(result, loaded + case.timing.interval, count)
+    return case
+
+
 RANK_STRONG = pack_descriptor(delay=0, chain_a=0, chain_b=0, chain_c=0, offset_b=0, offset_c=0)
 RANK_WEAK = pack_descriptor(delay=0, chain_a=1, chain_b=1, chain_c=1, offset_b=0, offset_c=0)
 RANK_OTHER = pack_descriptor(delay=3, chain_a=2, chain_b=0, chain_c=2, offset_b=1, offset_c=0)
@@ -1128,6 +1172,7 @@ CASES = {
     "reciprocal": case_reciprocal,
     "converge_lanes3": lambda: case_converge(3),
     "long_run_lanes3": lambda: case_long_run(3),
+    "snapshot_load_lanes3": case_snapshot_load_lanes3,
 }
 
 
