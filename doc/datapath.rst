@@ -653,6 +653,64 @@ The queues therefore keep four entries with three lanes too. The unit
 testbench fails if a queue ever holds more than ``DEPTH`` entries, or if an
 update is still running at the boundary that should complete it.
 
+Two changes of the sequencer were also tried at three lanes, on copies of the
+RTL that left the two-lane netlist unchanged. Neither brings the last store
+to P + 324, so the RTL keeps N = 16.
+
+The first removes the cause of both waits in the P and weight pass. A weight
+word comes back from the store units about 20 cycles after its launch, and
+the weight port keeps only two word buffers, so the lanes launch two words a
+frame and the weight pass takes six frames. A place in a write queue is held
+for the same 20 cycles, so four places let about four groups through a free
+window. Four word buffers (word t in buffer t mod 4) and write queues of
+eight entries let the lanes launch four words and most groups in every free
+window. The pass then needs three windows and ends 28 cycles after its last
+launch, when the last words have been written back in the cycles that
+cancellation leaves free on the weight port.
+
+The second launches the groups of a rescale whenever the write queues have
+room, instead of every other cycle. With queues of 16 entries the rescale of
+the longest update ends at P + 57 instead of P + 76, and its u pass starts at
+P + 66. The u pass still needs one lane cycle of a third free window, so
+alpha, the reciprocal and k each wait for the same windows as before, and the
+last store does not move. With queues of eight entries the rescale waits for
+room and ends between P + 69 and P + 72.
+
+The unit testbench measured these points, and the three-lane level was
+synthesized for each:
+
+================================  ==========  ==========  ========  ===========
+Three lanes                       Rescale at  No          Cells     Clock slack
+                                  snapshot    rescale
+================================  ==========  ==========  ========  ===========
+release RTL                       P + 515     P + 443     98,294    5 ps
+four buffers, queues of 16        P + 417     P + 346     109,974   11 ps
+four buffers, queues of 8         P + 417     P + 346     102,637   1 ps
+and paced rescale, queues of 16   P + 416     P + 346     109,197   1 ps
+and paced rescale, queues of 8    P + 417     P + 346     102,152   25 ps
+================================  ==========  ==========  ========  ===========
+
+With queues of 16 entries the unit testbench also fails its one-edge reset
+check, because the pass no longer leaves a cycle in which lane 0 holds work
+with no new input. The runs with queues of eight entries pass at both lane
+counts.
+
+The free windows of the lanes set what a nine-sample grid would need. With
+the boundary strobe at edge P, the lanes are free from edge P + 36k + 18 to
+P + 36k + 37. With four word buffers the P and weight pass takes about 120
+cycles to its last store, so it has to start in the window at P + 198. The k
+pass then has to fall in the window at P + 162, the reciprocal has to end by
+about P + 178 and alpha has to be launched in the window at P + 126. The u
+pass, 48 lane cycles, then has to end in the window at P + 90 and start by
+about P + 30. A rescale writes 36 words into each macro and cannot end by
+then. The u pass would therefore have to read P while the rescale runs,
+rounding each entry to the new exponent on its way to the lanes and taking
+the held rows from the rounded diagonal. The reciprocal would also need a
+fixed length of about 40 cycles or less, where its serial scaling and
+normalization now take up to 87. Packing the weight operations over all three
+lanes (16 lane cycles instead of 24) would add margin. These figures are
+estimates from the measured windows, and none of these changes was built.
+
 Memory layouts
 --------------
 
