@@ -3,10 +3,26 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
-LANES ?= 2
 THREADS ?= 8
 FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+
+# Level
+# pimc is the two-lane block. pimc_lanes3, the three-lane derivative, adds its own top to the RTL.
+LEVEL ?= pimc
+LEVELS := pimc pimc_lanes3
+$(if $(filter $(LEVEL),$(LEVELS)),,$(error LEVEL must be one of $(LEVELS)))
+LEVEL_LANES := $(if $(filter pimc_lanes3,$(LEVEL)),3,2)
+LANES ?= $(LEVEL_LANES)
 RTL_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+LEVEL_RTL_FILES := $(RTL_FILES) $(if $(filter pimc,$(LEVEL)),,$(PROJECT_DIR)/rtl/levels/$(LEVEL).v)
+
+# Folders of the derivative's checks, sign-off and views carry its lane count
+LEVEL_SUFFIX := $(if $(filter pimc,$(LEVEL)),,_lanes$(LEVEL_LANES))
+
+# The derivative's units sit in its instance of pimc, as flow/config.mk says for the layout
+UNIT_PREFIX := $(if $(filter pimc,$(LEVEL)),,u_pimc.)
+export UNIT_PREFIX
+CHECKS_BUILD ?= $(PROJECT_DIR)/build/checks$(LEVEL_SUFFIX)
 SYNTH_OPTIONS ?=
 
 # Tools
@@ -17,19 +33,20 @@ EQUIVALENCE := eqcheck
 SIGNOFF := signoff
 
 # Folders of one run
-RUN ?= lanes$(LANES)
+RUN ?= lanes$(LEVEL_LANES)
 SYNTH_DIR := $(FLOW_BUILD)/$(RUN)/synth
 LAYOUT_DIR := $(FLOW_BUILD)/$(RUN)/layout
-RESULTS := $(LAYOUT_DIR)/results/asap7/pimc/base
-REPORTS := $(LAYOUT_DIR)/reports/asap7/pimc/base
-LOGS := $(LAYOUT_DIR)/logs/asap7/pimc/base
+SYNTH_NETLIST := $(SYNTH_DIR)/$(LEVEL).v
+RESULTS := $(LAYOUT_DIR)/results/asap7/$(LEVEL)/base
+REPORTS := $(LAYOUT_DIR)/reports/asap7/$(LEVEL)/base
+LOGS := $(LAYOUT_DIR)/logs/asap7/$(LEVEL)/base
 EQUIV_DIR := $(FLOW_BUILD)/$(RUN)/equivalence
 
 # The layout flow, handed the synthesized netlist
 # make -o keeps the flow from synthesizing again; a new netlist removes 1_synth.odb instead.
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(LAYOUT_DIR) \
-    OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(SYNTH_DIR)/pimc.v \
+    OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) DESIGN_NAME=$(LEVEL) \
     SKIP_REPORT_METRICS=1 \
     -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
@@ -45,17 +62,17 @@ tools-check:
 	@echo "tools: all installed"
 
 # Synthesis
-synth: $(SYNTH_DIR)/pimc.v
+synth: $(SYNTH_NETLIST)
 
-$(SYNTH_DIR)/pimc.v: $(RTL_FILES) $(wildcard $(PROJECT_DIR)/constraints/*.sdc) $(PROJECT_DIR)/tools/synth.tcl
+$(SYNTH_NETLIST): $(LEVEL_RTL_FILES) $(wildcard $(PROJECT_DIR)/constraints/*.sdc) $(PROJECT_DIR)/tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
-	cd $(PROJECT_DIR) && $(SYNTHESIS) tools/synth.tcl -lanes $(LANES) -out $(SYNTH_DIR) -threads $(THREADS) \
-	    $(SYNTH_OPTIONS) -rtl "$(RTL_FILES)" > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	cd $(PROJECT_DIR) && $(SYNTHESIS) tools/synth.tcl -top $(LEVEL) -lanes $(LEVEL_LANES) -out $(SYNTH_DIR) -threads $(THREADS) \
+	    $(SYNTH_OPTIONS) -rtl "$(LEVEL_RTL_FILES)" > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-040|FLOW-046|PROOF-001" $(SYNTH_DIR)/synth.log
 
-$(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/pimc.v
+$(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	mkdir -p $(RESULTS)
-	cp $(SYNTH_DIR)/pimc.v $@
+	cp $(SYNTH_NETLIST) $@
 	cp $(PROJECT_DIR)/constraints/pimc_func.sdc $(RESULTS)/1_2_yosys.sdc
 	rm -f $(RESULTS)/1_synth.odb
 
@@ -112,25 +129,28 @@ check-constraints: $(RESULTS)/3_place.odb
 EQUIV_LIBS := $(foreach flavour,L R SL,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(flavour)VT_SS_nldm_2*.lib*)) \
     $(foreach macro,fakeregfile_64x64 fakeram7_64x256 fakeram7_64x21,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
+EQUIV_TOP_OPTIONS := $(if $(filter pimc,$(LEVEL)),--top pimc -G LANES=$(LEVEL_LANES),--top $(LEVEL))
+
 equivalence: $(RESULTS)/3_place.v
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/ref $(EQUIV_DIR)/net $(EQUIV_DIR)/libs
 	for lib in $(EQUIV_LIBS); do \
 	    case $$lib in *.gz) gunzip -c $$lib > $(EQUIV_DIR)/libs/$$(basename $$lib .gz) ;; *) cp $$lib $(EQUIV_DIR)/libs/ ;; esac; \
 	done
-	cd $(PROJECT_DIR) && $(SYNTHESIS) ref --top pimc -G LANES=$(LANES) $(addprefix --lib ,$(EQUIV_LIBS)) \
-	    --remove-port scan_out --findings $(EQUIV_DIR)/ref/findings.txt -o $(EQUIV_DIR)/ref/pimc.v $(RTL_FILES)
+	cd $(PROJECT_DIR) && $(SYNTHESIS) ref $(EQUIV_TOP_OPTIONS) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	    --remove-port scan_out --findings $(EQUIV_DIR)/ref/findings.txt -o $(EQUIV_DIR)/ref/pimc.v $(LEVEL_RTL_FILES)
 	sed -e '/^    scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;$$/ wire [7:0] scan_out;/' \
 	    -e '/^ TAPCELL_ASAP7_75t_[A-Z]* [A-Za-z0-9_]* ();$$/d' $(RESULTS)/3_place.v > $(EQUIV_DIR)/net/pimc.v
 	grep -q "^ wire \[7:0\] scan_out;" $(EQUIV_DIR)/net/pimc.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/stages
 	sed -e "s|@LIBS@|$$(cd $(EQUIV_DIR) && ls libs/*.lib | sed "s/.*/'&'/" | paste -sd, -)|" -e "s|@THREADS@|$(THREADS)|" \
+	    -e "s|@TOP@|$(LEVEL)|" \
 	    $(PROJECT_DIR)/tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIVALENCE) --config job.yaml
 
 # Early sign-off on the placed layout
 early: $(RESULTS)/3_place.def
-	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/pimc.toml --early $(RESULTS)/3_place.def
+	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/$(LEVEL).toml --early $(RESULTS)/3_place.def
 
 # Timing in functional mode after placement, clock tree and global route
 TIMING_RUN = $(LAYOUT_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/report_timing.tcl
@@ -206,27 +226,27 @@ timing-final: $(RESULTS)/6_final.odb
 # the driving cells, which name the slow library and would add the port driver to every arc. The
 # scan shift constraints are written flat from the final layout in one more session.
 # RESULTS may name a copy of another run's results: make views RESULTS=DIR -o DIR/6_final.gds
-VIEWS_DIR ?= $(PROJECT_DIR)/build/views
+VIEWS_DIR ?= $(PROJECT_DIR)/build/views$(LEVEL_SUFFIX)
 VIEWS_WORK ?= $(VIEWS_DIR)-work
 # The written driving cells name the slow library, which a session at the fast corner lacks, so the
 # hand-off constraints leave the library out and take the cell from the corner that reads them.
 UNBOUND_DRIVERS := /^set_driving_cell/s/ -library [^ ]*//
-VIEW_FILES := pimc.gds pimc.lef pimc_slow.lib pimc_fast.lib pimc.v pimc.spef pimc_func.sdc pimc_shift.sdc
+VIEW_FILES := $(addprefix $(LEVEL),.gds .lef _slow.lib _fast.lib .v .spef _func.sdc _shift.sdc)
 
 views: $(RESULTS)/6_final.gds
 	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
-	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/pimc.gds
-	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/pimc.v
-	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/pimc.spef
+	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/$(LEVEL).gds
+	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/$(LEVEL).v
+	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/$(LEVEL).spef
 	grep -v "^set_driving_cell" $(RESULTS)/6_final.sdc > $(VIEWS_WORK)/timing_views.sdc
 	for view in slow fast shift; do \
 	    cd $(PROJECT_DIR) && VIEW_CORNER=$$view VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
 	        VIEWS_LAYOUT=$(RESULTS)/6_final $(LAYOUT_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl \
 	        RUN_LOG_NAME_STEM=views_$$view | grep "^views:"; \
 	done
-	sed -e "$(UNBOUND_DRIVERS)" $(RESULTS)/6_final.sdc > $(VIEWS_DIR)/pimc_func.sdc
-	sed -i -e "$(UNBOUND_DRIVERS)" $(VIEWS_DIR)/pimc_shift.sdc
+	sed -e "$(UNBOUND_DRIVERS)" $(RESULTS)/6_final.sdc > $(VIEWS_DIR)/$(LEVEL)_func.sdc
+	sed -i -e "$(UNBOUND_DRIVERS)" $(VIEWS_DIR)/$(LEVEL)_shift.sdc
 	cd $(VIEWS_DIR) && for file in $(VIEW_FILES); do \
 	    test -s $$file || { echo "views: $$file is missing, see $(LOGS)/views_*.log"; exit 1; }; \
 	    echo "views: $$file $$(stat -c %s $$file)"; \
@@ -235,20 +255,21 @@ views: $(RESULTS)/6_final.gds
 # Sign-off of the final layout, then the own checks
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, and SIGNOFF_FLAGS=--release gives
 # the release run, which compares them with that record.
-SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_OUT ?= build/signoff/full$(LEVEL_SUFFIX)
 SIGNOFF_FLAGS ?=
 
 # The run empties its own folder, so its printed summary is kept beside it.
 signoff-run: $(RESULTS)/6_final.gds
 	mkdir -p $(PROJECT_DIR)/$(dir $(SIGNOFF_OUT))
-	set -o pipefail; cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/pimc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	set -o pipefail; cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	    | tee $(SIGNOFF_OUT)-summary.txt
 
 own-checks: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory reset-sim report-clocks report-memory-paths report-cells check-trunk-spacing scan-sim \
 	    check-spare-reach check-spare-reach-fault CHECK_STAGE=$(RESULTS)/6_final CHECK_SPEF=$(RESULTS)/6_final.spef
 
-signoff: signoff-run own-checks eco-refusal eco-signoff
+# The metal-only rehearsal and its sign-off stand on the two-lane block only
+signoff: signoff-run own-checks eco-refusal $(if $(filter pimc,$(LEVEL)),eco-signoff)
 
 # Picture of the final layout, and the small copy for the documents
 final-picture: $(RESULTS)/6_final.odb
@@ -263,8 +284,8 @@ final-picture: $(RESULTS)/6_final.odb
 # change's own sign-off configuration on it.
 ECO ?= rehearsal
 ECO_VARIANT := eco_$(ECO)
-ECO_RESULTS := $(LAYOUT_DIR)/results/asap7/pimc/$(ECO_VARIANT)
-ECO_LOGS := $(LAYOUT_DIR)/logs/asap7/pimc/$(ECO_VARIANT)
+ECO_RESULTS := $(LAYOUT_DIR)/results/asap7/$(LEVEL)/$(ECO_VARIANT)
+ECO_LOGS := $(LAYOUT_DIR)/logs/asap7/$(LEVEL)/$(ECO_VARIANT)
 ECO_SIGNOFF_OUT ?= build/signoff/$(ECO_VARIANT)
 
 # A change's sign-off writes its figures to runs/signoff.csv the first time, when the record has
@@ -293,15 +314,17 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(PROJECT_DIR)/flow/fina
 	    || (tail -20 $(ECO_LOGS)/6_gds_make.log; exit 1)
 	ls -l $@
 
+# Its configuration, signoff/pimc_eco.toml, names the two-lane layout.
 eco-signoff: $(ECO_RESULTS)/6_final.gds
+	@[ "$(LEVEL)" = pimc ] || { echo "eco-signoff: signoff/pimc_eco.toml signs off changes to pimc only, not $(LEVEL)"; exit 1; }
 	mkdir -p $(PROJECT_DIR)/$(dir $(ECO_SIGNOFF_OUT))
 	set -o pipefail; cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/pimc_eco.toml -D variant=$(ECO_VARIANT) \
 	    --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_FLAGS) | tee $(ECO_SIGNOFF_OUT)-summary.txt
 
 # The stage must refuse an edit list that leaves an input open, and write no database
 REFUSED_EDITS := refused_open_input
-REFUSED_RESULTS := $(LAYOUT_DIR)/results/asap7/pimc/eco_$(REFUSED_EDITS)
-REFUSED_LOGS := $(LAYOUT_DIR)/logs/asap7/pimc/eco_$(REFUSED_EDITS)
+REFUSED_RESULTS := $(LAYOUT_DIR)/results/asap7/$(LEVEL)/eco_$(REFUSED_EDITS)
+REFUSED_LOGS := $(LAYOUT_DIR)/logs/asap7/$(LEVEL)/eco_$(REFUSED_EDITS)
 
 eco-refusal: $(RESULTS)/6_final.odb
 	rm -rf $(REFUSED_RESULTS) $(REFUSED_LOGS)

@@ -95,39 +95,3 @@ $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 	    echo "unit: $* FAIL ($$seconds s), $$reason, see $$log"; \
 	    exit 1; \
 	fi
-
-# Cases of three lanes on the RTL
-# The testbench never overrides the design's parameters, which sign-off forbids, so a second top module
-# written here sets dut.LANES by defparam, and -G sets the testbench's own LANES. Each run ends in its
-# own verdict line, and the target fails after the last run if any failed.
-BENCH_LANES3_FILES = $(RTL_FILES) $(sort $(wildcard $(PROJECT_DIR)/models/*.v)) $(PROJECT_DIR)/tb/pimc_tb.sv \
-    $(CHECKS_BUILD)/bench_lanes3_setting.v
-BENCH_LANES3_RUNS = converge_lanes3 long_run_lanes3
-SIM_THREADS ?= 4
-
-.PHONY: bench-lanes3
-
-bench-lanes3:
-	mkdir -p $(CHECKS_BUILD)
-	printf 'module bench_lanes3_setting;\n    defparam pimc_tb.dut.LANES = 3;\nendmodule\n' \
-	    > $(CHECKS_BUILD)/bench_lanes3_setting.v
-	printf '%s\n' $(BENCH_LANES3_FILES) > $(CHECKS_BUILD)/bench_lanes3.f
-	cd $(PROJECT_DIR) && failed=""; \
-	for run in $(BENCH_LANES3_RUNS); do \
-	    log=$(CHECKS_BUILD)/bench_lanes3_$$run.log; \
-	    echo "bench_lanes3: $$run"; \
-	    $(SIMULATOR) sim -f $(CHECKS_BUILD)/bench_lanes3.f --top pimc_tb --top bench_lanes3_setting -G LANES=3 \
-	        --timescale 1ns/1ps --seed $(SIM_SEED) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
-	        +test=$$run > $$log 2>&1; \
-	    status=$$?; \
-	    grep -E "^\[edge|^BENCH" $$log | sed 's/^/    /'; \
-	    if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log; then \
-	        echo "bench_lanes3: $$run PASS"; \
-	    else \
-	        grep -vE "^\[edge|^BENCH|^pimc_tb:" $$log | tail -5 | sed 's/^/    /'; \
-	        echo "bench_lanes3: $$run FAIL simulator exit $$status, see $$log"; \
-	        failed="$$failed $$run"; \
-	    fi; \
-	done; \
-	[ -z "$$failed" ] || { echo "bench_lanes3: FAIL in$$failed"; exit 1; }; \
-	echo "bench_lanes3: PASS"
