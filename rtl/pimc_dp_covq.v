@@ -37,22 +37,12 @@ module pimc_dp_covq #(
 );
 
     localparam [2:0] KIND_P = 3'd4;
-
-    // Queue depth and counter widths
-    // Four entries a macro also serve three lanes, whose update waits on the weight pass rather than on
-    // these queues.
     localparam integer DEPTH = 4;
-    localparam integer FILL_WIDTH = $clog2(DEPTH + 1);
-    localparam integer COUNT_WIDTH = FILL_WIDTH + 1;
-
-    localparam [FILL_WIDTH-1:0]  FILL_ZERO = {FILL_WIDTH{1'b0}};
-    localparam [COUNT_WIDTH-1:0] COUNT_ZERO = {COUNT_WIDTH{1'b0}};
-    localparam [COUNT_WIDTH-1:0] COUNT_LIMIT = DEPTH[COUNT_WIDTH-1:0];
 
     // Queue entries: {write, Q, I, j, i}
     wire [48:0] queue_head [0:3];
-    reg [FILL_WIDTH-1:0]  fill [0:3];
-    reg [COUNT_WIDTH-1:0] reserved [0:3];
+    reg [2:0]  fill [0:3];
+    reg [3:0]  reserved [0:3];
     reg [3:0]  mirror;
 
     // Launches count one cycle late, so a launch still in the register holds
@@ -70,14 +60,12 @@ module pimc_dp_covq #(
     genvar m;
     generate
         for (m = 0; m < 4; m = m + 1) begin : g_room
-            assign room[m] = reserved[m] + {{COUNT_WIDTH-1{1'b0}}, launched[m]} < COUNT_LIMIT;
+            assign room[m] = reserved[m] + {3'd0, launched[m]} < DEPTH[3:0];
         end
     endgenerate
 
-    assign drained = launched == 4'd0 && mem_we == 4'd0
-                     && fill[0] == FILL_ZERO && fill[1] == FILL_ZERO && fill[2] == FILL_ZERO && fill[3] == FILL_ZERO
-                     && reserved[0] == COUNT_ZERO && reserved[1] == COUNT_ZERO && reserved[2] == COUNT_ZERO
-                     && reserved[3] == COUNT_ZERO;
+    assign drained = launched == 4'd0 && mem_we == 4'd0 && fill[0] == 3'd0 && fill[1] == 3'd0 && fill[2] == 3'd0 && fill[3] == 3'd0
+                     && reserved[0] == 4'd0 && reserved[1] == 4'd0 && reserved[2] == 4'd0 && reserved[3] == 4'd0;
 
     wire [15:0] used_wide = {4'd0, update_used};
     wire [15:0] slot_wide = {4'd0, slot_used};
@@ -173,7 +161,7 @@ module pimc_dp_covq #(
                 end
                 write_addr[6*index+:6] = seed_word;
                 write_data[64*index+:64] = seed_entry == seed_row ? {44'd0, seed_value} : 64'd0;
-            end else if (fill[index] != FILL_ZERO) begin
+            end else if (fill[index] != 3'd0) begin
                 if (!head[48]) begin
                     pop[index] = 1'b1;
                 end else if (!mirror[index]) begin
@@ -202,14 +190,14 @@ module pimc_dp_covq #(
     always @(posedge clk) begin
         if (!rst_n) begin
             for (index = 0; index < 4; index = index + 1) begin
-                fill[index] <= FILL_ZERO;
-                reserved[index] <= COUNT_ZERO;
+                fill[index] <= 3'd0;
+                reserved[index] <= 4'd0;
             end
             mirror <= 4'd0;
         end else begin
             for (index = 0; index < 4; index = index + 1) begin
-                fill[index] <= fill[index] + {{FILL_WIDTH-1{1'b0}}, push[index]} - {{FILL_WIDTH-1{1'b0}}, pop[index]};
-                reserved[index] <= reserved[index] + {{COUNT_WIDTH-1{1'b0}}, launched[index]} - {{COUNT_WIDTH-1{1'b0}}, pop[index]};
+                fill[index] <= fill[index] + {2'd0, push[index]} - {2'd0, pop[index]};
+                reserved[index] <= reserved[index] + {3'd0, launched[index]} - {3'd0, pop[index]};
                 if (pop[index]) begin
                     mirror[index] <= 1'b0;
                 end else if (write_we[index] && !seed_busy) begin
@@ -229,7 +217,7 @@ module pimc_dp_covq #(
 
             pimc_clock_gate u_queue_gate (
                 .clk         (clk),
-                .enable      (push[m] || fill[m] != FILL_ZERO),
+                .enable      (push[m] || fill[m] != 3'd0),
                 .test_enable (scan_en),
                 .gated_clk   (queue_clk)
             );
@@ -239,12 +227,12 @@ module pimc_dp_covq #(
                     if (pop[m]) begin
                         if (entry == DEPTH - 1) begin
                             queue[entry] <= push_entry[m];
-                        end else if (push[m] && entry + 1 == {{32-FILL_WIDTH{1'b0}}, fill[m]}) begin
+                        end else if (push[m] && entry + 1 == {29'd0, fill[m]}) begin
                             queue[entry] <= push_entry[m];
                         end else begin
                             queue[entry] <= queue[entry + 1];
                         end
-                    end else if (push[m] && entry == {{32-FILL_WIDTH{1'b0}}, fill[m]}) begin
+                    end else if (push[m] && entry == {29'd0, fill[m]}) begin
                         queue[entry] <= push_entry[m];
                     end
                 end
