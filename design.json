@@ -55,6 +55,10 @@
       "tb/pimc_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "PIMC_LANES": 2,
+      "PIMC_DESIGN": "pimc"
+    },
     "timescale": "1ns/1ps",
     "data": [
       "tests/cases"

@@ -56,6 +56,10 @@
       "tb/pimc_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "PIMC_LANES": 3,
+      "PIMC_DESIGN": "pimc_lanes3"
+    },
     "timescale": "1ns/1ps",
     "data": [
       "tests/cases"
@@ -67,13 +71,10 @@
       "+test=core_reset",
       "+test=bus_reset",
       "+test=workload",
-      "+test=pairing",
-      "+test=terms",
-      "+test=commands",
-      "+test=converge",
-      "+test=long_run",
-      "+test=muted",
-      "+test=saturation"
+      "+test=converge_lanes3",
+      "+test=long_run_lanes3",
+      "+test=snapshot_load_lanes3",
+      "+test=ranges_lanes3"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,16 +1,39 @@
 Verification
 ============
 
-The top-level testbench ``tb/pimc_tb.sv`` (module ``pimc_tb``) holds one
-instance of ``pimc``, named ``dut``, and never overrides its parameters,
-because sign-off plays the bench on the design as configured. The bench's own
-parameter ``LANES`` (2 by default) sets the figures that it checks against:
-a latency of 34 cycles and an update every 24 received samples with two
-lanes, 27 cycles and 16 samples with three. A three-lane build must also set
-``dut.LANES`` to 3, which ``make bench-lanes3`` does from a second top module
-(see Building and running). A run refuses to start when its cases were
-written for the other lane count. The bench reaches
-the design only through its ports. It plays the test cases that the reference
+The top-level testbench ``tb/pimc_tb.sv`` (module ``pimc_tb``) serves both
+levels of the design: ``pimc`` with two lanes and its three-lane derivative
+``pimc_lanes3``, which has the same ports and holds ``pimc`` with ``LANES`` =
+3. It holds one instance of the design, named ``dut``, and never overrides
+its parameters, because sign-off plays the bench on the design as
+configured. The bench reaches the design only through its ports.
+
+Two defines select the level, and each level's design description gives
+them to the bench in its ``bench`` section:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Define
+     - Meaning
+     - ``design.json``
+     - ``designs/pimc_lanes3.json``
+   * - ``PIMC_DESIGN``
+     - module instantiated as ``dut``
+     - ``pimc``
+     - ``pimc_lanes3``
+   * - ``PIMC_LANES``
+     - lane count the bench checks against
+     - 2
+     - 3
+
+Neither define has a default, so a build that leaves one out stops with an
+error and never checks one level against the figures of the other. The lane
+count sets a latency of 34 cycles and an update every 24 received samples
+with two lanes, 27 cycles and 16 samples with three. A run stops at once with
+a failure when it is not written for the lane count of the build, and a case
+is refused unless the ``lanes`` line of its ``.txt`` file lists that count. It plays the test cases that the reference
 model generates (``doc/model.rst``, ``tests/cases``) and stimulus of its own,
 and it checks every cancelled output, every bus read and the protocol at the
 ports against the specification. Every run prints a line for each phase and
@@ -131,8 +154,9 @@ the counters must show.
 Runs
 ----
 
-Each run is chosen with ``+test=NAME``. The last column names the findings of
-``design_review.rst`` that the run covers.
+Each run is chosen with ``+test=NAME``. The table lists the runs of the
+two-lane design, in the order of ``design.json``. The last column names the
+findings of ``design_review.rst`` that the run covers.
 
 .. list-table::
    :header-rows: 1
@@ -270,20 +294,66 @@ Each run is chosen with ``+test=NAME``. The last column names the findings of
        and covariance are compared with the model, and ``irq`` with each
        status read. The run fails unless bit 7 is read both set and clear.
      - saturated update stores
+
+Runs of the three-lane derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``designs/pimc_lanes3.json`` gives the derivative nine runs. The cases of
+two lanes place their commands and updates on the grid of 24 samples, so the
+derivative plays only the cases written for three lanes. The runs of its own
+stimulus are those of two lanes, less the cases at their ends, with the
+update grid, the latency and the command phases of three lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it plays and checks at three lanes
+   * - ``registers``
+     - As with two lanes. ``CORE_STATUS[8:4]`` counts modulo 16.
+   * - ``interrupts``
+     - As with two lanes, with commands written at phases 4 to 12 of the
+       16-sample interval, and without the cases ``one_command`` and
+       ``saturation``.
+   * - ``core_reset``
+     - Each core reset alone in mid-traffic at both ``aclk`` alignments, the
+       read in the first cycle after the release, the scan mode reset, the
+       write cut by a reset of one edge and the first update after it. The
+       other reset of one edge is sampled 33 cycles after the sixth
+       received strobe of an update. The case ``load_after_reset`` is left
+       out.
+   * - ``bus_reset``
+     - As with two lanes: the bus reset alone in mid-traffic and the read in
+       the first cycle after it.
+   * - ``workload``
+     - Case ``converge_lanes3`` with the sample buses held between strobes
+       and ``UPDATES`` read between case operations. It prints the three
+       figures (36, 27 and 16).
    * - ``converge_lanes3``
-     - Three lanes only, run by ``make bench-lanes3``. Case
-       ``converge_lanes3``: every output 27 cycles after its strobe and
+     - Case ``converge_lanes3``: every output 27 cycles after its strobe and
        equal to the model's, and over outputs 1,360 to 1,599 the output
-       power at least 40 dB below the input. The bench reads ``UPDATES``
-       between case operations, and the largest interval between two
-       changes must be 16 received samples.
-     - R5, throughput and update interval at three lanes
+       power at least 40 dB below the input. The largest interval between
+       two changes of ``UPDATES`` must be 16 received samples. Then the
+       covariance reads across four rescales, as in ``converge``.
    * - ``long_run_lanes3``
-     - Three lanes only, run by ``make bench-lanes3``. Case
-       ``long_run_lanes3``, twelve slots for 176 of its 187 updates, with
-       weight words read between case operations and the covariance read
-       at the end checked for Hermitian symmetry, as in ``long_run``.
-     - R8 at three lanes
+     - Case ``long_run_lanes3``, twelve slots for 176 of its 187 updates, with
+       weight words read between case operations and the covariance read at
+       the end checked for Hermitian symmetry, as in ``long_run``.
+   * - ``snapshot_load_lanes3``
+     - Case ``snapshot_load_lanes3``: strobes every 36 cycles, a load whose
+       command point is the snapshot of an update and rescales P to
+       ``DELTA`` + 2, and the exponents, covariance and weights of the three
+       slots read after the strobes stop.
+   * - ``ranges_lanes3``
+     - Settings beyond those of the three-lane cases. A first update from a
+       core reset at ``DELTA`` = 22 with small transmit samples (E_k = 11)
+       and a zero residual must give every chain of bank 1 exponent 1. With
+       m = 12 and no transmit signal, one update must divide P(0, 0) by
+       lambda alone, and the bench computes the stored value from the one
+       before (``datapath.rst``, Covariance pass). Then all 64 dictionary
+       entries hold terms, and two sweeps must complete and name one of
+       them best.
 
 Saturated stores
 ~~~~~~~~~~~~~~~~
@@ -342,7 +412,7 @@ weights and outputs that follow them.
 Figures
 -------
 
-The ``workload`` run prints three figures:
+The ``workload`` run of each level prints three figures:
 
 .. list-table::
    :header-rows: 1
@@ -365,28 +435,29 @@ Building and running
 Build from the top of the repository with the RTL, the macro and clock gate
 models and the bench::
 
-    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 8 \
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 \
+        -DPIMC_LANES=2 -DPIMC_DESIGN=pimc \
         --top-module pimc_tb rtl/*.v models/*.v tb/pimc_tb.sv \
         --Mdir build/bench/rtl -o sim
+
+For the derivative, add ``rtl/levels/pimc_lanes3.v`` and set
+``-DPIMC_LANES=3 -DPIMC_DESIGN=pimc_lanes3``.
 
 Run it from the top of the repository, because the case files are found by
 their paths from there::
 
     build/bench/rtl/sim +test=workload +period_ns=0.888889
 
-The four-state simulator runs the same file list and plusargs. Its command
-is given with the other tool commands in ``tools/``.
+The four-state simulator takes the same file list, defines and plusargs.
 
-The runs of three lanes need the design at ``LANES`` = 3, which the sign-off
-command cannot set. Run them with::
+The sign-off command builds and plays every run of a level from its design
+description. Run the two levels with::
 
-    make bench-lanes3
+    signoff run signoff/pimc.toml --only lock,design,bench
+    signoff run signoff/pimc_lanes3.toml --only lock,design,bench
 
-The target builds the bench in the four-state simulator with ``LANES`` = 3
-and a second top module that sets ``dut.LANES`` to 3, plays
-``converge_lanes3`` and ``long_run_lanes3``, prints the bench's lines and a
-verdict for each, and fails if either fails. The logs are in
-``build/checks/``. CI runs it as its ``lanes3`` step.
+and add ``coverage,mutants`` for those checks. Each command writes its logs
+to ``build/signoff/NAME/`` unless ``--out`` names another folder.
 
 Unit testbenches
 ----------------
@@ -461,12 +532,15 @@ register and memory at random values (``--x-initial unique``,
 ``+verilator+rand+reset+2``, seeds 1, 2 and 3); the ``saturation`` run was
 not run in that build.
 
-``make bench-lanes3`` passes both runs of three lanes in the four-state
-simulator (seed 1). ``converge_lanes3`` gives a latency of 27 cycles at every
-output, an update interval of 16 samples over 95 update completions and a
-residual of -56.4 dB over outputs 1,360 to 1,599. ``long_run_lanes3`` plays
-3,000 outputs with 4,932 weight reads between case operations and reads P
-back Hermitian. No fault of the RTL was found at three lanes.
+Under the sign-off command the derivative passes all nine of its runs
+(``signoff run signoff/pimc_lanes3.toml --only lock,design,bench``), which
+take 5.4 s of simulation together in Verilator. Its ``workload`` run prints
+an interval of 36 cycles, a latency of 27 cycles and an update interval of
+16 samples. ``converge_lanes3`` reaches a residual of -56.4 dB over outputs
+1,360 to 1,599, and in ``ranges_lanes3`` P(0, 0) goes from 130,748 at E_P =
+9 to 261,560 at E_P = 8 in the update at m = 12, as computed. No fault of the
+RTL was found at three lanes. The update interval is above the derivative's
+goal of 9 samples, which ``spec.rst`` explains, and ``tb/pending`` lists it.
 
 Each of these new checks was seen to fail once, on a copy of the repository:
 
@@ -486,18 +560,22 @@ Each of these new checks was seen to fail once, on a copy of the repository:
    * - ``irq`` of ``pimc_regs_bus.v`` formed from status bits 6 to 0 only
      - ``saturation`` fails at every later status read: "bus record 22: irq
        is 0 with IRQ_STATUS b8 and IRQ_ENABLE 80"
-   * - last digit of output 1,500 of ``converge_lanes3.co.hex`` changed
-     - ``make bench-lanes3`` reports ``converge_lanes3 FAIL``, still runs
-       ``long_run_lanes3`` (PASS) and exits with an error
-   * - ``dut.LANES`` left at 2 in the three-lane build
-     - ``converge_lanes3`` fails at its first output: "no co_valid for the
-       strobe at edge 136"
-   * - ``converge`` started with ``LANES`` = 3, ``converge_lanes3`` with 2
-     - both refused: "test 'converge' is not written for LANES = 3"
+   * - ``PIMC_LANES`` left out of ``designs/pimc_lanes3.json``
+     - the bench check stops: "the bench does not build: %Error:
+       tb/pimc_tb.sv:10:28: Define or directive not defined:
+       ``'`PIMC_LANES'``"
+   * - ``converge`` started at three lanes
+     - refused: "test 'converge' is not written for LANES = 3"
+   * - the three-lane ``workload`` run given case ``workload``
+     - refused: "case workload is not written for LANES = 3"
+   * - m = 11 in the bench's computation of the update at m = 12
+     - ``ranges_lanes3`` fails: "P(0, 0) after a silent update at m = 11 is
+       261560, expected 261624"
 
 Coverage over all runs, as the sign-off command measures it, is 99.7% of
-lines (2,526 of 2,533) and 99.1% of branches (1,087 of 1,097). These points
-are not reached:
+lines (2,554 of 2,561) and 98.9% of branches (1,068 of 1,080) with two lanes,
+and 99.1% of lines (2,542 of 2,565) and 98.2% of branches (1,062 of 1,082)
+for the derivative. With two lanes these points are not reached:
 
 * the ``else`` arms of ``bus_mapped`` in ``pimc_dp_covq.v`` and
   ``pimc_dp_wmem.v``, because the bus side answers an unmapped window word
@@ -580,16 +658,72 @@ injection group counter). The other two are new to the draw:
   No run shows a difference at the ports. Why it survives was not worked
   out, and it has no test. It is listed as open.
 
+With the covariance queue's widths written from its depth, the two-lane
+draw moves one mutant in ``pimc_dp_covq.v``. The check then catches 26 of
+30 and 17 of 20, and the new survivor inverts ``push`` in the queue's write
+of its entry at the fill position (``g_macro[1]``).
+
+The derivative draws its own mutants, under ``u_pimc``. The check catches
+23 of 30, below the bar of 26, and 15 of 20 in control logic, and the prover
+cannot run on either level (it does not model the memories), so no survivor
+is replaced. The ``ranges_lanes3`` run catches one mutant that survived the
+other runs, bit 5 of the residual maximum inverted in its bit length: with
+E_k = 11 and a zero residual, chain 3 of bank 1 reads exponent 3 instead of
+1. Seven survive in the draw over all modules:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Mutant
+     - Why no run catches it
+   * - bit 1 of chain 1's quadrature sample held at 0 in the history
+       bypass of ``pimc_tx_capture.v``
+     - the bypass serves a term read of the word being written, and no
+       three-lane case loads a term that reads chain 1 there. A test needs
+       the term values, which only the model gives.
+   * - ``remaining[40]`` held at 1 where the scanner of ``pimc_select.v``
+       picks its lowest entry
+     - entries 41 to 63 are scored with the descriptor of entry 40, and
+       the sweep still completes. ``ranges_lanes3`` fills all 64 entries,
+       but the bench cannot tell which entry must win without the model.
+   * - the test enable of a lane's clock gate held at 0
+     - it acts only with ``scan_en`` high, which the bench holds at 0.
+   * - address bit 2 of the weight memory inverted
+     - every access, from the core and the bus, sees the same swapped
+       words, so no port can change.
+   * - ``phase == U_WAIT`` held at 0 in the load of u row 5
+     - with three lanes row 5 comes from the second group of rows, whose
+       sums arrive while the later groups are still launched, before
+       ``U_WAIT``.
+   * - the sticky bit of a right shift in lane 0's store unit inverted
+     - it changes only a product that is an exact tie at its rounding
+       point, and no three-lane case or own stimulus meets one.
+   * - bit 3 of the registered ``lambda_m`` held at 0
+     - only the reciprocal's lambda term reads bit 3, so m of 8 to 12 acts
+       as 0 to 4 only through alpha. ``ranges_lanes3`` checks P at m = 12
+       with k = 0, where alpha does not act, and the gain of an excited
+       update needs the model.
+
+Five survive in control logic: the maximum gate's ``PREPARE`` term and the
+valid of lane 0's u sum in ``pimc_rls.v``, ``core_busy`` in the bus side's
+idle test of ``pimc_regs_core.v``, and the ``clear`` term of ``accept`` and
+the publish condition of the best registers in ``pimc_select.v``. None was
+worked out further. ``tb/pending`` lists the derivative's mutant check as
+open.
+
 What is not covered
 -------------------
 
+* Three-lane mutants that survive. The derivative's own draw catches 23 of
+  30 (the bar is 26) and 15 of 20 in control logic (the bar is 14). See
+  Mutants.
 * The phase of ``sweep_done`` and ``saturated``. The runs check that each
   raises ``irq``, but cannot place the event on a chosen ``aclk`` phase. The
   ``saturated`` event is checked once per update interval, not per store,
   and the gain clips only in updates in which P and the weights clip too.
-* ``LANES`` = 3 under the sign-off command, which cannot set the parameter.
-  ``make bench-lanes3`` plays the two three-lane cases in the four-state
-  simulator only, and the other runs are written for two lanes.
+* Two-lane cases at three lanes. The derivative plays only its three cases
+  and the runs of the bench's own stimulus.
 * Long runs at the RTL level. ``long_run`` covers 113 updates and ``muted``
   about 60 silent updates. The runs of 5,000 and 2,000 updates of findings
   R8 and R9 are model tests only.
