@@ -1,7 +1,6 @@
 # pimc build
 
 SHELL := /bin/bash
-LANES ?= 2
 THREADS ?= 8
 
 .PHONY: all test bench model-test cases signoff views clean
@@ -21,7 +20,7 @@ cases:
 
 # Testbench runs on the RTL, as sign-off runs them
 bench:
-	signoff run signoff/pimc.toml --only lock,design,bench
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench --out build/signoff/bench$(LEVEL_SUFFIX)
 
 # Everything that CI runs
 test:
@@ -39,11 +38,11 @@ LAYOUT_REPORT := openroad -no_init -no_splash -exit
 .PHONY: scan-sim report-cells report-clocks report-memory-paths check-trunk-spacing
 
 scan-sim:
-	cd $(PROJECT_DIR) && THREADS=$(THREADS) bash scripts/scan_shift_sim.sh $(CHECK_STAGE).v $(CHECKS_BUILD)/scan
+	cd $(PROJECT_DIR) && THREADS=$(THREADS) TOP=$(LEVEL) bash scripts/scan_shift_sim.sh $(CHECK_STAGE).v $(CHECKS_BUILD)/scan
 
 report-cells:
 	mkdir -p $(CHECKS_BUILD)
-	cd $(PROJECT_DIR) && CHECK_DEF=$(CHECK_STAGE).def CHECK_SYNTH=$(SYNTH_DIR)/pimc.v \
+	cd $(PROJECT_DIR) && CHECK_DEF=$(CHECK_STAGE).def CHECK_SYNTH=$(SYNTH_NETLIST) \
 	    $(LAYOUT_REPORT) scripts/report_cells.tcl > $(CHECKS_BUILD)/report_cells.log 2>&1; \
 	status=$$?; grep "^report_cells:" $(CHECKS_BUILD)/report_cells.log; \
 	[ $$status -eq 0 ] || { echo "report_cells: FAIL exit $$status, see $(CHECKS_BUILD)/report_cells.log"; exit 1; }
@@ -60,9 +59,10 @@ check-trunk-spacing:
 
 # Reach of the spare islands, which sign-off does not measure
 # The second target removes one island from a copy of the layout, where the check must fail: the
-# island at the closed end of the north channel between the history macros.
+# island at the closed end of the north channel between the history macros, which each level's
+# spare placement numbers differently.
 LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
-SPARE_FAULT_ISLAND ?= spare_69
+SPARE_FAULT_ISLAND ?= $(if $(filter pimc,$(LEVEL)),spare_69,spare_65)
 .PHONY: check-spare-reach check-spare-reach-fault spare-picture
 
 check-spare-reach:
@@ -110,7 +110,7 @@ CHECK_THREADS ?= 4
 
 check-views:
 	mkdir -p $(CHECKS_BUILD)
-	cd $(PROJECT_DIR) && VIEWS_DIR=$(VIEWS_DIR) CHECK_LOGS=$(CHECKS_BUILD) CHECK_THREADS=$(CHECK_THREADS) \
+	cd $(PROJECT_DIR) && VIEWS_DIR=$(VIEWS_DIR) VIEWS_DESIGN=$(LEVEL) CHECK_LOGS=$(CHECKS_BUILD) CHECK_THREADS=$(CHECK_THREADS) \
 	    openroad -no_init -no_splash -exit scripts/check_views.tcl
 
 # Figures for integrating the block, from the views and a sign-off power run
@@ -119,7 +119,7 @@ SIGNOFF_POWER ?= $(PROJECT_DIR)/build/signoff/power
 
 report-integration:
 	mkdir -p $(CHECKS_BUILD)
-	cd $(PROJECT_DIR) && VIEWS_DIR=$(VIEWS_DIR) SIGNOFF_POWER=$(SIGNOFF_POWER) \
+	cd $(PROJECT_DIR) && VIEWS_DIR=$(VIEWS_DIR) VIEWS_DESIGN=$(LEVEL) SIGNOFF_POWER=$(SIGNOFF_POWER) \
 	    openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/report_integration.tcl \
 	    > $(CHECKS_BUILD)/report_integration.log 2>&1; \
 	status=$$?; grep "^report_integration:" $(CHECKS_BUILD)/report_integration.log; \
@@ -142,9 +142,12 @@ handoff: views check-views
 	cp $(CHECKS_BUILD)/scan/run.log $(HANDOFF_REPORTS)/scan_shift_sim.log
 	cd $(VIEWS_DIR) && find . -type f | sort | xargs stat -c "handoff: %n %s"
 
-# Release: the whole sign-off with the release bars, then the hand-off
+# Release: for each level, the whole sign-off with the release bars, then the hand-off
 # The release bars compare the figures with runs/signoff.csv, which a run of its own must have
-# written first (make signoff SIGNOFF_FLAGS=--record, then commit the file).
+# written first (make signoff LEVEL=NAME SIGNOFF_FLAGS=--record, then commit the file). The levels
+# run one after the other, because two sign-offs at once exceed the machine's memory.
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
-	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory signoff LEVEL=pimc SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory handoff LEVEL=pimc
+	$(MAKE) --no-print-directory signoff LEVEL=pimc_lanes3 SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory handoff LEVEL=pimc_lanes3

@@ -22,10 +22,15 @@ set control_input_delay 2000
 set control_output_delay 2000
 # Chains that end on aclk flops
 # The stitch puts the aclk flops of a chain last, behind its lockup latch, so a chain ends on aclk
-# wherever its strip of the die holds any bus register or aclk spare flop. In this layout chains
-# 0, 1, 2 and 3 do (the stitch's chain report, and the shift read-back of the hand-off views, which
-# fails on a chain output timed against another clock than the one that launches it).
-set aclk_scan_chains {0 1 2 3}
+# wherever its strip of the die holds any bus register or aclk spare flop. Each level's layout has
+# its own list, from the stitch's chain report (the floorplan check fails on a list that differs from
+# the layout, and the shift read-back of the hand-off views on a chain output timed against another
+# clock than the one that launches it).
+set aclk_scan_chains_of_level {
+    pimc        {0 1 2 3}
+    pimc_lanes3 {0 1 2 3}
+}
+set aclk_scan_chains [dict get $aclk_scan_chains_of_level [current_design]]
 
 source constraints/ports_samples.sdc
 source constraints/ports_axi.sdc

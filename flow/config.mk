@@ -1,7 +1,11 @@
 # pimc layout settings
 
-export DESIGN_NAME = pimc
-export DESIGN_NICKNAME = pimc
+# Level
+# pimc is the two-lane block and pimc_lanes3 its three-lane derivative, whose units sit one level
+# down, in the instance u_pimc.
+export DESIGN_NAME ?= pimc
+export DESIGN_NICKNAME = $(DESIGN_NAME)
+export UNIT_PREFIX = $(if $(filter pimc,$(DESIGN_NAME)),,u_pimc.)
 export PLATFORM = asap7
 
 export PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))..)
@@ -40,11 +44,17 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP
 export CLOCK_ONLY_CELLS = CKINVDC*_ASAP7*
 
 # Floorplan
-# A 1.2:1 die at 46% of core area for cells and macros of the frozen RTL's synthesis, as
+# A 1.2:1 die at 46% of core area for cells and macros of each level's synthesis, as
 # scripts/derive_die.py gives it (doc/integration.rst).
+ifeq ($(DESIGN_NAME),pimc_lanes3)
+export SYNTH_CELL_AREA ?= 14554.4
+export DIE_AREA ?= 0 0 219.348 182.790
+export CORE_AREA ?= 1.080 1.080 218.268 181.710
+else
 export SYNTH_CELL_AREA ?= 11634.5
 export DIE_AREA ?= 0 0 201.204 167.670
 export CORE_AREA ?= 1.080 1.080 200.124 166.590
+endif
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
@@ -82,8 +92,18 @@ export SCAN_CHAINS = 8
 # Repair after the tree runs in POST_CTS_TCL, once the port delays follow the tree. The tree builder
 # puts no rule of its own on the nets, and POST_CTS_TCL gives the trunks one of double spacing.
 export MIN_CLK_ROUTING_LAYER = M5
+# The derivative's taller die puts its farthest macros some 290 um from the root. Its tree is built
+# from SLVT buffers under a BUFx16f root, and its clock gates stand beside their banks
+# (runs/lanes3-clock-tree.rst).
+ifeq ($(DESIGN_NAME),pimc_lanes3)
+CLOCK_TREE_BUFFERS ?= BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+CLOCK_TREE_OPTIONS ?= -root_buf BUFx16f_ASAP7_75t_SL
+export CLOCK_GATES_AT_BANKS ?= 1
+endif
+CLOCK_TREE_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CLOCK_TREE_OPTIONS ?=
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 60 -apply_ndr none \
-    -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L"
+    -buf_list "$(CLOCK_TREE_BUFFERS)" $(CLOCK_TREE_OPTIONS)
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl

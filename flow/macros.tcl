@@ -24,7 +24,7 @@ set centre_gap 16.0
 proc unit_macros {master unit count} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master && [string match "${unit}*" [$inst getName]]} {
+        if {[[$inst getMaster] getName] eq $master && [string match "$::env(UNIT_PREFIX)${unit}*" [$inst getName]]} {
             lappend found [list [$inst getName] $inst]
         }
     }

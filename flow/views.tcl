@@ -3,6 +3,7 @@
 set views $::env(VIEWS_DIR)
 set work $::env(VIEWS_WORK)
 set layout $::env(VIEWS_LAYOUT)
+set design $::env(DESIGN_NAME)
 
 # Write the scan shift constraints with both corners loaded
 # The port budgets take their reference pins from the final clock tree, as the functional
@@ -16,8 +17,8 @@ if {$::env(VIEW_CORNER) eq "shift"} {
     foreach corner {slow fast} { read_spef -corner $corner $layout.spef }
     set ::clock_tree_built 1
     read_sdc $::env(PROJECT_DIR)/constraints/pimc_shift.sdc
-    write_sdc -no_timestamp $views/pimc_shift.sdc
-    puts "views: wrote $views/pimc_shift.sdc"
+    write_sdc -no_timestamp $views/${design}_shift.sdc
+    puts "views: wrote $views/${design}_shift.sdc"
     exit
 }
 
@@ -32,12 +33,12 @@ read_spef $layout.spef
 
 # Leave the source latency out of the model, which starts at the clock ports
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name pimc_$corner $views/pimc_$corner.lib
-puts "views: wrote $views/pimc_$corner.lib"
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+puts "views: wrote $views/${design}_$corner.lib"
 
 # Write the abstract once, with the slow corner
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $work/pimc_bloated.lef
+    write_abstract_lef -bloat_occupied_layers $work/${design}_bloated.lef
 
     # Collect the pin shapes of each layer, widened by the layer's spacing
     # The bloated abstract obstructs each used layer over the whole outline, pins included, so the
@@ -74,8 +75,8 @@ if {$corner eq "slow"} {
     }
 
     # Rewrite the obstruction rectangles of those layers
-    set source [open $work/pimc_bloated.lef]
-    set target [open $views/pimc.lef w]
+    set source [open $work/${design}_bloated.lef]
+    set target [open $views/$design.lef w]
     set in_obs 0
     set skipping 0
     set rewritten {}
@@ -103,5 +104,5 @@ if {$corner eq "slow"} {
     if {[llength $rewritten] != [dict size $cut]} {
         error "views: the abstract obstructs only [join $rewritten {, }] of the pin layers [join [dict keys $cut] {, }]"
     }
-    puts "views: wrote $views/pimc.lef"
+    puts "views: wrote $views/$design.lef"
 }

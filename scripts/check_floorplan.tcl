@@ -77,16 +77,16 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     set box [$inst getBBox]
     set x [expr {[um [expr {[$box xMin] + [$box xMax]}]] / 2.0}]
-    if {$master eq "fakeregfile_64x64" && [string match u_tx_capture* $name]} {
+    if {$master eq "fakeregfile_64x64" && [string match $::env(UNIT_PREFIX)u_tx_capture* $name]} {
         set role history
         set facing east
-    } elseif {$master eq "fakeregfile_64x64" && [string match u_datapath* $name]} {
+    } elseif {$master eq "fakeregfile_64x64" && [string match $::env(UNIT_PREFIX)u_datapath* $name]} {
         set role covariance
         set facing [expr {$x < $core_centre ? "east" : "west"}]
-    } elseif {$master eq "fakeram7_64x256" && [string match u_datapath* $name]} {
+    } elseif {$master eq "fakeram7_64x256" && [string match $::env(UNIT_PREFIX)u_datapath* $name]} {
         set role weights
         set facing west
-    } elseif {$master eq "fakeram7_64x21" && [string match u_select* $name]} {
+    } elseif {$master eq "fakeram7_64x21" && [string match $::env(UNIT_PREFIX)u_select* $name]} {
         set role dictionary
         set facing west
     } else {
@@ -290,10 +290,11 @@ puts "check: scan chains of $lengths flops, $stitched of $scan_flops scan flops 
 # The shift constraints time each chain output against the clock that ends the chain.
 set shift_sdc [file join [file dirname [file dirname [file normalize [info script]]]] constraints pimc_shift.sdc]
 set file [open $shift_sdc]
-set named [regexp -line -inline {^set aclk_scan_chains \{([0-9 ]*)\}} [read $file]]
+set design [[ord::get_db_block] getName]
+set named [regexp -line -inline "^\\s*$design\\s+\\{(\[0-9 \]*)\\}" [read $file]]
 close $file
 if {![llength $named]} {
-    fail "$shift_sdc names no aclk_scan_chains"
+    fail "$shift_sdc names no chains ending on aclk for $design"
 } else {
     set named [lsort -integer [lindex $named 1]]
     puts "check: chains ending on aclk: [expr {[llength $aclk_ends] ? $aclk_ends : "none"}], shift constraints name [expr {[llength $named] ? $named : "none"}]"

@@ -2,6 +2,7 @@
 
 set project [file dirname [file dirname [file normalize [info script]]]]
 set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$project/build/views"}]
+set design [expr {[info exists ::env(VIEWS_DESIGN)] ? $::env(VIEWS_DESIGN) : "pimc"}]
 set logs [expr {[info exists ::env(CHECK_LOGS)] ? $::env(CHECK_LOGS) : "$project/build/checks"}]
 set threads [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 4}]
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
@@ -128,7 +129,7 @@ proc netlist_ports {netlist} {
     set file [open $netlist]
     set inside 0
     while {[gets $file line] >= 0} {
-        if {[regexp {^module pimc\M} $line]} { set inside 1 }
+        if {[regexp "^module $::design\\M" $line]} { set inside 1 }
         if {!$inside} continue
         if {[regexp {^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([A-Za-z_][A-Za-z0-9_]*)\s*;} $line -> direction high low name]} {
             if {$high eq ""} {
@@ -147,15 +148,15 @@ proc netlist_ports {netlist} {
 
 # Abstract: the block's macro among the kit's LEFs
 if {$step eq "abstract"} {
-    set lef [view pimc.lef]
-    set netlist [view pimc.v]
+    set lef [view $::design.lef]
+    set netlist [view $::design.v]
     read_kit_lefs
     set warnings [quietly "reading $lef" { read_lef $lef }]
     puts "check_views: read the kit's LEFs and [shown $lef] ($warnings warnings)"
     if {$warnings} { fail "reading the block's LEF gave $warnings warnings" }
-    set master [[ord::get_db] findMaster pimc]
+    set master [[ord::get_db] findMaster $::design]
     if {$master eq "NULL"} {
-        fail "the LEF has no macro pimc"
+        fail "the LEF has no macro $::design"
         finish
     }
     set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
@@ -169,9 +170,9 @@ if {$step eq "abstract"} {
     lassign $die x0 y0 x1 y1
     set die_width [expr {$x1 - $x0}]
     set die_height [expr {$y1 - $y0}]
-    puts [format "check_views: macro pimc, class %s, %.3f x %.3f um (die %.3f x %.3f um)" \
-        [$master getType] $width $height $die_width $die_height]
-    if {[$master getType] ne "BLOCK"} { fail "pimc is of class [$master getType], not BLOCK" }
+    puts [format "check_views: macro %s, class %s, %.3f x %.3f um (die %.3f x %.3f um)" \
+        $::design [$master getType] $width $height $die_width $die_height]
+    if {[$master getType] ne "BLOCK"} { fail "$::design is of class [$master getType], not BLOCK" }
     if {abs($width - $die_width) > 0.0005 || abs($height - $die_height) > 0.0005} {
         fail "the macro's size differs from the die"
     }
@@ -292,25 +293,25 @@ if {$step eq "abstract"} {
     define_corners slow fast
     foreach corner {slow fast} {
         foreach library [kit_libraries $corner] { read_liberty -corner $corner $library }
-        set library [view pimc_$corner.lib]
+        set library [view ${::design}_$corner.lib]
         set warnings [quietly "reading $library" { read_liberty -corner $corner $library }]
-        set cell [get_lib_cells -quiet pimc_$corner/pimc]
+        set cell [get_lib_cells -quiet ${::design}_$corner/$::design]
         if {![llength $cell]} {
-            fail "$library has no cell pimc in a library pimc_$corner"
+            fail "$library has no cell $::design in a library ${::design}_$corner"
             continue
         }
-        set names [lmap pin [get_lib_pins -quiet pimc_$corner/pimc/*] { get_name $pin }]
+        set names [lmap pin [get_lib_pins -quiet ${::design}_$corner/$::design/*] { get_name $pin }]
         set absent [lmap port $expected { expr {[lindex $port 0] in $names ? [continue] : [lindex $port 0]} }]
         set conditions [lmap file [list $library [kit_reference $corner]] { nominal_conditions $file }]
         puts [format "check_views: %s read with the kit's %s Liberty (%d warnings), %d of %d netlist ports, %s (kit %s)" \
             [file tail $library] $corner $warnings [expr {[llength $expected] - [llength $absent]}] [llength $expected] \
             [lindex $conditions 0] [lindex $conditions 1]]
         if {$warnings} { fail "reading $library gave $warnings warnings" }
-        foreach name $absent { fail "pimc_$corner has no pin $name" }
-        if {[lindex $conditions 0] ne [lindex $conditions 1]} { fail "pimc_$corner is not at the kit's $corner conditions" }
+        foreach name $absent { fail "${::design}_$corner has no pin $name" }
+        if {[lindex $conditions 0] ne [lindex $conditions 1]} { fail "${::design}_$corner is not at the kit's $corner conditions" }
         foreach clock {clk aclk} {
-            set pin [get_lib_pins -quiet pimc_$corner/pimc/$clock]
-            if {![llength $pin] || ![get_property $pin is_clock]} { fail "pimc_$corner/$clock is no clock pin" }
+            set pin [get_lib_pins -quiet ${::design}_$corner/$::design/$clock]
+            if {![llength $pin] || ![get_property $pin is_clock]} { fail "${::design}_$corner/$clock is no clock pin" }
         }
     }
     finish
@@ -417,14 +418,14 @@ proc interface {port} {
 }
 
 # Linked netlist, one corner and one mode
-set netlist [view pimc.v]
-set spef [view pimc.spef]
-set sdc [view pimc_$mode.sdc]
+set netlist [view $::design.v]
+set spef [view $::design.spef]
+set sdc [view ${::design}_$mode.sdc]
 read_kit_lefs
 foreach library [kit_libraries $corner] { read_liberty $library }
 set warnings [quietly "linking $netlist" {
     read_verilog $netlist
-    link_design pimc
+    link_design $::design
 }]
 puts [format "check_views: %s %s, %s linked against the kit and macro views at %s (%d warnings), %d instances" \
     $corner $mode [file tail $netlist] $corner $warnings [llength [[ord::get_db_block] getInsts]]]
@@ -538,7 +539,7 @@ foreach clock [dict keys [dict get $budgets clock]] {
 # Each table is read at the slew that the constraints' driver gives the port, and at the output's
 # own capacitance plus the constraints' load. The view keeps the setup uncertainty in its setup
 # times but not in its clock-to-output, so the output budgets take it off the period.
-set library [view pimc_$corner.lib]
+set library [view ${::design}_$corner.lib]
 lassign [read_timing_view $library] templates arcs
 proc port_slew {name} {
     set port [get_ports $name]
@@ -616,7 +617,7 @@ foreach arc $arcs {
 # Insertion delay that the view gives the chip's clock tree
 foreach clock [dict keys [dict get $budgets clock]] {
     if {![dict exists $insertion $clock min_clock_tree_path] || ![dict exists $insertion $clock max_clock_tree_path]} {
-        fail "pimc_$corner gives $clock no insertion delay"
+        fail "${::design}_$corner gives $clock no insertion delay"
         continue
     }
     puts [format "check_views: %s %s insertion in the view %.1f to %.1f ps, rising" $corner $clock \
@@ -662,7 +663,7 @@ dict for {pin port} [dict get $budgets port] {
         continue
     }
     dict lappend untimed $group $pin
-    if {$group in {sample cancelled-sample bus} && $pin ni $unread} { fail "$corner $pin has no arc in pimc_$corner.lib" }
+    if {$group in {sample cancelled-sample bus} && $pin ni $unread} { fail "$corner $pin has no arc in ${::design}_$corner.lib" }
 }
 dict for {group pins} $untimed {
     puts "check_views: $corner $group ports without an arc: [llength $pins] ([join [lsort -dictionary $pins] {, }])"

@@ -178,6 +178,69 @@ foreach clock $clocks {
     if {$skew > $skew_limit} { fail [format "%s skew %.1f ps" $clock $skew] }
 }
 
+# Trace the tree from a clock pin back to the port, stage by stage
+# Each line gives the stage's input pin, its place and its Manhattan distance from the port, the
+# arrival there and the delay added since the stage before.
+proc um {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
+proc pin_place {pin} {
+    set cell [get_cells -of_objects $pin]
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [get_full_name $cell]]] }
+    if {$inst eq "NULL"} { return {0.0 0.0} }
+    set box [$inst getBBox]
+    list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc trace_clock {clock pin label} {
+    set bterm [[ord::get_db_block] findBTerm $clock]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set root [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set stages {}
+    while {1} {
+        lappend stages $pin
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {![llength $driver]} break
+        set cell [get_cells -of_objects $driver]
+        set input [get_pins -quiet -of_objects $cell -filter "direction==input && name==CLK"]
+        if {![llength $input]} { set input [get_pins -quiet -of_objects $cell -filter "direction==input && name==A"] }
+        if {[llength $input] != 1} break
+        set pin $input
+    }
+    puts [format "report_clocks: %s %s, %d stages from the port at %.1f %.1f um" $clock $label [llength $stages] {*}$root]
+    set before 0.0
+    foreach stage [lreverse $stages] {
+        set time [latency $stage]
+        lassign [pin_place $stage] x y
+        set distance [expr {abs($x - [lindex $root 0]) + abs($y - [lindex $root 1])}]
+        set master [get_property [get_cells -of_objects $stage] ref_name]
+        puts [format "report_clocks:   %7.1f ps  +%5.1f  %-24s at %6.1f %6.1f um, %5.1f um from the port  %s" \
+            $time [expr {$time - $before}] $master $x $y $distance [get_full_name $stage]]
+        set before $time
+    }
+}
+
+# Show where the insertion delay goes, to the latest clock pin and to the farthest macro clock pin
+foreach clock $clocks {
+    set latest ""
+    set farthest ""
+    set bterm [[ord::get_db_block] findBTerm $clock]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set root_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set root_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    foreach sink [dict get $networks $clock] {
+        lassign $sink pin depth master
+        set time [latency $pin]
+        if {$time eq ""} continue
+        if {$latest eq "" || $time > [lindex $latest 0]} { set latest [list $time $pin] }
+        if {![string match fake* $master]} continue
+        lassign [pin_place $pin] x y
+        set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
+        if {$farthest eq "" || $distance > [lindex $farthest 0]} { set farthest [list $distance $pin] }
+    }
+    if {$latest ne ""} { trace_clock $clock [lindex $latest 1] "latest clock pin" }
+    if {$farthest ne ""} { trace_clock $clock [lindex $farthest 1] "farthest macro clock pin" }
+}
+
 # Sample port registers: the capture of tx_ and rx_ inputs and the launch of co_ outputs
 set inputs [get_fanout -from [get_ports {tx_valid tx_sample[*] rx_valid rx_sample[*]}] -endpoints_only -only_cells]
 set outputs [get_fanin -to [get_ports {co_valid co_sample[*]}] -startpoints_only -only_cells]

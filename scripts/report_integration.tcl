@@ -3,6 +3,7 @@
 set project [file dirname [file dirname [file normalize [info script]]]]
 set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$project/build/views"}]
 set signoff [expr {[info exists ::env(SIGNOFF_POWER)] ? $::env(SIGNOFF_POWER) : "$project/build/signoff/power"}]
+set design [expr {[info exists ::env(VIEWS_DESIGN)] ? $::env(VIEWS_DESIGN) : "pimc"}]
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
 set macros {fakeregfile_64x64 fakeram7_64x256 fakeram7_64x21}
 package require json
@@ -25,12 +26,12 @@ proc need {path} {
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
 foreach macro $macros { read_lef $platform/lef/$macro.lef }
-read_lef [need $views/pimc.lef]
-set master [[ord::get_db] findMaster pimc]
+read_lef [need $views/$design.lef]
+set master [[ord::get_db] findMaster $design]
 set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 set width [expr {[$master getWidth] / $dbu}]
 set height [expr {[$master getHeight] / $dbu}]
-puts [format "report_integration: block %.3f x %.3f um, abstract %s" $width $height $views/pimc.lef]
+puts [format "report_integration: block %.3f x %.3f um, abstract %s" $width $height $views/$design.lef]
 
 # Signal pins by interface, edge and layer
 # The span runs along the edge from the block's lower left corner.
@@ -104,8 +105,8 @@ foreach flavour {RVT LVT SLVT} {
     }
 }
 foreach macro $macros { read_liberty $platform/lib/NLDM/$macro.lib }
-read_verilog [need $views/pimc.v]
-link_design pimc
+read_verilog [need $views/$design.v]
+link_design $design
 
 # Scan chains, traced from each scan input through buffers and lockup latches to its scan output
 proc next_stage {net} {
@@ -197,6 +198,7 @@ set file [open [need $signoff/report.json]]
 set report [json::json2dict [read $file]]
 close $file
 set figures [dict get $report figures]
+set unit_prefix [expr {[info exists ::env(UNIT_PREFIX)] ? $::env(UNIT_PREFIX) : ""}]
 set table [open [need $signoff/power/instances.tsv]]
 gets $table
 set sums {}
@@ -206,6 +208,7 @@ set unit_counts {}
 
 # Name the unit of a register by its place in the hierarchy
 proc register_unit {instance} {
+    set instance [string range $instance [string length $::unit_prefix] end]
     foreach {pattern unit} {
         {u_datapath.g_lane\[*\].u_store.*} "lane stores" {u_datapath.g_lane\[*\].u_lane.*} "lanes"
         u_select.* "selection" u_basis.* "basis" u_datapath.u_rls.* "updater" u_datapath.u_covq.* "covariance queue"
@@ -270,7 +273,7 @@ puts [format "report_integration: power leakage %.2f mW in all, total %.2f mW (s
 
 # Static drop of each rail, and what the chip's grid may add within the limit
 # The sign-off feeds each net at every M9 pin shape as an ideal supply.
-set file [open $project/signoff/pimc.limits.toml]
+set file [open $project/signoff/$design.limits.toml]
 if {![regexp -line {^ir_drop_pct\s*=\s*([0-9.]+)} [read $file] -> limit]} { fail "no ir_drop_pct in the limits" }
 close $file
 set supply 0.0

@@ -19,6 +19,7 @@ set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/o
 set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
 set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/pimc_func.sdc"}]
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+set prefix [expr {[info exists ::env(UNIT_PREFIX)] ? $::env(UNIT_PREFIX) : ""}]
 if {![info exists ::env(CHECK_DEF)] || ![file isfile $::env(CHECK_DEF)]} {
     fail "CHECK_DEF is not set to a file"
     finish
@@ -183,7 +184,7 @@ proc register_names {cells} {
 }
 
 # Lane operand registers, the a and b words of each lane's operand stage
-set lane_operands {u_datapath.g_lane*.u_lane.op_[ab]_*}
+set lane_operands "${prefix}u_datapath.g_lane*.u_lane.op_\[ab\]_*"
 set lane_cells {}
 foreach cell [get_cells *] {
     set name [get_full_name $cell]
@@ -201,10 +202,10 @@ puts "report_memory_paths: [dict size $lane_cells] lanes, lane operand registers
 # The dictionary holds term descriptors, which reach the lanes only as history addresses, so its
 # trace ends at the candidate register of the selection unit.
 set groups [list \
-    history    [list fakeregfile_64x64 u_tx_capture.* rclk 4 $lane_operands] \
-    covariance [list fakeregfile_64x64 u_datapath.* rclk 4 $lane_operands] \
+    history    [list fakeregfile_64x64 ${prefix}u_tx_capture.* rclk 4 $lane_operands] \
+    covariance [list fakeregfile_64x64 ${prefix}u_datapath.* rclk 4 $lane_operands] \
     weights    [list fakeram7_64x256 * clk 1 $lane_operands] \
-    dictionary [list fakeram7_64x21 * clk 1 u_select.cand_desc*]]
+    dictionary [list fakeram7_64x21 * clk 1 ${prefix}u_select.cand_desc*]]
 foreach {group entry} $groups {
     lassign $entry master pattern clock_name expected reader
     set macros [get_cells -quiet -filter "ref_name==$master"]

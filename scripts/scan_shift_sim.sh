@@ -8,6 +8,7 @@ work=${2:-build/checks/scan}
 threads=${THREADS:-8}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 seed=${SEED:-1}
+top=${TOP:-pimc}
 
 fail() {
     echo "scan_sim: FAIL $*"
@@ -30,7 +31,7 @@ python3 scripts/liberty_models.py --netlist "$netlist" "${models[@]}" \
     || fail "cell models"
 
 # Trace the chains for the lengths and inversions that the testbench expects
-python3 scripts/scan_shift_sim.py --netlist "$netlist" --out "$work/scan_chains.svh.new" || fail "chain trace"
+python3 scripts/scan_shift_sim.py --netlist "$netlist" --top "$top" --out "$work/scan_chains.svh.new" || fail "chain trace"
 
 # Keep generated files that did not change, so that their age does not force a new build
 for generated in "$work/cells.v" "$work/scan_chains.svh"; do
@@ -52,7 +53,7 @@ if [ "$stale" -eq 1 ]; then
     echo "scan_sim: building the testbench with Verilator, which takes about five minutes"
     rm -rf "$work/obj"
     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --top-module scan_shift_sim \
-        -I"$work" --x-initial unique --x-assign unique --build-jobs "$threads" -Mdir "$work/obj" \
+        -DSCAN_TOP="$top" -I"$work" --x-initial unique --x-assign unique --build-jobs "$threads" -Mdir "$work/obj" \
         "${sources[@]}" > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; fail "Verilator build, see $work/build.log"; }
 fi
 

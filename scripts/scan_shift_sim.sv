@@ -27,7 +27,7 @@ module scan_shift_sim;
     wire          irq;
 
     // Shift mode with the resets released and every other input at 0
-    pimc dut (
+    `SCAN_TOP dut (
         .clk           (clk),
         .aclk          (aclk),
         .rst_n         (1'b1),

@@ -29,13 +29,10 @@ step model make --no-print-directory model-test
 # Unit testbenches of the datapath and the front end
 step units make --no-print-directory unit-tests
 
-# Three-lane cases on the RTL
-step lanes3 make --no-print-directory bench-lanes3
-
-# Testbench, coverage and mutants on the RTL
+# Testbench, coverage and mutants of the two-lane block on the RTL
 step function signoff run signoff/pimc.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
-# Synthesis to global placement, with the floorplan and constraint checks
+# Synthesis to global placement, with the floorplan, constraint and spare checks
 step place make --no-print-directory place
 
 # Equivalence of the placed netlist with the RTL
@@ -43,6 +40,12 @@ step equivalence make --no-print-directory equivalence
 
 # Early sign-off of the placed layout
 step early make --no-print-directory early
+
+# The same for the three-lane derivative, whose coverage and mutants its whole sign-off judges
+step function_lanes3 signoff run signoff/pimc_lanes3.toml --only lock,design,bench --out build/ci/function_lanes3
+step place_lanes3 make --no-print-directory place LEVEL=pimc_lanes3
+step equivalence_lanes3 make --no-print-directory equivalence LEVEL=pimc_lanes3
+step early_lanes3 make --no-print-directory early LEVEL=pimc_lanes3
 
 if [ -n "$failures" ]; then
     echo "test: failed:$failures"
