@@ -74,7 +74,8 @@
       "+test=converge_lanes3",
       "+test=long_run_lanes3",
       "+test=snapshot_load_lanes3",
-      "+test=ranges_lanes3"
+      "+test=ranges_lanes3",
+      "+test=forgetting_lanes3"
     ]
   },
   "spec": "doc/spec.rst",

@@ -298,7 +298,7 @@ findings of ``design_review.rst`` that the run covers.
 Runs of the three-lane derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``designs/pimc_lanes3.json`` gives the derivative nine runs. The cases of
+``designs/pimc_lanes3.json`` gives the derivative ten runs. The cases of
 two lanes place their commands and updates on the grid of 24 samples, so the
 derivative plays only the cases written for three lanes. The runs of its own
 stimulus are those of two lanes, less the cases at their ends, with the
@@ -354,6 +354,15 @@ update grid, the latency and the command phases of three lanes.
        before (``datapath.rst``, Covariance pass). Then all 64 dictionary
        entries hold terms, and two sweeps must complete and name one of
        them best.
+   * - ``forgetting_lanes3``
+     - Case ``forgetting_lanes3``: updates at m = 12 and then at m = 8, with
+       every output compared with the model's. Each of the three loads takes
+       its term from dictionary entry 50, the only live entry, so the sweep
+       must pass over entries 0 to 49 and name entry 50 best. Slot 0 holds a
+       term of chain 1 at delay 1, whose operand a is served by the history
+       bypass (``frontend.rst``) whenever n - 1 is odd. The term table,
+       ``BEST_DESC``, the exponents and the weights are read after the
+       strobes stop, with the last transmit sample at an even number.
 
 Saturated stores
 ~~~~~~~~~~~~~~~~
@@ -532,15 +541,19 @@ register and memory at random values (``--x-initial unique``,
 ``+verilator+rand+reset+2``, seeds 1, 2 and 3); the ``saturation`` run was
 not run in that build.
 
-Under the sign-off command the derivative passes all nine of its runs
+Under the sign-off command the derivative passes all ten of its runs
 (``signoff run signoff/pimc_lanes3.toml --only lock,design,bench``), which
-take 5.4 s of simulation together in Verilator. Its ``workload`` run prints
+take 5.7 s of simulation together in Verilator, 0.66 s of it in
+``forgetting_lanes3``. Its ``workload`` run prints
 an interval of 36 cycles, a latency of 27 cycles and an update interval of
 16 samples. ``converge_lanes3`` reaches a residual of -56.4 dB over outputs
 1,360 to 1,599, and in ``ranges_lanes3`` P(0, 0) goes from 130,748 at E_P =
-9 to 261,560 at E_P = 8 in the update at m = 12, as computed. No fault of the
-RTL was found at three lanes. The update interval is above the derivative's
-goal of 9 samples, which ``spec.rst`` explains, and ``tb/pending`` lists it.
+9 to 261,560 at E_P = 8 in the update at m = 12, as computed. In
+``forgetting_lanes3`` every one of the 1,001 outputs equals the model's, and
+the last 160 are 53.3 dB below the input after 34 updates started at m = 12
+and 25 at m = 8. No fault of the RTL was found at three lanes. The update
+interval is above the derivative's goal of 9 samples, which ``spec.rst``
+explains, and ``signoff/pending`` lists it.
 
 Each of these new checks was seen to fail once, on a copy of the repository:
 
@@ -571,6 +584,11 @@ Each of these new checks was seen to fail once, on a copy of the repository:
    * - m = 11 in the bench's computation of the update at m = 12
      - ``ranges_lanes3`` fails: "P(0, 0) after a silent update at m = 11 is
        261560, expected 261624"
+   * - ``lambda_m[3]`` held at 0, ``remaining[40]`` held at 1, or bit 1 of
+       chain 1's quadrature sample held at 0 in the history bypass (mutants
+       of the derivative's draw)
+     - ``forgetting_lanes3`` fails, with ``lambda_m[3]`` at 0: "output 80
+       is 013b...0319, expected 013b...0318"
 
 Coverage over all runs, as the sign-off command measures it, is 99.7% of
 lines (2,554 of 2,561) and 98.9% of branches (1,068 of 1,080) with two lanes,
@@ -658,18 +676,36 @@ injection group counter). The other two are new to the draw:
   No run shows a difference at the ports. Why it survives was not worked
   out, and it has no test. It is listed as open.
 
-With the covariance queue's widths written from its depth, the two-lane
-draw moves one mutant in ``pimc_dp_covq.v``. The check then catches 26 of
-30 and 17 of 20, and the new survivor inverts ``push`` in the queue's write
-of its entry at the fill position (``g_macro[1]``).
+With the covariance queue as released in 1.2, the two-lane check catches
+26 of 30 and 18 of 20, and its six survivors are those of the release 1.1
+draw above.
 
 The derivative draws its own mutants, under ``u_pimc``. The check catches
-23 of 30, below the bar of 26, and 15 of 20 in control logic, and the prover
-cannot run on either level (it does not model the memories), so no survivor
-is replaced. The ``ranges_lanes3`` run catches one mutant that survived the
-other runs, bit 5 of the residual maximum inverted in its bit length: with
-E_k = 11 and a zero residual, chain 3 of bank 1 reads exponent 3 instead of
-1. Seven survive in the draw over all modules:
+26 of 30, which meets the bar of 26, and 15 of 20 in control logic. The
+prover cannot run on either level (it does not model the memories), so no
+survivor is replaced. The ``ranges_lanes3`` run catches one mutant that
+survived the other runs, bit 5 of the residual maximum inverted in its bit
+length: with E_k = 11 and a zero residual, chain 3 of bank 1 reads exponent
+3 instead of 1. The ``forgetting_lanes3`` run catches three more, each first
+at an output that differs from the model's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Mutant
+     - First failure in ``forgetting_lanes3``
+   * - bit 1 of chain 1's quadrature sample held at 0 in the history
+       bypass of ``pimc_tx_capture.v``
+     - output 102 (the term of slot 0 with n - 1 odd)
+   * - ``remaining[40]`` held at 1 where the scanner of ``pimc_select.v``
+       picks its lowest entry
+     - output 80, the first output that a weight changes, because the
+       sweeps name entry 40 instead of entry 50
+   * - bit 3 of the registered ``lambda_m`` held at 0
+     - output 80, in the first update at m = 12
+
+Four survive in the draw over all modules:
 
 .. list-table::
    :header-rows: 1
@@ -677,52 +713,39 @@ E_k = 11 and a zero residual, chain 3 of bank 1 reads exponent 3 instead of
 
    * - Mutant
      - Why no run catches it
-   * - bit 1 of chain 1's quadrature sample held at 0 in the history
-       bypass of ``pimc_tx_capture.v``
-     - the bypass serves a term read of the word being written, and no
-       three-lane case loads a term that reads chain 1 there. A test needs
-       the term values, which only the model gives.
-   * - ``remaining[40]`` held at 1 where the scanner of ``pimc_select.v``
-       picks its lowest entry
-     - entries 41 to 63 are scored with the descriptor of entry 40, and
-       the sweep still completes. ``ranges_lanes3`` fills all 64 entries,
-       but the bench cannot tell which entry must win without the model.
    * - the test enable of a lane's clock gate held at 0
      - it acts only with ``scan_en`` high, which the bench holds at 0.
    * - address bit 2 of the weight memory inverted
      - every access, from the core and the bus, sees the same swapped
        words, so no port can change.
    * - ``phase == U_WAIT`` held at 0 in the load of u row 5
-     - with three lanes row 5 comes from the second group of rows, whose
-       sums arrive while the later groups are still launched, before
-       ``U_WAIT``.
+     - with three lanes row 5 is in the second of four groups of rows. Its
+       sum arrives a few cycles after the group's last launch, while the
+       two later groups still have 24 launches to make, so it always
+       arrives before ``U_WAIT`` and no output can change.
    * - the sticky bit of a right shift in lane 0's store unit inverted
      - it changes only a product that is an exact tie at its rounding
-       point, and no three-lane case or own stimulus meets one.
-   * - bit 3 of the registered ``lambda_m`` held at 0
-     - only the reciprocal's lambda term reads bit 3, so m of 8 to 12 acts
-       as 0 to 4 only through alpha. ``ranges_lanes3`` checks P at m = 12
-       with k = 0, where alpha does not act, and the gain of an excited
-       update needs the model.
+       point. No three-lane case or own stimulus meets one, and neither did
+       ``forgetting_lanes3`` with its transmit samples quantized to steps of
+       256, 2,048 or 4,096 LSB.
 
 Five survive in control logic: the maximum gate's ``PREPARE`` term and the
 valid of lane 0's u sum in ``pimc_rls.v``, ``core_busy`` in the bus side's
 idle test of ``pimc_regs_core.v``, and the ``clear`` term of ``accept`` and
 the publish condition of the best registers in ``pimc_select.v``. None was
-worked out further. ``tb/pending`` lists the derivative's mutant check as
-open.
+worked out further.
 
 What is not covered
 -------------------
 
-* Three-lane mutants that survive. The derivative's own draw catches 23 of
-  30 (the bar is 26) and 15 of 20 in control logic (the bar is 14). See
-  Mutants.
+* Three-lane mutants that survive. The derivative's own draw catches 26 of
+  30 and 15 of 20 in control logic, and the tie of lane 0's store unit has
+  no test. See Mutants.
 * The phase of ``sweep_done`` and ``saturated``. The runs check that each
   raises ``irq``, but cannot place the event on a chosen ``aclk`` phase. The
   ``saturated`` event is checked once per update interval, not per store,
   and the gain clips only in updates in which P and the weights clip too.
-* Two-lane cases at three lanes. The derivative plays only its three cases
+* Two-lane cases at three lanes. The derivative plays only its four cases
   and the runs of the bench's own stimulus.
 * Long runs at the RTL level. ``long_run`` covers 113 updates and ``muted``
   about 60 silent updates. The runs of 5,000 and 2,000 updates of findings

@@ -547,6 +547,43 @@ def case_snapshot_load_lanes3():
     return case
 
 
+def case_forgetting_lanes3():
+    case = Case("forgetting_lanes3",
+                "Slow forgetting with three lanes: updates at m = 12, where lambda is closest to 1, and "
+                "then at m = 8. Three terms are loaded through dictionary entry 50, the only live entry in "
+                "each sweep, so every sweep must pass over entries 0 to 49. Slot 0 holds a term of chain 1 "
+                "at delay 1, whose operand a is read in the cycle in which the history writes the word that "
+                "holds it. The term table, the exponents and the weights of the three slots are read after "
+                "the strobes stop, with the last transmit sample at an even number.", lanes=3)
+    count = 1001
+    chosen = [EXTRA[0], DESCRIPTORS[0], DESCRIPTORS[1]]
+    transmit = channel.transmit_samples(count, 72, rms=0.25)
+    # Give the operand that the last vector takes from the history bypass a large value with Q bit 1 set,
+    # so that the term table read at the end depends on that bit
+    transmit[count - 2][1] = (-23000, 21502)
+    received = channel.PimChannel(chosen, random_coefficients(71, 3), noise_rms=1.0, seed=1072).received(transmit)
+    tx_cycles, rx_cycles = regular_streams(count)
+    case.add_tx(tx_cycles, transmit)
+    case.add_rx(rx_cycles, received)
+    edges = case.rx_edges()
+
+    cycle = case.write(10, pm.DELTA, 14)
+    cycle = case.write(cycle, pm.WINDOW, 2)
+    case.control["lambda_m"] = 12
+    for slot, descriptor in enumerate(chosen):
+        cycle = load_through_sweep(case, slot, descriptor, cycle + BUS_SPACING, entry=50) + BUS_SPACING
+    set_control(case, cycle, update=1)
+    change = set_control(case, edges[600], lambda_m=8)
+    final_reads(case, quiet_after(case), slots=range(3), terms=True)
+    result = case.run()
+
+    starts = [edges[record["sample"]] for record in result.updates]
+    case.figures["updates_started_at_m_12"] = sum(1 for edge in starts if edge < change)
+    case.figures["updates_started_at_m_8"] = sum(1 for edge in starts if edge > change)
+    case.figures["residual_last_160_db"] = residual_db(result, count - 160, count)
+    return case
+
+
 RANK_STRONG = pack_descriptor(delay=0, chain_a=0, chain_b=0, chain_c=0, offset_b=0, offset_c=0)
 RANK_WEAK = pack_descriptor(delay=0, chain_a=1, chain_b=1, chain_c=1, offset_b=0, offset_c=0)
 RANK_OTHER = pack_descriptor(delay=3, chain_a=2, chain_b=0, chain_c=2, offset_b=1, offset_c=0)
@@ -1173,6 +1210,7 @@ CASES = {
     "converge_lanes3": lambda: case_converge(3),
     "long_run_lanes3": lambda: case_long_run(3),
     "snapshot_load_lanes3": case_snapshot_load_lanes3,
+    "forgetting_lanes3": case_forgetting_lanes3,
 }
 
 
