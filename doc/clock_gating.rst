@@ -388,8 +388,9 @@ is unchanged. It reaches the design only through its ports and plays the
 gated RTL as it played the ungated one. With the release 1.1 RTL all twelve runs
 of two lanes pass in the four-state simulator (seed 1), and the ``workload``
 run prints an interval of 36 cycles, a latency of 34 cycles and an update
-interval of 24 samples. ``make bench-lanes3`` passes both runs of three
-lanes, and ``make reset-sim`` passes. Coverage and mutants were measured on
+interval of 24 samples. The two runs of three lanes (then ``make
+bench-lanes3``, since replaced by the derivative's own runs under sign-off) pass, and ``make
+reset-sim`` passes. Coverage and mutants were measured on
 the queue, receive path and updater change alone (99.73% of lines, 99.00% of
 branches, 28 of 30 and 18 of 20 mutants caught). No coverage or mutant figure
 is given here for the three changes together.

@@ -42,8 +42,8 @@ cycle is checked for an unknown or floating value on these outputs:
 ``s_axi_arready``, ``s_axi_rvalid``, ``irq``, and ``s_axi_bresp`` and
 ``s_axi_rresp`` while their valid is high.
 
-``make reset-sim LANES=3`` runs the three-lane build. ``RTL_FILES`` selects
-other sources.
+``make reset-sim LEVEL=pimc_lanes3`` (or ``LANES=3``) runs the three-lane build. ``RTL_FILES``
+selects other sources.
 
 Scan shift simulation
 ---------------------
