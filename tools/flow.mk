@@ -275,8 +275,8 @@ signoff: signoff-run own-checks eco-refusal $(if $(filter pimc,$(LEVEL)),eco-sig
 final-picture: $(RESULTS)/6_final.odb
 	cd $(PROJECT_DIR) && QT_QPA_PLATFORM=offscreen STAGE_DEF=$(RESULTS)/6_final.def PICTURE=$(REPORTS)/6_final.png \
 	    openroad -no_splash -exit scripts/layout_picture.tcl > $(LOGS)/final_picture.log 2>&1
-	convert $(REPORTS)/6_final.png -resize 800x $(PROJECT_DIR)/doc/layout.png
-	@echo "picture: $(REPORTS)/6_final.png, and doc/layout.png at 800 pixels wide"
+	convert $(REPORTS)/6_final.png -resize 800x $(PROJECT_DIR)/doc/layout$(LEVEL_SUFFIX).png
+	@echo "picture: $(REPORTS)/6_final.png, and doc/layout$(LEVEL_SUFFIX).png at 800 pixels wide"
 
 # Metal-only change on the released layout
 # The stage reads a copy of the final database and the edit list eco/$(ECO).edits, and writes a
