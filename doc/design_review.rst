@@ -469,3 +469,70 @@ the last column.
      - No except entry. The ``spare_`` prefix serves only the project's own checks and reports.
      - Sign-off's frozen check on the rehearsal, with base layers, pins and outline kept
        (``signoff/pimc_eco.toml``).
+
+Review of the three-lane derivative plan
+----------------------------------------
+
+The plan for release 1.3 (the three-lane derivative ``pimc_lanes3``) was reviewed once against the
+requirements, the plan and the sign-off command's help before the work began. It reported five
+findings, D1 to D5. D5 rested on a misreading and changed only the plan's wording. Each is covered
+by the test or run in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 26 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - serious
+     - The update interval scales with the lanes' spare cycles, so three lanes must update every
+       9 samples (24 x 24 / 60 = 9.6), not every 16, which the RTL's grid uses. A derivative that
+       measures 16 would pass a goal of 16 and miss the requirement. At three lanes the P pass
+       forms up to three covariance entries a cycle, each with its mirror in the same macro.
+     - A locked goal of 9 samples. The grid interval and the covariance write queue are sized
+       from the cycle budget at three lanes, with the two-lane netlist unchanged.
+     - The datapath unit testbench measures the worst update at three lanes (a load and rescale
+       at the snapshot, strobes 36 cycles apart): its last store lands 515 cycles after the
+       snapshot, against 324 for a 9-sample grid. Three attempts (``doc/datapath.rst``, Interval
+       and lane count) reached 417 cycles at best, so the grid stays 16 and the goal is open in
+       ``signoff/pending``. The derivative's workload under sign-off prints
+       ``update_interval_samples`` 16, and its ``snapshot_load_lanes3`` run passes. The two-lane
+       netlist is the same file as release 1.2's (MD5 1f4f12d3).
+   * - D2
+     - minor
+     - The outline was overstated, and a tree built as the two-lane tree would reach about
+       331 ps of the 350 ps limit on the taller die, with no tree change named.
+     - Outline from the derivative's own synthesis (219.348 x 182.790 um). The tree is built for
+       the reach: a trunk up the central column from strong buffers, and the clock gates beside
+       their banks.
+     - ``runs/lanes3-clock-tree.rst``: the stock tree reached 362.0 ps at global route. With SLVT
+       buffers under a BUFx16f root and the gates moved to their banks, the routed tree has
+       274.6 ps at SS and 175.6 ps at FF, with skew 30.4 and 22.0 ps (``make report-clocks
+       LEVEL=pimc_lanes3``), and sign-off's clock check passes.
+   * - D3
+     - minor
+     - Including the two-lane configuration brings its locked limits along, so the derivative
+       would carry the 33,736 um2 die goal and a second ``cells`` value.
+     - ``signoff/pimc_common.toml`` holds the shared settings and includes no limits. Each
+       level's configuration includes it beside its own locked limits.
+     - ``signoff validate`` passes on ``signoff/pimc.toml``, ``signoff/pimc_eco.toml`` and
+       ``signoff/pimc_lanes3.toml``, and the derivative's whole sign-off judges its own die goal
+       of 40,095 um2.
+   * - D4
+     - minor
+     - The derivative's total power could be read from the two-lane figures, though a third
+       lane and more frequent updates change the standard cells' share.
+     - The total comes from the derivative's own workload, and the macro figures are marked as
+       estimates.
+     - Sign-off's power figures on the derivative's layout (``runs/lanes3-signoff.rst``).
+   * - D5
+     - none
+     - The review took the 63,000 planned cells as the locked setting and found a ceiling of
+       94,500 below the expected 98,500 cells. The locked ``cells`` is 126,000, and the size
+       check allows 1.5 times it.
+     - The plan's table gives the locked setting and the ratio plainly.
+     - The size check of the derivative's sign-off passes.

@@ -64,3 +64,38 @@ setup at SS, hold at FF             +3.4/+10.0   +7.3/+9.7    +11.2/+10.0
 The derivative keeps the third tree. The two-lane block keeps its own, so that its layout does
 not change. The SLVT buffers add about 1,400 cells to the SLVT share, which stays far below the
 35% limit.
+
+Routed layout
+-------------
+
+On the routed and extracted layout (``make own-checks LEVEL=pimc_lanes3``, run ``try3-e98eaec``),
+the tree lands well inside its limits at both corners, and the report shows where the delay goes
+on the way to the latest clock pin, a register of the selection unit in the north-west::
+
+    report_clocks: clk slow insertion delay 274.6 ps at u_pimc.u_select.g_part[3].part_sum[16]$_DFFE_PP_/CLK (limit 350)
+    report_clocks:       8.5 ps  +  8.5  BUFx16f_ASAP7_75t_SL  at  106.9    1.2 um,   1.2 um from the port
+    report_clocks:      34.4 ps  + 25.8  BUFx16f_ASAP7_75t_SL  at  107.8   71.1 um,  72.1 um from the port
+    report_clocks:      62.3 ps  + 27.9  BUFx12_ASAP7_75t_SL   at   61.6  100.8 um, 146.0 um from the port
+    report_clocks:      94.8 ps  + 32.5  BUFx12_ASAP7_75t_SL   at   60.4  141.3 um, 187.7 um from the port
+    report_clocks:     128.8 ps  + 34.1  BUFx8_ASAP7_75t_SL    at   10.4  141.6 um, 238.0 um from the port
+    report_clocks:     153.2 ps  + 24.3  BUFx12_ASAP7_75t_SL   at   11.2  141.9 um, 237.5 um from the port
+    report_clocks:     180.8 ps  + 27.6  ICGx1_ASAP7_75t_R     at   12.0  147.6 um, 242.4 um from the port
+    report_clocks:     214.9 ps  + 34.1  BUFx16f_ASAP7_75t_SL  at   13.2  147.0 um, 240.7 um from the port
+    report_clocks:     238.7 ps  + 23.8  BUFx4_ASAP7_75t_SL    at   19.0  148.1 um, 235.9 um from the port
+    report_clocks:     274.6 ps  + 35.9  SDFHx1_ASAP7_75t_R    at   19.2  157.5 um, 245.2 um from the port
+
+The trunk takes 62 ps to the middle of the die and 95 ps to the north band, 34 ps of it on the
+first 72 um up the central column. The clock gate stands beside its bank, 10 um from its
+registers, and the gated branch adds 94 ps from the gate's input to the register. The farthest
+macro clock pin, the north-west history macro's write clock 269 um from the port, is reached in
+nine stages at 269.2 ps.
+
+=====================================  ==============  ==============
+Routed, extracted                      SS              FF
+=====================================  ==============  ==============
+``clk`` insertion (limit 350 ps)       274.6 ps        175.6 ps
+``clk`` skew (limit 80 ps)             30.4 ps         22.0 ps
+``aclk`` insertion                     134.2 ps        91.3 ps
+``aclk`` skew                          2.1 ps          1.9 ps
+sample port register spread            6.5 ps          4.2 ps
+=====================================  ==============  ==============
