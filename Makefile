@@ -146,8 +146,17 @@ handoff: views check-views
 # The release bars compare the figures with runs/signoff.csv, which a run of its own must have
 # written first (make signoff LEVEL=NAME SIGNOFF_FLAGS=--record, then commit the file). The levels
 # run one after the other, because two sign-offs at once exceed the machine's memory.
+# A level whose sign-off ends in another verdict than SIGNOFF PASS still gets its own checks and
+# views, so that the run shows every result, and the release then fails with a line for each level.
 release:
-	$(MAKE) --no-print-directory signoff LEVEL=pimc SIGNOFF_FLAGS=--release
-	$(MAKE) --no-print-directory handoff LEVEL=pimc
-	$(MAKE) --no-print-directory signoff LEVEL=pimc_lanes3 SIGNOFF_FLAGS=--release
-	$(MAKE) --no-print-directory handoff LEVEL=pimc_lanes3
+	failed=""; \
+	for level in pimc pimc_lanes3; do \
+	    $(MAKE) --no-print-directory -k signoff LEVEL=$$level SIGNOFF_FLAGS=--release || failed="$$failed $$level"; \
+	    $(MAKE) --no-print-directory handoff LEVEL=$$level || failed="$$failed $$level"; \
+	done; \
+	for level in pimc pimc_lanes3; do \
+	    summary=build/signoff/full$$([ $$level = pimc ] || echo _lanes3)-summary.txt; \
+	    echo "release: $$level: $$(grep '^SIGNOFF' $$summary 2>/dev/null || echo 'no sign-off verdict')"; \
+	done; \
+	[ -z "$$failed" ] || { echo "release: FAIL in$$(echo $$failed | tr ' ' '\n' | sort -u | tr '\n' ' ')"; exit 1; }; \
+	echo "release: PASS, both levels signed off and handed off"

@@ -164,9 +164,26 @@ if {$step eq "abstract"} {
     # Compare the size with the die of the layout settings
     set width [expr {[$master getWidth] / $dbu}]
     set height [expr {[$master getHeight] / $dbu}]
+    # Take the die of this level's branch of the settings
     set settings [open $project/flow/config.mk]
-    regexp -line {DIE_AREA\s*\??=\s*([-0-9. ]+)$} [read $settings] -> die
+    set branch all
+    set die ""
+    foreach line [split [read $settings] \n] {
+        if {[regexp {^ifeq \(\$\(DESIGN_NAME\),(\w+)\)} $line -> name]} {
+            set branch [expr {$name eq $::design ? "taken" : "skipped"}]
+        } elseif {[regexp {^else\M} $line]} {
+            set branch [expr {$branch eq "taken" ? "skipped" : "taken"}]
+        } elseif {[regexp {^endif\M} $line]} {
+            set branch all
+        } elseif {$branch ne "skipped"} {
+            regexp {DIE_AREA\s*\??=\s*([-0-9. ]+)$} $line -> die
+        }
+    }
     close $settings
+    if {[llength $die] != 4} {
+        fail "no DIE_AREA for $::design in flow/config.mk"
+        finish
+    }
     lassign $die x0 y0 x1 y1
     set die_width [expr {$x1 - $x0}]
     set die_height [expr {$y1 - $y0}]

@@ -157,7 +157,7 @@ proc stage_report {label paths launch} {
     foreach pin [get_fanin -to $endpoints -flat] {
         if {![dict exists $ahead $pin]} continue
         set net [get_nets -quiet -of_objects $pin]
-        if {[llength $net] != 1} continue
+        if {[llength $net] != 1 || $net eq "NULL"} continue
         set name [get_full_name $net]
         if {[dict exists $nets $name]} continue
         dict set nets $name 1
