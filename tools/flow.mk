@@ -32,6 +32,10 @@ LAYOUT_RUN := $(LAYOUT) -no_splash -exit
 EQUIVALENCE := eqcheck
 SIGNOFF := signoff
 
+# Whole sign-offs wait for each other, because two at once exceed the machine's memory
+SIGNOFF_LOCK ?= $(PROJECT_DIR)/build/.signoff.lock
+SIGNOFF_ONE_AT_A_TIME = mkdir -p $(dir $(SIGNOFF_LOCK)) && flock $(SIGNOFF_LOCK)
+
 # Folders of one run
 RUN ?= lanes$(LEVEL_LANES)
 SYNTH_DIR := $(FLOW_BUILD)/$(RUN)/synth
@@ -261,7 +265,7 @@ SIGNOFF_FLAGS ?=
 # The run empties its own folder, so its printed summary is kept beside it.
 signoff-run: $(RESULTS)/6_final.gds
 	mkdir -p $(PROJECT_DIR)/$(dir $(SIGNOFF_OUT))
-	set -o pipefail; cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	set -o pipefail; cd $(PROJECT_DIR) && $(SIGNOFF_ONE_AT_A_TIME) $(SIGNOFF) run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	    | tee $(SIGNOFF_OUT)-summary.txt
 
 own-checks: $(RESULTS)/6_final.gds
@@ -318,7 +322,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(PROJECT_DIR)/flow/fina
 eco-signoff: $(ECO_RESULTS)/6_final.gds
 	@[ "$(LEVEL)" = pimc ] || { echo "eco-signoff: signoff/pimc_eco.toml signs off changes to pimc only, not $(LEVEL)"; exit 1; }
 	mkdir -p $(PROJECT_DIR)/$(dir $(ECO_SIGNOFF_OUT))
-	set -o pipefail; cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/pimc_eco.toml -D variant=$(ECO_VARIANT) \
+	set -o pipefail; cd $(PROJECT_DIR) && $(SIGNOFF_ONE_AT_A_TIME) $(SIGNOFF) run signoff/pimc_eco.toml -D variant=$(ECO_VARIANT) \
 	    --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_FLAGS) | tee $(ECO_SIGNOFF_OUT)-summary.txt
 
 # The stage must refuse an edit list that leaves an input open, and write no database
