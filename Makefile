@@ -145,18 +145,28 @@ handoff: views check-views
 # Release: for each level, the whole sign-off with the release bars, then the hand-off
 # The release bars compare the figures with runs/signoff.csv, which a run of its own must have
 # written first (make signoff LEVEL=NAME SIGNOFF_FLAGS=--record, then commit the file). The levels
-# run one after the other, because two sign-offs at once exceed the machine's memory.
-# A level whose sign-off ends in another verdict than SIGNOFF PASS still gets its own checks and
-# views, so that the run shows every result, and the release then fails with a line for each level.
+# are built and checked side by side, and their whole sign-offs take turns. A level whose sign-off
+# ends in another verdict than SIGNOFF PASS still gets its own checks and views, so that the run
+# shows every result, and the release then fails with a line for each level.
+RELEASE_LEVELS := pimc pimc_lanes3
+.PHONY: $(addprefix release-,$(RELEASE_LEVELS))
+
 release:
-	failed=""; \
-	for level in pimc pimc_lanes3; do \
-	    $(MAKE) --no-print-directory -k signoff LEVEL=$$level SIGNOFF_FLAGS=--release || failed="$$failed $$level"; \
-	    $(MAKE) --no-print-directory handoff LEVEL=$$level || failed="$$failed $$level"; \
+	mkdir -p $(PROJECT_DIR)/build
+	rm -f $(addprefix $(PROJECT_DIR)/build/release-,$(addsuffix .status,$(RELEASE_LEVELS)))
+	-$(MAKE) --no-print-directory -j 2 $(addprefix release-,$(RELEASE_LEVELS))
+	@failed=""; \
+	for level in $(RELEASE_LEVELS); do \
+	    summary=$(PROJECT_DIR)/build/signoff/full$$([ $$level = pimc ] || echo _lanes3)-summary.txt; \
+	    status=$$(cat $(PROJECT_DIR)/build/release-$$level.status 2>/dev/null || echo "FAIL, no status"); \
+	    echo "release: $$level: $$status; $$(grep '^SIGNOFF' $$summary 2>/dev/null || echo 'no sign-off verdict')"; \
+	    [ "$$status" = PASS ] || failed="$$failed $$level"; \
 	done; \
-	for level in pimc pimc_lanes3; do \
-	    summary=build/signoff/full$$([ $$level = pimc ] || echo _lanes3)-summary.txt; \
-	    echo "release: $$level: $$(grep '^SIGNOFF' $$summary 2>/dev/null || echo 'no sign-off verdict')"; \
-	done; \
-	[ -z "$$failed" ] || { echo "release: FAIL in$$(echo $$failed | tr ' ' '\n' | sort -u | tr '\n' ' ')"; exit 1; }; \
+	[ -z "$$failed" ] || { echo "release: FAIL in$$failed"; exit 1; }; \
 	echo "release: PASS, both levels signed off and handed off"
+
+$(addprefix release-,$(RELEASE_LEVELS)): release-%:
+	status=PASS; \
+	$(MAKE) --no-print-directory -k signoff LEVEL=$* SIGNOFF_FLAGS=--release || status=FAIL; \
+	$(MAKE) --no-print-directory handoff LEVEL=$* || status=FAIL; \
+	echo $$status > $(PROJECT_DIR)/build/release-$*.status
