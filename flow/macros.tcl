@@ -63,9 +63,33 @@ put_macro [lindex $history 1] $second_x $north_rf MY
 put_macro [lindex $history 2] $core_left $south_edge MY
 put_macro [lindex $history 3] $second_x $south_edge MY
 
+# Line a covariance bank up with the M9 supply straps
+# A bank that no strap of one net crosses draws that net over M8 from the straps beside it, which
+# gave the three-lane die's east banks a drop of 1.76% against 0.8% on the others. A bank moves away
+# from the central column, a site at a time, until a strap of each net lies within its outline.
+set ::strap_width $::env(PDN_M9_WIDTH)
+set ::strap_pitch $::env(PDN_M9_PITCH)
+set ::first_strap [expr {$core_left + $::env(PDN_M9_OFFSET)}]
+set ::strap_step [expr {$::strap_width + $::env(PDN_M9_SPACING)}]
+set site [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+proc crossed_by_both {x width} {
+    foreach net_offset [list 0.0 $::strap_step] {
+        set inside 0
+        for {set strap [expr {$::first_strap + $net_offset}]} {$strap < $x + $width} {set strap [expr {$strap + $::strap_pitch}]} {
+            if {$strap - $::strap_width / 2.0 >= $x && $strap + $::strap_width / 2.0 <= $x + $width} { set inside 1 }
+        }
+        if {!$inside} { return 0 }
+    }
+    return 1
+}
+proc clear_of_centre {x width step} {
+    for {set moves 0} {$moves < 400 && ![crossed_by_both $x $width]} {incr moves} { set x [expr {$x + $step}] }
+    return $x
+}
+
 # Place the covariance banks around the central column, pins facing it
-set west_of_centre [expr {$centre - $centre_gap / 2.0 - $rf_width}]
-set east_of_centre [expr {$centre + $centre_gap / 2.0}]
+set west_of_centre [clear_of_centre [expr {$centre - $centre_gap / 2.0 - $rf_width}] $rf_width -$site]
+set east_of_centre [clear_of_centre [expr {$centre + $centre_gap / 2.0}] $rf_width $site]
 put_macro [lindex $covariance 0] $west_of_centre $north_rf MY
 put_macro [lindex $covariance 1] $east_of_centre $north_rf R0
 put_macro [lindex $covariance 2] $west_of_centre $south_edge MY

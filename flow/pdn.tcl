@@ -26,7 +26,8 @@ set ground_rail [expr {[$lowest getOrient] eq "R0" ? $row_bottom : $row_bottom +
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch [expr {2 * $row_height}] -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch [expr {2 * $row_height}] -offset 0 -followpins
-add_pdn_stripe -grid core -layer M9 -width 0.64 -spacing 4.76 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $::env(PDN_M9_WIDTH) -spacing $::env(PDN_M9_SPACING) \
+    -pitch $::env(PDN_M9_PITCH) -offset $::env(PDN_M9_OFFSET)
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.1 0.1}
 
