@@ -67,11 +67,15 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export POST_TAPCELL_TCL = $(FLOW_SCRIPTS)/spares.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
-# Supply straps on M9, with which the macro placement lines up the covariance banks
+# Supply straps on M9, with which the derivative's macro placement lines up its covariance banks
+# (runs/lanes3-signoff.rst)
 export PDN_M9_WIDTH = 0.64
 export PDN_M9_SPACING = 4.76
 export PDN_M9_PITCH = 10.8
 export PDN_M9_OFFSET = 2.0
+ifeq ($(DESIGN_NAME),pimc_lanes3)
+export COVARIANCE_ON_STRAPS = 1
+endif
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

@@ -65,8 +65,10 @@ put_macro [lindex $history 3] $second_x $south_edge MY
 
 # Line a covariance bank up with the M9 supply straps
 # A bank that no strap of one net crosses draws that net over M8 from the straps beside it, which
-# gave the three-lane die's east banks a drop of 1.76% against 0.8% on the others. A bank moves away
-# from the central column, a site at a time, until a strap of each net lies within its outline.
+# gave the three-lane die's east banks a drop of 1.76% against 0.8% on the others. Where
+# COVARIANCE_ON_STRAPS is set, a bank moves away from the central column, a site at a time, until a
+# strap of each net lies within its outline. The two-lane floorplan keeps its released places, where
+# a VDD strap overlaps the west banks' edge by 0.16 um.
 set ::strap_width $::env(PDN_M9_WIDTH)
 set ::strap_pitch $::env(PDN_M9_PITCH)
 set ::first_strap [expr {$core_left + $::env(PDN_M9_OFFSET)}]
@@ -83,6 +85,7 @@ proc crossed_by_both {x width} {
     return 1
 }
 proc clear_of_centre {x width step} {
+    if {![info exists ::env(COVARIANCE_ON_STRAPS)] || !$::env(COVARIANCE_ON_STRAPS)} { return $x }
     for {set moves 0} {$moves < 400 && ![crossed_by_both $x $width]} {incr moves} { set x [expr {$x + $step}] }
     return $x
 }
