@@ -62,7 +62,7 @@ check-trunk-spacing:
 # island at the closed end of the north channel between the history macros, which each level's
 # spare placement numbers differently.
 LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
-SPARE_FAULT_ISLAND ?= $(if $(filter pimc,$(LEVEL)),spare_69,spare_65)
+SPARE_FAULT_ISLAND ?= $(if $(filter pimc,$(LEVEL)),spare_69,spare_68)
 .PHONY: check-spare-reach check-spare-reach-fault spare-picture
 
 check-spare-reach:
