@@ -511,7 +511,7 @@ by the test or run in the last column.
        their banks.
      - ``runs/lanes3-clock-tree.rst``: the stock tree reached 362.0 ps at global route. With SLVT
        buffers under a BUFx16f root and the gates moved to their banks, the routed tree has
-       274.6 ps at SS and 175.6 ps at FF, with skew 30.4 and 22.0 ps (``make report-clocks
+       262.8 ps at SS and 165.8 ps at FF, with skew 28.6 and 20.6 ps (``make report-clocks
        LEVEL=pimc_lanes3``), and sign-off's clock check passes.
    * - D3
      - minor

@@ -68,34 +68,37 @@ not change. The SLVT buffers add about 1,400 cells to the SLVT share, which stay
 Routed layout
 -------------
 
-On the routed and extracted layout (``make own-checks LEVEL=pimc_lanes3``, run ``try3-e98eaec``),
-the tree lands well inside its limits at both corners, and the report shows where the delay goes
-on the way to the latest clock pin, a register of the selection unit in the north-west::
+On the routed and extracted layout of the release scripts, with the east covariance banks lined up
+with the M9 straps (``make own-checks LEVEL=pimc_lanes3``, run ``own3-c4be95d``), the tree lands
+well inside its limits at both corners. The report shows where the delay goes on the way to the
+latest clock pin, a lane register east of the network::
 
-    report_clocks: clk slow insertion delay 274.6 ps at u_pimc.u_select.g_part[3].part_sum[16]$_DFFE_PP_/CLK (limit 350)
-    report_clocks:       8.5 ps  +  8.5  BUFx16f_ASAP7_75t_SL  at  106.9    1.2 um,   1.2 um from the port
-    report_clocks:      34.4 ps  + 25.8  BUFx16f_ASAP7_75t_SL  at  107.8   71.1 um,  72.1 um from the port
-    report_clocks:      62.3 ps  + 27.9  BUFx12_ASAP7_75t_SL   at   61.6  100.8 um, 146.0 um from the port
-    report_clocks:      94.8 ps  + 32.5  BUFx12_ASAP7_75t_SL   at   60.4  141.3 um, 187.7 um from the port
-    report_clocks:     128.8 ps  + 34.1  BUFx8_ASAP7_75t_SL    at   10.4  141.6 um, 238.0 um from the port
-    report_clocks:     153.2 ps  + 24.3  BUFx12_ASAP7_75t_SL   at   11.2  141.9 um, 237.5 um from the port
-    report_clocks:     180.8 ps  + 27.6  ICGx1_ASAP7_75t_R     at   12.0  147.6 um, 242.4 um from the port
-    report_clocks:     214.9 ps  + 34.1  BUFx16f_ASAP7_75t_SL  at   13.2  147.0 um, 240.7 um from the port
-    report_clocks:     238.7 ps  + 23.8  BUFx4_ASAP7_75t_SL    at   19.0  148.1 um, 235.9 um from the port
-    report_clocks:     274.6 ps  + 35.9  SDFHx1_ASAP7_75t_R    at   19.2  157.5 um, 245.2 um from the port
+    report_clocks: clk slow insertion delay 262.8 ps at u_pimc.u_datapath.g_lane[2].u_lane.acc_q[3][15]$_DFF_P_/CLK (limit 350)
+    report_clocks:       8.4 ps  +  8.4  BUFx16f_ASAP7_75t_SL  at  106.9    1.2 um,   1.2 um from the port
+    report_clocks:      33.2 ps  + 24.7  BUFx16f_ASAP7_75t_SL  at  109.7   61.7 um,  64.5 um from the port
+    report_clocks:      65.9 ps  + 32.7  BUFx12_ASAP7_75t_SL   at   80.5  117.0 um, 143.4 um from the port
+    report_clocks:      98.9 ps  + 33.0  BUFx12_ASAP7_75t_SL   at   83.4  122.7 um, 146.1 um from the port
+    report_clocks:     128.7 ps  + 29.8  BUFx12_ASAP7_75t_SL   at  110.3  140.3 um, 143.6 um from the port
+    report_clocks:     156.6 ps  + 27.9  ICGx1_ASAP7_75t_R     at  116.7  140.8 um, 150.7 um from the port
+    report_clocks:     190.1 ps  + 33.5  BUFx16f_ASAP7_75t_SL  at  117.7  140.0 um, 150.8 um from the port
+    report_clocks:     220.8 ps  + 30.7  BUFx4_ASAP7_75t_SL    at  124.1  124.1 um, 141.3 um from the port
+    report_clocks:     262.8 ps  + 42.0  SDFHx1_ASAP7_75t_R    at  119.5  129.7 um, 142.3 um from the port
 
-The trunk takes 62 ps to the middle of the die and 95 ps to the north band, 34 ps of it on the
-first 72 um up the central column. The clock gate stands beside its bank, 10 um from its
-registers, and the gated branch adds 94 ps from the gate's input to the register. The farthest
-macro clock pin, the north-west history macro's write clock 269 um from the port, is reached in
-nine stages at 269.2 ps.
+The trunk takes 33 ps up the central column to 62 um and 66 ps to the north band. The tree then
+spends 63 ps on balancing branches before the clock gate, which stands beside its bank, and the
+gated branch adds 106 ps from the gate's input to the register, 42 ps of it on the last net. The
+farthest macro clock pin, the north-west history macro's write clock 269 um from the port, is
+reached in eight stages at 253.1 ps.
 
 =====================================  ==============  ==============
 Routed, extracted                      SS              FF
 =====================================  ==============  ==============
-``clk`` insertion (limit 350 ps)       274.6 ps        175.6 ps
-``clk`` skew (limit 80 ps)             30.4 ps         22.0 ps
-``aclk`` insertion                     134.2 ps        91.3 ps
-``aclk`` skew                          2.1 ps          1.9 ps
-sample port register spread            6.5 ps          4.2 ps
+``clk`` insertion (limit 350 ps)       262.8 ps        165.8 ps
+``clk`` skew (limit 80 ps)             28.6 ps         20.6 ps
+``aclk`` insertion                     135.3 ps        92.4 ps
+``aclk`` skew                          2.3 ps          2.1 ps
+sample port register spread            5.1 ps          3.5 ps
 =====================================  ==============  ==============
+
+The layout before the banks moved (run ``own3-e98eaec``) had 274.6 ps and 175.6 ps of insertion,
+with its latest pin in the selection unit in the north-west.

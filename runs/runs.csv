@@ -46,3 +46,12 @@ eco-2acfe27,2acfe27,metal-only rehearsal second mapping (layout's own report),2.
 eco-2acfe27,2acfe27,metal-only rehearsal sign-off (all but the record passed),13.6,,4.6,,0,13884
 signoff-e11b718,e11b718,sign-off record of the release 1.2 layout,21.6,,5.1,,0,13884
 release-3a26ef7,3a26ef7,release sign-off with the rehearsal signed off and views read back,21.6,,5.1,,0,13884
+place3-first,e98eaec,derivative placement (floorplan check failed on the missing chain list),,,,,,
+grt3-stock,e98eaec,derivative global route with the two-lane clock tree (clk 362.0 ps),3.4,0.0,10.0,,,
+grt3-slvt,e98eaec,derivative global route with SLVT clock buffers on 4 threads (clk 294.7 ps),7.3,0.0,9.7,,,
+grt3-banks,e98eaec,derivative global route with clock gates at their banks (clk 308.4 ps),11.2,0.0,10.0,,,
+final3-e98eaec,e98eaec,derivative final (layout's own report),12.8,0.0,3.6,,0,
+signoff3-68d28a3,68d28a3,derivative sign-off record (goals failed: drop 1.76% and the open interval),23.0,,3.1,,0,17588
+ir3-bcf1d61,bcf1d61,derivative power and drop with the east banks on the straps (0.85% and 1.25%),,,,,,
+final3-c4be95d,c4be95d,derivative final with the east banks on the straps (layout's own report),12.7,0.0,6.2,,0,
+signoff-a4f321e,a4f321e,two-lane sign-off record with the shared settings and the two-level testbench,21.6,,5.1,,0,13884
