@@ -326,7 +326,7 @@ eco-signoff: $(ECO_RESULTS)/6_final.gds
 	    --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_FLAGS) | tee $(ECO_SIGNOFF_OUT)-summary.txt
 
 # The stage must refuse an edit list that leaves an input open, and write no database
-REFUSED_EDITS := refused_open_input
+REFUSED_EDITS := refused_open_input$(LEVEL_SUFFIX)
 REFUSED_RESULTS := $(LAYOUT_DIR)/results/asap7/$(LEVEL)/eco_$(REFUSED_EDITS)
 REFUSED_LOGS := $(LAYOUT_DIR)/logs/asap7/$(LEVEL)/eco_$(REFUSED_EDITS)
 
