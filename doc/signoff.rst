@@ -2,17 +2,22 @@ Sign-off
 ========
 
 The block is signed off flat, in functional and scan shift mode, at the slow corner (SS, 0.63 V,
-100 C) and the fast corner (FF, 0.77 V, 0 C), from the final DEF and GDS of the default run. The
-configuration is ``signoff/pimc.toml``, which names the release layout's files and includes the
-settings that every layout shares (``signoff/pimc_common.toml``: modes, macros, crossings, allowed
-structures, inserted scan and the goals) and, through them, the specification's limits in
-``signoff/pimc.limits.toml``. Items that fail and are understood stand in the list of open items
-(``signoff/pending``), with their figure and cause. The list is empty.
+100 C) and the fast corner (FF, 0.77 V, 0 C), from the final DEF and GDS of the default run. Each
+level has its own configuration. ``signoff/pimc.toml`` names the two-lane layout's files and its
+design description ``design.json``, and ``signoff/pimc_lanes3.toml`` those of the three-lane
+derivative and ``designs/pimc_lanes3.json``. Each includes its level's locked limits
+(``signoff/pimc.limits.toml``, ``signoff/pimc_lanes3.limits.toml``) beside the settings that both
+levels share (``signoff/pimc_common.toml``: modes, macros, crossings, allowed structures, inserted
+scan and the goals of release 1.1), which include no limits, so that the two-lane die goal and
+``cells`` setting do not reach the derivative. The derivative's configuration adds its own die
+goal. Items that fail and are understood stand in the list of open items (``signoff/pending``),
+with their figure and cause. The list holds one item, the derivative's update interval of 16
+samples against 9 (``datapath.rst``, Interval and lane count).
 
-A metal-only change on the release layout is signed off with ``signoff/pimc_eco.toml``, which
-includes the same shared settings, names the change's layout variant, freezes the base layers,
-pins and outline of the release DEF, and adds goals that no cell is added, removed, moved or
-resized (``metal_eco.rst``).
+A metal-only change on the two-lane release layout is signed off with ``signoff/pimc_eco.toml``,
+which includes the same shared settings and the two-lane limits, names the change's layout
+variant, freezes the base layers, pins and outline of the release DEF, and adds goals that no cell
+is added, removed, moved or resized (``metal_eco.rst``).
 
 Running it
 ----------
@@ -22,8 +27,10 @@ Running it
 and the checks of the final layout. It then rebuilds the metal-only rehearsal, runs the stage on
 a list that it must refuse, and signs the rehearsal off into ``build/signoff/eco_rehearsal``.
 ``make signoff-run`` runs the release layout's sign-off alone, and ``make eco-signoff`` the
-rehearsal's. Each whole run takes about 35 minutes and up to 30 GB; run one at a time, in the
-background, and run nothing heavy beside it. Two sign-offs side by side on a machine with 47 GB
+rehearsal's. With ``LEVEL=pimc_lanes3`` the same targets build and sign off the derivative into
+``build/signoff/full_lanes3``; it has no rehearsal. Each whole run takes about 35 minutes and up to
+30 GB; run one at a time, in the background, and run nothing heavy beside it. The make targets take
+a lock file for each whole sign-off, so that two of them never run at once. Two sign-offs side by side on a machine with 47 GB
 were both stopped for lack of memory. Between layouts, ``signoff run signoff/pimc.toml --only
 slack,electrical`` takes a few minutes.
 

@@ -41,6 +41,67 @@ signoff/pimc_lanes3.toml --only power,ir``) gave 0.85% on ``VDD`` and 1.25% on `
 at the dictionary, as on the first layout. The rebuilt layout met timing in the flow's own report
 (setup +12.7 ps at SS, hold +6.2 ps at FF, against +12.8 and +3.6 ps before).
 
+Recording run
+-------------
+
+The whole sign-off of the rebuilt layout (run ``signoff3-c4be95d``, ``make signoff-run
+LEVEL=pimc_lanes3 SIGNOFF_FLAGS=--record``, on the layout that the scripts of commit c4be95d build,
+37 minutes) passed every check but the open goal, and wrote the derivative's rows of
+``runs/signoff.csv``::
+
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail bench_update_interval_samples: 16 (at most 9) [open: ...]
+    figures: bench_sample_interval_cycles=36 bench_latency_cycles=27 bench_update_interval_samples=16
+      synth_cells=98284 die_area_um2=40095 core_area_um2=39231 cell_area_um2=17636
+      wire_length_um=9.4493e+05 power_mw=88.982 period_ns=0.88889 setup_slack_ns=0.021194
+      hold_slack_ns=0.006716 timed_endpoints=87910 exceptions=4 excepted_endpoints=0
+      standard_cell_power_mw=17.734
+    SIGNOFF OPEN pimc_lanes3 (not signed off): 27 passed; open: goals
+
+========================================  ==================  ==================
+Figure                                    ``signoff3-68d28a3``  ``signoff3-c4be95d``
+========================================  ==================  ==================
+setup at SS / FF, functional mode         +23.0 / +257.1 ps   +21.2 / +269.0 ps
+hold at SS / FF                           +20.5 / +3.1 ps     +16.5 / +6.7 ps
+static drop, ``VDD`` / ``VSS``            1.76% / 1.25%       0.85% / 1.25%
+standard cells' power                     17.64 mW            17.73 mW
+total power, derivative's workload        88.89 mW            88.98 mW
+placed cells                              115,505             116,142
+mutants, all / control                    26 of 30, 15 of 20  26 of 30, 15 of 20
+coverage, lines / branches                99.1% / 98.2%       99.1% / 98.2%
+========================================  ==================  ==================
+
+The own checks on the same layout (``make own-checks LEVEL=pimc_lanes3``, run ``own3-c4be95d``)
+passed: the reset simulation, the clock report at both corners (``runs/lanes3-clock-tree.rst``),
+the memory read paths, the cell report (SLVT 7.88% of 116,142 cells), the trunk spacing, the scan
+shift simulation of eight chains of 2,668 or 2,669 flops, and the spare reach check (worst site
+19.66 um from an island, 1,218 spare cells in 87 islands). The spare placement added nine islands
+on this floorplan, so the island at the closed end of the north channel is now ``spare_68``; the
+failing case without it gives 13,755 sites beyond 20 um. The first run of that case still removed
+``spare_65``, which now stands at 176, 146 um, and failed there as well (6,207 sites).
+
+The memory read paths of requirement 9, from ``make report-memory-paths`` on the routed layout:
+
+=============  =========  ==============================  ==============================
+Group          Macros     Worst setup slack, SS / FF      Longest routed net
+=============  =========  ==============================  ==============================
+history        4          +328.9 / +446.3 ps              172.4 um
+covariance     4          +353.2 / +467.6 ps              116.1 um
+weights        1          +275.8 / +394.2 ps              180.6 um
+dictionary     1          +461.6 / +508.0 ps              190.4 um
+=============  =========  ==============================  ==============================
+
+The history, covariance and weight data reach the operand registers of all three lanes.
+
+The views were written and read back (``make views check-views LEVEL=pimc_lanes3``): ``check_views:
+PASS, all 5 sessions``. On the earlier layout one session (``timing fast func``) once stopped with
+``STA-0341 incomplete command at end of file`` while other runs shared the machine, and passed when
+run again alone. Its cause was not found.
+
+The stage refused the derivative's open input (``make eco-refusal LEVEL=pimc_lanes3``):
+``metal_eco: REFUSED _104026_/B is an input on no net`` and FLW-0964. The two-lane edit list, tried
+first on the derivative, stopped earlier with FLW-0954, because its gate has another cell there.
+
 Two-lane block
 --------------
 
@@ -81,3 +142,13 @@ Testbench
   runs ``snapshot_load_lanes3``, ``ranges_lanes3`` and ``forgetting_lanes3``.
 - The two-lane runs are unchanged. Their logs under sign-off equal release 1.2's line for line,
   except the first line, which now names the lane count.
+
+CI
+--
+
+CI (``.ci/run``, which calls ``make test``) passed on a clean clone of commit c4be95d with an
+empty home folder: ``10 passed, 0 failed`` in 20 minutes 34 seconds, while the derivative's
+recording run and own checks shared the machine. The derivative's four steps took 71 s for its
+bench under sign-off, 92 s for its placement and checks, 35 s for equivalence and 362 s for its
+early sign-off. The two-lane steps took 202 s for the bench, coverage and mutants, 123 s for
+placement, 32 s for equivalence and 289 s for the early sign-off.

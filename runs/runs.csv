@@ -55,3 +55,6 @@ signoff3-68d28a3,68d28a3,derivative sign-off record (goals failed: drop 1.76% an
 ir3-bcf1d61,bcf1d61,derivative power and drop with the east banks on the straps (0.85% and 1.25%),,,,,,
 final3-c4be95d,c4be95d,derivative final with the east banks on the straps (layout's own report),12.7,0.0,6.2,,0,
 signoff-a4f321e,a4f321e,two-lane sign-off record with the shared settings and the two-level testbench,21.6,,5.1,,0,13884
+signoff3-c4be95d,c4be95d,derivative sign-off record (SIGNOFF OPEN: the update interval),21.2,,6.7,,0,17636
+own3-c4be95d,c4be95d,derivative own checks and views read back,,,,,,
+ci-c4be95d,c4be95d,CI on a clean clone (10 passed in 20.6 minutes),,,,,,

@@ -8,9 +8,96 @@ and subtract the sum from the received sample. A recursive-least-squares
 updater adapts the weights from the cancelled outputs, and a selection unit
 scores dictionary candidates against the residuals so that the best one can
 be loaded into a free slot. The block is closed flat on ASAP7 at 1.125 GHz
-(SS, 0.63 V, 100 C) with ten SRAM macros.
+(SS, 0.63 V, 100 C) with ten SRAM macros. It comes in two hardened levels
+from the same RTL and scripts: `pimc` with two multiply-accumulate lanes, and
+the derivative `pimc_lanes3` with three.
 
 ![layout](doc/layout.png)
+
+## Release 1.3
+
+Release 1.3 adds the three-lane derivative `pimc_lanes3` as a second
+hardened level beside the two-lane block `pimc`. Its top has exactly the
+ports of `pimc` and holds one instance of it at `LANES` = 3
+(`rtl/levels/pimc_lanes3.v`). It is built by the same scripts with
+`LEVEL=pimc_lanes3`, and has its own outline (219.348 x 182.790 um), layout,
+sign-off configuration (`signoff/pimc_lanes3.toml` beside its locked limits)
+and hand-off views (`build/views_lanes3/`). The settings that both levels
+share stand in `signoff/pimc_common.toml`. The two-lane block's netlist and
+final DEF rebuilt from these scripts are the same files as release 1.2's
+(`runs/lanes3-signoff.rst`).
+
+Release 1.3 has no release commit yet. The recording runs of both levels are
+done and committed; `make release` in a clean checkout, which builds, signs
+off and hands off both levels, has not been run.
+
+- `pimc`: the recording run `signoff-a4f321e` ended **SIGNOFF PASS**, 28
+  checks passed, and wrote the same figures as release 1.2's.
+- `pimc_lanes3`: the recording run `signoff3-c4be95d` ended **SIGNOFF OPEN**,
+  27 checks passed, with one item open in `signoff/pending`: the update
+  interval. Under the release bars, which allow nothing open, the derivative
+  cannot be signed off until that item is closed.
+
+![derivative layout](doc/layout_lanes3.png)
+
+The requirements scale the update interval with the lanes' spare cycles, so
+three lanes must update every 9 samples. The derivative updates every 16. Its
+worst update stores last 515 cycles after its snapshot, against the 324 cycles
+of a 9-sample grid, and three attempts at a shorter update reached 417 cycles
+at best (`doc/datapath.rst`, Interval and lane count). The derivative's clock
+tree is built from SLVT buffers under a BUFx16f root, with each clock gate
+beside its bank (`runs/lanes3-clock-tree.rst`), and its east covariance
+banks are lined up with the M9 supply straps, which took its drop from 1.76%
+to 0.85% on `VDD` (`runs/lanes3-signoff.rst`).
+
+| Derivative target | Limit | `pimc_lanes3` | `pimc` (two lanes) | Run |
+|---|---|---|---|---|
+| setup, functional mode, SS / FF | not negative | +21.2 / +269.0 ps | +21.6 / +267.7 ps | signoff3-c4be95d; signoff-a4f321e |
+| setup, shift mode, SS / FF | not negative | +2116.0 / +2350.4 ps | +2187.0 / +2332.8 ps | signoff3-c4be95d; signoff-a4f321e |
+| hold, both modes, SS / FF | 8 ps uncertainty | +16.5 / +6.7 ps | +22.5 / +5.1 ps | signoff3-c4be95d; signoff-a4f321e |
+| `clk` insertion delay, SS / FF | at most 350 ps | 262.8 / 165.8 ps | 303.3 / 175.3 ps | own3-c4be95d; release-3a26ef7 |
+| `clk` skew, SS / FF | within 80 ps | 28.6 / 20.6 ps | 33.4 / 22.8 ps | own3-c4be95d; release-3a26ef7 |
+| `aclk` insertion delay, SS / FF | at most 350 ps | 135.3 / 92.4 ps | 144.5 / 89.4 ps | own3-c4be95d; release-3a26ef7 |
+| `aclk` skew, SS / FF | within 80 ps | 2.3 / 2.1 ps | 5.0 / 4.2 ps | own3-c4be95d; release-3a26ef7 |
+| sample port registers around their mean | within 30 ps | 5.1 / 3.5 ps | 6.7 / 5.3 ps | own3-c4be95d; release-3a26ef7 |
+| sample interval | 36 cycles | 36 cycles | 36 cycles | testbench workload |
+| received-to-cancelled latency | at most 44 cycles | 27 cycles | 34 cycles | testbench workload |
+| update interval | 9 samples (three lanes), 24 (two) | **16 samples, open** | 24 samples | testbench workload |
+| die area | 40,095 um2 (goal), 33,736 um2 (two lanes) | 40,095 um2 | 33,736 um2 | signoff3-c4be95d; signoff-a4f321e |
+| starting utilization | 46% | 46.00% | 45.10% | own3-c4be95d; release-3a26ef7 |
+| SLVT share | at most 35% of cells | 7.88% of 116,142 | 6.41% of 89,212 | own3-c4be95d; release-3a26ef7 |
+| routing | signals M2 to M7, power M8 and M9 | no router or sign-off DRC violation | the same | signoff3-c4be95d; signoff-a4f321e |
+| static IR drop | at most 2.5% per rail, 1.5% goal | 0.85% VDD, 1.25% VSS | 1.11% VDD, 0.70% VSS | signoff3-c4be95d; signoff-a4f321e |
+| standard cells' power | at most 20 mW | 17.73 mW | 15.23 mW | signoff3-c4be95d; signoff-a4f321e |
+| total power on the level's own workload | reported, macros estimated | 88.98 mW (71.25 mW macros) | 86.46 mW (71.23 mW macros) | signoff3-c4be95d; signoff-a4f321e |
+| full scan | eight chains within one flop | 2,668 or 2,669 flops, shifted without error; chains 0 to 3 end on `aclk` | 2,235 or 2,236, the same | own3-c4be95d; release-3a26ef7 |
+| spare reach | every site within 20 um | 19.66 um, 1,218 cells in 87 islands; fails without `spare_68` | 19.66 um | own3-c4be95d; release-3a26ef7 |
+| reset simulation | no unknown output | pass, 216 cycles | pass | own3-c4be95d; release-3a26ef7 |
+| memory read paths (requirement 9), SS | worst slack and longest routed net | history +328.9 ps, 172.4 um; covariance +353.2 ps, 116.1 um; weights +275.8 ps, 180.6 um; dictionary +461.6 ps, 190.4 um | see `runs/memory-paths.rst` | own3-c4be95d |
+| coverage | 90% of lines and branches | 99.1% of lines, 98.2% of branches | 99.7%, 98.9% | signoff3-c4be95d; signoff-a4f321e |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | 26 of 30, 18 of 20 | signoff3-c4be95d; signoff-a4f321e |
+
+These items are open:
+
+- The update interval of 9 samples at three lanes (`signoff/pending`).
+- The release run of release 1.3 has not been made, so no hand-off views of
+  either level come from a clean checkout of a release commit. The
+  derivative's views were written and read back from its recording layout
+  (`check_views: PASS, all 5 sessions`).
+- The metal-only rehearsal stays on the two-lane block and was not repeated
+  on the derivative. `make metal-eco LEVEL=pimc_lanes3 ECO=NAME` runs the
+  stage on the derivative, and `make eco-refusal LEVEL=pimc_lanes3` shows it
+  refusing an open input (`eco/refused_open_input_lanes3.edits`, FLW-0964). A
+  change to the derivative would need a sign-off configuration of its own
+  beside `signoff/pimc_eco.toml`.
+- The derivative's mutants meet the bar exactly, 26 of 30; four survive
+  (`doc/verification.rst`).
+- Its drop figures leave out the drop along M9 between the chip's landings,
+  which was computed for the two-lane block only (`doc/integration.rst`).
+- One read-back session of the derivative's first views (`timing fast func`)
+  stopped once with `STA-0341 incomplete command at end of file` and passed
+  when run again alone; the cause was not found.
+- The items of release 1.2 stay open as they were.
 
 ## Release 1.2
 
@@ -180,7 +267,9 @@ stay open, each with its reason in the document named:
 
 ## Targets and results
 
-Figures come from the runs named in the last column, recorded in `runs/`.
+This table gives the two-lane block `pimc`; Release 1.3 gives the
+derivative's targets. Figures come from the runs named in the last column,
+recorded in `runs/`.
 `release-3a26ef7` is the release run of release 1.2, whose figures equal
 those of its recording run `signoff-e11b718`, and `release-8279038` that of
 release 1.1; `slack-8279038` timed the release 1.1 layout again in both modes
@@ -203,8 +292,8 @@ sign-off's timing is already flat timing.
 | `aclk` skew, SS / FF | within 80 ps | 5.0 / 4.2 ps | 4.1 / 3.2 ps | release-3a26ef7; release-8279038 |
 | sample port registers around their mean | within 30 ps | 6.7 ps (SS), 5.3 ps (FF) | 10.6 ps (SS), 9.8 ps (FF) | release-3a26ef7; release-8279038 |
 | sample interval | 36 cycles | 36 cycles | 36 cycles | testbench workload |
-| received-to-cancelled latency | at most 44 cycles | 34 cycles | 34 cycles (27 with three lanes) | testbench; `make bench-lanes3` |
-| update interval | at most 24 samples | 24 samples | 24 samples with two lanes, 16 with three | testbench; `make bench-lanes3` |
+| received-to-cancelled latency | at most 44 cycles | 34 cycles | 34 cycles (27 with three lanes) | testbench workload; the derivative's in Release 1.3 |
+| update interval | at most 24 samples | 24 samples | 24 samples with two lanes, 16 with three | testbench workload; the derivative's in Release 1.3 |
 | die area | at most 33,736 um2 | 33,736 um2 | 33,736 um2 (201.204 x 167.670 um) | release-3a26ef7; release-8279038 |
 | starting utilization | 46% | 45.10% (`report_cells`) | 45.10% | release-3a26ef7; release-8279038 |
 | SLVT share | at most 35% of cells | 6.41% of 89,212 cells | 5.08% of 90,022 cells | release-3a26ef7; release-8279038 |
@@ -226,31 +315,36 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the reference model's tests, the six unit testbenches, the two
-three-lane cases on the RTL, the testbench with its coverage and mutants under
-the sign-off command, synthesis to global placement with the floorplan,
-constraint and spare reach checks, equivalence of the placed netlist with the
-RTL, and the early sign-off of the placed layout. It ends with a line that
-counts the passed and failed steps. `make signoff` rebuilds the layout to GDS
+It runs the reference model's tests, the six unit testbenches, the testbench
+with its coverage and mutants under the sign-off command, synthesis to global
+placement with the floorplan, constraint and spare reach checks, equivalence
+of the placed netlist with the RTL, and the early sign-off of the placed
+layout. It then runs the derivative's testbench under the sign-off command,
+and its placement, equivalence and early sign-off. It ends with a line that
+counts the passed and failed steps; on a clean clone it took 21 minutes
+(`runs/lanes3-signoff.rst`). Every target takes `LEVEL=pimc` (the default) or
+`LEVEL=pimc_lanes3`, and `tools/README.rst` lists them. `make signoff` rebuilds the layout to GDS
 from a clean checkout and runs the whole sign-off with the project's own
 checks, then rebuilds the metal-only rehearsal, shows the stage refusing an
 open input and signs the rehearsal off with its own configuration. `make
 views` writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF
-and SDC) to `build/views/`. `make release` runs the whole sign-off with the
+and SDC) to `build/views/`. `make release` runs, for each level, the whole sign-off with the
 release bars and the own checks, then writes the views, reads them back and
-puts the run's reports beside them in `build/views/reports/`.
+puts the run's reports beside them in `build/views/reports/` and
+`build/views_lanes3/reports/`. It ends with a line for each level.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the RTL, one module per file; top `pimc` |
+| `rtl/` | the RTL, one module per file; top `pimc`, and in `rtl/levels/` the derivative's top `pimc_lanes3` |
+| `designs/` | the derivative's design description; the two-lane block's is `design.json` |
 | `models/` | behavioural models of the macros and the clock gate, with the Liberty pin names |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench of both levels |
 | `model/`, `tests/` | the bit-exact reference model, its tests, and the generated test cases |
 | `constraints/` | SDC by mode, clock and interface |
 | `flow/` | floorplan, macro, pin, spare-cell, power-grid, scan, clock-tree, repair, ECO and metal-only change scripts |
-| `eco/` | edit lists of metal-only changes: the rehearsal, its first mapping, and a list that the stage must refuse |
+| `eco/` | edit lists of metal-only changes: the rehearsal, its first mapping, and for each level a list that the stage must refuse |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | the sign-off configurations of the release and of a metal-only change, their shared settings, the locked limits and the open items |
+| `signoff/` | the sign-off configurations of both levels and of a metal-only change, their shared settings, the locked limits of each level and the open items |
 | `doc/` | the specification, interface, integration notes and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools |
