@@ -47,8 +47,11 @@ LOGS := $(LAYOUT_DIR)/logs/asap7/$(LEVEL)/base
 EQUIV_DIR := $(FLOW_BUILD)/$(RUN)/equivalence
 
 # The layout flow, handed the synthesized netlist
-# make -o keeps the flow from synthesizing again; a new netlist removes 1_synth.odb instead.
-LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# make -o keeps the flow from synthesizing again; a new netlist removes 1_synth.odb instead. The
+# flow runs its stages one at a time and stops at the first failure, also under a release that
+# runs the levels side by side, because a stage's SDC is written beside its database, and a
+# parallel make looked for 2_1_floorplan.sdc before the floorplan had written it.
+LAYOUT_MAKE = $(MAKE) -j1 --no-keep-going --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(LAYOUT_DIR) \
     OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) DESIGN_NAME=$(LEVEL) \
     SKIP_REPORT_METRICS=1 \
