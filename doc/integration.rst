@@ -623,8 +623,10 @@ clocks, modes and resets. Everything above holds for it as well, with the figure
 of the two-lane block's. Its views are written to ``build/views_lanes3/`` by ``make views
 LEVEL=pimc_lanes3`` and carry its name (``pimc_lanes3.lef``, ``pimc_lanes3_slow.lib`` and so on).
 The figures come from its recording layout (``runs/lanes3-signoff.rst``, run ``signoff3-c4be95d``,
-and ``make report-integration LEVEL=pimc_lanes3`` on its views); no release run of the derivative
-has been made yet.
+and ``make report-integration LEVEL=pimc_lanes3`` on its views). The release run
+``release-d9e5825`` of release 1.3 rebuilt the same final DEF, read its views back clean and gave
+the same ``report_integration`` lines (``runs/release.rst``). Its sign-off there fails on the open
+update interval alone, so the derivative is not signed off.
 
 Its outline was derived from its own synthesis with the same script and settings:
 
@@ -715,7 +717,10 @@ read-back of the views failed on a fault of the check, which commit 779ec37 corr
 ``make check-views`` and ``make report-integration`` were run again on that run's views with the
 corrected check. The release run of release 1.1, ``release-8279038`` (commit 8279038), built the
 same final DEF, netlist, LEF, Liberty, SPEF and SDC files, read them back clean, and gave the
-same ``report_integration`` lines (``runs/release.rst``). ``make release`` writes them all: the
+same ``report_integration`` lines (``runs/release.rst``). The release run of release 1.3,
+``release-d9e5825`` (commit d9e5825), rebuilt the same final DEF and netlist once more, and its
+``report_integration`` lines for this block gave the pins, supply pins, chains, power and drop
+figures of this page again. ``make release`` writes them all: the
 sign-off's ``power`` and ``ir`` checks, the own checks (``make own-checks``) and then
 ``make handoff``, which writes the views, reads them back and runs ``make report-integration`` on
 the sign-off folder. The reports are kept in ``build/views/reports/``. To refresh one figure on

@@ -34,6 +34,32 @@ a lock file for each whole sign-off, so that two of them never run at once. Two 
 were both stopped for lack of memory. Between layouts, ``signoff run signoff/pimc.toml --only
 slack,electrical`` takes a few minutes.
 
+Release 1.3
+-----------
+
+Each level was recorded first in a whole run of its own (``signoff-a4f321e`` for two lanes, with
+release 1.2's figures, and ``signoff3-c4be95d`` for the derivative, ``runs/lanes3-signoff.rst``).
+The release run ``release-d9e5825`` (``make release`` in a clean checkout of commit d9e5825)
+rebuilt both layouts and signed each off with the release bars, one after the other
+(``runs/release.rst``)::
+
+    figures: bench_sample_interval_cycles=36 bench_latency_cycles=34 bench_update_interval_samples=24
+      synth_cells=75329 die_area_um2=33736 core_area_um2=32944 cell_area_um2=13884
+      wire_length_um=7.0374e+05 power_mw=86.46 period_ns=0.88889 setup_slack_ns=0.021564
+      hold_slack_ns=0.005098 timed_endpoints=74052 exceptions=4 excepted_endpoints=0
+      standard_cell_power_mw=15.233
+    SIGNOFF PASS pimc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    figures: bench_sample_interval_cycles=36 bench_latency_cycles=27 bench_update_interval_samples=16
+      synth_cells=98284 die_area_um2=40095 core_area_um2=39231 cell_area_um2=17636
+      wire_length_um=9.4493e+05 power_mw=88.982 period_ns=0.88889 setup_slack_ns=0.021194
+      hold_slack_ns=0.006716 timed_endpoints=87910 exceptions=4 excepted_endpoints=0
+      standard_cell_power_mw=17.734
+    SIGNOFF FAIL pimc_lanes3 (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The derivative fails ``goals`` on the update interval alone (16 samples, at most 9), which is the
+open item of ``signoff/pending``; under the release bars an open item fails. It is not signed off.
+
 Release 1.0
 -----------
 

@@ -1,6 +1,124 @@
 Release runs
 ============
 
+Release 1.3
+-----------
+
+The release is commit d9e5825. Its run, ``release-d9e5825``, was ``make release THREADS=8`` in a
+clean clone of that commit, with an empty home folder and only the installed tools on the path,
+alone on the machine, with ``build/`` a link to an empty folder. It built both levels side by side
+from the committed files, ran each level's whole sign-off with the release bars one after the
+other, ran the own checks of both, rebuilt the two-lane metal-only rehearsal and signed it off,
+saw the stage refuse an open input on both levels, wrote both sets of hand-off views and read each
+back in all five sessions. It took 172 minutes and ended with exit 2, because the derivative is
+not signed off::
+
+    release: pimc: PASS; SIGNOFF PASS pimc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    release: pimc_lanes3: FAIL; SIGNOFF FAIL pimc_lanes3 (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+    release: FAIL in pimc_lanes3
+
+Verdict of each level:
+
+- ``pimc``: **SIGNOFF PASS** under the release bars (goals 6 of 6, record 18 of 18).
+- ``pimc_lanes3``: **SIGNOFF FAIL** under the release bars, on one item only. The release bars
+  allow nothing open, and the update interval is the open item of ``signoff/pending``::
+
+      FAIL  goals        5 of 6 items passed, 0 s
+              fail bench_update_interval_samples: 16 (at most 9) [open: 16 samples at three lanes against 9. ...]
+      PASS  record       18 of 18 items passed, 0 s
+
+  Every other check passed, and the record check found the figures of the recording run
+  ``signoff3-c4be95d`` unchanged.
+- ``pimc_eco`` (the two-lane rehearsal): **SIGNOFF PASS**, 30 passed (goals 10 of 10, record 18
+  of 18 against the rows that release 1.2 added).
+
+The layouts are the recorded ones. Each file was compared by MD5 with the recording builds:
+
+======================================= ============ ================================================
+File                                    MD5          Same file as
+======================================= ============ ================================================
+``pimc`` synthesis netlist              1f4f12d3     release 1.2
+``pimc`` final DEF                      645cc26c     release 1.2 (``release-3a26ef7``)
+``pimc`` final netlist                  ec024e33     release 1.2 (``release-3a26ef7``)
+``pimc_lanes3`` final DEF               4b1f7641     the recording layout of ``signoff3-c4be95d``
+======================================= ============ ================================================
+
+The own checks of both levels, from the run's log::
+
+    pimc         reset_sim: PASS
+                 report_clocks: PASS at both corners
+                 report_memory_paths: PASS at both corners
+                 report_cells: PASS
+                 check_trunk_spacing: PASS
+                 scan_sim: PASS
+                 check_spare_reach: PASS every site within 20 um of an island that holds every kind
+                 check_spare_reach_fault: PASS, the check fails on the layout without spare_69
+                 eco_refusal: PASS, the stage refused eco/refused_open_input.edits and wrote no database
+                 check_views: PASS, all 5 sessions
+    pimc_lanes3  reset_sim: PASS
+                 report_clocks: PASS at both corners
+                 report_memory_paths: PASS at both corners
+                 report_cells: PASS
+                 check_trunk_spacing: PASS
+                 scan_sim: PASS
+                 check_spare_reach: PASS every site within 20 um of an island that holds every kind
+                 check_spare_reach_fault: PASS, the check fails on the layout without spare_68
+                 eco_refusal: PASS, the stage refused eco/refused_open_input_lanes3.edits and wrote no database
+                 check_views: PASS, all 5 sessions
+
+The rehearsal, as in release 1.2::
+
+    metal_eco: nets_rerouted 16, 16 that the edits touched and 0 that the router named; 38 nets have other wiring after the route
+    metal_eco: longest new wire 88.54 um on _054768_
+    final: corner slow setup WNS 2.9 ps, TNS 0.0 ps, hold WNS 23.1 ps, TNS 0.0 ps
+    SIGNOFF PASS pimc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The derivative's ``report_clocks`` and ``report_integration`` lines equal the figures of
+``doc/integration.rst`` and of the README's table, which came from the recording layout (for
+example ``clk`` 262.8 / 165.8 ps with 28.6 / 20.6 ps of skew, 17.73 mW of standard-cell power,
+drop 0.85% on ``VDD`` and 1.25% on ``VSS``, chains of 2,668 and 2,669 flops). The two-lane
+``report_integration`` lines give release 1.2's figures (15.23 mW, 86.46 mW in all, drop 1.11% and
+0.70%). The read-back of the derivative's views passed in all five sessions at the first try; the
+``STA-0341`` stop that one session of its first views showed once did not occur.
+
+The views that the run wrote:
+
+================================ ============ ===================================== ============
+File in ``build/views/``         Bytes        File in ``build/views_lanes3/``       Bytes
+================================ ============ ===================================== ============
+``pimc.gds``                     129,242,304  ``pimc_lanes3.gds``                   168,792,104
+``pimc.lef``                     125,686      ``pimc_lanes3.lef``                   126,267
+``pimc_slow.lib``                1,318,797    ``pimc_lanes3_slow.lib``              1,288,144
+``pimc_fast.lib``                1,319,615    ``pimc_lanes3_fast.lib``              1,276,117
+``pimc.v``                       12,112,625   ``pimc_lanes3.v``                     15,785,953
+``pimc.spef``                    116,533,300  ``pimc_lanes3.spef``                  160,576,304
+``pimc_func.sdc``                241,962      ``pimc_lanes3_func.sdc``              249,161
+``pimc_shift.sdc``               229,009      ``pimc_lanes3_shift.sdc``             252,572
+================================ ============ ===================================== ============
+
+The flow's own final report of each layout, from the same log (sign-off's figures are in the
+README)::
+
+    pimc         final: corner slow setup WNS 17.2 ps, TNS 0.0 ps, hold WNS 23.1 ps, TNS 0.0 ps
+    pimc_lanes3  final: corner slow setup WNS 12.7 ps, TNS 0.0 ps, hold WNS 16.6 ps, TNS 0.0 ps
+
+Before it, the recording runs ``signoff-a4f321e`` (two lanes) and ``signoff3-c4be95d`` (the
+derivative) wrote the figures that the record check compares with (``runs/lanes3-signoff.rst``).
+No file that builds a layout changed between commit c4be95d and d9e5825. The commits between
+add the derivative's rows to ``runs/signoff.csv``, its refusal edit list and the island that its
+spare fault check removes, the documents, and the layout flow's make flags.
+
+Earlier trials of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first trial, in a clean clone of commit 5aa9cd5, built the levels with ``make -j 2 -k``, and
+the layout flow's own make inherited both flags: a stage looked for the SDC of the stage before it
+while that stage was still writing it, and both placements stopped. Commit d9e5825 gives the flow's
+make ``-j1`` and ``--no-keep-going``, so the levels still build side by side while each level's
+stages run one at a time. The second trial, in a clean clone of d9e5825, had built both layouts
+(the same DEF files as above) and was in the two-lane sign-off when the machine was shut down; it
+left no verdict. The run above is the third, from a new clone.
+
 Release 1.2
 -----------
 

@@ -27,16 +27,23 @@ share stand in `signoff/pimc_common.toml`. The two-lane block's netlist and
 final DEF rebuilt from these scripts are the same files as release 1.2's
 (`runs/lanes3-signoff.rst`).
 
-Release 1.3 has no release commit yet. The recording runs of both levels are
-done and committed; `make release` in a clean checkout, which builds, signs
-off and hands off both levels, has not been run.
+Release 1.3 is commit d9e5825. Its release run (`release-d9e5825`), `make
+release THREADS=8` in a clean clone of that commit, built both levels from
+the committed files, signed each off with the release bars, ran the own
+checks of both, rebuilt and signed off the two-lane rehearsal, and wrote and
+read back both sets of hand-off views (`runs/release.rst`). It took 172
+minutes and ended with exit 2, on the derivative's open item alone:
 
-- `pimc`: the recording run `signoff-a4f321e` ended **SIGNOFF PASS**, 28
-  checks passed, and wrote the same figures as release 1.2's.
-- `pimc_lanes3`: the recording run `signoff3-c4be95d` ended **SIGNOFF OPEN**,
-  27 checks passed, with one item open in `signoff/pending`: the update
-  interval. Under the release bars, which allow nothing open, the derivative
-  cannot be signed off until that item is closed.
+- `pimc`: **SIGNOFF PASS**, 29 checks passed, with the figures of release
+  1.2 (record 18 of 18). Its synthesis netlist, final DEF and final netlist
+  are the same files as release 1.2's.
+- `pimc_lanes3`: **SIGNOFF FAIL** under the release bars, 28 checks passed
+  and one failed: `goals`, on the update interval, which is the open item of
+  `signoff/pending` (16 samples against 9). The release bars allow nothing
+  open. Its recording run `signoff3-c4be95d` ended **SIGNOFF OPEN** on the
+  same item, and the release run found its figures unchanged (record 18 of
+  18). Every other check and own check passed, and its views read back clean.
+- `pimc_eco`, the two-lane rehearsal: **SIGNOFF PASS**, 30 checks passed.
 
 ![derivative layout](doc/layout_lanes3.png)
 
@@ -49,6 +56,10 @@ tree is built from SLVT buffers under a BUFx16f root, with each clock gate
 beside its bank (`runs/lanes3-clock-tree.rst`), and its east covariance
 banks are lined up with the M9 supply straps, which took its drop from 1.76%
 to 0.85% on `VDD` (`runs/lanes3-signoff.rst`).
+
+The runs named in the table made its figures. The release run
+`release-d9e5825` rebuilt the same layouts and gave the same figures at both
+levels (its record checks and own checks, `runs/release.rst`).
 
 | Derivative target | Limit | `pimc_lanes3` | `pimc` (two lanes) | Run |
 |---|---|---|---|---|
@@ -80,10 +91,8 @@ to 0.85% on `VDD` (`runs/lanes3-signoff.rst`).
 These items are open:
 
 - The update interval of 9 samples at three lanes (`signoff/pending`).
-- The release run of release 1.3 has not been made, so no hand-off views of
-  either level come from a clean checkout of a release commit. The
-  derivative's views were written and read back from its recording layout
-  (`check_views: PASS, all 5 sessions`).
+- The derivative is not signed off: its release sign-off fails on the
+  update interval alone.
 - The metal-only rehearsal stays on the two-lane block and was not repeated
   on the derivative. `make metal-eco LEVEL=pimc_lanes3 ECO=NAME` runs the
   stage on the derivative, and `make eco-refusal LEVEL=pimc_lanes3` shows it
@@ -96,7 +105,8 @@ These items are open:
   which was computed for the two-lane block only (`doc/integration.rst`).
 - One read-back session of the derivative's first views (`timing fast func`)
   stopped once with `STA-0341 incomplete command at end of file` and passed
-  when run again alone; the cause was not found.
+  when run again alone; the cause was not found. In the release run all five
+  sessions passed at the first try.
 - The items of release 1.2 stay open as they were.
 
 ## Release 1.2
