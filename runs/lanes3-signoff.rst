@@ -152,3 +152,10 @@ recording run and own checks shared the machine. The derivative's four steps too
 bench under sign-off, 92 s for its placement and checks, 35 s for equivalence and 362 s for its
 early sign-off. The two-lane steps took 202 s for the bench, coverage and mutants, 123 s for
 placement, 32 s for equivalence and 289 s for the early sign-off.
+
+After the release run, CI passed again on a clean clone of commit 2e691a9, alone on the machine:
+``10 passed, 0 failed`` in 27 minutes 25 seconds. The derivative's steps took 105 s, 155 s, 52 s
+and 551 s, and the two-lane steps 177 s, 135 s, 38 s and 406 s (the model and unit tests 19 s and
+7 s). The early sign-offs, whose ``exceptions`` check took most of each, account for the longer
+time; the cause of their spread between the two runs was not looked into. Both runs stay well
+within CI's limit of 180 minutes.

@@ -60,3 +60,4 @@ own3-c4be95d,c4be95d,derivative own checks and views read back,,,,,,
 ci-c4be95d,c4be95d,CI on a clean clone (10 passed in 20.6 minutes),,,,,,
 release-d9e5825,d9e5825,release 1.3: two-lane release sign-off (SIGNOFF PASS) with the rehearsal signed off and views read back,21.6,,5.1,,0,13884
 release-d9e5825,d9e5825,release 1.3: derivative release sign-off (SIGNOFF FAIL on the open update interval) and views read back,21.2,,6.7,,0,17636
+ci-2e691a9,2e691a9,CI on a clean clone after the release run (10 passed in 27.4 minutes),,,,,,

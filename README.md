@@ -331,7 +331,7 @@ placement with the floorplan, constraint and spare reach checks, equivalence
 of the placed netlist with the RTL, and the early sign-off of the placed
 layout. It then runs the derivative's testbench under the sign-off command,
 and its placement, equivalence and early sign-off. It ends with a line that
-counts the passed and failed steps; on a clean clone it took 21 minutes
+counts the passed and failed steps; on clean clones it took 21 and 27 minutes
 (`runs/lanes3-signoff.rst`). Every target takes `LEVEL=pimc` (the default) or
 `LEVEL=pimc_lanes3`, and `tools/README.rst` lists them. `make signoff` rebuilds the layout to GDS
 from a clean checkout and runs the whole sign-off with the project's own
