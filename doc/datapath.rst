@@ -16,15 +16,16 @@ Module               Job
                      vector lookup, held sample, final subtraction, rounding,
                      output registers, scoring outputs
 ``pimc_network``     cancellation schedule, weight and covariance read registers,
-                     unskew of the four covariance macros, lane operands, lane sum
+                     unskew of the four covariance macros, read-side rounding of a
+                     folded load (three lanes), lane operands, lane sum
 ``pimc_lane``        one complex multiply a cycle (20 x 20 bits, three stages) into
                      five 44-bit accumulators
 ``pimc_dp_store``    one per lane: alignment, division by lambda, rounding and
                      saturation of every stored mantissa
 ``pimc_rls``         update sequencer, snapshot, u and k vectors, exponents and
                      their bus window
-``pimc_dp_recip``    alpha and the reciprocal (serial normalizer and serial
-                     restoring divider)
+``pimc_dp_recip``    alpha and the reciprocal (serial restoring divider, after a
+                     serial normalizer with two lanes or one-cycle shifts with three)
 ``pimc_dp_slots``    slot table and commands
 ``pimc_dp_covq``     covariance ports: write queues, reseed, bus reads
 ``pimc_dp_wmem``     weight SRAM port: weight pass, zeroing, bus accesses
@@ -33,7 +34,7 @@ Module               Job
 The group holds the weight SRAM (``pimc_sram_64x256``) and the four
 covariance register files (``pimc_rf_64x64``). Register banks that load
 rarely (the held sample, the snapshot and its residuals, each row of u and k,
-and the fields of the two weight buffers) are clocked through
+and the fields of the weight buffers) are clocked through
 ``pimc_clock_gate`` with the test enable on ``scan_en``. So are the stages
 of the lanes and store units, the covariance queues, the slot descriptors,
 the settings, maxima and exponents of the updater and several banks of the
@@ -279,7 +280,7 @@ Update cadence
 --------------
 
 Updates run on a fixed grid of received samples. The update interval N is
-24 with two lanes and 16 with three (see Interval and lane count). A boundary sample is one whose position,
+24 with two lanes and 9 with three (see Interval and lane count). A boundary sample is one whose position,
 counted in accepted received samples since the core reset, is a multiple of
 N (samples 0, N, 2N and so on, a count that does not wrap with the 24-bit
 sample number). At the acceptance of a boundary sample, in this order:
@@ -365,7 +366,12 @@ Gain vector
 3. r. R = min(rne(2^42 / D24), 2^19 - 1), where the quotient is rounded to
    nearest with ties to even from its exact remainder, and Er = 25 - n. So
    r = R * 2^(Er - 19) and R lies in 2^18 to 2^19 - 1. The divider is a
-   serial restoring divider that produces one quotient bit a cycle.
+   serial restoring divider that produces one quotient bit a cycle. With
+   two lanes the scaling of B+ and the normalization of a also move one bit
+   a cycle, so the reciprocal takes up to 87 cycles. With three lanes both
+   are shifts of one cycle, n comes from a leading-one search, and the
+   reciprocal takes 29 cycles from its start to its result for every
+   operand. R and n are the same with either lane count.
 
 4. k. With R real::
 
@@ -389,6 +395,9 @@ at exponent E_P, has reached delta::
     p_tt.I >= 2^g,  g = clamp(D - E_P + 19, 0, 19)
 
 This is the comparison of the diagonal test below, made on the stored value.
+When a load is folded into the u pass (three lanes, see Initial values and
+reseed), the value compared is the diagonal as the u pass rounds it, at the
+new exponent.
 The clamp changes no outcome, because p_tt.I is an integer of at most
 2^19 - 1, so g = 19 never holds. The held rows are fixed for the whole pass,
 so a diagonal that the pass stores does not change them. The updater takes
@@ -485,6 +494,23 @@ D = 31 or E_P > D + 19. A rescale to D + 2 gives s = 17, the guard bit that
 the covariance pass keeps. The rescale only shifts right, so it never
 saturates, and it leaves every used entry within half an LSB of its value.
 
+With three lanes, a load whose command point is the snapshot of an update
+does not run the rescale and the reseed of steps 2 and 4 through the store
+units. The exponent E_P becomes E_s at edge P + 4, and the update's u pass
+reads P as it stands. On its way to the lanes each used entry is rounded to
+E_s, rne(p_ij, E_s - E_P) on I and Q, in the cycle of its read, and the
+entries of the loaded slot's row and column are replaced by their reseed
+values. The u pass reads all 144 entries, both halves of P, so u, the held
+rows and MP are exactly those of the rescaled and reseeded P. Each used
+entry is written back once at its own address, without a mirror write, and
+MP becomes the largest magnitude written back. Three lanes read three
+entries a cycle from three different macros, so the write-back adds at most
+one write a macro a cycle. The rounding only shifts right, by at least one,
+so rounding each half on its own gives the mirror of the rounded upper
+entry, as step 2 writes it. A load at a boundary that starts no update
+(``cfg_update_en`` is 0, or the boundary sample has a pairing error)
+rescales and reseeds as below, with either lane count.
+
 The rescale starts at edge P + 4 of the command point. It reads the upper
 triangle in the groups of the P pass, one group a cycle with two lanes and
 every other cycle with three, and takes each entry from the read straight to
@@ -493,10 +519,13 @@ rate no write queue holds more than two entries, and the rescale does not
 wait for room. It ends when the queues are empty, 59 or 60 cycles after it
 starts with two lanes and 72 to 74 with three, depending on the slots in
 use. E_P and MP change at its end, and the reseed of step 4 follows. Like
-the rest of the load it acts between updates: the update of the same
-boundary sample waits for the reseed before its u pass. A covariance read of
-the bus window during the rescale can return an entry before or after its
-rescale, and the E_P register reads the old exponent until the rescale ends.
+the rest of the load it acts between updates: with two lanes the update of
+the same boundary sample waits for the reseed before its u pass. A
+covariance read of the bus window during the rescale can return an entry
+before or after its rescale, and the E_P register reads the old exponent
+until the rescale ends. A covariance read during a folded load can likewise
+return an entry before or after its rounding, and the E_P register reads the
+new exponent from edge P + 4.
 
 The exponents of the weights are not changed by a load, because zero is
 exact at any exponent.
@@ -544,27 +573,31 @@ frame) and 36 - 16 = 20 with three (60 products).
      - about 110 (5.5 frames)
 
 The waits between dependent steps (the maximum of u, its rounding, alpha,
-up to 87 cycles of reciprocal, the maximum of k) come to about 150 cycles,
+the reciprocal, the maximum of k) come to about 150 cycles with two lanes,
 which cost their share of free lane cycles. The P and weight passes share the
-lanes, and the weight pass holds two SRAM words at a time, reading one while
-the products of the other are stored. A load that needs a rescale at the
-snapshot delays the u pass by at most 61 cycles with two lanes and 75 with
-three. The datapath unit testbench (``tests/datapath_tb.v``, run in Verilator
-with 36-cycle strobes) measures these points of an update, counted from the
-edge P of its boundary strobe:
+lanes. The weight pass holds two SRAM words at a time with two lanes, reading
+one while the products of the other are stored, and four with three lanes
+(word t in buffer t mod 4). A load that needs a rescale at the snapshot
+delays the u pass by at most 61 cycles with two lanes. With three lanes it is
+folded into the u pass and delays nothing. The datapath unit testbench
+(``tests/datapath_tb.v``, run in the simulator with 36-cycle strobes)
+measures these points of an update, counted from the edge P of its boundary
+strobe:
 
-========================================  ===========  ===========
+========================================  ===========  ===============================
 Point                                     two lanes    three lanes
-========================================  ===========  ===========
+========================================  ===========  ===============================
 u pass starts without a load, at most     P + 12       P + 14
-last reseed write of a load with rescale  P + 72       P + 85
-u pass starts after that load             P + 72       P + 85
-last store of the update, at most         P + 631      P + 515
-next boundary strobe                      P + 864      P + 576
-========================================  ===========  ===========
+last reseed write of a load with rescale  P + 72       none, folded (P + 85 at a
+                                                       boundary that starts no update)
+u pass starts after that load             P + 72       P + 5
+first lane operation of the u pass        P + 18       P + 18
+last store of the update, at most         P + 631      P + 310
+next boundary strobe                      P + 864      P + 324
+========================================  ===========  ===============================
 
 The longest update therefore ends 6.5 frames before its boundary with two
-lanes and 1.7 frames before it with three.
+lanes and 14 cycles before it with three.
 
 Two P entries of one lane cycle must come from different covariance macros.
 The P pass takes the upper triangle column by column in fixed groups of up
@@ -573,143 +606,67 @@ entry would meet a macro that the group already uses. The old entry is read
 five cycles after its lane operation starts, so that it meets the product at
 the store unit. Each P result is written twice into its macro (entry and
 mirror), so each macro takes 36 writes a pass. A write queue of four entries
-a macro absorbs the bursts, and a group waits while a queue that it writes
-could overflow.
+a macro with two lanes, and of eight with three, absorbs the bursts, and a
+group waits while a queue that it writes could overflow.
 
 Interval and lane count
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The requirement scales the update interval with the spare lane cycles of a
 frame, S = 36 ``LANES`` - 48, to at most 24 x 24 / S samples. That is 24
-samples with two lanes (S = 24) and 9.6 with three (S = 60), so 9. Two lanes
-meet it. Three lanes do not, because most of an update waits on dependent
-steps and on the weight pass rather than on lane cycles. N is therefore the
-requirement with two lanes and, with three, the smallest number of frames
-that holds the longest update with one frame to spare, as the unit
-testbench checks: 515 / 36 + 1 rounded up, that is 16.
+samples with two lanes (S = 24) and 9.6 with three (S = 60), so 9. N is the
+smallest grid whose boundary strobe, 36 N cycles after the boundary strobe of
+the snapshot with every strobe 36 cycles after the previous one, comes after
+the last store of the longest update that the datapath unit testbench
+measures. An update that still ran at its boundary would leave the bank
+unchanged, part the RTL from the model, and let a pending rescale start
+beside the draining pass, so the testbench fails on it. Two lanes store last
+at P + 631 and take N = 24 from the requirement. Three lanes store last at
+P + 310, so N = 9 (P + 324) holds with 14 cycles of margin.
 
-The run ``make unit-datapath_tb LANES=3`` prints the steps of its longest
-update, which has a load with a rescale at its snapshot and a strobe every
-36 cycles. Its 107 lane cycles (48 for u, 4 for alpha, 4 for k, 27 groups of
-the P pass and 24 weight operations) would take 5.4 frames at 20 free lane
-cycles a frame.
+At three lanes the update is bound by its dependent steps, not by lane
+cycles. The lanes are free in one window a frame, edges P + 36k + 18 to
+P + 36k + 37 (window Wk), and each step waits for the next window after the
+step it depends on. The run ``make unit-datapath_tb LANES=3`` prints the
+launches of its longest update against the windows:
 
-.. list-table::
-   :header-rows: 1
+==========================  ==========================  ========================
+Step, three lanes           Edges                       Windows
+==========================  ==========================  ========================
+u pass, 48 lane cycles      P + 18 to P + 97            W0, W1, 8 cycles of W2
+alpha, 4 lane cycles        P + 127 to P + 130          W3
+reciprocal                  P + 138 to P + 168          from W3 into W4
+k, 4 lane cycles            P + 169 to P + 172          W4
+P groups (27)               P + 199 to P + 284          W5 to W7
+weight words (12, 24 lane   P + 200 to P + 281          W5 to W7
+cycles)
+last store                  P + 310                     14 cycles before P + 324
+==========================  ==========================  ========================
 
-   * - Step, three lanes
-     - Edges
-     - Cycles
-   * - rescale and reseed of the load
-     - P + 4 to P + 85
-     - 81
-   * - u pass and its rounding
-     - P + 85 to P + 193
-     - 108
-   * - alpha and the reciprocal
-     - P + 193 to P + 252
-     - 59
-   * - k and the settings of the passes
-     - P + 252 to P + 295
-     - 43
-   * - P and weight pass
-     - P + 295 to P + 510
-     - 215
-   * - last store, once the queues are empty
-     - P + 515
-     - 5
-   * - next boundary strobe, N = 16
-     - P + 576
-     - 61 after the last store
-   * - next boundary strobe, N = 9 (9 x 36 = 324)
-     - P + 324
-     - 191 before the last store
+Four parts of the three-lane build give this schedule, and the run needs
+each of them:
 
-Without a rescale at the snapshot the longest update ends at P + 443, which
-also misses P + 324. Even a P and weight pass limited only by its 51 lane
-cycles would need 2.5 frames after P + 295, so a nine-sample grid also needs
-a shorter rescale and u pass, not only a faster weight pass.
+* The load folded into the u pass (Initial values and reseed). A rescale
+  through the store units would hold the u pass until P + 85, and the u pass
+  would end in W3.
+* The reciprocal of fixed length, 29 cycles, so that k falls in W4.
+* Four weight-word buffers and covariance write queues of eight entries.
+  A weight word comes back from the store units about 20 cycles after its
+  launch, and a queue place is held as long, so two buffers and four places
+  let only about two words and four groups through a window.
+* Whole words in each window, two lane cycles a word. Packing the 48 weight
+  products over all three lanes would spread the last words into W8, because
+  a buffer is held for about 20 cycles after its word's last product.
 
-With three lanes a group holds up to three P entries, each in a different
-macro, and each entry is written twice (entry and mirror) through the
-macro's single write port. A macro therefore receives up to two writes a
-cycle and drains one. In the P and weight pass of the longest update the
-lanes have 120 free cycles. They launch the 27 groups and 24 weight
-operations in 51 of them, wait for room in a write queue in 56 and wait for
-a weight word in 13. Deeper queues remove the waits for room, but the lanes
-then wait for weight words instead, because the weight pass sets the pace.
-The same run on copies of ``pimc_dp_covq.v`` with other depths gave:
+In the P and weight pass of the longest update the lanes launch the 27
+groups and 24 weight operations in 51 of their 62 free cycles, wait for
+room in a write queue in 3 and for a weight word in 8.
 
-=================  ===============  ===============  ==========
-Entries a macro    Waits for room   Waits for words  Last store
-=================  ===============  ===============  ==========
-4                  56               13               P + 515
-6                  25               44               P + 513
-8                  12               57               P + 513
-16                 0                69               P + 513
-=================  ===============  ===============  ==========
-
-The queues therefore keep four entries with three lanes too. The unit
-testbench fails if a queue ever holds more than ``DEPTH`` entries, or if an
-update is still running at the boundary that should complete it.
-
-Two changes of the sequencer were also tried at three lanes, on copies of the
-RTL that left the two-lane netlist unchanged. Neither brings the last store
-to P + 324, so the RTL keeps N = 16.
-
-The first removes the cause of both waits in the P and weight pass. A weight
-word comes back from the store units about 20 cycles after its launch, and
-the weight port keeps only two word buffers, so the lanes launch two words a
-frame and the weight pass takes six frames. A place in a write queue is held
-for the same 20 cycles, so four places let about four groups through a free
-window. Four word buffers (word t in buffer t mod 4) and write queues of
-eight entries let the lanes launch four words and most groups in every free
-window. The pass then needs three windows and ends 28 cycles after its last
-launch, when the last words have been written back in the cycles that
-cancellation leaves free on the weight port.
-
-The second launches the groups of a rescale whenever the write queues have
-room, instead of every other cycle. With queues of 16 entries the rescale of
-the longest update ends at P + 57 instead of P + 76, and its u pass starts at
-P + 66. The u pass still needs one lane cycle of a third free window, so
-alpha, the reciprocal and k each wait for the same windows as before, and the
-last store does not move. With queues of eight entries the rescale waits for
-room and ends between P + 69 and P + 72.
-
-The unit testbench measured these points, and the three-lane level was
-synthesized for each:
-
-================================  ==========  ==========  ========  ===========
-Three lanes                       Rescale at  No          Cells     Clock slack
-                                  snapshot    rescale
-================================  ==========  ==========  ========  ===========
-release RTL                       P + 515     P + 443     98,294    5 ps
-four buffers, queues of 16        P + 417     P + 346     109,974   11 ps
-four buffers, queues of 8         P + 417     P + 346     102,637   1 ps
-and paced rescale, queues of 16   P + 416     P + 346     109,197   1 ps
-and paced rescale, queues of 8    P + 417     P + 346     102,152   25 ps
-================================  ==========  ==========  ========  ===========
-
-With queues of 16 entries the unit testbench also fails its one-edge reset
-check, because the pass no longer leaves a cycle in which lane 0 holds work
-with no new input. The runs with queues of eight entries pass at both lane
-counts.
-
-The free windows of the lanes set what a nine-sample grid would need. With
-the boundary strobe at edge P, the lanes are free from edge P + 36k + 18 to
-P + 36k + 37. With four word buffers the P and weight pass takes about 120
-cycles to its last store, so it has to start in the window at P + 198. The k
-pass then has to fall in the window at P + 162, the reciprocal has to end by
-about P + 178 and alpha has to be launched in the window at P + 126. The u
-pass, 48 lane cycles, then has to end in the window at P + 90 and start by
-about P + 30. A rescale writes 36 words into each macro and cannot end by
-then. The u pass would therefore have to read P while the rescale runs,
-rounding each entry to the new exponent on its way to the lanes and taking
-the held rows from the rounded diagonal. The reciprocal would also need a
-fixed length of about 40 cycles or less, where its serial scaling and
-normalization now take up to 87. Packing the weight operations over all three
-lanes (16 lane cycles instead of 24) would add margin. These figures are
-estimates from the measured windows, and none of these changes was built.
+Release 1.3 kept the two-lane schedule at three lanes and stored last at
+P + 515 (N = 16). Deeper queues, four buffers and a rescale paced by queue
+room, each built and measured on its own, brought it to P + 417 at best,
+because the rescale and the reciprocal still pushed alpha, k and the pass
+each a window later.
 
 Memory layouts
 --------------
@@ -751,7 +708,7 @@ by the datapath. Every access waits for a cycle in which the datapath leaves
 the memory free, and is answered with ``win_ack`` when it is done, so no bus
 access can delay cancellation or the update. A mantissa access of the
 weights window also waits while the weight pass of an update runs, which is
-at most about six frames. A covariance read waits for a cycle in which its
+at most about six frames with two lanes and three with three. A covariance read waits for a cycle in which its
 macro is neither read nor written. Exponent accesses are answered in the
 cycle after the request. A request is served once, and the next request is
 taken after ``win_req`` has been low for a cycle.
@@ -786,7 +743,8 @@ The order of a bus write against a running update is free. The update may
 read a weight word before or after the write and may overwrite it when it
 writes the next bank, and an exponent written during an update may be
 replaced when the pass ends. A covariance read during an update can return
-an entry of either pass, at either exponent. To set weights that the next
+an entry of either pass, at either exponent, and during a folded load an
+entry before or after its rounding to the new exponent. To set weights that the next
 update starts from, clear ``cfg_update_en``, wait until ``core_status[1]``
 is 0, and write both banks.
 

@@ -732,6 +732,13 @@ cancelled output.
        uses them
      - the bus access waits until the datapath leaves the memory a free
        cycle (``datapath.rst``)
+   * - weights mantissa access while the weight pass of an update runs
+     - the access waits until the pass has written its last word, at most
+       about six frames with two lanes and three with three
+   * - covariance read during the u pass of a folded load (three lanes)
+     - the read returns the entry either before or after its rounding to
+       the new exponent. ``E_P`` reads the new exponent from the command
+       point on
    * - bus write to a weight or exponent word during an update
      - order is free: the update may overwrite the written value
    * - command written while an update runs

@@ -195,7 +195,7 @@ the waits between dependent steps come on top, against the requirement of an
 update every 24 samples or sooner. Three lanes have 20 spare cycles each.
 
 Updates therefore run on a fixed grid of received samples: every 24 samples
-with two lanes and every 16 with three. The boundary sample is the snapshot
+with two lanes and every 9 with three. The boundary sample is the snapshot
 of the next update, and the bank that an update writes becomes current at the
 following boundary. Slot commands act at a boundary too, between the weight
 and P passes of one update and the snapshot of the next. ``datapath.rst``
@@ -203,14 +203,20 @@ gives the cycle budget, in which the last store of an update comes at most
 575 cycles after its boundary strobe with two lanes, against 864.
 
 With three lanes the requirement scales with the spare lane cycles to an
-update every 24 x 24 / 60 = 9.6 samples or sooner, and the three-lane build
-does not meet it. Its longest update ends 515 cycles after its boundary
-strobe, against 9 x 36 = 324 cycles for nine samples, because the rescale of
-a load, the waits between dependent steps and the weight pass take most of
-that time, not the lanes. The three-lane grid is therefore 16 samples, the
-smallest that holds the longest update with one frame to spare.
-``datapath.rst`` gives the three-lane budget and the covariance write queue
-depth (four entries a macro with either lane count).
+update every 24 x 24 / 60 = 9.6 samples or sooner, so every 9. The grid is the
+smallest number of samples N whose boundary strobe, 36 N cycles after the
+boundary strobe of the snapshot, comes after the last store of the longest
+update that the datapath unit testbench measures with every strobe 36
+cycles after the previous one. An update still running at its boundary
+would leave the bank unchanged there, so no smaller grid is allowed. The
+three-lane update is bound by its dependent steps, each of which waits for
+the lanes' next free window, and four parts of the three-lane build shorten
+it: a load at the snapshot is folded into the u pass, which rounds P to the
+new exponent on its way to the lanes, the reciprocal takes a fixed 29 cycles,
+the weight pass keeps four word buffers, and the covariance write queues hold
+eight entries a macro. The longest update then stores last 310 cycles after
+its boundary strobe, 14 cycles before 9 x 36 = 324. ``datapath.rst`` gives
+the three-lane schedule against the windows.
 
 Size
 ----
@@ -329,6 +335,7 @@ AXI4-Lite and ``irq`` delay            890 ps each way
 sample rate                            one sample a chain every 36 cycles
 received-to-cancelled latency          at most 44 cycles
 update interval (two lanes)            24 received samples or fewer
+update interval (three lanes)          9 received samples or fewer
 SLVT share                             at most 35% of cells
 static IR drop                         at most 2.5% of each rail
 routing layers                         signals M1 to M7, power M8 and M9
