@@ -237,6 +237,32 @@ The write registers hold no reset value. The reset term makes them load the
 zero address and data of an idle port in reset, as they did on the ungated
 clock.
 
+Three-lane banks
+~~~~~~~~~~~~~~~~
+
+The three-lane build adds banks for its update schedule (``datapath.rst``,
+Interval and lane count). Each is gated like the banks around it, and none
+holds a register with a reset value, so none has the reset term. The flag
+``g_fold.active`` of the updater carries the reset and stays on ``clk``.
+Flop counts are those of the RTL, and the duties were not measured.
+
+=====================================  ===============================  =========  ===================================
+Gate                                   Registers                        Flops      Enable
+=====================================  ===============================  =========  ===================================
+``pimc_network``                       ``fold_reg``, the rounded        160        ``fold_run``
+``g_fold.u_fold_gate``                 entries of a folded load
+``pimc_rls g_fold.u_setting_gate``     slot, shift and reseed value     29         ``fold_begin``
+                                       of a folded load
+``pimc_rls g_fold.u_maximum_gate``     largest rounded entry            20         ``fold_begin`` or a write-back
+``pimc_dp_wmem``                       fields of weight buffers 2       320        as for buffers 0 and 1
+eight more ``u_field_gate``            and 3
+``pimc_dp_covq``                       eight queue entries a macro      392 each   ``push[m]`` or ``fill[m]`` not 0
+``g_macro[m].u_queue_gate``            instead of four
+=====================================  ===============================  =========  ===================================
+
+The reciprocal's one-cycle shifts reuse the unit's registers, which stay on
+``clk`` as with two lanes.
+
 Receive path
 ~~~~~~~~~~~~
 

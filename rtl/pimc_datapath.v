@@ -214,6 +214,14 @@ module pimc_datapath #(
     wire [3:0]                 rls_cov_read;
     wire [159:0]               cov_data;
     wire [23:0]                rls_cov_raddr;
+    wire                       fold_run;
+    wire [4:0]                 fold_shift;
+    wire [3:0]                 fold_replace;
+    wire [3:0]                 fold_seed;
+    wire [19:0]                fold_delta;
+    wire [159:0]               fold_data;
+    wire [3:0]                 fold_we;
+    wire [23:0]                fold_waddr;
 
     pimc_network #(
         .LANES     (LANES),
@@ -231,6 +239,12 @@ module pimc_datapath #(
         .sram_rdata       (sram_rdata),
         .cov_rdata        (cov_rdata),
         .cov_data         (cov_data),
+        .fold_run         (fold_run),
+        .fold_shift       (fold_shift),
+        .fold_replace     (fold_replace),
+        .fold_seed        (fold_seed),
+        .fold_delta       (fold_delta),
+        .fold_data        (fold_data),
         .launch_ok        (launch_ok),
         .rls_valid        (rls_valid),
         .rls_first        (rls_first),
@@ -365,6 +379,9 @@ module pimc_datapath #(
         .drained       (drained),
         .rls_read      (rls_cov_read),
         .rls_raddr     (rls_cov_raddr),
+        .fold_we       (fold_we),
+        .fold_waddr    (fold_waddr),
+        .fold_wdata    (fold_data),
         .seed_start    (seed_start),
         .seed_slot     (seed_slot),
         .seed_delta    (seed_delta),
@@ -388,7 +405,7 @@ module pimc_datapath #(
     wire         pass_busy;
     wire         word_ready;
     wire [3:0]   word_index;
-    wire [511:0] hold;
+    wire [(LANES == 3 ? 1024 : 512)-1:0] hold;
     wire         word_launched;
     wire         zero_start;
     wire [3:0]   zero_slot;
@@ -492,6 +509,14 @@ module pimc_datapath #(
         .res_value        (res_value),
         .res_tag          (res_tag),
         .cov_data         (cov_data),
+        .fold_run         (fold_run),
+        .fold_shift       (fold_shift),
+        .fold_replace     (fold_replace),
+        .fold_seed        (fold_seed),
+        .fold_delta       (fold_delta),
+        .fold_data        (fold_data),
+        .fold_we          (fold_we),
+        .fold_waddr       (fold_waddr),
         .store_in_valid   (store_in_valid),
         .store_in_kind    (store_in_kind),
         .store_in_index_a (store_in_index_a),

@@ -18,6 +18,9 @@ module pimc_dp_covq #(
     output wire               drained,
     input  wire [3:0]         rls_read,
     input  wire [23:0]        rls_raddr,
+    input  wire [3:0]         fold_we,
+    input  wire [23:0]        fold_waddr,
+    input  wire [159:0]       fold_wdata,
     input  wire               seed_start,
     input  wire [3:0]         seed_slot,
     input  wire [19:0]        seed_delta,
@@ -37,11 +40,12 @@ module pimc_dp_covq #(
 );
 
     localparam [2:0] KIND_P = 3'd4;
-    localparam integer DEPTH = 4;
+    localparam integer DEPTH = LANES == 3 ? 8 : 4;
+    localparam integer FILL_BITS = LANES == 3 ? 4 : 3;
 
     // Queue entries: {write, Q, I, j, i}
     wire [48:0] queue_head [0:3];
-    reg [2:0]  fill [0:3];
+    reg [FILL_BITS-1:0] fill [0:3];
     reg [3:0]  reserved [0:3];
     reg [3:0]  mirror;
 
@@ -64,7 +68,7 @@ module pimc_dp_covq #(
         end
     endgenerate
 
-    assign drained = launched == 4'd0 && mem_we == 4'd0 && fill[0] == 3'd0 && fill[1] == 3'd0 && fill[2] == 3'd0 && fill[3] == 3'd0
+    assign drained = launched == 4'd0 && mem_we == 4'd0 && fill[0] == 0 && fill[1] == 0 && fill[2] == 0 && fill[3] == 0
                      && reserved[0] == 4'd0 && reserved[1] == 4'd0 && reserved[2] == 4'd0 && reserved[3] == 4'd0;
 
     wire [15:0] used_wide = {4'd0, update_used};
@@ -161,7 +165,11 @@ module pimc_dp_covq #(
                 end
                 write_addr[6*index+:6] = seed_word;
                 write_data[64*index+:64] = seed_entry == seed_row ? {44'd0, seed_value} : 64'd0;
-            end else if (fill[index] != 3'd0) begin
+            end else if (fold_we[index]) begin
+                write_we[index] = 1'b1;
+                write_addr[6*index+:6] = fold_waddr[6*index+:6];
+                write_data[64*index+:64] = {24'd0, fold_wdata[40*index+:40]};
+            end else if (fill[index] != 0) begin
                 if (!head[48]) begin
                     pop[index] = 1'b1;
                 end else if (!mirror[index]) begin
@@ -196,11 +204,11 @@ module pimc_dp_covq #(
             mirror <= 4'd0;
         end else begin
             for (index = 0; index < 4; index = index + 1) begin
-                fill[index] <= fill[index] + {2'd0, push[index]} - {2'd0, pop[index]};
+                fill[index] <= fill[index] + {{(FILL_BITS-1){1'b0}}, push[index]} - {{(FILL_BITS-1){1'b0}}, pop[index]};
                 reserved[index] <= reserved[index] + {3'd0, launched[index]} - {3'd0, pop[index]};
                 if (pop[index]) begin
                     mirror[index] <= 1'b0;
-                end else if (write_we[index] && !seed_busy) begin
+                end else if (write_we[index] && !seed_busy && !fold_we[index]) begin
                     mirror[index] <= 1'b1;
                 end
             end
@@ -217,7 +225,7 @@ module pimc_dp_covq #(
 
             pimc_clock_gate u_queue_gate (
                 .clk         (clk),
-                .enable      (push[m] || fill[m] != 3'd0),
+                .enable      (push[m] || fill[m] != 0),
                 .test_enable (scan_en),
                 .gated_clk   (queue_clk)
             );
@@ -227,12 +235,12 @@ module pimc_dp_covq #(
                     if (pop[m]) begin
                         if (entry == DEPTH - 1) begin
                             queue[entry] <= push_entry[m];
-                        end else if (push[m] && entry + 1 == {29'd0, fill[m]}) begin
+                        end else if (push[m] && entry + 1 == {{(32-FILL_BITS){1'b0}}, fill[m]}) begin
                             queue[entry] <= push_entry[m];
                         end else begin
                             queue[entry] <= queue[entry + 1];
                         end
-                    end else if (push[m] && entry == {29'd0, fill[m]}) begin
+                    end else if (push[m] && entry == {{(32-FILL_BITS){1'b0}}, fill[m]}) begin
                         queue[entry] <= push_entry[m];
                     end
                 end

@@ -1,6 +1,8 @@
 // Alpha and its reciprocal
 
-module pimc_dp_recip (
+module pimc_dp_recip #(
+    parameter FIXED = 0
+) (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        start,
@@ -55,6 +57,38 @@ module pimc_dp_recip (
     wire        q_inc = twice_rest > {2'd0, divisor} || (twice_rest == {2'd0, divisor} && quotient[0]);
     wire [20:0] q_rounded = {1'b0, quotient} + {20'd0, q_inc};
 
+    wire [61:0] start_value = phi_u[43] ? 62'd0 : {18'd0, phi_u};
+    wire [6:0]  start_shift = 7'd10 - {exp_u[5], exp_u};
+
+    // Whole shifts of one cycle each, for a reciprocal of fixed length: the
+    // scaling of B+ by 2^(10 - E_u) as it is taken, and the normalization
+    // to 24 bits after a leading-one search
+    wire [6:0]  right_amount = start_shift[6] ? 7'd0 : start_shift;
+    wire [6:0]  left_amount = start_shift[6] ? 7'd0 - start_shift : 7'd0;
+    wire [61:0] left_scaled = start_value << left_amount;
+    wire [61:0] right_scaled = start_value >> right_amount;
+    wire [61:0] below_scale = right_amount == 7'd0 ? 62'd0 : start_value & ((62'd1 << (right_amount - 7'd1)) - 62'd1);
+    wire [61:0] scaled = start_shift[6] ? left_scaled : right_scaled;
+    wire        scaled_round = right_amount != 7'd0 && start_value[right_amount - 7'd1];
+    wire        scaled_sticky = below_scale != 62'd0;
+
+    reg  [5:0]  excess;
+    integer     position;
+
+    always @(*) begin
+        excess = 6'd0;
+        for (position = 24; position < 62; position = position + 1) begin
+            if (value[position]) begin
+                excess = position[5:0] - 6'd23;
+            end
+        end
+    end
+
+    wire [61:0] normalized = value >> excess;
+    wire [61:0] below_normal = excess == 6'd0 ? 62'd0 : value & ((62'd1 << (excess - 6'd1)) - 62'd1);
+    wire        normalized_round = excess != 6'd0 && value[excess - 6'd1];
+    wire        normalized_sticky = below_normal != 62'd0;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             state <= IDLE;
@@ -64,7 +98,7 @@ module pimc_dp_recip (
             case (state)
                 IDLE: begin
                     if (start) begin
-                        state <= SCALE;
+                        state <= FIXED != 0 ? ROUND_B : SCALE;
                     end
                 end
                 SCALE: begin
@@ -85,7 +119,7 @@ module pimc_dp_recip (
                     state <= NORMALIZE;
                 end
                 NORMALIZE: begin
-                    if (value[61:24] == 38'd0) begin
+                    if (value[61:24] == 38'd0 || FIXED != 0) begin
                         state <= ROUND_A;
                     end
                 end
@@ -111,11 +145,17 @@ module pimc_dp_recip (
     always @(posedge clk) begin
         case (state)
             IDLE: begin
-                value <= phi_u[43] ? 62'd0 : {18'd0, phi_u};
-                shift <= 7'd10 - {exp_u[5], exp_u};
+                if (FIXED != 0) begin
+                    value <= scaled;
+                    round_bit <= scaled_round;
+                    sticky <= scaled_sticky;
+                end else begin
+                    value <= start_value;
+                    round_bit <= 1'b0;
+                    sticky <= 1'b0;
+                end
+                shift <= start_shift;
                 lambda_term <= (25'd1 << 24) - (25'd1 << (5'd24 - {1'b0, lambda_m}));
-                round_bit <= 1'b0;
-                sticky <= 1'b0;
                 add_lambda <= 1'b0;
             end
 
@@ -153,7 +193,12 @@ module pimc_dp_recip (
 
             // Bring alpha below 2^24, counting its bit length
             NORMALIZE: begin
-                if (value[61:24] != 38'd0) begin
+                if (FIXED != 0) begin
+                    value <= normalized;
+                    round_bit <= normalized_round;
+                    sticky <= normalized_sticky;
+                    length <= 6'd24 + excess;
+                end else if (value[61:24] != 38'd0) begin
                     value <= {1'b0, value[61:1]};
                     round_bit <= value[0];
                     sticky <= sticky | round_bit;

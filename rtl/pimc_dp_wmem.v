@@ -20,7 +20,7 @@ module pimc_dp_wmem #(
     output wire                word_ready,
     output reg  [3:0]          word_index,
     input  wire                word_launched,
-    output wire [511:0]        hold,
+    output wire [(LANES == 3 ? 1024 : 512)-1:0] hold,
     input  wire [LANES-1:0]    store_valid,
     input  wire [LANES*3-1:0]  store_kind,
     input  wire [LANES*4-1:0]  store_index_a,
@@ -45,6 +45,10 @@ module pimc_dp_wmem #(
 
     localparam [2:0] KIND_W = 3'd5;
 
+    // Word buffers, word t in buffer t mod BUFFERS
+    localparam integer BUFFERS = LANES == 3 ? 4 : 2;
+    localparam integer BUFFER_BITS = LANES == 3 ? 2 : 1;
+
     // Buffer states
     localparam [1:0] EMPTY = 2'd0;
     localparam [1:0] FILLING = 2'd1;
@@ -57,11 +61,11 @@ module pimc_dp_wmem #(
     localparam [1:0] BUS_CAPTURE = 2'd2;
     localparam [1:0] BUS_WRITE = 2'd3;
 
-    wire [39:0]  field [0:7];
-    wire [255:0] buffer [0:1];
-    reg [1:0]   buffer_state [0:1];
-    reg [3:0]   buffer_word [0:1];
-    reg [3:0]   arrived [0:1];
+    wire [39:0]  field [0:4*BUFFERS-1];
+    wire [255:0] buffer [0:BUFFERS-1];
+    reg [1:0]   buffer_state [0:BUFFERS-1];
+    reg [3:0]   buffer_word [0:BUFFERS-1];
+    reg [3:0]   arrived [0:BUFFERS-1];
     reg         bank;
     reg [3:0]   read_word;
     reg [3:0]   written;
@@ -80,11 +84,20 @@ module pimc_dp_wmem #(
         for (field_index = 0; field_index < 4; field_index = field_index + 1) begin : g_word
             assign buffer[0][64*field_index+:64] = {24'd0, field[field_index]};
             assign buffer[1][64*field_index+:64] = {24'd0, field[4 + field_index]};
+            if (BUFFERS == 4) begin : g_more
+                assign buffer[2][64*field_index+:64] = {24'd0, field[8 + field_index]};
+                assign buffer[3][64*field_index+:64] = {24'd0, field[12 + field_index]};
+            end
+        end
+        if (BUFFERS == 4) begin : g_hold_four
+            assign hold = {buffer[3], buffer[2], buffer[1], buffer[0]};
+        end else begin : g_hold_two
+            assign hold = {buffer[1], buffer[0]};
         end
     endgenerate
 
-    assign hold = {buffer[1], buffer[0]};
-    assign word_ready = pass_busy && buffer_state[word_index[0]] == READY && buffer_word[word_index[0]] == word_index;
+    assign word_ready = pass_busy && buffer_state[word_index[BUFFER_BITS-1:0]] == READY
+                        && buffer_word[word_index[BUFFER_BITS-1:0]] == word_index;
     assign zero_busy = zero_pending != 2'd0;
     assign bus_wrote_bank = bus_word >= 5'd12;
     assign bus_wrote_chain = bus_chain;
@@ -109,20 +122,21 @@ module pimc_dp_wmem #(
     end
 
     // Results of the weight pass for the fields of their word's buffer
-    reg [39:0] result [0:7];
-    reg [3:0]  arriving [0:1];
-    reg        side;
+    reg [39:0] result [0:4*BUFFERS-1];
+    reg [3:0]  arriving [0:BUFFERS-1];
+    reg [BUFFER_BITS-1:0] side;
     integer    lane;
     integer    chain;
 
     always @(*) begin
-        arriving[0] = 4'd0;
-        arriving[1] = 4'd0;
-        for (chain = 0; chain < 8; chain = chain + 1) begin
+        for (chain = 0; chain < BUFFERS; chain = chain + 1) begin
+            arriving[chain] = 4'd0;
+        end
+        for (chain = 0; chain < 4 * BUFFERS; chain = chain + 1) begin
             result[chain] = 40'd0;
         end
         for (lane = 0; lane < LANES; lane = lane + 1) begin
-            side = store_index_a[4*lane];
+            side = store_index_a[4*lane+:BUFFER_BITS];
             if (store_valid[lane] && store_kind[3*lane+:3] == KIND_W) begin
                 for (chain = 0; chain < 4; chain = chain + 1) begin
                     if (store_index_b[4*lane+:2] == chain[1:0]) begin
@@ -136,10 +150,23 @@ module pimc_dp_wmem #(
 
     // Port: cancellation, the pass writes, the pass reads, zeroing, the bus
     wire       free = !cancel_read;
-    wire       write_side = buffer_state[0] == WRITING && buffer_state[1] == WRITING ? buffer_word[1] < buffer_word[0]
-                            : buffer_state[1] == WRITING;
-    wire       writing = buffer_state[0] == WRITING || buffer_state[1] == WRITING;
-    wire       reading = pass_busy && read_word != 4'd12 && buffer_state[read_word[0]] == EMPTY;
+    wire [BUFFER_BITS-1:0] write_side;
+    wire                   writing;
+
+    // Four buffers write their words in order, the word after those written.
+    // The count is set only as a pass starts, so the pass flag masks it before.
+    generate
+        if (BUFFERS == 4) begin : g_write_four
+            assign write_side = written[1:0];
+            assign writing = pass_busy && buffer_state[written[1:0]] == WRITING;
+        end else begin : g_write_two
+            assign write_side = buffer_state[0] == WRITING && buffer_state[1] == WRITING ? buffer_word[1] < buffer_word[0]
+                                : buffer_state[1] == WRITING;
+            assign writing = buffer_state[0] == WRITING || buffer_state[1] == WRITING;
+        end
+    endgenerate
+
+    wire       reading = pass_busy && read_word != 4'd12 && buffer_state[read_word[BUFFER_BITS-1:0]] == EMPTY;
     wire [3:0] write_word = buffer_word[write_side];
     wire       pass_port = writing || reading;
     wire       zero_port = zero_busy && !pass_port;
@@ -194,17 +221,19 @@ module pimc_dp_wmem #(
     always @(posedge clk) begin
         if (!rst_n) begin
             pass_busy <= 1'b0;
-            buffer_state[0] <= EMPTY;
-            buffer_state[1] <= EMPTY;
+            for (index = 0; index < BUFFERS; index = index + 1) begin
+                buffer_state[index] <= EMPTY;
+            end
         end else if (pass_go) begin
             pass_busy <= 1'b1;
-            buffer_state[0] <= EMPTY;
-            buffer_state[1] <= EMPTY;
+            for (index = 0; index < BUFFERS; index = index + 1) begin
+                buffer_state[index] <= EMPTY;
+            end
         end else begin
-            for (index = 0; index < 2; index = index + 1) begin
+            for (index = 0; index < BUFFERS; index = index + 1) begin
                 case (buffer_state[index])
                     EMPTY: begin
-                        if (free && reading && !writing && read_word[0] == index[0]) begin
+                        if (free && reading && !writing && read_word[BUFFER_BITS-1:0] == index[BUFFER_BITS-1:0]) begin
                             buffer_state[index] <= FILLING;
                         end
                     end
@@ -217,7 +246,7 @@ module pimc_dp_wmem #(
                         end
                     end
                     default: begin
-                        if (free && write_side == index[0]) begin
+                        if (free && write_side == index[BUFFER_BITS-1:0]) begin
                             buffer_state[index] <= EMPTY;
                         end
                     end
@@ -238,7 +267,7 @@ module pimc_dp_wmem #(
         end else begin
             if (free && reading && !writing) begin
                 read_word <= read_word + 4'd1;
-                buffer_word[read_word[0]] <= read_word;
+                buffer_word[read_word[BUFFER_BITS-1:0]] <= read_word;
             end
             if (word_launched) begin
                 word_index <= word_index + 4'd1;
@@ -247,7 +276,7 @@ module pimc_dp_wmem #(
                 written <= written + 4'd1;
             end
         end
-        for (index = 0; index < 2; index = index + 1) begin
+        for (index = 0; index < BUFFERS; index = index + 1) begin
             if (buffer_state[index] == FILLING) begin
                 arrived[index] <= 4'd0;
             end else if (buffer_state[index] == READY) begin
@@ -258,14 +287,14 @@ module pimc_dp_wmem #(
 
     // Buffer fields, one clock gate each: loaded from the SRAM, from a result,
     // or by the bus through buffer 0
-    wire [7:0] field_clk;
-    reg  [7:0] field_load;
-    reg [39:0] field_next [0:7];
+    wire [4*BUFFERS-1:0] field_clk;
+    reg  [4*BUFFERS-1:0] field_load;
+    reg [39:0] field_next [0:4*BUFFERS-1];
     reg [39:0] read_field;
     integer    slot_field;
 
     always @(*) begin
-        for (slot_field = 0; slot_field < 8; slot_field = slot_field + 1) begin
+        for (slot_field = 0; slot_field < 4 * BUFFERS; slot_field = slot_field + 1) begin
             read_field = sram_rdata[64*(slot_field % 4)+:40];
             if (buffer_state[slot_field / 4] == FILLING) begin
                 field_load[slot_field] = 1'b1;
@@ -288,7 +317,7 @@ module pimc_dp_wmem #(
     end
 
     generate
-        for (field_index = 0; field_index < 8; field_index = field_index + 1) begin : g_field
+        for (field_index = 0; field_index < 4 * BUFFERS; field_index = field_index + 1) begin : g_field
             pimc_clock_gate u_field_gate (
                 .clk         (clk),
                 .enable      (field_load[field_index]),

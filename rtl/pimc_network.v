@@ -16,6 +16,12 @@ module pimc_network #(
     input  wire [255:0]               sram_rdata,
     input  wire [255:0]               cov_rdata,
     output wire [159:0]               cov_data,
+    input  wire                       fold_run,
+    input  wire [4:0]                 fold_shift,
+    input  wire [3:0]                 fold_replace,
+    input  wire [3:0]                 fold_seed,
+    input  wire [19:0]                fold_delta,
+    output wire [159:0]               fold_data,
     output wire                       launch_ok,
     input  wire [LANES-1:0]           rls_valid,
     input  wire [LANES-1:0]           rls_first,
@@ -127,6 +133,52 @@ module pimc_network #(
 
     assign cov_data = cov_reg;
 
+    // Read-side rounding of a load folded into the u pass, three lanes only.
+    // Each entry is rounded to the new exponent, or replaced by its reseed
+    // value in the loaded slot's row and column, in the cycle of its read.
+    function automatic [19:0] fold_round;
+        input [19:0] value;
+        input [4:0]  amount;
+        reg   [40:0] moved;
+        begin
+            moved = $signed({value, 21'd0}) >>> amount;
+            fold_round = moved[40:21] + {19'd0, moved[20] && (|moved[19:0] || moved[21])};
+        end
+    endfunction
+
+    generate
+        if (LANES == 3) begin : g_fold
+            reg [159:0] fold_reg;
+            wire        fold_clk;
+
+            pimc_clock_gate u_fold_gate (
+                .clk         (clk),
+                .enable      (fold_run),
+                .test_enable (scan_en),
+                .gated_clk   (fold_clk)
+            );
+
+            always @(posedge fold_clk) begin
+                for (macro_index = 0; macro_index < 4; macro_index = macro_index + 1) begin
+                    if (fold_seed[macro_index]) begin
+                        fold_reg[40*macro_index+:40] <= {20'd0, fold_delta};
+                    end else if (fold_replace[macro_index]) begin
+                        fold_reg[40*macro_index+:40] <= 40'd0;
+                    end else begin
+                        fold_reg[40*macro_index+:40] <= {fold_round(cov_rdata[64*macro_index+20+:20], fold_shift),
+                                                         fold_round(cov_rdata[64*macro_index+:20], fold_shift)};
+                    end
+                end
+            end
+
+            assign fold_data = fold_reg;
+        end else begin : g_no_fold
+            assign fold_data = 160'd0;
+        end
+    endgenerate
+
+    wire [159:0] operand_data = LANES == 3 && fold_run ? fold_data : cov_reg;
+
     // Lane operands: cancellation in its own cycles, the updater otherwise
     wire       cancel_slot = active && count >= 6'd3 && count <= LAST_SLOT;
     wire [5:0] slot = count - 6'd3;
@@ -154,7 +206,7 @@ module pimc_network #(
                 end
             end
             macro = rls_macro[2*lane+:2];
-            cov_entry = rls_keep[lane] ? cov_reg[40*macro+:40] : 40'd0;
+            cov_entry = rls_keep[lane] ? operand_data[40*macro+:40] : 40'd0;
             if (cancel_slot) begin
                 lane_valid[lane] = 1'b1;
                 lane_acc[3*lane+:3] = {1'b0, chain};

@@ -43,6 +43,14 @@ module pimc_rls #(
     input  wire [LANES*88-1:0]        res_value,
     input  wire [LANES*TAG_WIDTH-1:0] res_tag,
     input  wire [159:0]               cov_data,
+    output wire                       fold_run,
+    output wire [4:0]                 fold_shift,
+    output reg  [3:0]                 fold_replace,
+    output reg  [3:0]                 fold_seed,
+    output wire [19:0]                fold_delta,
+    input  wire [159:0]               fold_data,
+    output reg  [3:0]                 fold_we,
+    output reg  [23:0]                fold_waddr,
     output reg  [LANES-1:0]           store_in_valid,
     output reg  [LANES*3-1:0]         store_in_kind,
     output reg  [LANES*4-1:0]         store_in_index_a,
@@ -80,7 +88,7 @@ module pimc_rls #(
     input  wire                       word_ready,
     input  wire [3:0]                 word_index,
     output wire                       word_launched,
-    input  wire [511:0]               hold,
+    input  wire [(LANES == 3 ? 1024 : 512)-1:0] hold,
     output reg                        zero_start,
     output reg  [3:0]                 zero_slot,
     input  wire                       zero_busy,
@@ -119,6 +127,9 @@ module pimc_rls #(
     localparam [3:0] PW_PASS = 4'd13;
     localparam [3:0] PW_WAIT = 4'd14;
     localparam [3:0] DONE = 4'd15;
+
+    localparam integer BUFFERS = LANES == 3 ? 4 : 2;
+    localparam integer BUFFER_BITS = LANES == 3 ? 2 : 1;
 
     localparam integer GROUP_COUNT = 12 / LANES;
     localparam [3:0]   GROUPS = GROUP_COUNT[3:0];
@@ -285,7 +296,7 @@ module pimc_rls #(
             result_b[lane] = res_tag[TAG_WIDTH*lane+4+:4];
             result_macro = result_a[lane][1:0] + result_b[lane][1:0];
             if (result_kind[lane] == KIND_W) begin
-                result_old[lane] = hold[256*result_a[lane][0]+64*result_b[lane][1:0]+:40];
+                result_old[lane] = hold[256*result_a[lane][BUFFER_BITS-1:0]+64*result_b[lane][1:0]+:40];
             end else if (used_wide[result_a[lane]] && used_wide[result_b[lane]]) begin
                 result_old[lane] = cov_data[40*result_macro+:40];
             end else begin
@@ -872,12 +883,15 @@ module pimc_rls #(
         end
     end
 
-    // Compare each diagonal as it arrives, (t, t) from macro 2t mod 4
+    // Compare each diagonal as it arrives, (t, t) from macro 2t mod 4, or
+    // its rounded value when a load is folded into the u pass
+    wire [159:0] diagonal_data = LANES == 3 && fold_run ? fold_data : cov_data;
+
     always @(posedge clk) begin
         for (held_index = 0; held_index < 12; held_index = held_index + 1) begin
             if (diagonal_seen[held_index]) begin
-                held_rows[held_index] <= update_used[held_index] && !cov_data[40*((2*held_index)%4)+19]
-                                         && |(cov_data[40*((2*held_index)%4)+:19] & held_mask);
+                held_rows[held_index] <= update_used[held_index] && !diagonal_data[40*((2*held_index)%4)+19]
+                                         && |(diagonal_data[40*((2*held_index)%4)+:19] & held_mask);
             end
         end
     end
@@ -942,7 +956,9 @@ module pimc_rls #(
     wire [19:0] recip_mant;
     wire [6:0]  recip_exp;
 
-    pimc_dp_recip u_recip (
+    pimc_dp_recip #(
+        .FIXED (LANES == 3)
+    ) u_recip (
         .clk      (clk),
         .rst_n    (rst_n),
         .start    (recip_start),
@@ -998,7 +1014,144 @@ module pimc_rls #(
     // A delta that does not fit at E_P raises E_P to D + 2 first, through a
     // rescale of every used entry. The test E_P <= D is that of a delta
     // mantissa of 2^19 or more.
-    wire       rescale_begin = seed_waiting && $signed(exp_p) <= $signed(command_delta) && $signed(exp_p) < $signed(rescale_exp);
+    wire       rescale_need = seed_waiting && $signed(exp_p) <= $signed(command_delta) && $signed(exp_p) < $signed(rescale_exp);
+
+    // With three lanes a rescale at the snapshot of an update is folded into
+    // its u pass, which rounds each entry on its way to the lanes and writes
+    // it back. A load at a boundary that starts no update rescales alone.
+    wire       fold_begin = LANES == 3 && rescale_need && snapshot;
+    wire       rescale_begin = rescale_need && !fold_begin;
+
+    // Load folded into the u pass
+    wire [3:0]  fold_slot;
+    wire [19:0] fold_largest;
+    reg  [19:0] fold_part;
+    reg  [8:0]  fold_distance;
+    reg  [8:0]  fold_seed_shift;
+    reg  [3:0]  fold_row;
+    reg  [3:0]  fold_column;
+    reg  [1:0]  fold_macro;
+    integer     fold_lane;
+    integer     fold_index;
+
+    always @(*) begin
+        fold_distance = wide(rescale_exp) - wide(exp_p);
+        fold_seed_shift = 9'd19 + wide(command_delta) - wide(rescale_exp);
+    end
+
+    generate
+        if (LANES == 3) begin : g_fold
+            reg        active;
+            reg [3:0]  slot;
+            reg [4:0]  shift;
+            reg [19:0] delta;
+            reg [19:0] largest;
+            wire       setting_clk;
+            wire       maximum_clk;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    active <= 1'b0;
+                end else if (fold_begin) begin
+                    active <= 1'b1;
+                end else if (phase == U_SCALE && step == 3'd2) begin
+                    active <= 1'b0;
+                end
+            end
+
+            // Take the settings with the load
+            pimc_clock_gate u_setting_gate (
+                .clk         (clk),
+                .enable      (fold_begin),
+                .test_enable (scan_en),
+                .gated_clk   (setting_clk)
+            );
+
+            always @(posedge setting_clk) begin
+                slot <= load_slot;
+                shift <= fold_distance > 9'd21 ? 5'd21 : fold_distance[4:0];
+                if (!fold_seed_shift[8] && fold_seed_shift >= 9'd19) begin
+                    delta <= 20'h7FFFF;
+                end else begin
+                    delta <= 20'd1 << fold_seed_shift[4:0];
+                end
+            end
+
+            // Keep the largest rounded entry for the exponent of the next pass
+            pimc_clock_gate u_maximum_gate (
+                .clk         (clk),
+                .enable      (fold_begin || fold_we != 4'd0),
+                .test_enable (scan_en),
+                .gated_clk   (maximum_clk)
+            );
+
+            always @(posedge maximum_clk) begin
+                if (fold_begin) begin
+                    largest <= 20'd0;
+                end else begin
+                    largest <= largest | fold_part;
+                end
+            end
+
+            assign fold_run = active;
+            assign fold_slot = slot;
+            assign fold_shift = shift;
+            assign fold_delta = delta;
+            assign fold_largest = largest;
+        end else begin : g_no_fold
+            assign fold_run = 1'b0;
+            assign fold_slot = 4'd0;
+            assign fold_shift = 5'd0;
+            assign fold_delta = 20'd0;
+            assign fold_largest = 20'd0;
+        end
+    endgenerate
+
+    // Entries read this cycle that the loaded slot's reseed replaces
+    always @(*) begin
+        fold_replace = 4'd0;
+        fold_seed = 4'd0;
+        for (fold_lane = 0; fold_lane < LANES; fold_lane = fold_lane + 1) begin
+            fold_row = stage_a[0][4*fold_lane+:4];
+            fold_column = stage_b[0][4*fold_lane+:4];
+            fold_macro = fold_row[1:0] + fold_column[1:0];
+            for (fold_index = 0; fold_index < 4; fold_index = fold_index + 1) begin
+                if (fold_macro == fold_index[1:0] && (fold_row == fold_slot || fold_column == fold_slot)) begin
+                    fold_replace[fold_index] = 1'b1;
+                    fold_seed[fold_index] = fold_row == fold_column;
+                end
+            end
+        end
+    end
+
+    // Write each used entry back once at its own address, without its mirror,
+    // since the u pass reads both halves
+    always @(*) begin
+        fold_we = 4'd0;
+        fold_waddr = 24'd0;
+        for (fold_lane = 0; fold_lane < LANES; fold_lane = fold_lane + 1) begin
+            fold_row = stage_a[1][4*fold_lane+:4];
+            fold_column = stage_b[1][4*fold_lane+:4];
+            fold_macro = fold_row[1:0] + fold_column[1:0];
+            for (fold_index = 0; fold_index < 4; fold_index = fold_index + 1) begin
+                if (LANES == 3 && fold_run && stage_valid[1][fold_lane] && stage_kind[1] == KIND_U && stage_keep[1][fold_lane]
+                    && fold_macro == fold_index[1:0]) begin
+                    fold_we[fold_index] = 1'b1;
+                    fold_waddr[6*fold_index+:6] = {fold_row, 1'b0} + {1'b0, fold_row} + {4'd0, fold_column[3:2]};
+                end
+            end
+        end
+    end
+
+    // Largest rounded entry written back this cycle
+    always @(*) begin
+        fold_part = 20'd0;
+        for (fold_index = 0; fold_index < 4; fold_index = fold_index + 1) begin
+            if (fold_we[fold_index]) begin
+                fold_part = fold_part | magnitude20(fold_data[40*fold_index+:20]) | magnitude20(fold_data[40*fold_index+20+:20]);
+            end
+        end
+    end
     wire       rescale_done = rescale_run && pair_index == P_GROUPS && drained;
 
     // Hold the slots of a rescale while it runs, else those of the update.
@@ -1114,7 +1267,7 @@ module pimc_rls #(
                 rescale_run <= 1'b0;
                 seed_late <= 1'b1;
             end
-            if (seed_waiting && !rescale_begin || seed_late) begin
+            if (seed_waiting && !rescale_begin && !fold_begin || seed_late) begin
                 seed_late <= 1'b0;
                 seed_start <= 1'b1;
             end
@@ -1470,8 +1623,14 @@ module pimc_rls #(
                 exp_p <= rescale_exp;
                 length_p <= length20(or_p);
             end
-            if ((seed_waiting && !rescale_begin || seed_late) && length20(seed_mant) > length_p) begin
+            if ((seed_waiting && !rescale_begin && !fold_begin || seed_late) && length20(seed_mant) > length_p) begin
                 length_p <= length20(seed_mant);
+            end
+            if (fold_begin) begin
+                exp_p <= rescale_exp;
+            end
+            if (LANES == 3 && fold_run && phase == U_SCALE && step == 3'd0) begin
+                length_p <= length20(fold_largest);
             end
 
             // End of the passes

@@ -46,7 +46,7 @@ module pimc_rx_path #(
     output wire [15:0]  sample_low
 );
 
-    localparam [4:0] INTERVAL = LANES == 2 ? 5'd24 : 5'd16;
+    localparam [4:0] INTERVAL = LANES == 2 ? 5'd24 : 5'd9;
 
     reg [23:0] sample_number;
     reg        frame_go;

@@ -7,7 +7,7 @@ module datapath_tb #(
 );
 
     localparam integer LATENCY = LANES == 2 ? 34 : 27;
-    localparam integer INTERVAL = LANES == 2 ? 24 : 16;
+    localparam integer INTERVAL = LANES == 2 ? 24 : 9;
     localparam integer SILENT_UPDATES = 400;
 
     reg          clk = 1'b0;
@@ -460,6 +460,7 @@ module datapath_tb #(
     integer held_before;
     integer saturations_before;
     integer rescales_before;
+    integer folds_before;
     real    level_load;
     real    level_before;
     real    level_after;
@@ -559,6 +560,20 @@ module datapath_tb #(
     integer longest_room = 0;
     integer longest_word = 0;
     integer step;
+    integer launch_first [0:7];
+    integer launch_last [0:7];
+    integer longest_first [0:7];
+    integer longest_last [0:7];
+    integer kind;
+
+    // Free window of the lanes that holds an edge, counted from the boundary strobe, or -1 in the
+    // busy part of a frame
+    function integer lane_window;
+        input integer offset;
+        begin
+            lane_window = offset >= 18 && (offset - 18) % 36 < 20 ? (offset - 18) / 36 : -1;
+        end
+    endfunction
 
     always @(posedge clk) begin
         if (rst_n && dut.u_rls.phase != phase_before) begin
@@ -568,6 +583,10 @@ module datapath_tb #(
                 free_cycles = 0;
                 room_waits = 0;
                 word_waits = 0;
+                for (kind = 0; kind < 8; kind = kind + 1) begin
+                    launch_first[kind] = -1;
+                    launch_last[kind] = -1;
+                end
             end
             if (dut.u_rls.phase == dut.u_rls.DONE && edge_count - update_edge >= longest_update) begin
                 for (step = 0; step < 16; step = step + 1) begin
@@ -577,7 +596,16 @@ module datapath_tb #(
                 longest_free = free_cycles;
                 longest_room = room_waits;
                 longest_word = word_waits;
+                for (kind = 0; kind < 8; kind = kind + 1) begin
+                    longest_first[kind] = launch_first[kind];
+                    longest_last[kind] = launch_last[kind];
+                end
             end
+        end
+        if (rst_n && dut.u_rls.phase != dut.u_rls.IDLE && dut.u_rls.go_valid != 0 && !dut.u_rls.rescale_run) begin
+            kind = dut.u_rls.go_kind;
+            if (launch_first[kind] < 0) launch_first[kind] = edge_count - update_edge;
+            launch_last[kind] = edge_count - update_edge;
         end
         if (rst_n && dut.u_rls.phase == dut.u_rls.PW_PASS && dut.u_rls.launch_ok) begin
             free_cycles = free_cycles + 1;
@@ -645,6 +673,25 @@ module datapath_tb #(
         end
     endfunction
 
+    // Held row to check after a folded load, and the end of each weight pass
+    integer held_probe = -1;
+    integer held_from_rounding = 0;
+    integer pass_end_edge = 0;
+    integer weight_request_edge = 0;
+    integer weight_answer_edge = 0;
+    reg     pass_busy_before = 1'b0;
+
+    always @(posedge clk) begin
+        pass_busy_before <= dut.u_wmem.pass_busy;
+        if (rst_n && pass_busy_before === 1'b1 && dut.u_wmem.pass_busy === 1'b0) begin
+            pass_end_edge = edge_count;
+        end
+    end
+
+    // Rescaled and reseeded P of a load folded into the u pass, formed below
+    reg [63:0] folded [0:3][0:35];
+    integer    folded_length = 0;
+
     // Check every P pass against the held-row rule. P, E_P, MP, D and m are
     // saved as the u pass starts, and at the end of the update every entry
     // is compared with X or X / lambda from the saved P and the k and u of
@@ -698,6 +745,14 @@ module datapath_tb #(
             end
             pass_exp = $signed(dut.u_rls.exp_p);
             pass_length = dut.u_rls.length_p;
+            if (dut.u_rls.fold_run === 1'b1) begin
+                for (macro = 0; macro < 4; macro = macro + 1) begin
+                    for (word = 0; word < 36; word = word + 1) begin
+                        pass_saved[macro][word] = folded[macro][word];
+                    end
+                end
+                pass_length = folded_length;
+            end
             pass_delta = $signed(dut.u_rls.delta_exp);
             pass_m = dut.u_rls.lambda_m;
             pass_used = dut.u_rls.update_used;
@@ -906,6 +961,128 @@ module datapath_tb #(
         end
     end
 
+    // A load folded into the u pass: save P as the load is taken, form the
+    // rescaled and reseeded P that the u pass must use and write back, and
+    // check the memories once the u pass is done
+    reg [63:0] fold_raw [0:3][0:35];
+    reg [11:0] fold_used;
+    integer    fold_old_exp;
+    integer    fold_new_exp;
+    integer    fold_delta_exp;
+    integer    fold_slot;
+    integer    fold_mantissa;
+    integer    fold_largest;
+    integer    folds = 0;
+    integer    fold_checks = 0;
+    integer    folds_abandoned = 0;
+    integer    fold_failures = 0;
+    integer    fold_edge = 0;
+    integer    fold_u_end = 0;
+    integer    fold_row;
+    integer    fold_column;
+    reg [63:0] fold_source;
+    reg [63:0] fold_stored;
+    reg signed [63:0] fold_i;
+    reg signed [63:0] fold_q;
+
+    always @(posedge clk) begin
+        if (!rst_n && folds > fold_checks) begin
+            folds_abandoned = folds_abandoned + 1;
+            fold_checks = folds;
+        end
+        if (rst_n && dut.u_rls.fold_begin === 1'b1) begin
+            folds = folds + 1;
+            fold_edge = edge_count;
+            rescale_edge = edge_count;
+            fold_old_exp = $signed(dut.u_rls.exp_p);
+            fold_delta_exp = $signed(dut.u_rls.command_delta);
+            fold_slot = dut.u_rls.load_slot;
+            fold_used = slot_used;
+            fold_new_exp = fold_delta_exp + 2 > 31 ? 31 : fold_delta_exp + 2;
+            fold_mantissa = 19 + fold_delta_exp - fold_new_exp >= 19 ? 20'h7FFFF : 1 << (19 + fold_delta_exp - fold_new_exp);
+            fold_largest = 0;
+            for (macro = 0; macro < 4; macro = macro + 1) begin
+                for (word = 0; word < 36; word = word + 1) begin
+                    fold_raw[macro][word] = cov_word(macro, word);
+                    saved[macro][word] = fold_raw[macro][word];
+                end
+            end
+            saved_exp = fold_old_exp;
+            saved_delta = fold_delta_exp;
+            for (fold_row = 0; fold_row < 12; fold_row = fold_row + 1) begin
+                for (fold_column = 0; fold_column < 12; fold_column = fold_column + 1) begin
+                    fold_source = fold_raw[(fold_row + fold_column) % 4][3 * fold_row + fold_column / 4];
+                    if (!(fold_used[fold_row] && fold_used[fold_column])) begin
+                        folded[(fold_row + fold_column) % 4][3 * fold_row + fold_column / 4] = fold_source;
+                    end else begin
+                        if (fold_row == fold_slot || fold_column == fold_slot) begin
+                            fold_i = fold_row == fold_column ? fold_mantissa : 0;
+                            fold_q = 0;
+                        end else begin
+                            fold_i = round_even($signed(fold_source[19:0]), fold_new_exp - fold_old_exp);
+                            fold_q = round_even($signed(fold_source[39:20]), fold_new_exp - fold_old_exp);
+                        end
+                        fold_largest = fold_i < 0 && -fold_i > fold_largest ? -fold_i : fold_i > fold_largest ? fold_i : fold_largest;
+                        fold_largest = fold_q < 0 && -fold_q > fold_largest ? -fold_q : fold_q > fold_largest ? fold_q : fold_largest;
+                        folded[(fold_row + fold_column) % 4][3 * fold_row + fold_column / 4] = {24'd0, fold_q[19:0], fold_i[19:0]};
+                    end
+                end
+            end
+            folded_length = 0;
+            while (folded_length < 20 && (fold_largest >> folded_length) != 0) begin
+                folded_length = folded_length + 1;
+            end
+        end
+        if (rst_n && folds > fold_checks && phase_before == dut.u_rls.U_WAIT && dut.u_rls.phase == dut.u_rls.U_SCALE) begin
+            fold_checks = fold_checks + 1;
+            fold_u_end = edge_count - boundary_edge;
+            for (fold_row = 0; fold_row < 12; fold_row = fold_row + 1) begin
+                for (fold_column = 0; fold_column < 12; fold_column = fold_column + 1) begin
+                    fold_stored = cov_word((fold_row + fold_column) % 4, 3 * fold_row + fold_column / 4);
+                    if (fold_stored !== folded[(fold_row + fold_column) % 4][3 * fold_row + fold_column / 4]) begin
+                        if (fold_failures < 10) begin
+                            $display("FAIL P(%0d,%0d) after the folded load is %h, expected %h (from %h)", fold_row, fold_column,
+                                     fold_stored, folded[(fold_row + fold_column) % 4][3 * fold_row + fold_column / 4],
+                                     fold_raw[(fold_row + fold_column) % 4][3 * fold_row + fold_column / 4]);
+                        end
+                        fold_failures = fold_failures + 1;
+                        errors = errors + 1;
+                    end
+                end
+            end
+            $display("Folded load %0d of slot %0d: E_P %0d -> %0d for delta 2^%0d, taken at edge P + %0d, u pass done by edge P + %0d, largest mantissa %0d, 144 entries checked",
+                     folds, fold_slot, fold_old_exp, $signed(dut.u_rls.exp_p), fold_delta_exp, fold_edge - boundary_edge,
+                     fold_u_end, fold_largest);
+            if (held_probe >= 0) begin
+                fold_source = fold_raw[(2 * held_probe) % 4][3 * held_probe + held_probe / 4];
+                fold_i = fold_delta_exp - fold_old_exp + 19;
+                fold_i = fold_i < 0 ? 0 : fold_i > 19 ? 19 : fold_i;
+                fold_q = fold_delta_exp - fold_new_exp + 19;
+                fold_q = fold_q < 0 ? 0 : fold_q > 19 ? 19 : fold_q;
+                $display("  row %0d: raw diagonal %0d against 2^%0d at E_P %0d, rounded %0d against 2^%0d at E_P %0d, held %b",
+                         held_probe, fold_source[19:0], fold_i, fold_old_exp,
+                         folded[(2 * held_probe) % 4][3 * held_probe + held_probe / 4] & 20'hFFFFF, fold_q, fold_new_exp,
+                         dut.u_rls.held_rows[held_probe]);
+                if (dut.u_rls.held_rows[held_probe] !== 1'b1 || fold_source[19:0] >= (64'd1 << fold_i)
+                    || (folded[(2 * held_probe) % 4][3 * held_probe + held_probe / 4] & 20'hFFFFF) < (64'd1 << fold_q)) begin
+                    $display("FAIL row %0d is not held from its rounded diagonal alone", held_probe);
+                    errors = errors + 1;
+                end else begin
+                    held_from_rounding = held_from_rounding + 1;
+                end
+                held_probe = -1;
+            end
+        end
+        if (rst_n && fold_checks > 0 && dut.u_rls.fold_run === 1'b1 && phase_before == dut.u_rls.U_SCALE
+            && dut.u_rls.phase == dut.u_rls.U_SCALE && dut.u_rls.step == 3'd2) begin
+            if (dut.u_rls.length_p != folded_length || $signed(dut.u_rls.exp_p) != fold_new_exp) begin
+                $display("FAIL E_P %0d and MP length %0d after the folded load, expected %0d and %0d",
+                         $signed(dut.u_rls.exp_p), dut.u_rls.length_p, fold_new_exp, folded_length);
+                errors = errors + 1;
+            end
+        end
+    end
+
     // Watch the covariance write queues for overflow, and keep their largest
     // fill during a rescale
     integer queue_macro;
@@ -966,6 +1143,144 @@ module datapath_tb #(
         end
     endfunction
 
+    // Reciprocal of fixed length, on an instance of its own, against the
+    // arithmetic of the specification: random operands, the divisor at 2^23
+    // after a carry and at 2^24 - 1, and one cycle count for every operand
+    reg         recip_start = 1'b0;
+    reg  [43:0] recip_phi_u = 44'd0;
+    reg  [5:0]  recip_exp_u = 6'd0;
+    reg  [3:0]  recip_m = 4'd6;
+    wire        recip_done;
+    wire [19:0] recip_mant;
+    wire [6:0]  recip_exp;
+    integer     recip_cases = 0;
+    integer     recip_cycles;
+    integer     recip_first_cycles = -1;
+    integer     recip_divisors_low = 0;
+    integer     recip_divisors_high = 0;
+    reg         recip_finished = 1'b0;
+    integer     recip_seed = 11;
+
+    pimc_dp_recip #(
+        .FIXED (1)
+    ) u_recip_fixed (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .start    (recip_start),
+        .phi_u    (recip_phi_u),
+        .exp_u    (recip_exp_u),
+        .lambda_m (recip_m),
+        .done     (recip_done),
+        .r_mant   (recip_mant),
+        .r_exp    (recip_exp)
+    );
+
+    // Expected R and Er, and the divisor D24 on the way
+    task automatic recip_expected(input [43:0] phi_u, input integer exp_u, input integer m,
+                                  output integer mantissa, output integer exponent, output integer divisor);
+        reg [127:0] b_plus;
+        reg [127:0] a;
+        reg [127:0] quotient;
+        reg [127:0] rest;
+        integer     length;
+        integer     shift;
+        begin
+            b_plus = phi_u[43] ? 128'd0 : {84'd0, phi_u};
+            shift = 10 - exp_u;
+            if (shift >= 0) begin
+                quotient = b_plus >> shift;
+                rest = b_plus - (quotient << shift);
+                if (shift > 0 && (rest > (128'd1 << (shift - 1)) || (rest == (128'd1 << (shift - 1)) && quotient[0]))) begin
+                    quotient = quotient + 1;
+                end
+            end else begin
+                quotient = (b_plus << (-shift)) & ((128'd1 << 62) - 1);
+            end
+            a = (128'd1 << 24) - (128'd1 << (24 - m)) + quotient;
+            length = 0;
+            while (length < 127 && (a >> length) != 0) length = length + 1;
+            if (length > 24) begin
+                shift = length - 24;
+                quotient = a >> shift;
+                rest = a - (quotient << shift);
+                if (rest > (128'd1 << (shift - 1)) || (rest == (128'd1 << (shift - 1)) && quotient[0])) begin
+                    quotient = quotient + 1;
+                end
+            end else begin
+                quotient = a;
+            end
+            if (quotient == (128'd1 << 24)) begin
+                quotient = 128'd1 << 23;
+                length = length + 1;
+            end
+            divisor = quotient;
+            a = (128'd1 << 42) / quotient;
+            rest = (128'd1 << 42) - a * quotient;
+            if (2 * rest > quotient || (2 * rest == quotient && a[0])) begin
+                a = a + 1;
+            end
+            mantissa = a > 128'h7FFFF ? 32'h7FFFF : a;
+            exponent = 25 - length;
+        end
+    endtask
+
+    task automatic recip_case(input [43:0] phi_u, input integer exp_u, input integer m);
+        integer mantissa;
+        integer exponent;
+        integer divisor;
+        begin
+            recip_expected(phi_u, exp_u, m, mantissa, exponent, divisor);
+            recip_phi_u = phi_u;
+            recip_exp_u = exp_u;
+            recip_m = m;
+            @(negedge clk);
+            recip_start = 1'b1;
+            @(negedge clk);
+            recip_start = 1'b0;
+            recip_cycles = 1;
+            while (!recip_done && recip_cycles < 200) begin
+                @(negedge clk);
+                recip_cycles = recip_cycles + 1;
+            end
+            recip_cases = recip_cases + 1;
+            if (divisor == 1 << 23) recip_divisors_low = recip_divisors_low + 1;
+            if (divisor == (1 << 24) - 1) recip_divisors_high = recip_divisors_high + 1;
+            if (recip_first_cycles < 0) recip_first_cycles = recip_cycles;
+            if (recip_mant !== mantissa[19:0] || $signed(recip_exp) != exponent || recip_cycles != recip_first_cycles) begin
+                $display("FAIL reciprocal of B %h at E_u %0d, m %0d: R %0d, Er %0d after %0d cycles, expected %0d, %0d after %0d (D24 %h)",
+                         phi_u, exp_u, m, recip_mant, $signed(recip_exp), recip_cycles, mantissa, exponent,
+                         recip_first_cycles, divisor);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    initial begin : recip_test
+        integer number;
+        integer draw;
+        wait (rst_n === 1'b1);
+        repeat (3) @(negedge clk);
+        recip_case(44'd262143, 10, 6);
+        recip_case((44'd1 << 24) + (44'd1 << 18) - 44'd1, 10, 6);
+        recip_case((44'd1 << 24) + (44'd1 << 12) - 44'd1, 10, 12);
+        recip_case(44'd0, 10, 6);
+        recip_case(44'hFFFF_FFFF_FFF, 3, 9);
+        recip_case(44'h3FF_FFFF_FFFF, -32, 12);
+        recip_case(44'h000_0000_0001, 31, 6);
+        for (number = 0; number < 400; number = number + 1) begin
+            draw = $random(recip_seed);
+            recip_case({$random(recip_seed), $random(recip_seed)} >> (draw & 31), ($random(recip_seed) & 63) - 32,
+                       6 + (draw >>> 8 & 32'h7FFFFFFF) % 7);
+        end
+        $display("Reciprocal of fixed length: %0d cases, %0d cycles from start to result each, divisor 2^23 in %0d and 2^24 - 1 in %0d",
+                 recip_cases, recip_first_cycles, recip_divisors_low, recip_divisors_high);
+        if (recip_divisors_low == 0 || recip_divisors_high == 0) begin
+            $display("FAIL the reciprocal cases missed a divisor bound");
+            errors = errors + 1;
+        end
+        recip_finished = 1'b1;
+    end
+
     // Covariance read from a second process while a rescale runs: either
     // the entry before its rescale or after it
     reg     probe_go = 1'b0;
@@ -976,10 +1291,10 @@ module datapath_tb #(
 
     initial begin
         wait (probe_go);
-        wait (dut.u_rls.rescale_run);
+        wait (dut.u_rls.rescale_run === 1'b1 || dut.u_rls.fold_run === 1'b1);
         probe_old = $signed(saved[1][0][19:0]);
         window(1'b1, 1'b0, 2 * 1, 0, probe_value);
-        if (dut.u_rls.rescale_run !== 1'b1) begin
+        if (dut.u_rls.rescale_run !== 1'b1 && dut.u_rls.fold_run !== 1'b1) begin
             $display("FAIL covariance read came after the rescale");
             errors = errors + 1;
         end
@@ -988,7 +1303,7 @@ module datapath_tb #(
             $display("FAIL covariance read during the rescale returned %0d, from %0d", probe_value, probe_old);
             errors = errors + 1;
         end
-        $display("Covariance read during the rescale: %0d, %0s", probe_value,
+        $display("Covariance read during the %0s: %0d, %0s", LANES == 3 ? "folded load" : "rescale", probe_value,
                  probe_value == probe_old ? "before its rescale" : "after its rescale");
         probe_finished = 1'b1;
     end
@@ -1320,6 +1635,53 @@ module datapath_tb #(
         begin
             while (core_status[8:4] != 5'd0) begin
                 strobe(36);
+            end
+        end
+    endtask
+
+    // Turn updates off and wait until the last one has completed at its boundary
+    task automatic wait_idle;
+        begin
+            cfg_update_en = 1'b0;
+            while (core_status[1]) strobe(36);
+        end
+    endtask
+
+    // Load a slot at the next boundary with updates on, where the load must be folded
+    task automatic expect_fold(input integer load_slot, input integer desc);
+        begin
+            run_to_boundary();
+            folds_before = folds;
+            rescales_before = rescales;
+            cfg_update_en = 1'b1;
+            command(1, load_slot, desc);
+            while (dut.u_slots.pending) strobe(36);
+            for (count = 0; count < INTERVAL + 2; count = count + 1) strobe(36);
+            if (folds != folds_before + 1 || fold_checks != folds || rescales != rescales_before) begin
+                $display("FAIL load of slot %0d: %0d folded loads, %0d checked, %0d rescales, expected one folded load",
+                         load_slot, folds - folds_before, fold_checks, rescales - rescales_before);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    // Load a slot at a boundary that starts no update, where the load must rescale alone
+    task automatic expect_rescale(input integer load_slot, input integer desc, input reg pairing_error);
+        begin
+            run_to_boundary();
+            folds_before = folds;
+            rescales_before = rescales;
+            cfg_update_en = pairing_error;
+            command(1, load_slot, desc);
+            if (pairing_error) hit_enable = 0;
+            strobe(36);
+            hit_enable = 1;
+            while (dut.u_slots.pending) strobe(36);
+            for (count = 0; count < INTERVAL + 2; count = count + 1) strobe(36);
+            if (rescales != rescales_before + 1 || rescale_checks != rescales || folds != folds_before) begin
+                $display("FAIL load of slot %0d: %0d rescales, %0d checked, %0d folded loads, expected one rescale",
+                         load_slot, rescales - rescales_before, rescale_checks, folds - folds_before);
+                errors = errors + 1;
             end
         end
     endtask
@@ -1708,6 +2070,7 @@ module datapath_tb #(
         cfg_delta_exp = 6'd12;
         saturations_before = saturations;
         rescales_before = rescales;
+        folds_before = folds;
         update_rescaled = 0;
         run_to_boundary();
         command(1, 11, 411);
@@ -1723,7 +2086,12 @@ module datapath_tb #(
         end
         measure(INTERVAL * 4, level_load);
         $display("Residual %.1f dB after the load, %0d saturated stores", level_load, saturations - saturations_before);
-        if (rescales != rescales_before + 1 || rescale_checks != rescales) begin
+        if (LANES == 3 && (folds != folds_before + 1 || fold_checks != folds || rescales != rescales_before)) begin
+            $display("FAIL %0d folded loads seen and %0d checked, expected %0d, and %0d rescales", folds, fold_checks,
+                     folds_before + 1, rescales - rescales_before);
+            errors = errors + 1;
+        end
+        if (LANES == 2 && (rescales != rescales_before + 1 || rescale_checks != rescales)) begin
             $display("FAIL %0d rescales seen and %0d checked, expected %0d", rescales, rescale_checks, rescales_before + 1);
             errors = errors + 1;
         end
@@ -1734,6 +2102,140 @@ module datapath_tb #(
         if (!probe_finished) begin
             $display("FAIL covariance read during the rescale did not finish");
             errors = errors + 1;
+        end
+
+        // Loads folded into the u pass, three lanes only
+        if (LANES == 3) begin
+            // Fold a load into each slot position in turn, with E_P set below delta
+            $display("Folded loads of every slot position");
+            cfg_delta_exp = 6'd12;
+            for (slot = 0; slot < 12; slot = slot + 1) begin
+                wait_idle();
+                command(2, slot, 0);
+                while (dut.u_slots.pending) strobe(36);
+                wait_idle();
+                window(1'b0, 1'b1, 10'h200 + 8, 10, value);
+                expect_fold(slot, 700 + slot);
+            end
+
+            // Hold a row whose rounded diagonal reaches delta while its raw one cannot: a shift
+            // of two from p = 2^19 - 2, and a shift of one at the top exponent from p = 2^19 - 1
+            $display("Held row from the rounded diagonal, shift of two");
+            wait_idle();
+            command(2, 5, 0);
+            while (dut.u_slots.pending) strobe(36);
+            wait_idle();
+            dut.g_cov[2].u_cov.u_macro.mem[9] = {24'd0, 20'd0, 20'h7FFFE};
+            window(1'b0, 1'b1, 10'h200 + 8, 12, value);
+            held_probe = 3;
+            expect_fold(5, 720);
+            $display("Held row from the rounded diagonal, shift of one to E_P 31");
+            cfg_delta_exp = 6'd30;
+            wait_idle();
+            command(2, 5, 0);
+            while (dut.u_slots.pending) strobe(36);
+            wait_idle();
+            dut.g_cov[2].u_cov.u_macro.mem[9] = {24'd0, 20'd0, 20'h7FFFF};
+            window(1'b0, 1'b1, 10'h200 + 8, 30, value);
+            held_probe = 3;
+            expect_fold(5, 721);
+
+            // Reset the core while the u pass of a folded load runs
+            $display("Core reset in the middle of a folded load");
+            wait_idle();
+            command(2, 6, 0);
+            while (dut.u_slots.pending) strobe(36);
+            wait_idle();
+            window(1'b0, 1'b1, 10'h200 + 8, 20, value);
+            run_to_boundary();
+            cfg_update_en = 1'b1;
+            command(1, 6, 722);
+            strobe(36);
+            while (!(dut.u_rls.fold_run === 1'b1 && dut.u_rls.phase == dut.u_rls.U_PASS)) @(negedge clk);
+            repeat (20) @(negedge clk);
+            check_pairing();
+            $display("Reset at edge %0d, %0d edges after the boundary strobe, in the u pass of the folded load",
+                     edge_count + 1, edge_count - boundary_edge);
+            rst_n = 1'b0;
+            repeat (3) @(negedge clk);
+            outputs_seen = strobes_seen;
+            rst_n = 1'b1;
+            repeat (3) @(negedge clk);
+            if (dut.u_rls.fold_run !== 1'b0 || slot_used !== 12'd0 || update_count !== 16'd0 || core_status[3:0] !== 4'd0) begin
+                $display("FAIL state after the reset in the folded load: fold %b, slots %h, updates %0d, status %h",
+                         dut.u_rls.fold_run, slot_used, update_count, core_status);
+                errors = errors + 1;
+            end
+            cfg_delta_exp = 6'd12;
+            rx_number = 0;
+            live_mask = 0;
+            for (slot = 0; slot < 3; slot = slot + 1) begin
+                command(1, slot, 740 + slot);
+                while (slot_used[slot] !== 1'b1) strobe(36);
+            end
+            live_mask = 12'hFFF;
+            for (count = 0; count < INTERVAL * 4; count = count + 1) strobe(36);
+            $display("Updates after the reset in the folded load: %0d", update_count);
+            if (update_count < 2) begin
+                $display("FAIL too few updates after the reset in the folded load");
+                errors = errors + 1;
+            end
+
+            // Rescale alone when the load's boundary starts no update: updates off, then a pairing error
+            $display("Load with updates off at its boundary");
+            wait_idle();
+            window(1'b0, 1'b1, 10'h200 + 8, 10, value);
+            expect_rescale(3, 750, 1'b0);
+            $display("Load with a pairing error at its boundary");
+            wait_idle();
+            window(1'b0, 1'b1, 10'h200 + 8, 10, value);
+            expect_rescale(4, 751, 1'b1);
+
+            // Fold loads at two consecutive boundaries, updates every N samples
+            $display("Folded loads at consecutive boundaries");
+            wait_idle();
+            window(1'b0, 1'b1, 10'h200 + 8, 10, value);
+            run_to_boundary();
+            folds_before = folds;
+            rescales_before = rescales;
+            cfg_update_en = 1'b1;
+            command(1, 5, 752);
+            while (dut.u_slots.pending) strobe(36);
+            cfg_delta_exp = 6'd15;
+            command(1, 6, 753);
+            while (dut.u_slots.pending) strobe(36);
+            for (count = 0; count < INTERVAL + 2; count = count + 1) strobe(36);
+            if (folds != folds_before + 2 || rescales != rescales_before || fold_checks != folds) begin
+                $display("FAIL %0d folded loads and %0d rescales at consecutive boundaries, expected 2 and 0",
+                         folds - folds_before, rescales - rescales_before);
+                errors = errors + 1;
+            end
+            cfg_delta_exp = 6'd12;
+
+            // Read a weight mantissa while the weight pass runs: the access waits for the pass
+            $display("Weights read during the weight pass");
+            for (count = 0; count < INTERVAL; count = count + 1) strobe(36);
+            while (!(dut.u_rls.phase == dut.u_rls.PW_PASS && dut.u_wmem.pass_busy === 1'b1)) @(negedge clk);
+            weight_request_edge = edge_count;
+            window(1'b0, 1'b0, 8 * 13 + 2 * 1 + 0, 0, value);
+            weight_answer_edge = edge_count;
+            expected = dut.u_weights.u_macro.mem[13] >> 64;
+            expected = {{12{expected[19]}}, expected[19:0]};
+            $display("Weights read asked at edge %0d during the pass, answered at edge %0d, pass ended at edge %0d, value %h",
+                     weight_request_edge, weight_answer_edge, pass_end_edge, value);
+            if (pass_end_edge < weight_request_edge || pass_end_edge > weight_answer_edge || value !== expected) begin
+                $display("FAIL weights read during the pass: answered at edge %0d, pass ended at edge %0d, value %h, expected %h",
+                         weight_answer_edge, pass_end_edge, value, expected);
+                errors = errors + 1;
+            end
+            for (count = 0; count < INTERVAL * 2; count = count + 1) strobe(36);
+            $display("Folded loads checked: %0d, abandoned by a core reset: %0d, held rows from a rounded diagonal: %0d",
+                     fold_checks - folds_abandoned, folds_abandoned, held_from_rounding);
+            if (folds_abandoned != 1 || held_from_rounding != 2) begin
+                $display("FAIL folded loads abandoned %0d and held rows from rounding %0d, expected 1 and 2", folds_abandoned,
+                         held_from_rounding);
+                errors = errors + 1;
+            end
         end
 
         // One-edge resets while the lanes and store units are busy, until every pipeline bank has
@@ -1796,6 +2298,21 @@ module datapath_tb #(
                  longest_steps[dut.u_rls.DONE]);
         $display("Free lane cycles of its P and weight pass: %0d, %0d waiting for queue room, %0d waiting for weight words",
                  longest_free, longest_room, longest_word);
+        $display("Launches of the longest update against the free windows Wk (edges P + 36k + 18 to P + 36k + 37):");
+        $display("  u pass        P + %0d (W%0d) to P + %0d (W%0d)", longest_first[1], lane_window(longest_first[1]),
+                 longest_last[1], lane_window(longest_last[1]));
+        $display("  alpha         P + %0d (W%0d) to P + %0d (W%0d)", longest_first[2], lane_window(longest_first[2]),
+                 longest_last[2], lane_window(longest_last[2]));
+        $display("  reciprocal    P + %0d to P + %0d, %0d cycles", longest_steps[dut.u_rls.RECIP],
+                 longest_steps[dut.u_rls.K_PASS], longest_steps[dut.u_rls.K_PASS] - longest_steps[dut.u_rls.RECIP]);
+        $display("  k             P + %0d (W%0d) to P + %0d (W%0d)", longest_first[3], lane_window(longest_first[3]),
+                 longest_last[3], lane_window(longest_last[3]));
+        $display("  P groups      P + %0d (W%0d) to P + %0d (W%0d)", longest_first[4], lane_window(longest_first[4]),
+                 longest_last[4], lane_window(longest_last[4]));
+        $display("  weight words  P + %0d (W%0d) to P + %0d (W%0d)", longest_first[5], lane_window(longest_first[5]),
+                 longest_last[5], lane_window(longest_last[5]));
+        $display("  last store    P + %0d, boundary strobe of a %0d-sample grid at P + %0d, %0d cycles of margin",
+                 longest_update, INTERVAL, INTERVAL * 36, INTERVAL * 36 - longest_update);
         $display("Rescales checked: %0d, largest write queue fill during them %0d", rescale_checks, rescale_fill);
         $display("P passes checked: %0d, %0d entries wrong", passes_checked, pass_failures);
         $display("Off-diagonal P stores checked against the held rows: %0d, %0d of them held, %0d wrong",
@@ -1804,12 +2321,16 @@ module datapath_tb #(
             $display("FAIL outputs missing");
             errors = errors + 1;
         end
-        if (longest_update == 0 || longest_update > INTERVAL * 36 - 36) begin
+        if (longest_update == 0 || longest_update >= INTERVAL * 36) begin
             $display("FAIL update time %0d cycles", longest_update);
             errors = errors + 1;
         end
         if (scores == 0) begin
             $display("FAIL no scoring outputs");
+            errors = errors + 1;
+        end
+        if (!recip_finished) begin
+            $display("FAIL reciprocal cases did not finish");
             errors = errors + 1;
         end
         report_holds();
