@@ -119,6 +119,48 @@ stages run one at a time. The second trial, in a clean clone of d9e5825, had bui
 (the same DEF files as above) and was in the two-lane sign-off when the machine was shut down; it
 left no verdict. The run above is the third, from a new clone.
 
+Release notes
+~~~~~~~~~~~~~
+
+Release 1.3 adds the three-lane derivative ``pimc_lanes3`` as a second hardened level beside the
+two-lane block ``pimc``. Its top (``rtl/levels/pimc_lanes3.v``) has exactly the ports of ``pimc``
+and holds one instance of it at ``LANES`` = 3. The same scripts build it with
+``LEVEL=pimc_lanes3``. It has its own outline (219.348 x 182.790 um), layout, sign-off
+configuration (``signoff/pimc_lanes3.toml``, beside its locked limits) and hand-off views
+(``build/views_lanes3/``). The settings that both levels share are kept in
+``signoff/pimc_common.toml``. The two-lane block's netlist and final DEF, rebuilt from these
+scripts, are the same files as release 1.2's (``runs/lanes3-signoff.rst``).
+
+The requirements scale the update interval with the lanes' spare cycles, so three lanes must
+update every 9 samples. The derivative updates every 16. Its worst update stores last 515 cycles
+after its snapshot, against the 324 cycles of a 9-sample grid, and three attempts at a shorter
+update reached 417 cycles at best (``doc/datapath.rst``, Interval and lane count). The
+derivative's clock tree is built from SLVT buffers under a BUFx16f root, with each clock gate
+beside its bank (``runs/lanes3-clock-tree.rst``). Its east covariance banks are lined up with the
+M9 supply straps, which took its drop on ``VDD`` from 1.76% to 0.85% (``runs/lanes3-signoff.rst``).
+``doc/layout_lanes3.png`` shows its layout.
+
+The targets table of the README gives both levels' figures with the runs that made them. The
+release run rebuilt the same layouts and gave the same figures at both levels (its record checks
+and own checks, above). These items were open at the release:
+
+- The update interval of 9 samples at three lanes (``signoff/pending``).
+- The derivative is not signed off, because its release sign-off fails on the update interval
+  alone.
+- The metal-only rehearsal stays on the two-lane block and was not repeated on the derivative.
+  ``make metal-eco LEVEL=pimc_lanes3 ECO=NAME`` runs the stage on the derivative, and ``make
+  eco-refusal LEVEL=pimc_lanes3`` shows it refusing an open input
+  (``eco/refused_open_input_lanes3.edits``, FLW-0964). A change to the derivative would need a
+  sign-off configuration of its own beside ``signoff/pimc_eco.toml``.
+- The derivative's mutants meet the bar exactly at 26 of 30, and four survive
+  (``doc/verification.rst``).
+- Its drop figures leave out the drop along M9 between the chip's landings, which was computed
+  for the two-lane block only (``doc/integration.rst``).
+- One read-back session of the derivative's first views (``timing fast func``) stopped once with
+  ``STA-0341 incomplete command at end of file`` and passed when run again alone. The cause was
+  not found. In the release run all five sessions passed at the first try.
+- The items of release 1.2 stay open as they were.
+
 Release 1.2
 -----------
 
@@ -183,6 +225,61 @@ setup, shift, SS / FF           +2164.8 / +2312.6   +2187.0 / +2332.8
 hold, functional, SS / FF       +19.8 / +7.0        +22.5 / +5.1
 hold, shift, SS / FF            +19.8 / +7.0        +22.5 / +5.1
 =============================== =================== ===================
+
+Release notes
+~~~~~~~~~~~~~
+
+Release 1.2 ended **SIGNOFF PASS** under the release bars, and every figure of
+``release-3a26ef7`` equals the record that the recording run ``signoff-e11b718`` wrote. The release makes the block ready for a late logic change in metal
+alone (``doc/metal_eco.rst``, ``runs/metal-eco.rst``):
+
+- 74 islands of 14 spare cells, 1,036 cells or 1.16% of the placed cells, are placed and fixed
+  before global placement. Each holds a scan flop, tie cells, inverters, a buffer, NAND2, NOR2,
+  AOI21, AOI22, OAI21, OAI22, XOR2 and an AO22 that serves as a multiplexer. Every site lies
+  within 19.66 um of an island (``make check-spare-reach``, which fails on the layout with an
+  island removed). The six islands under the bus pins clock their flop from ``aclk``, and the
+  others from ungated leaves of ``clk``. The spare flops are on the scan chains, which is why
+  chains 0 to 3 end on ``aclk``.
+- A scripted stage, ``make metal-eco ECO=NAME``, applies the edit list ``eco/NAME.edits``
+  (disconnect, tie, connect, use) to a copy of the release database, routes the touched nets on
+  M2 to M7, and fails if a cell moved. It refuses a list that leaves an input open (``make
+  eco-refusal``). ``signoff/pimc_eco.toml`` signs a change off with the same limits and a
+  ``[frozen]`` table that keeps the base layers, pins and outline.
+- The rehearsal rebuilds the register ``u_rls.sum_magnitude[1][42]`` behind the clock gate
+  ``u_maximum_gate``, and its data cone, from the spares of ``spare_54``, the busiest island of
+  the central band, with a hold multiplexer on the ungated spare flop. Its whole sign-off with
+  ``signoff/pimc_eco.toml`` ended SIGNOFF PASS in the release run. It costs 8 ps of setup, and the
+  spare flop becomes the block's worst endpoint at +13.6 ps (release layout +21.6 ps). Its first
+  mapping, through three levels of spares, missed setup by 24.4 ps in the flow's report.
+
+=============================================== ============ ================================================== ==============================
+Figure                                          Release 1.1  Release 1.2                                        Run
+=============================================== ============ ================================================== ==============================
+spare cells                                     none         1,036 in 74 islands, 1.16% of 89,212 placed cells  signoff-e11b718
+farthest site from an island, at most 20 um                  19.66 um                                           signoff-e11b718
+rehearsal, setup at SS / hold at FF                          +13.6 / +4.6 ps                                    eco-2acfe27, release-3a26ef7
+rehearsal, nets rerouted and longest new wire                16 by the stage and 47 by sign-off's count,        eco-2acfe27, release-3a26ef7
+                                                             88.54 um
+rehearsal, cells added, removed, moved, resized              0, 0, 0, 0 (frozen check)                          eco-2acfe27, release-3a26ef7
+=============================================== ============ ================================================== ==============================
+
+Every limit and goal of release 1.1 still holds with the spares in the layout. The README's
+targets table of release 1.2 set each figure beside its release 1.1 figure (Release 1.1, Release
+notes). These items were open at the release:
+
+- Four islands stand in the 12 um channels between the history macros, in the half away from the
+  pin face, where the specification keeps islands clear of the macro channels. The closed end of
+  each channel lies more than 20 um from any place outside it (``doc/metal_eco.rst``, Placement).
+- The spare gates are RVT cells of drive 1. Through them the rehearsal's first mapping missed
+  setup by 24.4 ps, and the second keeps the late inputs to two gate levels and leaves +13.6 ps at
+  sign-off (+2.9 ps in the flow's report). A change on a path within a few tens of picoseconds of
+  the worst slack may not fit the spares.
+- In the rehearsal the hold slack at FF fell by 0.5 ps on a scan path that the edits do not
+  touch. Its cause was not traced.
+- The stage's retry on nets that the router names was not exercised in the rehearsal, where the
+  router named none. No simulation compares the spare flop with the register that it copies,
+  cycle by cycle. Sign-off's equivalence and gate-level runs cover the changed netlist.
+- The items of release 1.1 stay open as they were.
 
 Release 1.1
 -----------
@@ -297,6 +394,88 @@ its timing passed in both modes). Commit 779ec37 traces the launching clock in t
 instead (``runs/handoff-corrections.rst``). ``make check-views`` with the corrected check, run on
 that run's views, passed in all five sessions; the run above repeats it from a clean clone.
 
+Release notes
+~~~~~~~~~~~~~
+
+Release 1.1 ended **SIGNOFF PASS** under the release bars, with every figure equal to the record
+of ``signoff-e1609d2`` and both goals of the release met. The own checks passed, the hand-off
+views were written and read back in all five sessions, and make exited 0. The earlier release
+run of commit 78b5381 gave the same layout and figures but failed at the read-back, on a fault of
+the check that commit 779ec37 mends (above). The release recovers power in the standard cells
+and leaves the chip's grid a usable share of the supply drop (``runs/power-gating.rst``,
+``runs/grid-drop.rst``):
+
+- 97 clock gates are placed on register banks that load in only part of the 36-cycle frame. Each
+  is enabled by a load condition of the RTL, with the core reset in the enable of every bank
+  that holds a register with a reset value (``doc/clock_gating.rst``). 15,233 of 17,815
+  registers are now behind 176 gates. The macros' clocks are not gated.
+- Via arrays from M8 to M9 over the macros, M3 straps that tie the rails ending at a macro to M8,
+  and a denser grid on the dictionary were added.
+- Two goals were added to ``signoff/pimc.toml`` beside the locked limits. The standard cells'
+  power (the sign-off's clock, sequential and combinational figures) must be at most 20 mW, and
+  the block's own drop at most 1.5% on each rail. The locked file already sets the drop limit
+  and the configuration may not set it again, so the tighter bar is a goal on ``ir_drop_pct``.
+
+===================================================== ========================== ==================== ================================
+Figure                                                Release 1.0                Release 1.1          Run
+===================================================== ========================== ==================== ================================
+standard cells' power, at most 20 mW                  28.97 mW                   14.93 mW             release-84d18f1, release-8279038
+of it, clock tree and gates, registers, logic         7.52, 17.82, 3.63 mW       4.60, 7.36, 2.97 mW  the same
+total power of the workload                           100.2 mW                   86.2 mW              the same
+total without the macros' placeholder power           28.97 mW                   14.93 mW             the same
+block's own drop on the release layout, at most 1.5%  2.35% VDD, 1.98% VSS       1.11% VDD, 0.70% VSS the same
+block's own drop, release 1.0 netlist on the new grid                            1.11% VDD, 0.71% VSS grid-final
+left for the chip's grid, with 0.1% along M9          0.15% VDD, 0.52% VSS       1.29% VDD, 1.69% VSS ``doc/integration.rst``
+                                                      (nothing along M9 counted)
+===================================================== ========================== ==================== ================================
+
+The chip must land on each M9 strap at least every 4 um, or lay a strap of its own along it, to
+keep the drop along M9 under 0.1%. Every limit and target of release 1.0 still holds. The items
+of release 1.0 stay open, with these changes:
+
+- Six mutants survive in release 1.1's draw (26 of 30 and 18 of 20 caught). One of them, in a
+  gate enable, is now caught by a unit testbench, and one in the updater was not worked out
+  (``doc/verification.rst``).
+- Five reset terms of the enables have no reset case of their own (``doc/clock_gating.rst``).
+- Equivalence leaves 1,148 of 55,380 compare points to random cycles.
+- The drop figures rest on the macros' placeholder power.
+
+The README's targets table of release 1.2 gave these figures of release 1.1 for the two-lane
+block. ``release-8279038`` is the release run of release 1.1, and ``slack-8279038`` timed its
+layout again in both modes (Release 1.1 in both modes, above). The die outline was derived for
+the frozen RTL (``runs/rtl-freeze.rst``). Since the freeze at RTL state 3970d06, one RTL change
+was made, for a read past the end of a vector, and it leaves the netlist the same file
+(``runs/equivalence.rst``). The block is flat, so sign-off's timing is already flat timing.
+
+======================================== =================================== ======================================== ==============================
+Target                                   Limit                               Release 1.1                              Run
+======================================== =================================== ======================================== ==============================
+core clock, setup at SS                  888.889 ps                          +21.0 ps WNS                             release-8279038
+setup, functional mode, SS / FF          not negative                        +21.0 / +254.0 ps                        slack-8279038
+setup, shift mode, SS / FF               not negative                        +2164.8 / +2312.6 ps                     slack-8279038
+hold, functional mode, SS / FF           8 ps uncertainty                    +19.8 / +7.0 ps                          slack-8279038
+hold, shift mode, SS / FF                8 ps uncertainty                    +19.8 / +7.0 ps                          slack-8279038
+``clk`` insertion delay, SS / FF         at most 350 ps                      288.6 / 169.3 ps                         release-8279038
+``clk`` skew, SS / FF                    within 80 ps                        33.0 / 25.4 ps                           release-8279038
+``aclk`` insertion delay, SS / FF        at most 350 ps                      115.7 / 68.7 ps                          release-8279038
+``aclk`` skew, SS / FF                   within 80 ps                        4.1 / 3.2 ps                             release-8279038
+sample port registers around their mean  within 30 ps                        10.6 ps (SS), 9.8 ps (FF)                release-8279038
+sample interval                          36 cycles                           36 cycles                                testbench workload
+received-to-cancelled latency            at most 44 cycles                   34 cycles (27 with three lanes)          testbench workload
+update interval                          at most 24 samples                  24 samples with two lanes, 16 with three testbench workload
+die area                                 at most 33,736 um2                  33,736 um2 (201.204 x 167.670 um)        release-8279038
+starting utilization                     46%                                 45.10%                                   release-8279038
+SLVT share                               at most 35% of cells                5.08% of 90,022 cells                    release-8279038
+routing                                  signals M1 to M7, power M8 and M9   signals M2 to M7, no router violation    release-8279038
+static IR drop                           at most 2.5% per rail (1.5% goal    1.11% VDD, 0.70% VSS                     release-8279038
+                                         from 1.1)
+standard cells' power                    at most 20 mW (goal from 1.1)       14.93 mW                                 release-8279038
+full scan                                eight balanced chains               8 chains of 2,226 or 2,227 flops,        release-8279038
+                                                                             shifted without error
+coverage                                 90% of lines and branches           99.7% of lines, 98.9% of branches        release-8279038
+mutants                                  26 of 30, 14 of 20 in control       26 of 30, 18 of 20                       release-8279038
+======================================== =================================== ======================================== ==============================
+
 Release 1.0.1
 -------------
 The release is commit 853a311. Its run, ``release-853a311``, was ``make release THREADS=8`` in a
@@ -369,6 +548,26 @@ clocks):
     check_views: slow shift scan_out[6] launched by clk at u_datapath.g_lane[0].u_store.s6_i[18]$_DFF_P_, timed against clk
     check_views: slow shift scan_out[7] launched by clk at u_datapath.g_lane[1].u_store.s5_i_term[17]$_DFF_P_, timed against clk
     check_views: PASS, all 5 sessions
+
+Release notes
+~~~~~~~~~~~~~
+
+Release 1.0.1 ended **SIGNOFF PASS** under the release bars with every figure of release 1.0,
+and its final DEF and netlist are the same files as those built from the release 1.0 commit. It
+corrects two faults of the hand-off views (``runs/handoff-corrections.rst``):
+
+- The LEF abstract obstructed every layer over the whole outline, over the M9 supply pins and the
+  M4 and M5 signal pins too. Each obstruction is now cut back around the pins of its layer, and
+  the read-back fails on a pin under an obstruction of its layer. ``doc/integration.rst``
+  (Supply pins) says what the chip may route over the block, layer by layer.
+- The ``scan_out`` pins of chains 0, 1, 2 and 4 are launched by ``aclk`` flops, and the shift
+  constraints now time them against ``aclk``. The read-back fails on a chain output timed against
+  another clock than the one that launches it, and the floorplan check fails on a list of
+  ``aclk`` chains that differs from the layout. The functional constraints keep all eight on
+  ``clk``, as the layout was closed with them.
+
+The records give their paths from the checkout or as a make variable. All other figures are
+those of release 1.0.
 
 Release 1.0
 -----------
@@ -494,3 +693,34 @@ Not covered
   (``runs/clock-ndr.rst``); ``make release`` at commit 84d18f1 does not run it.
 - The equivalence proof holds scan off and leaves 970 compare points to random cycles.
 - Only ``LANES`` = 2 is laid out; three lanes are run on the RTL only.
+
+Release notes
+~~~~~~~~~~~~~
+
+Release 1.0 rebuilt the layout from the committed files and ended **SIGNOFF PASS** under the
+sign-off command's release bars, with no open item and every figure within 2% of the record in
+``runs/signoff.csv``. The project's own checks of that layout pass at both corners, and the
+hand-off views were written and read back from the same layout. ``doc/signoff.rst`` gives the
+run and ``doc/integration.rst`` the views.
+
+The release signs off the block ``pimc`` at ``LANES`` = 2, flat, in functional and scan shift
+mode, at the slow and fast corners, from its RTL to its GDS. The die holds ten macros. ``LANES``
+is 2 because the first synthesis gave about 74,000 cells with two lanes and 93,000 with three,
+and two is nearer the plan's estimate of 50,000 (``runs/first-synthesis.rst``). The frozen RTL
+synthesizes to 78,345 standard cells.
+
+These items stayed open, each with its reason in the document named:
+
+- Timing, power and IR drop through the ten macros rest on their typical-only views with a 10%
+  derate, so those figures are estimates.
+- ``LANES`` = 3 is verified on the RTL only (``make bench-lanes3``), and no three-lane layout is
+  built or signed off. Release 1.3 lays it out as ``pimc_lanes3``.
+- The equivalence of the final netlist leaves 970 of 55,093 compare points, in the basis
+  generator's multipliers, to 20,000 random cycles, and holds scan off (``doc/signoff.rst``).
+- Five mutants survive, two of 30 and three of 20 in control logic (``doc/verification.rst``).
+- Sign-off holds the clock trunks to the LEF's spacing, not to their double-spacing rule. An own
+  check added after the release (``make check-trunk-spacing``) found no place under the rule's
+  spacing in the release layout (``runs/clock-ndr.rst``). Global route leaves two edges one track
+  over its adjusted capacity, with free tracks, and detailed routing is clean.
+- The block's own static drop on ``VDD`` leaves the chip's grid 1.0 mV of the 2.5% budget
+  (``doc/integration.rst``). Release 1.1 leaves it 1.29%.
