@@ -78,10 +78,10 @@ class Timing:
         # Three lanes register the lane sum, which two lanes take straight from the accumulators
         self.latency = 10 + self.lane_cycles + (lanes == 3)
         self.score_offset = self.latency - 1
-        self.interval = 24 if lanes == 2 else 16
+        self.interval = 24 if lanes == 2 else 9
 
         # ev_saturated can come with any store of an update, the last at most 631 cycles after the snapshot
-        # with two lanes and 515 with three, so a status read or clear keeps clear of that span.
+        # with two lanes and 310 with three, so a status read or clear keeps clear of that span.
         self.store_span = 700 if lanes == 2 else 560
 
 
