@@ -47,9 +47,9 @@ export CLOCK_ONLY_CELLS = CKINVDC*_ASAP7*
 # A 1.2:1 die at 46% of core area for cells and macros of each level's synthesis, as
 # scripts/derive_die.py gives it (doc/integration.rst).
 ifeq ($(DESIGN_NAME),pimc_lanes3)
-export SYNTH_CELL_AREA ?= 14554.4
-export DIE_AREA ?= 0 0 219.348 182.790
-export CORE_AREA ?= 1.080 1.080 218.268 181.710
+export SYNTH_CELL_AREA ?= 15789.1
+export DIE_AREA ?= 0 0 226.800 189.000
+export CORE_AREA ?= 1.080 1.080 225.720 187.920
 else
 export SYNTH_CELL_AREA ?= 11634.5
 export DIE_AREA ?= 0 0 201.204 167.670
