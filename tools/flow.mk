@@ -157,7 +157,7 @@ equivalence: $(RESULTS)/3_place.v
 
 # Early sign-off on the placed layout
 early: $(RESULTS)/3_place.def
-	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/$(LEVEL).toml --early $(RESULTS)/3_place.def
+	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/$(LEVEL).toml --early $(RESULTS)/3_place.def -j $(THREADS)
 
 # Timing in functional mode after placement, clock tree and global route
 TIMING_RUN = $(LAYOUT_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/report_timing.tcl
