@@ -62,6 +62,10 @@ two_lanes() {
 # The same for the three-lane derivative, whose coverage and mutants its whole sign-off judges
 three_lanes() {
     local failed=0
+
+    # Datapath unit testbench at three lanes, with the folded loads and the update schedule
+    step units_lanes3 make --no-print-directory unit-datapath_tb LEVEL=pimc_lanes3 || failed=1
+
     step function_lanes3 signoff run signoff/pimc_lanes3.toml --only lock,design,bench -j "$THREADS" \
         --out build/ci/function_lanes3 || failed=1
     step place_lanes3 make --no-print-directory place LEVEL=pimc_lanes3 THREADS="$THREADS" || failed=1
@@ -74,7 +78,7 @@ three_lanes() {
 # Their build folders are apart, and the CI steps are partial sign-offs, which take no sign-off lock.
 declare -A chain_of steps_of
 steps_of[lanes2]="model units function place equivalence early"
-steps_of[lanes3]="function_lanes3 place_lanes3 equivalence_lanes3 early_lanes3"
+steps_of[lanes3]="units_lanes3 function_lanes3 place_lanes3 equivalence_lanes3 early_lanes3"
 say "test: two and three lanes side by side at $THREADS threads each, logs in $ci/lanes2.log and $ci/lanes3.log"
 start=$SECONDS
 ( results=$ci/lanes2.steps; two_lanes ) > $ci/lanes2.log 2>&1 &
