@@ -1028,11 +1028,17 @@ module pimc_rls #(
     reg  [19:0] fold_part;
     reg  [8:0]  fold_distance;
     reg  [8:0]  fold_seed_shift;
-    reg  [3:0]  fold_row;
-    reg  [3:0]  fold_column;
-    reg  [1:0]  fold_macro;
-    integer     fold_lane;
-    integer     fold_index;
+    reg  [3:0]  replace_row;
+    reg  [3:0]  replace_column;
+    reg  [1:0]  replace_macro;
+    reg  [3:0]  write_row;
+    reg  [3:0]  write_column;
+    reg  [1:0]  write_macro;
+    integer     replace_lane;
+    integer     replace_index;
+    integer     write_lane;
+    integer     write_index;
+    integer     part_index;
 
     always @(*) begin
         fold_distance = wide(rescale_exp) - wide(exp_p);
@@ -1108,17 +1114,19 @@ module pimc_rls #(
     endgenerate
 
     // Entries read this cycle that the loaded slot's reseed replaces
+    // Each block below has temporaries of its own, because synthesis reads a
+    // temporary that two blocks assign as one signal with two drivers.
     always @(*) begin
         fold_replace = 4'd0;
         fold_seed = 4'd0;
-        for (fold_lane = 0; fold_lane < LANES; fold_lane = fold_lane + 1) begin
-            fold_row = stage_a[0][4*fold_lane+:4];
-            fold_column = stage_b[0][4*fold_lane+:4];
-            fold_macro = fold_row[1:0] + fold_column[1:0];
-            for (fold_index = 0; fold_index < 4; fold_index = fold_index + 1) begin
-                if (fold_macro == fold_index[1:0] && (fold_row == fold_slot || fold_column == fold_slot)) begin
-                    fold_replace[fold_index] = 1'b1;
-                    fold_seed[fold_index] = fold_row == fold_column;
+        for (replace_lane = 0; replace_lane < LANES; replace_lane = replace_lane + 1) begin
+            replace_row = stage_a[0][4*replace_lane+:4];
+            replace_column = stage_b[0][4*replace_lane+:4];
+            replace_macro = replace_row[1:0] + replace_column[1:0];
+            for (replace_index = 0; replace_index < 4; replace_index = replace_index + 1) begin
+                if (replace_macro == replace_index[1:0] && (replace_row == fold_slot || replace_column == fold_slot)) begin
+                    fold_replace[replace_index] = 1'b1;
+                    fold_seed[replace_index] = replace_row == replace_column;
                 end
             end
         end
@@ -1129,15 +1137,15 @@ module pimc_rls #(
     always @(*) begin
         fold_we = 4'd0;
         fold_waddr = 24'd0;
-        for (fold_lane = 0; fold_lane < LANES; fold_lane = fold_lane + 1) begin
-            fold_row = stage_a[1][4*fold_lane+:4];
-            fold_column = stage_b[1][4*fold_lane+:4];
-            fold_macro = fold_row[1:0] + fold_column[1:0];
-            for (fold_index = 0; fold_index < 4; fold_index = fold_index + 1) begin
-                if (LANES == 3 && fold_run && stage_valid[1][fold_lane] && stage_kind[1] == KIND_U && stage_keep[1][fold_lane]
-                    && fold_macro == fold_index[1:0]) begin
-                    fold_we[fold_index] = 1'b1;
-                    fold_waddr[6*fold_index+:6] = {fold_row, 1'b0} + {1'b0, fold_row} + {4'd0, fold_column[3:2]};
+        for (write_lane = 0; write_lane < LANES; write_lane = write_lane + 1) begin
+            write_row = stage_a[1][4*write_lane+:4];
+            write_column = stage_b[1][4*write_lane+:4];
+            write_macro = write_row[1:0] + write_column[1:0];
+            for (write_index = 0; write_index < 4; write_index = write_index + 1) begin
+                if (LANES == 3 && fold_run && stage_valid[1][write_lane] && stage_kind[1] == KIND_U && stage_keep[1][write_lane]
+                    && write_macro == write_index[1:0]) begin
+                    fold_we[write_index] = 1'b1;
+                    fold_waddr[6*write_index+:6] = {write_row, 1'b0} + {1'b0, write_row} + {4'd0, write_column[3:2]};
                 end
             end
         end
@@ -1146,9 +1154,9 @@ module pimc_rls #(
     // Largest rounded entry written back this cycle
     always @(*) begin
         fold_part = 20'd0;
-        for (fold_index = 0; fold_index < 4; fold_index = fold_index + 1) begin
-            if (fold_we[fold_index]) begin
-                fold_part = fold_part | magnitude20(fold_data[40*fold_index+:20]) | magnitude20(fold_data[40*fold_index+20+:20]);
+        for (part_index = 0; part_index < 4; part_index = part_index + 1) begin
+            if (fold_we[part_index]) begin
+                fold_part = fold_part | magnitude20(fold_data[40*part_index+:20]) | magnitude20(fold_data[40*part_index+20+:20]);
             end
         end
     end
