@@ -260,8 +260,24 @@ eight more ``u_field_gate``            and 3
 ``g_macro[m].u_queue_gate``            instead of four
 =====================================  ===============================  =========  ===================================
 
-The reciprocal's one-cycle shifts reuse the unit's registers, which stay on
-``clk`` as with two lanes.
+With three lanes the banks below, which stay on ``clk`` with two lanes, are
+gated too, because the derivative's updates run every 9 samples and its standard
+cells came to 20.625 mW on its workload with them ungated (goal 20 mW,
+``runs/lanes3-schedule.rst``). None of them holds a register with a reset
+value, and each loads exactly where its data is read, so the function is
+unchanged. The flag ``g_cov_gated.read_seen`` that opens the ``cov_reg``
+gate stays on ``clk``.
+
+========================================  ================================  =========  =====================================
+Gate                                      Registers                         Flops      Enable
+========================================  ================================  =========  =====================================
+``pimc_dp_recip g_gated.u_unit_gate``     the reciprocal's registers        about 205  ``start`` or a state other than idle
+``pimc_rls g_alpha_gated.u_alpha_gate``   ``alpha_part``                    132        an alpha result of lane 0
+``pimc_rls g_stage_gated.u_launch_gate``  stage 0 of the operand pipeline   about 50   a launch in any lane
+``pimc_rls g_stage_gated.g_stage[k]``     stage k of the operand pipeline,  up to 35   stage k - 1 holds a valid operation
+                                          k = 1 to 6
+``pimc_network g_cov_gated.u_cov_gate``   ``cov_reg``                       160        a covariance read in the cycle before
+========================================  ================================  =========  =====================================
 
 Receive path
 ~~~~~~~~~~~~

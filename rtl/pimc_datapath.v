@@ -238,6 +238,7 @@ module pimc_datapath #(
         .cancel_addr      (cancel_addr),
         .sram_rdata       (sram_rdata),
         .cov_rdata        (cov_rdata),
+        .cov_read         (cov_re),
         .cov_data         (cov_data),
         .fold_run         (fold_run),
         .fold_shift       (fold_shift),

@@ -5,6 +5,7 @@ module pimc_dp_recip #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        start,
     input  wire [43:0] phi_u,
     input  wire [5:0]  exp_u,
@@ -142,7 +143,24 @@ module pimc_dp_recip #(
         end
     end
 
-    always @(posedge clk) begin
+    // The unit's registers run only while it works. With the serial
+    // normalizer they stay on clk.
+    wire unit_clk;
+
+    generate
+        if (FIXED != 0) begin : g_gated
+            pimc_clock_gate u_unit_gate (
+                .clk         (clk),
+                .enable      (start || state != IDLE),
+                .test_enable (scan_en),
+                .gated_clk   (unit_clk)
+            );
+        end else begin : g_free
+            assign unit_clk = clk;
+        end
+    endgenerate
+
+    always @(posedge unit_clk) begin
         case (state)
             IDLE: begin
                 if (FIXED != 0) begin

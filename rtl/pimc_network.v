@@ -15,6 +15,7 @@ module pimc_network #(
     output reg  [5:0]                 cancel_addr,
     input  wire [255:0]               sram_rdata,
     input  wire [255:0]               cov_rdata,
+    input  wire [3:0]                 cov_read,
     output wire [159:0]               cov_data,
     input  wire                       fold_run,
     input  wire [4:0]                 fold_shift,
@@ -122,10 +123,32 @@ module pimc_network #(
     end
 
     // Covariance read data, registered before use
+    // With three lanes the register loads only in the cycle after a read,
+    // when the macros' outputs have changed.
     reg [159:0] cov_reg;
     integer     macro_index;
+    wire        cov_clk;
 
-    always @(posedge clk) begin
+    generate
+        if (LANES == 3) begin : g_cov_gated
+            reg read_seen;
+
+            always @(posedge clk) begin
+                read_seen <= cov_read != 4'd0;
+            end
+
+            pimc_clock_gate u_cov_gate (
+                .clk         (clk),
+                .enable      (read_seen),
+                .test_enable (scan_en),
+                .gated_clk   (cov_clk)
+            );
+        end else begin : g_cov_free
+            assign cov_clk = clk;
+        end
+    endgenerate
+
+    always @(posedge cov_clk) begin
         for (macro_index = 0; macro_index < 4; macro_index = macro_index + 1) begin
             cov_reg[40*macro_index+:40] <= cov_rdata[64*macro_index+:40];
         end

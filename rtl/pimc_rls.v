@@ -397,9 +397,30 @@ module pimc_rls #(
         end
     end
 
-    always @(posedge clk) begin
+    // With three lanes the parts of alpha load only as they arrive
+    wire alpha_clk;
+
+    generate
+        if (LANES == 3) begin : g_alpha_gated
+            pimc_clock_gate u_alpha_gate (
+                .clk         (clk),
+                .enable      (res_valid[0] && result_kind[0] == KIND_ALPHA),
+                .test_enable (scan_en),
+                .gated_clk   (alpha_clk)
+            );
+        end else begin : g_alpha_free
+            assign alpha_clk = clk;
+        end
+    endgenerate
+
+    always @(posedge alpha_clk) begin
         for (lane = 0; lane < LANES; lane = lane + 1) begin
             alpha_part[lane] <= result_i[lane];
+        end
+    end
+
+    always @(posedge clk) begin
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
             magnitude_chain[lane] <= out_b[lane][1:0];
             if (out_kind[lane] == KIND_P) begin
                 magnitude_keep[lane] <= used_wide[out_a[lane]] && used_wide[out_b[lane]];
@@ -691,6 +712,7 @@ module pimc_rls #(
     assign word_launched = phase == PW_PASS && go_kind == KIND_W && {1'b0, weight_launched} + taken == 4'd4;
 
     // Operand pipeline, two cycles to meet the covariance read data
+    genvar            stage_index;
     reg [LANES-1:0]   stage_valid [0:6];
     reg [2:0]         stage_kind [0:4];
     reg [LANES*4-1:0] stage_a [0:6];
@@ -720,14 +742,46 @@ module pimc_rls #(
         end
     end
 
+    // With three lanes each stage of the pipeline loads only behind a valid
+    // operation. Its fields are read only with their valid flag.
+    wire [6:0] stage_clk;
+
+    generate
+        if (LANES == 3) begin : g_stage_gated
+            pimc_clock_gate u_launch_gate (
+                .clk         (clk),
+                .enable      (go_valid != {LANES{1'b0}}),
+                .test_enable (scan_en),
+                .gated_clk   (stage_clk[0])
+            );
+
+            for (stage_index = 1; stage_index < 7; stage_index = stage_index + 1) begin : g_stage
+                pimc_clock_gate u_stage_gate (
+                    .clk         (clk),
+                    .enable      (stage_valid[stage_index - 1] != {LANES{1'b0}}),
+                    .test_enable (scan_en),
+                    .gated_clk   (stage_clk[stage_index])
+                );
+            end
+        end else begin : g_stage_free
+            assign stage_clk = {7{clk}};
+        end
+    endgenerate
+
     // Old P entries are read five cycles after the launch, to meet the products
-    always @(posedge clk) begin
+    always @(posedge stage_clk[2]) begin
         stage_kind[2] <= stage_kind[1];
         stage_a[2] <= stage_a[1];
         stage_b[2] <= stage_b[1];
+    end
+
+    always @(posedge stage_clk[3]) begin
         stage_kind[3] <= stage_kind[2];
         stage_a[3] <= stage_a[2];
         stage_b[3] <= stage_b[2];
+    end
+
+    always @(posedge stage_clk[4]) begin
         stage_kind[4] <= stage_kind[3];
         stage_a[4] <= stage_a[3];
         stage_b[4] <= stage_b[3];
@@ -735,9 +789,12 @@ module pimc_rls #(
 
     // A rescale takes the old entries straight to the store units, two
     // cycles after their read
-    always @(posedge clk) begin
+    always @(posedge stage_clk[5]) begin
         stage_a[5] <= stage_a[4];
         stage_b[5] <= stage_b[4];
+    end
+
+    always @(posedge stage_clk[6]) begin
         stage_a[6] <= stage_a[5];
         stage_b[6] <= stage_b[5];
     end
@@ -765,7 +822,7 @@ module pimc_rls #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge stage_clk[0]) begin
         stage_kind[0] <= go_kind;
         stage_a[0] <= go_a;
         stage_b[0] <= go_b;
@@ -773,6 +830,9 @@ module pimc_rls #(
         stage_last[0] <= go_last;
         stage_macro[0] <= go_macro;
         stage_keep[0] <= go_keep;
+    end
+
+    always @(posedge stage_clk[1]) begin
         stage_kind[1] <= stage_kind[0];
         stage_a[1] <= stage_a[0];
         stage_b[1] <= stage_b[0];
@@ -961,6 +1021,7 @@ module pimc_rls #(
     ) u_recip (
         .clk      (clk),
         .rst_n    (rst_n),
+        .scan_en  (scan_en),
         .start    (recip_start),
         .phi_u    (alpha_sum_held),
         .exp_u    (exp_u),

@@ -1166,6 +1166,7 @@ module datapath_tb #(
     ) u_recip_fixed (
         .clk      (clk),
         .rst_n    (rst_n),
+        .scan_en  (1'b0),
         .start    (recip_start),
         .phi_u    (recip_phi_u),
         .exp_u    (recip_exp_u),
