@@ -47,7 +47,7 @@ export CLOCK_ONLY_CELLS = CKINVDC*_ASAP7*
 # A 1.2:1 die at 46% of core area for cells and macros of each level's synthesis, as
 # scripts/derive_die.py gives it (doc/integration.rst).
 ifeq ($(DESIGN_NAME),pimc_lanes3)
-export SYNTH_CELL_AREA ?= 15789.1
+export SYNTH_CELL_AREA ?= 15785.5
 export DIE_AREA ?= 0 0 226.800 189.000
 export CORE_AREA ?= 1.080 1.080 225.720 187.920
 else

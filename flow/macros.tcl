@@ -103,8 +103,25 @@ lassign [macro_size $weights] width height
 put_macro $weights [expr {$core_right - $width}] [snap_down [expr {$core_top - $height}] $track] R0
 
 # Place the dictionary at the east end of the south row, beside the selection unit
+# The dictionary is narrower than the span of a strap pair, so it cannot hold a strap of each net.
+# Where COVARIANCE_ON_STRAPS is set, it moves west, a site at a time, until the centre line of a
+# strap of each net lies within it. At the east edge of the three-lane die no VSS strap reached it,
+# and its VSS drop was 2.01%.
+proc centre_within {x width net_offset} {
+    for {set strap [expr {$::first_strap + $net_offset}]} {$strap < $x + $width} {set strap [expr {$strap + $::strap_pitch}]} {
+        if {$strap >= $x} { return 1 }
+    }
+    return 0
+}
 lassign [macro_size $dictionary] width height
-put_macro $dictionary [expr {$core_right - $width}] $south_edge R0
+set dictionary_x [expr {$core_right - $width}]
+if {[info exists ::env(COVARIANCE_ON_STRAPS)] && $::env(COVARIANCE_ON_STRAPS)} {
+    for {set moves 0} {$moves < 400} {incr moves} {
+        if {[centre_within $dictionary_x $width 0.0] && [centre_within $dictionary_x $width $::strap_step]} { break }
+        set dictionary_x [expr {$dictionary_x - $site}]
+    }
+}
+put_macro $dictionary $dictionary_x $south_edge R0
 
 # Fix every macro
 foreach inst [$block getInsts] {

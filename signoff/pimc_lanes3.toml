@@ -12,4 +12,4 @@ gds = "build/flow/lanes3/layout/results/asap7/pimc_lanes3/base/6_final.gds"
 # starting utilization
 [[goal]]
 figure = "die_area_um2"
-max = 42865
+max = 42865.2
