@@ -536,3 +536,52 @@ by the test or run in the last column.
        check allows 1.5 times it.
      - The plan's table gives the locked setting and the ratio plainly.
      - The size check of the derivative's sign-off passes.
+
+Review of the three-lane update schedule
+----------------------------------------
+
+The plan for release 1.4 (the derivative's update in nine samples) was reviewed once against the
+requirements, the plan and release 1.3's measurements before the work began. It reported three
+findings, U1 to U3, and two conditions for the folded load to be exact: the held test reads the
+rounded diagonal, and the write-back writes each entry once, without its mirror, because the u
+pass reads both halves of P. Each finding is covered by the test or run in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 26 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - U1
+     - serious
+     - Packing the 48 weight products over three lanes makes the pass slower. A weight buffer is
+       held for about 20 cycles after its word's last product, so four buffers let at most four
+       words into a 20-cycle window, and the last words spread into W8, storing last at about
+       P + 334, after the boundary strobe at P + 324.
+     - No packing. Each window launches whole words, two lane cycles a word.
+     - ``make unit-datapath_tb LANES=3``: the longest update launches its weight words from
+       P + 200 to P + 281 (W5 to W7) and stores last at P + 310 (``datapath.rst``, Interval and
+       lane count).
+   * - U2
+     - serious
+     - With N fixed at 9 and a last store after P + 323, the update still runs at the boundary,
+       so the bank does not change while the model's does, and a pending rescale starts beside
+       the draining pass and corrupts P.
+     - N is the smallest grid whose boundary strobe follows the worst measured last store, stated
+       with its margin in ``spec.rst`` in place of the rule of one frame to spare. N = 9 is set
+       because the unit testbench measures P + 310.
+     - The unit testbench fails an update that still runs at the boundary that should complete
+       it (none in the run), and fails a last store at or after P + 36 N. The derivative's
+       workload under sign-off gives ``update_interval_samples`` (``runs/lanes3-schedule.rst``).
+   * - U3
+     - minor
+     - The plan put alpha at the end of W2 or in W3 and the pass in W4 to W6. With release 1.3's
+       latencies alpha falls in W3 and the pass in W5 to W7, so the margin is about 14 cycles and
+       the reciprocal must end within about 30 cycles.
+     - The schedule and margin corrected, and the reciprocal bounded.
+     - The same unit testbench run: alpha at P + 127 to P + 130 (W3), the reciprocal in 29
+       cycles from its start to its result for every one of 407 operands, k in W4, margin 14
+       cycles.

@@ -622,40 +622,39 @@ The derivative ``pimc_lanes3`` holds one ``pimc`` at ``LANES`` = 3 and has exact
 clocks, modes and resets. Everything above holds for it as well, with the figures below in place
 of the two-lane block's. Its views are written to ``build/views_lanes3/`` by ``make views
 LEVEL=pimc_lanes3`` and carry its name (``pimc_lanes3.lef``, ``pimc_lanes3_slow.lib`` and so on).
-The figures come from its recording layout (``runs/lanes3-signoff.rst``, run ``signoff3-c4be95d``,
-and ``make report-integration LEVEL=pimc_lanes3`` on its views). The release run
-``release-d9e5825`` of release 1.3 rebuilt the same final DEF, read its views back clean and gave
-the same ``report_integration`` lines (``runs/release.rst``). Its sign-off there fails on the open
-update interval alone, so the derivative is not signed off.
+The figures come from its recording layout of release 1.4's RTL (``runs/lanes3-schedule.rst``,
+run ``signoff3-b1b9160``, the power and drop run ``ir3-b1b9160`` and ``make report-integration
+LEVEL=pimc_lanes3`` on its views). The derivative's release run, which rebuilds that layout and
+reads its views back, has not been made yet.
 
-Its outline was derived from its own synthesis with the same script and settings:
+Its outline was derived from the synthesis of its RTL freeze with the same script and settings:
 
 =============================================== ===============
 Quantity                                        Value
 =============================================== ===============
-Standard cells of the first synthesis           98,284 cells, 14,554.4 um2
+Standard cells at the RTL freeze (d8ff839)      106,893 cells, 15,785.5 um2
 Macro outlines                                  3,490.5 um2
-Core, 4,022 sites by 669 rows                   217.188 x 180.630 um = 39,231 um2
-Die                                             219.348 x 182.790 um = 40,095 um2
-Starting utilization                            46.00%
+Core, 4,160 sites by 692 rows                   224.640 x 186.840 um = 41,972 um2
+Die                                             226.800 x 189.000 um = 42,865.2 um2
+Starting utilization                            45.93%
 =============================================== ===============
 
 The macros stand as on the two-lane block, found by query, except that the east covariance banks
-start at x = 119.240 um, where a ``VDD`` and a ``VSS`` strap on M9 cross them. The pins keep their
-edges:
+start at x = 121.400 um and the dictionary at x = 219.076 um, where a ``VDD`` and a ``VSS`` strap
+on M9 cross them. The pins keep their edges:
 
 =============================== ===== ======= ===== ==================
 Interface                       Pins  Edge    Layer Span (um)
 =============================== ===== ======= ===== ==================
-Transmit and receive samples    258   west    M4    31.116 to 151.692
-Cancelled samples               129   east    M4    53.484 to 132.876
-AXI4-Lite and interrupt         115   north   M5    31.884 to 91.308
-Clocks                          2     south   M5    106.764 to 106.860
-Resets and test                 20    south   M5    129.612 to 204.876
+Transmit and receive samples    258   west    M4    31.116 to 157.836
+Cancelled samples               129   east    M4    62.124 to 139.116
+AXI4-Lite and interrupt         115   north   M5    31.884 to 92.556
+Clocks                          2     south   M5    110.412 to 110.508
+Resets and test                 20    south   M5    131.820 to 208.908
 =============================== ===== ======= ===== ==================
 
-The supply pins are 20 ``VDD`` and 20 ``VSS`` straps on M9, 0.640 um wide at a pitch of 10.800 um,
-``VDD`` from x = 8.160 um to 214.000 um and ``VSS`` from 2.760 um to 208.600 um (left edges), over
+The supply pins are 21 ``VDD`` and 21 ``VSS`` straps on M9, 0.640 um wide at a pitch of 10.800 um,
+``VDD`` from x = 8.160 um to 224.160 um and ``VSS`` from 2.760 um to 218.760 um (left edges), over
 the whole height of the core. Land on them as on the two-lane block's. The sign-off fed each net at
 its M9 straps:
 
@@ -663,11 +662,23 @@ its M9 straps:
 Net     Block's own drop  Worst place                          Left within 2.5%
 ======= ================= ==================================== ==========================
 ``VDD`` 0.85% (5.9 mV)    ``u_tx_capture.g_history[0]``, macro 1.65% (11.6 mV)
-``VSS`` 1.25% (8.8 mV)    ``u_select.u_dictionary``, macro     1.25% (8.7 mV)
+``VSS`` 0.77% (5.4 mV)    ``u_datapath.g_cov[3]``, macro       1.73% (12.1 mV)
 ======= ================= ==================================== ==========================
 
-The drop along M9 between your landings comes on top. It was computed for the two-lane block
-(under 0.1% at a 4 um landing pitch) and not for the derivative, whose straps are 9% longer.
+The drop along M9 between your landings comes on top, as on the two-lane block. From the V8
+currents of ``ir3-b1b9160`` (``scripts/report_strap_drop.py``), with a landing at each end of a
+strap and evenly spaced between, the worst strap drops:
+
+=============== ============================== ==============================
+Landing pitch   Worst strap, ``VDD``           Worst strap, ``VSS``
+=============== ============================== ==============================
+4 um            0.57 mV (0.08%), x = 8.48 um   0.56 mV (0.08%), x = 219.08 um
+10 um           3.27 mV (0.47%)                3.34 mV (0.48%)
+20 um           14.20 mV (2.03%)               10.99 mV (1.57%)
+=============== ============================== ==============================
+
+With a landing at least every 4 um the drop along M9 stays under 0.1% on both nets, so your grid
+may add 1.55% on ``VDD`` and 1.63% on ``VSS`` down to those landings.
 
 The power of the derivative's own workload (``converge_lanes3``, 54,954 ns, sign-off's ``power``
 check at TT) is given by group. The macros' figures come from their placeholder views and are
@@ -676,35 +687,36 @@ estimates.
 ============================= ================ =============== ===========
 Group                         Dynamic (mW)     Leakage (mW)    Instances
 ============================= ================ =============== ===========
-Clock tree and clock gates    5.89             0.054           1,592
-Registers                     8.64             0.016           21,353
-Logic                         3.03             0.106           93,197
-Macros                        69.96 (estimate) 1.289           10
-Standard cells together       17.73                            
-Total                         88.98                            
+Clock tree and clock gates    6.70             0.072           1,942
+Registers                     9.12             0.023           22,698
+Logic                         3.80             0.141           102,485
+Macros                        69.98 (estimate) 1.289           10
+Standard cells together       19.86                            
+Total                         91.13                            
 ============================= ================ =============== ===========
 
-The lanes' registers draw the most (2.68 mW), then the basis generator's (1.17 mW), the
-updater's (1.08 mW) and the selection unit's (1.01 mW).
+The lanes' registers draw the most (3.23 mW), then the basis generator's (1.17 mW), the lanes'
+store units (1.04 mW) and the selection unit's (1.01 mW). The updater's came down to 0.56 mW when
+its ungated banks were gated (``clock_gating.rst``).
 
 As on the two-lane block, strobe each ``scan_out`` of the derivative against the clock that
-launches it: ``aclk`` for chains 0 to 3 and ``clk`` for the others. ``constraints/pimc_shift.sdc``
+launches it: ``aclk`` for chains 1 to 3 and ``clk`` for the others. ``constraints/pimc_shift.sdc``
 names these chains for each level.
 
 ======= =========== ============ ======= ===============
 Chain   Input       Output       Flops   Lockup latches
 ======= =========== ============ ======= ===============
-0       scan_in[0]  scan_out[0]  2,669   1
-1       scan_in[1]  scan_out[1]  2,668   1
-2       scan_in[2]  scan_out[2]  2,668   1
-3       scan_in[3]  scan_out[3]  2,668   1
-4       scan_in[4]  scan_out[4]  2,668   0
-5       scan_in[5]  scan_out[5]  2,668   0
-6       scan_in[6]  scan_out[6]  2,668   0
-7       scan_in[7]  scan_out[7]  2,668   0
+0       scan_in[0]  scan_out[0]  2,837   0
+1       scan_in[1]  scan_out[1]  2,837   1
+2       scan_in[2]  scan_out[2]  2,837   1
+3       scan_in[3]  scan_out[3]  2,836   1
+4       scan_in[4]  scan_out[4]  2,836   0
+5       scan_in[5]  scan_out[5]  2,836   0
+6       scan_in[6]  scan_out[6]  2,836   0
+7       scan_in[7]  scan_out[7]  2,836   0
 ======= =========== ============ ======= ===============
 
-The 21,345 flops include the 87 spare flops. The scan shift simulation shifted every chain of the
+The 22,691 flops include the spare flops. The scan shift simulation shifted every chain of the
 derivative's final netlist without a wrong bit.
 
 Refreshing the figures

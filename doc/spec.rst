@@ -347,3 +347,9 @@ RTL freeze
 The RTL is frozen at state 3970d06, the commit that declares the RTL's functions automatic. The
 die outline of ``integration.rst`` is derived from that RTL's synthesis. A later change of the
 RTL needs a reason from a report, a review or a failing test, and its commit names that reason.
+
+The three-lane derivative ``pimc_lanes3`` has an RTL freeze of its own at state d8ff839, the
+three-lane update in nine samples. Its outline (226.800 x 189.000 um) is derived from that RTL's
+synthesis with the same script and settings as the two-lane block's, and its die area is the goal
+``die_area_um2`` of ``signoff/pimc_lanes3.toml``. The change left the two-lane synthesis netlist
+exactly as it was.

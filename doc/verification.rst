@@ -31,7 +31,7 @@ them to the bench in its ``bench`` section:
 Neither define has a default, so a build that leaves one out stops with an
 error and never checks one level against the figures of the other. The lane
 count sets a latency of 34 cycles and an update every 24 received samples
-with two lanes, 27 cycles and 16 samples with three. A run stops at once with
+with two lanes, 27 cycles and 9 samples with three. A run stops at once with
 a failure when it is not written for the lane count of the build, and a case
 is refused unless the ``lanes`` line of its ``.txt`` file lists that count. It plays the test cases that the reference
 model generates (``doc/model.rst``, ``tests/cases``) and stimulus of its own,
@@ -518,6 +518,65 @@ seen to fail.
   writes exponents, then holds the core reset and checks the descriptors
   and every exponent.
 
+Three-lane update
+~~~~~~~~~~~~~~~~~
+
+``make unit-datapath_tb LANES=3`` (CI runs it as ``units_lanes3``) checks
+the three-lane schedule of ``datapath.rst`` from the outside of the
+sequencer's arithmetic. It compares every P pass with the held-row rule and
+the arithmetic of the specification (817 passes, no entry wrong), fails an
+update that still runs at the boundary that should complete it, a last
+store at or after edge P + 36 N, and a write queue above its depth, and
+prints the launches of the longest update against the lanes' windows (last
+store at P + 310, 14 cycles before P + 324). Its three-lane cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - What is checked
+   * - folded load of each of the 12 slot positions, E_P written two below
+       delta first
+     - the bench forms the rescaled and reseeded P from the memories as the
+       load is taken and compares all 144 entries after the u pass, then E_P
+       and the MP length (19 folded loads checked in the run)
+   * - held row from the rounded diagonal: p = 2^19 - 2 with a shift of
+       two, and p = 2^19 - 1 with a shift of one to E_P = 31
+     - the row is held, where the raw diagonal against the old exponent's
+       threshold (2^19) is not
+   * - core reset in the u pass of a folded load
+     - the fold flag, slots, updates and status reset, and updates resume
+   * - load at a boundary with updates off, and at one with a pairing error
+     - the load rescales alone through the store units, checked entry by
+       entry, and folds nothing
+   * - loads at two consecutive boundaries, updates every 9 samples
+     - both loads fold, and every pass checks
+   * - covariance read of the bus window during the folded load
+     - it returns the entry before or after its rounding (before, in the run)
+   * - weights read during the weight pass
+     - it is answered after the pass has written its last word, with the
+       word's value then
+   * - reciprocal of fixed length on an instance of its own, 407 operands,
+       among them D24 = 2^23 after a carry and D24 = 2^24 - 1
+     - R and Er against the specification's arithmetic, and 29 cycles from
+       start to result for every operand
+
+The plan's example of a held row, p = 2^18 - 1 with a shift of one, cannot
+arise. A load rescales only when E_P <= D, and it rescales to E_s = D + 2,
+so the shift is at least two, except where E_s is clamped at 31. A shift of
+two from E_P = D and a shift of one at the clamp are the two cases in which
+a rounded diagonal can reach delta while the raw one cannot, and the bench
+checks both.
+
+Each of these checks was seen to fail once, on a copy of the repository:
+the read-side rounding truncating instead of rounding ("P(2,1) after the
+folded load is ...9fffeb, expected ...afffec"), the held test reading the
+raw diagonal (the P pass check fails at update 559), the normalizer's bit
+length one short ("reciprocal of B 2ce3568704a at E_u 5, m 12: ... Er -11
+..., expected ... -12"), and a grid of 8 samples ("update of the boundary at
+edge 9675 still running at the boundary 289 cycles later").
+
 ``make unit-NAME`` runs one bench (``make unit-front_regs_tb``).
 ``RTL_FILES`` selects other sources and ``UNIT_BENCH_DIR`` another folder of
 benches, so that you can point a bench at a changed copy of the RTL.
@@ -542,18 +601,19 @@ register and memory at random values (``--x-initial unique``,
 not run in that build.
 
 Under the sign-off command the derivative passes all ten of its runs
-(``signoff run signoff/pimc_lanes3.toml --only lock,design,bench``), which
-take 5.7 s of simulation together in Verilator, 0.66 s of it in
-``forgetting_lanes3``. Its ``workload`` run prints
-an interval of 36 cycles, a latency of 27 cycles and an update interval of
-16 samples. ``converge_lanes3`` reaches a residual of -56.4 dB over outputs
-1,360 to 1,599, and in ``ranges_lanes3`` P(0, 0) goes from 130,748 at E_P =
-9 to 261,560 at E_P = 8 in the update at m = 12, as computed. In
+(``signoff run signoff/pimc_lanes3.toml --only lock,design,bench``). Its
+``workload`` run prints an interval of 36 cycles, a latency of 27 cycles and
+an update interval of 9 samples, measured over 170 updates of
+``converge_lanes3``. ``converge_lanes3`` reaches a residual of -57.3 dB over
+outputs 1,360 to 1,599, and in ``ranges_lanes3`` P(0, 0) goes from 67,577 at
+E_P = 8 to 135,187 at E_P = 7 in the update at m = 12, as computed. In
 ``forgetting_lanes3`` every one of the 1,001 outputs equals the model's, and
-the last 160 are 53.3 dB below the input after 34 updates started at m = 12
-and 25 at m = 8. No fault of the RTL was found at three lanes. The update
-interval is above the derivative's goal of 9 samples, which ``spec.rst``
-explains, and ``signoff/pending`` lists it.
+the last 160 are 61.0 dB below the input after 60 updates started at m = 12
+and 45 at m = 8. The three-lane cases were generated again for N = 9, and on
+that grid a boundary sample after a late receive strobe can be unpaired, so
+the ``interrupts`` run waits, at three lanes only, for a boundary that
+starts an update. The bench's diff against release 1.3 touches only its
+three-lane code.
 
 Each of these new checks was seen to fail once, on a copy of the repository:
 
@@ -592,8 +652,12 @@ Each of these new checks was seen to fail once, on a copy of the repository:
 
 Coverage over all runs, as the sign-off command measures it, is 99.7% of
 lines (2,554 of 2,561) and 98.9% of branches (1,068 of 1,080) with two lanes,
-and 99.1% of lines (2,542 of 2,565) and 98.2% of branches (1,062 of 1,082)
-for the derivative. With two lanes these points are not reached:
+and 98.7% of lines (2,622 of 2,657) and 97.4% of branches (1,091 of 1,120)
+for the derivative (``signoff3-b1b9160``). Among the derivative's points
+that its runs do not reach are the serial scaling of the reciprocal, which
+a reciprocal of fixed length never enters, and the clamp of a folded load's
+shift at 21 and its reseed value of 2^19 - 1 for delta at 2^31, which no run
+and no unit testbench case reaches. With two lanes these points are not reached:
 
 * the ``else`` arms of ``bus_mapped`` in ``pimc_dp_covq.v`` and
   ``pimc_dp_wmem.v``, because the bus side answers an unmapped window word
@@ -680,10 +744,13 @@ With the covariance queue as released in 1.2, the two-lane check catches
 26 of 30 and 18 of 20, and its six survivors are those of the release 1.1
 draw above.
 
-The derivative draws its own mutants, under ``u_pimc``. The check catches
-26 of 30, which meets the bar of 26, and 15 of 20 in control logic. The
-prover cannot run on either level (it does not model the memories), so no
-survivor is replaced. The ``ranges_lanes3`` run catches one mutant that
+The derivative draws its own mutants, under ``u_pimc``. On the RTL of
+release 1.4 (recording runs ``signoff3-f6e0319`` and ``signoff3-b1b9160``,
+the same survivors in both) the check catches 26 of 30,
+which meets the bar of 26, and 14 of 20 in control logic, which meets the
+bar of 14. Release 1.3's RTL gave 26 of 30 and 15 of 20. The prover cannot
+run on either level (it does not model the memories), so no survivor is
+replaced. The ``ranges_lanes3`` run catches one mutant that
 survived the other runs, bit 5 of the residual maximum inverted in its bit
 length: with E_k = 11 and a zero residual, chain 3 of bank 1 reads exponent
 3 instead of 1. The ``forgetting_lanes3`` run catches three more, each first
@@ -705,7 +772,8 @@ at an output that differs from the model's:
    * - bit 3 of the registered ``lambda_m`` held at 0
      - output 80, in the first update at m = 12
 
-Four survive in the draw over all modules:
+The four that survive in the draw over all modules are those of release
+1.3:
 
 .. list-table::
    :header-rows: 1
@@ -714,33 +782,69 @@ Four survive in the draw over all modules:
    * - Mutant
      - Why no run catches it
    * - the test enable of a lane's clock gate held at 0
-     - it acts only with ``scan_en`` high, which the bench holds at 0.
+     - it acts only with ``scan_en`` high. In functional mode the pin is 0
+       anyway, so no functional test can tell it apart. The scan shift
+       simulation of the own checks drives ``scan_en``, on the netlist and
+       not in the mutant check.
    * - address bit 2 of the weight memory inverted
      - every access, from the core and the bus, sees the same swapped
-       words, so no port can change.
+       words, so no test can tell it apart.
    * - ``phase == U_WAIT`` held at 0 in the load of u row 5
      - with three lanes row 5 is in the second of four groups of rows. Its
        sum arrives a few cycles after the group's last launch, while the
        two later groups still have 24 launches to make, so it always
-       arrives before ``U_WAIT`` and no output can change.
+       arrives before ``U_WAIT`` and no test can tell it apart.
    * - the sticky bit of a right shift in lane 0's store unit inverted
      - it changes only a product that is an exact tie at its rounding
-       point. No three-lane case or own stimulus meets one, and neither did
-       ``forgetting_lanes3`` with its transmit samples quantized to steps of
-       256, 2,048 or 4,096 LSB.
+       point. A test could show it, but no case of the bench meets such a
+       tie, and none was built. It is listed as open.
 
-Five survive in control logic: the maximum gate's ``PREPARE`` term and the
-valid of lane 0's u sum in ``pimc_rls.v``, ``core_busy`` in the bus side's
-idle test of ``pimc_regs_core.v``, and the ``clear`` term of ``accept`` and
-the publish condition of the best registers in ``pimc_select.v``. None was
-worked out further.
+Six survive in control logic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Mutant
+     - Why no run catches it
+   * - the ``PREPARE`` term of the updater's maximum gate held at 0
+     - the maxima are cleared in ``PREPARE``. Its first cycle follows the
+       cycle in which the last k store arrives, so ``store_arrived`` opens
+       the gate in that cycle anyway, and no test can tell it apart.
+   * - the valid of lane 0's result held at 1 where the u sums' magnitudes
+       are taken
+     - a lane's result registers hold their last value between results, so
+       the mutant only takes the magnitude of the last u sum again until the
+       next operation of another kind (alpha, at the latest) changes the
+       result's kind, and the maximum does not change. No test can tell it
+       apart.
+   * - ``core_busy`` held at 0 in the bus side's idle test of
+       ``pimc_regs_core.v``
+     - not worked out. Listed as open.
+   * - the ``clear`` term of ``accept`` in ``pimc_select.v``
+     - not worked out. Listed as open.
+   * - a comparison with ``KIND_U`` in the logic of the folded load's
+       write-back address
+     - not traced to the lane and macro that it changes. A copy of the RTL
+       in which every write-back address takes the other constant fails the
+       bench (``snapshot_load_lanes3``, bus record 91, the covariance read
+       after the update) and the unit testbench's folded-load check. Only
+       ``snapshot_load_lanes3`` folds a load in the bench, with three slots
+       in use, so the write-back of a lane into a macro that its entries
+       never reach there is seen by the unit testbench alone, which the
+       mutant check does not run. Listed as open.
+   * - the position test of the new entry in macro 1's covariance queue
+       held at 1
+     - not traced to the entry that it changes. An entry above the queue's
+       fill takes the new value harmlessly. Listed as open.
 
 What is not covered
 -------------------
 
 * Three-lane mutants that survive. The derivative's own draw catches 26 of
-  30 and 15 of 20 in control logic, and the tie of lane 0's store unit has
-  no test. See Mutants.
+  30 and 14 of 20 in control logic, each at its bar exactly. The tie of lane
+  0's store unit has no test, and three control survivors were not worked
+  out. See Mutants.
 * The phase of ``sweep_done`` and ``saturated``. The runs check that each
   raises ``irq``, but cannot place the event on a chosen ``aclk`` phase. The
   ``saturated`` event is checked once per update interval, not per store,

@@ -61,3 +61,12 @@ ci-c4be95d,c4be95d,CI on a clean clone (10 passed in 20.6 minutes),,,,,,
 release-d9e5825,d9e5825,release 1.3: two-lane release sign-off (SIGNOFF PASS) with the rehearsal signed off and views read back,21.6,,5.1,,0,13884
 release-d9e5825,d9e5825,release 1.3: derivative release sign-off (SIGNOFF FAIL on the open update interval) and views read back,21.2,,6.7,,0,17636
 ci-2e691a9,2e691a9,CI on a clean clone after the release run (10 passed in 27.4 minutes),,,,,,
+unit3-f6e0319,f6e0319,datapath unit testbench at three lanes (longest update P + 310 against P + 324),,,,,,
+synth3-f6e0319,f6e0319,derivative synthesis with the folded load (107159 cells; estimate misses the clock by 28 ps),-28.0,,,,,
+final3-f6e0319,f6e0319,derivative final on the new outline (layout's own report),9.2,0.0,6.4,91,0,
+signoff3-f6e0319,f6e0319,derivative sign-off record (goals failed: drop 2.01% and standard cells 20.625 mW),14.1,,6.2,,0,19098
+synth3-d8ff839,d8ff839,derivative synthesis of the gated RTL (106903 cells; estimate misses the clock by 8 ps),-8.0,,,,,
+final3-b1b9160,b1b9160,derivative final with the dictionary on the straps (layout's own report),12.6,0.0,5.5,44,0,
+ir3-b1b9160,b1b9160,derivative power and drop (19.857 mW standard cells; 0.85% and 0.77%),,,,,,
+signoff3-b1b9160,b1b9160,derivative sign-off record (SIGNOFF PASS),20.3,,5.7,,0,19236
+own3-b1b9160,b1b9160,derivative own checks and views of the recording layout,,,,,,

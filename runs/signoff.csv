@@ -33,17 +33,17 @@ pimc_eco,timed_endpoints,74054
 pimc_eco,wire_length_um,703939
 pimc_lanes3,bench_latency_cycles,27
 pimc_lanes3,bench_sample_interval_cycles,36
-pimc_lanes3,bench_update_interval_samples,16
-pimc_lanes3,cell_area_um2,17635.9
-pimc_lanes3,core_area_um2,39230.7
-pimc_lanes3,die_area_um2,40094.6
+pimc_lanes3,bench_update_interval_samples,9
+pimc_lanes3,cell_area_um2,19235.9
+pimc_lanes3,core_area_um2,41971.7
+pimc_lanes3,die_area_um2,42865.2
 pimc_lanes3,excepted_endpoints,0
 pimc_lanes3,exceptions,4
-pimc_lanes3,hold_slack_ns,0.006716
+pimc_lanes3,hold_slack_ns,0.005685
 pimc_lanes3,period_ns,0.888889
-pimc_lanes3,power_mw,88.9822
-pimc_lanes3,setup_slack_ns,0.021194
-pimc_lanes3,standard_cell_power_mw,17.7343
-pimc_lanes3,synth_cells,98284
-pimc_lanes3,timed_endpoints,87910
-pimc_lanes3,wire_length_um,944929
+pimc_lanes3,power_mw,91.1265
+pimc_lanes3,setup_slack_ns,0.020339
+pimc_lanes3,standard_cell_power_mw,19.8569
+pimc_lanes3,synth_cells,106893
+pimc_lanes3,timed_endpoints,93320
+pimc_lanes3,wire_length_um,1.05444e+06
