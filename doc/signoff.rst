@@ -11,8 +11,8 @@ levels share (``signoff/pimc_common.toml``: modes, macros, crossings, allowed st
 scan and the goals of release 1.1), which include no limits, so that the two-lane die goal and
 ``cells`` setting do not reach the derivative. The derivative's configuration adds its own die
 goal. Items that fail and are understood stand in the list of open items (``signoff/pending``),
-with their figure and cause. The list holds one item, the derivative's update interval of 16
-samples against 9 (``datapath.rst``, Interval and lane count).
+with their figure and cause. The list is empty, and the file is absent, since the derivative
+updates every 9 samples (``datapath.rst``, Interval and lane count).
 
 A metal-only change on the two-lane release layout is signed off with ``signoff/pimc_eco.toml``,
 which includes the same shared settings and the two-lane limits, names the change's layout
@@ -59,6 +59,19 @@ rebuilt both layouts and signed each off with the release bars, one after the ot
 
 The derivative fails ``goals`` on the update interval alone (16 samples, at most 9), which is the
 open item of ``signoff/pending``; under the release bars an open item fails. It is not signed off.
+
+Derivative at release 1.4's RTL
+-------------------------------
+
+The derivative's RTL freeze (commit d8ff839) and its second layout (commit b1b9160) were recorded
+in the whole run ``signoff3-b1b9160`` (``runs/lanes3-schedule.rst``)::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS pimc_lanes3: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its release run, which compares a rebuild with these figures under the release bars, has not been
+made. The two-lane level's netlist and layout did not change, so release 1.3's verdict of ``pimc``
+stands.
 
 Release 1.0
 -----------
