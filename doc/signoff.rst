@@ -34,6 +34,19 @@ a lock file for each whole sign-off, so that two of them never run at once. Two 
 were both stopped for lack of memory. Between layouts, ``signoff run signoff/pimc.toml --only
 slack,electrical`` takes a few minutes.
 
+Derivative at release 1.4's RTL
+-------------------------------
+
+The derivative's RTL freeze (commit d8ff839) and its second layout (commit b1b9160) were recorded
+in the whole run ``signoff3-b1b9160`` (``runs/lanes3-schedule.rst``)::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS pimc_lanes3: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its release run, which compares a rebuild with these figures under the release bars, has not been
+made. The two-lane level's netlist and layout did not change, so release 1.3's verdict of ``pimc``
+stands.
+
 Release 1.3
 -----------
 
@@ -59,19 +72,6 @@ rebuilt both layouts and signed each off with the release bars, one after the ot
 
 The derivative fails ``goals`` on the update interval alone (16 samples, at most 9), which is the
 open item of ``signoff/pending``; under the release bars an open item fails. It is not signed off.
-
-Derivative at release 1.4's RTL
--------------------------------
-
-The derivative's RTL freeze (commit d8ff839) and its second layout (commit b1b9160) were recorded
-in the whole run ``signoff3-b1b9160`` (``runs/lanes3-schedule.rst``)::
-
-    PASS  goals        6 of 6 items passed, 0 s
-    SIGNOFF PASS pimc_lanes3: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-
-Its release run, which compares a rebuild with these figures under the release bars, has not been
-made. The two-lane level's netlist and layout did not change, so release 1.3's verdict of ``pimc``
-stands.
 
 Release 1.0
 -----------
