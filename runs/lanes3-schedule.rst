@@ -259,3 +259,18 @@ Not run
   not made.
 - ``make check-views`` on the views of this layout.
 - The rehearsal of a metal-only change on the derivative.
+
+CI
+--
+
+The test sequence now runs the two levels' chains side by side at six threads each, and the
+derivative's chain starts with the datapath unit testbench at three lanes. ``.ci/run`` on a clean
+clone of commit 1c72a9e, with an empty home folder and the machine otherwise idle, passed 11 of 11
+steps in 868 s (14.5 minutes), against 27 minutes 25 seconds with the steps one after another in
+release 1.3::
+
+    test: early PASS (378 s)
+    test: early_lanes3 PASS (515 s)
+    test: function PASS (243 s)
+    test: place_lanes3 PASS (186 s)
+    11 passed, 0 failed

@@ -70,3 +70,4 @@ final3-b1b9160,b1b9160,derivative final with the dictionary on the straps (layou
 ir3-b1b9160,b1b9160,derivative power and drop (19.857 mW standard cells; 0.85% and 0.77%),,,,,,
 signoff3-b1b9160,b1b9160,derivative sign-off record (SIGNOFF PASS),20.3,,5.7,,0,19236
 own3-b1b9160,b1b9160,derivative own checks and views of the recording layout,,,,,,
+ci-1c72a9e,1c72a9e,CI on a clean clone with the levels side by side (11 passed in 14.5 minutes),,,,,,

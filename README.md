@@ -144,7 +144,9 @@ datapath unit testbench again at three lanes. For each level it then runs the
 testbench under the sign-off command (with coverage and mutants for `pimc`),
 synthesis to global placement with its checks, equivalence of the placed
 netlist with the RTL, and the early sign-off. The two levels run side by
-side at six threads each. It ends with a count of passed and failed steps.
+side at six threads each. It ends with a count of passed and failed steps, and
+took 14.5 minutes on a clean clone with an empty home folder
+(`runs/lanes3-schedule.rst`).
 
 Every target takes `LEVEL=pimc` (the default) or `LEVEL=pimc_lanes3`.
 `make signoff` builds the layout to GDS and runs the whole sign-off with the
