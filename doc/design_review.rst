@@ -496,11 +496,10 @@ by the test or run in the last column.
      - A locked goal of 9 samples. The grid interval and the covariance write queue are sized
        from the cycle budget at three lanes, with the two-lane netlist unchanged.
      - The datapath unit testbench measures the worst update at three lanes (a load and rescale
-       at the snapshot, strobes 36 cycles apart): its last store lands 515 cycles after the
-       snapshot, against 324 for a 9-sample grid. Three attempts (``doc/datapath.rst``, Interval
-       and lane count) reached 417 cycles at best, so the grid stays 16 and the goal is open in
-       ``signoff/pending``. The derivative's workload under sign-off prints
-       ``update_interval_samples`` 16, and its ``snapshot_load_lanes3`` run passes. The two-lane
+       at the snapshot, strobes 36 cycles apart). In release 1.3 its last store landed 515
+       cycles after the snapshot, against 324 for a 9-sample grid, and the grid stayed 16. The
+       schedule of release 1.4 (U1 to U3 below) stores last at P + 310, so the grid is 9, and the
+       derivative's workload under sign-off prints ``update_interval_samples`` 9. The two-lane
        netlist is the same file as release 1.2's (MD5 1f4f12d3).
    * - D2
      - minor

@@ -843,7 +843,7 @@ What is not covered
 
 * Three-lane mutants that survive. The derivative's own draw catches 26 of
   30 and 14 of 20 in control logic, each at its bar exactly. The tie of lane
-  0's store unit has no test, and three control survivors were not worked
+  0's store unit has no test, and four control survivors were not worked
   out. See Mutants.
 * The phase of ``sweep_done`` and ``saturated``. The runs check that each
   raises ``irq``, but cannot place the event on a chosen ``aclk`` phase. The

@@ -247,8 +247,9 @@ Coverage is 98.7% of lines and 97.4% of branches, and the mutant check catches 2
 20, each at its bar, with the survivors of the first recording run (``doc/verification.rst``). The
 gate-level simulation passed all ten runs, among them ``snapshot_load_lanes3`` with its folded
 load. The same layout's views (``make views LEVEL=pimc_lanes3``) gave the ``report_integration``
-lines of ``doc/integration.rst``, and the metal-only stage refused the derivative's open-input edit
-list (FLW-0964) and wrote no database.
+lines of ``doc/integration.rst``, ``make check-views LEVEL=pimc_lanes3`` read them back in all five
+sessions (``check_views: PASS, all 5 sessions``, 18 minutes), and the metal-only stage refused the
+derivative's open-input edit list (FLW-0964) and wrote no database.
 
 Not run
 -------
@@ -257,7 +258,6 @@ Not run
   rebuilds both levels, compares the derivative's figures with this record, runs the own checks of
   both and reads both sets of views back in all five sessions, takes about three hours, and was
   not made.
-- ``make check-views`` on the views of this layout.
 - The rehearsal of a metal-only change on the derivative.
 
 CI

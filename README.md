@@ -88,9 +88,9 @@ own checks of that layout, `own3-b1b9160` (`runs/lanes3-schedule.rst`).
 - The derivative's release run has not been made. Its recording run signed
   it off on main, but `make release` in a clean checkout, which rebuilds both
   levels, compares the derivative's figures with the record and reads its new
-  views back, was not run for release 1.4, and the views of the new layout
-  were read back by `make report-integration` only, not by `make
-  check-views`.
+  views back, was not run for release 1.4. The views of the recording layout
+  were read back in all five sessions (`make check-views
+  LEVEL=pimc_lanes3`).
 - The derivative's standard cells draw 19.86 mW against the goal of 20 mW,
   0.14 mW to spare, and its worst update stores last 14 cycles before the
   boundary of a 9-sample grid. Its covariance read paths keep +58.6 ps at SS
@@ -101,7 +101,7 @@ own checks of that layout, `own3-b1b9160` (`runs/lanes3-schedule.rst`).
   change to the derivative would need a sign-off configuration of its own
   beside `signoff/pimc_eco.toml`.
 - `pimc_lanes3` meets both mutant bars exactly, 26 of 30 and 14 of 20. The
-  tie of lane 0's store unit has no test, and three of its control survivors
+  tie of lane 0's store unit has no test, and four of its control survivors
   were not worked out. Of the six that survived in release 1.1's draw of
   `pimc`, one in the updater was not worked out (`doc/verification.rst`).
 - Five reset terms of the clock gates' enables have no reset case of their own
