@@ -155,18 +155,15 @@ def number_receive(tx, rx):
     realigns = []
     armed = True
     fresh = False
-    lag = None
     floor = 0
     tx_number = 0
     rx_number = 0
     for edge in sorted(tx_edges | rx_edges | tx_dropped | rx_dropped):
 
-        # The first receive strobe after a realignment takes the latest transmit number less the lag
+        # The first receive strobe after a realignment takes the latest transmit number
         if edge in rx_edges:
             if fresh:
-                if lag is None:
-                    lag = tx_number - 1
-                rx_number = tx_number - 1 - lag
+                rx_number = tx_number - 1
                 fresh = False
             labels.append((rx_number, floor, not armed and edge not in rx_late))
             rx_number += 1

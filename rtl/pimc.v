@@ -41,20 +41,24 @@ module pimc #(
 
     // Reset synchronizers
     wire core_rst_n;
+    wire core_rst_early_n;
     wire bus_rst_n;
+    wire bus_rst_early_n;
 
     pimc_reset_sync u_core_reset (
         .clk       (clk),
         .rst_in_n  (rst_n),
         .scan_mode (scan_mode),
-        .rst_out_n (core_rst_n)
+        .rst_out_n   (core_rst_n),
+        .rst_early_n (core_rst_early_n)
     );
 
     pimc_reset_sync u_bus_reset (
         .clk       (aclk),
         .rst_in_n  (aresetn),
         .scan_mode (scan_mode),
-        .rst_out_n (bus_rst_n)
+        .rst_out_n   (bus_rst_n),
+        .rst_early_n (bus_rst_early_n)
     );
 
     // Scan chains are stitched in the layout
@@ -148,8 +152,11 @@ module pimc #(
     pimc_regs u_regs (
         .clk             (clk),
         .core_rst_n      (core_rst_n),
+        .core_rst_early_n(core_rst_early_n),
         .aclk            (aclk),
+        .aresetn         (aresetn),
         .bus_rst_n       (bus_rst_n),
+        .bus_rst_early_n (bus_rst_early_n),
         .s_axi_awvalid   (s_axi_awvalid),
         .s_axi_awready   (s_axi_awready),
         .s_axi_awaddr    (s_axi_awaddr),

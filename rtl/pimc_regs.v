@@ -3,8 +3,11 @@
 module pimc_regs (
     input  wire         clk,
     input  wire         core_rst_n,
+    input  wire         core_rst_early_n,
     input  wire         aclk,
+    input  wire         aresetn,
     input  wire         bus_rst_n,
+    input  wire         bus_rst_early_n,
     input  wire         s_axi_awvalid,
     output wire         s_axi_awready,
     input  wire [15:0]  s_axi_awaddr,
@@ -68,7 +71,6 @@ module pimc_regs (
     wire [15:2] bus_req_addr;
     wire [31:0] bus_req_wdata;
     wire [1:0]  bus_req_strb;
-    wire [7:0]  ev_clear;
     wire        core_up;
     wire        core_idle;
     wire        core_done;
@@ -78,7 +80,10 @@ module pimc_regs (
 
     pimc_regs_bus u_bus (
         .aclk          (aclk),
+        .aresetn       (aresetn),
         .bus_rst_n     (bus_rst_n),
+        .bus_rst_early_n (bus_rst_early_n),
+        .core_rst_early_n (core_rst_early_n),
         .s_axi_awvalid (s_axi_awvalid),
         .s_axi_awready (s_axi_awready),
         .s_axi_awaddr  (s_axi_awaddr),
@@ -103,7 +108,6 @@ module pimc_regs (
         .bus_req_addr  (bus_req_addr),
         .bus_req_wdata (bus_req_wdata),
         .bus_req_strb  (bus_req_strb),
-        .ev_clear      (ev_clear),
         .core_up       (core_up),
         .core_idle     (core_idle),
         .core_done     (core_done),
@@ -122,7 +126,6 @@ module pimc_regs (
         .bus_req_addr     (bus_req_addr),
         .bus_req_wdata    (bus_req_wdata),
         .bus_req_strb     (bus_req_strb),
-        .ev_clear         (ev_clear),
         .core_up          (core_up),
         .core_idle        (core_idle),
         .core_done        (core_done),

@@ -2,7 +2,10 @@
 
 module pimc_regs_bus (
     input  wire        aclk,
+    input  wire        aresetn,
     input  wire        bus_rst_n,
+    input  wire        bus_rst_early_n,
+    input  wire        core_rst_early_n,
 
     input  wire        s_axi_awvalid,
     output wire        s_axi_awready,
@@ -14,7 +17,7 @@ module pimc_regs_bus (
     output wire        s_axi_wready,
     input  wire [31:0] s_axi_wdata,
     input  wire [3:0]  s_axi_wstrb,
-    output reg         s_axi_bvalid,
+    output wire        s_axi_bvalid,
     input  wire        s_axi_bready,
     output reg  [1:0]  s_axi_bresp,
     input  wire        s_axi_arvalid,
@@ -22,7 +25,7 @@ module pimc_regs_bus (
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [15:0] s_axi_araddr,
     /* verilator lint_on UNUSEDSIGNAL */
-    output reg         s_axi_rvalid,
+    output wire        s_axi_rvalid,
     input  wire        s_axi_rready,
     output reg  [31:0] s_axi_rdata,
     output reg  [1:0]  s_axi_rresp,
@@ -34,7 +37,6 @@ module pimc_regs_bus (
     output reg  [15:2] bus_req_addr,
     output reg  [31:0] bus_req_wdata,
     output reg  [1:0]  bus_req_strb,
-    output reg  [7:0]  ev_clear,
 
     input  wire        core_up,
     input  wire        core_idle,
@@ -59,19 +61,35 @@ module pimc_regs_bus (
     reg        write_abort;
     reg        read_abort;
     reg        core_up_seen;
+    reg        ev_copy;
+    reg        bvalid;
+    reg        rvalid;
     reg        busy_core;
     reg        busy_write;
 
     reg [7:0]  irq_status;
     reg [7:0]  irq_enable;
 
-    assign s_axi_awready = core_up_seen & ~aw_held;
-    assign s_axi_wready = core_up_seen & ~w_held;
-    assign s_axi_arready = core_up_seen & ~ar_held;
+    // Accept requests only while both domains run.
+    // The first stage of each reset synchronizer falls one edge before its domain takes the reset, so
+    // no handshake completes at an edge at which the logic behind the port is in reset, or at one
+    // before that reset that it would clear.
+    wire port_up = bus_rst_early_n & bus_rst_n & core_up_seen;
+
+    assign s_axi_awready = port_up & ~aw_held;
+    assign s_axi_wready = port_up & ~w_held;
+    assign s_axi_arready = port_up & ~ar_held;
+
+    // Drive the response valids low while the bus reset is low and until the interface runs.
+    // The raw reset gates only these two outputs and reaches no flop.
+    wire valid_up = aresetn & bus_rst_early_n & bus_rst_n;
+
+    assign s_axi_bvalid = bvalid & valid_up;
+    assign s_axi_rvalid = rvalid & valid_up;
 
     // Choose the next request, writes first
-    wire write_complete = aw_held & w_held & ~s_axi_bvalid;
-    wire read_complete = ar_held & ~s_axi_rvalid;
+    wire write_complete = aw_held & w_held & ~bvalid;
+    wire read_complete = ar_held & ~rvalid;
     wire pick_write = ~busy_core & write_complete;
     wire pick_read = ~busy_core & ~write_complete & read_complete;
     wire pick_any = pick_write | pick_read;
@@ -128,8 +146,10 @@ module pimc_regs_bus (
         end
     end
 
-    // Take core events not already being cleared
-    wire [7:0] ev_take = ev_sticky & ~ev_clear;
+    // Copy the events that the core holds.
+    // The core drops what it holds at every aclk edge, so every event is copied at one edge only. At
+    // the first edge after the reset ends the core holds events from the reset, which are not copied.
+    wire [7:0] ev_take = ev_sticky & {8{ev_copy}};
     wire write_irq_status = finish_local & pick_write & is_irq_status & w_strb[0];
     wire write_irq_enable = finish_local & pick_write & is_irq_enable & w_strb[0];
     wire [7:0] status_cleared = write_irq_status ? (irq_status & ~w_data[7:0]) : irq_status;
@@ -148,24 +168,27 @@ module pimc_regs_bus (
     // Update interrupt status and line
     always @(posedge aclk) begin
         if (!bus_rst_n) begin
-            ev_clear <= 8'hFF;
+            ev_copy <= 1'b0;
             irq_status <= 8'd0;
             irq_enable <= 8'd0;
             irq <= 1'b0;
         end else begin
-            ev_clear <= ev_take;
+            ev_copy <= 1'b1;
             irq_status <= status_next;
             irq_enable <= enable_next;
             irq <= |(status_next & enable_next);
         end
     end
 
-    // Sample the core state
+    // Sample the core state.
+    // The first stage of the core's synchronizer sampled at an aclk edge equals core_up in the clk
+    // cycle that ends at the next aclk edge, so the readies are low at every aclk edge at which the
+    // core counts as in reset.
     always @(posedge aclk) begin
         if (!bus_rst_n) begin
             core_up_seen <= 1'b0;
         end else begin
-            core_up_seen <= core_up;
+            core_up_seen <= core_rst_early_n;
         end
     end
 
@@ -185,11 +208,11 @@ module pimc_regs_bus (
             if (s_axi_arvalid && s_axi_arready) begin
                 ar_held <= 1'b1;
             end
-            if (s_axi_bvalid && s_axi_bready) begin
+            if (bvalid && s_axi_bready) begin
                 aw_held <= 1'b0;
                 w_held <= 1'b0;
             end
-            if (s_axi_rvalid && s_axi_rready) begin
+            if (rvalid && s_axi_rready) begin
                 ar_held <= 1'b0;
             end
         end
@@ -214,16 +237,16 @@ module pimc_regs_bus (
             write_abort <= 1'b0;
             read_abort <= 1'b0;
         end else begin
-            if (!core_up && (aw_held || w_held) && !s_axi_bvalid) begin
+            if (!core_up && (aw_held || w_held) && !bvalid) begin
                 write_abort <= 1'b1;
             end
-            if (!core_up && ar_held && !s_axi_rvalid) begin
+            if (!core_up && ar_held && !rvalid) begin
                 read_abort <= 1'b1;
             end
-            if (s_axi_bvalid && s_axi_bready) begin
+            if (bvalid && s_axi_bready) begin
                 write_abort <= 1'b0;
             end
-            if (s_axi_rvalid && s_axi_rready) begin
+            if (rvalid && s_axi_rready) begin
                 read_abort <= 1'b0;
             end
         end
@@ -260,23 +283,23 @@ module pimc_regs_bus (
     // Give the write response
     always @(posedge aclk) begin
         if (!bus_rst_n) begin
-            s_axi_bvalid <= 1'b0;
+            bvalid <= 1'b0;
             s_axi_bresp <= OKAY;
         end else begin
             if (pick_write && (finish_local || finish_error)) begin
-                s_axi_bvalid <= 1'b1;
+                bvalid <= 1'b1;
                 s_axi_bresp <= finish_error ? SLVERR : OKAY;
             end
             if (busy_write && core_finished) begin
-                s_axi_bvalid <= 1'b1;
+                bvalid <= 1'b1;
                 s_axi_bresp <= core_err ? SLVERR : OKAY;
             end
             if (busy_write && core_lost) begin
-                s_axi_bvalid <= 1'b1;
+                bvalid <= 1'b1;
                 s_axi_bresp <= SLVERR;
             end
-            if (s_axi_bvalid && s_axi_bready) begin
-                s_axi_bvalid <= 1'b0;
+            if (bvalid && s_axi_bready) begin
+                bvalid <= 1'b0;
             end
         end
     end
@@ -284,32 +307,32 @@ module pimc_regs_bus (
     // Give the read response
     always @(posedge aclk) begin
         if (!bus_rst_n) begin
-            s_axi_rvalid <= 1'b0;
+            rvalid <= 1'b0;
             s_axi_rresp <= OKAY;
             s_axi_rdata <= 32'd0;
         end else begin
             if (pick_read && finish_local) begin
-                s_axi_rvalid <= 1'b1;
+                rvalid <= 1'b1;
                 s_axi_rresp <= OKAY;
                 s_axi_rdata <= local_rdata;
             end
             if (pick_read && finish_error) begin
-                s_axi_rvalid <= 1'b1;
+                rvalid <= 1'b1;
                 s_axi_rresp <= SLVERR;
                 s_axi_rdata <= 32'd0;
             end
             if (!busy_write && core_finished) begin
-                s_axi_rvalid <= 1'b1;
+                rvalid <= 1'b1;
                 s_axi_rresp <= core_err ? SLVERR : OKAY;
                 s_axi_rdata <= core_err ? 32'd0 : core_rdata;
             end
             if (!busy_write && core_lost) begin
-                s_axi_rvalid <= 1'b1;
+                rvalid <= 1'b1;
                 s_axi_rresp <= SLVERR;
                 s_axi_rdata <= 32'd0;
             end
-            if (s_axi_rvalid && s_axi_rready) begin
-                s_axi_rvalid <= 1'b0;
+            if (rvalid && s_axi_rready) begin
+                rvalid <= 1'b0;
             end
         end
     end

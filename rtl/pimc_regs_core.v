@@ -11,7 +11,6 @@ module pimc_regs_core (
     input  wire [15:2]  bus_req_addr,
     input  wire [31:0]  bus_req_wdata,
     input  wire [1:0]   bus_req_strb,
-    input  wire [7:0]   ev_clear,
     output reg          core_up,
     output wire         core_idle,
     output reg          core_done,
@@ -258,7 +257,9 @@ module pimc_regs_core (
         end
     end
 
-    // Hold events until the bus side clears them
+    // Hold events until the next aclk edge.
+    // The bus side copies what is held at each aclk edge, and the core keeps only the events of the
+    // cycle that ends there, which the next aclk edge copies.
     wire [7:0] events = {ev_saturated, ev_cmd_refused, ev_cmd_done, ev_sweep_done,
                          ev_update_done, ev_pair_error, ev_rx_drop, ev_tx_drop};
 
@@ -266,7 +267,7 @@ module pimc_regs_core (
         if (!core_rst_n) begin
             ev_sticky <= 8'd0;
         end else begin
-            ev_sticky <= events | (ev_sticky & ~(ev_clear & {8{phase}}));
+            ev_sticky <= events | (ev_sticky & ~{8{phase}});
         end
     end
 

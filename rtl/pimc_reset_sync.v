@@ -4,7 +4,8 @@ module pimc_reset_sync (
     input  wire clk,
     input  wire rst_in_n,
     input  wire scan_mode,
-    output wire rst_out_n
+    output wire rst_out_n,
+    output wire rst_early_n
 );
 
     reg first_stage;
@@ -20,5 +21,8 @@ module pimc_reset_sync (
 
     // Bypass in scan mode so that the test controls reset
     assign rst_out_n = scan_mode ? rst_in_n : second_stage;
+
+    // The first stage falls one edge before the domain takes its reset
+    assign rst_early_n = scan_mode ? rst_in_n : first_stage;
 
 endmodule

@@ -96,7 +96,6 @@ module pimc_rx_path #(
     // in it, so a receive strobe counts as the earlier one at an edge that both use.
     reg       armed;
     reg       fresh;
-    reg       learned;
     reg [1:0] strobes_since;
 
     wire pending = armed || ev_tx_drop;
@@ -108,14 +107,10 @@ module pimc_rx_path #(
         if (!rst_n) begin
             armed <= 1'b1;
             fresh <= 1'b0;
-            learned <= 1'b0;
             strobes_since <= 2'd0;
         end else begin
             armed <= (pending && !realign) || drop_now || late_now;
             fresh <= (fresh || realign) && !accept_now;
-            if (opening) begin
-                learned <= 1'b1;
-            end
             if (realign) begin
                 strobes_since <= 2'd1;
             end else if (tx_strobe && strobes_since != 2'd3) begin
@@ -124,24 +119,25 @@ module pimc_rx_path #(
         end
     end
 
-    // Count the transmit strobes from the first opening after the core reset.
-    // rebased is tx_num less the lag as of the cycle before, and rebased_next one more, so the sums
-    // below take only local registers and a transmit strobe seen in this cycle just picks the result.
+    // Count the transmit strobes from the core reset.
+    // rebased is the number of the latest transmit strobe seen before this cycle, and rebased_next
+    // one more, so the sums below take only local registers and a transmit strobe seen in this cycle
+    // just picks the result. Before transmit strobe 0, rebased_next is 0.
     reg [23:0] rebased;
     reg [23:0] rebased_next;
     wire       rebase_clk;
 
     pimc_clock_gate u_rebase_gate (
         .clk         (clk),
-        .enable      (tx_strobe || (opening && !learned)),
+        .enable      (tx_strobe || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (rebase_clk)
     );
 
     always @(posedge rebase_clk) begin
-        if (opening && !learned) begin
-            rebased <= 24'd0;
-            rebased_next <= 24'd1;
+        if (!rst_n) begin
+            rebased <= 24'hFFFFFF;
+            rebased_next <= 24'd0;
         end else if (tx_strobe) begin
             rebased <= rebased_next;
             rebased_next <= rebased_next + 24'd1;
@@ -157,8 +153,8 @@ module pimc_rx_path #(
     wire [23:0] rebased_vector = rebased - offset_wide;
     wire [23:0] rebased_next_vector = rebased_next - offset_wide;
     wire [23:0] rebased_after = rebased_next + 24'd1;
-    wire [23:0] opened_next = !learned ? 24'd1 : (tx_strobe ? rebased_after : rebased_next);
-    wire [23:0] opened_vector = !learned ? 24'd0 - offset_wide : (tx_strobe ? rebased_next_vector : rebased_vector);
+    wire [23:0] opened_next = tx_strobe ? rebased_after : rebased_next;
+    wire [23:0] opened_vector = tx_strobe ? rebased_next_vector : rebased_vector;
     wire [23:0] counted_next = sample_number + 24'd1;
     wire [23:0] counted_vector = sample_number - offset_wide;
 

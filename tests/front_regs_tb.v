@@ -31,10 +31,14 @@ module front_regs_tb;
     end
 
     wire core_rst_n;
+    wire core_rst_early_n;
     wire bus_rst_n;
+    wire bus_rst_early_n;
 
-    pimc_reset_sync u_core_reset (.clk(clk), .rst_in_n(rst_n), .scan_mode(1'b0), .rst_out_n(core_rst_n));
-    pimc_reset_sync u_bus_reset (.clk(aclk), .rst_in_n(aresetn), .scan_mode(1'b0), .rst_out_n(bus_rst_n));
+    pimc_reset_sync u_core_reset (.clk(clk), .rst_in_n(rst_n), .scan_mode(1'b0), .rst_out_n(core_rst_n),
+                                  .rst_early_n(core_rst_early_n));
+    pimc_reset_sync u_bus_reset (.clk(aclk), .rst_in_n(aresetn), .scan_mode(1'b0), .rst_out_n(bus_rst_n),
+                                 .rst_early_n(bus_rst_early_n));
 
     reg         awvalid = 0;
     wire        awready;
@@ -77,8 +81,11 @@ module front_regs_tb;
     pimc_regs u_dut (
         .clk              (clk),
         .core_rst_n       (core_rst_n),
+        .core_rst_early_n (core_rst_early_n),
         .aclk             (aclk),
+        .aresetn          (aresetn),
         .bus_rst_n        (bus_rst_n),
+        .bus_rst_early_n  (bus_rst_early_n),
         .s_axi_awvalid    (awvalid),
         .s_axi_awready    (awready),
         .s_axi_awaddr     (awaddr),
