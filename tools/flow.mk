@@ -275,8 +275,9 @@ own-checks: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory reset-sim report-clocks report-memory-paths report-cells check-trunk-spacing scan-sim \
 	    check-spare-reach check-spare-reach-fault CHECK_STAGE=$(RESULTS)/6_final CHECK_SPEF=$(RESULTS)/6_final.spef
 
-# The metal-only rehearsal and its sign-off stand on the two-lane block only
-signoff: signoff-run own-checks eco-refusal $(if $(filter pimc,$(LEVEL)),eco-signoff)
+# The metal-only rehearsal (make eco-signoff) names cells of the release 1.3 layout, so it is run
+# only from that release's commit and is no longer part of the sign-off.
+signoff: signoff-run own-checks eco-refusal
 
 # Picture of the final layout, and the small copy for the documents
 final-picture: $(RESULTS)/6_final.odb
