@@ -317,6 +317,498 @@ module front_regs_tb;
         end
     endtask
 
+    // Record the port at every clk edge.
+    // Edge 0 is the first rising edge of both clocks, so the aclk edges are the even clk edges. Only
+    // those entries are read, because the transfer tasks move the valids at falling aclk edges, which
+    // coincide with the odd clk edges.
+    localparam TRACE_LENGTH = 65536;
+    localparam [5:0] READY_BITS = 6'b000111;
+    localparam [5:0] VALID_BITS = 6'b011000;
+    localparam [5:0] IRQ_BIT = 6'b100000;
+
+    reg [5:0]  trace [0:TRACE_LENGTH-1];
+    integer    next_edge = 0;
+    integer    aw_edge = -1;
+    integer    w_edge = -1;
+    integer    ar_edge = -1;
+    integer    b_edge = -1;
+    integer    r_edge = -1;
+    reg [1:0]  b_resp_taken = 0;
+    reg [1:0]  r_resp_taken = 0;
+    reg [31:0] r_data_taken = 0;
+
+    always @(posedge clk) begin
+        if (next_edge < TRACE_LENGTH) begin
+            trace[next_edge] <= {irq, rvalid, bvalid, arready, wready, awready};
+        end
+        if (next_edge % 2 == 0) begin
+            if (awvalid && awready) begin
+                aw_edge <= next_edge;
+            end
+            if (wvalid && wready) begin
+                w_edge <= next_edge;
+            end
+            if (arvalid && arready) begin
+                ar_edge <= next_edge;
+            end
+            if (bvalid && bready) begin
+                b_edge <= next_edge;
+                b_resp_taken <= bresp;
+            end
+            if (rvalid && rready) begin
+                r_edge <= next_edge;
+                r_resp_taken <= rresp;
+                r_data_taken <= rdata;
+            end
+        end
+        next_edge <= next_edge + 1;
+    end
+
+    // Test trace bits at the aclk edges from first to last
+    function trace_low;
+        input integer first;
+        input integer last;
+        input [5:0] bits;
+        integer n;
+        begin
+            trace_low = 1'b1;
+            for (n = first; n <= last; n = n + 1) begin
+                if (n % 2 == 0 && (trace[n] & bits) != 6'd0) begin
+                    trace_low = 1'b0;
+                end
+            end
+        end
+    endfunction
+
+    function trace_high;
+        input integer first;
+        input integer last;
+        input [5:0] bits;
+        integer n;
+        begin
+            trace_high = 1'b1;
+            for (n = first; n <= last; n = n + 1) begin
+                if (n % 2 == 0 && (trace[n] & bits) != bits) begin
+                    trace_high = 1'b0;
+                end
+            end
+        end
+    endfunction
+
+    // Print the readies at the aclk edges around an edge of reference
+    task show_readies;
+        input integer first;
+        input integer last;
+        input integer origin;
+        input integer step;
+        input [7:0] letter;
+        integer n;
+        begin
+            $write("     readies at aclk edges");
+            for (n = first; n <= last; n = n + 1) begin
+                if (n % 2 == 0) begin
+                    if (n < origin) begin
+                        $write(" %c-%0d:%0d", letter, (origin - n) / step, trace[n] & READY_BITS ? 1 : 0);
+                    end else begin
+                        $write(" %c+%0d:%0d", letter, (n - origin) / step, trace[n] & READY_BITS ? 1 : 0);
+                    end
+                end
+            end
+            $write("\n");
+        end
+    endtask
+
+    // Wait until just after clk edge n
+    task automatic after_edge;
+        input integer n;
+        begin
+            if (next_edge > n + 1) begin
+                failed = failed + 1;
+                $display("FAIL stimulus late for clk edge %0d at %0t", n, $time);
+            end
+            while (next_edge <= n) begin
+                @(posedge clk);
+                #0.1;
+            end
+        end
+    endtask
+
+    // Wait until clk edge n has passed, however late
+    task wait_through;
+        input integer n;
+        begin
+            while (next_edge <= n) begin
+                @(posedge clk);
+                #0.1;
+            end
+        end
+    endtask
+
+    // Drop each request valid after its handshake
+    task wait_requests;
+        input integer limit;
+        begin
+            while ((awvalid || wvalid || arvalid) && next_edge <= limit) begin
+                after_edge(next_edge);
+                if (aw_edge == next_edge - 1) begin
+                    awvalid = 1'b0;
+                end
+                if (w_edge == next_edge - 1) begin
+                    wvalid = 1'b0;
+                end
+                if (ar_edge == next_edge - 1) begin
+                    arvalid = 1'b0;
+                end
+            end
+            awvalid = 1'b0;
+            wvalid = 1'b0;
+            arvalid = 1'b0;
+        end
+    endtask
+
+    // Take the responses that come after clk edge since
+    task wait_responses;
+        input integer since;
+        input integer limit;
+        begin
+            while (((bready && b_edge <= since) || (rready && r_edge <= since)) && next_edge <= limit) begin
+                after_edge(next_edge);
+                if (b_edge > since) begin
+                    bready = 1'b0;
+                end
+                if (r_edge > since) begin
+                    rready = 1'b0;
+                end
+            end
+            bready = 1'b0;
+            rready = 1'b0;
+        end
+    endtask
+
+    reg [8*64-1:0] case_name;
+
+    task check_case;
+        input condition;
+        input [8*64-1:0] name;
+        begin
+            check(condition, name);
+            if (!condition) begin
+                $display("     in %0s", case_name);
+            end
+        end
+    endtask
+
+    // Reset the bus for length aclk edges and present a request in the first cycle after the release.
+    // Kind 0 presents none, 1 reads PAIRING after setting it, 2 reads ID and 3 writes PAIRING. The
+    // variables g and f hold the clk edge numbers of aclk edges G and F, so F + 3 is clk edge f + 6.
+    reg [7:0] pairing_value;
+
+    task bus_reset_request;
+        input integer length;
+        input integer kind;
+        integer g;
+        integer f;
+        reg accepted;
+        reg answered;
+        begin
+            case (kind)
+                0: $sformat(case_name, "bus reset of %0d aclk edges, no request", length);
+                1: $sformat(case_name, "bus reset of %0d aclk edges, read of 0x008", length);
+                2: $sformat(case_name, "bus reset of %0d aclk edges, read of 0x000", length);
+                default: $sformat(case_name, "bus reset of %0d aclk edges, write of 0x008", length);
+            endcase
+            if (kind == 1) begin
+                pairing_value = pairing_value + 8'h11;
+                axi_write(16'h0008, {24'd0, pairing_value}, 4'hF, 2);
+            end
+            g = next_edge + 4;
+            g = g + g % 2;
+            f = g + 2 * length;
+
+            // Assert between aclk edges and release just after an aclk edge
+            after_edge(g - 1);
+            aresetn = 1'b0;
+            after_edge(f - 2);
+            #0.2 aresetn = 1'b1;
+
+            // Present the request from the first edge after the release
+            after_edge(f);
+            if (kind == 1 || kind == 2) begin
+                arvalid = 1'b1;
+                araddr = (kind == 1) ? 16'h0008 : 16'h0000;
+                rready = 1'b1;
+            end
+            if (kind == 3) begin
+                pairing_value = pairing_value + 8'h11;
+                awvalid = 1'b1;
+                awaddr = 16'h0008;
+                wvalid = 1'b1;
+                wdata = {24'd0, pairing_value};
+                wstrb = 4'hF;
+                bready = 1'b1;
+            end
+            wait_requests(f + 40);
+            wait_responses(f, f + 80);
+            wait_through(f + 8);
+
+            check_case(trace_low(g + 2, f + 4, READY_BITS) && trace_high(f + 6, f + 6, READY_BITS),
+                       "readies low from aclk edge G + 1 to F + 2, high at F + 3");
+            if (kind != 0) begin
+                if (kind == 3) begin
+                    accepted = (aw_edge == f + 6 && w_edge == f + 6);
+                    answered = (b_edge > f + 6 && b_resp_taken == 2'd0 && cfg_pair_offset == pairing_value);
+                end else begin
+                    accepted = (ar_edge == f + 6);
+                    answered = (r_edge > f + 6 && r_resp_taken == 2'd0 &&
+                                r_data_taken == ((kind == 1) ? {24'd0, pairing_value} : 32'h50494D43));
+                end
+                check_case(accepted, "request after a bus reset accepted at aclk edge F + 3");
+                check_case(answered, "request after a bus reset answered");
+                if (!accepted) begin
+                    $display("     handshakes at aclk edges G + %0d (AW), G + %0d (W), G + %0d (AR)",
+                             (aw_edge - g) / 2, (w_edge - g) / 2, (ar_edge - g) / 2);
+                end
+            end
+            if (!trace_low(g + 2, f + 4, READY_BITS) || !trace_high(f + 6, f + 6, READY_BITS)) begin
+                show_readies(g - 2, f + 6, g, 2, "G");
+            end
+        end
+    endtask
+
+    // Hold a write and a read response, then reset the bus for length aclk edges
+    task bus_reset_pending;
+        input integer length;
+        integer g;
+        integer f;
+        reg pending;
+        reg low_with_reset;
+        begin
+            $sformat(case_name, "bus reset of %0d aclk edges with responses pending", length);
+            after_edge(next_edge);
+            awvalid = 1'b1;
+            awaddr = 16'h0020;
+            wvalid = 1'b1;
+            wdata = 32'd0;
+            wstrb = 4'hF;
+            arvalid = 1'b1;
+            araddr = 16'h0000;
+            wait_requests(next_edge + 40);
+            repeat (20) begin
+                if (!(bvalid && rvalid)) begin
+                    after_edge(next_edge);
+                end
+            end
+            pending = bvalid && rvalid;
+
+            g = next_edge + 4;
+            g = g + g % 2;
+            f = g + 2 * length;
+            after_edge(g - 1);
+            aresetn = 1'b0;
+            #0.1 low_with_reset = !bvalid && !rvalid;
+            after_edge(f - 2);
+            #0.2 aresetn = 1'b1;
+
+            // Take any response after the interface runs
+            after_edge(f + 10);
+            bready = 1'b1;
+            rready = 1'b1;
+            after_edge(f + 20);
+            bready = 1'b0;
+            rready = 1'b0;
+
+            check_case(pending && low_with_reset && trace_low(g, g, VALID_BITS),
+                       "response valids low with aresetn and at aclk edge G");
+            check_case(trace_low(g + 2, f + 20, VALID_BITS) && b_edge < g && r_edge < g,
+                       "response valids low from aclk edge G + 1 until a new response");
+            if (!pending) begin
+                $display("     responses not pending before the reset");
+            end
+            expect_read(16'h0000, 32'h50494D43, 2'd0, "read after a bus reset with responses pending");
+        end
+    endtask
+
+    // Reset the core for length clk edges from C and present a request at the first aclk edge after C + 2.
+    // Phase 0 puts C at an aclk edge, phase 1 between two.
+    task core_reset_request;
+        input integer phase;
+        input integer length;
+        input integer write;
+        integer c;
+        integer e;
+        integer fall;
+        integer rise;
+        reg accepted;
+        reg carried_out;
+        begin
+            $sformat(case_name, "core reset of %0d clk edges, C %0s, %0s", length,
+                     phase ? "between aclk edges" : "at an aclk edge", write ? "write of 0x008" : "read of 0x004");
+            axi_write(16'h0004, 32'h00000A07, 4'hF, 2);
+            c = next_edge + 4;
+            c = c + c % 2 + phase;
+            e = c + length;
+            fall = c + 1 + (c + 1) % 2;
+            rise = e + 1 + (e + 1) % 2;
+            fork
+                begin
+                    after_edge(c - 1);
+                    #0.2 rst_n = 1'b0;
+                    after_edge(e - 1);
+                    #0.2 rst_n = 1'b1;
+                end
+                begin
+                    after_edge(fall);
+                    if (write) begin
+                        awvalid = 1'b1;
+                        awaddr = 16'h0008;
+                        wvalid = 1'b1;
+                        wdata = 32'h30 + length;
+                        wstrb = 4'hF;
+                        bready = 1'b1;
+                    end else begin
+                        arvalid = 1'b1;
+                        araddr = 16'h0004;
+                        rready = 1'b1;
+                    end
+                    wait_requests(rise + 40);
+                    wait_responses(fall, rise + 100);
+                end
+            join
+            wait_through(rise + 4);
+
+            check_case(trace_low(c + 3, e + 2, READY_BITS), "readies low at every aclk edge A, C + 2 < A <= E + 2");
+            check_case(trace_high(fall, fall, READY_BITS) && trace_low(fall + 2, rise, READY_BITS) &&
+                       trace_high(rise + 2, rise + 2, READY_BITS),
+                       "readies fall at first aclk edge >= C + 1, rise at >= E + 1");
+            if (write) begin
+                accepted = (aw_edge == rise + 2 && w_edge == rise + 2);
+                carried_out = (b_edge > rise + 2 && b_resp_taken == 2'd0 && cfg_pair_offset == 8'h30 + length);
+            end else begin
+                accepted = (ar_edge == rise + 2);
+                carried_out = (r_edge > rise + 2 && r_resp_taken == 2'd0 && r_data_taken == 32'h00000801);
+            end
+            check_case(accepted, "request held over a core reset accepted at first ready edge");
+            check_case(carried_out, "request held over a core reset carried out");
+            if (!accepted || !carried_out) begin
+                $display("     handshake at clk edge C + %0d, first ready edge C + %0d, response %0d",
+                         (write ? aw_edge : ar_edge) - c, rise + 2 - c, write ? b_resp_taken : r_resp_taken);
+            end
+            if (!trace_low(c + 3, e + 2, READY_BITS) || !trace_high(fall, fall, READY_BITS) ||
+                !trace_low(fall + 2, rise, READY_BITS) || !trace_high(rise + 2, rise + 2, READY_BITS)) begin
+                show_readies(c - 2, rise + 4, c, 1, "C");
+            end
+        end
+    endtask
+
+    // Pulse the events of mask in clk cycle cycle, from edge cycle to edge cycle + 1
+    task automatic event_in_cycle;
+        input [7:0] mask;
+        input integer cycle;
+        begin
+            after_edge(cycle);
+            events = events | mask;
+            after_edge(cycle + 1);
+            events = events & ~mask;
+        end
+    endtask
+
+    // Copy one event at aclk edge A1, raise a second in cycle A1 + delay and complete a clear of the
+    // bit at A1, so that the clear acts at the next aclk edge
+    task event_after_copy;
+        input integer bit_index;
+        input integer delay;
+        integer a1;
+        integer first_cycle;
+        integer second_cycle;
+        integer a2;
+        reg [7:0] mask;
+        reg clear_at_a1;
+        reg irq_right;
+        begin
+            mask = 8'd1 << bit_index;
+            $sformat(case_name, "event bit %0d, second event in cycle A1 + %0d", bit_index, delay);
+            axi_write(16'h0020, {24'd0, mask}, 4'hF, 2);
+            axi_write(16'h001C, 32'hFF, 4'hF, 2);
+            a1 = next_edge + 6;
+            a1 = a1 + a1 % 2;
+            first_cycle = a1 - 2 - (bit_index + delay) % 2;
+            second_cycle = a1 + delay;
+            a2 = second_cycle + 2 + second_cycle % 2;
+            fork
+                begin
+                    event_in_cycle(mask, first_cycle);
+                    event_in_cycle(mask, second_cycle);
+                end
+                begin
+                    after_edge(a1 - 2);
+                    awvalid = 1'b1;
+                    awaddr = 16'h001C;
+                    wvalid = 1'b1;
+                    wdata = {24'd0, mask};
+                    wstrb = 4'hF;
+                    bready = 1'b1;
+                    wait_requests(a1 + 20);
+                    wait_responses(a1, a1 + 40);
+                end
+            join
+            wait_through(a2 + 4);
+            clear_at_a1 = (aw_edge == a1 && w_edge == a1);
+
+            // Expect irq kept, or cleared by the write and set again at the copy edge A2
+            if (delay == 0) begin
+                irq_right = trace_high(a1 + 2, a2 + 4, IRQ_BIT);
+            end else begin
+                irq_right = trace_high(a1 + 2, a1 + 2, IRQ_BIT) && trace_low(a1 + 4, a2, IRQ_BIT) &&
+                            trace_high(a2 + 2, a2 + 4, IRQ_BIT);
+            end
+            axi_read(16'h001C);
+            if (delay == 0) begin
+                check_case(clear_at_a1 && irq_right && last_rdata == mask, "event in the cycle after a copy kept against a clear");
+            end else begin
+                check_case(clear_at_a1 && irq_right && last_rdata == mask, "later event sets the bit again at its copy edge");
+            end
+            if (!clear_at_a1 || !irq_right || last_rdata != mask) begin
+                $display("     clear completed at A1 %0d, IRQ_STATUS 0x%02h, irq from A1: %0d %0d %0d %0d %0d", clear_at_a1,
+                         last_rdata, trace[a1 + 2][5], trace[a1 + 4][5], trace[a1 + 6][5], trace[a1 + 8][5], trace[a1 + 10][5]);
+            end
+            axi_write(16'h001C, {24'd0, mask}, 4'hF, 2);
+            axi_write(16'h0020, 32'd0, 4'hF, 2);
+        end
+    endtask
+
+    // Raise two events before the edge A1 that copies them both, then clear the bit once
+    task events_merged;
+        input integer bit_index;
+        integer a1;
+        integer cleared;
+        reg [7:0] mask;
+        reg set_once;
+        begin
+            mask = 8'd1 << bit_index;
+            $sformat(case_name, "event bit %0d, events in cycles A1 - 3 and A1 - 2", bit_index);
+            axi_write(16'h0020, {24'd0, mask}, 4'hF, 2);
+            axi_write(16'h001C, 32'hFF, 4'hF, 2);
+            a1 = next_edge + 6;
+            a1 = a1 + a1 % 2;
+            event_in_cycle(mask, a1 - 3);
+            event_in_cycle(mask, a1 - 2);
+            after_edge(a1 + 6);
+            set_once = trace_low(a1, a1, IRQ_BIT) && trace_high(a1 + 2, a1 + 6, IRQ_BIT);
+            axi_write(16'h001C, {24'd0, mask}, 4'hF, 2);
+            cleared = next_edge;
+            after_edge(cleared + 20);
+            axi_read(16'h001C);
+            check_case(set_once && last_rdata == 32'd0 && trace_low(cleared, cleared + 20, IRQ_BIT),
+                       "events before one copy edge merge, one clear clears them");
+            event_in_cycle(mask, next_edge + 1);
+            after_edge(next_edge + 6);
+            axi_read(16'h001C);
+            check_case(last_rdata == mask && irq, "new event after the clear sets the bit again");
+            axi_write(16'h001C, {24'd0, mask}, 4'hF, 2);
+            axi_write(16'h0020, 32'd0, 4'hF, 2);
+        end
+    endtask
+
     integer k;
     integer ready_edges;
     integer pulses_before;
@@ -468,6 +960,22 @@ module front_regs_tb;
         axi_read(16'h001C);
         check(last_rdata == 32'h0, "all cleared");
 
+        $display("front_regs_tb: event in the cycle after a copy, transmit and receive drops");
+        wait_through(next_edge + next_edge % 2);
+        check(aclk, "aclk edges are the even clk edges");
+        event_after_copy(0, 0);
+        event_after_copy(1, 0);
+
+        $display("front_regs_tb: event after a copy, every bit, zero to five cycles later");
+        for (k = 0; k < 48; k = k + 1) begin
+            event_after_copy(k / 6, k % 6);
+        end
+
+        $display("front_regs_tb: events merged before a copy");
+        for (k = 0; k < 8; k = k + 1) begin
+            events_merged(k);
+        end
+
         $display("front_regs_tb: core reset alone, in the middle of a window read");
         axi_write(16'h0020, 32'h01, 4'hF, 2);
         pulse_event(8'h01, 0);
@@ -508,7 +1016,7 @@ module front_regs_tb;
             ready_edges = ready_edges + 1;
             @(negedge clk);
         end
-        check((ready_edges - 1 == 3 || ready_edges - 1 == 4) && aclk, "readies rise after the first aclk edge at or after E + 3");
+        check((ready_edges - 1 == 1 || ready_edges - 1 == 2) && aclk, "readies rise after the first aclk edge at or after E + 1");
         $display("     readies high after clk edge E + %0d", ready_edges - 1);
         axi_write(16'h0008, 32'h00000033, 4'hF, 2);
         check(last_resp == 2'd0 && cfg_pair_offset == 8'h33, "first write after core reset");
@@ -520,8 +1028,10 @@ module front_regs_tb;
         check(irq, "irq before bus reset");
         @(negedge aclk);
         aresetn = 1'b0;
-        repeat (2) @(posedge aclk);
-        #0.1 check(irq && awready && wready && arready, "bus interface runs up to aclk edge G + 1");
+        @(posedge aclk);
+        #0.1 check(!awready && !wready && !arready, "readies low from aclk edge G + 1");
+        @(posedge aclk);
+        #0.1 check(irq && !awready && !wready && !arready, "irq kept up to aclk edge G + 2, readies low");
         @(posedge aclk);
         #0.1 check(!irq && !awready && !wready && !arready, "bus reset clears irq and readies at aclk edge G + 2");
         pulse_event(8'h04, 1);
@@ -566,6 +1076,21 @@ module front_regs_tb;
         axi_write(16'h0008, 32'h00000044, 4'hF, 2);
         check(last_resp == 2'd0 && cfg_pair_offset == 8'h44, "write after bus reset waits for the old access");
         check(last_we && last_addr == 10'd4 && last_wdata == 32'h5A5A5, "old window write completed in the core");
+
+        $display("front_regs_tb: one- and two-edge bus resets, request in the first cycle after the release");
+        pairing_value = 8'h5A;
+        for (k = 0; k < 8; k = k + 1) begin
+            bus_reset_request(k / 4 + 1, k % 4);
+        end
+
+        $display("front_regs_tb: bus reset with a write and a read response pending");
+        bus_reset_pending(1);
+        bus_reset_pending(2);
+
+        $display("front_regs_tb: core reset with a request at the first aclk edge after C + 2");
+        for (k = 0; k < 12; k = k + 1) begin
+            core_reset_request(k % 2, (k / 4 == 0) ? 1 : ((k / 4 == 1) ? 2 : 5), (k / 2) % 2);
+        end
 
         repeat (10) @(posedge aclk);
         $display("%0d passed, %0d failed", passed, failed);
