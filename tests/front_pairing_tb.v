@@ -173,6 +173,20 @@ module front_pairing_tb;
         end
     endtask
 
+    // Count the verdict of a whole group. Every failing one is printed, where check stops after 19.
+    task judge;
+        input condition;
+        input [8*64-1:0] name;
+        begin
+            if (condition) begin
+                passed = passed + 1;
+            end else begin
+                failed = failed + 1;
+                $display("FAIL %0s", name);
+            end
+        end
+    endtask
+
     always @(posedge clk) begin
         edge_index <= edge_index + 1;
     end
@@ -223,8 +237,7 @@ module front_pairing_tb;
     reg     rx_any = 1'b0;
     reg     armed = 1'b1;
     reg     fresh = 1'b0;
-    reg     learned = 1'b0;
-    integer lag = 0;
+    reg     opened = 1'b0;
     integer floor = 0;
     integer rx_number = 0;
     integer errors = 0;
@@ -232,6 +245,11 @@ module front_pairing_tb;
     integer tx_drops = 0;
     integer rx_drops = 0;
     integer number_base = 0;
+
+    // Pairing of the first samples after the reset, as the outputs show it
+    localparam OBSERVED = 256;
+
+    reg        observed [0:OBSERVED-1];
 
     reg [23:0] expect_number [0:FIFO-1];
     reg     expect_hit [0:FIFO-1];
@@ -261,7 +279,7 @@ module front_pairing_tb;
             rx_any = 1'b0;
             armed = 1'b1;
             fresh = 1'b0;
-            learned = 1'b0;
+            opened = 1'b0;
             rx_number = 0;
             errors = 0;
             tx_drops = 0;
@@ -281,14 +299,11 @@ module front_pairing_tb;
             rx_dropped = rx_valid && !rx_accepted;
 
             // Number the received sample first, as it counts before a transmit strobe at its edge.
-            // The first one after a realignment takes the latest transmit number less the lag.
+            // The first one after a realignment takes the latest transmit number.
             if (rx_accepted) begin
                 if (fresh) begin
-                    if (!learned) begin
-                        lag = tx_count - 1;
-                        learned = 1'b1;
-                    end
-                    rx_number = tx_count - 1 - lag;
+                    rx_number = tx_count - 1;
+                    opened = 1'b1;
                     fresh = 1'b0;
                 end
                 aligned = !armed && !rx_is_late;
@@ -300,7 +315,7 @@ module front_pairing_tb;
                 if (hit && wanted + 3 < tx_count) begin
                     hit = now <= tx_edge[wanted + 3];
                 end
-                expect_number[pushed % FIFO] = learned ? wanted + number_base : wanted;
+                expect_number[pushed % FIFO] = opened ? wanted + number_base : wanted;
                 expect_hit[pushed % FIFO] = hit;
                 expect_edge[pushed % FIFO] = now;
                 pushed = pushed + 1;
@@ -357,13 +372,16 @@ module front_pairing_tb;
             if (vector_ready) begin
                 check(paired == expect_hit[readied % FIFO], "sample paired as the rules say");
                 note_pairing(expect_edge[readied % FIFO], paired);
+                if (readied < OBSERVED) begin
+                    observed[readied] = paired;
+                end
                 readied = readied + 1;
             end
         end
     end
 
     // Follow each break. Of the samples sampled at or after its last strobe, only the first
-    // lag + offset + 2 may lack a vector.
+    // offset + 2 may lack a vector.
     integer break_first [0:63];
     integer break_end [0:63];
     integer breaks = 0;
@@ -404,7 +422,7 @@ module front_pairing_tb;
                 after_break = after_break + 1;
                 if (!with_vector) begin
                     latest_unpaired = after_break;
-                    check(after_break <= lag + offset + 2, "pairing resumes within lag + offset + 2 samples");
+                    check(after_break <= offset + 2, "pairing resumes within offset + 2 samples");
                 end
             end
         end
@@ -485,16 +503,15 @@ module front_pairing_tb;
 
     // Preload the transmit number and the receive path's count of it, so that the 24-bit numbers wrap
     // after some 60 strobes. Counting 2^24 strobes would take 6 * 10^8 cycles. The preload is made in
-    // the first cycle out of reset, for a lag of 0, which the streams of the group set and the account
-    // checks. The capture then counts as started, so its first strobe shows as late. That changes
-    // nothing, because the reset has armed a realignment, and the late check skips that strobe.
+    // the first cycle out of reset. The capture then counts as started, so its first strobe shows as
+    // late. That changes nothing, because the reset has armed a realignment, and the late check skips
+    // that strobe.
     task preload_numbers;
         input [23:0] base;
         begin
             while (!core_rst_n) @(negedge clk);
             u_capture.started = 1'b1;
             u_capture.tx_num = base - 24'd1;
-            u_rx_path.learned = 1'b1;
             u_rx_path.rebased = base - 24'd1;
             u_rx_path.rebased_next = base;
             number_base = base;
@@ -509,10 +526,70 @@ module front_pairing_tb;
             close_break;
             check(pair_error_count == errors[15:0], "PAIR_ERRORS counts every sample without a vector");
             check(tx_drop_count == tx_drops[15:0] && rx_drop_count == rx_drops[15:0], "drop counters");
-            $display("front_pairing_tb: %0s: %0d samples, %0d without a vector, %0d and %0d drops, lag %0d, %0d realignments, %0d breaks, latest unpaired sample %0d after a break",
-                     name, pushed, errors, tx_drops, rx_drops, lag, realignments, breaks, worst_unpaired);
+            $display("front_pairing_tb: %0s: %0d samples, %0d without a vector, %0d and %0d drops, %0d realignments, %0d breaks, latest unpaired sample %0d after a break",
+                     name, pushed, errors, tx_drops, rx_drops, realignments, breaks, worst_unpaired);
         end
     endtask
+
+    // Late receive starts
+    // Both streams strobe every 36 cycles, and the first receive strobe comes 36 k + 10 cycles after
+    // the first transmit strobe. Each received sample then lies 82 cycles after the transmit strobe
+    // two before its own number, the only one whose vector is complete and still kept.
+    localparam LATE_BLOCK = 14;
+    localparam LATE_DROP = 40;
+
+    integer late;
+    integer block;
+    integer first_paired;
+    integer paired_count;
+    integer unpaired_count;
+    integer resumed;
+
+    task late_streams;
+        input integer k;
+        input integer samples;
+        integer first;
+        integer n;
+        begin
+            first = edge_index + 4;
+            for (n = 0; n < samples + k + 4; n = n + 1) begin
+                tx_plan[tx_planned] = first + 36 * n;
+                tx_planned = tx_planned + 1;
+            end
+            for (n = 0; n < samples; n = n + 1) begin
+                rx_plan[rx_planned] = first + 36 * (k + n) + 10;
+                rx_planned = rx_planned + 1;
+            end
+        end
+    endtask
+
+    // Add a receive strobe 20 cycles after planned receive strobe index, where it is dropped
+    task drop_receive;
+        input integer index;
+        integer n;
+        begin
+            for (n = rx_planned; n > index + 1; n = n - 1) begin
+                rx_plan[n] = rx_plan[n - 1];
+            end
+            rx_plan[index + 1] = rx_plan[index] + 20;
+            rx_planned = rx_planned + 1;
+            add_break(rx_plan[index + 1], rx_plan[index + 1]);
+        end
+    endtask
+
+    function integer paired_in;
+        input integer first;
+        input integer last;
+        integer n;
+        begin
+            paired_in = 0;
+            for (n = first; n < last; n = n + 1) begin
+                if (observed[n]) begin
+                    paired_in = paired_in + 1;
+                end
+            end
+        end
+    endfunction
 
     integer mark;
 
@@ -602,9 +679,9 @@ module front_pairing_tb;
         stream(300, 0, 0);
         finish_group("receive first");
 
-        // Offset 0 with receive 60 cycles after transmit
-        $display("front_pairing_tb: receive 60 cycles after transmit, offset 0");
-        reset_core(8'd0);
+        // Receive 60 cycles after transmit, after the next transmit strobe, so at a distance of 1
+        $display("front_pairing_tb: receive 60 cycles after transmit, offset 1");
+        reset_core(8'd1);
         tx_position = (edge_index + 5) * 1024 + 100;
         rx_position = tx_position + 60 * 1024;
         add_break(tx_position >>> 10, tx_position >>> 10);
@@ -627,7 +704,7 @@ module front_pairing_tb;
         stream(1000, 1000, 0);
         add_break(mark, tx_position >>> 10);
         stream(300, 0, 0);
-        finish_group("offset 0");
+        finish_group("receive 60 cycles late");
 
         // Receive one cycle after transmit, so a realigning strobe and the opening fall in one cycle
         $display("front_pairing_tb: receive one cycle after transmit, offset 2");
@@ -657,7 +734,6 @@ module front_pairing_tb;
         stream(1, 0, 1);
         stream(300, 0, 0);
         finish_group("one cycle apart");
-        check(lag == 0, "lag of the group");
 
         // A transmit strobe at edge E + 1, the last one of the reset, is ignored, and the numbers wrap
         $display("front_pairing_tb: late strobes and the wrap of the numbers, offset 1");
@@ -722,8 +798,49 @@ module front_pairing_tb;
         add_break(tx_plan[tx_planned - 1], tx_plan[tx_planned - 1]);
         stream(100, 0, 0);
         finish_group("late and wrap");
-        check(lag == 0, "lag of the wrap group as preloaded");
         check(tx_num < 24'd1000, "transmit numbers wrapped");
+
+        // Offsets 0 to 7 in turn on a late receive stream, where offset 2 alone pairs
+        for (late = 0; late < 5; late = late + 1) begin
+            $display("front_pairing_tb: receive 36 * %0d + 10 cycles after transmit, offsets 0 to 7", late);
+            reset_core(8'd0);
+            late_streams(late, 8 * LATE_BLOCK);
+            for (block = 1; block < 8; block = block + 1) begin
+                while (edge_index + 18 < rx_plan[block * LATE_BLOCK]) @(negedge clk);
+                offset = block;
+            end
+            finish_group("late start");
+            check(readied == 8 * LATE_BLOCK, "every sample of the late start answered");
+            for (block = 0; block < 8; block = block + 1) begin
+                paired_count = paired_in(block * LATE_BLOCK, (block + 1) * LATE_BLOCK);
+                $display("front_pairing_tb: receive 36 * %0d + 10 cycles late, offset %0d: %0d of %0d samples paired",
+                         late, block, paired_count, LATE_BLOCK);
+                judge(paired_count == (block == 2 ? LATE_BLOCK : 0), "late receive start paired at offset 2 alone");
+            end
+        end
+
+        // A dropped receive strobe realigns a late receive stream, which stays at offset 2
+        for (late = 0; late < 5; late = late + 1) begin
+            $display("front_pairing_tb: receive 36 * %0d + 10 cycles after transmit, offset 2, dropped receive strobe", late);
+            reset_core(8'd2);
+            late_streams(late, 6 * LATE_BLOCK);
+            drop_receive(LATE_DROP);
+            finish_group("late realignment");
+            check(readied == 6 * LATE_BLOCK, "every sample of the late start answered");
+
+            // Skip the first samples, whose vector numbers are negative
+            first_paired = late < offset ? offset - late : 0;
+            unpaired_count = LATE_DROP + 1 - first_paired - paired_in(first_paired, LATE_DROP + 1);
+            resumed = LATE_DROP + 1;
+            while (resumed < 6 * LATE_BLOCK && !observed[resumed]) resumed = resumed + 1;
+            paired_count = paired_in(resumed, 6 * LATE_BLOCK);
+            $display("front_pairing_tb: receive 36 * %0d + 10 cycles late: %0d samples unpaired before the drop, %0d after it, %0d of the %0d from there on paired",
+                     late, unpaired_count, resumed - LATE_DROP - 1, paired_count, 6 * LATE_BLOCK - resumed);
+            judge(unpaired_count == 0, "late receive start paired at offset 2 before the drop");
+            judge(resumed - LATE_DROP - 1 <= offset + 2, "pairing back within offset + 2 samples after the drop");
+            judge(paired_count == 6 * LATE_BLOCK - resumed, "every later sample paired at offset 2");
+            judge(pair_error_count == 6 * LATE_BLOCK - paired_in(0, 6 * LATE_BLOCK), "PAIR_ERRORS counts the unpaired samples seen");
+        end
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;

@@ -1,5 +1,6 @@
 # Reference model tests
 
+import bisect
 import math
 import os
 import random
@@ -332,15 +333,20 @@ def two_power_run(window, seed):
             bus.append((arith.sat16(round(value.real)), arith.sat16(round(value.imag))))
         received.append(bus)
 
-    # Write the two candidates and W, then start the unit
+    # Receive sample n 72 cycles after transmit strobe n, at the edge of transmit strobe n + 2, where it
+    # counts as the earlier one. It takes number n + 1, so the distance is 1.
     tx_cycles = stimulus.regular_cycles(40, count)
     tx = [(cycle, arith.pack_bus(bus)) for cycle, bus in zip(tx_cycles, transmit)]
     rx = [(cycle + 72, arith.pack_bus(bus)) for cycle, bus in zip(tx_cycles, received)]
+    distance = 1
+
+    # Set the pairing, write the two candidates and W, then start the unit
     bus_ops = [
-        (0, stimulus.WRITE, pimc_model.DICTIONARY_BASE, STRONG_TERM, 0),
-        (40, stimulus.WRITE, pimc_model.DICTIONARY_BASE + 4, WEAK_TERM, 0),
-        (80, stimulus.WRITE, pimc_model.WINDOW, window, 0),
-        (120, stimulus.WRITE, pimc_model.CONTROL, 1 | 1 << 2 | 8 << 8, 0),
+        (0, stimulus.WRITE, pimc_model.PAIRING, distance, 0),
+        (40, stimulus.WRITE, pimc_model.DICTIONARY_BASE, STRONG_TERM, 0),
+        (80, stimulus.WRITE, pimc_model.DICTIONARY_BASE + 4, WEAK_TERM, 0),
+        (120, stimulus.WRITE, pimc_model.WINDOW, window, 0),
+        (160, stimulus.WRITE, pimc_model.CONTROL, 1 | 1 << 2 | 8 << 8, 0),
     ]
     model = pimc_model.Model()
     result = model.run(tx, rx, bus_ops)
@@ -396,19 +402,22 @@ class SelectionTests(unittest.TestCase):
 
 # Pairing across a break in one stream
 
+BREAK_SHIFT = 2
 BREAK_OFFSET = 2
 BREAK_FRAME = 2000
 BREAK_LENGTH = 1000
 
 
-def break_run(kind, frames=3400, rx_start=47, offset=BREAK_OFFSET, seed=31):
+def break_run(kind, frames=3400, rx_start=47, shift=BREAK_SHIFT, offset=BREAK_OFFSET, seed=31):
     """Train two slots, break one stream at frame BREAK_FRAME and return what the model paired.
 
     A frame is one sample period of both streams, which run at 30.72 MSPS with their own phases.
-    Received frame f holds the terms of transmit frame f - offset plus noise, and a transmit frame
-    without a strobe sends zero. Return (case, expected, paired, first): expected[i] is the transmit
-    frame that received sample i must be paired with, paired[i] the one it was paired with, and
-    first is the index of the first received sample sampled at or after the end of the break.
+    Received frame f holds the terms of transmit frame f - shift plus noise, a transmit frame without
+    a strobe sends zero, and PAIRING is written with offset. Return (case, expected, paired, first,
+    distances): expected[i] is the transmit frame that received sample i must be paired with, paired[i]
+    the one it was paired with, first is the index of the first received sample sampled at or after
+    the end of the break, and distances holds F(R) less the number of the carried transmit sample for
+    the received samples before the break.
     """
     sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases"))
     import generate
@@ -432,7 +441,7 @@ def break_run(kind, frames=3400, rx_start=47, offset=BREAK_OFFSET, seed=31):
         tx_cycles[BREAK_FRAME] -= 2
         end = tx_cycles[BREAK_FRAME]
     received = channel.PimChannel(generate.DESCRIPTORS[:2], generate.random_coefficients(21, 2), noise_rms=1.0,
-                                  seed=seed + 1).received(transmit, offset)
+                                  seed=seed + 1).received(transmit, shift)
     case = generate.Case("break", kind)
     case.add_tx([tx_cycles[f] for f in tx_frames], [transmit[f] for f in tx_frames])
     case.add_rx([rx_cycles[f] for f in rx_frames], [received[f] for f in rx_frames])
@@ -450,26 +459,34 @@ def break_run(kind, frames=3400, rx_start=47, offset=BREAK_OFFSET, seed=31):
 
     # Name the transmit frame of every vector number
     frame_of_edge = {tx_cycles[f]: f for f in tx_frames}
-    vector_frames = [frame_of_edge[edge] for edge, _ in pimc_model.accept_strobes(case.tx)[0]]
-    expected = [f - offset if f - offset in frame_of_edge.values() else None for f in rx_frames]
+    tx_edges = [edge for edge, _ in pimc_model.accept_strobes(case.tx)[0]]
+    vector_frames = [frame_of_edge[edge] for edge in tx_edges]
+    number_of_frame = {frame: number for number, frame in enumerate(vector_frames)}
+    expected = [f - shift if f - shift in number_of_frame else None for f in rx_frames]
     paired = [None if sample["vector"] is None else vector_frames[sample["vector"]] for sample in result.samples]
     first = next(i for i, sample in enumerate(result.samples) if sample["edge"] >= end)
-    return case, expected, paired, first
+
+    # Measure the distance by the numbering rule, a receive strobe counting first at a shared edge.
+    # Stop short of the break, where F(R) would take in the strobes missing from it.
+    distances = set()
+    for f in rx_frames:
+        if f + 3 < BREAK_FRAME and f - shift in number_of_frame:
+            latest = bisect.bisect_left(tx_edges, rx_cycles[f]) - 1
+            distances.add(latest - number_of_frame[f - shift])
+    return case, expected, paired, first, distances
 
 
 def check_break(testcase, kind, offset=BREAK_OFFSET, **options):
     sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases"))
     import generate
-    case, expected, paired, first = break_run(kind, offset=offset, **options)
+    case, expected, paired, first, distances = break_run(kind, offset=offset, **options)
     result = case.result
     model = case.model
     realigns = pimc_model.number_receive(case.tx, case.rx)[1]
+    testcase.assertEqual(distances, {offset}, "the streams' distance differs from the offset written")
 
-    # Allow D + 2 samples without a vector, D being the lag of the core reset plus the offset
-    tx_edges = [edge for edge, _ in pimc_model.accept_strobes(case.tx)[0]]
-    first_numbered = next(sample["edge"] for sample in result.samples if sample["edge"] > tx_edges[0])
-    lag = sum(1 for edge in tx_edges if edge < first_numbered) - 1
-    bound = first + lag + offset + 2
+    # Allow offset + 2 samples without a vector after the break
+    bound = first + offset + 2
     settle = bound + 8
     wrong_before = sum(1 for i in range(200, first) if paired[i] != expected[i] and paired[i] is not None)
     unpaired_after = sum(1 for i in range(first, len(paired)) if paired[i] is None)
@@ -480,13 +497,52 @@ def check_break(testcase, kind, offset=BREAK_OFFSET, **options):
     updates_after = sum(1 for update in result.updates if update["sample"] >= bound)
     print(f"  {kind}: {unpaired_after} unpaired and {len(wrong_after)} misplaced of the "
           f"{len(paired) - first} samples from the end of the break, residual {before} dB before and "
-          f"{after} dB after, {updates_after} updates after, lag {lag}, {len(realigns)} realignments", flush=True)
+          f"{after} dB after, {updates_after} updates after, offset {offset}, {len(realigns)} realignments",
+          flush=True)
     testcase.assertEqual(len(realigns), 1 if kind == "none" else 2)
     testcase.assertEqual(wrong_before, 0)
     testcase.assertEqual(wrong_after, [], f"samples paired wrongly, or unpaired from {bound} on")
     testcase.assertEqual(model.slot_used[:3], [1, 1, 0])
     testcase.assertLess(after, -30.0)
     testcase.assertGreater(updates_after, 0)
+
+
+# Receive streams that start late
+
+LATE_TX_START = 200
+LATE_BLOCK = 14
+
+
+def late_start_run(k, offsets, drop=None, seed=41):
+    """Play a receive stream that starts 36 k + 10 cycles after the first transmit strobe.
+
+    Both streams strobe every 36 cycles, and CONTROL is 0x801. PAIRING takes each value of offsets
+    for LATE_BLOCK received samples, written 30 cycles before the first of them. With drop set, an
+    extra receive strobe 20 cycles after received sample drop is dropped and arms a realignment.
+    Return the model's result and the edge of that extra strobe.
+    """
+    count = len(offsets) * LATE_BLOCK
+    tx_cycles = stimulus.regular_cycles(LATE_TX_START, count + k + 4)
+    rx_cycles = stimulus.regular_cycles(LATE_TX_START + 36 * k + 10, count)
+    transmit = channel.transmit_samples(len(tx_cycles), seed)
+    received = channel.transmit_samples(count + 1, seed + 1)
+    tx = [(cycle, arith.pack_bus(bus)) for cycle, bus in zip(tx_cycles, transmit)]
+    rx = [(cycle, arith.pack_bus(bus)) for cycle, bus in zip(rx_cycles, received)]
+    extra = None
+    if drop is not None:
+        extra = rx_cycles[drop] + 20
+        rx = sorted(rx + [(extra, arith.pack_bus(received[count]))])
+    bus = [(20, stimulus.WRITE, pimc_model.CONTROL, 0x801, 0)]
+    for block, offset in enumerate(offsets):
+        bus.append((rx_cycles[block * LATE_BLOCK] - 30, stimulus.WRITE, pimc_model.PAIRING, offset, 0))
+    result = pimc_model.Model().run(tx, rx, bus)
+    assert not result.hazards, result.hazards[:3]
+    return result, extra
+
+
+def late_vector(sample):
+    """Return the transmit strobe 82 cycles before a received sample, the one that offset 2 pairs."""
+    return (sample["edge"] - 82 - LATE_TX_START) // 36
 
 
 class PairingTests(unittest.TestCase):
@@ -504,16 +560,53 @@ class PairingTests(unittest.TestCase):
         check_break(self, "early strobe")
 
     def test_s3_late_receive_stream(self):
-        # Receive 60 cycles after transmit with offset 0, so that the core reset numbers each
-        # received sample one below the transmit strobe before it, and the realignment keeps that
+        # Receive frame f comes 60 or 61 cycles after transmit frame f, after transmit frame f + 1, and
+        # carries transmit frame f, so the distance is 1 before and after the realignment
         for kind in ("receive pause", "transmit pause"):
-            check_break(self, kind, offset=0, rx_start=100)
+            check_break(self, kind, shift=0, offset=1, rx_start=100)
 
     def test_s3_regular_streams(self):
         # Gaps of 36 and 37 cycles never move the pairing, with receive strobes 7 to 8 or 35 to 36
         # cycles after the transmit strobes, the latter at times at the edge of the next one
         for rx_start in (47, 75):
             check_break(self, "none", frames=2600, rx_start=rx_start)
+
+    def test_s3_late_start_offsets(self):
+        # Each received sample comes 82 cycles after the transmit strobe two before its own number,
+        # so offset 2 alone pairs, however late the receive stream starts
+        offsets = list(range(8))
+        for k in range(5):
+            result, _ = late_start_run(k, offsets)
+            counts = []
+            for block in range(len(offsets)):
+                samples = result.samples[block * LATE_BLOCK:(block + 1) * LATE_BLOCK]
+                counts.append(sum(1 for sample in samples if sample["vector"] is not None))
+                for sample in samples:
+                    if sample["vector"] is not None:
+                        self.assertEqual(sample["vector"], late_vector(sample), f"k = {k}, offset {offsets[block]}")
+            print(f"  k = {k}: samples paired at offsets 0 to 7: {counts}", flush=True)
+            self.assertEqual(counts, [LATE_BLOCK if offset == 2 else 0 for offset in offsets], f"k = {k}")
+
+    def test_s3_late_start_realign(self):
+        # A dropped receive strobe realigns a late stream at the offset it started with. At most
+        # offset + 2 samples from the dropped strobe on have no vector, and the rest are paired.
+        offset = 2
+        drop = 40
+        for k in range(5):
+            result, extra = late_start_run(k, [offset] * 6, drop=drop)
+            samples = result.samples
+            early = sum(1 for sample in samples[max(0, offset - k):drop + 1] if sample["vector"] is None)
+            after = [sample for sample in samples if sample["edge"] >= extra]
+            unpaired = [i for i, sample in enumerate(after) if sample["vector"] is None]
+            misplaced = [sample["edge"] for sample in samples
+                         if sample["vector"] is not None and sample["vector"] != late_vector(sample)]
+            resumed = max(unpaired) + 1 if unpaired else 0
+            print(f"  k = {k}: {early} unpaired before the drop, {len(unpaired)} after it, "
+                  f"{len(misplaced)} misplaced", flush=True)
+            self.assertEqual(early, 0, f"k = {k}")
+            self.assertLessEqual(resumed, offset + 2, f"k = {k}")
+            self.assertEqual(len(unpaired), resumed, f"k = {k}")
+            self.assertEqual(misplaced, [], f"k = {k}")
 
 
 # Second review cases

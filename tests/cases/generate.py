@@ -2,6 +2,7 @@
 # Test case generator
 
 import argparse
+import bisect
 import math
 import os
 import random
@@ -37,6 +38,7 @@ class Case:
         self.timing = pm.Timing(lanes)
         self.tx = []
         self.rx = []
+        self.carried = {}
         self.operations = []
         self.notes = []
         self.figures = {}
@@ -51,9 +53,13 @@ class Case:
             self.tx.append((cycle, arith.pack_bus(sample)))
         self.tx.sort()
 
-    def add_rx(self, cycles, samples):
-        for cycle, sample in zip(cycles, samples):
+    def add_rx(self, cycles, samples, carries=None):
+        """Add received samples. carries[i], where given, is the edge of the transmit strobe whose
+        sample received sample i goes with."""
+        for index, (cycle, sample) in enumerate(zip(cycles, samples)):
             self.rx.append((cycle, arith.pack_bus(sample)))
+            if carries is not None and carries[index] is not None:
+                self.carried[cycle] = carries[index]
         self.rx.sort()
 
     def tx_edges(self):
@@ -62,7 +68,31 @@ class Case:
     def rx_edges(self):
         return [cycle for cycle, _ in pm.accept_strobes(self.rx)[0]]
 
+    def distance(self):
+        """Return the pairing offset that pairs every received sample with the one it carries.
+
+        The first accepted receive strobe after transmit strobe 0 takes the number of the latest
+        accepted transmit strobe sampled before its edge, a receive strobe counting as the earlier one
+        at a shared edge, and the following ones count on from it.
+        """
+        tx_edges = self.tx_edges()
+        numbers = {edge: number for number, edge in enumerate(tx_edges)}
+        following = [edge for edge in self.rx_edges() if edge > tx_edges[0]]
+        opening = bisect.bisect_left(tx_edges, following[0]) - 1
+        for index, edge in enumerate(following):
+            source = self.carried.get(edge)
+            if source in numbers:
+                return opening + index - numbers[source]
+        raise SystemExit(f"{self.name}: no received sample carries an accepted transmit sample")
+
     # Bus operations
+
+    def write_pairing(self, start, offset=None):
+        """Write PAIRING with the distance of the streams, which must equal offset where given."""
+        distance = self.distance()
+        if offset is not None and distance != offset:
+            raise SystemExit(f"{self.name}: the streams pair at offset {distance}, not {offset}")
+        return self.write(start, pm.PAIRING, distance, "sample")
 
     def free(self, cycle):
         return all(abs(cycle - other[0]) >= BUS_SPACING for other in self.operations)
@@ -127,6 +157,8 @@ class Case:
 # Shared stimulus
 
 def regular_streams(count, lag=RX_LAG, start=TX_START):
+    # At the default lag each receive strobe shares the edge of the transmit strobe two later, where it
+    # counts as the earlier one
     tx_cycles = stimulus.regular_cycles(start, count)
     rx_cycles = [cycle + lag for cycle in tx_cycles]
     return tx_cycles, rx_cycles
@@ -276,9 +308,10 @@ def case_converge(lanes=2):
     transmit, received = pim_streams(count, DESCRIPTORS, random_coefficients(3, 3), seed=5)
     tx_cycles, rx_cycles = regular_streams(count)
     case.add_tx(tx_cycles, transmit)
-    case.add_rx(rx_cycles, received)
+    case.add_rx(rx_cycles, received, tx_cycles)
 
-    cycle = case.write(10, pm.DELTA, 14)
+    cycle = case.write_pairing(10)
+    cycle = case.write(cycle, pm.DELTA, 14)
     cycle = case.write(cycle, pm.WINDOW, 2)
     case.control["lambda_m"] = 6
     for slot, descriptor in enumerate(DESCRIPTORS):
@@ -307,10 +340,11 @@ def case_workload():
     transmit, received = pim_streams(count, DESCRIPTORS, random_coefficients(11, 3), seed=12)
     tx_cycles, rx_cycles = regular_streams(count)
     case.add_tx(tx_cycles, transmit)
-    case.add_rx(rx_cycles, received)
+    case.add_rx(rx_cycles, received, tx_cycles)
 
     dictionary = [EXTRA[0], DESCRIPTORS[1], EXTRA[1], EXTRA[2], DESCRIPTORS[0], EXTRA[3], DESCRIPTORS[2], EXTRA[4]]
-    cycle = case.write(10, pm.DELTA, 12)
+    cycle = case.write_pairing(10)
+    cycle = case.write(cycle, pm.DELTA, 12)
     cycle = case.write(cycle, pm.WINDOW, 16)
     cycle = case.write(cycle, pm.IRQ_ENABLE, 0xFF)
     for entry, descriptor in enumerate(dictionary):
@@ -344,7 +378,8 @@ def case_pairing():
     tx_cycles = stimulus.fractional_cycles(TX_START, count, phase=0.37)
     rx_cycles = stimulus.fractional_cycles(TX_START + 7, count + extra, phase=0.81)
     case.add_tx(tx_cycles, transmit[:count])
-    case.add_rx(rx_cycles, received)
+    case.add_rx(rx_cycles, received, [tx_cycles[q - offset] if 0 <= q - offset < count else None
+                                      for q in range(count + extra)])
     rng = random.Random(23)
 
     def junk():
@@ -353,7 +388,7 @@ def case_pairing():
     case.add_tx([tx_cycles[100] + 12, tx_cycles[300] + 35, tx_cycles[301] + 20], [junk(), junk(), junk()])
     case.add_rx([rx_cycles[150] + 20, rx_cycles[500] + 35, rx_cycles[700] + 1], [junk(), junk(), junk()])
 
-    cycle = case.write(10, pm.PAIRING, offset)
+    cycle = case.write_pairing(10, offset)
     cycle = case.write(cycle, pm.WINDOW, 2)
     cycle = case.write(cycle, pm.DELTA, 13)
     cycle = set_control(case, cycle, update=1, lambda_m=6)
@@ -400,7 +435,8 @@ def case_realign():
     tx_frames = [frame for frame in range(count) if frame not in tx_pause]
     rx_frames = [frame for frame in range(len(rx_cycles)) if frame not in rx_pause]
     case.add_tx([tx_cycles[frame] for frame in tx_frames], [transmit[frame] for frame in tx_frames])
-    case.add_rx([rx_cycles[frame] for frame in rx_frames], [received[frame] for frame in rx_frames])
+    case.add_rx([rx_cycles[frame] for frame in rx_frames], [received[frame] for frame in rx_frames],
+                [tx_cycles[frame - offset] if frame - offset in tx_frames else None for frame in rx_frames])
     rng = random.Random(74)
 
     def junk():
@@ -430,7 +466,7 @@ def case_realign():
     ]
     breaks.sort(key=lambda item: item[1])
 
-    cycle = case.write(10, pm.PAIRING, offset)
+    cycle = case.write_pairing(10, offset)
     cycle = case.write(cycle, pm.WINDOW, 2)
     cycle = case.write(cycle, pm.DELTA, 13)
     cycle = set_control(case, cycle, update=1, lambda_m=6)
@@ -476,10 +512,11 @@ def case_reseed():
     transmit, received = pim_streams(count, DESCRIPTORS, random_coefficients(61, 3), seed=62)
     tx_cycles, rx_cycles = regular_streams(count)
     case.add_tx(tx_cycles, transmit)
-    case.add_rx(rx_cycles, received)
+    case.add_rx(rx_cycles, received, tx_cycles)
     edges = case.rx_edges()
 
-    cycle = case.write(10, pm.DELTA, 14)
+    cycle = case.write_pairing(10)
+    cycle = case.write(cycle, pm.DELTA, 14)
     cycle = case.write(cycle, pm.WINDOW, 2)
     case.control["lambda_m"] = 6
     for slot, descriptor in enumerate(DESCRIPTORS[:2]):
@@ -516,10 +553,11 @@ def case_snapshot_load_lanes3():
     transmit, received = pim_streams(count, DESCRIPTORS, random_coefficients(61, 3), seed=62)
     tx_cycles, rx_cycles = regular_streams(count)
     case.add_tx(tx_cycles, transmit)
-    case.add_rx(rx_cycles, received)
+    case.add_rx(rx_cycles, received, tx_cycles)
     edges = case.rx_edges()
 
-    cycle = case.write(10, pm.DELTA, 14)
+    cycle = case.write_pairing(10)
+    cycle = case.write(cycle, pm.DELTA, 14)
     cycle = case.write(cycle, pm.WINDOW, 2)
     case.control["lambda_m"] = 6
     for slot, descriptor in enumerate(DESCRIPTORS[:2]):
@@ -564,10 +602,11 @@ def case_forgetting_lanes3():
     received = channel.PimChannel(chosen, random_coefficients(71, 3), noise_rms=1.0, seed=1072).received(transmit)
     tx_cycles, rx_cycles = regular_streams(count)
     case.add_tx(tx_cycles, transmit)
-    case.add_rx(rx_cycles, received)
+    case.add_rx(rx_cycles, received, tx_cycles)
     edges = case.rx_edges()
 
-    cycle = case.write(10, pm.DELTA, 14)
+    cycle = case.write_pairing(10)
+    cycle = case.write(cycle, pm.DELTA, 14)
     cycle = case.write(cycle, pm.WINDOW, 2)
     case.control["lambda_m"] = 12
     for slot, descriptor in enumerate(chosen):
@@ -629,10 +668,11 @@ def case_ranking():
         received.append(bus)
     tx_cycles, rx_cycles = regular_streams(count)
     case.add_tx(tx_cycles, transmit)
-    case.add_rx(rx_cycles, received)
+    case.add_rx(rx_cycles, received, tx_cycles)
 
     dictionary = [RANK_SILENT[0], RANK_STRONG, RANK_WEAK, RANK_OTHER, RANK_SILENT[1]]
-    cycle = case.write(10, pm.WINDOW, 40)
+    cycle = case.write_pairing(10)
+    cycle = case.write(cycle, pm.WINDOW, 40)
     for entry, descriptor in enumerate(dictionary):
         cycle = case.write(cycle, pm.DICTIONARY_BASE + 4 * entry, descriptor)
     cycle = set_control(case, cycle, select=1, lambda_m=6)
@@ -681,9 +721,10 @@ def case_score_range():
                          (0, -30000 * sign)])
     tx_cycles, rx_cycles = regular_streams(count)
     case.add_tx(tx_cycles, transmit)
-    case.add_rx(rx_cycles, received)
+    case.add_rx(rx_cycles, received, tx_cycles)
 
-    cycle = case.write(10, pm.WINDOW, 512)
+    cycle = case.write_pairing(10)
+    cycle = case.write(cycle, pm.WINDOW, 512)
     cycle = case.write(cycle, pm.DICTIONARY_BASE, RANK_STRONG)
     cycle = case.write(cycle, pm.DICTIONARY_BASE + 4, RANK_WEAK)
     set_control(case, cycle, select=1)
@@ -723,10 +764,11 @@ def case_reciprocal():
     received = channel.transmit_samples(count, 92, rms=0.1)
     tx_cycles, rx_cycles = regular_streams(count)
     case.add_tx(tx_cycles, transmit)
-    case.add_rx(rx_cycles, received)
+    case.add_rx(rx_cycles, received, tx_cycles)
 
     descriptor = pack_descriptor(delay=0, chain_a=0, chain_b=0, chain_c=0, offset_b=0, offset_c=1)
-    cycle = case.write(10, pm.DELTA, 13)
+    cycle = case.write_pairing(10)
+    cycle = case.write(cycle, pm.DELTA, 13)
     cycle = case.write(cycle, pm.WINDOW, 1)
     case.control["lambda_m"] = 12
     boundary = load_through_sweep(case, 0, descriptor, cycle + BUS_SPACING)
@@ -779,9 +821,10 @@ def case_one_chain():
                                   noise_rms=1.0, seed=1032).received(transmit)
     tx_cycles, rx_cycles = regular_streams(count)
     case.add_tx(tx_cycles, transmit)
-    case.add_rx(rx_cycles, received)
+    case.add_rx(rx_cycles, received, tx_cycles)
 
-    cycle = case.write(10, pm.WINDOW, 1)
+    cycle = case.write_pairing(10)
+    cycle = case.write(cycle, pm.WINDOW, 1)
     cycle = set_control(case, cycle, update=1, lambda_m=6)
     for slot, descriptor in enumerate(ONE_CHAIN):
         cycle = load_through_sweep(case, slot, descriptor, cycle + BUS_SPACING) + BUS_SPACING
@@ -801,9 +844,10 @@ def case_load_after_reset():
     transmit, received = pim_streams(count, DESCRIPTORS[2:3], random_coefficients(41, 1), seed=42)
     tx_cycles, rx_cycles = regular_streams(count)
     case.add_tx(tx_cycles, transmit)
-    case.add_rx(rx_cycles, received)
+    case.add_rx(rx_cycles, received, tx_cycles)
 
     cycle = case.write(0, pm.COMMAND, 1 | 3 << 4, "boundary")
+    cycle = case.write_pairing(cycle)
     cycle = case.write(cycle, pm.WINDOW, 1)
     cycle = case.write(cycle, pm.DICTIONARY_BASE, DESCRIPTORS[2])
     cycle = set_control(case, cycle + 400, select=1)
@@ -829,10 +873,11 @@ def case_commands():
     transmit, received = pim_streams(count, terms, random_coefficients(51, 3), seed=52)
     tx_cycles, rx_cycles = regular_streams(count)
     case.add_tx(tx_cycles, transmit)
-    case.add_rx(rx_cycles, received)
+    case.add_rx(rx_cycles, received, tx_cycles)
     interval = case.timing.interval
 
-    cycle = case.write(10, pm.WINDOW, 1)
+    cycle = case.write_pairing(10)
+    cycle = case.write(cycle, pm.WINDOW, 1)
     set_control(case, cycle, update=1, lambda_m=6)
     edges = case.rx_edges()
     plan = [
@@ -876,12 +921,14 @@ def case_one_command():
     transmit, received = pim_streams(count, DESCRIPTORS[1:2], random_coefficients(61, 1), seed=62)
     tx_cycles, rx_cycles = regular_streams(count)
     case.add_tx(tx_cycles, transmit)
-    case.add_rx(rx_cycles, received)
+    case.add_rx(rx_cycles, received, tx_cycles)
 
-    cycle = case.write(10, pm.IRQ_ENABLE, 0xFF)
+    # Enable the interrupts after the start, which keeps every sweep clear of the boundary samples
+    cycle = case.write_pairing(10)
     cycle = case.write(cycle, pm.WINDOW, 2)
     cycle = case.write(cycle, pm.DICTIONARY_BASE + 4 * 17, DESCRIPTORS[1])
     cycle = set_control(case, cycle, select=1)
+    cycle = case.write(cycle, pm.IRQ_ENABLE, 0xFF)
     boundary = load_after_sweep(case, 5, cycle, stop=False)
     cycle = case.read(boundary + 200, pm.STATUS)
     cycle = case.read(cycle + BUS_SPACING, pm.IRQ_STATUS)
@@ -927,11 +974,12 @@ def case_exponent_step():
 
     def set_received():
         case.rx = []
-        case.add_rx(rx_cycles, received)
+        case.add_rx(rx_cycles, received, tx_cycles)
         case.result = None
 
     set_received()
-    cycle = case.write(10, pm.WINDOW, 1)
+    cycle = case.write_pairing(10)
+    cycle = case.write(cycle, pm.WINDOW, 1)
     cycle = case.write(cycle, pm.DELTA, 8)
     case.control["lambda_m"] = 12
     cycle = load_through_sweep(case, 0, DESCRIPTORS[0], cycle + BUS_SPACING) + BUS_SPACING
@@ -996,9 +1044,10 @@ def case_long_run(lanes=2):
     transmit, received = pim_streams(count, chosen, random_coefficients(81, 5, scale=0.7), seed=82)
     tx_cycles, rx_cycles = regular_streams(count)
     case.add_tx(tx_cycles, transmit)
-    case.add_rx(rx_cycles, received)
+    case.add_rx(rx_cycles, received, tx_cycles)
 
-    cycle = case.write(10, pm.WINDOW, 1)
+    cycle = case.write_pairing(10)
+    cycle = case.write(cycle, pm.WINDOW, 1)
     cycle = set_control(case, cycle, update=1, lambda_m=6)
     for slot, descriptor in enumerate(LONG_TERMS):
         cycle = load_through_sweep(case, slot, descriptor, cycle + BUS_SPACING) + BUS_SPACING
@@ -1021,9 +1070,10 @@ def case_muted():
     transmit, received = pim_streams(count, terms, random_coefficients(91, 4), seed=92, muted=(3, 500, 2000))
     tx_cycles, rx_cycles = regular_streams(count)
     case.add_tx(tx_cycles, transmit)
-    case.add_rx(rx_cycles, received)
+    case.add_rx(rx_cycles, received, tx_cycles)
 
-    cycle = case.write(10, pm.WINDOW, 1)
+    cycle = case.write_pairing(10)
+    cycle = case.write(cycle, pm.WINDOW, 1)
     cycle = set_control(case, cycle, update=1, lambda_m=6)
     for slot, descriptor in enumerate(terms):
         cycle = load_through_sweep(case, slot, descriptor, cycle + BUS_SPACING) + BUS_SPACING
@@ -1058,9 +1108,10 @@ def case_ages():
     transmit, received = pim_streams(count, [AGE_126, AGE_127], random_coefficients(101, 2), seed=102)
     tx_cycles, rx_cycles = regular_streams(count)
     case.add_tx(tx_cycles, transmit)
-    case.add_rx(rx_cycles, received)
+    case.add_rx(rx_cycles, received, tx_cycles)
 
-    cycle = case.write(10, pm.WINDOW, 1)
+    cycle = case.write_pairing(10)
+    cycle = case.write(cycle, pm.WINDOW, 1)
     cycle = case.write(cycle, pm.DICTIONARY_BASE + 4 * 9, AGE_128)
     cycle = set_control(case, cycle, update=1, select=1, lambda_m=6)
     cycle = case.write(cycle + 400, pm.COMMAND, 1, "boundary")
@@ -1086,10 +1137,11 @@ def case_restarts():
                                      seed=112)
     tx_cycles, rx_cycles = regular_streams(count)
     case.add_tx(tx_cycles, transmit)
-    case.add_rx(rx_cycles, received)
+    case.add_rx(rx_cycles, received, tx_cycles)
     edges = case.rx_edges()
 
     cycle = case.write(0, pm.COMMAND, 1 | 2 << 4, "boundary")
+    cycle = case.write_pairing(cycle)
     cycle = case.write(cycle, pm.WINDOW, 8)
     dictionary = [EXTRA[0], DESCRIPTORS[1], EXTRA[3], DESCRIPTORS[2]]
     for entry, descriptor in enumerate(dictionary):
@@ -1126,9 +1178,10 @@ def case_saturation():
     transmit, received = pim_streams(count, DESCRIPTORS, random_coefficients(5, 3), seed=7)
     tx_cycles, rx_cycles = regular_streams(count)
     case.add_tx(tx_cycles, transmit)
-    case.add_rx(rx_cycles, received)
+    case.add_rx(rx_cycles, received, tx_cycles)
 
-    cycle = case.write(10, pm.WINDOW, 1)
+    cycle = case.write_pairing(10)
+    cycle = case.write(cycle, pm.WINDOW, 1)
     cycle = case.write(cycle, pm.DELTA, 31)
     cycle = case.write(cycle, pm.IRQ_ENABLE, 0x80)
     case.control["lambda_m"] = 6
@@ -1156,9 +1209,10 @@ def case_saturated_stores():
     transmit, received = pim_streams(count, DESCRIPTORS, random_coefficients(5, 3), seed=8, rms=0.7)
     tx_cycles, rx_cycles = regular_streams(count)
     case.add_tx(tx_cycles, transmit)
-    case.add_rx(rx_cycles, received)
+    case.add_rx(rx_cycles, received, tx_cycles)
 
-    cycle = case.write(10, pm.WINDOW, 1)
+    cycle = case.write_pairing(10)
+    cycle = case.write(cycle, pm.WINDOW, 1)
     cycle = case.write(cycle, pm.DELTA, 31)
     cycle = case.write(cycle, pm.IRQ_ENABLE, 0x80)
     case.control["lambda_m"] = 6
