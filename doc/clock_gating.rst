@@ -289,8 +289,7 @@ received sample, 2,400 times in the ``workload`` run.
 ==================  ================================  ========  ==============================  =====  =====
 Gate                Registers                         Flops     Enable                          Duty   Reset
 ==================  ================================  ========  ==============================  =====  =====
-``u_rebase_gate``   ``rebased``, ``rebased_next``     48        ``tx_strobe`` or (``opening``   2.65%  none
-                                                                and not ``learned``)
+``u_rebase_gate``   ``rebased``, ``rebased_next``     48        ``tx_strobe | ~rst_n``          2.65%  ``rst_n``
 ``u_held_gate``     ``held``, and now ``snap_num``,   128 + 27  ``accept_now``                  2.65%  none
                     ``withheld``, ``cancel_taken``,
                     ``boundary``

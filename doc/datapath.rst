@@ -83,15 +83,14 @@ strobe counts first. An accepted strobe is unaligned when it is late or when
 ``pending & ~realign`` holds in its cycle.
 
 The first accepted strobe in the cycle of ``realign`` or after it opens the
-new numbering. The first opening after the core reset takes number 0, which
-sets the lag L to ``tx_num`` in its cycle. Every later opening takes
-``tx_num`` - L. Each other accepted strobe takes the number after that of
-the previous one. Strobes accepted after the core reset and before the
-first opening, which are all unaligned, are numbered from 0 on. The path
-keeps ``tx_num`` - L of the previous cycle in a counter of the transmit
-strobes, so that the number of an opening is that count or one more,
-depending on ``tx_strobe``, and no subtraction from ``tx_num`` lies in the
-cycle.
+new numbering. Every opening, the first after the core reset included, takes
+``tx_num`` of its cycle, the number of the latest transmit strobe before its
+edge. Each other accepted strobe takes the number after that of the previous
+one. Strobes accepted after the core reset and before the first opening,
+which are all unaligned, are numbered from 0 on. The path counts the
+transmit strobes from the core reset in a register of its own, so that the
+number of an opening and its lookup number are each one of two sums of local
+registers, chosen by ``tx_strobe``.
 
 For an accepted strobe with number q, ``snap_req`` is high in cycle P + 1
 with ``snap_num`` = (q - ``cfg_pair_offset``) mod 2^24, so the basis
@@ -267,7 +266,11 @@ A load writes zero to words t and 12 + t of the weight SRAM and reseeds row
 and column t of P (see Initial values and reseed). These writes finish by
 edge P + 12, or by edge P + 73 with two lanes and P + 87 with three when the
 reseed needs a rescale, before the update of the same boundary sample reads
-P. A loaded slot stays masked until a sample is paired with a vector whose
+P. A bus read of the loaded slot's row, column or weight words before these
+writes land, or before a folded load writes the entries back, returns what
+the memory held before.
+
+A loaded slot stays masked until a sample is paired with a vector whose
 ``snap_live`` has the slot set, which is the first vector whose build
 started after the load, provided that the transmit stream delivers at least
 two samples in the N received samples between two command points. When that
@@ -779,12 +782,14 @@ vector, and ``update_count`` completed updates.
 Bits       ``core_status``
 =========  ==================================================================
 [0]        current weight bank
-[1]        update in progress (from the snapshot to the boundary where its
-           bank becomes current)
+[1]        update in progress, set at edge P + 4 of the snapshot sample and
+           cleared at edge P + 1 of the boundary sample where its bank
+           becomes current
 [2]        command pending
-[3]        update passes still running (bit 1 stays set until the boundary)
-[8:4]      accepted received samples since the last boundary sample (0 to
-           N - 1)
+[3]        update passes running, set at edge P + 4 of the snapshot sample
+           and cleared after the last store (bit 1 stays set until the
+           boundary)
+[8:4]      accepted received samples since the core reset, modulo N
 [15:9]     0
 [31:16]    bits [15:0] of the number after that of the last accepted received
            sample (0 after the core reset)

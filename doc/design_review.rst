@@ -69,8 +69,8 @@ the finding.
      - Across the 2:1 clock crossing a bus strobe is seen by two ``clk``
        edges (a load runs twice), and half of the one-cycle core events are
        missed by ``aclk`` (the interrupt is lost).
-     - Phase enable in the core for bus strobes, sticky levels cleared by the
-       bus side for core events.
+     - Phase enable in the core for bus strobes. Core events are held in the
+       core until the next ``aclk`` edge, where the bus side copies them.
      - ``one_command``: one command write gives one load, and every event
        raises the interrupt.
    * - R7
@@ -196,9 +196,9 @@ test named in the last column, and fixed at its cause where the test failed.
      - A dropped strobe of either direction, or an accepted strobe 38 or
        more cycles after the previous one of its direction, arms a
        realignment. At the next transmit strobe the receive numbering starts
-       again at the lag that the core reset set, vectors from before it are
+       again from the transmit numbering, vectors from before it are
        withheld, and slots, weights and P are kept. Pairing resumes within
-       D + 2 samples (D = lag + offset). ``PairingTests`` in
+       offset + 2 samples. ``PairingTests`` in
        ``tests/test_model.py`` (pairing never resumed on the old design) and
        ``tests/front_pairing_tb.v`` (301 of 301 samples unpaired after each
        break on the old RTL, at most 4 now). The ``pairing`` case has two

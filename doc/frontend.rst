@@ -290,7 +290,11 @@ Restarts
 A restart abandons the current window and sweep, drops the current and the
 found candidate, clears the accumulators and the running best, and starts
 the scanner at index 0. It keeps ``best_desc``, ``best_score``,
-``best_energy`` and ``best_valid``. The cycle R of a restart is:
+``best_energy`` and ``best_valid``. The last window of a sweep, with the
+next candidate already found (see Scoring), is abandoned with its sweep when
+the restart, or the first cycle with ``cfg_select_en`` low, is at or before
+cycle A0 + 42. From cycle A0 + 43 on the sweep is reported as usual. The
+cycle R of a restart is:
 
 * the cycle in which a dictionary write is made to the memory,
 * the cycle in which ``sweep_restart`` is high,
@@ -305,7 +309,7 @@ Candidate timing rule
 
 The transmit and receive strobes have independent phases, so the cycle at
 which a candidate changes decides which vectors carry it. With L the
-receive-to-output latency of ``datapath.rst`` (34 cycles with two lanes, 26
+receive-to-output latency of ``datapath.rst`` (34 cycles with two lanes, 27
 with three), the rule counted from the strobes at the pins is:
 
 * The vector of the transmit strobe sampled at edge P carries the candidate
@@ -351,16 +355,25 @@ shows neither a request in progress nor a done level. Window accesses keep
 their own copy of address, data and direction in the core, so a bus reset
 during an access cannot change them.
 
-Each core event sets a sticky bit in the core. At each ``aclk`` edge the bus
-side takes every set bit that it is not already clearing into
-``IRQ_STATUS`` and raises a clear level for it for one ``aclk`` cycle. The
-core clears the bit at the marked edge at the end of that cycle, unless a new
-event of the same kind comes in that cycle. The clear levels reset to one,
-so the core bits stay clear while the bus side is in reset.
+The core holds each event from the edge that ends its cycle. At every marked
+edge it drops what it holds and keeps only the events of the cycle that ends
+there. The bus side copies what the core holds into ``IRQ_STATUS`` at every
+``aclk`` edge, so each event is copied at one edge only, and no clear goes
+back to the core. At ``aclk`` edge F + 2, the first at which the bus
+interface runs after its reset (``interface.rst``, Resets), it copies
+nothing, because the core then holds events from the reset.
 
-The core keeps a flag that is set one cycle after the core reset ends. The
-bus side samples it at each ``aclk`` edge and uses it for the ready signals
-and to answer outstanding requests when the core goes into reset.
+A ready is high only while its channel holds no request and three levels
+are high: both stages of the bus reset synchronizer, and a flop that samples
+the first stage of the core reset synchronizer at every ``aclk`` edge. The
+first stage falls one edge before its domain takes the reset, so no
+handshake completes at an edge at which the logic behind the port is in
+reset, or at the edge before a reset that would clear it. The response
+valids are gated at the outputs by ``aresetn`` and by both stages of the bus
+synchronizer, and the raw reset reaches no flop. The core also keeps a flag
+that is set one cycle after the core reset ends. The bus side samples it at
+each ``aclk`` edge to answer outstanding requests SLVERR when the core goes
+into reset.
 
 Clock gating
 ------------

@@ -188,9 +188,10 @@ Numbering and pairing
 ~~~~~~~~~~~~~~~~~~~~~
 
 Accepted transmit strobes are numbered 0, 1, 2 and so on from the core
-reset. Accepted receive strobes are numbered in the same way, from the first
-one that comes after transmit strobe 0. Where strobes of both directions are
-sampled at the same edge, the receive strobe counts as the earlier one.
+reset. The first accepted receive strobe after transmit strobe 0 takes the
+number of the latest accepted transmit strobe sampled before it, and the
+following receive strobes count on from it. Where strobes of both directions
+are sampled at the same edge, the receive strobe counts as the earlier one.
 Numbers are 24 bits wide and wrap. A realignment (below) numbers the receive
 strobes anew after a break in either stream. Received sample q is cancelled
 with the term vector of transmit sample q - ``PAIRING.offset``. It has no
@@ -226,8 +227,8 @@ Realignment
 
 A pause or a lost strobe in either stream would move the pairing for good if
 both streams were simply counted on. The block therefore numbers the receive
-strobes anew after each break, at the same distance from the transmit
-numbering as after the core reset. A realignment is armed by:
+strobes anew from the transmit numbering after each break, as after the core
+reset. A realignment is armed by:
 
 * the core reset,
 * a dropped strobe of either direction,
@@ -244,20 +245,25 @@ up to the realigning strobe, have no vector, and neither has a late receive
 strobe.
 
 Let F(R) be the number of the latest accepted transmit strobe sampled before
-edge R. The receive strobe that takes number 0 after the core reset, at edge
-R0, sets the lag L = F(R0), which holds until the next core reset. After any
-later realignment, the first accepted receive strobe that comes after the
-realigning strobe, at edge R, takes number F(R) - L, and the following ones
-count on from it.
+edge R. The first accepted receive strobe that comes after the realigning
+strobe, at edge R, takes number F(R), and the following ones count on from
+it. After the core reset this is the first accepted receive strobe after
+transmit strobe 0.
 
-In steady operation a received sample at edge R is paired with the vector of
-transmit strobe F(R) - D, where D = L + ``PAIRING.offset`` is 1 or 2
-whenever the offset pairs every sample. Let A be the edge of the arming
-strobe. When both streams are regular from edge A on, with gaps of 36 or 37
-cycles and no drops, at most D + 2 accepted received samples sampled at or
-after edge A have no vector, and every later one is paired. Each of them
-counts in ``PAIR_ERRORS`` and raises the pairing event like any other sample
-without a vector. A realignment is not counted. ``CORE_STATUS[31:16]`` shows
+In steady operation a received sample at edge R is therefore paired with the
+vector of transmit strobe F(R) - ``PAIRING.offset``, whichever stream starts
+first and however late the other one starts. The offset that matches the
+distance from the received samples to their transmit samples pairs every
+sample, and keeps doing so after each realignment. With transmit gaps of 36
+or 37 cycles, strobe F(R) comes at most 37 cycles before R, so offset 0, the
+reset value, pairs no sample.
+
+Let A be the edge of the arming strobe. When both streams are regular from
+edge A on, with gaps of 36 or 37 cycles and no drops, at most
+``PAIRING.offset`` + 2 accepted received samples sampled at or after edge A
+have no vector, and every later one is paired. Each of them counts in
+``PAIR_ERRORS`` and raises the pairing event like any other sample without a
+vector. A realignment is not counted. ``CORE_STATUS[31:16]`` shows
 one more than the number of the last accepted received sample, so the new
 numbering can be read there.
 
@@ -371,10 +377,14 @@ later of the AW and W handshakes, or the AR handshake) as edge 0:
    * - windows
      - 4 or more, with the wait for the memory
 
-A register write in the core domain takes effect at the ``clk`` edge that
-coincides with ``aclk`` edge 2, before ``s_axi_bvalid`` rises. The wait for a
-memory has no fixed bound in cycles, but it always ends (see Shared
-resources).
+A request that becomes complete while the other one is carried out, up to
+the edge after which the other's response is valid, takes that edge as its
+edge 0. When both are core register or window accesses (latency 3 or more),
+it takes the next ``aclk`` edge, because the core clears its done level for
+the first one there. A core register write takes effect, and a core
+register read takes its value, at the ``clk`` edge that coincides with
+``aclk`` edge 2. The wait for a memory has no fixed bound in cycles, but it
+always ends (see Shared resources).
 
 Register map
 ------------
@@ -580,20 +590,21 @@ either register at the same ``aclk`` edge.
      - ``saturated``
      - a store of the update saturates (``datapath.rst``)
 
-Each core event is high for one ``clk`` cycle, cycle X, and sets a sticky
-bit in the core at edge X + 1. The bus side copies the bit into
-``IRQ_STATUS`` at the first ``aclk`` edge at or after edge X + 2, and
-``irq`` follows at the same edge. No event is missed, whatever its phase
-against ``aclk``. An event that comes while an earlier one of its kind is
-still held in the core merges with it into one setting of the bit. For a
-dropped transmit strobe sampled at edge P the event is in cycle P + 1, so
-the status bit is set at the first ``aclk`` edge at or after edge P + 3.
-``frontend.rst`` and ``datapath.rst`` give the cycles of the other events.
+Each core event is high for one ``clk`` cycle, cycle X. The bus side copies
+it into ``IRQ_STATUS`` at the first ``aclk`` edge at or after edge X + 2, its
+copy edge, and ``irq`` follows at the same edge. No event is missed, whatever
+its phase against ``aclk``. An event whose copy edge is that of an earlier
+event of its kind merges with it into that setting of the bit, and a later
+event sets the bit again at its own copy edge. For a dropped transmit strobe
+sampled at edge P the event is in cycle P + 1, so the status bit is set at
+the first ``aclk`` edge at or after edge P + 3. ``frontend.rst`` and
+``datapath.rst`` give the cycles of the other events.
 
-Writing 1 to a status bit clears it, and writing 0 leaves it. When an event
-sets a bit at the same ``aclk`` edge at which a write clears it, the bit stays
-set. Events are not recorded while the bus interface is in reset (see
-Resets).
+Writing 1 to a status bit clears it, and writing 0 leaves it. A write of
+``IRQ_STATUS`` or ``IRQ_ENABLE`` acts at ``aclk`` edge 1 (see Latency), where
+its response becomes valid. When an event sets a bit at the same ``aclk``
+edge at which a write clears it, the bit stays set. Events are not recorded
+while the bus interface is in reset (see Resets).
 
 Commands
 --------
@@ -602,9 +613,10 @@ A write of op 1 (load) or op 2 (free) to ``COMMAND`` issues a slot command to
 the core and sets ``STATUS.cmd_pending``. The core carries the command out,
 or refuses it, at its next command point between updates (``datapath.rst``).
 Either outcome raises ``cmd_done`` or ``cmd_refused`` and clears
-``cmd_pending``. While a command is pending, a further command write is
-answered SLVERR and dropped, so exactly one outcome follows every accepted
-command.
+``cmd_pending``. ``STATUS.cmd_pending`` clears at edge P + 3 of the command
+point, one edge after the slot table. While a command is pending, a further
+command write is answered SLVERR and dropped, so exactly one outcome follows
+every accepted command.
 
 .. list-table::
    :header-rows: 1
@@ -633,15 +645,17 @@ Resets
 
 Both resets pass a two-flop synchronizer on their own clock, when they are
 asserted as well as when they are released, so that every flop of a domain
-takes the reset at the same edge. Let C be the first ``clk`` edge at which
-``rst_n`` is sampled low and E the first at which it is sampled high again.
-The core takes its reset values at edge C + 2 and is held in reset up to and
-including edge E + 1. In the same way, with G and F the first ``aclk`` edges
-at which ``aresetn`` is sampled low and high, the bus interface takes its
-reset values at ``aclk`` edge G + 2 and is held in reset up to and including
-edge F + 1. A reset therefore needs its clock running, and a pulse must be
-sampled low at one edge at least. In scan mode the synchronizers are
-bypassed.
+takes the reset at the same edge. The raw reset reaches no flop but the first
+stage, and ``aresetn`` also gates the response valids at the outputs. Let C
+be the first ``clk`` edge at which ``rst_n`` is sampled low and E the first
+at which it is sampled high again. The core takes its reset values at edge
+C + 2 and is held in reset up to and including edge E + 1. In the same way,
+with G and F the first ``aclk`` edges at which ``aresetn`` is sampled low and
+high, the bus interface takes its reset values at ``aclk`` edge G + 2, is
+held in reset up to and including edge F + 1 and runs from edge F + 2. A
+reset therefore needs its clock running, and a pulse must be sampled low at
+one edge at least (E = C + 1 or F = G + 1). In scan mode the synchronizers
+are bypassed.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -662,41 +676,56 @@ The bus side samples the state of the core at every ``aclk`` edge. The core
 counts as in reset for the bus side at every ``aclk`` edge A with
 C + 2 < A <= E + 2.
 
-* ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall just after
-  the first such edge and rise just after the first ``aclk`` edge at or
-  after ``clk`` edge E + 3. A handshake can therefore still
-  complete at the first such edge, because the readies change only at
-  ``aclk`` edges. A request accepted there is answered SLVERR when a later
-  such edge follows, and is otherwise carried out after the reset.
-* A request of which either channel was accepted before such an edge, and
-  that is not yet answered, is answered SLVERR (read data 0) once it is
+* ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low at every
+  such edge, the first included. They fall just after the first ``aclk``
+  edge at or after ``clk`` edge C + 1 and rise just after the first ``aclk``
+  edge at or after ``clk`` edge E + 1.
+* A request of which either channel was accepted before the first such edge,
+  and that is not yet answered, is answered SLVERR (read data 0) once it is
   complete, without reaching the core. Whether a write answered this way had
   already changed a memory word is unspecified.
 * ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq`` are kept.
 
 A request presented in the first cycle after the readies rise is accepted at
-the next ``aclk`` edge and carried out normally. The first transmit or
-receive strobe that can be accepted is the one at ``clk`` edge E + 2.
+the next ``aclk`` edge (E + 3 at the earliest, when the core runs) and
+carried out normally. The first transmit or receive strobe that can be
+accepted is the one at ``clk`` edge E + 2.
+
+A reset sampled low at one ``clk`` edge C that coincides with an ``aclk``
+edge leaves no such edge, and the bus side does not see it, so the readies
+stay high. A core register or window access whose ``aclk`` edge 2 is edge
+C + 2 is then carried out after the reset, and so is a window access still
+under way at that edge, from its start. Either is answered later than the
+Latency table gives, a register access one ``aclk`` edge later, and a write
+carried out this way takes effect after the reset.
 
 Bus reset alone
 ~~~~~~~~~~~~~~~
 
 A bus reset clears the AXI slave, ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq``.
-Readies and response valids take their reset values at ``aclk`` edge G + 2,
-so they are sampled low from edge G + 3 until the bus interface runs again.
-A handshake can therefore still complete at edges G, G + 1 and G + 2. The
-core runs on: cancellation, the update and the selection unit are not
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low at every
+``aclk`` edge from G + 1 up to and including F + 2, so no handshake completes
+at G + 1 or later until the bus interface runs. At edge G a handshake can
+still complete, but a compliant master holds its valids low there.
+``s_axi_bvalid`` and ``s_axi_rvalid`` are low while ``aresetn`` is low, and
+at every ``aclk`` edge from G + 1 until the bus interface gives a new
+response. A response that was pending when the reset came is never shown
+again.
+
+The core runs on: cancellation, the update and the selection unit are not
 disturbed, and the configuration registers keep their values. A core access
 that was under way when the bus reset came completes in the core, and its
 response is discarded. The counters count the events of the bus reset, but
 ``IRQ_STATUS`` records only events whose cycle ends at or after ``aclk`` edge
 F + 2.
 
-The bus interface runs from ``aclk`` edge F + 2, and readies rise after that
-edge when the core is out of reset. A request presented in the first cycle
-after the release is accepted at the first edge with its ready high. If a
-core access from before the reset is still under way, the new request is
-accepted but carried out only after that access has completed.
+The readies rise just after ``aclk`` edge F + 2 when the core is out of
+reset. A request presented in the first cycle after the release is accepted
+at the first edge with its ready high (F + 3 at the earliest) and is
+answered. If a core access from before the reset is still under way, the new
+request is accepted but carried out only after that access has completed. A
+read and a write that both wait for it are carried out write first, as in
+Transfers.
 
 Both resets together
 ~~~~~~~~~~~~~~~~~~~~

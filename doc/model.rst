@@ -94,12 +94,12 @@ span meets a decision it can change: a received sample for ``cancel_en`` and ``o
 ``update_en``, ``lambda_m`` and ``DELTA``, a vector build or a score for a restart of the selection unit, a
 received sample or an update for a weight or exponent write, and any event for a clear of ``IRQ_STATUS``.
 A read is a hazard when the value it returns can change within its span. ``ev_saturated`` comes with the
-store that clips, up to 631 cycles after the snapshot with two lanes and 515 with three, so a read or clear
-of ``IRQ_STATUS`` is also a hazard when its span meets the 700 cycles after a saturating update's snapshot
-(560 with three lanes). The update passes are taken to be
-running for 1,000 cycles after their snapshot. A command point within 4 cycles of the end of a sweep (44
-cycles after its last score) is a hazard too, because it could take either best descriptor. The generator
-writes no case with such a hazard.
+store that clips, no later than the last store of the update (``datapath.rst``, Cycle budget), so a read or
+clear of ``IRQ_STATUS`` is also a hazard when its span meets the 700 cycles after a saturating update's
+snapshot with two lanes, or the 560 cycles with three, each of which ends well after that store. The
+update passes are taken to be running for 1,000 cycles after their snapshot. A command point within 4
+cycles of the end of a sweep (44 cycles after its last score) is a hazard too, because it could take
+either best descriptor. The generator writes no case with such a hazard.
 
 Test vector files
 -----------------
@@ -361,10 +361,12 @@ point that the RTL and the documents should confirm.
 1. ``frontend.rst`` gives the cycle of ``ev_sweep_done`` (44 cycles after the last score of the sweep) and
    has ``best_desc``, ``best_score``, ``best_energy`` and ``best_valid`` change at the edge that starts it.
    The model changes them in that cycle and keeps every command point 4 cycles clear of it.
-2. A restart between the last score of a sweep and its result is taken not to cancel the result. The
-   model reports such a case as a hazard, and the generator writes none.
-3. ``CORE_STATUS[8:4]`` ("accepted received samples since the last boundary sample") can mean the count
-   that excludes or includes the boundary sample. The model leaves bits [8:3] out of the compare.
+2. ``frontend.rst`` (Restarts) abandons the last window of a sweep when the restart comes 42 cycles or
+   less after the last score of the sweep, and reports the sweep when it comes 43 cycles or more after it.
+   The model publishes the result after any restart between the last score and the result, reports such
+   a case as a hazard, and the generator writes none.
+3. ``datapath.rst`` counts ``CORE_STATUS[8:4]`` from the core reset modulo N, so the field reads 1 after
+   a boundary sample. The model leaves bits [8:3] out of the compare.
 4. The candidate that the scanner holds is chosen with the slot table of the cycle in which the previous
    candidate became current. A free command while the unit runs can change that choice, so the model
    refuses a case that frees a slot whose descriptor is in the dictionary while the unit runs.

@@ -199,8 +199,8 @@ with two lanes and every 9 with three. The boundary sample is the snapshot
 of the next update, and the bank that an update writes becomes current at the
 following boundary. Slot commands act at a boundary too, between the weight
 and P passes of one update and the snapshot of the next. ``datapath.rst``
-gives the cycle budget, in which the last store of an update comes at most
-575 cycles after its boundary strobe with two lanes, against 864.
+gives the cycle budget and the last store of the longest update against the
+next boundary strobe (Cycle budget).
 
 With three lanes the requirement scales with the spare lane cycles to an
 update every 24 x 24 / 60 = 9.6 samples or sooner, so every 9. The grid is the
@@ -214,9 +214,9 @@ the lanes' next free window, and four parts of the three-lane build shorten
 it: a load at the snapshot is folded into the u pass, which rounds P to the
 new exponent on its way to the lanes, the reciprocal takes a fixed 29 cycles,
 the weight pass keeps four word buffers, and the covariance write queues hold
-eight entries a macro. The longest update then stores last 310 cycles after
-its boundary strobe, 14 cycles before 9 x 36 = 324. ``datapath.rst`` gives
-the three-lane schedule against the windows.
+eight entries a macro. The longest update then stores last before the next
+boundary strobe, 9 x 36 = 324 cycles after its own. ``datapath.rst`` gives
+the measured last store and the three-lane schedule against the windows.
 
 Size
 ----
@@ -237,8 +237,8 @@ period, without synchronizers. A level held for one ``aclk`` cycle is seen by
 two ``clk`` edges, and a one-cycle ``clk`` pulse can fall between ``aclk``
 edges. The core therefore derives a phase enable that marks the ``clk`` edge
 coinciding with an ``aclk`` edge, acts on a bus-side strobe only under that
-enable, and passes every core event to the bus side as a sticky level that
-the bus side clears.
+enable, and holds every core event from the edge that ends its cycle to the
+next ``aclk`` edge, where the bus side copies it.
 
 Each reset passes a two-flop synchronizer on assertion and on release, and
 scan mode bypasses it. All flops use synchronous reset, because no ASAP7 scan

@@ -34,7 +34,7 @@ model = ["models/fakeram7_64x21.v"]
 scheme = "reset"
 from = ["rst_n", "aresetn"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through its own two-flop synchronizer"
+reason = "each reset passes its own two-flop synchronizer on assertion and release, and the raw reset reaches no flop but the first stage"
 
 [[crossing]]
 scheme = "other"
