@@ -271,4 +271,32 @@ if {[llength $times]} {
         fail [format "sample port register spread %.1f ps" [lindex $worst 0]]
     }
 }
+
+# Slack of the paths between the two clocks
+# Where the chip delivers aclk d ps later than clk, the clk-to-aclk paths lose d of hold slack and the
+# aclk-to-clk paths d of setup slack, and the other way round where aclk comes earlier.
+proc crossing_slack {from to delay} {
+    set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
+        -group_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} { return "" }
+    return [get_property [lindex $ends 0] slack]
+}
+set crossing {}
+foreach {from to} {clk aclk aclk clk} {
+    foreach {delay check} {max setup min hold} {
+        set slack [crossing_slack $from $to $delay]
+        if {$slack eq ""} {
+            fail "no $check path from $from to $to"
+            continue
+        }
+        dict set crossing $from,$to,$check $slack
+        puts [format "report_clocks: crossing %s to %s %s %s slack %.1f ps" $from $to $corner $check $slack]
+    }
+}
+if {[dict size $crossing] == 8} {
+    set later [expr {min([dict get $crossing clk,aclk,hold], [dict get $crossing aclk,clk,setup])}]
+    set earlier [expr {min([dict get $crossing clk,aclk,setup], [dict get $crossing aclk,clk,hold])}]
+    puts [format "report_clocks: crossing %s aclk may reach its pin up to %.1f ps after clk and up to %.1f ps before it" \
+        $corner $later $earlier]
+}
 finish
