@@ -96,7 +96,7 @@ received sample or an update for a weight or exponent write, and any event for a
 A read is a hazard when the value it returns can change within its span. ``ev_saturated`` comes with the
 store that clips, no later than the last store of the update (``datapath.rst``, Cycle budget), so a read or
 clear of ``IRQ_STATUS`` is also a hazard when its span meets the 700 cycles after a saturating update's
-snapshot with two lanes, or the 560 cycles with three, each of which ends well after that store. The
+snapshot with two lanes, or the 379 cycles with three, each 69 cycles after that store. The
 update passes are taken to be running for 1,000 cycles after their snapshot. A command point within 4
 cycles of the end of a sweep (44 cycles after its last score) is a hazard too, because it could take
 either best descriptor. The generator writes no case with such a hazard.

@@ -80,9 +80,9 @@ class Timing:
         self.score_offset = self.latency - 1
         self.interval = 24 if lanes == 2 else 9
 
-        # ev_saturated can come with any store of an update, the last at most 631 cycles after the snapshot
-        # with two lanes and 310 with three, so a status read or clear keeps clear of that span.
-        self.store_span = 700 if lanes == 2 else 560
+        # ev_saturated can come with any store of an update, so a status read or clear keeps clear of the
+        # last store and 69 cycles more (P + 631 with two lanes and P + 310 with three).
+        self.store_span = 700 if lanes == 2 else 379
 
 
 class Vector:
