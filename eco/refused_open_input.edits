@@ -1,3 +1,3 @@
 # A change that the stage must refuse
-# The register's load leaves its net and goes nowhere, so the input of _119511_ is left open.
+# The gate's input leaves its net and goes nowhere, so the input of _119511_ is left open.
 disconnect _119511_ A2
