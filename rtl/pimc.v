@@ -43,9 +43,11 @@ module pimc #(
     wire core_rst_n;
     wire core_rst_early_n;
     wire bus_rst_n;
-    wire bus_rst_early_n;
 
-    pimc_reset_sync u_core_reset (
+    // The core's reset passes a third stage, so that the bus side sees it coming one clk edge ahead
+    pimc_reset_sync #(
+        .STAGES (3)
+    ) u_core_reset (
         .clk       (clk),
         .rst_in_n  (rst_n),
         .scan_mode (scan_mode),
@@ -58,7 +60,7 @@ module pimc #(
         .rst_in_n  (aresetn),
         .scan_mode (scan_mode),
         .rst_out_n   (bus_rst_n),
-        .rst_early_n (bus_rst_early_n)
+        .rst_early_n ()
     );
 
     // Scan chains are stitched in the layout
@@ -156,7 +158,6 @@ module pimc #(
         .aclk            (aclk),
         .aresetn         (aresetn),
         .bus_rst_n       (bus_rst_n),
-        .bus_rst_early_n (bus_rst_early_n),
         .s_axi_awvalid   (s_axi_awvalid),
         .s_axi_awready   (s_axi_awready),
         .s_axi_awaddr    (s_axi_awaddr),

@@ -4,7 +4,6 @@ module pimc_regs_bus (
     input  wire        aclk,
     input  wire        aresetn,
     input  wire        bus_rst_n,
-    input  wire        bus_rst_early_n,
     input  wire        core_rst_early_n,
 
     input  wire        s_axi_awvalid,
@@ -71,10 +70,9 @@ module pimc_regs_bus (
     reg [7:0]  irq_enable;
 
     // Accept requests only while both domains run.
-    // The first stage of each reset synchronizer falls one edge before its domain takes the reset, so
-    // no handshake completes at an edge at which the logic behind the port is in reset, or at one
-    // before that reset that it would clear.
-    wire port_up = bus_rst_early_n & bus_rst_n & core_up_seen;
+    // The synchronized bus reset falls one edge before the interface takes it, so no request is
+    // accepted at the edge at which the reset clears it.
+    wire port_up = bus_rst_n & core_up_seen;
 
     assign s_axi_awready = port_up & ~aw_held;
     assign s_axi_wready = port_up & ~w_held;
@@ -82,7 +80,7 @@ module pimc_regs_bus (
 
     // Drive the response valids low while the bus reset is low and until the interface runs.
     // The raw reset gates only these two outputs and reaches no flop.
-    wire valid_up = aresetn & bus_rst_early_n & bus_rst_n;
+    wire valid_up = aresetn & bus_rst_n;
 
     assign s_axi_bvalid = bvalid & valid_up;
     assign s_axi_rvalid = rvalid & valid_up;
@@ -181,7 +179,7 @@ module pimc_regs_bus (
     end
 
     // Sample the core state.
-    // The first stage of the core's synchronizer sampled at an aclk edge equals core_up in the clk
+    // The second stage of the core's synchronizer sampled at an aclk edge equals core_up in the clk
     // cycle that ends at the next aclk edge, so the readies are low at every aclk edge at which the
     // core counts as in reset.
     always @(posedge aclk) begin

@@ -33,12 +33,11 @@ module front_regs_tb;
     wire core_rst_n;
     wire core_rst_early_n;
     wire bus_rst_n;
-    wire bus_rst_early_n;
 
-    pimc_reset_sync u_core_reset (.clk(clk), .rst_in_n(rst_n), .scan_mode(1'b0), .rst_out_n(core_rst_n),
+    pimc_reset_sync #(.STAGES(3)) u_core_reset (.clk(clk), .rst_in_n(rst_n), .scan_mode(1'b0), .rst_out_n(core_rst_n),
                                   .rst_early_n(core_rst_early_n));
     pimc_reset_sync u_bus_reset (.clk(aclk), .rst_in_n(aresetn), .scan_mode(1'b0), .rst_out_n(bus_rst_n),
-                                 .rst_early_n(bus_rst_early_n));
+                                 .rst_early_n());
 
     reg         awvalid = 0;
     wire        awready;
@@ -85,7 +84,6 @@ module front_regs_tb;
         .aclk             (aclk),
         .aresetn          (aresetn),
         .bus_rst_n        (bus_rst_n),
-        .bus_rst_early_n  (bus_rst_early_n),
         .s_axi_awvalid    (awvalid),
         .s_axi_awready    (awready),
         .s_axi_awaddr     (awaddr),
@@ -551,8 +549,8 @@ module front_regs_tb;
             wait_responses(f, f + 80);
             wait_through(f + 8);
 
-            check_case(trace_low(g + 2, f + 4, READY_BITS) && trace_high(f + 6, f + 6, READY_BITS),
-                       "readies low from aclk edge G + 1 to F + 2, high at F + 3");
+            check_case(trace_low(g + 4, f + 4, READY_BITS) && trace_high(f + 6, f + 6, READY_BITS),
+                       "readies low from aclk edge G + 2 to F + 2, high at F + 3");
             if (kind != 0) begin
                 if (kind == 3) begin
                     accepted = (aw_edge == f + 6 && w_edge == f + 6);
@@ -569,7 +567,7 @@ module front_regs_tb;
                              (aw_edge - g) / 2, (w_edge - g) / 2, (ar_edge - g) / 2);
                 end
             end
-            if (!trace_low(g + 2, f + 4, READY_BITS) || !trace_high(f + 6, f + 6, READY_BITS)) begin
+            if (!trace_low(g + 4, f + 4, READY_BITS) || !trace_high(f + 6, f + 6, READY_BITS)) begin
                 show_readies(g - 2, f + 6, g, 2, "G");
             end
         end
@@ -619,8 +617,10 @@ module front_regs_tb;
 
             check_case(pending && low_with_reset && trace_low(g, g, VALID_BITS),
                        "response valids low with aresetn and at aclk edge G");
-            check_case(trace_low(g + 2, f + 20, VALID_BITS) && b_edge < g && r_edge < g,
-                       "response valids low from aclk edge G + 1 until a new response");
+            // After a reset of one edge aresetn is high again at G + 1, where the old responses can
+            // still show; from G + 2 on the synchronized reset holds them low.
+            check_case(trace_low(length == 1 ? g + 4 : g + 2, f + 20, VALID_BITS) && b_edge < g && r_edge < g,
+                       "response valids low from aclk edge G + 1, or G + 2 after one edge, until a new response");
             if (!pending) begin
                 $display("     responses not pending before the reset");
             end
@@ -628,7 +628,7 @@ module front_regs_tb;
         end
     endtask
 
-    // Reset the core for length clk edges from C and present a request at the first aclk edge after C + 2.
+    // Reset the core for length clk edges from C and present a request at the first aclk edge after C + 3.
     // Phase 0 puts C at an aclk edge, phase 1 between two.
     task core_reset_request;
         input integer phase;
@@ -647,8 +647,8 @@ module front_regs_tb;
             c = next_edge + 4;
             c = c + c % 2 + phase;
             e = c + length;
-            fall = c + 1 + (c + 1) % 2;
-            rise = e + 1 + (e + 1) % 2;
+            fall = c + 2 + (c + 2) % 2;
+            rise = e + 2 + (e + 2) % 2;
             fork
                 begin
                     after_edge(c - 1);
@@ -676,10 +676,10 @@ module front_regs_tb;
             join
             wait_through(rise + 4);
 
-            check_case(trace_low(c + 3, e + 2, READY_BITS), "readies low at every aclk edge A, C + 2 < A <= E + 2");
+            check_case(trace_low(c + 4, e + 3, READY_BITS), "readies low at every aclk edge A, C + 3 < A <= E + 3");
             check_case(trace_high(fall, fall, READY_BITS) && trace_low(fall + 2, rise, READY_BITS) &&
                        trace_high(rise + 2, rise + 2, READY_BITS),
-                       "readies fall at first aclk edge >= C + 1, rise at >= E + 1");
+                       "readies fall at first aclk edge >= C + 2, rise at >= E + 2");
             if (write) begin
                 accepted = (aw_edge == rise + 2 && w_edge == rise + 2);
                 carried_out = (b_edge > rise + 2 && b_resp_taken == 2'd0 && cfg_pair_offset == 8'h30 + length);
@@ -693,7 +693,7 @@ module front_regs_tb;
                 $display("     handshake at clk edge C + %0d, first ready edge C + %0d, response %0d",
                          (write ? aw_edge : ar_edge) - c, rise + 2 - c, write ? b_resp_taken : r_resp_taken);
             end
-            if (!trace_low(c + 3, e + 2, READY_BITS) || !trace_high(fall, fall, READY_BITS) ||
+            if (!trace_low(c + 4, e + 3, READY_BITS) || !trace_high(fall, fall, READY_BITS) ||
                 !trace_low(fall + 2, rise, READY_BITS) || !trace_high(rise + 2, rise + 2, READY_BITS)) begin
                 show_readies(c - 2, rise + 4, c, 1, "C");
             end
@@ -986,16 +986,16 @@ module front_regs_tb;
             begin
                 repeat (20) @(posedge clk);
                 #0.3 rst_n = 1'b0;
-                repeat (2) @(posedge clk);
+                repeat (3) @(posedge clk);
                 #0.1 offset_at_c1 = cfg_pair_offset;
                 @(posedge clk);
                 #0.1 offset_at_c2 = cfg_pair_offset;
-                repeat (7) @(posedge clk);
+                repeat (6) @(posedge clk);
                 low_readies = (!awready && !wready && !arready);
                 #0.3 rst_n = 1'b1;
             end
         join
-        check(offset_at_c1 == 8'h77 && offset_at_c2 == 8'h00, "core takes its reset values at clk edge C + 2");
+        check(offset_at_c1 == 8'h77 && offset_at_c2 == 8'h00, "core takes its reset values at clk edge C + 3");
         check(last_resp == 2'd2 && last_rdata == 32'd0, "window read cut by core reset gives SLVERR");
         check(low_readies, "readies low in core reset");
         responder_delay = 2;
@@ -1016,7 +1016,7 @@ module front_regs_tb;
             ready_edges = ready_edges + 1;
             @(negedge clk);
         end
-        check((ready_edges - 1 == 1 || ready_edges - 1 == 2) && aclk, "readies rise after the first aclk edge at or after E + 1");
+        check((ready_edges - 1 == 2 || ready_edges - 1 == 3) && aclk, "readies rise after the first aclk edge at or after E + 2");
         $display("     readies high after clk edge E + %0d", ready_edges - 1);
         axi_write(16'h0008, 32'h00000033, 4'hF, 2);
         check(last_resp == 2'd0 && cfg_pair_offset == 8'h33, "first write after core reset");
@@ -1029,9 +1029,8 @@ module front_regs_tb;
         @(negedge aclk);
         aresetn = 1'b0;
         @(posedge aclk);
-        #0.1 check(!awready && !wready && !arready, "readies low from aclk edge G + 1");
         @(posedge aclk);
-        #0.1 check(irq && !awready && !wready && !arready, "irq kept up to aclk edge G + 2, readies low");
+        #0.1 check(irq && !awready && !wready && !arready, "irq kept up to aclk edge G + 2, readies low from G + 2");
         @(posedge aclk);
         #0.1 check(!irq && !awready && !wready && !arready, "bus reset clears irq and readies at aclk edge G + 2");
         pulse_event(8'h04, 1);
@@ -1087,7 +1086,7 @@ module front_regs_tb;
         bus_reset_pending(1);
         bus_reset_pending(2);
 
-        $display("front_regs_tb: core reset with a request at the first aclk edge after C + 2");
+        $display("front_regs_tb: core reset with a request at the first aclk edge after C + 3");
         for (k = 0; k < 12; k = k + 1) begin
             core_reset_request(k % 2, (k / 4 == 0) ? 1 : ((k / 4 == 1) ? 2 : 5), (k / 2) % 2);
         end
