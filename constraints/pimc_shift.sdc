@@ -27,8 +27,8 @@ set control_output_delay 2000
 # the layout, and the shift read-back of the hand-off views on a chain output timed against another
 # clock than the one that launches it).
 set aclk_scan_chains_of_level {
-    pimc        {0 1 2 3 5}
-    pimc_lanes3 {0 1 2 3 4}
+    pimc        {0 1 2 3}
+    pimc_lanes3 {0 1 2 3 5}
 }
 set aclk_scan_chains [dict get $aclk_scan_chains_of_level [current_design]]
 
