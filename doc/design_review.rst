@@ -212,10 +212,11 @@ test named in the last column, and fixed at its cause where the test failed.
        a bus reset alone must leave cancellation alone. RTL simulation and
        static timing both miss it.
      - fixed
-     - Both synchronizers now pass assertion as well as release through two
-       flops without an asynchronous clear, so every flop of a domain takes
-       the reset at one timed edge. In functional mode static timing now
-       checks the reset from the synchronizer to every flop as a data path.
+     - Both synchronizers now pass assertion as well as release through all
+       their flops (three for ``rst_n``, two for ``aresetn``) without an
+       asynchronous clear, so every flop of a domain takes the reset at one
+       timed edge. In functional mode static timing now checks the reset
+       from the synchronizer to every flop as a data path.
        ``core_reset`` and ``bus_reset`` check the new assertion edges.
    * - S5
      - The score ``|sum conj(psi) e|^2`` grows with the power of psi. With chain

@@ -363,17 +363,22 @@ back to the core. At ``aclk`` edge F + 2, the first at which the bus
 interface runs after its reset (``interface.rst``, Resets), it copies
 nothing, because the core then holds events from the reset.
 
-A ready is high only while its channel holds no request and three levels
-are high: both stages of the bus reset synchronizer, and a flop that samples
-the first stage of the core reset synchronizer at every ``aclk`` edge. The
-first stage falls one edge before its domain takes the reset, so no
-handshake completes at an edge at which the logic behind the port is in
-reset, or at the edge before a reset that would clear it. The response
-valids are gated at the outputs by ``aresetn`` and by both stages of the bus
+A ready is high only while its channel holds no request and two levels are
+high: the output of the bus reset synchronizer, and a flop that samples the
+core reset synchronizer at every ``aclk`` edge. The core's synchronizer has
+three stages, and that flop samples the second. The first stage of each
+synchronizer feeds nothing but the second, because it can go metastable. The
+second stage of the core's synchronizer falls at ``clk`` edge C + 1 and
+rises at edge E + 1 (``interface.rst``, Resets), so the flop is low at
+exactly the ``aclk`` edges A with C + 3 < A <= E + 3, at which the core
+counts as in reset for the bus side. The output of the bus synchronizer
+falls one edge before the bus interface takes its reset, so no request is
+accepted at the edge at which the reset clears it. The response valids are
+gated at the outputs by ``aresetn`` and by the output of the bus
 synchronizer, and the raw reset reaches no flop. The core also keeps a flag
-that is set one cycle after the core reset ends. The bus side samples it at
-each ``aclk`` edge to answer outstanding requests SLVERR when the core goes
-into reset.
+that is set at edge E + 3, the first at which the core runs after its reset.
+The bus side samples it at each ``aclk`` edge to answer outstanding requests
+SLVERR when the core goes into reset.
 
 Clock gating
 ------------

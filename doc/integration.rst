@@ -560,11 +560,13 @@ Ports                           Hook-up
 ``clk``, ``aclk``               One source. ``aclk`` is ``clk`` divided by two and rises on every
                                 second rising edge of ``clk``. Both run whenever a reset is low.
 ``rst_n``                       Core reset, active low, from your reset logic. It may be asserted
-                                and released at any time. It reaches the first stage of a two-flop
-                                synchronizer on ``clk`` (``u_core_reset.first_stage``) and the
-                                scan-mode bypass beside it, and nothing else.
-``aresetn``                     Bus reset, active low, the same way through ``u_bus_reset`` on
-                                ``aclk``.
+                                and released at any time. It reaches the first stage of a
+                                three-flop synchronizer on ``clk`` (``u_core_reset.stages[0]``) and
+                                the scan-mode bypass beside it, and nothing else.
+``aresetn``                     Bus reset, active low, released the same way. It reaches the first
+                                stage of a two-flop synchronizer on ``aclk`` (``u_bus_reset``),
+                                the bypass beside it, and the gates that hold ``s_axi_bvalid`` and
+                                ``s_axi_rvalid`` low while it is low.
 ``scan_en``, ``scan_mode``      Low in functional operation, from the test controller or tied low.
                                 ``scan_mode`` high bypasses both synchronizers, so that the tester
                                 drives the resets, and ``scan_en`` high opens the clock gates and
@@ -573,22 +575,25 @@ Ports                           Hook-up
                                 clocks. Each flop inverts the data that it shifts.
 =============================== ===================================================================
 
-The reset hook-up above is that of the netlist of the release run ``release-3a26ef7``, as
-``make report-integration`` traces it. Bring the block up in this order:
+The reset hook-up above is that of the RTL. ``make report-integration`` traces it in a netlist.
+In the netlist of the release run ``release-3a26ef7`` the core's synchronizer has two flops, the
+first of them ``u_core_reset.first_stage``, and ``aresetn`` reaches only its synchronizer and
+bypass. Bring the block up in this order:
 
 1. Hold ``scan_en`` and ``scan_mode`` low, and ``rst_n`` and ``aresetn`` low, while the supplies
    come up.
 2. Start ``clk`` and ``aclk`` and let each reset be sampled low at one edge of its clock at
-   least. Each domain takes its reset two edges later.
+   least. The core takes its reset three ``clk`` edges later and the bus interface two ``aclk``
+   edges later.
 3. Release ``aresetn`` and ``rst_n``. With E the first ``clk`` edge that samples ``rst_n`` high
-   and F the first ``aclk`` edge that samples ``aresetn`` high, the core runs from edge E + 2 and
+   and F the first ``aclk`` edge that samples ``aresetn`` high, the core runs from edge E + 3 and
    the bus interface from edge F + 2, and the bus readies rise once both are out of reset
    (``interface.rst``, Resets).
 4. Write the configuration over the bus: ``PAIRING``, ``WINDOW``, ``IRQ_ENABLE``, then ``CONTROL``
    with the enables that you need. ``CONTROL`` comes out of reset with cancellation on and the
    update and selection off.
 5. Start the transmit samples, then the receive samples. The first strobe that can be accepted is
-   the one at ``clk`` edge E + 2, and the receive numbering starts at the first receive strobe
+   the one at ``clk`` edge E + 3, and the receive numbering starts at the first receive strobe
    after transmit strobe 0.
 
 Using the block
@@ -610,9 +615,10 @@ You need these facts when you place the block:
   edge of ``clk``.
 - Hold ``scan_en`` and ``scan_mode`` low in functional operation.
 - Keep ``clk`` and ``aclk`` running while ``rst_n`` or ``aresetn`` is low. Both resets are
-  synchronized when they are asserted too, so a domain takes its reset at the second edge of its
-  clock after the pin is sampled low, and a clock that is stopped during reset leaves the domain
-  running on its old state.
+  synchronized when they are asserted too, so the core takes its reset at the third ``clk`` edge
+  after ``rst_n`` is sampled low and the bus interface at the second ``aclk`` edge after
+  ``aresetn`` is sampled low. A clock that is stopped during reset leaves its domain running on
+  its old state.
 - Timing figures rest on typical-only macro views with a 10% derate, and are estimates.
 
 Three-lane derivative

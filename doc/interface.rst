@@ -643,19 +643,20 @@ sample. The exact sample is given in ``datapath.rst``.
 Resets
 ------
 
-Both resets pass a two-flop synchronizer on their own clock, when they are
-asserted as well as when they are released, so that every flop of a domain
-takes the reset at the same edge. The raw reset reaches no flop but the first
-stage, and ``aresetn`` also gates the response valids at the outputs. Let C
-be the first ``clk`` edge at which ``rst_n`` is sampled low and E the first
-at which it is sampled high again. The core takes its reset values at edge
-C + 2 and is held in reset up to and including edge E + 1. In the same way,
-with G and F the first ``aclk`` edges at which ``aresetn`` is sampled low and
-high, the bus interface takes its reset values at ``aclk`` edge G + 2, is
-held in reset up to and including edge F + 1 and runs from edge F + 2. A
-reset therefore needs its clock running, and a pulse must be sampled low at
-one edge at least (E = C + 1 or F = G + 1). In scan mode the synchronizers
-are bypassed.
+Each reset passes a synchronizer on its own clock, when it is asserted as
+well as when it is released, so that every flop of a domain takes the reset
+at the same edge. ``rst_n`` passes three flops on ``clk`` and ``aresetn``
+two on ``aclk``. The raw reset reaches no flop but the first stage of its
+synchronizer, and ``aresetn`` also gates ``s_axi_bvalid`` and
+``s_axi_rvalid`` at the outputs. Let C be the first ``clk`` edge at which
+``rst_n`` is sampled low and E the first at which it is sampled high again.
+The core takes its reset values at edge C + 3, is held in reset up to and
+including edge E + 2 and runs from edge E + 3. With G and F the first
+``aclk`` edges at which ``aresetn`` is sampled low and high, the bus
+interface takes its reset values at ``aclk`` edge G + 2, is held in reset up
+to and including edge F + 1 and runs from edge F + 2. A reset therefore
+needs its clock running, and a pulse must be sampled low at one edge at
+least (E = C + 1 or F = G + 1). In scan mode the synchronizers are bypassed.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -664,22 +665,22 @@ A core reset clears the whole core: sample numbering, drop counters, term
 vectors, slot table (every slot free), the update in progress, the selection
 unit (``best_valid`` = 0) and the configuration registers, which return to
 their reset values. Memory contents are kept but are treated as unwritten.
-A strobe sampled at ``clk`` edge C + 1 or later, up to edge E + 1, is
-neither accepted nor counted. A strobe sampled at edge C is taken, but the
-reset at edge C + 2 clears it again, so it gives no output. ``co_valid``
-takes its reset value at edge C + 2 like every other output, so it is
-sampled low from edge C + 3 until the reset ends. A receive sample in the
-datapath when the reset comes gives its output only when its ``co_valid``
-is sampled high at edge C + 2 or earlier.
+A strobe sampled at ``clk`` edge C + 2 or later, up to edge E + 2, is
+neither accepted nor counted. A strobe sampled at edge C or C + 1 is taken,
+but the reset at edge C + 3 clears it again, so it gives no output.
+``co_valid`` takes its reset value at edge C + 3 like every other output, so
+it is sampled low from edge C + 4 until the reset ends. A receive sample in
+the datapath when the reset comes gives its output only when its
+``co_valid`` is sampled high at edge C + 3 or earlier.
 
 The bus side samples the state of the core at every ``aclk`` edge. The core
 counts as in reset for the bus side at every ``aclk`` edge A with
-C + 2 < A <= E + 2.
+C + 3 < A <= E + 3.
 
 * ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low at every
   such edge, the first included. They fall just after the first ``aclk``
-  edge at or after ``clk`` edge C + 1 and rise just after the first ``aclk``
-  edge at or after ``clk`` edge E + 1.
+  edge at or after ``clk`` edge C + 2 and rise just after the first ``aclk``
+  edge at or after ``clk`` edge E + 2.
 * A request of which either channel was accepted before the first such edge,
   and that is not yet answered, is answered SLVERR (read data 0) once it is
   complete, without reaching the core. Whether a write answered this way had
@@ -687,30 +688,34 @@ C + 2 < A <= E + 2.
 * ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq`` are kept.
 
 A request presented in the first cycle after the readies rise is accepted at
-the next ``aclk`` edge (E + 3 at the earliest, when the core runs) and
+the next ``aclk`` edge (E + 4 at the earliest, when the core runs) and
 carried out normally. The first transmit or receive strobe that can be
-accepted is the one at ``clk`` edge E + 2.
+accepted is the one at ``clk`` edge E + 3.
 
-A reset sampled low at one ``clk`` edge C that coincides with an ``aclk``
-edge leaves no such edge, and the bus side does not see it, so the readies
-stay high. A core register or window access whose ``aclk`` edge 2 is edge
-C + 2 is then carried out after the reset, and so is a window access still
-under way at that edge, from its start. Either is answered later than the
-Latency table gives, a register access one ``aclk`` edge later, and a write
-carried out this way takes effect after the reset.
+A reset sampled low at one ``clk`` edge only (E = C + 1) leaves one such
+edge, C + 4, when C coincides with an ``aclk`` edge. When C lies between two
+``aclk`` edges it leaves none, and the bus side does not see the reset, so
+the readies stay high. A core register or window access whose
+``aclk`` edge 2 is edge C + 3 is then carried out after the reset, and so is
+a window access still under way at that edge, from its start. Either is
+answered later than the Latency table gives, a register access one ``aclk``
+edge later, and a write carried out this way takes effect after the reset.
 
 Bus reset alone
 ~~~~~~~~~~~~~~~
 
 A bus reset clears the AXI slave, ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq``.
 ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low at every
-``aclk`` edge from G + 1 up to and including F + 2, so no handshake completes
-at G + 1 or later until the bus interface runs. At edge G a handshake can
-still complete, but a compliant master holds its valids low there.
-``s_axi_bvalid`` and ``s_axi_rvalid`` are low while ``aresetn`` is low, and
-at every ``aclk`` edge from G + 1 until the bus interface gives a new
-response. A response that was pending when the reset came is never shown
-again.
+``aclk`` edge from G + 2 up to and including F + 2, so no handshake completes
+at G + 2 or later until the bus interface runs. At edges G and G + 1 a
+handshake can still complete, but a compliant master holds its valids low
+there, because it is in reset at edge G. ``s_axi_bvalid`` and
+``s_axi_rvalid`` are low while ``aresetn`` is low, and at every ``aclk`` edge
+from G + 2 until the bus interface gives a new response. After a reset that
+is sampled low at one edge only (F = G + 1), ``aresetn`` is high again at
+edge G + 1, so a response that was pending when the reset came still shows
+there and is taken if its ready is high. It never shows at a later edge, and
+after a longer reset it never shows again.
 
 The core runs on: cancellation, the update and the selection unit are not
 disturbed, and the configuration registers keep their values. A core access
@@ -783,7 +788,7 @@ cancelled output.
    * - strobe during a core reset
      - ignored, not counted
    * - strobe in the cycle the core reset ends
-     - see Resets, the first acceptable strobe is at ``clk`` edge E + 2
+     - see Resets, the first acceptable strobe is at ``clk`` edge E + 3
    * - transmit and receive strobes at the same edge
      - the receive strobe counts as the earlier one for numbering and
        realignment (see Realignment)

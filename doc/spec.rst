@@ -240,15 +240,16 @@ coinciding with an ``aclk`` edge, acts on a bus-side strobe only under that
 enable, and holds every core event from the edge that ends its cycle to the
 next ``aclk`` edge, where the bus side copies it.
 
-Each reset passes a two-flop synchronizer on assertion and on release, and
-scan mode bypasses it. All flops use synchronous reset, because no ASAP7 scan
-flop has an asynchronous one. A reset asserted asynchronously would reach those
-synchronous resets at an untimed moment, so that a bus strobe flop could miss a
-reset that its data flops took, and the core would then act on a strobe with
-cleared data. Synchronized, the reset is an ordinary timed signal in its
-domain. A core reset alone frees
-every slot, abandons an update and restarts selection, while the bus interface
-holds its ready signals low. A bus reset alone clears only the bus interface
+Each reset passes a synchronizer on assertion and on release, three flops on
+``clk`` for ``rst_n`` and two on ``aclk`` for ``aresetn``, and scan mode
+bypasses it. All flops use synchronous reset, because no ASAP7 scan flop has
+an asynchronous one. A reset asserted asynchronously would reach those
+synchronous resets at an untimed moment, so that a bus strobe flop could miss
+a reset that its data flops took, and the core would then act on a strobe
+with cleared data. Synchronized, the reset is an ordinary timed signal in its
+domain. A core reset alone frees every slot, abandons an update and restarts
+selection, while the bus interface holds its ready signals low for as long as
+it sees the core in reset. A bus reset alone clears only the bus interface
 and the interrupt output, and cancellation runs on.
 
 Full scan uses eight chains balanced to within one flop, stitched by placement,

@@ -34,7 +34,7 @@ model = ["models/fakeram7_64x21.v"]
 scheme = "reset"
 from = ["rst_n", "aresetn"]
 modes = ["func"]
-reason = "each reset passes its own two-flop synchronizer on assertion and release, and the raw reset reaches no flop but the first stage"
+reason = "each reset passes its own synchronizer on assertion and release, three flops for rst_n and two for aresetn, the raw reset reaches no flop but the first stage, and aresetn also gates the two response valids at the outputs"
 
 [[crossing]]
 scheme = "other"
