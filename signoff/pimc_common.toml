@@ -38,7 +38,7 @@ reason = "each reset passes its own synchronizer on assertion and release, three
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "aresetn"]
+from = ["rst_n"]
 modes = ["shift"]
 reason = "scan mode bypasses the reset synchronizers so that the tester drives reset directly"
 
