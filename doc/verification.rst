@@ -53,14 +53,19 @@ Both are released together at a ``clk`` falling edge, so that cycle 0 of a
 test case is the next ``clk`` rising edge, which is also an ``aclk`` rising
 edge. A run that plays several cases releases both resets again for each one.
 The reset runs below also assert one reset alone in the middle of traffic.
+Reset edges are named as in ``interface.rst``: C and E are the first ``clk``
+edges at which ``rst_n`` is sampled low and high again, and G and F the first
+``aclk`` edges at which ``aresetn`` is sampled low and high again.
 
 Stimulus
 --------
 
 A test case is five files, of which the bench reads the four ``.hex`` files
-with ``$readmemh`` and counts the records up to each end mark. The transmit
-and receive records are played at their cycles, with the sample on the bus
-in that cycle only. The bench changes the sample inputs at the ``clk``
+with ``$readmemh`` and counts the records up to each end mark. Every case
+writes ``PAIRING`` with the distance of its own streams before its first
+received sample (``tests/cases/README.rst``). The transmit and receive
+records are played at their cycles, with the sample on the bus in that cycle
+only. The bench changes the sample inputs at the ``clk``
 falling edge before the rising edge that samples them. Inputs changed at the
 rising edge itself race the design's flops, and were seen to move the
 interrupt of a slot command by one cycle in some simulator builds and not in
@@ -73,12 +78,14 @@ that its activity, which sign-off uses for power, is that of a real front
 end.
 
 The bench also makes streams of its own with random samples. In most of them
-each receive strobe comes 60 or 61 cycles after the transmit strobe of the
-same number, and the transmit gaps are 36 or 37 cycles, so the strobes fall
-on both phases of ``aclk``. Where a 37-cycle transmit gap meets a step of
-the distance from 60 to 61 cycles, the receive gap is 38 cycles. That
-strobe is late and realigns the numbering, and the bench's account
-follows it, so a few received samples after it have no vector. The random
+each receive strobe comes 60 or 61 cycles after the transmit strobe whose
+sample it carries, and so after the next transmit strobe. These streams pair
+at ``PAIRING.offset`` 1, and every run that plays them writes that offset.
+The transmit gaps are 36 or 37 cycles, so the strobes fall on both phases of
+``aclk``. Where a 37-cycle transmit gap meets a step of the distance from 60
+to 61 cycles, the receive gap is 38 cycles. That strobe is late and realigns
+the numbering, and the bench's account follows it, so a few received samples
+after it have no vector. The random
 generator is the bench's own, so every simulator plays the same stimulus.
 
 The AXI4-Lite master presents a write's address and data together, the
@@ -93,10 +100,15 @@ Checks in every run
 The bench keeps its own account of the sample interfaces from the strobes that
 it sees at the pins and the configuration that it has written. It applies the
 acceptance rule (36 cycles from the previous accepted strobe, the first one
-after a core reset always accepted, nothing accepted before ``clk`` edge
-E + 2) and numbers the accepted strobes. Received sample q finds the vector
-of transmit sample n = q - ``PAIRING.offset`` when n is not negative, the
-strobe of n came at least 50 cycles before the receive strobe, and the strobe
+after a core reset always accepted). Strobes sampled from ``clk`` edge C + 2
+to E + 2 are ignored, so nothing is accepted before edge E + 3. A core reset,
+a drop or a late strobe arms a realignment, and the first accepted receive
+strobe after the realigning transmit strobe takes the number of the latest
+accepted transmit strobe, with no lag added. The following receive strobes
+count on from it. Received sample q finds the vector of transmit sample
+n = q - ``PAIRING.offset`` when no realignment is armed, the receive strobe
+is not late, n is not below the number of the realigning transmit strobe, the
+strobe of n came at least 51 cycles before the receive strobe, and the strobe
 of n + 3 did not come before it. The bench also follows the update
 boundaries, so it knows the counts of drops, pairing errors and updates that
 the counters must show.
@@ -109,8 +121,9 @@ the counters must show.
      - Rule
    * - outputs
      - Every accepted receive strobe gives exactly one ``co_valid``, in order,
-       34 cycles after the strobe (27 with three lanes). A dropped strobe gives none, and no
-       ``co_valid`` comes while the core is in reset.
+       34 cycles after the strobe (27 with three lanes). A dropped strobe
+       gives none, and no ``co_valid`` comes while the core is in reset
+       (``clk`` edges C + 4 to E + 3).
    * - output data
      - With a case, ``co_sample`` equals the case's record bit for bit. With
        the bench's own stimulus, no slot contributes to the output (no slot
@@ -133,12 +146,12 @@ the counters must show.
        ``s_axi_arready`` from the read address handshake until the read data
        are taken.
    * - bus reset
-     - From the second ``aclk`` edge of a bus reset, every ready, both
-       response valids and ``irq`` are low, and the readies stay low up to
-       ``aclk`` edge F + 2.
+     - Every ready is low at each ``aclk`` edge from G + 2 through F + 2.
+       Both response valids are low wherever ``aresetn`` is sampled low and
+       from G + 2 through F + 2, and ``irq`` from G + 3 through F + 2.
    * - core reset
-     - From the fourth ``clk`` edge of a core reset up to the first ``aclk``
-       edge at or after ``clk`` edge E + 3, every ready is low.
+     - Every ready is low at each ``aclk`` edge A with C + 3 < A <= E + 3,
+       where the core counts as in reset for the bus side.
    * - interrupt
      - ``irq`` is low while the bench has every enable cleared. At every
        ``IRQ_STATUS`` read of a case, ``irq`` equals the OR of the bits read
@@ -188,7 +201,12 @@ findings of ``design_review.rst`` that the run covers.
        only its own enable set. Its status bit and ``irq`` must rise at the
        edge that ``interface.rst`` gives (the first ``aclk`` edge at or after
        two ``clk`` edges past the event cycle), and fall when the bit is
-       cleared. A load must give one ``cmd_done`` and no ``cmd_refused``.
+       cleared. For each drop direction at both phases, a second drop is
+       sampled so that its event falls in the cycle after the copy edge A1
+       of a first one, while a write that clears the bit completes at A1.
+       The clear and the second copy act at the same edge, so the bit must
+       stay set, ``irq`` must stay high and both drops must count. A load
+       must give one ``cmd_done`` and no ``cmd_refused``.
        Two slots then hold the same term (operands a and b swapped), with
        weights at the two ends of the range and every weight exponent at 19,
        so the next update must clip a store and raise ``saturated``. A
@@ -196,46 +214,62 @@ findings of ``design_review.rst`` that the run covers.
        and ``saturation``.
      - R6
    * - ``core_reset``
-     - Twice, at both ``aclk`` alignments: a slot is loaded and weight words
-       of a free slot are written, then ``rst_n`` alone is asserted just after
-       a read of ``UPDATES`` (the first time) or a write of ``PAIRING`` (the
-       second time) was accepted, and a second request is accepted at the
-       first ``aclk`` edge after ``clk`` edge C + 2. Both must be answered
-       SLVERR, a read with data 0. A receive strobe is placed so that its
-       output falls due at edge C + 1, which must still come, or at C + 2,
-       which must not. Transmit strobes at C and C + 1 and every strobe up
-       to E + 1 must leave no count, and ``co_valid`` must be low from edge
-       C + 3. A short reset in scan mode checks the synchronizer bypass. A
-       read presented in the first cycle after the release must be accepted at
-       the first ``aclk`` edge after the one at or after ``clk`` edge E + 3 and
-       return the reset value of ``CONTROL``. Strobes at edges E and E + 1
-       are ignored and the one at E + 2 is accepted. The configuration, the
-       slot table and the exponents are back at their reset values, while
-       ``IRQ_ENABLE``, ``IRQ_STATUS`` and ``irq`` are kept. A load before any
-       sweep is refused. After a sweep, a load of the slot with the stale
-       words, with every weight exponent at 19, must read back zero weights in
-       both banks while the slot's term is not zero, and the outputs must
-       still equal the received samples. Two more resets are sampled low at
-       one edge only. The first cuts a weight write where it reaches the
-       memory. After it, a load, mantissa writes to free slot 7 in bank 0
-       (bit length 9 in chain 1 and 10 in chain 3) and one update with every
-       weight exponent at 19 and a zero snapshot residual must give bank 1
-       the exponents 1, 10, 1 and 11, with E_k at most 12. The second is
-       sampled 33 cycles after the eleventh received strobe of an update, in
-       the lane cycles that cancellation leaves free, and a load and three
-       updates after it must complete. Then case ``load_after_reset``.
+     - First, five receive streams that start late. After a core reset both
+       directions strobe every 36 cycles, and the first receive strobe comes
+       36 k + 10 cycles after the first transmit strobe (k = 0 to 4).
+       ``PAIRING.offset`` 0 to 7 are written in turn and held for four
+       received samples each, and ``PAIR_ERRORS`` must count none at offset 2
+       and four at every other offset. Then twice, at both ``aclk``
+       alignments, a slot is loaded, weight words of a free slot are written
+       and ``rst_n`` alone is sampled low at the ``clk`` edge after the
+       acceptance of a read of ``UPDATES`` (the first time) or a write of
+       ``PAIRING`` (the second time). That request must be answered SLVERR,
+       a read with data 0. The other request (a write of ``PAIRING`` or a
+       read of ``UPDATES``) is presented from the first ``aclk`` edge after
+       ``clk`` edge C + 3 and held over the reset. It must be accepted at the
+       ``aclk`` edge after the first one at or after edge E + 2 and carried
+       out. With the write, a read of ``CONTROL`` presented in the first cycle
+       after the release is accepted at the same edge and returns the reset
+       value. A receive strobe is placed so that its output falls due at edge
+       C + 2, where it must still come, or at C + 3, after which no
+       ``co_valid`` may come. Transmit strobes at C and C + 1, strobes during
+       the reset and strobes at E, E + 1 and E + 2 must leave no count. The
+       configuration, the slot table, the exponents and dictionary entry 0
+       are back at their reset values, while ``IRQ_ENABLE``, ``IRQ_STATUS``
+       and ``irq`` are kept. A load before any sweep is refused. After a
+       sweep, a load of the slot with the stale words, with every weight
+       exponent at 19, must read back zero weights in both banks while the
+       slot's term is not zero, and the outputs must still equal the received
+       samples. A short reset in scan mode checks the synchronizer bypass.
+       Two more resets are sampled low at one edge only. The first comes 7
+       cycles after the handshake of a weight write. After it, a load,
+       mantissa writes to free slot 7 in bank 0 (bit length 9 in chain 1 and
+       10 in chain 3) and one update with every weight exponent at 19 and a
+       zero snapshot residual must give bank 1 the exponents 1, 10, 1 and 11,
+       with E_k at most 12. The second is sampled 33 cycles after the
+       eleventh received strobe of an update, in the lane cycles that
+       cancellation leaves free, and a load and three updates after it must
+       complete. Then case ``load_after_reset``.
      - R3, R14, S2
    * - ``bus_reset``
-     - Twice: ``aresetn`` alone is asserted just after a covariance read or a
-       ``PAIRING`` write was accepted, while samples flow and an enabled
-       status bit holds ``irq`` high. Handshakes at ``aclk`` edges G and
-       G + 1 complete, no request is answered, and from G + 3 the readies
-       and response valids are low. The outputs keep their data and latency,
-       a strobe dropped during the reset counts in ``TX_DROPS`` but is not
-       recorded in ``IRQ_STATUS``, and a read presented in the first cycle
-       after the release is accepted at ``aclk`` edge F + 3. ``IRQ_STATUS``,
-       ``IRQ_ENABLE`` and ``irq`` are cleared, the configuration is kept, and
-       a load straight after the reset zeroes the stale weights.
+     - First, bus resets sampled low at one and at two ``aclk`` edges, each
+       with a response waiting for its ready: a write of ``DELTA`` before the
+       first, a read of ``ID`` before the second. The response valid must fall
+       with ``aresetn``, before edge G, and never show again. A request on the
+       other channel is presented from the first ``aclk`` edge after F and
+       must be accepted at F + 3 and carried out: the read returns the value
+       of the waiting write, and the write is read back. Then twice, while
+       samples flow and an enabled status bit holds ``irq`` high,
+       ``aresetn`` alone is asserted, the first time with a covariance read
+       accepted at G - 1 and a write of ``DELTA`` presented at G, where it may
+       still be taken, and the second time with that write presented at
+       G + 2, where it must not be. No request is answered. The outputs keep
+       their data and latency, a strobe dropped during the reset counts in
+       ``TX_DROPS`` but is not recorded in ``IRQ_STATUS``, and a read
+       presented in the first cycle after the release is accepted at
+       ``aclk`` edge F + 3. ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq`` are
+       cleared, the configuration is kept, and a load straight after the
+       reset zeroes the stale weights.
      - R3
    * - ``pairing``
      - Case ``pairing``: 36/37-cycle strobes with independent phases, pairing
@@ -311,33 +345,35 @@ update grid, the latency and the command phases of three lanes.
    * - Run
      - What it plays and checks at three lanes
    * - ``registers``
-     - As with two lanes. ``CORE_STATUS[8:4]`` counts modulo 16.
+     - As with two lanes. ``CORE_STATUS[8:4]`` counts modulo 9.
    * - ``interrupts``
-     - As with two lanes, with commands written at phases 4 to 12 of the
-       16-sample interval, and without the cases ``one_command`` and
-       ``saturation``.
+     - As with two lanes, with commands written at phases 4 and 5 of the
+       9-sample interval, and without the cases ``one_command`` and
+       ``saturation``. Before each update event the run waits for a boundary
+       that starts an update.
    * - ``core_reset``
-     - Each core reset alone in mid-traffic at both ``aclk`` alignments, the
-       read in the first cycle after the release, the scan mode reset, the
-       write cut by a reset of one edge and the first update after it. The
-       other reset of one edge is sampled 33 cycles after the sixth
-       received strobe of an update. The case ``load_after_reset`` is left
-       out.
+     - As with two lanes: the late receive starts, each core reset alone in
+       mid-traffic at both ``aclk`` alignments with the request held over it,
+       the scan mode reset, the reset of one edge after a weight write and the
+       first update after it. The other reset of one edge is sampled 33
+       cycles after the sixth received strobe of an update. The case
+       ``load_after_reset`` is left out.
    * - ``bus_reset``
-     - As with two lanes: the bus reset alone in mid-traffic and the read in
-       the first cycle after it.
+     - As with two lanes: the bus resets of one and two edges with a
+       response waiting, and the bus reset alone in mid-traffic with the read
+       in the first cycle after it.
    * - ``workload``
      - Case ``converge_lanes3`` with the sample buses held between strobes
        and ``UPDATES`` read between case operations. It prints the three
-       figures (36, 27 and 16).
+       figures (36, 27 and 9).
    * - ``converge_lanes3``
      - Case ``converge_lanes3``: every output 27 cycles after its strobe and
        equal to the model's, and over outputs 1,360 to 1,599 the output
        power at least 40 dB below the input. The largest interval between
-       two changes of ``UPDATES`` must be 16 received samples. Then the
+       two changes of ``UPDATES`` must be 9 received samples. Then the
        covariance reads across four rescales, as in ``converge``.
    * - ``long_run_lanes3``
-     - Case ``long_run_lanes3``, twelve slots for 176 of its 187 updates, with
+     - Case ``long_run_lanes3``, twelve slots for 310 of its 332 updates, with
        weight words read between case operations and the covariance read at
        the end checked for Hermitian symmetry, as in ``long_run``.
    * - ``snapshot_load_lanes3``
@@ -483,7 +519,8 @@ bench failed.
 A bench passes only when the simulator exits 0, its log holds the bench's own
 closing line and no line of the log begins with ``FAIL``. A bench that does
 not compile, stops early or runs longer than 300 s fails. Logs and file lists
-are written to ``build/checks/unit/``.
+are written to ``unit/`` under ``CHECKS_BUILD``, which is ``build/checks``
+(``build/checks_lanes3`` with ``LEVEL=pimc_lanes3``).
 
 ====================  ============================================  ===========================
 Testbench             Block under test                              Closing line of a pass
@@ -491,17 +528,18 @@ Testbench             Block under test                              Closing line
 ``datapath_tb``       ``pimc_datapath``, with ``LANES`` from make   ``PASS datapath unit test``
 ``dp_gating_tb``      ``pimc_dp_slots`` and ``pimc_rls``            ``34 passed, 0 failed``
 ``front_basis_tb``    ``pimc_tx_capture`` and ``pimc_basis``        ``6342 passed, 0 failed``
-``front_pairing_tb``  ``pimc_tx_capture``, ``pimc_basis`` and       ``1039089 passed, 0 failed``
+``front_pairing_tb``  ``pimc_tx_capture``, ``pimc_basis`` and       ``1117587 passed, 0 failed``
                       ``pimc_rx_path``
-``front_regs_tb``     ``pimc_regs`` and two ``pimc_reset_sync``     ``92 passed, 0 failed``
+``front_regs_tb``     ``pimc_regs`` and two ``pimc_reset_sync``     ``233 passed, 0 failed``
 ``front_select_tb``   ``pimc_select``                               ``618 passed, 0 failed``
 ====================  ============================================  ===========================
 
 On the RTL of this repository with two lanes, ``make unit-tests`` passes all
-six benches in about 4 s, of which ``datapath_tb`` takes 2 to 3 s. The
-counts in the table are from that run. The target also passes with
-``LANES=3`` and with ``SIM_SEED`` 2 and 3. Sign-off does not run the unit
-benches, so they add nothing to its coverage figures.
+six benches in 9 to 12 s on a machine shared with layout runs, of which
+``datapath_tb`` takes 6 to 8 s. The counts in the table are from that run.
+The target also passes, with the same counts, with ``LEVEL=pimc_lanes3`` and
+with ``SIM_SEED`` 2 and 3. Sign-off does not run the unit benches, so they
+add nothing to its coverage figures.
 
 Four benches reset clock-gated banks that hold data while their load
 conditions are low, a cycle that the top-level bench cannot choose from the
@@ -518,11 +556,54 @@ seen to fail.
   writes exponents, then holds the core reset and checks the descriptors
   and every exponent.
 
+Resets, interrupt copy and pairing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``front_regs_tb`` records the readies, the response valids and ``irq`` at
+every ``aclk`` edge and compares them with the edges of ``interface.rst``:
+
+* Bus resets of one and two ``aclk`` edges, with no request, a read of
+  ``PAIRING`` or ``ID``, or a write of ``PAIRING`` presented in the first
+  cycle after the release. The readies must be low from G + 2 through F + 2
+  and high at F + 3, where the request must be accepted, and it must be
+  answered.
+* Bus resets of one and two edges with a write and a read response pending.
+  Both valids must fall with ``aresetn`` and be low at G. After a reset of
+  one edge they may show again at G + 1 only, after one of two edges not at
+  all, and neither old response may be taken.
+* Core resets of 1, 2 and 5 ``clk`` edges, with C at an ``aclk`` edge and
+  between two, and a read or a write presented at the first ``aclk`` edge
+  after C + 3. The readies must be low at every ``aclk`` edge A with
+  C + 3 < A <= E + 3, fall after the first ``aclk`` edge at or after C + 2
+  and rise after the first at or after E + 2. The request must be accepted
+  at the first edge with its ready high and carried out.
+* The interrupt copy of all eight bits. A second event comes 0 to 5 cycles
+  after the copy edge A1 of a first one, while a write that clears the bit
+  completes at A1. The bit must stay set when the second event is in cycle
+  A1, and be set again at its own copy edge otherwise. Two events before one
+  copy edge must set the bit once, and one write must clear them.
+
+``front_pairing_tb`` starts the receive stream 36 k + 10 cycles after the
+transmit stream (k = 0 to 4), both strobing every 36 cycles, and holds
+``PAIRING.offset`` 0 to 7 for 14 received samples each. Offset 2 must pair
+all of them and every other offset none. At offset 2 a dropped receive
+strobe then realigns the late stream: no sample before it may be unpaired
+but those of negative transmit numbers, at most ``PAIRING.offset`` + 2
+after it, and every later one must be paired. ``PAIR_ERRORS`` must count
+the unpaired samples.
+
+The model tests (``make model-test``, 29 tests, which pass in about 33 s)
+play the same late starts in the reference model.
+``test_s3_late_start_offsets`` requires that offset 2 alone pairs, each
+sample with the transmit strobe 82 cycles before it, and
+``test_s3_late_start_realign`` requires the same bounds as the bench around
+a dropped receive strobe.
+
 Three-lane update
 ~~~~~~~~~~~~~~~~~
 
-``make unit-datapath_tb LANES=3`` (CI runs it as ``units_lanes3``) checks
-the three-lane schedule of ``datapath.rst`` from the outside of the
+``make unit-datapath_tb LEVEL=pimc_lanes3`` (CI's ``units_lanes3`` step)
+checks the three-lane schedule of ``datapath.rst`` from the outside of the
 sequencer's arithmetic. It compares every P pass with the held-row rule and
 the arithmetic of the specification (817 passes, no entry wrong), fails an
 update that still runs at the boundary that should complete it, a last
@@ -584,38 +665,28 @@ benches, so that you can point a bench at a changed copy of the RTL.
 Results
 -------
 
-On the RTL of this repository, with two lanes, every run ends in ``BENCH
-PASS`` under the sign-off command (``signoff run signoff/pimc.toml --only
-lock,design,bench,coverage``). The ``workload`` run prints an interval of
-36 cycles, a latency of 34 cycles and an update interval of 24 samples. The
-``converge`` run reaches the 40 dB bar and the ``muted`` run the 20 dB bar.
-The ``saturation`` run compares 21 ``IRQ_STATUS`` reads with ``irq``, 18 of
-them with bit 7 set. Sign-off allows twelve runs, and the bench now has
-twelve.
+On the RTL of this repository every run of both levels ends in ``BENCH
+PASS``, in the Verilator build of Building and running and in the four-state
+simulator (seed 1). With two lanes the ``workload`` run prints an interval
+of 36 cycles, a latency of 34 cycles and an update interval of 24 samples.
+The ``converge`` run reaches -54.0 dB against its 40 dB bar and the
+``muted`` run -30.2 dB against its 20 dB bar. The ``saturation`` run
+compares 21 ``IRQ_STATUS`` reads with ``irq``, 18 of them with bit 7 set.
+Sign-off allows twelve runs, and the bench has twelve. The first eleven
+take about 14 s together in Verilator on a machine shared with layout runs,
+and the ``saturation`` run 0.5 s.
 
-The first eleven runs take 12 to 14 s of simulation together in Verilator, and
-the ``saturation`` run 0.5 s. All twelve pass in the four-state simulator
-(seed 1). The first eleven also passed in a Verilator build that starts every
-register and memory at random values (``--x-initial unique``,
-``+verilator+rand+reset+2``, seeds 1, 2 and 3); the ``saturation`` run was
-not run in that build.
+The derivative's ``workload`` run prints an interval of 36 cycles, a latency
+of 27 cycles and an update interval of 9 samples, measured over 170 updates
+of ``converge_lanes3``. ``converge_lanes3`` reaches a residual of -57.3 dB
+over outputs 1,360 to 1,599, and in ``ranges_lanes3`` P(0, 0) goes from
+67,577 at E_P = 8 to 135,187 at E_P = 7 in the update at m = 12, as
+computed. In ``forgetting_lanes3`` every one of the 1,001 outputs equals the
+model's, and the model gives the last 160 a residual of -61.0 dB after 60
+updates started at m = 12 and 45 at m = 8. Its ten runs take about 9 s
+together in Verilator.
 
-Under the sign-off command the derivative passes all ten of its runs
-(``signoff run signoff/pimc_lanes3.toml --only lock,design,bench``). Its
-``workload`` run prints an interval of 36 cycles, a latency of 27 cycles and
-an update interval of 9 samples, measured over 170 updates of
-``converge_lanes3``. ``converge_lanes3`` reaches a residual of -57.3 dB over
-outputs 1,360 to 1,599, and in ``ranges_lanes3`` P(0, 0) goes from 67,577 at
-E_P = 8 to 135,187 at E_P = 7 in the update at m = 12, as computed. In
-``forgetting_lanes3`` every one of the 1,001 outputs equals the model's, and
-the last 160 are 61.0 dB below the input after 60 updates started at m = 12
-and 45 at m = 8. The three-lane cases were generated again for N = 9, and on
-that grid a boundary sample after a late receive strobe can be unpaired, so
-the ``interrupts`` run waits, at three lanes only, for a boundary that
-starts an update. The bench's diff against release 1.3 touches only its
-three-lane code.
-
-Each of these new checks was seen to fail once, on a copy of the repository:
+Each of these checks was seen to fail once, on a copy of the repository:
 
 .. list-table::
    :header-rows: 1
@@ -627,11 +698,11 @@ Each of these new checks was seen to fail once, on a copy of the repository:
      - ``saturation`` fails: "output 400 is 8000...8000, expected
        8000...8001"
    * - bit 7 cleared in the expected data of the first status read with it
-       set (bus record 22)
-     - ``saturation`` fails: "bus record 22: 001c reads 000000b8, expected
-       00000038"
+       set (bus record 23)
+     - ``saturation`` fails: "bus record 23: 001c reads 000000b8, expected
+       00000038 under mask ffffffff"
    * - ``irq`` of ``pimc_regs_bus.v`` formed from status bits 6 to 0 only
-     - ``saturation`` fails at every later status read: "bus record 22: irq
+     - ``saturation`` fails at every later status read: "bus record 23: irq
        is 0 with IRQ_STATUS b8 and IRQ_ENABLE 80"
    * - ``PIMC_LANES`` left out of ``designs/pimc_lanes3.json``
      - the bench check stops: "the bench does not build: %Error:
@@ -650,10 +721,12 @@ Each of these new checks was seen to fail once, on a copy of the repository:
      - ``forgetting_lanes3`` fails, with ``lambda_m[3]`` at 0: "output 80
        is 013b...0319, expected 013b...0318"
 
-Coverage over all runs, as the sign-off command measures it, is 99.7% of
-lines (2,554 of 2,561) and 98.9% of branches (1,068 of 1,080) with two lanes,
-and 98.7% of lines (2,622 of 2,657) and 97.4% of branches (1,091 of 1,120)
-for the derivative (``signoff3-b1b9160``). Among the derivative's points
+Coverage over all runs, as the sign-off command measured it in the recording
+runs ``release-8279038`` and ``signoff3-b1b9160``, is 99.7% of lines (2,554
+of 2,561) and 98.9% of branches (1,068 of 1,080) with two lanes, and 98.7%
+of lines (2,622 of 2,657) and 97.4% of branches (1,091 of 1,120) for the
+derivative. Both runs predate the present bus side and reset synchronizers,
+and the figures have not been measured again. Among the derivative's points
 that its runs do not reach are the serial scaling of the reciprocal, which
 a reciprocal of fixed length never enters, and the clamp of a folded load's
 shift at 21 and its reseed value of 2^19 - 1 for delta at 2^31, which no run
@@ -698,11 +771,13 @@ form.
 Mutants
 -------
 
-The sign-off command's mutant check runs every run on each mutant. On the
-frozen RTL it catches 28 of the 30 mutants drawn over all modules and 17 of
-the 20 drawn in control logic. Four survivors of an earlier draw led to the
-one-edge resets of the ``core_reset`` run and to the covariance reads during
-a rescale in the ``converge`` run. These five survived, and have no test:
+The sign-off command's mutant check runs every run on each mutant. Like the
+coverage figures, the counts below come from runs that predate the present
+bus side and reset synchronizers. On the frozen RTL it catches 28 of the 30
+mutants drawn over all modules and 17 of the 20 drawn in control logic. Four
+survivors of an earlier draw led to the one-edge resets of the
+``core_reset`` run and to the covariance reads during a rescale in the
+``converge`` run. These five survived, and have no test:
 
 * Bit 23 of the reset value of the basis generator's token pipe. The bit is
   the term number of a token whose valid bit stays 0, and the term field is
