@@ -335,6 +335,30 @@ macro views are typical only, so the figures that pass through a macro are estim
 arrival of ``aclk`` is about 144 ps earlier than that of ``clk`` at the slow corner, and the
 crossings in the bus interface are timed with that difference.
 
+The constraints put ``clk`` and ``aclk`` in phase at the block's pins, with 25 ps of setup and
+8 ps of hold uncertainty. Where your ``aclk`` reaches its pin d ps after ``clk``, the paths from
+``clk`` flops to ``aclk`` flops lose d ps of hold slack and those from ``aclk`` flops to ``clk``
+flops d ps of setup slack. Where it comes d ps before ``clk``, the other two checks lose it. Both
+ends of these paths lie inside the block, so the Liberty views do not show them. ``make
+report-clocks`` gives their worst slack on the final layouts of the recording runs
+``signoff-007b90a`` and ``signoff3-918ae95``:
+
+=============== ====== ================= ================= ================= =================
+Level           Corner ``clk`` to        ``clk`` to        ``aclk`` to       ``aclk`` to
+                       ``aclk``, setup   ``aclk``, hold    ``clk``, setup    ``clk``, hold
+=============== ====== ================= ================= ================= =================
+``pimc``        SS     138.7 ps          219.0 ps          79.9 ps           72.1 ps
+``pimc``        FF     279.6 ps          113.3 ps          264.4 ps          23.5 ps
+``pimc_lanes3`` SS     128.9 ps          208.3 ps          115.7 ps          83.9 ps
+``pimc_lanes3`` FF     263.5 ps          109.6 ps          346.6 ps          19.5 ps
+=============== ====== ================= ================= ================= =================
+
+Keep ``aclk`` at its pin at most 79.9 ps after ``clk`` and at most 23.5 ps before it for ``pimc``,
+and at most 109.6 ps after and 19.5 ps before it for ``pimc_lanes3``. The earlier bound
+comes from the hold checks at the fast corner, and it is the one to watch. Clock the chip's
+registers that talk to the block at the mean arrival of their own clock, as the port budgets
+assume, and hold the two clock pins within these bounds of each other.
+
 Routing
 -------
 
@@ -612,7 +636,9 @@ You need these facts when you place the block:
 - Drive each input as a BUFx2 does, and load each output with no more than 5 fF, or time the
   ports again with your own figures.
 - ``clk`` and ``aclk`` must come from one source, with ``aclk`` rising on every second rising
-  edge of ``clk``.
+  edge of ``clk``, and reach their pins within the bounds of Clocks: ``aclk`` at most 79.9 ps
+  after ``clk`` and at most 23.5 ps before it for ``pimc``, 109.6 ps after and 19.5 ps before for
+  ``pimc_lanes3``.
 - Hold ``scan_en`` and ``scan_mode`` low in functional operation.
 - Keep ``clk`` and ``aclk`` running while ``rst_n`` or ``aresetn`` is low. Both resets are
   synchronized when they are asserted too, so the core takes its reset at the third ``clk`` edge
@@ -706,24 +732,23 @@ store units (1.04 mW) and the selection unit's (1.01 mW). The updater's came dow
 its ungated banks were gated (``clock_gating.rst``).
 
 As on the two-lane block, strobe each ``scan_out`` of the derivative against the clock that
-launches it: ``aclk`` for chains 1 to 3 and ``clk`` for the others. ``constraints/pimc_shift.sdc``
+launches it: ``aclk`` for chains 0 to 3 and 5 and ``clk`` for the others. ``constraints/pimc_shift.sdc``
 names these chains for each level.
 
 ======= =========== ============ ======= ===============
 Chain   Input       Output       Flops   Lockup latches
 ======= =========== ============ ======= ===============
-0       scan_in[0]  scan_out[0]  2,837   0
-1       scan_in[1]  scan_out[1]  2,837   1
-2       scan_in[2]  scan_out[2]  2,837   1
+0       scan_in[0]  scan_out[0]  2,836   1
+1       scan_in[1]  scan_out[1]  2,836   1
+2       scan_in[2]  scan_out[2]  2,836   1
 3       scan_in[3]  scan_out[3]  2,836   1
 4       scan_in[4]  scan_out[4]  2,836   0
-5       scan_in[5]  scan_out[5]  2,836   0
+5       scan_in[5]  scan_out[5]  2,836   1
 6       scan_in[6]  scan_out[6]  2,836   0
 7       scan_in[7]  scan_out[7]  2,836   0
 ======= =========== ============ ======= ===============
 
-The 22,691 flops include the spare flops. The scan shift simulation shifted every chain of the
-derivative's final netlist without a wrong bit.
+The 22,688 flops of the layout of commit 8d529ef include the spare flops (the stitch's chain report).
 
 Refreshing the figures
 ----------------------

@@ -71,3 +71,9 @@ ir3-b1b9160,b1b9160,derivative power and drop (19.857 mW standard cells; 0.85% a
 signoff3-b1b9160,b1b9160,derivative sign-off record (SIGNOFF PASS),20.3,,5.7,,0,19236
 own3-b1b9160,b1b9160,derivative own checks and views of the recording layout,,,,,,
 ci-1c72a9e,1c72a9e,CI on a clean clone with the levels side by side (11 passed in 14.5 minutes),,,,,,
+layout-06f8516,06f8516,both levels laid out with the readies on the first synchronizer stages (derivative's crossing check failed; not signed off),,,,,,
+final-8d529ef,8d529ef,two-lane final of the repaired ports (layout's own report),16.9,0.0,8.9,,0,
+final3-8d529ef,8d529ef,derivative final of the repaired ports (layout's own report),9.0,0.0,6.8,,0,
+signoff-007b90a,007b90a,two-lane sign-off record of the repaired ports (SIGNOFF PASS),22.7,,7.6,,0,13927.7
+own-007b90a,007b90a,two-lane own checks and refusal of the metal-only stage,,,,,,
+ci-007b90a,007b90a,CI on a clean clone beside a sign-off run (11 passed in 23.4 minutes),,,,,,
