@@ -481,9 +481,7 @@ functional constraints hold at 0. Chains 0, 1, 2 and 3 pass through a lockup lat
 ``aclk`` flops, so their ``scan_out`` pins are timed from ``aclk`` in the view. The shift
 constraints time these four outputs against ``aclk`` and the other four against ``clk`` (Scan).
 The functional constraints keep all eight on ``clk``, as the layout was closed with them, because
-the scan outputs carry nothing that the chip samples in functional operation. Because chains 4
-and 7 end on spare flops whose data input is tied low, both timing views give ``scan_out[4]`` the
-attribute ``same_signal : "=scan_out[7]"``.
+the scan outputs carry nothing that the chip samples in functional operation.
 
 The check was seen to fail on three bad inputs, the views of a layout built at commit 0e4b9a5 with
 the late clock-to-output of ``co_sample[97]`` raised by 300 ps in ``pimc_slow.lib`` (584.3 ps
@@ -503,12 +501,12 @@ passes to the ``aclk`` flops, a lockup latch (DLLx1, open while ``clk`` is low) 
 for half a cycle. ``scan_en`` reaches the flops through its own buffer tree, one buffer for each
 24 flops by place.
 
-The chains are balanced to within one flop. In release 1.2 (release run ``release-3a26ef7``)
-chains 0 to 4 have 2,236 flops and the others 2,235, 17,885 in all with the 74 spare flops, and
-chains 0, 1, 2 and 3 pass through a lockup latch to end in ``aclk`` flops (``make
+The chains are balanced to within one flop. In the layout of commit 8d529ef (recording run
+``signoff-007b90a``) chains 0 and 1 have 2,236 flops and the others 2,235, 17,882 in all with the
+spare flops, and chains 0, 1, 2 and 3 pass through a lockup latch to end in ``aclk`` flops (``make
 report-integration``, which traces each chain in the netlist from ``scan_in`` to ``scan_out``).
-Chain 3 ends on the spare flop of ``spare_68`` and chains 4 and 7 on those of ``spare_01`` and
-``spare_03`` (``make check-views``). SDFH stores
+Chain 3 ends on the spare flop of ``spare_68`` and chain 7 on that of ``spare_03`` (``make
+check-views``). SDFH stores
 the complement of its input and drives only QN, so each flop inverts the shifted data: a bit
 shifted in appears at ``scan_out`` inverted once for each flop of the chain. The order of each
 chain is written to ``scan_chains.txt`` in the reports folder of the run.
@@ -749,6 +747,7 @@ Chain   Input       Output       Flops   Lockup latches
 ======= =========== ============ ======= ===============
 
 The 22,688 flops of the layout of commit 8d529ef include the spare flops (the stitch's chain report).
+The scan shift simulation shifted every chain of its final netlist without a wrong bit.
 
 Refreshing the figures
 ----------------------

@@ -102,3 +102,55 @@ two-lane bench, the delay of one core reset in the ``core_reset`` run, passed on
 ::
 
     SIGNOFF PASS pimc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pimc_lanes3: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=======================================  ======================  ======================
+Figure (sign-off, SS / FF where two)     ``pimc``                ``pimc_lanes3``
+=======================================  ======================  ======================
+setup, functional mode                   +22.7 / +281.1 ps       +17.7 / +264.4 ps
+setup, shift mode                        +2167.7 / +2336.8 ps    +2110.8 / +2320.1 ps
+hold, both modes                         +25.6 / +7.6 ps         +25.4 / +6.6 ps
+static drop, VDD / VSS                   1.11% / 0.70%           0.85% / 0.77%
+standard cells on the own workload       14.76 mW                19.53 mW
+total, macros as estimates               85.99 mW                90.81 mW
+lines / branches covered                 99.7% / 98.9%           98.7% / 97.4%
+mutants caught, all / control            26 of 30 / 16 of 20     26 of 30 / 14 of 20
+cells in the layout                      90,028                  126,260
+SLVT share                               5.94%                   10.19%
+starting utilization                     45.28%                  46.08%
+=======================================  ======================  ======================
+
+Against the earlier layouts (``signoff-a4f321e`` and ``signoff3-b1b9160``) the setup slack at SS
+moved from +21.6 to +22.7 ps and from +20.3 to +17.7 ps, the hold slack at FF from +5.1 to +7.6 ps
+and from +5.7 to +6.6 ps, and the standard cells' power from 15.23 to 14.76 mW and from 19.86 to
+19.53 mW.
+
+The own checks of both layouts pass (``own-007b90a``, ``own3-918ae95``): the four-state reset
+simulation, the clock report, the memory read paths, the cell report, the trunk spacing, the scan
+shift simulation of every chain, the spare reach (19.66 and 19.71 um) and its failing case without
+one island, and the refusal of an edit list that leaves an input open. The clock report's
+insertion delay and skew, and the slack of the paths between ``clk`` and ``aclk``, are in
+``README.md`` and ``doc/integration.rst``. The derivative's covariance reads, with the read-side
+rounding in the read's own cycle, keep +38.7 ps at SS (``g_fold.fold_reg[9]``).
+
+Views
+-----
+
+``make handoff`` wrote the views of both layouts and read them back in five sessions each
+(``make check-views``). For ``pimc``: ``check_views: PASS, all 5 sessions``.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 007b90a with an empty home folder, while the two-lane sign-off ran
+beside it: 11 passed, 0 failed, in 1,402 s (23.4 minutes), against 14.5 minutes alone at 1c72a9e.
+
+Open items
+----------
+
+- After a bus reset sampled low at one ``aclk`` edge, a response from before the reset can still
+  show at G + 1, and the readies can be high at G and G + 1. Only a synchronizer's first stage
+  falls early enough to hide them, and the crossing check lets it feed only the second.
+- The metal-only rehearsal was not repeated on the new layouts; its edit lists name cells of
+  release 1.3's layout and run at commit d9e5825.
+- No release run was made at today's RTL.

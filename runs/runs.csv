@@ -77,3 +77,5 @@ final3-8d529ef,8d529ef,derivative final of the repaired ports (layout's own repo
 signoff-007b90a,007b90a,two-lane sign-off record of the repaired ports (SIGNOFF PASS),22.7,,7.6,,0,13927.7
 own-007b90a,007b90a,two-lane own checks and refusal of the metal-only stage,,,,,,
 ci-007b90a,007b90a,CI on a clean clone beside a sign-off run (11 passed in 23.4 minutes),,,,,,
+signoff3-918ae95,918ae95,derivative sign-off record of the repaired ports (SIGNOFF PASS),17.7,,6.6,,0,19113.3
+own3-918ae95,918ae95,derivative own checks and refusal of the metal-only stage,,,,,,

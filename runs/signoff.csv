@@ -34,16 +34,16 @@ pimc_eco,wire_length_um,703939
 pimc_lanes3,bench_latency_cycles,27
 pimc_lanes3,bench_sample_interval_cycles,36
 pimc_lanes3,bench_update_interval_samples,9
-pimc_lanes3,cell_area_um2,19235.9
+pimc_lanes3,cell_area_um2,19113.3
 pimc_lanes3,core_area_um2,41971.7
 pimc_lanes3,die_area_um2,42865.2
 pimc_lanes3,excepted_endpoints,0
 pimc_lanes3,exceptions,4
-pimc_lanes3,hold_slack_ns,0.005685
+pimc_lanes3,hold_slack_ns,0.006559
 pimc_lanes3,period_ns,0.888889
-pimc_lanes3,power_mw,91.1265
-pimc_lanes3,setup_slack_ns,0.020339
-pimc_lanes3,standard_cell_power_mw,19.8569
-pimc_lanes3,synth_cells,106893
-pimc_lanes3,timed_endpoints,93320
-pimc_lanes3,wire_length_um,1.05444e+06
+pimc_lanes3,power_mw,90.807
+pimc_lanes3,setup_slack_ns,0.017729
+pimc_lanes3,standard_cell_power_mw,19.5349
+pimc_lanes3,synth_cells,107492
+pimc_lanes3,timed_endpoints,93304
+pimc_lanes3,wire_length_um,1.02887e+06
