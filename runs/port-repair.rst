@@ -137,7 +137,7 @@ Views
 -----
 
 ``make handoff`` wrote the views of both layouts and read them back in five sessions each
-(``make check-views``). For ``pimc``: ``check_views: PASS, all 5 sessions``.
+(``make check-views``): ``check_views: PASS, all 5 sessions`` for ``pimc`` and for ``pimc_lanes3``.
 
 CI
 --
