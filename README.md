@@ -37,13 +37,13 @@ Since then, on main:
   starts. Write it before the samples start, because the reset value 0 pairs no
   sample. No interrupt event is lost to a clear.
 - Both levels were laid out again from the same scripts and signed off in
-  recording runs at commit 007b90a, which wrote their figures to
-  `runs/signoff.csv`.
+  recording runs at commits 007b90a (`pimc`) and 918ae95 (`pimc_lanes3`),
+  which wrote their figures to `runs/signoff.csv`.
 
 | Level | Run | Verdict |
 |---|---|---|
 | `pimc` | recording run `signoff-007b90a` | **SIGNOFF PASS**, 28 passed, goals 6 of 6 |
-| `pimc_lanes3` | recording run `signoff3-007b90a` | **SIGNOFF PASS**, 28 passed, goals 6 of 6 |
+| `pimc_lanes3` | recording run `signoff3-918ae95` | **SIGNOFF PASS**, 28 passed, goals 6 of 6 |
 
 Release 1.4, `make release` of both levels in a clean checkout, has not been
 made. The metal-only rehearsal (`eco/rehearsal.edits`, `signoff/pimc_eco.toml`,
@@ -155,7 +155,7 @@ sign-off ran beside it (`runs/port-repair.rst`), and 14.5 minutes alone at
 
 Every target takes `LEVEL=pimc` (the default) or `LEVEL=pimc_lanes3`.
 `make signoff` builds the layout to GDS and runs the whole sign-off with the
-project's own checks, and for `pimc` the metal-only rehearsal too. `make
+project's own checks and the refusal of the metal-only stage. `make
 views` writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) to
 `build/views/` or `build/views_lanes3/`. `make release` runs the sign-off with
 the release bars and the own checks for both levels, then writes the views,
