@@ -139,11 +139,32 @@ Views
 ``make handoff`` wrote the views of both layouts and read them back in five sessions each
 (``make check-views``): ``check_views: PASS, all 5 sessions`` for ``pimc`` and for ``pimc_lanes3``.
 
+Rebuild from a clean clone
+--------------------------
+
+A clean clone of commit 4ae65fe, on a fresh machine with an empty home folder and only the
+installed tools on the path, built both layouts with ``make gds THREADS=8`` side by side, then
+ran ``make signoff`` for ``pimc`` and after it for ``pimc_lanes3`` (``rebuild-4ae65fe``; RTL,
+bench, constraints and scripts as at 918ae95). The layout's own final reports gave the figures
+above, and the sign-offs::
+
+    SIGNOFF PASS pimc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pimc_lanes3: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The record check passed 18 of 18 items at each level against ``signoff-007b90a`` and
+``signoff3-918ae95``, so both layouts rebuild from the committed files with the recorded figures.
+The lock check did not apply there, because the clone held no lock beside it. The own checks and
+the refusal of the metal-only stage passed at both levels, and ``make handoff THREADS=4`` wrote the
+views of each level and read them back: ``check_views: PASS, all 5 sessions`` for both. Final DEF
+MD5: ``ddb92fa6`` for ``pimc``, ``b9095d3e`` for ``pimc_lanes3``.
+
 CI
 --
 
 ``.ci/run`` on a clean clone of 007b90a with an empty home folder, while the two-lane sign-off ran
 beside it: 11 passed, 0 failed, in 1,402 s (23.4 minutes), against 14.5 minutes alone at 1c72a9e.
+On a clean clone of 42cfd85, alone on the fresh machine: 11 passed, 0 failed, in 6 minutes 39 s
+(``ci-42cfd85``).
 
 Open items
 ----------

@@ -79,3 +79,6 @@ own-007b90a,007b90a,two-lane own checks and refusal of the metal-only stage,,,,,
 ci-007b90a,007b90a,CI on a clean clone beside a sign-off run (11 passed in 23.4 minutes),,,,,,
 signoff3-918ae95,918ae95,derivative sign-off record of the repaired ports (SIGNOFF PASS),17.7,,6.6,,0,19113.3
 own3-918ae95,918ae95,derivative own checks and refusal of the metal-only stage,,,,,,
+ci-42cfd85,42cfd85,CI on a clean clone alone on a fresh machine (11 passed in 6 min 39 s),,,,,,
+rebuild-4ae65fe,4ae65fe,two-lane rebuild from a clean clone (SIGNOFF PASS; record 18 of 18),22.7,,7.6,,0,13927.7
+rebuild3-4ae65fe,4ae65fe,derivative rebuild from a clean clone (SIGNOFF PASS; record 18 of 18),17.7,,6.6,,0,19113.3

@@ -38,7 +38,10 @@ Since then, on main:
   sample. No interrupt event is lost to a clear.
 - Both levels were laid out again from the same scripts and signed off in
   recording runs at commits 007b90a (`pimc`) and 918ae95 (`pimc_lanes3`),
-  which wrote their figures to `runs/signoff.csv`.
+  which wrote their figures to `runs/signoff.csv`. A clean clone of 4ae65fe
+  rebuilt both layouts and signed them off again, SIGNOFF PASS with the record
+  check at 18 of 18 items for each level, and wrote and read back the views of
+  both (`rebuild-4ae65fe`).
 
 | Level | Run | Verdict |
 |---|---|---|
@@ -134,8 +137,6 @@ sign-off.
   macros, which the specification keeps clear (`doc/metal_eco.rst`). The spare
   gates are RVT cells of drive 1, and a change on a path within a few tens of
   picoseconds of the worst slack may not fit them.
-- CI took 23.4 minutes on a clean clone of 007b90a while a sign-off ran beside
-  it, against the aim of 20 (14.5 minutes alone at 1c72a9e).
 
 ## Building and testing
 
@@ -149,9 +150,9 @@ testbench under the sign-off command (with coverage and mutants for `pimc`),
 synthesis to global placement with its checks, equivalence of the placed
 netlist with the RTL, and the early sign-off. The two levels run side by
 side at six threads each. It ends with a count of passed and failed steps, and
-took 23.4 minutes on a clean clone of 007b90a with an empty home folder while a
-sign-off ran beside it (`runs/port-repair.rst`), and 14.5 minutes alone at
-1c72a9e (`runs/lanes3-schedule.rst`).
+took 6 minutes 39 s on a clean clone of 42cfd85 with an empty home folder,
+alone on this machine (`ci-42cfd85`, `runs/port-repair.rst`), and 23.4 minutes
+at 007b90a while a sign-off ran beside it.
 
 Every target takes `LEVEL=pimc` (the default) or `LEVEL=pimc_lanes3`.
 `make signoff` builds the layout to GDS and runs the whole sign-off with the
