@@ -28,7 +28,7 @@ set control_output_delay 2000
 # clock than the one that launches it).
 set aclk_scan_chains_of_level {
     pimc        {0 1 2 3}
-    pimc_lanes3 {0 1 2 3 5}
+    pimc_lanes3 {1 2 3 5}
 }
 set aclk_scan_chains [dict get $aclk_scan_chains_of_level [current_design]]
 

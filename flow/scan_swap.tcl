@@ -12,7 +12,7 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
 
     # Keep the reset synchronizers off the chains, so that no chain ends on a first stage
-    if {[regexp {\.(first|second)_stage} [$inst getName]]} {
+    if {[regexp {(^|\.)u_(core|bus)_reset\.stages\\?\[[0-9]+\\?\]} [$inst getName]]} {
         lappend kept "[$inst getName] ($master)"
         continue
     }

@@ -228,16 +228,27 @@ proc scan_loads {net} {
     }
     return $found
 }
+# Scan flops, and the reset synchronizers kept off the chains
+# The core's synchronizer has three flops and the bus side's two. Each must stay a plain flop, so that
+# no chain ends on a first stage, and finding fewer means that the swap's rule no longer names them.
 set scan_flops 0
 set other_flops {}
+set sync_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
+    set name [$inst getName]
+    if {[regexp {(^|\.)u_(core|bus)_reset\.stages\\?\[[0-9]+\\?\]} $name]} {
+        lappend sync_flops $name
+        if {![regexp {^DFF} $master]} { fail "synchronizer flop $name is a $master, not a plain flop" }
+        if {[string match SDFH* $master]} { incr scan_flops }
+    } elseif {[string match SDFH* $master]} {
         incr scan_flops
-    } elseif {[regexp {^(DFF|DHL)} $master] && ![regexp {\.(first|second)_stage} [$inst getName]]} {
-        lappend other_flops [$inst getName]
+    } elseif {[regexp {^(DFF|DHL)} $master]} {
+        lappend other_flops $name
     }
 }
+puts "check: [llength $sync_flops] reset synchronizer flops: [join [lsort $sync_flops] {, }]"
+if {[llength $sync_flops] != 5} { fail "[llength $sync_flops] reset synchronizer flops found, not 5" }
 foreach name [lrange $other_flops 0 4] { fail "flop $name is not a scan flop" }
 set chain_count $::env(SCAN_CHAINS)
 if {$chain_count != 8} { fail "the flow sets $chain_count scan chains, not 8" }
