@@ -206,6 +206,28 @@ module front_regs_tb;
         end
     end
 
+    // Refuse a bus reset sampled low at one aclk edge only
+    // aresetn must be low at two aclk edges or more. After a single one, a response that was waiting for
+    // its ready shows again at G + 1, before the synchronized reset clears it at G + 2.
+    integer bus_low_edges = 0;
+    time    bus_fall_time = 0;
+
+    always @(posedge aclk) begin
+        if (aresetn) begin
+            if (bus_low_edges == 1) begin
+                failed = failed + 1;
+                $display("FAIL forbidden input: aresetn sampled low at the aclk edge at %0t only, not at two or more",
+                         bus_fall_time);
+            end
+            bus_low_edges = 0;
+        end else begin
+            if (bus_low_edges == 0) begin
+                bus_fall_time = $time;
+            end
+            bus_low_edges = bus_low_edges + 1;
+        end
+    end
+
     // Drive AXI transfers
     reg        aw_done;
     reg        w_done;
@@ -416,6 +438,27 @@ module front_regs_tb;
         end
     endtask
 
+    // Print the response valids at the aclk edges around aclk edge G
+    task show_valids;
+        input integer first;
+        input integer last;
+        input integer origin;
+        integer n;
+        begin
+            $write("     b/r valid at aclk edges");
+            for (n = first; n <= last; n = n + 1) begin
+                if (n % 2 == 0) begin
+                    if (n < origin) begin
+                        $write(" G-%0d:%0d%0d", (origin - n) / 2, trace[n][3], trace[n][4]);
+                    end else begin
+                        $write(" G+%0d:%0d%0d", (n - origin) / 2, trace[n][3], trace[n][4]);
+                    end
+                end
+            end
+            $write("\n");
+        end
+    endtask
+
     // Wait until just after clk edge n
     task automatic after_edge;
         input integer n;
@@ -573,15 +616,23 @@ module front_regs_tb;
         end
     endtask
 
-    // Hold a write and a read response, then reset the bus for length aclk edges
+    // Hold a write and a read response, reset the bus for length aclk edges and present a request in the
+    // first cycle after the release: kind 0 reads ID, kind 1 writes PAIRING. The old responses must not
+    // show at aclk edge G or later, so the first response after the reset answers the new request.
     task bus_reset_pending;
         input integer length;
+        input integer kind;
         integer g;
         integer f;
+        integer answer;
+        integer last;
         reg pending;
         reg low_with_reset;
+        reg accepted;
+        reg answered;
         begin
-            $sformat(case_name, "bus reset of %0d aclk edges with responses pending", length);
+            $sformat(case_name, "bus reset of %0d aclk edges, responses pending, %0s", length,
+                     kind ? "write of 0x008" : "read of 0x000");
             after_edge(next_edge);
             awvalid = 1'b1;
             awaddr = 16'h0020;
@@ -596,7 +647,7 @@ module front_regs_tb;
                     after_edge(next_edge);
                 end
             end
-            pending = bvalid && rvalid;
+            pending = bvalid && rvalid && rdata == 32'h50494D43;
 
             g = next_edge + 4;
             g = g + g % 2;
@@ -607,24 +658,50 @@ module front_regs_tb;
             after_edge(f - 2);
             #0.2 aresetn = 1'b1;
 
-            // Take any response after the interface runs
-            after_edge(f + 10);
-            bready = 1'b1;
-            rready = 1'b1;
-            after_edge(f + 20);
-            bready = 1'b0;
-            rready = 1'b0;
+            // Present the new request from the first edge after the release, with its ready high
+            after_edge(f);
+            if (kind == 0) begin
+                arvalid = 1'b1;
+                araddr = 16'h0000;
+                rready = 1'b1;
+            end else begin
+                pairing_value = pairing_value + 8'h11;
+                awvalid = 1'b1;
+                awaddr = 16'h0008;
+                wvalid = 1'b1;
+                wdata = {24'd0, pairing_value};
+                wstrb = 4'hF;
+                bready = 1'b1;
+            end
+            wait_requests(f + 40);
+            wait_responses(f, f + 80);
+            wait_through(f + 8);
 
-            check_case(pending && low_with_reset && trace_low(g, g, VALID_BITS),
-                       "response valids low with aresetn and at aclk edge G");
-            // After a reset of one edge aresetn is high again at G + 1, where the old responses can
-            // still show; from G + 2 on the synchronized reset holds them low.
-            check_case(trace_low(length == 1 ? g + 4 : g + 2, f + 20, VALID_BITS) && b_edge < g && r_edge < g,
-                       "response valids low from aclk edge G + 1, or G + 2 after one edge, until a new response");
+            if (kind == 0) begin
+                answer = r_edge;
+                accepted = (ar_edge == f + 6);
+                answered = (r_edge > f + 6 && r_resp_taken == 2'd0 && r_data_taken == 32'h50494D43);
+            end else begin
+                answer = b_edge;
+                accepted = (aw_edge == f + 6 && w_edge == f + 6);
+                answered = (b_edge > f + 6 && b_resp_taken == 2'd0 && cfg_pair_offset == pairing_value);
+            end
+
+            // Test the valids up to the new answer, or to the end of the wait when none came
+            last = (answer > f + 6) ? answer - 2 : f + 80;
+            check_case(pending && low_with_reset, "responses pending before the reset, valids low with aresetn");
+            check_case(trace_low(g, last, VALID_BITS), "response valids low from aclk edge G until the new answer");
+            check_case(accepted, "request after a bus reset accepted at aclk edge F + 3");
+            check_case(answered, "request after a bus reset answered");
             if (!pending) begin
                 $display("     responses not pending before the reset");
             end
-            expect_read(16'h0000, 32'h50494D43, 2'd0, "read after a bus reset with responses pending");
+            if (!trace_low(g, last, VALID_BITS)) begin
+                show_valids(g - 2, last, g);
+            end
+            if (kind == 1) begin
+                expect_read(16'h0008, {24'd0, pairing_value}, 2'd0, "write after a bus reset with responses pending");
+            end
         end
     endtask
 
@@ -1076,15 +1153,16 @@ module front_regs_tb;
         check(last_resp == 2'd0 && cfg_pair_offset == 8'h44, "write after bus reset waits for the old access");
         check(last_we && last_addr == 10'd4 && last_wdata == 32'h5A5A5, "old window write completed in the core");
 
-        $display("front_regs_tb: one- and two-edge bus resets, request in the first cycle after the release");
+        $display("front_regs_tb: bus resets of 2, 3 and 5 aclk edges, request in the first cycle after the release");
         pairing_value = 8'h5A;
-        for (k = 0; k < 8; k = k + 1) begin
-            bus_reset_request(k / 4 + 1, k % 4);
+        for (k = 0; k < 12; k = k + 1) begin
+            bus_reset_request((k / 4 == 0) ? 2 : ((k / 4 == 1) ? 3 : 5), k % 4);
         end
 
-        $display("front_regs_tb: bus reset with a write and a read response pending");
-        bus_reset_pending(1);
-        bus_reset_pending(2);
+        $display("front_regs_tb: bus resets of 2, 3 and 5 aclk edges with a write and a read response pending");
+        for (k = 0; k < 6; k = k + 1) begin
+            bus_reset_pending((k / 2 == 0) ? 2 : ((k / 2 == 1) ? 3 : 5), k % 2);
+        end
 
         $display("front_regs_tb: core reset with a request at the first aclk edge after C + 3");
         for (k = 0; k < 12; k = k + 1) begin
