@@ -585,9 +585,10 @@ Ports                           Hook-up
                                 and released at any time. It reaches the first stage of a
                                 three-flop synchronizer on ``clk`` (``u_core_reset.stages[0]``) and
                                 the scan-mode bypass beside it, and nothing else.
-``aresetn``                     Bus reset, active low, released the same way. It reaches the first
-                                stage of a two-flop synchronizer on ``aclk`` (``u_bus_reset``),
-                                the bypass beside it, and the gates that hold ``s_axi_bvalid`` and
+``aresetn``                     Bus reset, active low, released the same way, and sampled low at
+                                two ``aclk`` edges at least. It reaches the first stage of a
+                                two-flop synchronizer on ``aclk`` (``u_bus_reset``), the bypass
+                                beside it, and the gates that hold ``s_axi_bvalid`` and
                                 ``s_axi_rvalid`` low while it is low.
 ``scan_en``, ``scan_mode``      Low in functional operation, from the test controller or tied low.
                                 ``scan_mode`` high bypasses both synchronizers, so that the tester
@@ -604,9 +605,9 @@ bypass. Bring the block up in this order:
 
 1. Hold ``scan_en`` and ``scan_mode`` low, and ``rst_n`` and ``aresetn`` low, while the supplies
    come up.
-2. Start ``clk`` and ``aclk`` and let each reset be sampled low at one edge of its clock at
-   least. The core takes its reset three ``clk`` edges later and the bus interface two ``aclk``
-   edges later.
+2. Start ``clk`` and ``aclk``, and let ``rst_n`` be sampled low at one ``clk`` edge at least
+   and ``aresetn`` at two ``aclk`` edges at least. The core takes its reset three ``clk`` edges
+   after the first low sample and the bus interface two ``aclk`` edges after it.
 3. Release ``aresetn`` and ``rst_n``. With E the first ``clk`` edge that samples ``rst_n`` high
    and F the first ``aclk`` edge that samples ``aresetn`` high, the core runs from edge E + 3 and
    the bus interface from edge F + 2, and the bus readies rise once both are out of reset
@@ -638,11 +639,12 @@ You need these facts when you place the block:
   after ``clk`` and at most 23.5 ps before it for ``pimc``, 109.6 ps after and 19.5 ps before for
   ``pimc_lanes3``.
 - Hold ``scan_en`` and ``scan_mode`` low in functional operation.
-- Keep ``clk`` and ``aclk`` running while ``rst_n`` or ``aresetn`` is low. Both resets are
-  synchronized when they are asserted too, so the core takes its reset at the third ``clk`` edge
-  after ``rst_n`` is sampled low and the bus interface at the second ``aclk`` edge after
-  ``aresetn`` is sampled low. A clock that is stopped during reset leaves its domain running on
-  its old state.
+- Keep ``clk`` and ``aclk`` running while ``rst_n`` or ``aresetn`` is low, and hold ``aresetn``
+  low for two ``aclk`` edges at least, so that no response from before a bus reset shows after
+  it (``interface.rst``, Resets). Both resets are synchronized when they are asserted too, so the
+  core takes its reset at the third ``clk`` edge after ``rst_n`` is sampled low and the bus
+  interface at the second ``aclk`` edge after ``aresetn`` is sampled low. A clock that is stopped
+  during reset leaves its domain running on its old state.
 - Timing figures rest on typical-only macro views with a 10% derate, and are estimates.
 
 Three-lane derivative

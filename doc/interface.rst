@@ -655,8 +655,11 @@ including edge E + 2 and runs from edge E + 3. With G and F the first
 ``aclk`` edges at which ``aresetn`` is sampled low and high, the bus
 interface takes its reset values at ``aclk`` edge G + 2, is held in reset up
 to and including edge F + 1 and runs from edge F + 2. A reset therefore
-needs its clock running, and a pulse must be sampled low at one edge at
-least (E = C + 1 or F = G + 1). In scan mode the synchronizers are bypassed.
+needs its clock running. ``rst_n`` must be sampled low at one ``clk`` edge
+at least (E >= C + 1), and ``aresetn`` at two ``aclk`` edges at least
+(F >= G + 2), so that ``aresetn`` itself still holds the response valids low
+at edge G + 1, before the bus interface takes its reset. In scan mode the
+synchronizers are bypassed.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -710,12 +713,10 @@ A bus reset clears the AXI slave, ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq``.
 at G + 2 or later until the bus interface runs. At edges G and G + 1 a
 handshake can still complete, but a compliant master holds its valids low
 there, because it is in reset at edge G. ``s_axi_bvalid`` and
-``s_axi_rvalid`` are low while ``aresetn`` is low, and at every ``aclk`` edge
-from G + 2 until the bus interface gives a new response. After a reset that
-is sampled low at one edge only (F = G + 1), ``aresetn`` is high again at
-edge G + 1, so a response that was pending when the reset came still shows
-there and is taken if its ready is high. It never shows at a later edge, and
-after a longer reset it never shows again.
+``s_axi_rvalid`` are low while ``aresetn`` is low, which covers edges G and
+G + 1, and at every ``aclk`` edge from G + 2 until the bus interface gives a
+new response. A response that was pending when the reset came is therefore
+never shown again.
 
 The core runs on: cancellation, the update and the selection unit are not
 disturbed, and the configuration registers keep their values. A core access
