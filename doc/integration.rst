@@ -341,21 +341,23 @@ The constraints put ``clk`` and ``aclk`` in phase at the block's pins, with 25 p
 flops d ps of setup slack. Where it comes d ps before ``clk``, the other two checks lose it. Both
 ends of these paths lie inside the block, so the Liberty views do not show them. ``make
 report-clocks`` gives their worst slack on the final layouts of the recording runs
-``signoff-007b90a`` and ``signoff3-918ae95``:
+``signoff-708b408`` and ``signoff3-eefd157``:
 
 =============== ====== ================= ================= ================= =================
 Level           Corner ``clk`` to        ``clk`` to        ``aclk`` to       ``aclk`` to
                        ``aclk``, setup   ``aclk``, hold    ``clk``, setup    ``clk``, hold
 =============== ====== ================= ================= ================= =================
-``pimc``        SS     138.7 ps          219.0 ps          79.9 ps           72.1 ps
-``pimc``        FF     279.6 ps          113.3 ps          264.4 ps          23.5 ps
-``pimc_lanes3`` SS     128.9 ps          208.3 ps          115.7 ps          83.9 ps
-``pimc_lanes3`` FF     263.5 ps          109.6 ps          346.6 ps          19.5 ps
+``pimc``        SS     189.8 ps          179.3 ps          220.2 ps          61.2 ps
+``pimc``        FF     295.7 ps          87.9 ps           331.6 ps          24.5 ps
+``pimc_lanes3`` SS     172.8 ps          210.0 ps          71.6 ps           83.6 ps
+``pimc_lanes3`` FF     280.5 ps          106.1 ps          336.7 ps          30.8 ps
 =============== ====== ================= ================= ================= =================
 
-Keep ``aclk`` at its pin at most 79.9 ps after ``clk`` and at most 23.5 ps before it for ``pimc``,
-and at most 109.6 ps after and 19.5 ps before it for ``pimc_lanes3``. The earlier bound
-comes from the hold checks at the fast corner, and it is the one to watch. Clock the chip's
+Keep ``aclk`` at its pin at most 87.9 ps after ``clk`` and at most 24.5 ps before it for ``pimc``,
+and at most 71.6 ps after and 30.8 ps before it for ``pimc_lanes3``. The earlier bound comes
+from the hold checks at the fast corner, and it is the one to watch. The later bound comes from
+the same hold check for ``pimc`` and from the ``aclk`` to ``clk`` setup check at the slow corner
+for ``pimc_lanes3``. Clock the chip's
 registers that talk to the block at the mean arrival of their own clock, as the port budgets
 assume, and hold the two clock pins within these bounds of each other.
 
@@ -490,23 +492,23 @@ against 418.9 ps), with pin ``co_valid`` taken out of ``pimc.lef``, and without 
 Scan
 ----
 
-The RTL has the scan ports and ties ``scan_out`` low. After the floorplan, every flop except the four
-of the two reset synchronizers is replaced by its scan twin under the same name (DFFHQN to SDFH).
-The synchronizer flops stay plain flops off the chains, so that no chain ends on a synchronizer's
-first stage. After
-the first global placement the flops are stitched by place into eight chains: the die is cut into
+The RTL has the scan ports and ties ``scan_out`` low. After the floorplan, every flop except the five
+of the two reset synchronizers (``u_core_reset.stages[0]`` to ``[2]`` and ``u_bus_reset.stages[0]``
+and ``[1]``) is replaced by its scan twin under the same name (DFFHQN to SDFH). The synchronizer
+flops stay plain flops off the chains, so that no chain ends on a synchronizer's first stage, and
+the floorplan check fails unless it finds all five as plain flops. After the first global placement the flops are stitched by place into eight chains: the die is cut into
 eight upright strips of equal flop count, and each chain runs north through the west half of its
 strip and back south through the east half. Within a chain the ``clk`` flops come first; where it
 passes to the ``aclk`` flops, a lockup latch (DLLx1, open while ``clk`` is low) holds the data
 for half a cycle. ``scan_en`` reaches the flops through its own buffer tree, one buffer for each
 24 flops by place.
 
-The chains are balanced to within one flop. In the layout of commit 8d529ef (recording run
-``signoff-007b90a``) chains 0 and 1 have 2,236 flops and the others 2,235, 17,882 in all with the
-spare flops, and chains 0, 1, 2 and 3 pass through a lockup latch to end in ``aclk`` flops (``make
+The chains are balanced to within one flop. In the layout of commit d88ba17 chains 0 to 4 have
+2,235 flops and the others 2,234, 17,877 in all with the spare flops (17,803 swapped flops and 74
+spare flops), and chains 0, 1, 2 and 3 pass through a lockup latch to end in ``aclk`` flops (``make
 report-integration``, which traces each chain in the netlist from ``scan_in`` to ``scan_out``).
-Chain 3 ends on the spare flop of ``spare_68`` and chain 7 on that of ``spare_03`` (``make
-check-views``). SDFH stores
+Chains 1, 2, 3 and 7 end on the spare flops of ``spare_70``, ``spare_61``, ``spare_68`` and
+``spare_03`` (``make check-views``). SDFH stores
 the complement of its input and drives only QN, so each flop inverts the shifted data: a bit
 shifted in appears at ``scan_out`` inverted once for each flop of the chain. The order of each
 chain is written to ``scan_chains.txt`` in the reports folder of the run.
@@ -518,14 +520,14 @@ time each output against that clock, and the floorplan check fails if they name 
 Chain Flops    Lockup latch  Launching clock of    Timed in shift mode
                              ``scan_out``          against
 ===== ======== ============= ===================== ==========================
-0     2,236    yes           ``aclk``              ``aclk``
-1     2,236    yes           ``aclk``              ``aclk``
-2     2,236    yes           ``aclk``              ``aclk``
-3     2,236    yes           ``aclk``              ``aclk``
-4     2,236    no            ``clk``               ``clk``
-5     2,235    no            ``clk``               ``clk``
-6     2,235    no            ``clk``               ``clk``
-7     2,235    no            ``clk``               ``clk``
+0     2,235    yes           ``aclk``              ``aclk``
+1     2,235    yes           ``aclk``              ``aclk``
+2     2,235    yes           ``aclk``              ``aclk``
+3     2,235    yes           ``aclk``              ``aclk``
+4     2,235    no            ``clk``               ``clk``
+5     2,234    no            ``clk``               ``clk``
+6     2,234    no            ``clk``               ``clk``
+7     2,234    no            ``clk``               ``clk``
 ===== ======== ============= ===================== ==========================
 
 Which chains end on ``aclk`` follows from placement, because a chain ends on ``aclk`` wherever
@@ -594,7 +596,7 @@ Ports                           Hook-up
                                 ``scan_mode`` high bypasses both synchronizers, so that the tester
                                 drives the resets, and ``scan_en`` high opens the clock gates and
                                 puts every flop on its scan input.
-``scan_in``, ``scan_out``       Eight chains of 2,235 or 2,236 flops, shifted at 5000 ps on both
+``scan_in``, ``scan_out``       Eight chains of 2,234 or 2,235 flops, shifted at 5000 ps on both
                                 clocks. Each flop inverts the data that it shifts.
 =============================== ===================================================================
 
@@ -635,8 +637,8 @@ You need these facts when you place the block:
 - Drive each input as a BUFx2 does, and load each output with no more than 5 fF, or time the
   ports again with your own figures.
 - ``clk`` and ``aclk`` must come from one source, with ``aclk`` rising on every second rising
-  edge of ``clk``, and reach their pins within the bounds of Clocks: ``aclk`` at most 79.9 ps
-  after ``clk`` and at most 23.5 ps before it for ``pimc``, 109.6 ps after and 19.5 ps before for
+  edge of ``clk``, and reach their pins within the bounds of Clocks: ``aclk`` at most 87.9 ps
+  after ``clk`` and at most 24.5 ps before it for ``pimc``, 71.6 ps after and 30.8 ps before for
   ``pimc_lanes3``.
 - Hold ``scan_en`` and ``scan_mode`` low in functional operation.
 - Keep ``clk`` and ``aclk`` running while ``rst_n`` or ``aresetn`` is low, and hold ``aresetn``
@@ -732,23 +734,24 @@ store units (1.04 mW) and the selection unit's (1.01 mW). The updater's came dow
 its ungated banks were gated (``clock_gating.rst``).
 
 As on the two-lane block, strobe each ``scan_out`` of the derivative against the clock that
-launches it: ``aclk`` for chains 0 to 3 and 5 and ``clk`` for the others. ``constraints/pimc_shift.sdc``
+launches it: ``aclk`` for chains 1, 2, 3 and 5 and ``clk`` for the others. ``constraints/pimc_shift.sdc``
 names these chains for each level.
 
 ======= =========== ============ ======= ===============
 Chain   Input       Output       Flops   Lockup latches
 ======= =========== ============ ======= ===============
-0       scan_in[0]  scan_out[0]  2,836   1
+0       scan_in[0]  scan_out[0]  2,836   0
 1       scan_in[1]  scan_out[1]  2,836   1
 2       scan_in[2]  scan_out[2]  2,836   1
-3       scan_in[3]  scan_out[3]  2,836   1
-4       scan_in[4]  scan_out[4]  2,836   0
-5       scan_in[5]  scan_out[5]  2,836   1
-6       scan_in[6]  scan_out[6]  2,836   0
-7       scan_in[7]  scan_out[7]  2,836   0
+3       scan_in[3]  scan_out[3]  2,835   1
+4       scan_in[4]  scan_out[4]  2,835   0
+5       scan_in[5]  scan_out[5]  2,835   1
+6       scan_in[6]  scan_out[6]  2,835   0
+7       scan_in[7]  scan_out[7]  2,835   0
 ======= =========== ============ ======= ===============
 
-The 22,688 flops of the layout of commit 8d529ef include the spare flops (the stitch's chain report).
+The 22,683 flops of the layout of commit d88ba17 are 22,589 swapped flops and 94 spare flops (the
+stitch's chain report). The five synchronizer flops are off the chains, as on the two-lane block.
 The scan shift simulation shifted every chain of its final netlist without a wrong bit.
 
 Refreshing the figures

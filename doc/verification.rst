@@ -147,8 +147,10 @@ the counters must show.
        are taken.
    * - bus reset
      - Every ready is low at each ``aclk`` edge from G + 2 through F + 2.
-       Both response valids are low wherever ``aresetn`` is sampled low and
-       from G + 2 through F + 2, and ``irq`` from G + 3 through F + 2.
+       Both response valids are low at each ``aclk`` edge from G through
+       F + 2, and ``irq`` from G + 3 through F + 2. A bus reset that the
+       bench samples low at one ``aclk`` edge only fails the run as
+       forbidden input.
    * - core reset
      - Every ready is low at each ``aclk`` edge A with C + 3 < A <= E + 3,
        where the core counts as in reset for the bus side.
@@ -252,10 +254,10 @@ findings of ``design_review.rst`` that the run covers.
        complete. Then case ``load_after_reset``.
      - R3, R14, S2
    * - ``bus_reset``
-     - First, bus resets sampled low at one and at two ``aclk`` edges, each
-       with a response waiting for its ready: a write of ``DELTA`` before the
-       first, a read of ``ID`` before the second. The response valid must fall
-       with ``aresetn``, before edge G, and never show again. A request on the
+     - First, bus resets sampled low at two, three and five ``aclk`` edges,
+       each once with a write of ``DELTA`` and once with a read of ``ID``
+       waiting for its ready. The response valid must fall with ``aresetn``,
+       before edge G, and never show again. A request on the
        other channel is presented from the first ``aclk`` edge after F and
        must be accepted at F + 3 and carried out: the read returns the value
        of the waiting write, and the write is read back. Then twice, while
@@ -530,13 +532,15 @@ Testbench             Block under test                              Closing line
 ``front_basis_tb``    ``pimc_tx_capture`` and ``pimc_basis``        ``6342 passed, 0 failed``
 ``front_pairing_tb``  ``pimc_tx_capture``, ``pimc_basis`` and       ``1117587 passed, 0 failed``
                       ``pimc_rx_path``
-``front_regs_tb``     ``pimc_regs`` and two ``pimc_reset_sync``     ``233 passed, 0 failed``
+``front_regs_tb``     ``pimc_regs`` and two ``pimc_reset_sync``     ``264 passed, 0 failed``
 ``front_select_tb``   ``pimc_select``                               ``618 passed, 0 failed``
 ====================  ============================================  ===========================
 
 On the RTL of this repository with two lanes, ``make unit-tests`` passes all
 six benches in 9 to 12 s on a machine shared with layout runs, of which
-``datapath_tb`` takes 6 to 8 s. The counts in the table are from that run.
+``datapath_tb`` takes 6 to 8 s. The counts in the table are from that run,
+except that of ``front_regs_tb``, which comes from ``make unit-tests`` at
+commit 708b408 (all six benches passed in 4 s).
 The target also passes, with the same counts, with ``LEVEL=pimc_lanes3`` and
 with ``SIM_SEED`` 2 and 3. Sign-off does not run the unit benches, so they
 add nothing to its coverage figures.
@@ -562,15 +566,18 @@ Resets, interrupt copy and pairing
 ``front_regs_tb`` records the readies, the response valids and ``irq`` at
 every ``aclk`` edge and compares them with the edges of ``interface.rst``:
 
-* Bus resets of one and two ``aclk`` edges, with no request, a read of
+* Bus resets of two, three and five ``aclk`` edges, with no request, a read of
   ``PAIRING`` or ``ID``, or a write of ``PAIRING`` presented in the first
   cycle after the release. The readies must be low from G + 2 through F + 2
   and high at F + 3, where the request must be accepted, and it must be
   answered.
-* Bus resets of one and two edges with a write and a read response pending.
-  Both valids must fall with ``aresetn`` and be low at G. After a reset of
-  one edge they may show again at G + 1 only, after one of two edges not at
-  all, and neither old response may be taken.
+* Bus resets of two, three and five edges with a write and a read response
+  pending, and a read of ``ID`` or a write of ``PAIRING`` presented in the
+  first cycle after the release. Both valids must fall with ``aresetn`` and
+  stay low from G until the new request is answered, and the request must be
+  accepted at F + 3.
+* A bus reset sampled low at one ``aclk`` edge only is forbidden input and
+  fails the bench.
 * Core resets of 1, 2 and 5 ``clk`` edges, with C at an ``aclk`` edge and
   between two, and a read or a write presented at the first ``aclk`` edge
   after C + 3. The readies must be low at every ``aclk`` edge A with

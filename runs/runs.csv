@@ -82,3 +82,11 @@ own3-918ae95,918ae95,derivative own checks and refusal of the metal-only stage,,
 ci-42cfd85,42cfd85,CI on a clean clone alone on a fresh machine (11 passed in 6 min 39 s),,,,,,
 rebuild-4ae65fe,4ae65fe,two-lane rebuild from a clean clone (SIGNOFF PASS; record 18 of 18),22.7,,7.6,,0,13927.7
 rebuild3-4ae65fe,4ae65fe,derivative rebuild from a clean clone (SIGNOFF PASS; record 18 of 18),17.7,,6.6,,0,19113.3
+check-dcf2aeb,dcf2aeb,two-lane placement with the old scan rule under the new floorplan check (5 synchronizer flops on the chains; check failed),,,,,,
+final-d88ba17,d88ba17,two-lane final with the synchronizers off the chains (layout's own report),7.6,0.0,5.1,,0,
+final3-d88ba17,d88ba17,derivative final with the synchronizers off the chains (layout's own report),9.0,0.0,7.6,,0,
+signoff-708b408,708b408,two-lane sign-off record of the layout of d88ba17 (SIGNOFF PASS),11.8,,5.4,,0,14085.7
+own-708b408,708b408,two-lane own checks and refusal of the metal-only stage,,,,,,
+signoff3-eefd157,eefd157,derivative sign-off record of the layout of d88ba17 (SIGNOFF PASS),14.6,,7.9,,0,19268.4
+own3-eefd157,eefd157,derivative own checks (metal-only refusal failed on a missing instance until 7da6d00),,,,,,
+slack-dcf2aeb,dcf2aeb,slack-only sign-off of a rebuild of the layout of 8d529ef (shift setup at SS +490.0 ps),22.7,,7.6,,0,

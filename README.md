@@ -36,17 +36,23 @@ Since then, on main:
   distance between a received sample and its vector, however late either stream
   starts. Write it before the samples start, because the reset value 0 pairs no
   sample. No interrupt event is lost to a clear.
-- Both levels were laid out again from the same scripts and signed off in
-  recording runs at commits 007b90a (`pimc`) and 918ae95 (`pimc_lanes3`),
-  which wrote their figures to `runs/signoff.csv`. A clean clone of 4ae65fe
-  rebuilt both layouts and signed them off again, SIGNOFF PASS with the record
-  check at 18 of 18 items for each level, and wrote and read back the views of
-  both (`rebuild-4ae65fe`).
+- `aresetn` must be sampled low at two `aclk` edges at least, so that it
+  holds both response valids low until the bus interface takes its reset, and
+  no response from before a bus reset shows after it (`doc/interface.rst`,
+  Resets). The testbenches drive bus resets of two edges or more and refuse one
+  of a single edge.
+- The five reset synchronizer flops are plain flops off the scan chains again,
+  and the floorplan check fails unless it finds all five so
+  (`runs/bus-reset-scan.rst`).
+- Both levels were laid out again from the scripts of commit d88ba17 and
+  signed off in recording runs at commits 708b408 (`pimc`) and eefd157
+  (`pimc_lanes3`), which wrote their figures to `runs/signoff.csv`. The views
+  of both were written and read back.
 
 | Level | Run | Verdict |
 |---|---|---|
-| `pimc` | recording run `signoff-007b90a` | **SIGNOFF PASS**, 28 passed, goals 6 of 6 |
-| `pimc_lanes3` | recording run `signoff3-918ae95` | **SIGNOFF PASS**, 28 passed, goals 6 of 6 |
+| `pimc` | recording run `signoff-708b408` | **SIGNOFF PASS**, 28 passed, goals 6 of 6 |
+| `pimc_lanes3` | recording run `signoff3-eefd157` | **SIGNOFF PASS**, 28 passed, goals 6 of 6 |
 
 Release 1.4, `make release` of both levels in a clean checkout, has not been
 made. The metal-only rehearsal (`eco/rehearsal.edits`, `signoff/pimc_eco.toml`,
@@ -57,70 +63,67 @@ layout, so it runs at commit d9e5825, and `make signoff` no longer runs it.
 
 ## Targets and results
 
-The figures come from the recording runs of the layouts of commit 8d529ef,
-`signoff-007b90a` for `pimc` and `signoff3-918ae95` for `pimc_lanes3`, and
-from the own checks of the same layouts, `own-007b90a` and `own3-918ae95`
-(`runs/port-repair.rst`). The workload figures come from the testbench under
+The figures come from the recording runs of the layouts of commit d88ba17,
+`signoff-708b408` for `pimc` and `signoff3-eefd157` for `pimc_lanes3`, and
+from the own checks of the same layouts, `own-708b408` and `own3-eefd157`
+(`runs/bus-reset-scan.rst`). The workload figures come from the testbench under
 sign-off.
 
 | Target | Limit | `pimc` | `pimc_lanes3` |
 |---|---|---|---|
-| core clock, setup at SS | 888.889 ps | +22.7 ps WNS (sign-off), +16.9 ps (layout's own report) | +17.7 ps WNS (sign-off), +9.0 ps (layout's own report) |
-| setup, functional mode, SS / FF | not negative | +22.7 / +281.1 ps | +17.7 / +264.4 ps |
-| setup, shift mode, SS / FF | not negative | +2167.7 / +2336.8 ps | +2110.8 / +2320.1 ps |
-| hold, functional and shift mode, SS / FF | 8 ps uncertainty | +25.6 / +7.6 ps | +25.4 / +6.6 ps |
-| `clk` insertion delay, SS / FF | at most 350 ps | 311.1 / 182.2 ps | 276.1 / 180.2 ps |
-| `clk` skew, SS / FF | within 80 ps | 30.2 / 21.5 ps | 32.9 / 28.0 ps |
-| `aclk` insertion delay, SS / FF | at most 350 ps | 153.6 / 95.8 ps | 135.1 / 90.7 ps |
-| `aclk` skew, SS / FF | within 80 ps | 4.8 / 3.6 ps | 3.2 / 3.9 ps |
-| sample port registers around their mean, SS / FF | within 30 ps | 11.9 / 8.8 ps | 9.0 / 8.9 ps |
-| `aclk` against `clk` at the pins | stated in `doc/integration.rst` | 79.9 ps after to 23.5 ps before | 109.6 ps after to 19.5 ps before |
+| core clock, setup at SS | 888.889 ps | +11.8 ps WNS (sign-off), +7.6 ps (layout's own report) | +14.6 ps WNS (sign-off), +9.0 ps (layout's own report) |
+| setup, functional mode, SS / FF | not negative | +11.8 / +271.8 ps | +14.6 / +269.1 ps |
+| setup, shift mode, SS / FF | not negative | +542.2 / +733.5 ps | +465.0 / +721.6 ps |
+| hold, functional and shift mode, SS / FF | 8 ps uncertainty | +12.8 / +5.4 ps | +21.9 / +7.9 ps |
+| `clk` insertion delay, SS / FF | at most 350 ps | 289.1 / 170.1 ps | 274.1 / 175.8 ps |
+| `clk` skew, SS / FF | within 80 ps | 28.7 / 22.7 ps | 30.0 / 22.1 ps |
+| `aclk` insertion delay, SS / FF | at most 350 ps | 170.8 / 105.4 ps | 137.0 / 91.6 ps |
+| `aclk` skew, SS / FF | within 80 ps | 3.7 / 3.1 ps | 3.7 / 2.9 ps |
+| sample port registers around their mean, SS / FF | within 30 ps | 6.5 / 5.9 ps | 5.8 / 6.5 ps |
+| `aclk` against `clk` at the pins | stated in `doc/integration.rst` | 87.9 ps after to 24.5 ps before | 71.6 ps after to 30.8 ps before |
 | sample interval | 36 cycles | 36 cycles | 36 cycles |
 | received-to-cancelled latency | at most 44 cycles | 34 cycles | 27 cycles |
 | update interval | 24 samples (two lanes), 9 (three) | 24 samples | 9 samples |
 | die area | at most 33,736 um2 (two lanes), 42,865.2 um2 goal (three) | 33,736 um2 | 42,865.2 um2 |
 | starting utilization | 46% (the own check fails above 46.5%) | 45.28% | 46.08% |
-| SLVT share | at most 35% of cells | 5.94% of 90,028 | 10.19% of 126,260 |
+| SLVT share | at most 35% of cells | 13.48% of 90,842 | 9.54% of 128,023 |
 | routing | signals M1 to M7, power M8 and M9 | signals M2 to M7, no router or sign-off DRC violation | the same |
 | static IR drop | at most 2.5% per rail, 1.5% goal | 1.11% VDD, 0.70% VSS | 0.85% VDD, 0.77% VSS |
-| standard cells' power | at most 20 mW (goal) | 14.76 mW | 19.53 mW |
-| total power on the level's own workload | reported, macros estimated | 85.99 mW | 90.81 mW |
-| full scan | eight chains within one flop | 2,235 or 2,236 flops, chains 0 to 3 end on `aclk`, shifted without error | 2,836 flops each, chains 0 to 3 and 5 end on `aclk`, shifted without error |
+| standard cells' power | at most 20 mW (goal) | 15.10 mW | 19.47 mW |
+| total power on the level's own workload | reported, macros estimated | 86.33 mW | 90.74 mW |
+| full scan | eight chains within one flop, reset synchronizers off the chains | 2,234 or 2,235 flops, chains 0 to 3 end on `aclk`, shifted without error | 2,835 or 2,836 flops, chains 1, 2, 3 and 5 end on `aclk`, shifted without error |
 | spare reach | every site within 20 um | 19.66 um, 1,036 cells in 74 islands, fails without `spare_69` | 19.71 um, 1,316 cells in 94 islands, fails without `spare_68` |
 | reset simulation | no unknown output | pass | pass |
 | coverage | 90% of lines and branches | 99.7% of lines, 98.9% of branches | 98.7% of lines, 97.4% of branches |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | 26 of 30, 14 of 20 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | 26 of 30, 14 of 20 |
 
 ## Open items
 
 - Release 1.4 has not been made: no `make release` in a clean checkout has
   rebuilt both levels at today's RTL, compared them with the record and read
   their views back in one run. The recording runs wrote the record, and the
-  views of both new layouts were written and read back (`runs/port-repair.rst`).
-- After a bus reset sampled low at one `aclk` edge, `aresetn` is high again at
-  edge G + 1, and a response that was waiting when the reset came can still
-  show there. The readies may be high at G and G + 1, where a compliant master
-  holds its valids low. Hiding both would take a flop that samples `aresetn`
-  one edge earlier than the synchronized reset, which is a synchronizer's first
-  stage, and the sign-off's crossing check lets a first stage feed only the
-  second.
+  views of both new layouts were written and read back
+  (`runs/bus-reset-scan.rst`).
+- The readies may be high at `aclk` edges G and G + 1 of a bus reset, where a
+  compliant master holds its valids low (`doc/interface.rst`, Bus reset
+  alone).
 - `PAIRING.offset` resets to 0, which pairs no sample, so the chip must write
   the distance of its streams before cancellation can work
   (`doc/integration.rst`).
 - The metal-only rehearsal was not repeated on the new layouts. Its edit lists
   and sign-off configuration name cells of release 1.3's `pimc` layout and run
   at commit d9e5825. `make eco-refusal` runs on each new layout.
-- The derivative's standard cells draw 19.53 mW against the goal of 20 mW,
+- The derivative's standard cells draw 19.47 mW against the goal of 20 mW,
   and its covariance reads, with the read-side rounding in the read's own
-  cycle, keep +38.7 ps at SS (`make report-memory-paths`).
+  cycle, keep +42.3 ps at SS (`make report-memory-paths`).
 - `pimc_lanes3` meets both mutant bars exactly, 26 of 30 and 14 of 20. The tie of a store unit's
   rounding has no test, and four control survivors of release 1.4's draw were
   not worked out (`doc/verification.rst`).
 - The tables of `doc/integration.rst` on pins, port timing, power by group,
   drop along M9 and the hand-off views give the layouts named beside them
   (release 1.2's for `pimc`, `signoff3-b1b9160` for the derivative). Its clock
-  crossing bounds and its scan chains of the derivative are from the new
-  layouts, and `runs/port-repair.rst` gives the other figures of the new
+  crossing bounds and the scan chains of both levels are from the new
+  layouts, and `runs/bus-reset-scan.rst` gives the other figures of the new
   layouts.
 - Five reset terms of the clock gates' enables have no reset case of their own
   (`doc/clock_gating.rst`).
