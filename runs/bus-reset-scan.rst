@@ -138,6 +138,13 @@ finds ``scan_out`` of chains 0 to 3 launched by ``aclk`` in ``pimc`` and of chai
 ``make report-integration`` only, because it ran while the sign-off was emptying its folder and
 found no ``report.json``; run again after the sign-off, it passed.
 
+CI
+--
+
+``.ci/run`` on a clean clone of 5fa7182 with an empty home folder, alone on this machine: 11
+passed, 0 failed, in 447 s (``ci-5fa7182``). Its floorplan checks found the five synchronizer flops
+plain at both levels.
+
 Not done
 --------
 

@@ -90,3 +90,4 @@ own-708b408,708b408,two-lane own checks and refusal of the metal-only stage,,,,,
 signoff3-eefd157,eefd157,derivative sign-off record of the layout of d88ba17 (SIGNOFF PASS),14.6,,7.9,,0,19268.4
 own3-eefd157,eefd157,derivative own checks (metal-only refusal failed on a missing instance until 7da6d00),,,,,,
 slack-dcf2aeb,dcf2aeb,slack-only sign-off of a rebuild of the layout of 8d529ef (shift setup at SS +490.0 ps),22.7,,7.6,,0,
+ci-5fa7182,5fa7182,CI on a clean clone alone (11 passed in 447 s),,,,,,

@@ -153,9 +153,8 @@ testbench under the sign-off command (with coverage and mutants for `pimc`),
 synthesis to global placement with its checks, equivalence of the placed
 netlist with the RTL, and the early sign-off. The two levels run side by
 side at six threads each. It ends with a count of passed and failed steps, and
-took 6 minutes 39 s on a clean clone of 42cfd85 with an empty home folder,
-alone on this machine (`ci-42cfd85`, `runs/port-repair.rst`), and 23.4 minutes
-at 007b90a while a sign-off ran beside it.
+took 7 minutes 27 s on a clean clone of 5fa7182 with an empty home folder,
+alone on this machine (`ci-5fa7182`, `runs/bus-reset-scan.rst`).
 
 Every target takes `LEVEL=pimc` (the default) or `LEVEL=pimc_lanes3`.
 `make signoff` builds the layout to GDS and runs the whole sign-off with the
