@@ -107,6 +107,11 @@ sign-off.
 - The readies may be high at `aclk` edges G and G + 1 of a bus reset, where a
   compliant master holds its valids low (`doc/interface.rst`, Bus reset
   alone).
+- The shift-mode setup slack at SS is now set by the input-to-output path from
+  `aresetn` to the readies through the scan-mode bypass (+542.2 ps). On a
+  rebuild of the previous layout the sign-off reports +490.0 ps on that path,
+  where the earlier runs recorded +2167.7 ps, and why the two differ was not
+  found (`runs/bus-reset-scan.rst`).
 - `PAIRING.offset` resets to 0, which pairs no sample, so the chip must write
   the distance of its streams before cancellation can work
   (`doc/integration.rst`).
